@@ -404,8 +404,9 @@ in its own file.
    ================== ========== ====================== =================================================
 
 The wrappers are ``pcs_sync_bit`` (two-flop synchronizer), ``pcs_reset_sync``
-(reset synchronizer), ``pcs_clock_gate`` (integrated clock gate) and
-``pcs_deskew_ram`` (four ``fakeregfile_128x64`` macros side by side).
+(reset synchronizer) and ``pcs_deskew_ram`` (four ``fakeregfile_128x64``
+macros side by side). Clock gates are inserted by synthesis, so the RTL holds
+none. The patterns and the PRBS31 step stand in ``pcs_pkg``.
 
 6.1 Transmit FIFO and gearbox
 -----------------------------
