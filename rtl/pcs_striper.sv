@@ -1,0 +1,284 @@
+// ============================================================================
+// pcs_striper.sv : transmit beat dealing, lane map and marker schedule
+// ============================================================================
+
+module pcs_striper (
+  input  logic                  core_clk,
+  input  logic                  rst,
+
+  // codeword pairs from the encoder
+  input  logic [799:0]          tx_cw_data,
+  input  logic                  tx_cw_valid,
+  input  logic                  tx_cw_first,
+  output logic                  tx_cw_ready,
+
+  // configuration, held in apb_clk
+  input  logic [12:0]           cfg_interval,
+  input  logic [7:0]            cfg_lane_map,
+  input  logic                  cfg_toggle,
+
+  // transmit FIFO levels of the four partitions
+  input  logic [3:0][3:0]       tx_level,
+
+  // dealt beats, one band register set per physical lane
+  output logic [3:0][199:0]     beat_data,
+  output logic [3:0]            beat_valid,
+  output logic [3:0]            beat_last,
+  output logic [3:0]            beat_marker,
+  output logic [3:0]            beat_fill,
+  output logic [3:0][1:0]       beat_lane_id,
+
+  // first four beats of pair 0 written
+  output logic                  primed
+);
+
+  // --------------------------------------------------------------------------
+  // Ready threshold
+  // --------------------------------------------------------------------------
+  // tx_cw_ready stays high while every lane's core_tx_level is below
+  // READY_LEVEL. The level seen in core_clk lags the gearbox by the read
+  // pointer's synchronizer and one pointer step (3 tx_clk, 3.6 ns), in which
+  // the gearbox takes up to 3 x 256 / 200 = 3.84 beats, so 4 entries of the
+  // level are already gone. Beats written in the last 2 tx_clk (2.7 core_clk,
+  // 3 entries) are not yet visible to the gearbox. The queue allowed by the
+  // latency budget is 1 tx_clk beyond the marker slot, 256 bits or 1 entry.
+  // One idle cycle between pairs must not run the queue dry, which needs one
+  // more entry. READY_LEVEL = 4 + 3 + 1 = 8, and the ready loop (level
+  // register, ready register, input, dealing, band) adds its in-flight beats
+  // above it.
+  localparam logic [3:0] READY_LEVEL = 4'd8;
+
+  localparam logic [3:0] LAST_BEAT   = 4'd13;
+
+  // ==========================================================================
+  // Configuration crossing
+  // ==========================================================================
+  logic        cfg_toggle_sync;
+  logic        cfg_toggle_seen_q;
+  logic [12:0] interval_cfg_q;
+  logic [7:0]  lane_map_cfg_q;
+
+  pcs_sync_bit u_cfg_sync (
+    .clk      (core_clk),
+    .rst      (rst),
+    .data_in  (cfg_toggle),
+    .data_out (cfg_toggle_sync)
+  );
+
+  // The held values are taken only after the toggle has been synchronised.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      cfg_toggle_seen_q <= 1'b0;
+      interval_cfg_q    <= 13'd512;
+      lane_map_cfg_q    <= 8'he4;
+    end else begin
+      cfg_toggle_seen_q <= cfg_toggle_sync;
+      if (cfg_toggle_sync != cfg_toggle_seen_q) begin
+        interval_cfg_q <= cfg_interval;
+        lane_map_cfg_q <= cfg_lane_map;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Input stage
+  // ==========================================================================
+  logic         ready_q;
+  logic         discard_q;
+  logic         filler_q;
+  logic [3:0]   beat_count_q;
+  logic         level_ok_q;
+
+  logic         accept;
+  logic         boundary;
+  logic         take_encoder;
+  logic         take_filler;
+  logic         beat_go;
+  logic         filler_next;
+  logic [3:0]   beat_count_next;
+
+  logic [799:0] in_data_q;
+  logic         in_go_q;
+  logic         in_filler_q;
+  logic [3:0]   in_index_q;
+
+  assign accept   = tx_cw_valid & ready_q;
+  assign boundary = (beat_count_q == 4'd0) & ~filler_q;
+
+  // beat source for this cycle
+  always_comb begin
+    take_encoder = 1'b0;
+    take_filler  = 1'b0;
+    if (discard_q) begin
+      take_encoder = accept & tx_cw_first;
+    end else if (filler_q) begin
+      take_filler = 1'b1;
+    end else if (boundary) begin
+      take_encoder = accept;
+      take_filler  = ready_q & ~tx_cw_valid;
+    end else begin
+      take_encoder = accept;
+    end
+  end
+
+  assign beat_go         = take_encoder | take_filler;
+  assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
+  assign filler_next     = take_filler & (beat_count_q != LAST_BEAT);
+
+  // level check, one register ahead of ready
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      level_ok_q <= 1'b0;
+    end else begin
+      level_ok_q <= (tx_level[0] < READY_LEVEL) & (tx_level[1] < READY_LEVEL) & (tx_level[2] < READY_LEVEL) & (tx_level[3] < READY_LEVEL);
+    end
+  end
+
+  // pair framing and ready
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      ready_q      <= 1'b0;
+      discard_q    <= 1'b1;
+      filler_q     <= 1'b0;
+      beat_count_q <= 4'd0;
+    end else begin
+      discard_q    <= discard_q & ~take_encoder;
+      filler_q     <= filler_next;
+      beat_count_q <= beat_count_next;
+      ready_q      <= ~filler_next & (level_ok_q | (discard_q & ~take_encoder));
+    end
+  end
+
+  assign tx_cw_ready = ready_q;
+
+  // input register
+  always_ff @(posedge core_clk) begin
+    in_data_q <= tx_cw_data;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      in_go_q     <= 1'b0;
+      in_filler_q <= 1'b0;
+      in_index_q  <= 4'd0;
+    end else begin
+      in_go_q     <= beat_go;
+      in_filler_q <= take_filler;
+      in_index_q  <= beat_count_q;
+    end
+  end
+
+  // ==========================================================================
+  // Dealing and marker schedule
+  // ==========================================================================
+  logic [15:0]       pair_count_q;
+  logic [15:0]       last_pair_q;
+  logic [7:0]        lane_map_q;
+  logic              pair_start;
+  logic              interval_start;
+  logic              last_beat;
+
+  logic [3:0][199:0] deal_next;
+  logic [3:0][199:0] deal_data_q;
+  logic              deal_go_q;
+  logic              deal_last_q;
+  logic              deal_marker_q;
+  logic              deal_fill_q;
+
+  assign pair_start     = in_go_q & (in_index_q == 4'd0);
+  assign interval_start = pair_start & (pair_count_q == 16'd0);
+  assign last_beat      = in_index_q == LAST_BEAT;
+
+  // Interval and lane map are taken at pair 0, so every interval is dealt
+  // with one map and its marker carries the IDs of that map.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      pair_count_q <= 16'd0;
+      last_pair_q  <= {13'd511, 3'b111};
+      lane_map_q   <= 8'he4;
+    end else begin
+      if (interval_start) begin
+        last_pair_q <= {interval_cfg_q - 13'd1, 3'b111};
+        lane_map_q  <= lane_map_cfg_q;
+      end
+      if (pair_start) begin
+        pair_count_q <= (pair_count_q == last_pair_q) ? 16'd0 : pair_count_q + 16'd1;
+      end
+    end
+  end
+
+  // Symbol 4j+L of a beat is symbol j of logical lane L. Filler beats carry
+  // zero symbols, and bits 199:120 of beat 13 are cleared.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int j = 0; j < 20; j++) begin
+        if (in_filler_q | (last_beat & (j >= 12))) begin
+          deal_next[lane][10*j +: 10] = 10'd0;
+        end else begin
+          deal_next[lane][10*j +: 10] = in_data_q[10*(4*j+lane) +: 10];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    deal_data_q <= deal_next;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      deal_go_q     <= 1'b0;
+      deal_last_q   <= 1'b0;
+      deal_marker_q <= 1'b0;
+      deal_fill_q   <= 1'b0;
+    end else begin
+      deal_go_q     <= in_go_q;
+      deal_last_q   <= last_beat;
+      deal_marker_q <= interval_start;
+      deal_fill_q   <= pair_start & in_filler_q;
+    end
+  end
+
+  // ==========================================================================
+  // Lane map and band registers
+  // ==========================================================================
+  // Physical lane p takes logical lane lane_map_q[2p+1:2p]. This mux is the
+  // only transmit path that crosses bands.
+  logic [2:0]   beats_written_q;
+
+  always_ff @(posedge core_clk) begin
+    for (int phys = 0; phys < 4; phys++) begin
+      beat_data[phys] <= deal_data_q[lane_map_q[2*phys +: 2]];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int phys = 0; phys < 4; phys++) begin
+      if (rst) begin
+        beat_valid[phys]   <= 1'b0;
+        beat_last[phys]    <= 1'b0;
+        beat_marker[phys]  <= 1'b0;
+        beat_fill[phys]    <= 1'b0;
+        beat_lane_id[phys] <= 2'd0;
+      end else begin
+        beat_valid[phys]   <= deal_go_q;
+        beat_last[phys]    <= deal_last_q;
+        beat_marker[phys]  <= deal_marker_q;
+        beat_fill[phys]    <= deal_fill_q;
+        beat_lane_id[phys] <= lane_map_q[2*phys +: 2];
+      end
+    end
+  end
+
+  // start condition for the gearboxes
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      beats_written_q <= 3'd0;
+    end else if (beat_valid[0] & ~beats_written_q[2]) begin
+      beats_written_q <= beats_written_q + 3'd1;
+    end
+  end
+
+  assign primed = beats_written_q[2];
+
+endmodule
