@@ -75,6 +75,12 @@ module lane_rx_align
   logic         state_usable;
   logic         marker_confirms;
   logic         marker_missed;
+  logic         in_verify;
+  logic         in_locked;
+  logic         marker_taken;
+  logic         slot_kept;
+  logic         lock_drop;
+  logic [255:0] slot_word;
   logic [286:0] descrambler_step;
   logic [30:0]  marker_state;
 
@@ -182,17 +188,21 @@ module lane_rx_align
   assign descrambler_step = prbs31_advance(descrambler_q);
 
   // ------------------------------------------------------------------ lock
+  assign in_verify    = checked & (state_q == VERIFY);
+  assign in_locked    = checked & (state_q == LOCKED);
+  assign marker_taken = (in_locked & marker_seen) | (in_verify & marker_confirms);
+  assign slot_kept    = in_locked & marker_missed & ~missed_q;
+  assign lock_drop    = in_locked & marker_missed & missed_q;
+
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
-      state_q        <= SEARCH;
-      offset_q       <= '0;
-      remaining_q    <= '0;
-      due_q          <= 1'b0;
-      missed_q       <= 1'b0;
-      fill_pending_q <= 1'b0;
+      state_q     <= SEARCH;
+      offset_q    <= '0;
+      remaining_q <= '0;
+      due_q       <= 1'b0;
+      missed_q    <= 1'b0;
     end else if (state_q == SEARCH) begin
-      fill_pending_q <= 1'b0;
-      missed_q       <= 1'b0;
+      missed_q <= 1'b0;
       if (search_found) begin
         state_q     <= VERIFY;
         offset_q    <= hit_offset;
@@ -208,48 +218,48 @@ module lane_rx_align
         remaining_q <= interval_words;
         due_q       <= 1'b0;
       end
+      if (in_verify & at_slot) begin
+        state_q <= marker_confirms ? LOCKED : SEARCH;
+      end
+      if (in_locked & marker_seen) begin
+        missed_q <= 1'b0;
+      end
+      if (slot_kept) begin
+        missed_q <= 1'b1;
+      end
+      if (lock_drop) begin
+        state_q <= SEARCH;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ descrambler, lane ID and fill tag
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      descrambler_q  <= SCRAMBLER_SEED;
+      lane_id_q      <= '0;
+      fill_pending_q <= 1'b0;
+    end else if (checked) begin
+      if (is_data) begin
+        descrambler_q <= descrambler_step[286:256];
+      end else if (marker_taken & state_usable) begin
+        descrambler_q <= marker_state;
+      end
+      if (marker_taken) begin
+        lane_id_q <= aligned_q[LANE_ID_LSB +: 2];
+      end
       if (is_fill) begin
         fill_pending_q <= 1'b1;
       end else if (is_data) begin
         fill_pending_q <= 1'b0;
       end
-      if (state_q == VERIFY) begin
-        fill_pending_q <= 1'b0;
-        if (marker_confirms) begin
-          state_q <= LOCKED;
-        end else if (at_slot) begin
-          state_q <= SEARCH;
-        end
-      end else begin
-        if (marker_seen) begin
-          missed_q <= 1'b0;
-        end else if (marker_missed & missed_q) begin
-          state_q <= SEARCH;
-        end else if (marker_missed) begin
-          missed_q <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------ descrambler and lane ID
-  always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
-      descrambler_q <= SCRAMBLER_SEED;
-      lane_id_q     <= '0;
-    end else if (checked) begin
-      if (is_data) begin
-        descrambler_q <= descrambler_step[286:256];
-      end else if (marker_seen & state_usable) begin
-        descrambler_q <= marker_state;
-      end
-      if (marker_seen & lane_id_agree) begin
-        lane_id_q <= aligned_q[LANE_ID_LSB +: 2];
-      end
     end
   end
 
   // ------------------------------------------------------------------ receive FIFO word
+  // The first missed marker still takes its slot in the FIFO, flagged as a
+  // marker and carrying the lane ID of the last recognised one, so that the
+  // lane stays in step with the others.
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       word_valid_q    <= 1'b0;
@@ -259,18 +269,16 @@ module lane_rx_align
       idle_seen_q     <= 1'b0;
       lock_lost_q     <= 1'b0;
     end else begin
-      word_valid_q    <= checked & ((state_q == LOCKED) ? (is_data | marker_seen) : marker_confirms);
-      word_marker_q   <= checked & marker_seen;
+      word_valid_q    <= (in_locked & is_data) | marker_taken | slot_kept;
+      word_marker_q   <= checked & at_slot;
       word_fill_q     <= fill_pending_q & is_data;
-      idle_seen_q     <= checked & (state_q == LOCKED) & is_idle;
-      lock_lost_q     <= checked & (state_q == LOCKED) & marker_missed & missed_q;
-      if (~checked) begin
-        symbol_errors_q <= '0;
-      end else if (is_idle) begin
+      idle_seen_q     <= in_locked & is_idle;
+      lock_lost_q     <= lock_drop;
+      if (checked & is_idle) begin
         symbol_errors_q <= idle_count[2:0];
-      end else if (is_fill) begin
+      end else if (checked & is_fill) begin
         symbol_errors_q <= fill_count[2:0];
-      end else if (marker_seen) begin
+      end else if (marker_taken) begin
         symbol_errors_q <= marker_count[2:0];
       end else begin
         symbol_errors_q <= '0;
@@ -278,11 +286,19 @@ module lane_rx_align
     end
   end
 
-  // Only a marker is written at an expected marker position, so that
-  // position alone selects the raw word and keeps the late kind off the data.
+  always_comb begin
+    slot_word = aligned_q;
+    if (~marker_seen) begin
+      slot_word[LANE_ID_LSB +: 10]  = {8'd0, lane_id_q};
+      slot_word[LANE_ID2_LSB +: 10] = {8'd0, lane_id_q};
+    end
+  end
+
+  // Only a marker slot is written raw at an expected marker position, so
+  // that position alone selects between raw and descrambled words.
   always_ff @(posedge rx_clk) begin
     if (due_q) begin
-      word_data_q <= aligned_q;
+      word_data_q <= slot_word;
     end else begin
       word_data_q <= aligned_q ^ descrambler_step[255:0];
     end
