@@ -1,0 +1,92 @@
+# ============================================================================
+# pcs_lane.toml : sign-off of the pcs_lane partition
+# ============================================================================
+
+include = "signoff/pcs_lane.limits.toml"
+design = "designs/pcs_lane.json"
+
+[files]
+synth = "build/synth/pcs_lane/netlist.v"
+def   = "build/layout/pcs_lane/final.def"
+gds   = "build/layout/pcs_lane/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcs_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcs_lane_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The partition's budgets are its share of paths that the top completes;
+# the block's port design notes derive them.
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name      = "core_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "tx_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "rx_stat_*"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "rx_in_reset"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "lane_tx_data"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "lane_rx_data"
+modes     = ["func"]
+input_ns  = [0.020, 0.500]
+
+[[timing.port]]
+name      = "scan_in"
+modes     = ["func"]
+input_ns  = [0.020, 0.200]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.020, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout; the RTL's scan outputs only follow its scan inputs"
