@@ -1,0 +1,192 @@
+# ============================================================================
+# Makefile : Gaillardia-PCS build, checks and sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+.PHONY: FORCE
+
+BUILD := build
+LANE  := pcs_lane
+TOP   := gaillardia_pcs
+LEVELS := $(LANE) $(TOP)
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------- sources
+# File lists come from the design descriptions that sign-off reads. Until
+# those exist, the RTL folder is taken as it stands.
+design_files = $(if $(wildcard $(1)),$(shell python3 scripts/design_files.py $(1) $(2)))
+
+RTL_$(LANE) := $(or $(call design_files,designs/$(LANE).json,rtl), \
+                    $(wildcard rtl/pcs_pkg.sv rtl/pcs_sync_bit.sv rtl/pcs_reset_sync.sv rtl/lane_*.sv rtl/$(LANE).sv))
+RTL_$(TOP)  := $(or $(call design_files,design.json,rtl), \
+                    $(filter-out rtl/models/%,$(wildcard rtl/*.sv)))
+
+CLOCKS_$(LANE) := core_clk tx_clk rx_clk
+CLOCKS_$(TOP)  := core_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 apb_clk
+BOXES_$(LANE)  :=
+BOXES_$(TOP)   := $(LANE)
+
+SDC_FUNC_$(LANE)  := constraints/$(LANE)_func.sdc
+SDC_SHIFT_$(LANE) := constraints/$(LANE)_shift.sdc
+SDC_FUNC_$(TOP)   := constraints/$(TOP)_func.sdc
+SDC_SHIFT_$(TOP)  := constraints/$(TOP)_shift.sdc
+
+# ---------------------------------------------------------------- content digests
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage depends on a digest file that is rewritten only when the digest
+# of its inputs, tool versions and settings differs.
+# $(call refresh_digest,FILES,WORDS)
+define refresh_digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# ---------------------------------------------------------------- synthesis
+SYNTH_NETLIST_$(LANE) := $(BUILD)/synth/$(LANE)/netlist.v
+SYNTH_NETLIST_$(TOP)  := $(BUILD)/synth/$(TOP)/netlist.v
+LANE_NETLIST := $(SYNTH_NETLIST_$(LANE))
+TOP_NETLIST  := $(SYNTH_NETLIST_$(TOP))
+
+.PHONY: synth synth-lane synth-top
+synth: synth-lane synth-top
+synth-lane: $(LANE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(BUILD)/synth/%/inputs.sha256: FORCE
+	$(call refresh_digest,$(SYNTH_SCRIPT) $(SDC_FUNC_$*) $(RTL_$*),$(SYNTH_VERSION) $(FLOW_HOME))
+
+$(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha256
+	@echo "synthesis: $*"
+	$(SYNTH_RUN) $* $(@D) $(SDC_FUNC_$*) $(THREADS) $(RTL_$*) > $(@D)/synthesis.log 2>&1 \
+	    || { tail -20 $(@D)/synthesis.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+# ---------------------------------------------------------------- layout
+# The layout stages, through global placement, are defined by the layout's
+# own make include. It reads LANE_NETLIST, TOP_NETLIST and the SDC names above.
+-include flow/layout.mk
+
+LANE_PLACED_DEF     ?= $(BUILD)/layout/$(LANE)/3_place.def
+LANE_PLACED_NETLIST ?= $(BUILD)/layout/$(LANE)/3_place.v
+
+# ---------------------------------------------------------------- constraints against netlists
+# Each mode's SDC is read against the synthesized netlist at SS: check_setup
+# must be clean and every name must match.
+.PHONY: check-constraints
+check-constraints: $(foreach level,$(LEVELS),$(foreach mode,func shift,$(BUILD)/synth/$(level)/constraints_$(mode).rpt))
+
+$(BUILD)/synth/%/constraints_func.rpt: $(BUILD)/synth/%/netlist.v FORCE
+	$(call check_constraints,$*,$(SDC_FUNC_$*))
+
+$(BUILD)/synth/%/constraints_shift.rpt: $(BUILD)/synth/%/netlist.v FORCE
+	$(call check_constraints,$*,$(SDC_SHIFT_$*))
+
+# $(call check_constraints,LEVEL,SDC)
+define check_constraints
+	LIBRARIES=$(BUILD)/synth/$(1)/libraries.txt NETLIST=$(BUILD)/synth/$(1)/netlist.v TOP=$(1) SDC=$(2) \
+	    $(PNR_RUN) scripts/check_constraints.tcl > $@.log 2>&1
+	@{ grep -E 'STA-|not found|Error' $@.log || true; sed -n '/^=== check_setup/,$$p' $@.log; } > $@
+	@cat $@
+	@grep -q '^=== faults 0$$' $@
+	@! grep -E 'STA-|not found|Error' $@
+endef
+
+# ---------------------------------------------------------------- equivalence
+# Each netlist is proved against the RTL of its level.
+EQ_NETLIST_$(LANE)-synth  = $(LANE_NETLIST)
+EQ_NETLIST_$(LANE)-placed = $(LANE_PLACED_NETLIST)
+EQ_NETLIST_$(TOP)-synth   = $(TOP_NETLIST)
+eq_level = $(firstword $(subst -, ,$(1)))
+
+.PHONY: eqcheck eqcheck-synth eqcheck-placed
+eqcheck: eqcheck-synth eqcheck-placed
+eqcheck-synth: $(BUILD)/eqcheck/$(LANE)-synth/verdict.txt $(BUILD)/eqcheck/$(TOP)-synth/verdict.txt
+eqcheck-placed: $(BUILD)/eqcheck/$(LANE)-placed/verdict.txt
+
+$(BUILD)/eqcheck/%/inputs.sha256: $$(EQ_NETLIST_$$*) FORCE
+	$(call refresh_digest,$(EQ_NETLIST_$*) $(RTL_$(call eq_level,$*)) tools/eqcheck.sh tools/eqcheck_job.py,$(EQCHECK_VERSION) $(SYNTH_VERSION))
+
+$(BUILD)/eqcheck/%/verdict.txt: $(BUILD)/eqcheck/%/inputs.sha256
+	$(EQCHECK_RUN) $(@D)/work $(call eq_level,$*) $(EQ_NETLIST_$*) $(BUILD)/synth/$(call eq_level,$*)/hints \
+	    $(BUILD)/synth/$(call eq_level,$*)/libraries.txt "$(CLOCKS_$(call eq_level,$*))" \
+	    "$(BOXES_$(call eq_level,$*))" $(RTL_$(call eq_level,$*)) > $(@D)/eqcheck.log 2>&1 \
+	    || { tail -5 $(@D)/eqcheck.log; exit 1; }
+	cp $(@D)/work/verdict.txt $@
+	@cat $@
+
+# ---------------------------------------------------------------- early sign-off
+# Constraints and taps before routing: the partition on its placed DEF, both
+# levels on their synthesized netlists.
+.PHONY: early early-synth early-lane early-lane-synth early-top
+early: early-lane early-top
+early-synth: early-lane-synth early-top
+
+early-lane: $(LANE_PLACED_DEF)
+	signoff run signoff/$(LANE).toml --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff_early_lane
+
+early-lane-synth: $(LANE_NETLIST)
+	signoff run signoff/$(LANE).toml --early $(LANE_NETLIST) --out $(BUILD)/signoff_early_lane_synth
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) --out $(BUILD)/signoff_early_top
+
+# ---------------------------------------------------------------- simulation
+# Every run of the top's testbench, as sign-off runs them, on the simulator.
+comma := ,
+BENCH_TOP   = $(call design_files,design.json,bench_top)
+BENCH_FILES = $(call design_files,design.json,models) $(call design_files,design.json,rtl) \
+              $(call design_files,design.json,bench)
+BENCH_RUNS  = $(call design_files,design.json,runs)
+BENCH_CLOCK = $(call design_files,design.json,period_ns)
+
+.PHONY: sim
+sim:
+	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no bench"; exit 1; }
+	@mkdir -p $(BUILD)/sim
+	@for run in $(BENCH_RUNS); do \
+	    words=$${run//$(comma)/ }; \
+	    log=$(BUILD)/sim/$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_').log; \
+	    echo "sim: $$words"; \
+	    $(SIM_RUN) $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(BENCH_FILES) $$words +period_ns=$(BENCH_CLOCK) > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------- sign-off
+.PHONY: signoff signoff-lane signoff-top lock validate
+lock:
+	signoff lock
+
+validate:
+	signoff validate signoff/$(LANE).toml
+	signoff validate signoff/$(TOP).toml
+
+signoff: signoff-lane signoff-top
+
+signoff-lane:
+	signoff run signoff/$(LANE).toml
+
+signoff-top: signoff-lane
+	signoff run signoff/$(TOP).toml
+
+# ---------------------------------------------------------------- continuous integration
+# The function checks of the top, the partition's flow through global
+# placement with its equivalence proof and floorplan checks, and the early
+# sign-off of both levels.
+.PHONY: ci ci-function
+ci: lock ci-function early-lane eqcheck-placed early-top $(LAYOUT_CHECKS)
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci_function
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/sim $(BUILD)/signoff_*
