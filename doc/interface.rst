@@ -218,7 +218,8 @@ A pair holds 1,088 ten-bit symbols. Pair symbol 2j is symbol j of codeword A
 and pair symbol 2j+1 is symbol j of codeword B. A pair is 14 beats of
 ``tx_cw_data[799:0]``. Beat b carries pair symbols 80b to 80b+79, with pair
 symbol 80b+s in bits 10s+9 to 10s. Beat 13 carries the last 48 symbols in bits
-479:0, and bits 799:480 of beat 13 are ignored.
+479:0, and bits 799:480 of beat 13 are ignored. ``tx_cw_first`` is high on
+beat 0 only.
 
 3.2 Handshake
 -------------
