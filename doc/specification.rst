@@ -30,136 +30,43 @@ direction (850 Gb/s raw).
 2.1 Codeword pairs on the transmit bus
 --------------------------------------
 
-A pair holds 1,088 ten-bit symbols. Pair symbol 2j is symbol j of codeword A
-and pair symbol 2j+1 is symbol j of codeword B. A pair is 14 beats of
-``tx_cw_data[799:0]``. Beat b carries pair symbols 80b to 80b+79, with pair
-symbol 80b+s in bits 10s+9 to 10s. Beat 13 carries the last 48 symbols in
-bits 479:0, and bits 799:480 of beat 13 are ignored. ``tx_cw_first`` is high
-on beat 0 only.
+The pair and the beat layout of the transmit bus are given in
+Gaillardia-PCS Interface, section 3.1.
 
 2.2 Dealing to lanes
 --------------------
 
-Pair symbol i belongs to logical lane i mod 4. A logical lane therefore gets
-20 symbols (200 bits) from beats 0 to 12 and 12 symbols (120 bits) from beat
-13, which is 272 symbols or 2,720 bits a pair. Within a lane the symbols keep
-their pair order, and each symbol is sent bit 0 first.
-
-Each physical lane p carries the logical lane named by field p of the
-``LANE_MAP`` register (identity after reset). The lane map is applied by the
-striper at the first pair of a marker interval, so that every interval is dealt
-with one map.
+The dealing of pair symbols to logical lanes and the lane map are given in
+Gaillardia-PCS Interface, section 4.1.
 
 2.3 Lane words
 --------------
 
-A lane is a stream of 256-bit words. Bit 0 of ``lane<n>_tx_data`` is the first
-bit of the word on the line. There are four kinds of word:
-
-.. table:: Lane word kinds
-
-   ======== ============================================ ====================
-   Kind     Content                                      Counted as data
-   ======== ============================================ ====================
-   data     2,720 bits a pair of the lane's symbols,      yes
-            scrambled
-   marker   alignment marker, section 2.4                 no
-   idle     the fixed pattern IDLE                        no
-   fill     the fixed pattern FILL, section 2.6           no
-   ======== ============================================ ====================
-
-Eight pairs fill exactly 85 data words. The marker interval MI is a multiple of
-eight pairs, so a marker always stands between two data words at a pair
-boundary. A marker is sent before the first data word of pair 0 of every
-interval, and exactly MI x 85 / 8 data words follow it before the next marker
-(43,520 at the default MI of 4,096 pairs). Idle and fill words may stand
-anywhere between data words and markers, and never count.
+The lane word kinds, their bit order and the places of markers, fill and idle
+words are given in Gaillardia-PCS Interface, section 4.2.
 
 2.4 Marker word
 ---------------
 
-The marker is divided into 26 groups of ten bits. Group g holds bits 10g+9 to
-10g for g = 0 to 24, and group 25 holds bits 255:250.
-
-.. table:: Marker fields
-
-   ========== ========= ======================================================
-   Bits       Groups    Content
-   ========== ========= ======================================================
-   129:0      0 to 12   sync, fixed (MARKER bits 129:0). Bits 63:0 are the
-                        search field
-   139:130    13        lane ID, zero-extended to ten bits
-   149:140    14        lane ID again
-   189:150    15 to 18  scrambler state S (bits 180:150 = S[30:0]), bits
-                        189:181 zero
-   229:190    19 to 22  scrambler state again (bits 220:190 = S[30:0]), bits
-                        229:221 zero
-   255:230    23 to 25  tail, fixed (MARKER bits 255:230)
-   ========== ========= ======================================================
-
-The fixed groups are 0 to 12 and 23 to 25. The patterns, most significant hex
-digit first, are:
-
-.. code-block:: text
-
-   MARKER  3c2df840 00000000 00000000 00000000 10630377 b8acfaee c29c96ba f9a5fae06
-   IDLE    630c5b09 ffdde052 4a3d391c 1852180f f450609e 890f6f48 16fb6803 9b8b425a
-   FILL    03fa615b e475825f 9b004654 5a8c9e96 9048a33f 39f5dc3a 4b38a5a6 8e7a84d2
-
-The MARKER value is shown with its variable groups (13 to 22) as zeros; the
-full value is ``0x3c2df8400000000000000000000000010630377b8acfaeec29c96baf9a5fae06``.
-IDLE is ``0x630c5b09ffdde0524a3d391c1852180ff450609e890f6f4816fb68039b8b425a`` and
-FILL is ``0x03fa615be475825f9b0046545a8c9e969048a33f39f5dc3a4b38a5a68e7a84d2``.
-IDLE and FILL differ in every group, and each differs from MARKER in every
-fixed group. The 64-bit search field occurs in no concatenation of two of these
-words at any offset but its own.
+The marker fields and the MARKER, IDLE and FILL patterns are given in
+Gaillardia-PCS Interface, sections 4.3 and 4.4.
 
 2.5 Scrambler
 -------------
 
-Data words are scrambled by an additive PRBS31 sequence, x^31 + x^28 + 1.
-Markers, idle and fill words are sent unscrambled and do not advance the
-scrambler. The sequence is defined bit by bit as k[n] = k[n-31] xor k[n-28].
-The scrambler state S before a data word holds the last 31 sequence bits,
-S[i] = k[n-31+i] for i = 0 to 30, and bit j of the data word is XORed with
-k[n+j]. Each data word advances the sequence by 256 bits.
-
-Every transmit lane starts from S = 0x7FFFFFFF when its gearbox starts. A
-marker carries the state before the data word that follows it, twice. The
-receiver loads S from every recognised marker whose two copies agree and are
-not zero, and otherwise keeps its own running state. Because the state keeps
-running from interval to interval, a payload equal to IDLE or FILL at one place
-is scrambled to a different word at every other place.
+The data scrambler and the loading of its state from markers are given in
+Gaillardia-PCS Interface, section 4.5.
 
 2.6 Filler pairs
 ----------------
 
-A lane gearbox can send only whole words, so the last bits of a pair stay in
-it until the next pair arrives. To flush them, the striper starts a filler pair
-in the first cycle in which a new pair could start and ``tx_cw_valid`` is low.
-A filler pair is 14 beats of zero symbols, counts in the marker interval and is
-never sent on the receive bus. While a filler pair is dealt, ``tx_cw_ready`` is
-low.
-
-Each gearbox sends one fill word immediately before the data word that holds
-the first bit of a filler pair, after any marker that precedes that word. Idle
-words may stand between the fill word and that data word. Because a pair is
-10.625 words long, at most one pair starts in any data word. The receiver tags
-the data word that follows a fill word, and the reorder discards the pair that
-starts in it.
+Filler pairs, their fill words and their removal on receive are given in
+Gaillardia-PCS Interface, sections 3.4, 4.2 and 5.1.
 
 2.7 Receive bus
 ---------------
 
-The receive bus carries each pair as 14 beats on ``rx_cw_data[799:0]``, with
-``rx_cw_valid`` high on each beat and ``rx_cw_first`` high on beat 0. Beat b
-holds codeword A symbols 40b to 40b+39 in bits 399:0 (symbol 40b+k in bits
-10k+9 to 10k) and codeword B symbols 40b to 40b+39 in bits 799:400 (symbol
-40b+k in bits 400+10k+9 to 400+10k). Beat 13 holds 24 symbols of each
-codeword, in bits 239:0 and 639:400, and its other bits are zero. When
-``rx_cw_valid`` is low, the data bits are zero. There may be cycles with
-``rx_cw_valid`` low between any two beats of a pair, because the receive bus
-has no ready and follows the lanes.
+The receive bus is given in Gaillardia-PCS Interface, section 5.3.
 
 3. Rates
 ========
@@ -181,12 +88,9 @@ The lanes set the block's rate. The figures are given in the following table.
 The required 14.4 cycles a pair is met only at long marker intervals, so the
 throughput is measured at the default interval.
 
-The encoder must offer pairs faster than the lanes take them. Once a pair
-starts, its 14 beats follow back to back while ``tx_cw_ready`` is high, and the
-next pair is offered as soon as the last one ends. ``tx_cw_ready`` throttles
-the encoder. When a gearbox cannot complete a data word it sends an idle word.
-Idle words absorb encoder gaps and any frequency offset between tx_clk and
-core_clk, and each lane counts the idle words it sends and receives.
+How the encoder keeps ahead of the lanes, how ``tx_cw_ready`` throttles it and
+how idle words absorb the difference are given in Gaillardia-PCS Interface,
+section 3.3.
 
 4. Interfaces
 =============
@@ -194,44 +98,8 @@ core_clk, and each lane counts the idle words it sends and receives.
 4.1 Block ports
 ---------------
 
-The block's ports are listed in the following table. Every signal is a scalar
-or a packed vector.
-
-.. table:: Ports of gaillardia_pcs
-
-   ======================= ===== ====== ========= ==========================================
-   Port                    Dir   Edge   Clock     Function
-   ======================= ===== ====== ========= ==========================================
-   core_clk                in    west   -         core clock, 1.125 GHz
-   core_rst_n              in    west   async     core reset, active low
-   tx_cw_data[799:0]       in    west   core_clk  transmit beat
-   tx_cw_valid             in    west   core_clk  beat offered
-   tx_cw_first             in    west   core_clk  beat 0 of a pair
-   tx_cw_ready             out   west   core_clk  beat accepted when valid and ready
-   rx_cw_data[799:0]       out   west   core_clk  receive beat, de-interleaved
-   rx_cw_valid             out   west   core_clk  beat present
-   rx_cw_first             out   west   core_clk  beat 0 of a pair
-   apb_clk                 in    west   -         register clock, 100 MHz
-   apb_rst_n               in    west   async     register reset, active low
-   apb_psel                in    west   apb_clk   APB select
-   apb_penable             in    west   apb_clk   APB enable
-   apb_pwrite              in    west   apb_clk   APB write
-   apb_paddr[11:0]         in    west   apb_clk   APB byte address
-   apb_pwdata[31:0]        in    west   apb_clk   APB write data
-   apb_prdata[31:0]        out   west   apb_clk   APB read data
-   apb_pready              out   west   apb_clk   APB ready
-   apb_pslverr             out   west   apb_clk   APB error
-   tx_clk                  in    east   -         transmit lane clock, 830.078 MHz
-   tx_rst_n                in    east   async     transmit reset, active low
-   rx_clk0 .. rx_clk3      in    east   -         recovered clock of lane n
-   rx_rst_n0 .. rx_rst_n3  in    east   async     receive reset of lane n, active low
-   lane<n>_tx_data[255:0]  out   east   tx_clk    transmit word of physical lane n
-   lane<n>_rx_data[255:0]  in    east   rx_clk<n> receive word of physical lane n
-   scan_en                 in    west   scan_clk  scan shift enable
-   test_mode               in    west   static    test mode
-   scan_in[15:0]           in    west   scan_clk  scan chain inputs
-   scan_out[15:0]          out   west   scan_clk  scan chain outputs
-   ======================= ===== ====== ========= ==========================================
+The block's ports, with their clocks and their values in reset, are listed in
+Gaillardia-PCS Interface, section 2.1.
 
 4.2 Partition ports
 -------------------
@@ -340,31 +208,25 @@ reset pulse must last at least four cycles of the slowest clock in its unit
 
 .. table:: Reset units
 
-   ================= ============================================== ==============================================
-   Reset asserted    Also reset                                     Result
-   ================= ============================================== ==============================================
-   core_rst_n        striper, deskew, reorder, every transmit FIFO  tx_cw_ready and rx_cw_valid low, lanes send
-                     and gearbox, every receive path and FIFO       idle words until restart
-   tx_rst_n          striper, every transmit FIFO and gearbox       tx_cw_ready low, lanes restart at pair 0, bit
-                                                                    0, with a marker
-   rx_rst_n<n>       lane n's receive path and FIFO, deskew         lane n unlocked, rx_cw_valid low until all
-                     alignment                                      four lanes lock again
-   apb_rst_n         registers                                      configuration returns to defaults, traffic
-                                                                    continues with them
-   ================= ============================================== ==============================================
+   ================= ==============================================
+   Reset asserted    Also reset
+   ================= ==============================================
+   core_rst_n        striper, deskew, reorder, every transmit FIFO
+                     and gearbox, every receive path and FIFO
+   tx_rst_n          striper, every transmit FIFO and gearbox
+   rx_rst_n<n>       lane n's receive path and FIFO, deskew
+                     alignment
+   apb_rst_n         registers
+   ================= ==============================================
 
 The transmit unit's request is synchronised into tx_clk once, in the top. Its
 release and the gearbox start reach the four partitions over registered paths
 of equal length, so all four gearboxes leave reset and start on the same
 tx_clk edge. The start is given once the striper has written the first four
-beats of pair 0 and the write pointers have had time to cross. Until a gearbox
-starts it sends idle words. Its first word after the start is a marker.
+beats of pair 0 and the write pointers have had time to cross.
 
-After any reset of the transmit unit the striper discards offered beats, with
-``tx_cw_ready`` high, until a beat with ``tx_cw_first`` high, and starts pair 0
-with that beat. ``tx_cw_ready`` is low while any part of the transmit unit is
-in reset. ``rx_cw_valid`` is low while any part of the receive path is in reset
-or unaligned.
+What each reset shows at the ports, and how the transmit bus and the lanes
+restart, is given in Gaillardia-PCS Interface, section 7.
 
 5.3 Modes
 ---------
@@ -489,55 +351,8 @@ de-interleaves the pair onto the receive bus.
 7. Registers
 ============
 
-Registers are 32 bits wide at word addresses. Every access completes in its
-second access cycle (``apb_pready`` high with ``apb_penable``), so one wait
-state is never added. A write to a read-only register, an access to an unused
-address, or an access to a register whose domain is in reset completes with
-``apb_pslverr`` high, and a read then returns zero. Writes are ignored when
-``apb_pslverr`` is high.
-
-.. table:: Register map
-
-   ======= ================ ===== ========= ==========================================================
-   Offset  Name             Type  Domain    Content
-   ======= ================ ===== ========= ==========================================================
-   0x000   ID               RO    apb       0x4750_0100
-   0x004   MARKER_INTERVAL  RW    apb       [12:0] MI / 8, default 512 (4,096 pairs); a value below 4
-                                            is refused with pslverr
-   0x008   LANE_MAP         RW    apb       [2p+1:2p] logical lane carried by physical lane p, default
-                                            0xE4; a value that is not a permutation is refused
-   0x00C   PRBS_CONTROL     RW    apb       [3:0] PRBS31 transmit per lane, [7:4] PRBS31 check per lane
-   0x010   STATUS           RO    apb       [3:0] lane locked, [4] lanes aligned, [9:8], [11:10],
-                                            [13:12], [15:14] lane ID of lanes 0 to 3
-   0x014   RESET_STATUS     RO    apb       [0] core in reset, [1] transmit unit in reset, [5:2] receive
-                                            unit of lanes 0 to 3 in reset
-   0x018   DESKEW_ERRORS    RC    core      deskew errors, write clears
-   0x100   LANE0 counters   RC    see below lane 0, 0x20 apart for lanes 1 to 3
-   ======= ================ ===== ========= ==========================================================
-
-Each lane has five counters at offsets from its base (0x100 + 0x20 n).
-
-.. table:: Lane counters
-
-   ======= ================ ======== ===============================================
-   Offset  Name             Domain   Counts
-   ======= ================ ======== ===============================================
-   0x00    SYMBOL_ERRORS    rx_clk   symbol errors, section 6.3
-   0x04    PRBS_ERRORS      rx_clk   words with a PRBS31 error
-   0x08    RX_IDLE_WORDS    rx_clk   idle words received at the locked offset
-   0x0C    LOCK_LOSSES      rx_clk   transitions from Locked to Search
-   0x10    TX_IDLE_WORDS    tx_clk   idle words sent
-   ======= ================ ======== ===============================================
-
-Counters are 32 bits and stop at 0xFFFF_FFFF. A write of any value clears a
-counter. A read returns the counter as it stood at most 200 ns earlier, and a
-clear takes effect in its domain within 200 ns. An event in the cycle in which
-the clear takes effect is counted after the clear. A configuration write takes
-effect in the other domains within 200 ns. A change of the marker interval is
-applied by the striper at the next interval; receive lanes then miss markers,
-lose lock and lock again at the new interval. A change of the lane map is
-applied at the next interval and is followed by the receiver without loss of
-lock, because the marker carries the lane ID.
+The register map, the access rules and the effect of configuration changes
+are given in Gaillardia-PCS Interface, section 6.
 
 8. Latency
 ==========
