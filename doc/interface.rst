@@ -483,9 +483,11 @@ delivered before the cut are correct.
 ----------
 
 The register block is an APB3 slave. Registers are 32 bits wide at word
-addresses, and ``apb_paddr[1:0]`` is ignored. ``apb_pready`` is high in the
-access phase of each access, so accesses have no wait state, except for an
-access that meets a reset of the register block (section 7.3).
+addresses, and an address whose bits 1:0 are not zero is unused. Each access
+completes in the second cycle of its access phase (``apb_pready`` high with
+``apb_penable``), so it has one wait state, no more and no less. The only
+exception is an access that meets a reset of the register block
+(section 7.3).
 
 An access completes with ``apb_pslverr`` high in the following cases:
 
