@@ -1,15 +1,17 @@
 // ============================================================================
-// lane_beat_fifo.sv : four-entry two-clock FIFO with Gray pointers
+// lane_beat_fifo.sv : two-clock beat FIFO with Gray pointers
 // ============================================================================
 
 module lane_beat_fifo #(
-  parameter int WIDTH = 205
+  parameter int WIDTH = 205,
+  parameter int DEPTH = 8,
+  localparam int ADDR = $clog2(DEPTH)
 ) (
   input  logic             write_clk,
   input  logic             write_rst,
   input  logic             write_en,
   input  logic [WIDTH-1:0] write_data,
-  output logic [2:0]       write_used,
+  output logic [ADDR:0]    write_used,
 
   input  logic             read_clk,
   input  logic             read_rst,
@@ -18,24 +20,24 @@ module lane_beat_fifo #(
   output logic [WIDTH-1:0] read_data
 );
 
-  logic [WIDTH-1:0] entry_q [4];
+  logic [WIDTH-1:0] entry_q [DEPTH];
 
-  logic [2:0] write_bin_q;
-  logic [2:0] write_gray_q;
-  logic [2:0] write_bin_next;
-  logic [2:0] read_bin_q;
-  logic [2:0] read_gray_q;
-  logic [2:0] read_bin_next;
-  logic [2:0] write_gray_sync;
-  logic [2:0] read_gray_sync;
-  logic [2:0] read_bin_sync;
+  logic [ADDR:0] write_bin_q;
+  logic [ADDR:0] write_gray_q;
+  logic [ADDR:0] write_bin_next;
+  logic [ADDR:0] read_bin_q;
+  logic [ADDR:0] read_gray_q;
+  logic [ADDR:0] read_bin_next;
+  logic [ADDR:0] write_gray_sync;
+  logic [ADDR:0] read_gray_sync;
+  logic [ADDR:0] read_bin_sync;
 
   // ------------------------------------------------------------------ write side
-  assign write_bin_next = write_bin_q + 3'd1;
+  assign write_bin_next = write_bin_q + 1'b1;
 
   always_ff @(posedge write_clk) begin
     if (write_en) begin
-      entry_q[write_bin_q[1:0]] <= write_data;
+      entry_q[write_bin_q[ADDR-1:0]] <= write_data;
     end
   end
 
@@ -49,7 +51,7 @@ module lane_beat_fifo #(
     end
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_read_sync
+  for (genvar i = 0; i <= ADDR; i++) begin : g_read_sync
     pcs_sync_bit u_sync (
       .clk      (write_clk),
       .rst      (write_rst),
@@ -58,13 +60,17 @@ module lane_beat_fifo #(
     );
   end
 
-  assign read_bin_sync[2] = read_gray_sync[2];
-  assign read_bin_sync[1] = read_gray_sync[2] ^ read_gray_sync[1];
-  assign read_bin_sync[0] = read_gray_sync[2] ^ read_gray_sync[1] ^ read_gray_sync[0];
-  assign write_used       = write_bin_q - read_bin_sync;
+  always_comb begin
+    read_bin_sync[ADDR] = read_gray_sync[ADDR];
+    for (int i = ADDR - 1; i >= 0; i--) begin
+      read_bin_sync[i] = read_bin_sync[i+1] ^ read_gray_sync[i];
+    end
+  end
+
+  assign write_used = write_bin_q - read_bin_sync;
 
   // ------------------------------------------------------------------ read side
-  for (genvar i = 0; i < 3; i++) begin : g_write_sync
+  for (genvar i = 0; i <= ADDR; i++) begin : g_write_sync
     pcs_sync_bit u_sync (
       .clk      (read_clk),
       .rst      (read_rst),
@@ -73,7 +79,7 @@ module lane_beat_fifo #(
     );
   end
 
-  assign read_bin_next = read_bin_q + 3'd1;
+  assign read_bin_next = read_bin_q + 1'b1;
 
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
@@ -86,6 +92,6 @@ module lane_beat_fifo #(
   end
 
   assign read_valid = read_gray_q != write_gray_sync;
-  assign read_data  = entry_q[read_bin_q[1:0]];
+  assign read_data  = entry_q[read_bin_q[ADDR-1:0]];
 
 endmodule

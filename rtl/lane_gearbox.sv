@@ -43,6 +43,7 @@ module lane_gearbox
   logic [5:0]           fill_position_q;
   logic [30:0]          scrambler_q;
   logic [30:0]          prbs_q;
+  logic                 prbs_send_q;
   logic [255:0]         word_q;
   logic                 idle_sent_q;
   logic [4:0]           publish_count_q;
@@ -123,6 +124,10 @@ module lane_gearbox
   assign level_next = residue + added_bytes;
 
   // ------------------------------------------------------------------ hold register
+  // Transmit latency after the FIFO write: two synchronizer stages, the hold
+  // register (3) and the output word (4), plus one marker slot and one word
+  // of queue. The level, residue and take decisions feed the shift in the
+  // same cycle and must not be pipelined.
   assign beat_pair    = first_last ? {80'd0, second_data, first_data[LAST_BITS-1:0]} : {second_data, first_data};
   assign kept_hold    = emit_data ? {256'd0, hold_q[HOLD_BITS-1:256]} : hold_q;
   assign placed_beats = HOLD_BITS'(beat_pair) << {residue, 3'b000};
@@ -200,9 +205,13 @@ module lane_gearbox
     marker_word[STATE2_LSB +: 31]   = scrambler_q;
   end
 
+  always_ff @(posedge tx_clk) begin
+    prbs_send_q <= prbs_enable & ~tx_rst;
+  end
+
   always_comb begin
     idle_next = 1'b0;
-    if (prbs_enable) begin
+    if (prbs_send_q) begin
       word_next = prbs_step[255:0];
     end else if (marker_slot) begin
       word_next = marker_word;
@@ -216,12 +225,15 @@ module lane_gearbox
     end
   end
 
+  // Without a start the word is IDLE, so the output register needs no reset.
+  always_ff @(posedge tx_clk) begin
+    word_q <= word_next;
+  end
+
   always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
-      word_q      <= IDLE;
       idle_sent_q <= 1'b0;
     end else begin
-      word_q      <= word_next;
       idle_sent_q <= idle_next;
     end
   end

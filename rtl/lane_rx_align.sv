@@ -13,10 +13,10 @@ module lane_rx_align
   output logic [255:0] raw_word,
   output logic [30:0]  raw_tail,
 
-  output logic         word_valid,
-  output logic [255:0] word_data,
-  output logic         word_marker,
-  output logic         word_fill,
+  output logic         write_valid,
+  output logic [255:0] write_data,
+  output logic         write_marker,
+  output logic         write_fill,
 
   output logic         locked,
   output logic [1:0]   lane_id,
@@ -50,39 +50,43 @@ module lane_rx_align
   lock_state_t  state_q;
 
   logic [255:0] aligned;
+  logic [255:0] aligned_q;
+  logic         aligned_live_q;
+
   logic [25:0]  idle_differs;
   logic [25:0]  fill_differs;
   logic [25:0]  marker_differs;
   logic [15:0]  fixed_differs;
-  logic [255:0] aligned_q;
-  logic         aligned_live_q;
-  logic [25:0]  idle_differs_q;
-  logic [25:0]  fill_differs_q;
-  logic [15:0]  marker_differs_q;
 
   logic [4:0]   idle_count;
   logic [4:0]   fill_count;
   logic [4:0]   marker_count;
-  logic         checked;
-  logic         is_idle;
-  logic         is_fill;
-  logic         is_other;
+  logic [255:0] kind_word_q;
+  logic         kind_live_q;
+  logic         idle_q;
+  logic         fill_q;
+  logic         marker_q;
+  logic [2:0]   idle_count_q;
+  logic [2:0]   fill_count_q;
+  logic [1:0]   marker_count_q;
+  logic         lane_id_agree_q;
+  logic         state_agree_q;
+  logic         state_usable_q;
+
+  logic         other;
   logic         is_data;
   logic         at_slot;
   logic         marker_seen;
-  logic         lane_id_agree;
-  logic         state_agree;
-  logic         state_usable;
-  logic         marker_confirms;
   logic         marker_missed;
   logic         in_verify;
   logic         in_locked;
+  logic         marker_confirms;
   logic         marker_taken;
   logic         slot_kept;
   logic         lock_drop;
-  logic [255:0] slot_word;
+  logic         search_again;
   logic [286:0] descrambler_step;
-  logic [30:0]  marker_state;
+  logic [255:0] slot_word;
 
   logic [19:0]  remaining_q;
   logic         due_q;
@@ -91,15 +95,14 @@ module lane_rx_align
   logic [30:0]  descrambler_q;
   logic [1:0]   lane_id_q;
 
-  logic         word_valid_q;
-  logic [255:0] word_data_q;
-  logic         word_marker_q;
-  logic         word_fill_q;
   logic [2:0]   symbol_errors_q;
   logic         idle_seen_q;
   logic         lock_lost_q;
 
   // ------------------------------------------------------------------ raw words
+  // Receive latency in rx_clk after the word with a marker's last bit: the
+  // next raw word (1), its rotation (2), its kind (3), and the FIFO entry
+  // with its write pointer (4). Nothing here may add a register.
   always_ff @(posedge rx_clk) begin
     raw_q          <= lane_rx_data;
     raw_previous_q <= raw_q[255:1];
@@ -108,14 +111,14 @@ module lane_rx_align
   // Window bit i is line bit i + 1 of the previous word. Offset 255 thus
   // takes the newest word whole, and a word is rotated out in the cycle
   // that its last bit arrives.
-  assign window   = {raw_q, raw_previous_q[255:1]};
+  assign window   = {raw_q, raw_previous_q};
   assign raw_word = raw_q;
   assign raw_tail = raw_previous_q[255:225];
 
   // ------------------------------------------------------------------ marker search
   // Compare and encode share one cycle, so that the candidate offset is in
-  // place for the first word after the marker. At most one offset matches
-  // outside of corrupt data, and a wrong code is caught in Verify.
+  // place for the first word after the marker. Outside of corrupt data at
+  // most one offset matches, and a wrong code fails in Verify.
   for (genvar i = 0; i < 256; i++) begin : g_search
     assign search_hit[i] = window[i +: SEARCH_BITS] == MARKER[SEARCH_BITS-1:0];
   end
@@ -132,10 +135,28 @@ module lane_rx_align
   end
 
   // ------------------------------------------------------------------ rotate
-  assign aligned        = 256'(window >> offset_q);
-  assign idle_differs   = group_differs(aligned, IDLE);
-  assign fill_differs   = group_differs(aligned, FILL);
-  assign marker_differs = group_differs(aligned, MARKER);
+  assign aligned = 256'(window >> offset_q);
+
+  always_ff @(posedge rx_clk) begin
+    aligned_q <= aligned;
+  end
+
+  // Words rotated at the old offset are still in flight when the lane goes
+  // back to Search, so their tags are cleared on the same edge.
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst | search_again) begin
+      aligned_live_q <= 1'b0;
+      kind_live_q    <= 1'b0;
+    end else begin
+      aligned_live_q <= state_q != SEARCH;
+      kind_live_q    <= aligned_live_q;
+    end
+  end
+
+  // ------------------------------------------------------------------ word kinds
+  assign idle_differs   = group_differs(aligned_q, IDLE);
+  assign fill_differs   = group_differs(aligned_q, FILL);
+  assign marker_differs = group_differs(aligned_q, MARKER);
 
   always_comb begin
     int k;
@@ -149,51 +170,39 @@ module lane_rx_align
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    aligned_q        <= aligned;
-    idle_differs_q   <= idle_differs;
-    fill_differs_q   <= fill_differs;
-    marker_differs_q <= fixed_differs;
-  end
+  assign idle_count   = count_ones(idle_differs);
+  assign fill_count   = count_ones(fill_differs);
+  assign marker_count = count_ones({10'd0, fixed_differs});
 
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
-      aligned_live_q <= 1'b0;
-    end else begin
-      aligned_live_q <= state_q != SEARCH;
-    end
+    kind_word_q     <= aligned_q;
+    idle_q          <= idle_count <= 5'd4;
+    fill_q          <= fill_count <= 5'd4;
+    marker_q        <= marker_count <= 5'd2;
+    idle_count_q    <= idle_count[2:0];
+    fill_count_q    <= fill_count[2:0];
+    marker_count_q  <= marker_count[1:0];
+    lane_id_agree_q <= aligned_q[LANE_ID_LSB +: 10] == aligned_q[LANE_ID2_LSB +: 10];
+    state_agree_q   <= aligned_q[STATE_LSB +: 31] == aligned_q[STATE2_LSB +: 31];
+    state_usable_q  <= aligned_q[STATE_LSB +: 31] != 31'd0;
   end
-
-  // ------------------------------------------------------------------ word kinds
-  assign idle_count   = count_ones(idle_differs_q);
-  assign fill_count   = count_ones(fill_differs_q);
-  assign marker_count = count_ones({10'd0, marker_differs_q});
-
-  assign checked     = aligned_live_q & (state_q != SEARCH);
-  assign is_idle     = idle_count <= 5'd4;
-  assign is_fill     = fill_count <= 5'd4;
-  assign is_other    = ~is_idle & ~is_fill;
-  assign is_data     = is_other & ~due_q;
-  assign at_slot     = is_other & due_q;
-  assign marker_seen = at_slot & (marker_count <= 5'd2);
-
-  assign marker_state  = aligned_q[STATE_LSB +: 31];
-  assign lane_id_agree = aligned_q[LANE_ID_LSB +: 10] == aligned_q[LANE_ID2_LSB +: 10];
-  assign state_agree   = marker_state == aligned_q[STATE2_LSB +: 31];
-  assign state_usable  = state_agree & (marker_state != 31'd0);
-
-  assign marker_confirms = marker_seen & lane_id_agree & state_agree;
-  assign marker_missed   = at_slot & ~marker_seen;
-
-  assign descrambler_step = prbs31_advance(descrambler_q);
 
   // ------------------------------------------------------------------ lock
-  assign in_verify    = checked & (state_q == VERIFY);
-  assign in_locked    = checked & (state_q == LOCKED);
-  assign marker_taken = (in_locked & marker_seen) | (in_verify & marker_confirms);
-  assign slot_kept    = in_locked & marker_missed & ~missed_q;
-  assign lock_drop    = in_locked & marker_missed & missed_q;
+  assign other           = ~idle_q & ~fill_q;
+  assign is_data         = other & ~due_q;
+  assign at_slot         = other & due_q;
+  assign marker_seen     = at_slot & marker_q;
+  assign marker_missed   = at_slot & ~marker_q;
+  assign in_verify       = kind_live_q & (state_q == VERIFY);
+  assign in_locked       = kind_live_q & (state_q == LOCKED);
+  assign marker_confirms = marker_seen & lane_id_agree_q & state_agree_q;
+  assign marker_taken    = (in_locked & marker_seen) | (in_verify & marker_confirms);
+  assign slot_kept       = in_locked & marker_missed & ~missed_q;
+  assign lock_drop       = in_locked & marker_missed & missed_q;
+  assign search_again    = lock_drop | (in_verify & at_slot & ~marker_confirms);
 
+  // In Search the offset and the interval count follow the search every
+  // cycle, so that only the state waits for the match.
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       state_q     <= SEARCH;
@@ -202,14 +211,14 @@ module lane_rx_align
       due_q       <= 1'b0;
       missed_q    <= 1'b0;
     end else if (state_q == SEARCH) begin
-      missed_q <= 1'b0;
+      offset_q    <= hit_offset;
+      remaining_q <= interval_words;
+      due_q       <= 1'b0;
+      missed_q    <= 1'b0;
       if (search_found) begin
-        state_q     <= VERIFY;
-        offset_q    <= hit_offset;
-        remaining_q <= interval_words;
-        due_q       <= 1'b0;
+        state_q <= VERIFY;
       end
-    end else if (aligned_live_q) begin
+    end else if (kind_live_q) begin
       if (is_data) begin
         remaining_q <= remaining_q - 20'd1;
         due_q       <= remaining_q == 20'd1;
@@ -218,37 +227,38 @@ module lane_rx_align
         remaining_q <= interval_words;
         due_q       <= 1'b0;
       end
-      if (in_verify & at_slot) begin
-        state_q <= marker_confirms ? LOCKED : SEARCH;
-      end
       if (in_locked & marker_seen) begin
         missed_q <= 1'b0;
       end
       if (slot_kept) begin
         missed_q <= 1'b1;
       end
-      if (lock_drop) begin
+      if (search_again) begin
         state_q <= SEARCH;
+      end else if (in_verify & at_slot) begin
+        state_q <= LOCKED;
       end
     end
   end
 
   // ------------------------------------------------------------------ descrambler, lane ID and fill tag
+  assign descrambler_step = prbs31_advance(descrambler_q);
+
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       descrambler_q  <= SCRAMBLER_SEED;
       lane_id_q      <= '0;
       fill_pending_q <= 1'b0;
-    end else if (checked) begin
+    end else if (kind_live_q) begin
       if (is_data) begin
         descrambler_q <= descrambler_step[286:256];
-      end else if (marker_taken & state_usable) begin
-        descrambler_q <= marker_state;
+      end else if (marker_taken & state_agree_q & state_usable_q) begin
+        descrambler_q <= kind_word_q[STATE_LSB +: 31];
       end
       if (marker_taken) begin
-        lane_id_q <= aligned_q[LANE_ID_LSB +: 2];
+        lane_id_q <= kind_word_q[LANE_ID_LSB +: 2];
       end
-      if (is_fill) begin
+      if (fill_q) begin
         fill_pending_q <= 1'b1;
       end else if (is_data) begin
         fill_pending_q <= 1'b0;
@@ -260,54 +270,42 @@ module lane_rx_align
   // The first missed marker still takes its slot in the FIFO, flagged as a
   // marker and carrying the lane ID of the last recognised one, so that the
   // lane stays in step with the others.
+  always_comb begin
+    slot_word = kind_word_q;
+    if (~marker_q) begin
+      slot_word[LANE_ID_LSB +: 10]  = {8'd0, lane_id_q};
+      slot_word[LANE_ID2_LSB +: 10] = {8'd0, lane_id_q};
+    end
+  end
+
+  // Only a marker slot is written raw, so the expected marker position alone
+  // selects between raw and descrambled words.
+  assign write_valid  = (in_locked & is_data) | marker_taken | slot_kept;
+  assign write_data   = due_q ? slot_word : kind_word_q ^ descrambler_step[255:0];
+  assign write_marker = due_q;
+  assign write_fill   = fill_pending_q & ~due_q;
+
+  // ------------------------------------------------------------------ events
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
-      word_valid_q    <= 1'b0;
-      word_marker_q   <= 1'b0;
-      word_fill_q     <= 1'b0;
       symbol_errors_q <= '0;
       idle_seen_q     <= 1'b0;
       lock_lost_q     <= 1'b0;
     end else begin
-      word_valid_q    <= (in_locked & is_data) | marker_taken | slot_kept;
-      word_marker_q   <= checked & at_slot;
-      word_fill_q     <= fill_pending_q & is_data;
-      idle_seen_q     <= in_locked & is_idle;
-      lock_lost_q     <= lock_drop;
-      if (checked & is_idle) begin
-        symbol_errors_q <= idle_count[2:0];
-      end else if (checked & is_fill) begin
-        symbol_errors_q <= fill_count[2:0];
+      idle_seen_q <= in_locked & idle_q;
+      lock_lost_q <= lock_drop;
+      if (kind_live_q & idle_q) begin
+        symbol_errors_q <= idle_count_q;
+      end else if (kind_live_q & fill_q) begin
+        symbol_errors_q <= fill_count_q;
       end else if (marker_taken) begin
-        symbol_errors_q <= marker_count[2:0];
+        symbol_errors_q <= {1'b0, marker_count_q};
       end else begin
         symbol_errors_q <= '0;
       end
     end
   end
 
-  always_comb begin
-    slot_word = aligned_q;
-    if (~marker_seen) begin
-      slot_word[LANE_ID_LSB +: 10]  = {8'd0, lane_id_q};
-      slot_word[LANE_ID2_LSB +: 10] = {8'd0, lane_id_q};
-    end
-  end
-
-  // Only a marker slot is written raw at an expected marker position, so
-  // that position alone selects between raw and descrambled words.
-  always_ff @(posedge rx_clk) begin
-    if (due_q) begin
-      word_data_q <= slot_word;
-    end else begin
-      word_data_q <= aligned_q ^ descrambler_step[255:0];
-    end
-  end
-
-  assign word_valid    = word_valid_q;
-  assign word_data     = word_data_q;
-  assign word_marker   = word_marker_q;
-  assign word_fill     = word_fill_q;
   assign locked        = state_q == LOCKED;
   assign lane_id       = lane_id_q;
   assign symbol_errors = symbol_errors_q;

@@ -58,6 +58,7 @@ module lane_rx_fifo (
   end
 
   // ------------------------------------------------------------------ read side
+  // Two synchronizer stages and the output register: 3 core_clk.
   for (genvar i = 0; i < 3; i++) begin : g_write_sync
     pcs_sync_bit u_sync (
       .clk      (core_clk),

@@ -37,11 +37,13 @@ module lane_tx_fifo (
   localparam int FILL    = 202;
   localparam int LANE_ID = 203;
   localparam int WIDTH   = 205;
+  localparam int DEPTH   = 8;
 
   logic [WIDTH-1:0] write_beat;
   logic             write_odd_q;
   logic [1:0]       write_en;
-  logic [2:0]       used [2];
+  logic [3:0]       used [2];
+  logic [4:0]       level;
   logic [3:0]       level_q;
   logic [1:0]       read_en;
   logic [1:0]       head_valid;
@@ -64,11 +66,18 @@ module lane_tx_fifo (
     end
   end
 
+  // The striper keeps writing while the level is below its threshold, and
+  // beats already on their way land above it, so each FIFO holds eight.
+  // The level stops at 15, which the striper never lets it reach.
+  assign level = {1'b0, used[0]} + {1'b0, used[1]};
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       level_q <= '0;
+    end else if (level[4]) begin
+      level_q <= 4'd15;
     end else begin
-      level_q <= {1'b0, used[0]} + {1'b0, used[1]};
+      level_q <= level[3:0];
     end
   end
 
@@ -77,7 +86,8 @@ module lane_tx_fifo (
   // ------------------------------------------------------------------ beat FIFOs
   for (genvar i = 0; i < 2; i++) begin : g_fifo
     lane_beat_fifo #(
-      .WIDTH (WIDTH)
+      .WIDTH (WIDTH),
+      .DEPTH (DEPTH)
     ) u_fifo (
       .write_clk  (core_clk),
       .write_rst  (core_rst),

@@ -88,10 +88,10 @@ module pcs_lane (
 
   logic [255:0] raw_word;
   logic [30:0]  raw_tail;
-  logic         word_valid;
-  logic [255:0] word_data;
-  logic         word_marker;
-  logic         word_fill;
+  logic         write_valid;
+  logic [255:0] write_data;
+  logic         write_marker;
+  logic         write_fill;
   logic         locked;
   logic [1:0]   lane_id;
   logic [2:0]   symbol_errors;
@@ -236,10 +236,10 @@ module pcs_lane (
     .interval_words (interval_words_q),
     .raw_word       (raw_word),
     .raw_tail       (raw_tail),
-    .word_valid     (word_valid),
-    .word_data      (word_data),
-    .word_marker    (word_marker),
-    .word_fill      (word_fill),
+    .write_valid    (write_valid),
+    .write_data     (write_data),
+    .write_marker   (write_marker),
+    .write_fill     (write_fill),
     .locked         (locked),
     .lane_id        (lane_id),
     .symbol_errors  (symbol_errors),
@@ -271,10 +271,10 @@ module pcs_lane (
   lane_rx_fifo u_rx_fifo (
     .rx_clk           (rx_clk),
     .rx_rst           (rx_rst),
-    .write_valid      (word_valid),
-    .write_data       (word_data),
-    .write_marker     (word_marker),
-    .write_fill       (word_fill),
+    .write_valid      (write_valid),
+    .write_data       (write_data),
+    .write_marker     (write_marker),
+    .write_fill       (write_fill),
     .core_clk         (core_clk),
     .core_rst         (core_rx_rst),
     .core_word_valid  (core_rx_word_valid),
