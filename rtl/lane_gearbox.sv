@@ -189,9 +189,13 @@ module lane_gearbox
   end
 
   always_ff @(posedge tx_clk) begin
+    prbs_send_q <= prbs_enable & ~tx_rst;
+  end
+
+  always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
       prbs_q <= SCRAMBLER_SEED;
-    end else if (prbs_enable) begin
+    end else if (prbs_send_q) begin
       prbs_q <= prbs_step[286:256];
     end
   end
@@ -203,10 +207,6 @@ module lane_gearbox
     marker_word[LANE_ID2_LSB +: 10] = {8'd0, first_lane_id};
     marker_word[STATE_LSB +: 31]    = scrambler_q;
     marker_word[STATE2_LSB +: 31]   = scrambler_q;
-  end
-
-  always_ff @(posedge tx_clk) begin
-    prbs_send_q <= prbs_enable & ~tx_rst;
   end
 
   always_comb begin

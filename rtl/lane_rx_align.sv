@@ -102,7 +102,7 @@ module lane_rx_align
   // ------------------------------------------------------------------ raw words
   // Receive latency in rx_clk after the word with a marker's last bit: the
   // next raw word (1), its rotation (2), its kind (3), and the FIFO entry
-  // with its write pointer (4). Nothing here may add a register.
+  // with its write pointer (4). That is the partition's whole rx_clk budget.
   always_ff @(posedge rx_clk) begin
     raw_q          <= lane_rx_data;
     raw_previous_q <= raw_q[255:1];

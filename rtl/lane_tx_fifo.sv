@@ -68,7 +68,7 @@ module lane_tx_fifo (
 
   // The striper keeps writing while the level is below its threshold, and
   // beats already on their way land above it, so each FIFO holds eight.
-  // The level stops at 15, which the striper never lets it reach.
+  // The level stops at 15, above anything that threshold allows.
   assign level = {1'b0, used[0]} + {1'b0, used[1]};
 
   always_ff @(posedge core_clk) begin

@@ -60,6 +60,7 @@ module pcs_lane (
 
   logic         rx_rst;
   logic         tx_rst_q;
+  logic         tx_reset;
   logic         tx_in_reset_q;
   logic         rx_in_reset_q;
 
@@ -113,6 +114,8 @@ module pcs_lane (
     tx_in_reset_q <= tx_rst_q;
   end
 
+  assign tx_reset = tx_rst_q & ~test_mode;
+
   always_ff @(posedge rx_clk) begin
     rx_in_reset_q <= rx_rst;
   end
@@ -125,7 +128,7 @@ module pcs_lane (
     .PULSE_IN_RESET (1'b1)
   ) u_tx_config (
     .clk       (tx_clk),
-    .rst       (tx_rst_q),
+    .rst       (tx_reset),
     .toggle_in (cfg_toggle),
     .pulse     (tx_config_load)
   );
@@ -170,7 +173,7 @@ module pcs_lane (
 
   lane_toggle_sync u_tx_clear (
     .clk       (tx_clk),
-    .rst       (tx_rst_q),
+    .rst       (tx_reset),
     .toggle_in (clr_toggle[4]),
     .pulse     (clear[4])
   );
@@ -187,7 +190,7 @@ module pcs_lane (
     .core_beat_lane_id (core_tx_beat_lane_id),
     .core_level        (core_tx_level),
     .tx_clk            (tx_clk),
-    .tx_rst            (tx_rst_q),
+    .tx_rst            (tx_reset),
     .tx_ready          (tx_fifo_ready),
     .first_valid       (first_valid),
     .first_data        (first_data),
@@ -206,7 +209,7 @@ module pcs_lane (
 
   lane_gearbox u_gearbox (
     .tx_clk           (tx_clk),
-    .tx_rst           (tx_rst_q),
+    .tx_rst           (tx_reset),
     .start            (tx_start),
     .prbs_enable      (prbs_tx_q),
     .clear_idle_count (clear[4]),
