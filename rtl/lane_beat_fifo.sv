@@ -33,6 +33,8 @@ module lane_beat_fifo #(
   logic [ADDR:0] read_bin_sync;
 
   // ------------------------------------------------------------------ write side
+  // A write into a full FIFO is not refused. The striper's threshold on the
+  // level keeps every write clear of that.
   assign write_bin_next = write_bin_q + 1'b1;
 
   always_ff @(posedge write_clk) begin

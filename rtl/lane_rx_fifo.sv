@@ -2,9 +2,9 @@
 // lane_rx_fifo.sv : elastic FIFO of aligned words into core_clk
 // ============================================================================
 
-// Four entries are enough because the reader takes a word every core_clk
-// cycle that one is visible. An entry is read at most 3.6 ns after it is
-// written, and it is written again 4.8 ns later at the earliest.
+// The write side has no full check, because the reader takes every word in
+// the first core_clk cycle that it is visible. An entry is read at most
+// 3.6 ns after it is written and is not written again for 4.8 ns.
 module lane_rx_fifo (
   input  logic         rx_clk,
   input  logic         rx_rst,

@@ -54,6 +54,8 @@ module lane_tx_fifo (
   logic [WIDTH-1:0] second_beat;
 
   // ------------------------------------------------------------------ write side
+  // The top's band register drives the beat straight into an entry, so the
+  // write is the fourth core_clk stage of the transmit latency.
   assign write_beat  = {core_beat_lane_id, core_beat_fill, core_beat_marker, core_beat_last, core_beat_data};
   assign write_en[0] = core_beat_valid & ~write_odd_q;
   assign write_en[1] = core_beat_valid & write_odd_q;
