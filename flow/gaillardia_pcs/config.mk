@@ -1,0 +1,76 @@
+# ============================================================================
+# config.mk : gaillardia_pcs layout settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+PARTITION_VIEWS         = build/layout/pcs_lane/views
+LAYOUT_BLOCK_LEFS       = $(PARTITION_VIEWS)/pcs_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LAYOUT_BLOCK_LIBS_SS    = $(PARTITION_VIEWS)/pcs_lane_SS.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export LAYOUT_SIGNAL_LAYERS = M2-M7
+export LAYOUT_CLOCK_LAYERS  = M4-M7
+
+# ---------------------------------------------------------------- floorplan
+# The partitions stack on the east edge with 4.32 um channels, which keeps
+# their pitch (77.76 um) on the 0.192 um block grid of M4 to M7 tracks.
+export FLOORPLAN_UTILIZATION   = 52
+export FLOORPLAN_MARGIN        = 1.08
+export FLOORPLAN_SITE          = asap7sc7p5t
+export FLOORPLAN_BLOCK_GRID    = 0.192
+export FLOORPLAN_STACK_CELL    = pcs_lane
+export FLOORPLAN_MACRO_CELL    = fakeregfile_128x64
+export FLOORPLAN_CHANNEL       = 4.32
+export FLOORPLAN_PIN_CHANNEL   = 4.32
+export FLOORPLAN_PARTITION_GAP = 2.16
+
+# ---------------------------------------------------------------- pins
+export PINS_LAYERS        = M4 M6
+export PINS_LEAST_PITCH   = 0.192
+export PINS_END_CLEARANCE = 1.5
+export PINS_FACING        = lane_tx_data=lane%d_tx_data lane_rx_data=lane%d_rx_data \
+                            rx_clk=rx_clk%d rx_rst_n=rx_rst_n%d
+export PINS_EAST_MIDDLE   = tx_clk tx_rst_n
+export PINS_TX_CODEWORD   = tx_cw_data
+export PINS_RX_CODEWORD   = rx_cw_data
+export PINS_WEST_MIDDLE   = {scan_in scan_out scan_en test_mode} \
+                            {tx_cw_valid tx_cw_first tx_cw_ready rx_cw_valid rx_cw_first} \
+                            {core_clk core_rst_n} \
+                            {apb_*}
+
+# ---------------------------------------------------------------- macros
+export MACROS_TAP_CELL     = TAPCELL_ASAP7_75t_R
+export MACROS_TAP_DISTANCE = 25
+export MACROS_HALO         = 0.54
+export MACROS_TRACE_DEPTH  = 4
+
+# ---------------------------------------------------------------- power grid
+# Straps: layer, width, spacing, pitch and offset in um. M7 to M9 run over
+# the partitions; the supply pins are the M9 straps.
+export PDN_PIN_LAYER           = M9
+export PDN_STRAPS              = {M5 0.12 0.072 5.4 0.300} \
+                                 {M6 0.288 0.096 5.4 0.513} \
+                                 {M7 0.544 0.192 10.8 1.0} \
+                                 {M8 1.6 1.0 21.6 2.0} \
+                                 {M9 1.6 1.0 21.6 2.0}
+export PDN_CONNECTS            = {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}
+export PDN_PARTITION_LAYERS    = M6 M7
+export PDN_PARTITION_CUT_PITCH = 0.078
+
+# ---------------------------------------------------------------- scan
+export SCAN_ENABLE             = scan_en
+export SCAN_IN                 = scan_in
+export SCAN_OUT                = scan_out
+export SCAN_SEGMENTS           = 16
+export SCAN_PARTITION_SEGMENTS = 4
+export SCAN_DOMAINS            = core_clk apb_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+export SCAN_FLOPS              = SDF*
+export SCAN_CLOCK_GATE         = ICG*
+export SCAN_TIE_CELLS          = TIE*
+export SCAN_INVERTER           = INVx2_ASAP7_75t_R
+export SCAN_END_BUFFER         = BUFx2_ASAP7_75t_R
+export SCAN_SYNC_FIRST         = *stage1_q*
+export SCAN_STRIPE             = 4.32
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY       = 0.60
+export PLACE_PAD           = 0
+export PLACE_REPAIR_TIMING = 1

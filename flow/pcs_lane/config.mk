@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk : pcs_lane layout settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+export LAYOUT_SIGNAL_LAYERS = M2-M6
+export LAYOUT_CLOCK_LAYERS  = M4-M6
+LAYOUT_VIEWS = $(addprefix $(LAYOUT_DIR)/views/pcs_lane,.lef _SS.lib _TT.lib _FF.lib)
+
+# ---------------------------------------------------------------- floorplan
+# 264 rows give the 73.44 um tall outline that four partitions stack in.
+export FLOORPLAN_UTILIZATION = 58
+export FLOORPLAN_ROWS        = 264
+export FLOORPLAN_MARGIN      = 1.08
+export FLOORPLAN_SITE        = asap7sc7p5t
+export FLOORPLAN_BLOCK_GRID  = 0.192
+export FLOORPLAN_STACK_CELL  =
+
+# ---------------------------------------------------------------- pins
+# Groups run south to north. The transmit half of the partition lies to the
+# south and the receive half to the north, on both edges.
+export PINS_LAYERS         = M4 M6
+export PINS_LEAST_PITCH    = 0.192
+export PINS_END_CLEARANCE  = 1.5
+export PINS_WEST = {core_tx_beat_* core_tx_level} \
+                   {tx_stat_*} \
+                   {cfg_* clr_*} \
+                   {core_tx_rst core_clk lane_index scan_en test_mode scan_in scan_out core_rx_rst} \
+                   {rx_stat_* rx_in_reset} \
+                   {core_rx_*}
+export PINS_EAST = {lane_tx_data} \
+                   {tx_in_reset tx_fifo_ready tx_start tx_rst tx_clk} \
+                   {rx_clk rx_rst_n} \
+                   {lane_rx_data}
+
+# ---------------------------------------------------------------- macros
+export MACROS_TAP_CELL     = TAPCELL_ASAP7_75t_R
+export MACROS_TAP_DISTANCE = 25
+export MACROS_HALO         = 0.54
+
+# ---------------------------------------------------------------- power grid
+# Straps: layer, width, spacing, pitch and offset in um. The M6 straps are the
+# partition's supply pins, which the top joins from M7.
+export PDN_PIN_LAYER = M6
+export PDN_STRAPS    = {M5 0.12 0.072 5.4 0.300} \
+                       {M6 0.288 0.096 5.4 0.513}
+export PDN_CONNECTS  = {M1 M2} {M2 M5} {M5 M6}
+
+# ---------------------------------------------------------------- scan
+export SCAN_ENABLE       = scan_en
+export SCAN_IN           = scan_in
+export SCAN_OUT          = scan_out
+export SCAN_SEGMENTS     = 4
+export SCAN_DOMAINS      = core_clk tx_clk rx_clk
+export SCAN_FLOPS        = SDF*
+export SCAN_CLOCK_GATE   = ICG*
+export SCAN_TIE_CELLS    = TIE*
+export SCAN_INVERTER     = INVx2_ASAP7_75t_R
+export SCAN_END_BUFFER   = BUFx2_ASAP7_75t_R
+export SCAN_SYNC_FIRST   = *stage1_q*
+export SCAN_STRIPE       = 4.32
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY        = 0.66
+export PLACE_PAD            = 0
+export PLACE_REPAIR_TIMING  = 1
