@@ -1,0 +1,108 @@
+# ============================================================================
+# test_check_floorplan.py : floorplan check against good and doctored cases
+# ============================================================================
+
+import pathlib
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests" / "cases" / "floorplan"
+SCRIPT = ROOT / "scripts" / "check_floorplan.py"
+
+
+def run_check(def_text=None, config_text=None, limits_text=None, lef=None):
+    """Runs the check on the case, with any of its files replaced."""
+    with tempfile.TemporaryDirectory() as folder:
+        folder = pathlib.Path(folder)
+        files = {}
+        for name, text, original in (("lane.def", def_text, "lane.def"),
+                                     ("lane_config.mk", config_text, "lane_config.mk"),
+                                     ("lane.limits.toml", limits_text, "lane.limits.toml")):
+            path = folder / name
+            path.write_text(text if text is not None else (CASE / original).read_text())
+            files[name] = path
+        result = subprocess.run(
+            [sys.executable, str(SCRIPT), "--level", "lane", "--config", str(files["lane_config.mk"]),
+             "--def", str(files["lane.def"]), "--limits", str(files["lane.limits.toml"]),
+             "--lef", str(lef or CASE / "cells.lef")],
+            capture_output=True, text=True)
+        return result.returncode, result.stdout
+
+
+def failed_checks(output):
+    return {line.split()[0] for line in output.splitlines() if " FAIL " in f" {line} "}
+
+
+class CheckFloorplan(unittest.TestCase):
+    def setUp(self):
+        self.def_text = (CASE / "lane.def").read_text()
+        self.config_text = (CASE / "lane_config.mk").read_text()
+
+    def doctored(self, old, new):
+        self.assertIn(old, self.def_text)
+        return self.def_text.replace(old, new)
+
+    def test_case_passes(self):
+        code, output = run_check()
+        self.assertEqual(code, 0, output)
+        self.assertIn("PASS", output)
+
+    def test_pin_on_wrong_edge(self):
+        code, output = run_check(def_text=self.doctored("PLACED ( 19958 5000 )", "PLACED ( 42 9000 )"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("pin", failed_checks(output))
+
+    def test_broken_chain(self):
+        code, output = run_check(def_text=self.doctored("( u_tx.sync.stage2_q SI ) ", ""))
+        self.assertEqual(code, 1, output)
+        self.assertIn("chains", failed_checks(output))
+
+    def test_chain_ends_on_synchronizer(self):
+        code, output = run_check(def_text=self.def_text.replace("u_rx.data_q", "u_rx.sync2.stage1_q"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("ends on synchronizer stage", output)
+
+    def test_domain_order(self):
+        text = self.doctored("( PIN clk_a ) ( u_tx.data_q CLK )", "( PIN clk_a )")
+        text = text.replace("( PIN clk_b )", "( PIN clk_b ) ( u_tx.data_q CLK )")
+        code, output = run_check(def_text=text)
+        self.assertEqual(code, 1, output)
+        self.assertIn("returns to an earlier domain", output)
+
+    def test_pin_above_top_layer(self):
+        code, output = run_check(def_text=self.doctored(
+            "- scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL\n      + LAYER M6",
+            "- scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL\n      + LAYER M7"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("routing", failed_checks(output))
+
+    def test_grid_above_partition_layer(self):
+        code, output = run_check(def_text=self.doctored("NEW M5 120", "NEW M7 120"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("grid wiring on M7", output)
+
+    def test_utilization_off_target(self):
+        code, output = run_check(config_text=self.config_text.replace("UTILIZATION = 58", "UTILIZATION = 70"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("utilization", failed_checks(output))
+
+    def test_unplaced_cell(self):
+        code, output = run_check(def_text=self.doctored("scan_end_1 BUFx2_CASE + PLACED ( 8640 7560 ) N",
+                                                        "scan_end_1 BUFx2_CASE"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("placed", failed_checks(output))
+
+    def test_missing_library_cannot_check(self):
+        with tempfile.NamedTemporaryFile("w", suffix=".lef") as empty:
+            empty.write("VERSION 5.8 ;\n")
+            empty.flush()
+            code, output = run_check(lef=empty.name)
+        self.assertEqual(code, 2, output)
+        self.assertIn("cannot check", output)
+
+
+if __name__ == "__main__":
+    unittest.main()
