@@ -119,7 +119,7 @@ module gaillardia_pcs (
   logic [3:0][255:0] deskew_data;
   logic              deskew_valid;
   logic [3:0]        deskew_marker;
-  logic [3:0]        deskew_fill;
+  logic              deskew_fill;
   logic              dropped;
   logic              realign;
   logic              aligned;
@@ -225,7 +225,9 @@ module gaillardia_pcs (
   // ==========================================================================
   // Registers
   // ==========================================================================
-  pcs_regs u_regs (
+  pcs_regs #(
+    .DESKEW_DEPTH (DESKEW_DEPTH)
+  ) u_regs (
     .apb_clk               (apb_clk),
     .apb_rst               (apb_rst),
     .apb_psel              (apb_psel),

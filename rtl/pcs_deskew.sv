@@ -22,7 +22,7 @@ module pcs_deskew #(
   output logic [3:0][255:0] out_data,
   output logic              out_valid,
   output logic [3:0]        out_marker,
-  output logic [3:0]        out_fill,
+  output logic              out_fill,
 
   // deskew error counter, read in apb_clk
   input  logic              clear_toggle,
@@ -44,6 +44,7 @@ module pcs_deskew #(
   logic [3:0] has_word;
   logic [3:0] limit_hit;
   logic [3:0] full_hit;
+  logic [3:0] lane_fill;
 
   pcs_deskew_lane #(
     .DESKEW_DEPTH (DESKEW_DEPTH),
@@ -65,7 +66,7 @@ module pcs_deskew #(
     .full_hit       (full_hit[0]),
     .out_data       (out_data[0]),
     .out_marker     (out_marker[0]),
-    .out_fill       (out_fill[0])
+    .out_fill       (lane_fill[0])
   );
 
   pcs_deskew_lane #(
@@ -88,7 +89,7 @@ module pcs_deskew #(
     .full_hit       (full_hit[1]),
     .out_data       (out_data[1]),
     .out_marker     (out_marker[1]),
-    .out_fill       (out_fill[1])
+    .out_fill       (lane_fill[1])
   );
 
   pcs_deskew_lane #(
@@ -111,7 +112,7 @@ module pcs_deskew #(
     .full_hit       (full_hit[2]),
     .out_data       (out_data[2]),
     .out_marker     (out_marker[2]),
-    .out_fill       (out_fill[2])
+    .out_fill       (lane_fill[2])
   );
 
   pcs_deskew_lane #(
@@ -134,8 +135,11 @@ module pcs_deskew #(
     .full_hit       (full_hit[3]),
     .out_data       (out_data[3]),
     .out_marker     (out_marker[3]),
-    .out_fill       (out_fill[3])
+    .out_fill       (lane_fill[3])
   );
+
+  // A pair is dropped if any lane saw its fill word.
+  assign out_fill = |lane_fill;
 
   // ==========================================================================
   // Alignment
@@ -143,6 +147,7 @@ module pcs_deskew #(
   logic       any_lane_rst;
   logic       all_captured;
   logic       skew_error;
+  logic [3:0] locked_q;
   logic       lock_lost;
   logic       drop;
   logic       aligned_next;
@@ -154,10 +159,11 @@ module pcs_deskew #(
   assign capture_enable = ~aligned_q;
 
   // A skew error is a lane that reaches the guard before every marker is in,
-  // or a lane that fills its store once aligned.
-  assign skew_error   = ~any_lane_rst & (aligned_q ? |full_hit : |limit_hit);
-  assign lock_lost    = aligned_q & ~&lane_locked;
-  assign drop         = skew_error | lock_lost | realign;
+  // or a marker check of the reorder that fails. A lane that fills its store
+  // or loses lock once aligned drops the alignment without an error.
+  assign skew_error   = ~any_lane_rst & ((~aligned_q & |limit_hit) | realign);
+  assign lock_lost    = aligned_q & ~&locked_q;
+  assign drop         = skew_error | lock_lost | (aligned_q & |full_hit);
   assign aligned_next = (aligned_q | all_captured) & ~drop;
   assign align_clear  = drop | any_lane_rst;
 
@@ -166,6 +172,10 @@ module pcs_deskew #(
   // 0.74 words a cycle at the fastest rx_clk.
   assign rate_ok = ~&issue_history_q;
   assign issue   = aligned_next & (&has_word) & rate_ok;
+
+  always_ff @(posedge core_clk) begin
+    locked_q <= lane_locked;
+  end
 
   always_ff @(posedge core_clk) begin
     if (any_lane_rst) begin
@@ -201,6 +211,7 @@ module pcs_deskew #(
   logic        clear_sync;
   logic        clear_seen_q;
   logic        clear_now;
+  logic        error_q;
   logic [31:0] error_count_q;
   logic [5:0]  publish_count_q;
 
@@ -217,12 +228,14 @@ module pcs_deskew #(
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       clear_seen_q  <= 1'b0;
+      error_q       <= 1'b0;
       error_count_q <= 32'd0;
     end else begin
       clear_seen_q <= clear_sync;
+      error_q      <= skew_error;
       if (clear_now) begin
-        error_count_q <= {31'd0, skew_error};
-      end else if (skew_error & ~&error_count_q) begin
+        error_count_q <= {31'd0, error_q};
+      end else if (error_q & ~&error_count_q) begin
         error_count_q <= error_count_q + 32'd1;
       end
     end

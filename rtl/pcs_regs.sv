@@ -2,7 +2,9 @@
 // pcs_regs.sv : APB registers and their clock-domain crossings
 // ============================================================================
 
-module pcs_regs (
+module pcs_regs #(
+  parameter int DESKEW_DEPTH = 128
+) (
   input  logic              apb_clk,
   input  logic              apb_rst,
 
@@ -50,6 +52,9 @@ module pcs_regs (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4750_0100;
+
+  // An interval of 85v words must exceed twice the deskew depth.
+  localparam logic [12:0] SMALLEST_INTERVAL = 13'((2 * DESKEW_DEPTH) / 85 + 1);
 
   // ==========================================================================
   // Synchronizers
@@ -240,7 +245,7 @@ module pcs_regs (
     if (select_id | select_status | select_reset_status) begin
       refused = apb_pwrite;
     end else if (select_interval) begin
-      refused = apb_pwrite & (apb_pwdata[12:0] < 13'd4);
+      refused = apb_pwrite & (apb_pwdata[12:0] < SMALLEST_INTERVAL);
     end else if (select_lane_map) begin
       refused = apb_pwrite & ~lane_map_valid;
     end else if (select_prbs) begin
@@ -361,7 +366,7 @@ module pcs_regs (
       end else if (write_now & select_deskew) begin
         deskew_clear_toggle <= ~deskew_clear_toggle;
       end else if (write_now & select_counter) begin
-        clr_toggle[counter_lane][counter_index] <= ~clr_toggle[counter_lane][counter_index];
+        clr_toggle[counter_lane] <= clr_toggle[counter_lane] ^ 5'(5'd1 << counter_index);
       end
     end
   end

@@ -10,7 +10,7 @@ module pcs_reorder (
   input  logic [3:0][255:0] lane_data,
   input  logic              lane_valid,
   input  logic [3:0]        lane_marker,
-  input  logic [3:0]        lane_fill,
+  input  logic              lane_fill,
   input  logic              dropped,
   output logic              realign,
   output logic              aligned,
@@ -47,8 +47,13 @@ module pcs_reorder (
   end
 
   assign permutation = (|select_next[0]) & (|select_next[1]) & (|select_next[2]) & (|select_next[3]);
-  assign mismatch    = any_marker & ~(all_markers & permutation);
   assign select_load = all_markers & permutation;
+
+  // Once aligned, markers that are not read in one cycle end the alignment.
+  // Before that, the first read after the deskew aligns is the four markers,
+  // and a set of lane IDs that is not a permutation ends it. Either case
+  // counts as a deskew error. Stray words after a loss are ignored.
+  assign mismatch    = synced_q ? (any_marker & ~select_load) : (all_markers & ~permutation);
 
   always_ff @(posedge core_clk) begin
     if (rst | dropped) begin
@@ -92,7 +97,7 @@ module pcs_reorder (
   logic       pair_discard;
 
   assign word_in   = synced_q & lane_valid & ~any_marker;
-  assign word_fill = |lane_fill;
+  assign word_fill = lane_fill;
 
   always_comb begin
     if (held_q == 6'd0) begin

@@ -84,7 +84,6 @@ module pcs_striper (
   // Input stage
   // ==========================================================================
   logic         ready_q;
-  logic         discard_q;
   logic         filler_q;
   logic [3:0]   beat_count_q;
   logic         level_ok_q;
@@ -97,29 +96,13 @@ module pcs_striper (
   logic         filler_next;
   logic [3:0]   beat_count_next;
 
-  logic [799:0] in_data_q;
-  logic         in_go_q;
-  logic         in_filler_q;
-  logic [3:0]   in_index_q;
-
-  assign accept   = tx_cw_valid & ready_q;
-  assign boundary = (beat_count_q == 4'd0) & ~filler_q;
-
-  // beat source for this cycle
-  always_comb begin
-    take_encoder = 1'b0;
-    take_filler  = 1'b0;
-    if (discard_q) begin
-      take_encoder = accept & tx_cw_first;
-    end else if (filler_q) begin
-      take_filler = 1'b1;
-    end else if (boundary) begin
-      take_encoder = accept;
-      take_filler  = ready_q & ~tx_cw_valid;
-    end else begin
-      take_encoder = accept;
-    end
-  end
+  // A beat at a pair boundary starts a pair only with tx_cw_first, and is
+  // dropped without it. A boundary with ready high and no beat starts a
+  // filler pair, also before the first pair after a reset.
+  assign accept       = tx_cw_valid & ready_q;
+  assign boundary     = (beat_count_q == 4'd0) & ~filler_q;
+  assign take_encoder = accept & (~boundary | tx_cw_first);
+  assign take_filler  = filler_q | (boundary & ready_q & ~tx_cw_valid);
 
   assign beat_go         = take_encoder | take_filler;
   assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
@@ -138,59 +121,61 @@ module pcs_striper (
   always_ff @(posedge core_clk) begin
     if (rst) begin
       ready_q      <= 1'b0;
-      discard_q    <= 1'b1;
       filler_q     <= 1'b0;
       beat_count_q <= 4'd0;
     end else begin
-      discard_q    <= discard_q & ~take_encoder;
       filler_q     <= filler_next;
       beat_count_q <= beat_count_next;
-      ready_q      <= ~filler_next & (level_ok_q | (discard_q & ~take_encoder));
+      ready_q      <= ~filler_next & level_ok_q;
     end
   end
 
   assign tx_cw_ready = ready_q;
 
-  // input register
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+  // Only the beat count and ready are decided from the pins, so that the
+  // input paths stay short.
+  logic [799:0] in_data_q;
+  logic         in_go_q;
+  logic         in_filler_q;
+  logic         in_pair_start_q;
+  logic         in_last_q;
+
   always_ff @(posedge core_clk) begin
     in_data_q <= tx_cw_data;
   end
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      in_go_q     <= 1'b0;
-      in_filler_q <= 1'b0;
-      in_index_q  <= 4'd0;
+      in_go_q         <= 1'b0;
+      in_filler_q     <= 1'b0;
+      in_pair_start_q <= 1'b0;
+      in_last_q       <= 1'b0;
     end else begin
-      in_go_q     <= beat_go;
-      in_filler_q <= take_filler;
-      in_index_q  <= beat_count_q;
+      in_go_q         <= beat_go;
+      in_filler_q     <= take_filler;
+      in_pair_start_q <= beat_go & (beat_count_q == 4'd0);
+      in_last_q       <= beat_count_q == LAST_BEAT;
     end
   end
 
   // ==========================================================================
-  // Dealing and marker schedule
+  // Marker schedule
   // ==========================================================================
-  logic [15:0]       pair_count_q;
-  logic [15:0]       last_pair_q;
-  logic [7:0]        lane_map_q;
-  logic              pair_start;
-  logic              interval_start;
-  logic              last_beat;
+  // Pair 0 of an interval takes the interval and lane map held at that
+  // moment, so every interval is dealt with one map and its marker carries
+  // the IDs of that map.
+  logic [15:0] pair_count_q;
+  logic [15:0] last_pair_q;
+  logic [7:0]  lane_map_q;
+  logic        interval_start;
+  logic [7:0]  lane_map;
 
-  logic [3:0][199:0] deal_next;
-  logic [3:0][199:0] deal_data_q;
-  logic              deal_go_q;
-  logic              deal_last_q;
-  logic              deal_marker_q;
-  logic              deal_fill_q;
+  assign interval_start = in_pair_start_q & (pair_count_q == 16'd0);
+  assign lane_map       = interval_start ? lane_map_cfg_q : lane_map_q;
 
-  assign pair_start     = in_go_q & (in_index_q == 4'd0);
-  assign interval_start = pair_start & (pair_count_q == 16'd0);
-  assign last_beat      = in_index_q == LAST_BEAT;
-
-  // Interval and lane map are taken at pair 0, so every interval is dealt
-  // with one map and its marker carries the IDs of that map.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       pair_count_q <= 16'd0;
@@ -201,54 +186,36 @@ module pcs_striper (
         last_pair_q <= {interval_cfg_q - 13'd1, 3'b111};
         lane_map_q  <= lane_map_cfg_q;
       end
-      if (pair_start) begin
+      if (in_pair_start_q) begin
         pair_count_q <= (pair_count_q == last_pair_q) ? 16'd0 : pair_count_q + 16'd1;
       end
     end
   end
 
+  // ==========================================================================
+  // Dealing, lane map and band registers
+  // ==========================================================================
   // Symbol 4j+L of a beat is symbol j of logical lane L. Filler beats carry
   // zero symbols, and bits 199:120 of beat 13 are cleared.
+  logic [3:0][199:0] dealt;
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int j = 0; j < 20; j++) begin
-        if (in_filler_q | (last_beat & (j >= 12))) begin
-          deal_next[lane][10*j +: 10] = 10'd0;
+        if (in_filler_q | (in_last_q & (j >= 12))) begin
+          dealt[lane][10*j +: 10] = 10'd0;
         end else begin
-          deal_next[lane][10*j +: 10] = in_data_q[10*(4*j+lane) +: 10];
+          dealt[lane][10*j +: 10] = in_data_q[10*(4*j+lane) +: 10];
         end
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    deal_data_q <= deal_next;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      deal_go_q     <= 1'b0;
-      deal_last_q   <= 1'b0;
-      deal_marker_q <= 1'b0;
-      deal_fill_q   <= 1'b0;
-    end else begin
-      deal_go_q     <= in_go_q;
-      deal_last_q   <= last_beat;
-      deal_marker_q <= interval_start;
-      deal_fill_q   <= pair_start & in_filler_q;
-    end
-  end
-
-  // ==========================================================================
-  // Lane map and band registers
-  // ==========================================================================
-  // Physical lane p takes logical lane lane_map_q[2p+1:2p]. This mux is the
+  // Physical lane p takes logical lane lane_map[2p+1:2p]. This mux is the
   // only transmit path that crosses bands.
-  logic [2:0]   beats_written_q;
-
   always_ff @(posedge core_clk) begin
     for (int phys = 0; phys < 4; phys++) begin
-      beat_data[phys] <= deal_data_q[lane_map_q[2*phys +: 2]];
+      beat_data[phys] <= dealt[lane_map[2*phys +: 2]];
     end
   end
 
@@ -261,16 +228,18 @@ module pcs_striper (
         beat_fill[phys]    <= 1'b0;
         beat_lane_id[phys] <= 2'd0;
       end else begin
-        beat_valid[phys]   <= deal_go_q;
-        beat_last[phys]    <= deal_last_q;
-        beat_marker[phys]  <= deal_marker_q;
-        beat_fill[phys]    <= deal_fill_q;
-        beat_lane_id[phys] <= lane_map_q[2*phys +: 2];
+        beat_valid[phys]   <= in_go_q;
+        beat_last[phys]    <= in_last_q;
+        beat_marker[phys]  <= interval_start;
+        beat_fill[phys]    <= in_pair_start_q & in_filler_q;
+        beat_lane_id[phys] <= lane_map[2*phys +: 2];
       end
     end
   end
 
   // start condition for the gearboxes
+  logic [2:0] beats_written_q;
+
   always_ff @(posedge core_clk) begin
     if (rst) begin
       beats_written_q <= 3'd0;
