@@ -310,15 +310,39 @@ module pcs_regs #(
   end
 
   // ==========================================================================
-  // Configuration
+  // Configuration and counter clears
   // ==========================================================================
-  // cfg_toggle also flips every eight cycles without a write, so a domain
-  // that leaves reset takes the held configuration within 80 ns. The held
-  // values change only on the edge that flips the toggle.
-  logic       cfg_write;
-  logic [2:0] heartbeat_q;
+  // cfg_toggle flips every cycle, and the held values change only on the
+  // edges that write them, so a domain that leaves reset takes the held
+  // configuration within two cycles. In reset every toggle flips once on
+  // entry, so every domain takes the reset configuration and clears its
+  // counters, and then rests at zero. The entry is found from the reset
+  // itself, one cycle late, which also gives the toggles a value after
+  // power-up.
+  logic apb_rst_q;
+  logic reset_entry;
 
-  assign cfg_write = write_now & (select_interval | select_lane_map | select_prbs);
+  always_ff @(posedge apb_clk) begin
+    apb_rst_q <= apb_rst;
+  end
+
+  assign reset_entry = apb_rst & ~apb_rst_q;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      cfg_toggle          <= reset_entry & ~cfg_toggle;
+      clr_toggle          <= reset_entry ? ~clr_toggle : '0;
+      deskew_clear_toggle <= reset_entry & ~deskew_clear_toggle;
+    end else begin
+      cfg_toggle <= ~cfg_toggle;
+      if (write_now & select_deskew) begin
+        deskew_clear_toggle <= ~deskew_clear_toggle;
+      end
+      if (write_now & select_counter) begin
+        clr_toggle[counter_lane] <= clr_toggle[counter_lane] ^ 5'(5'd1 << counter_index);
+      end
+    end
+  end
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
@@ -326,13 +350,7 @@ module pcs_regs #(
       cfg_lane_map <= 8'he4;
       cfg_prbs_tx  <= 4'd0;
       cfg_prbs_rx  <= 4'd0;
-      cfg_toggle   <= 1'b0;
-      heartbeat_q  <= 3'd0;
     end else begin
-      heartbeat_q <= heartbeat_q + 3'd1;
-      if (cfg_write | (heartbeat_q == 3'd7)) begin
-        cfg_toggle <= ~cfg_toggle;
-      end
       if (write_now & select_interval) begin
         cfg_interval <= apb_pwdata[12:0];
       end
@@ -342,31 +360,6 @@ module pcs_regs #(
       if (write_now & select_prbs) begin
         cfg_prbs_tx <= apb_pwdata[3:0];
         cfg_prbs_rx <= apb_pwdata[7:4];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Counter clears
-  // ==========================================================================
-  // A register reset clears every counter: the toggles return to zero and
-  // flip once more after the reset, so each counter sees at least one edge.
-  logic clear_pending_q;
-
-  always_ff @(posedge apb_clk) begin
-    if (apb_rst) begin
-      clear_pending_q     <= 1'b1;
-      clr_toggle          <= '0;
-      deskew_clear_toggle <= 1'b0;
-    end else begin
-      clear_pending_q <= 1'b0;
-      if (clear_pending_q) begin
-        clr_toggle          <= ~clr_toggle;
-        deskew_clear_toggle <= ~deskew_clear_toggle;
-      end else if (write_now & select_deskew) begin
-        deskew_clear_toggle <= ~deskew_clear_toggle;
-      end else if (write_now & select_counter) begin
-        clr_toggle[counter_lane] <= clr_toggle[counter_lane] ^ 5'(5'd1 << counter_index);
       end
     end
   end

@@ -35,18 +35,17 @@ module pcs_striper (
   // --------------------------------------------------------------------------
   // Ready threshold
   // --------------------------------------------------------------------------
-  // tx_cw_ready stays high while every lane's core_tx_level is below
-  // READY_LEVEL. The level seen in core_clk lags the gearbox by the read
-  // pointer's synchronizer and one pointer step (3 tx_clk, 3.6 ns), in which
-  // the gearbox takes up to 3 x 256 / 200 = 3.84 beats, so 4 entries of the
-  // level are already gone. Beats written in the last 2 tx_clk (2.7 core_clk,
-  // 3 entries) are not yet visible to the gearbox. The queue allowed by the
-  // latency budget is 1 tx_clk beyond the marker slot, 256 bits or 1 entry.
-  // One idle cycle between pairs must not run the queue dry, which needs one
-  // more entry. READY_LEVEL = 4 + 3 + 1 = 8, and the ready loop (level
-  // register, ready register, input, dealing, band) adds its in-flight beats
-  // above it.
-  localparam logic [3:0] READY_LEVEL = 4'd8;
+  // tx_cw_ready stays high while the fullest FIFO, with the beats still on
+  // their way to it, holds fewer than READY_LEVEL entries. The level seen in
+  // core_clk trails the gearbox by the read pointer's synchronizer and one
+  // pointer step (3 tx_clk), in which the gearbox takes up to 3.84 beats, so
+  // 4 entries are already gone. Beats written in the last 3 tx_clk (4
+  // core_clk) have not reached the gearbox, so 4 more are not yet visible.
+  // The gearbox can take two beats in one cycle, and one cycle without a beat
+  // between pairs must not run it dry, which needs 3 entries in view.
+  // READY_LEVEL = 4 + 4 + 3 = 11. Each entry more adds about one beat time
+  // (0.9 ns) to the transmit latency, and each entry less lets idle words in.
+  localparam logic [3:0] READY_LEVEL = 4'd11;
 
   localparam logic [3:0] LAST_BEAT   = 4'd13;
 
@@ -55,6 +54,7 @@ module pcs_striper (
   // ==========================================================================
   logic        cfg_toggle_sync;
   logic        cfg_toggle_seen_q;
+  logic        configured_q;
   logic [12:0] interval_cfg_q;
   logic [7:0]  lane_map_cfg_q;
 
@@ -66,14 +66,18 @@ module pcs_striper (
   );
 
   // The held values are taken only after the toggle has been synchronised.
+  // The striper waits for the first take after a reset, so that pair 0
+  // uses the configuration that the registers hold.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       cfg_toggle_seen_q <= 1'b0;
+      configured_q      <= 1'b0;
       interval_cfg_q    <= 13'd512;
       lane_map_cfg_q    <= 8'he4;
     end else begin
       cfg_toggle_seen_q <= cfg_toggle_sync;
       if (cfg_toggle_sync != cfg_toggle_seen_q) begin
+        configured_q   <= 1'b1;
         interval_cfg_q <= cfg_interval;
         lane_map_cfg_q <= cfg_lane_map;
       end
@@ -86,7 +90,7 @@ module pcs_striper (
   logic         ready_q;
   logic         filler_q;
   logic [3:0]   beat_count_q;
-  logic         level_ok_q;
+  logic         level_ok;
 
   logic         accept;
   logic         boundary;
@@ -95,42 +99,6 @@ module pcs_striper (
   logic         beat_go;
   logic         filler_next;
   logic [3:0]   beat_count_next;
-
-  // A beat at a pair boundary starts a pair only with tx_cw_first, and is
-  // dropped without it. A boundary with ready high and no beat starts a
-  // filler pair, also before the first pair after a reset.
-  assign accept       = tx_cw_valid & ready_q;
-  assign boundary     = (beat_count_q == 4'd0) & ~filler_q;
-  assign take_encoder = accept & (~boundary | tx_cw_first);
-  assign take_filler  = filler_q | (boundary & ready_q & ~tx_cw_valid);
-
-  assign beat_go         = take_encoder | take_filler;
-  assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
-  assign filler_next     = take_filler & (beat_count_q != LAST_BEAT);
-
-  // level check, one register ahead of ready
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      level_ok_q <= 1'b0;
-    end else begin
-      level_ok_q <= (tx_level[0] < READY_LEVEL) & (tx_level[1] < READY_LEVEL) & (tx_level[2] < READY_LEVEL) & (tx_level[3] < READY_LEVEL);
-    end
-  end
-
-  // pair framing and ready
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      ready_q      <= 1'b0;
-      filler_q     <= 1'b0;
-      beat_count_q <= 4'd0;
-    end else begin
-      filler_q     <= filler_next;
-      beat_count_q <= beat_count_next;
-      ready_q      <= ~filler_next & level_ok_q;
-    end
-  end
-
-  assign tx_cw_ready = ready_q;
 
   // ==========================================================================
   // Input register
@@ -160,6 +128,61 @@ module pcs_striper (
       in_last_q       <= beat_count_q == LAST_BEAT;
     end
   end
+
+  // A beat at a pair boundary starts a pair only with tx_cw_first, and is
+  // dropped without it. A boundary with ready high and no beat starts a
+  // filler pair, also before the first pair after a reset.
+  assign accept       = tx_cw_valid & ready_q;
+  assign boundary     = (beat_count_q == 4'd0) & ~filler_q;
+  assign take_encoder = accept & (~boundary | tx_cw_first);
+  assign take_filler  = filler_q | (boundary & ready_q & ~tx_cw_valid);
+
+  assign beat_go         = take_encoder | take_filler;
+  assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
+  assign filler_next     = take_filler & (beat_count_q != LAST_BEAT);
+
+  // Beats on their way to the FIFOs count as written: those in the input and
+  // band registers, and the FIFO write that the level does not show yet.
+  // Every lane gets every beat, so one count serves all four.
+  logic       written_q;
+  logic [2:0] in_flight;
+  logic [3:0] level_max;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      written_q <= 1'b0;
+    end else begin
+      written_q <= beat_valid[0];
+    end
+  end
+
+  assign in_flight = 3'(in_go_q) + 3'(beat_valid[0]) + 3'(written_q);
+
+  always_comb begin
+    level_max = tx_level[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (tx_level[lane] > level_max) begin
+        level_max = tx_level[lane];
+      end
+    end
+  end
+
+  assign level_ok = ({1'b0, level_max} + {2'b00, in_flight}) < {1'b0, READY_LEVEL};
+
+  // pair framing and ready
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      ready_q      <= 1'b0;
+      filler_q     <= 1'b0;
+      beat_count_q <= 4'd0;
+    end else begin
+      filler_q     <= filler_next;
+      beat_count_q <= beat_count_next;
+      ready_q      <= ~filler_next & level_ok & configured_q;
+    end
+  end
+
+  assign tx_cw_ready = ready_q;
 
   // ==========================================================================
   // Marker schedule
