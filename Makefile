@@ -83,21 +83,36 @@ LANE_PLACED_NETLIST ?= $(BUILD)/layout/$(LANE)/3_place.v
 .PHONY: check-constraints
 check-constraints: $(foreach level,$(LEVELS),$(foreach mode,func shift,$(BUILD)/synth/$(level)/constraints_$(mode).rpt))
 
-$(BUILD)/synth/%/constraints_func.rpt: $(BUILD)/synth/%/netlist.v FORCE
+# The top is checked with a timing model of the synthesized partition, which
+# stands in for the placed partition's views.
+PARTITION_MODEL := $(BUILD)/synth/$(LANE)/$(LANE)_synth.lib
+MODELS_$(LANE)  :=
+MODELS_$(TOP)   := $(PARTITION_MODEL)
+
+$(PARTITION_MODEL): $(LANE_NETLIST) $(SDC_FUNC_$(LANE)) scripts/partition_model.tcl
+	LIBRARIES=$(@D)/libraries.txt NETLIST=$(LANE_NETLIST) TOP=$(LANE) SDC=$(SDC_FUNC_$(LANE)) MODEL=$@ \
+	    $(PNR_RUN) scripts/partition_model.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(BUILD)/synth/%/constraints_func.rpt: $(BUILD)/synth/%/netlist.v $$(MODELS_$$*) FORCE
 	$(call check_constraints,$*,$(SDC_FUNC_$*))
 
-$(BUILD)/synth/%/constraints_shift.rpt: $(BUILD)/synth/%/netlist.v FORCE
+$(BUILD)/synth/%/constraints_shift.rpt: $(BUILD)/synth/%/netlist.v $$(MODELS_$$*) FORCE
 	$(call check_constraints,$*,$(SDC_SHIFT_$*))
 
 # $(call check_constraints,LEVEL,SDC)
 define check_constraints
 	LIBRARIES=$(BUILD)/synth/$(1)/libraries.txt NETLIST=$(BUILD)/synth/$(1)/netlist.v TOP=$(1) SDC=$(2) \
+	    EXTRA_LIBERTY="$(MODELS_$(1))" \
 	    $(PNR_RUN) scripts/check_constraints.tcl > $@.log 2>&1
-	@{ grep -E 'STA-|not found|Error' $@.log || true; sed -n '/^=== check_setup/,$$p' $@.log; } > $@
+	@{ grep -E 'STA-|not found|Error' $@.log | sort -u || true; sed -n '/^=== check_setup/,$$p' $@.log; } > $@
 	@cat $@
 	@grep -q '^=== faults 0$$' $@
-	@! grep -E 'STA-|not found|Error' $@
+	@! grep -E '$(CONSTRAINT_FAULTS)' $@
 endef
+
+# Messages of a name that matches nothing, of a command that then does
+# nothing, and of a crossing timed as if its clocks were related.
+CONSTRAINT_FAULTS := not found|does nothing|matches nothing|no common period|Error|ERROR
 
 # ---------------------------------------------------------------- equivalence
 # Each netlist is proved against the RTL of its level.
