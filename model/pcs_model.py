@@ -391,7 +391,7 @@ def reorder(fifos, interval):
                     tags[ids[physical]].add(index)
         for pair in range(interval):
             start_word = pair * LANE_PAIR_BITS // WORD_BITS
-            if start_word in tags[0]:
+            if any(start_word in lane_tags for lane_tags in tags):
                 continue
             shares = [(stream >> (pair * LANE_PAIR_BITS)) & ((1 << LANE_PAIR_BITS) - 1) for stream in streams]
             pairs.append(receive_beats(undeal(shares)))

@@ -1,0 +1,1353 @@
+// ============================================================================
+// gaillardia_pcs_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module gaillardia_pcs_tb;
+
+  import pcs_tb_pkg::*;
+
+  // ------------------------------------------------------------------ clocks and resets
+  logic core_clk = 1'b0;
+  logic tx_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rx_clk0 = 1'b0;
+  logic rx_clk1 = 1'b0;
+  logic rx_clk2 = 1'b0;
+  logic rx_clk3 = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic rx_rst_n0 = 1'b0;
+  logic rx_rst_n1 = 1'b0;
+  logic rx_rst_n2 = 1'b0;
+  logic rx_rst_n3 = 1'b0;
+
+  // ------------------------------------------------------------------ ports
+  logic [799:0] tx_cw_data;
+  logic         tx_cw_valid;
+  logic         tx_cw_first;
+  logic         tx_cw_ready;
+  logic [799:0] rx_cw_data;
+  logic         rx_cw_valid;
+  logic         rx_cw_first;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [255:0] lane0_tx_data;
+  logic [255:0] lane1_tx_data;
+  logic [255:0] lane2_tx_data;
+  logic [255:0] lane3_tx_data;
+  logic [255:0] lane0_rx_data;
+  logic [255:0] lane1_rx_data;
+  logic [255:0] lane2_rx_data;
+  logic [255:0] lane3_rx_data;
+  logic [15:0]  scan_out;
+
+  gaillardia_pcs dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .tx_cw_data    (tx_cw_data),
+    .tx_cw_valid   (tx_cw_valid),
+    .tx_cw_first   (tx_cw_first),
+    .tx_cw_ready   (tx_cw_ready),
+    .rx_cw_data    (rx_cw_data),
+    .rx_cw_valid   (rx_cw_valid),
+    .rx_cw_first   (rx_cw_first),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .tx_clk        (tx_clk),
+    .tx_rst_n      (tx_rst_n),
+    .rx_clk0       (rx_clk0),
+    .rx_clk1       (rx_clk1),
+    .rx_clk2       (rx_clk2),
+    .rx_clk3       (rx_clk3),
+    .rx_rst_n0     (rx_rst_n0),
+    .rx_rst_n1     (rx_rst_n1),
+    .rx_rst_n2     (rx_rst_n2),
+    .rx_rst_n3     (rx_rst_n3),
+    .lane0_tx_data (lane0_tx_data),
+    .lane1_tx_data (lane1_tx_data),
+    .lane2_tx_data (lane2_tx_data),
+    .lane3_tx_data (lane3_tx_data),
+    .lane0_rx_data (lane0_rx_data),
+    .lane1_rx_data (lane1_rx_data),
+    .lane2_rx_data (lane2_rx_data),
+    .lane3_rx_data (lane3_rx_data),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (16'h0),
+    .scan_out      (scan_out)
+  );
+
+  pcs_tb_encoder u_encoder (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .tx_rst_n    (tx_rst_n),
+    .tx_cw_data  (tx_cw_data),
+    .tx_cw_valid (tx_cw_valid),
+    .tx_cw_first (tx_cw_first),
+    .tx_cw_ready (tx_cw_ready)
+  );
+
+  pcs_tb_apb u_apb (
+    .apb_clk     (apb_clk),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  pcs_tb_lanes u_lanes (
+    .tx_clk        (tx_clk),
+    .rx_clk0       (rx_clk0),
+    .rx_clk1       (rx_clk1),
+    .rx_clk2       (rx_clk2),
+    .rx_clk3       (rx_clk3),
+    .lane0_tx_data (lane0_tx_data),
+    .lane1_tx_data (lane1_tx_data),
+    .lane2_tx_data (lane2_tx_data),
+    .lane3_tx_data (lane3_tx_data),
+    .lane0_rx_data (lane0_rx_data),
+    .lane1_rx_data (lane1_rx_data),
+    .lane2_rx_data (lane2_rx_data),
+    .lane3_rx_data (lane3_rx_data)
+  );
+
+  pcs_tb_tx_check u_tx_check (
+    .tx_clk        (tx_clk),
+    .lane0_tx_data (lane0_tx_data),
+    .lane1_tx_data (lane1_tx_data),
+    .lane2_tx_data (lane2_tx_data),
+    .lane3_tx_data (lane3_tx_data)
+  );
+
+  pcs_tb_start_check u_start_check (
+    .tx_clk        (tx_clk),
+    .lane0_tx_data (lane0_tx_data),
+    .lane1_tx_data (lane1_tx_data),
+    .lane2_tx_data (lane2_tx_data),
+    .lane3_tx_data (lane3_tx_data)
+  );
+
+  pcs_tb_rx_check u_rx_check (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .rx_rst_n0   (rx_rst_n0),
+    .rx_rst_n1   (rx_rst_n1),
+    .rx_rst_n2   (rx_rst_n2),
+    .rx_rst_n3   (rx_rst_n3),
+    .rx_cw_data  (rx_cw_data),
+    .rx_cw_valid (rx_cw_valid),
+    .rx_cw_first (rx_cw_first)
+  );
+
+  pcs_tb_vectors u_vectors (
+    .tx_clk        (tx_clk),
+    .lane0_tx_data (lane0_tx_data),
+    .lane1_tx_data (lane1_tx_data),
+    .lane2_tx_data (lane2_tx_data),
+    .lane3_tx_data (lane3_tx_data)
+  );
+
+  // ------------------------------------------------------------------ clock generators
+  // Edges are placed from an exact running time, so that no rounding to the
+  // femtosecond accumulates into the mean frequency.
+  initial begin : core_clock
+    realtime edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time += core_period / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : tx_clock
+    realtime edge_time;
+    edge_time = 0.3;
+    #(0.3);
+    forever begin
+      edge_time += tx_period / 2.0;
+      #(edge_time - $realtime);
+      tx_clk = ~tx_clk;
+    end
+  end
+
+  realtime rx_phase [LANES] = '{0.1, 0.1, 0.1, 0.1};
+  bit      rx_stopped [LANES] = '{0, 0, 0, 0};
+  bit      level [LANES] = '{0, 0, 0, 0};
+
+  initial begin : rx_clock0
+    realtime edge_time;
+    #(0.01);
+    edge_time = rx_phase[0];
+    #(edge_time - $realtime);
+    forever begin
+      edge_time += rx_period[0] / 2.0;
+      #(edge_time - $realtime);
+      level[0] = ~level[0];
+      rx_clk0 = level[0] && !rx_stopped[0];
+      if (rx_stopped[0] && level[0])
+        u_lanes.skip_word(0);
+    end
+  end
+
+  initial begin : rx_clock1
+    realtime edge_time;
+    #(0.01);
+    edge_time = rx_phase[1];
+    #(edge_time - $realtime);
+    forever begin
+      edge_time += rx_period[1] / 2.0;
+      #(edge_time - $realtime);
+      level[1] = ~level[1];
+      rx_clk1 = level[1] && !rx_stopped[1];
+      if (rx_stopped[1] && level[1])
+        u_lanes.skip_word(1);
+    end
+  end
+
+  initial begin : rx_clock2
+    realtime edge_time;
+    #(0.01);
+    edge_time = rx_phase[2];
+    #(edge_time - $realtime);
+    forever begin
+      edge_time += rx_period[2] / 2.0;
+      #(edge_time - $realtime);
+      level[2] = ~level[2];
+      rx_clk2 = level[2] && !rx_stopped[2];
+      if (rx_stopped[2] && level[2])
+        u_lanes.skip_word(2);
+    end
+  end
+
+  initial begin : rx_clock3
+    realtime edge_time;
+    #(0.01);
+    edge_time = rx_phase[3];
+    #(edge_time - $realtime);
+    forever begin
+      edge_time += rx_period[3] / 2.0;
+      #(edge_time - $realtime);
+      level[3] = ~level[3];
+      rx_clk3 = level[3] && !rx_stopped[3];
+      if (rx_stopped[3] && level[3])
+        u_lanes.skip_word(3);
+    end
+  end
+
+  realtime apb_phase = 0.1;
+
+  initial begin : apb_clock
+    realtime edge_time;
+    #(0.01);
+    edge_time = apb_phase;
+    #(edge_time - $realtime);
+    forever begin
+      edge_time += 5.0;
+      #(edge_time - $realtime);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  longint apb_edges = 0;
+
+  always @(posedge apb_clk)
+    apb_edges++;
+
+  // Moves tx_clk and the four rx clocks together, because the lanes loop back.
+  function automatic void set_lane_ppm(real ppm);
+    tx_period = 256.0 / 212.5 / (1.0 + ppm * 1.0e-6);
+    for (int lane = 0; lane < LANES; lane++)
+      rx_period[lane] = tx_period;
+  endfunction
+
+  // ------------------------------------------------------------------ run bookkeeping
+  string   test_name;
+  string   required [$];
+  realtime watchdog_ns = 0.0;
+
+  task automatic require(string name);
+    required.push_back(name);
+  endtask
+
+  task automatic finish_run();
+    int missing = 0;
+    $display("CHECKS of run %s:", test_name);
+    foreach (check_count[name]) begin
+      string label = name;
+      while (label.len() < 22)
+        label = {label, " "};
+      $display("  %s %0d compared", label, check_count[name]);
+    end
+    foreach (required[index]) begin
+      if (!check_count.exists(required[index]) || check_count[required[index]] == 0) begin
+        fail($sformatf("check %s compared nothing", required[index]));
+        missing++;
+      end
+    end
+    $display("  pairs accepted %0d, delivered %0d, lost in windows %0d, garbage pairs %0d",
+             accepted_id.size(), u_rx_check.delivered, u_rx_check.lost, u_rx_check.garbage_pairs);
+    $display("  transmit latency worst %0.3f ns over %0d beats, receive latency worst %0.3f ns over %0d pairs",
+             tx_latency_worst, tx_latency_samples, rx_latency_worst, rx_latency_samples);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #1;
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  always @(posedge core_clk) begin
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  end
+
+  // ------------------------------------------------------------------ waiting
+  task automatic wait_ns(realtime span);
+    #(span);
+  endtask
+
+  task automatic wait_synced(int pairs, realtime limit, string what);
+    realtime deadline = $realtime + limit;
+    while (u_rx_check.synced < pairs && $realtime < deadline)
+      @(posedge core_clk);
+    compared("recovery");
+    if (u_rx_check.synced < pairs)
+      fail($sformatf("%s: %0d of %0d pairs delivered within %0.0f ns", what, u_rx_check.synced, pairs, limit));
+  endtask
+
+  task automatic wait_delivered(int pairs, realtime limit);
+    int target = u_rx_check.delivered + pairs;
+    realtime deadline = $realtime + limit;
+    while (u_rx_check.delivered < target && $realtime < deadline)
+      @(posedge core_clk);
+    compared("rx_progress");
+    if (u_rx_check.delivered < target)
+      fail($sformatf("%0d of %0d pairs delivered within %0.0f ns", pairs - (target - u_rx_check.delivered),
+                     pairs, limit));
+  endtask
+
+  // A receive unit that leaves reset delivers again with the interval that
+  // its fourth marker opens, and a far-end restart is aligned again within
+  // six intervals; half an interval covers skew and latency.
+  localparam real RX_RECOVERY = 4.5;
+  localparam real TX_RECOVERY = 6.5;
+
+  function automatic realtime interval_ns();
+    return real'(interval_words + 1) * tx_period;
+  endfunction
+
+  // ------------------------------------------------------------------ resets
+  task automatic set_rx_reset(int lane, logic level);
+    case (lane)
+      0: rx_rst_n0 = level;
+      1: rx_rst_n1 = level;
+      2: rx_rst_n2 = level;
+      default: rx_rst_n3 = level;
+    endcase
+  endtask
+
+  // The transmit stream restarts, so the checkers start a new epoch.
+  task automatic assert_tx_unit(string pin);
+    tx_epoch++;
+    tx_epoch_time = $realtime;
+    if (pin == "core")
+      core_rst_n = 1'b0;
+    else
+      tx_rst_n = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------ register helpers
+  task automatic expect_reset_status(bit [5:0] expected, string what);
+    u_apb.expect_read(REG_RESET_STATUS, {26'h0, expected}, 32'h3f, 1'b0, $sformatf("RESET_STATUS %s", what));
+  endtask
+
+  task automatic expect_status(bit [3:0] locked, bit aligned, bit check_ids);
+    bit [31:0] expected = {16'h0, 8'h0, 3'b0, aligned, locked};
+    bit [31:0] mask = 32'h1f;
+    if (check_ids) begin
+      for (int lane = 0; lane < LANES; lane++)
+        expected[8 + 2*lane +: 2] = 2'(map_field(map_new, u_lanes.source[lane]));
+      mask = 32'hff1f;
+    end
+    u_apb.expect_read(REG_STATUS, expected, mask, 1'b0, "STATUS");
+  endtask
+
+  task automatic expect_lane_id_zero(int lane);
+    u_apb.expect_read(REG_STATUS, 32'h0, 32'h3 << (8 + 2 * lane), 1'b0, $sformatf("STATUS lane ID of lane %0d in reset", lane));
+  endtask
+
+  // Reads and writes of every register of a domain that is held in reset.
+  task automatic expect_domain_refused(string domain, int lane);
+    bit [11:0] addresses [$];
+    case (domain)
+      "core": addresses.push_back(REG_DESKEW_ERRORS);
+      "tx":   for (int index = 0; index < LANES; index++) addresses.push_back(counter_address(index, CNT_TX_IDLE));
+      "rx":   for (int counter = 0; counter < 4; counter++) addresses.push_back(counter_address(lane, counter));
+      default: ;
+    endcase
+    foreach (addresses[index]) begin
+      u_apb.expect_read(addresses[index], 32'h0, 32'hffff_ffff, 1'b1, $sformatf("%s register in reset", domain));
+      u_apb.expect_write(addresses[index], 32'h0, 1'b1, $sformatf("%s register in reset", domain));
+    end
+  endtask
+
+  // First access after a reset ends: either refused with zero or answered,
+  // because the domain may still be leaving reset, but always in fixed time.
+  task automatic access_after_reset(bit [11:0] address, string what);
+    bit [31:0] data;
+    bit error;
+    u_apb.read(address, data, error);
+    compared("apb_after_reset");
+    if (error && data != '0)
+      fail($sformatf("first read of %s after reset: pslverr with data 0x%08h", what, data));
+    u_apb.expect_read(REG_ID, ID_VALUE, 32'hffff_ffff, 1'b0, "ID after a reset");
+  endtask
+
+  // After apb_rst_n rises, an access is held and completes normally by the
+  // sixth apb_clk edge.
+  task automatic access_after_apb_reset(bit [11:0] address, bit [31:0] expected, longint risen, string what);
+    bit [31:0] data;
+    bit error;
+    u_apb.reset_wait = 1;
+    u_apb.read(address, data, error);
+    u_apb.reset_wait = 0;
+    compared("apb_after_reset");
+    if (apb_edges - risen > 6)
+      fail($sformatf("read of %s completes on apb_clk edge %0d after apb_rst_n rises", what, apb_edges - risen));
+    if (error || data != expected)
+      fail($sformatf("first read of %s after the APB reset: pslverr %b, data 0x%08h, expected 0x%08h",
+                     what, error, data, expected));
+  endtask
+
+  task automatic read_counter(int lane, int counter, output bit [31:0] value);
+    bit error;
+    u_apb.read(counter_address(lane, counter), value, error);
+    compared("counter_reads");
+    if (error)
+      fail($sformatf("counter %0d of lane %0d refused", counter, lane));
+  endtask
+
+  task automatic clear_counter(int lane, int counter);
+    u_apb.expect_write(counter_address(lane, counter), 32'h0, 1'b0, "counter clear");
+  endtask
+
+  task automatic write_lane_map(bit [7:0] value);
+    u_apb.expect_write(REG_LANE_MAP, {24'h0, value}, 1'b0, "LANE_MAP");
+    map_old = map_new;
+    map_new = value;
+    map_written = u_apb.completed_at;
+  endtask
+
+  // ------------------------------------------------------------------ idle counters
+  // A read returns a count that stood at most 200 ns earlier, so each read is
+  // bounded by the idle words sampled at the pins in that window.
+  localparam realtime COUNT_WINDOW = 240.0;
+  localparam realtime COUNT_LAG = 12.0;
+
+  task automatic check_idle_counters(realtime span);
+    bit [31:0] tx_first [LANES];
+    bit [31:0] rx_first [LANES];
+    realtime tx_first_at [LANES];
+    realtime rx_first_at [LANES];
+    bit [31:0] value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_counter(lane, CNT_TX_IDLE, tx_first[lane]);
+      tx_first_at[lane] = u_apb.completed_at;
+      read_counter(lane, CNT_RX_IDLE, rx_first[lane]);
+      rx_first_at[lane] = u_apb.completed_at;
+    end
+    wait_ns(span);
+    for (int lane = 0; lane < LANES; lane++) begin
+      realtime at;
+      int low;
+      int high;
+      read_counter(lane, CNT_TX_IDLE, value);
+      at = u_apb.completed_at;
+      wait_ns(COUNT_LAG);
+      low = events_until(tx_idle_time, lane, tx_idle_total[lane], at - COUNT_WINDOW) -
+            events_until(tx_idle_time, lane, tx_idle_total[lane], tx_first_at[lane] + COUNT_LAG);
+      high = events_until(tx_idle_time, lane, tx_idle_total[lane], at + COUNT_LAG) -
+             events_until(tx_idle_time, lane, tx_idle_total[lane], tx_first_at[lane] - COUNT_WINDOW);
+      compared("idle_counters");
+      if (int'(value - tx_first[lane]) < low || int'(value - tx_first[lane]) > high)
+        fail($sformatf("TX_IDLE_WORDS of lane %0d rose by %0d, idle words sent %0d to %0d", lane,
+                       value - tx_first[lane], low, high));
+      read_counter(lane, CNT_RX_IDLE, value);
+      at = u_apb.completed_at;
+      wait_ns(COUNT_LAG);
+      low = events_until(rx_idle_time, lane, rx_idle_total[lane], at - COUNT_WINDOW) -
+            events_until(rx_idle_time, lane, rx_idle_total[lane], rx_first_at[lane] + COUNT_LAG);
+      high = events_until(rx_idle_time, lane, rx_idle_total[lane], at + COUNT_LAG) -
+             events_until(rx_idle_time, lane, rx_idle_total[lane], rx_first_at[lane] - COUNT_WINDOW);
+      compared("idle_counters");
+      if (int'(value - rx_first[lane]) < low || int'(value - rx_first[lane]) > high)
+        fail($sformatf("RX_IDLE_WORDS of lane %0d rose by %0d, idle words received %0d to %0d", lane,
+                       value - rx_first[lane], low, high));
+      $display("  idle words counted over the window on lane %0d: received %0d", lane, value - rx_first[lane]);
+    end
+  endtask
+
+  // ------------------------------------------------------------------ start of every run
+  int skew_words [LANES] = '{0, 0, 0, 0};
+  int bit_offset [LANES] = '{0, 0, 0, 0};
+
+  function automatic void random_lanes(int most_skew);
+    int order [LANES];
+    for (int lane = 0; lane < LANES; lane++)
+      order[lane] = lane;
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      int other = random_below(lane + 1);
+      int keep = order[lane];
+      order[lane] = order[other];
+      order[other] = keep;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_lanes.source[lane] = order[lane];
+      skew_words[lane] = random_below(most_skew + 1);
+      bit_offset[lane] = random_below(256);
+      u_lanes.delay[lane] = 256 * skew_words[lane] + bit_offset[lane];
+    end
+  endfunction
+
+  task automatic show_lanes();
+    for (int lane = 0; lane < LANES; lane++)
+      $display("  rx lane %0d: tx lane %0d, delay %0d words and %0d bits", lane, u_lanes.source[lane],
+               u_lanes.delay[lane] / 256, u_lanes.delay[lane] % 256);
+  endtask
+
+  task automatic start_up(int interval, bit [7:0] lane_map);
+    set_interval(interval);
+    map_old = lane_map;
+    map_new = lane_map;
+    show_lanes();
+    #(20.0 + random_time(30.0));
+    u_rx_check.checks_on = 1;
+    u_encoder.ready_checks_on = 1;
+    u_encoder.enabled = 1;
+    #(20.0 + random_time(10.0));
+    apb_rst_n = 1'b1;
+    repeat (8) @(posedge apb_clk);
+    u_apb.monitor_on = 1;
+    u_apb.expect_read(REG_ID, ID_VALUE, 32'hffff_ffff, 1'b0, "ID");
+    u_apb.expect_read(REG_INTERVAL, 32'd512, 32'h1fff, 1'b0, "MARKER_INTERVAL default");
+    u_apb.expect_read(REG_LANE_MAP, 32'he4, 32'hff, 1'b0, "LANE_MAP default");
+    if (interval != 4096) begin
+      u_apb.expect_write(REG_INTERVAL, interval / 8, 1'b0, "MARKER_INTERVAL");
+      u_apb.expect_read(REG_INTERVAL, interval / 8, 32'h1fff, 1'b0, "MARKER_INTERVAL");
+    end
+    if (lane_map != 8'he4)
+      u_apb.expect_write(REG_LANE_MAP, {24'h0, lane_map}, 1'b0, "LANE_MAP");
+
+    // A value that arrives within 200 ns of a restart may apply only from
+    // the second interval, so the configuration settles 400 ns before it.
+    wait_ns(420.0);
+    expect_reset_status(6'h3f, "with every domain held");
+    fork
+      begin #(random_time(8.0)); core_rst_n = 1'b1; end
+      begin #(random_time(8.0)); tx_rst_n = 1'b1; end
+      begin #(random_time(8.0)); rx_rst_n0 = 1'b1; end
+      begin #(random_time(8.0)); rx_rst_n1 = 1'b1; end
+      begin #(random_time(8.0)); rx_rst_n2 = 1'b1; end
+      begin #(random_time(8.0)); rx_rst_n3 = 1'b1; end
+    join
+  endtask
+
+  // Aligned and delivering: the scoreboard turns strict.
+  task automatic reach_alignment(int pairs, realtime limit);
+    wait_synced(pairs, limit, "first alignment");
+    u_rx_check.close_window();
+  endtask
+
+  // ------------------------------------------------------------------ run: workload
+  task automatic run_workload();
+    int rx_first;
+    int tx_first;
+    realtime pair_cycles;
+    realtime tx_cycles;
+    realtime rx_cycles;
+    $display("RUN workload: full-rate traffic at the default marker interval, throughput and latency,");
+    $display("  then an APB reset in mid-traffic that must cost no pair");
+    watchdog_ns = 400000.0;
+    check_latency = 1;
+    random_lanes(40);
+    start_up(4096, 8'he4);
+    reach_alignment(1, 160000.0);
+    wait_ns(250.0);
+    expect_status(4'hf, 1'b1, 1'b1);
+
+    rx_first = u_rx_check.expected;
+    tx_first = accepted_id.size();
+    while (!(u_rx_check.delivered_cycle.exists(rx_first + 1000) && accepted_id.size() > tx_first + 1000))
+      @(posedge core_clk);
+    rx_cycles = real'(u_rx_check.delivered_cycle[rx_first + 1000] - u_rx_check.delivered_cycle[rx_first]) / 1000.0;
+    tx_cycles = real'(accepted_cycle[tx_first + 1000] - accepted_cycle[tx_first]) / 1000.0;
+    pair_cycles = (rx_cycles > tx_cycles) ? rx_cycles : tx_cycles;
+    compared("throughput");
+    $display("  cycles a pair over 1000 pairs: transmit %0.4f, receive %0.4f", tx_cycles, rx_cycles);
+    $display("FIGURE pair_cycles %0.2f", pair_cycles);
+    $display("FIGURE tx_latency_ns %0.3f", tx_latency_worst);
+    $display("FIGURE rx_latency_ns %0.3f", rx_latency_worst);
+    if (tx_latency_samples == 0 || rx_latency_samples == 0)
+      fail("no latency was measured");
+
+    // APB reset with a lane map written but not yet applied
+    write_lane_map(8'h1b);
+    u_apb.expect_read(REG_LANE_MAP, 32'h1b, 32'hff, 1'b0, "LANE_MAP");
+    @(posedge apb_clk);
+    #(random_time(9.0));
+    apb_rst_n = 1'b0;
+    wait_ns(45.0 + random_time(20.0));
+    apb_rst_n = 1'b1;
+    map_old = 8'he4;
+    map_new = 8'he4;
+    access_after_apb_reset(REG_INTERVAL, 32'd512, apb_edges, "MARKER_INTERVAL");
+    u_apb.expect_read(REG_LANE_MAP, 32'he4, 32'hff, 1'b0, "LANE_MAP after the APB reset");
+    u_apb.expect_read(REG_INTERVAL, 32'd512, 32'h1fff, 1'b0, "MARKER_INTERVAL after the APB reset");
+    u_apb.expect_read(REG_PRBS, 32'h0, 32'hff, 1'b0, "PRBS_CONTROL after the APB reset");
+    wait_delivered(200, 5000.0);
+    require("tx_data_words");
+    require("tx_markers");
+    require("rx_beats");
+    require("throughput");
+    require("start_same_edge");
+    require("apb_after_reset");
+  endtask
+
+  // ------------------------------------------------------------------ run: offsets
+  task automatic run_offsets(int rounds);
+    int offsets [256];
+    $display("RUN offsets: %0d relocks with bit offsets spread over all 256 values, skew and lane swaps", rounds);
+    watchdog_ns = 40000.0 + 4000.0 * rounds;
+    check_latency = 1;
+    for (int value = 0; value < 256; value++)
+      offsets[value] = value;
+    for (int value = 255; value > 0; value--) begin
+      int other = random_below(value + 1);
+      int keep = offsets[value];
+      offsets[value] = offsets[other];
+      offsets[other] = keep;
+    end
+    random_lanes(100);
+    for (int lane = 0; lane < LANES; lane++)
+      u_lanes.delay[lane] = 256 * skew_words[lane] + offsets[lane];
+    start_up(32, 8'he4);
+    reach_alignment(2, 8000.0);
+    for (int round = 1; round < rounds; round++) begin
+      u_rx_check.open_window(1);
+      #(random_time(5.0));
+      for (int lane = 0; lane < LANES; lane++)
+        set_rx_reset(lane, 1'b0);
+      wait_ns(8.0);
+      random_lanes(100);
+      for (int lane = 0; lane < LANES; lane++)
+        u_lanes.delay[lane] = 256 * skew_words[lane] + offsets[(LANES * round + lane) % 256];
+      fork
+        begin #(random_time(6.0)); rx_rst_n0 = 1'b1; end
+        begin #(random_time(6.0)); rx_rst_n1 = 1'b1; end
+        begin #(random_time(6.0)); rx_rst_n2 = 1'b1; end
+        begin #(random_time(6.0)); rx_rst_n3 = 1'b1; end
+      join
+      wait_synced(2, RX_RECOVERY * interval_ns(), $sformatf("relock in round %0d", round));
+      u_rx_check.close_window();
+    end
+    show_lanes();
+    expect_status(4'hf, 1'b1, 1'b1);
+    wait_delivered(16, 4000.0);
+    $display("  receive latency worst %0.3f ns over %0d pairs", rx_latency_worst, rx_latency_samples);
+    require("rx_beats");
+    require("tx_data_words");
+    require("recovery");
+  endtask
+
+  // ------------------------------------------------------------------ run: core reset
+  task automatic run_reset_core();
+    $display("RUN reset_core: core_rst_n alone in mid-traffic, held with APB accesses and pulsed short,");
+    $display("  with an APB access and a codeword-port check in the first cycle after each release");
+    watchdog_ns = 60000.0;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      wait_delivered(8 + random_below(30), 4000.0);
+      u_rx_check.open_window(1);
+      #(random_time(3.0));
+      assert_tx_unit("core");
+      if (pulse == 0) begin
+        wait_ns(250.0);
+        expect_reset_status(6'h3f, "with core_rst_n held");
+        expect_domain_refused("core", 0);
+        expect_domain_refused("tx", 0);
+        expect_domain_refused("rx", 1);
+        u_apb.expect_read(REG_INTERVAL, 32'd4, 32'h1fff, 1'b0, "MARKER_INTERVAL while core is in reset");
+        @(posedge apb_clk);
+        #(random_time(9.5));
+      end else begin
+        wait_ns(6.0 + random_time(20.0));
+      end
+      core_rst_n = 1'b1;
+      access_after_reset(REG_DESKEW_ERRORS, "DESKEW_ERRORS");
+      wait_synced(4, RX_RECOVERY * interval_ns() + 100.0, "recovery after a core reset");
+      u_rx_check.close_window();
+    end
+    expect_reset_status(6'h00, "after the core resets");
+    wait_delivered(20, 2000.0);
+    require("ready_in_reset");
+    require("valid_low");
+    require("apb_after_reset");
+    require("recovery");
+    require("start_same_edge");
+  endtask
+
+  // ------------------------------------------------------------------ run: transmit reset
+  task automatic run_reset_tx();
+    $display("RUN reset_tx: tx_rst_n alone in mid-traffic with the encoder resuming in mid-pair,");
+    $display("  held with APB accesses and pulsed short, first-cycle access and ready check");
+    watchdog_ns = 60000.0;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      int discarded_before = u_encoder.discarded;
+      wait_delivered(8 + random_below(30), 4000.0);
+      while (u_encoder.beat < 3 || u_encoder.beat > 10)
+        @(posedge core_clk);
+      u_rx_check.open_window(2);
+      #(random_time(0.8));
+      assert_tx_unit("tx");
+      if (pulse == 0) begin
+        wait_ns(250.0);
+        expect_reset_status(6'h02, "with tx_rst_n held");
+        expect_domain_refused("tx", 0);
+        u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'h0, 1'b0, "DESKEW_ERRORS while tx is in reset");
+        u_apb.expect_read(counter_address(2, CNT_SYMBOL), 32'h0, 32'h0, 1'b0, "SYMBOL_ERRORS while tx is in reset");
+        @(posedge apb_clk);
+        #(random_time(9.5));
+      end else begin
+        wait_ns(6.0 + random_time(20.0));
+      end
+      tx_rst_n = 1'b1;
+      access_after_reset(counter_address(pulse, CNT_TX_IDLE), "TX_IDLE_WORDS");
+      wait_synced(4, TX_RECOVERY * interval_ns(), "recovery after a transmit reset");
+      u_rx_check.close_window();
+      compared("mid_pair_resume");
+      if (u_encoder.discarded == discarded_before)
+        fail("no beat was discarded after the transmit reset, so the encoder did not resume in mid-pair");
+    end
+    expect_reset_status(6'h00, "after the transmit resets");
+    wait_delivered(20, 2000.0);
+    require("ready_in_reset");
+    require("apb_after_reset");
+    require("recovery");
+    require("mid_pair_resume");
+    require("start_same_edge");
+  endtask
+
+  // ------------------------------------------------------------------ run: receive resets
+  task automatic run_reset_rx();
+    $display("RUN reset_rx: each rx_rst_n<n> alone in mid-traffic, held with APB accesses, then short pulses,");
+    $display("  with a first-cycle APB access and rx_cw_valid check after each release");
+    watchdog_ns = 80000.0;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_delivered(8 + random_below(20), 4000.0);
+      u_rx_check.open_window(1);
+      #(random_time(1.2));
+      set_rx_reset(lane, 1'b0);
+      wait_ns(250.0);
+      expect_reset_status(6'(1 << (2 + lane)), $sformatf("with rx_rst_n%0d held", lane));
+      expect_status(4'hf & ~(4'h1 << lane), 1'b0, 1'b0);
+      expect_lane_id_zero(lane);
+      if (lane == 2) begin
+        rx_stopped[lane] = 1;
+        $display("  rx_clk2 stopped while rx_rst_n2 is held");
+      end
+      expect_domain_refused("rx", lane);
+      u_apb.expect_read(counter_address((lane + 1) % LANES, CNT_SYMBOL), 32'h0, 32'h0, 1'b0, "another lane's counter");
+      u_apb.expect_read(counter_address(lane, CNT_TX_IDLE), 32'h0, 32'h0, 1'b0, "the lane's transmit counter");
+      rx_stopped[lane] = 0;
+      wait_ns(8.0);
+      @(posedge apb_clk);
+      #(random_time(9.5));
+      set_rx_reset(lane, 1'b1);
+      access_after_reset(counter_address(lane, CNT_LOCK_LOSSES), "LOCK_LOSSES");
+      wait_synced(4, RX_RECOVERY * interval_ns(), $sformatf("recovery after rx_rst_n%0d", lane));
+      u_rx_check.close_window();
+    end
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      int lane = random_below(LANES);
+      wait_delivered(8, 4000.0);
+      u_rx_check.open_window(1);
+      #(random_time(1.2));
+      set_rx_reset(lane, 1'b0);
+      wait_ns(5.0 + random_time(10.0));
+      set_rx_reset(lane, 1'b1);
+      wait_synced(4, RX_RECOVERY * interval_ns(), $sformatf("recovery after a pulse of rx_rst_n%0d", lane));
+      u_rx_check.close_window();
+    end
+    wait_ns(300.0);
+    expect_status(4'hf, 1'b1, 1'b1);
+    wait_delivered(20, 2000.0);
+    require("valid_low");
+    require("apb_after_reset");
+    require("recovery");
+  endtask
+
+  // ------------------------------------------------------------------ run: registers of a domain in reset
+  task automatic run_reset_held();
+    $display("RUN reset_held: every domain held in reset alone while its registers are read and written,");
+    $display("  which must complete in fixed time with pslverr and zero; register map refusals");
+    watchdog_ns = 40000.0;
+    random_lanes(10);
+    start_up(4096, 8'he4);
+    wait_ns(400.0);
+
+    u_apb.expect_read(12'h01c, 32'h0, 32'hffff_ffff, 1'b1, "an unused address");
+    u_apb.expect_read(12'h0fc, 32'h0, 32'hffff_ffff, 1'b1, "an unused address");
+    u_apb.expect_read(12'h114, 32'h0, 32'hffff_ffff, 1'b1, "an unused lane address");
+    u_apb.expect_read(12'hffc, 32'h0, 32'hffff_ffff, 1'b1, "an unused address");
+    u_apb.expect_read(12'h002, 32'h0, 32'hffff_ffff, 1'b1, "an address that is not word aligned");
+    u_apb.expect_write(12'h01c, 32'h5, 1'b1, "an unused address");
+    u_apb.expect_write(REG_ID, 32'h0, 1'b1, "ID");
+    u_apb.expect_write(REG_STATUS, 32'h0, 1'b1, "STATUS");
+    u_apb.expect_write(REG_RESET_STATUS, 32'h0, 1'b1, "RESET_STATUS");
+    u_apb.expect_read(REG_ID, ID_VALUE, 32'hffff_ffff, 1'b0, "ID after a refused write");
+    u_apb.expect_write(REG_PRBS, 32'h0, 1'b0, "PRBS_CONTROL");
+    u_apb.expect_read(REG_PRBS, 32'h0, 32'hff, 1'b0, "PRBS_CONTROL");
+    expect_reset_status(6'h00, "with every domain running");
+
+    // core, then transmit, then each receive lane
+    u_rx_check.open_window(2);
+    assert_tx_unit("core");
+    wait_ns(250.0);
+    expect_reset_status(6'h3f, "with core_rst_n held");
+    expect_domain_refused("core", 0);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_domain_refused("rx", lane);
+    expect_domain_refused("tx", 0);
+    u_apb.expect_read(REG_LANE_MAP, 32'he4, 32'hff, 1'b0, "LANE_MAP while core is in reset");
+    core_rst_n = 1'b1;
+    access_after_reset(REG_DESKEW_ERRORS, "DESKEW_ERRORS");
+    wait_ns(300.0);
+
+    assert_tx_unit("tx");
+    wait_ns(250.0);
+    expect_reset_status(6'h02, "with tx_rst_n held");
+    expect_domain_refused("tx", 0);
+    u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'h0, 1'b0, "DESKEW_ERRORS while tx is in reset");
+    tx_rst_n = 1'b1;
+    access_after_reset(counter_address(3, CNT_TX_IDLE), "TX_IDLE_WORDS");
+    wait_ns(300.0);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_rx_reset(lane, 1'b0);
+      wait_ns(250.0);
+      expect_reset_status(6'(1 << (2 + lane)), $sformatf("with rx_rst_n%0d held", lane));
+      expect_domain_refused("rx", lane);
+      u_apb.expect_read(counter_address((lane + 3) % LANES, CNT_PRBS), 32'h0, 32'h0, 1'b0, "another lane's counter");
+      set_rx_reset(lane, 1'b1);
+      access_after_reset(counter_address(lane, CNT_SYMBOL), "SYMBOL_ERRORS");
+    end
+
+    // the register block itself: outputs low, an access presented in reset is held
+    u_apb.expect_write(REG_LANE_MAP, 32'h1b, 1'b0, "LANE_MAP");
+    map_new = 8'h1b;
+    map_old = 8'he4;
+    map_written = u_apb.completed_at;
+    @(posedge apb_clk);
+    #(random_time(9.0));
+    apb_rst_n = 1'b0;
+    repeat (9) @(posedge apb_clk);
+    compared("apb_outputs_in_reset");
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
+      fail("APB outputs are not low while apb_rst_n is held");
+    begin
+      longint risen = 0;
+      longint done = 0;
+      fork
+        begin
+          bit [31:0] data;
+          bit error;
+          u_apb.reset_wait = 1;
+          u_apb.read(REG_LANE_MAP, data, error);
+          u_apb.reset_wait = 0;
+          done = apb_edges;
+          compared("apb_after_reset");
+          if (error || data != 32'he4)
+            fail($sformatf("read held over apb_rst_n: pslverr %b, LANE_MAP 0x%08h, not the reset value", error, data));
+        end
+        begin
+          wait_ns(40.0 + random_time(30.0));
+          apb_rst_n = 1'b1;
+          risen = apb_edges;
+        end
+      join
+      if (done - risen > 6)
+        fail($sformatf("the held read completes on apb_clk edge %0d after apb_rst_n rises", done - risen));
+    end
+    map_old = 8'he4;
+    map_new = 8'he4;
+    u_apb.expect_read(REG_INTERVAL, 32'd512, 32'h1fff, 1'b0, "MARKER_INTERVAL after the APB reset");
+    expect_reset_status(6'h00, "after every reset");
+    require("apb_reads");
+    require("apb_writes");
+    require("apb_timing");
+    require("apb_after_reset");
+    require("ready_in_reset");
+    require("valid_low");
+  endtask
+
+  // ------------------------------------------------------------------ run: encoder gaps
+  task automatic run_gaps();
+    int last;
+    $display("RUN gaps: random encoder gaps and pauses with tx_clk 200 ppm fast; no pair lost, filler");
+    $display("  pairs flush the last pair before each pause, idle counters agree with the lanes");
+    watchdog_ns = 60000.0;
+    set_lane_ppm(200.0);
+    u_encoder.gap_most = 20;
+    u_encoder.gap_percent = 30;
+    u_encoder.mid_gap_percent = 2;
+    random_lanes(40);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    for (int pause = 0; pause < 3; pause++) begin
+      wait_delivered(30 + random_below(40), 6000.0);
+      u_encoder.pause = 1;
+      while (!u_encoder.paused)
+        @(posedge core_clk);
+      last = accepted_id.size() - 1;
+      begin
+        realtime deadline = $realtime + 3.0 * interval_ns();
+        while (u_rx_check.expected <= last && $realtime < deadline)
+          @(posedge core_clk);
+      end
+      compared("pause_flush");
+      if (u_rx_check.expected <= last)
+        fail($sformatf("pair %0d, the last before an encoder pause, is not delivered while the encoder waits",
+                       accepted_id[last]));
+      wait_ns(300.0 + random_time(600.0));
+      u_encoder.pause = 0;
+    end
+    check_idle_counters(1500.0);
+    wait_delivered(40, 6000.0);
+    require("filler_openings");
+    require("tx_fill_words");
+    require("pause_flush");
+    require("idle_counters");
+    require("rx_beats");
+  endtask
+
+  // ------------------------------------------------------------------ run: skew
+  task automatic run_skew();
+    int widest;
+    int offset;
+    bit [31:0] value;
+    bit error;
+    $display("RUN skew: 120 words between lanes aligns and delivers, 124 words counts deskew errors and keeps");
+    $display("  rx_cw_valid low, and alignment returns once the skew is 120 words again");
+    watchdog_ns = 60000.0;
+    random_lanes(0);
+    offset = random_below(256);
+    widest = random_below(LANES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew_words[lane] = (lane == widest) ? 120 : ((lane == (widest + 1) % LANES) ? 0 : random_below(121));
+      u_lanes.delay[lane] = 256 * skew_words[lane] + offset;
+    end
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    u_apb.expect_write(REG_DESKEW_ERRORS, 32'h0, 1'b0, "DESKEW_ERRORS clear");
+    wait_delivered(3 * 32, 8000.0);
+    u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'hffff_ffff, 1'b0, "DESKEW_ERRORS at 120 words of skew");
+
+    // one word of skew beyond the tolerance, then back
+    u_rx_check.open_window(1);
+    set_rx_reset(widest, 1'b0);
+    wait_ns(20.0);
+    u_rx_check.valid_must_be_low = 1;
+    u_lanes.delay[widest] = 256 * 124 + offset;
+    set_rx_reset(widest, 1'b1);
+    show_lanes();
+    wait_ns(8.0 * interval_ns());
+    u_apb.read(REG_DESKEW_ERRORS, value, error);
+    compared("deskew_errors");
+    if (error || value < 2)
+      fail($sformatf("DESKEW_ERRORS is %0d (pslverr %b) after eight intervals at 124 words of skew", value, error));
+    expect_status(4'hf, 1'b0, 1'b0);
+    set_rx_reset(widest, 1'b0);
+    wait_ns(10.0);
+    u_rx_check.valid_must_be_low = 0;
+    u_rx_check.open_window(1);
+    u_lanes.delay[widest] = 256 * 120 + offset;
+    set_rx_reset(widest, 1'b1);
+    wait_synced(4, RX_RECOVERY * interval_ns() + 150.0, "alignment after the skew returns to 120 words");
+    u_rx_check.close_window();
+    wait_delivered(32, 4000.0);
+    expect_status(4'hf, 1'b1, 1'b1);
+    require("deskew_errors");
+    require("valid_low");
+    require("recovery");
+  endtask
+
+  // ------------------------------------------------------------------ run: start phases
+  task automatic run_start_phase();
+    int starts;
+    $display("RUN start_phase: 24 transmit restarts at random phases between core_clk and tx_clk; the four");
+    $display("  lanes must send their first marker on the same tx_clk edge");
+    watchdog_ns = 40000.0;
+    random_lanes(20);
+    start_up(32, 8'he4);
+    reach_alignment(2, 8000.0);
+    u_rx_check.open_window(2);
+    for (int restart = 0; restart < 24; restart++) begin
+      starts = u_start_check.starts;
+      #(random_time(12.0));
+      assert_tx_unit((restart % 4 == 3) ? "core" : "tx");
+      #(5.0 + random_time(25.0));
+      core_rst_n = 1'b1;
+      tx_rst_n = 1'b1;
+      while (u_start_check.starts == starts)
+        @(posedge tx_clk);
+      #(random_time(40.0));
+    end
+    u_rx_check.open_window(2);
+    wait_synced(4, TX_RECOVERY * interval_ns(), "recovery after the restarts");
+    u_rx_check.close_window();
+    wait_delivered(16, 4000.0);
+    compared("restarts", u_start_check.starts);
+    require("start_same_edge");
+    require("tx_markers");
+  endtask
+
+  // ------------------------------------------------------------------ run: rx clock offsets
+  task automatic run_ppm();
+    $display("RUN ppm: lanes at +200 ppm, then at -200 ppm in mid-traffic, without a pair lost");
+    watchdog_ns = 60000.0;
+    set_lane_ppm(200.0);
+    random_lanes(60);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    wait_delivered(200, 8000.0);
+    set_lane_ppm(-200.0);
+    $display("  lanes now at -200 ppm");
+    wait_delivered(200, 8000.0);
+    check_idle_counters(1000.0);
+    require("rx_beats");
+    require("tx_data_words");
+    require("idle_counters");
+  endtask
+
+  // ------------------------------------------------------------------ run: errors
+  task automatic run_errors();
+    int symbols [LANES];
+    int receiver_of [LANES];
+    bit [31:0] value;
+    int lane;
+    int victim;
+    word_t mask;
+    $display("RUN errors: marker and idle bit errors counted as symbol errors without losing a pair,");
+    $display("  missed markers and loss of lock, then PRBS31 with isolated line errors counted exactly");
+    watchdog_ns = 60000.0;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    for (int receiver = 0; receiver < LANES; receiver++)
+      receiver_of[u_lanes.source[receiver]] = receiver;
+    reach_alignment(4, 8000.0);
+    for (int receiver = 0; receiver < LANES; receiver++) begin
+      clear_counter(receiver, CNT_SYMBOL);
+      symbols[receiver] = 0;
+    end
+    wait_ns(300.0);
+
+    // recognised markers with one or two fixed groups in error, and a bad state copy
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+      mask = '0;
+      mask[10 * random_below(13) + random_below(10)] = 1'b1;
+      if (tx_lane % 2 == 1)
+        mask[230 + random_below(26)] = 1'b1;
+      if (tx_lane == 2)
+        mask[150 + random_below(31)] = 1'b1;
+      u_lanes.marker_error[tx_lane] = mask;
+      symbols[receiver_of[tx_lane]] += (tx_lane % 2 == 1) ? 2 : 1;
+    end
+    while (u_lanes.marker_errors_done[3] == 0)
+      @(posedge tx_clk);
+
+    // inserted idle words with up to four groups in error
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+      u_lanes.insert_word[tx_lane] = IDLE;
+      for (int group = 0; group <= tx_lane; group++) begin
+        int position = 10 * (5 * group + 1) + random_below(10);
+        u_lanes.insert_word[tx_lane][position] ^= 1'b1;
+      end
+      symbols[receiver_of[tx_lane]] += tx_lane + 1;
+    end
+    @(posedge tx_clk);
+    u_lanes.insert_request = 1;
+
+    // a fill word with two groups in error, from an encoder pause
+    u_lanes.fill_error[1] = '0;
+    u_lanes.fill_error[1][3] = 1'b1;
+    u_lanes.fill_error[1][253] = 1'b1;
+    symbols[receiver_of[1]] += 2;
+    u_encoder.pause = 1;
+    while (u_lanes.fill_errors_done[1] == 0)
+      @(posedge tx_clk);
+    wait_ns(100.0);
+    u_encoder.pause = 0;
+    wait_ns(3.0 * interval_ns());
+    for (int receiver = 0; receiver < LANES; receiver++) begin
+      read_counter(receiver, CNT_SYMBOL, value);
+      compared("symbol_errors");
+      if (value != symbols[receiver])
+        fail($sformatf("SYMBOL_ERRORS of lane %0d is %0d, %0d group errors were injected", receiver, value,
+                       symbols[receiver]));
+    end
+
+    // one missed marker keeps lock, two in a row lose it
+    victim = random_below(LANES);
+    lane = receiver_of[victim];
+    clear_counter(lane, CNT_SYMBOL);
+    clear_counter(lane, CNT_LOCK_LOSSES);
+    wait_ns(300.0);
+    u_rx_check.open_window(2);
+    mask = '0;
+    for (int group = 0; group < 3; group++)
+      mask[10 * (4 * group) + random_below(10)] = 1'b1;
+    u_lanes.marker_error[victim] = mask;
+    while (u_lanes.marker_errors_done[victim] < 2)
+      @(posedge tx_clk);
+    wait_ns(2.0 * interval_ns());
+    u_apb.expect_read(counter_address(lane, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0, "LOCK_LOSSES after one missed marker");
+    u_lanes.marker_error[victim] = mask;
+    while (u_lanes.marker_errors_done[victim] < 3)
+      @(posedge tx_clk);
+    u_lanes.marker_error[victim] = mask;
+    while (u_lanes.marker_errors_done[victim] < 4)
+      @(posedge tx_clk);
+    u_rx_check.open_window(2);
+    begin
+      realtime lost_at = $realtime;
+      wait_ns(300.0);
+      u_apb.expect_read(counter_address(lane, CNT_LOCK_LOSSES), 32'h1, 32'hffff_ffff, 1'b0, "LOCK_LOSSES after two missed markers");
+      wait_synced(4, lost_at + RX_RECOVERY * interval_ns() - $realtime, "relock after a loss of lock");
+    end
+    u_rx_check.close_window();
+    u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'h0, 32'hffff_ffff, 1'b0, "SYMBOL_ERRORS after missed markers");
+    wait_delivered(16, 4000.0);
+
+    // PRBS31 on every lane, then isolated line errors
+    // the lanes may switch as soon as the write is presented
+    u_rx_check.open_window(2);
+    prbs_tx = 4'hf;
+    prbs_written = $realtime;
+    u_apb.expect_write(REG_PRBS, 32'hff, 1'b0, "PRBS_CONTROL");
+    wait_ns(800.0);
+    for (int receiver = 0; receiver < LANES; receiver++)
+      clear_counter(receiver, CNT_PRBS);
+    wait_ns(300.0);
+    begin
+      longint failing [longint];
+      longint last_position = 0;
+      for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+        int receiver = receiver_of[tx_lane];
+        longint position = u_lanes.unread_bit(tx_lane) + 3000;
+        for (int error = 0; error <= tx_lane; error++) begin
+          position += 600 + random_below(700);
+          u_lanes.flip_bit(tx_lane, position);
+          failing[u_lanes.word_holding(receiver, position) * LANES + receiver] = 1;
+          failing[u_lanes.word_holding(receiver, position + 28) * LANES + receiver] = 1;
+          failing[u_lanes.word_holding(receiver, position + 31) * LANES + receiver] = 1;
+          if (position > last_position)
+            last_position = position;
+        end
+      end
+      for (int tx_lane = 0; tx_lane < LANES; tx_lane++)
+        while (u_lanes.unread_bit(tx_lane) < last_position + 1024)
+          @(posedge tx_clk);
+      wait_ns(300.0);
+      for (int receiver = 0; receiver < LANES; receiver++) begin
+        int words = 0;
+        foreach (failing[key])
+          if (key % LANES == receiver)
+            words++;
+        read_counter(receiver, CNT_PRBS, value);
+        compared("prbs_errors");
+        if (value != words)
+          fail($sformatf("PRBS_ERRORS of lane %0d is %0d, the injected errors fail %0d words", receiver, value, words));
+        else
+          $display("  PRBS_ERRORS of lane %0d is %0d as expected", receiver, value);
+      end
+    end
+    require("symbol_errors");
+    require("prbs_errors");
+    require("tx_prbs_words");
+    require("recovery");
+  endtask
+
+  // ------------------------------------------------------------------ run: review cases
+  task automatic run_review();
+    bit [31:0] value;
+    int target;
+    int lane_zero;
+    word_t patterns [LANES];
+    $display("RUN review: lanes against the model's vectors, an idle word with one bit error, payload words");
+    $display("  equal to IDLE, FILL and a marker, refused register values and a lane map change in mid-traffic");
+    watchdog_ns = 60000.0;
+    payload_seed = 1;
+    random_lanes(50);
+    u_vectors.enabled = 1;
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    while (!u_vectors.done)
+      @(posedge tx_clk);
+    for (int receiver = 0; receiver < LANES; receiver++)
+      if (u_lanes.source[receiver] == 0)
+        lane_zero = receiver;
+
+    // an idle word with one bit error on lane 0, plain idle words on the others
+    clear_counter(lane_zero, CNT_SYMBOL);
+    wait_ns(300.0);
+    for (int lane = 0; lane < LANES; lane++)
+      u_lanes.insert_word[lane] = IDLE;
+    begin
+      int position = random_below(256);
+      u_lanes.insert_word[0][position] ^= 1'b1;
+    end
+    @(posedge tx_clk);
+    u_lanes.insert_request = 1;
+    wait_delivered(3 * 32, 8000.0);
+    u_apb.expect_read(counter_address(lane_zero, CNT_SYMBOL), 32'h1, 32'hffff_ffff, 1'b0, "SYMBOL_ERRORS after one idle bit error");
+
+    // payload whose descrambled words equal IDLE, FILL and a marker
+    target = u_encoder.pair + 40;
+    target += (33 - target % 32) % 32;
+    patterns[0] = IDLE;
+    patterns[1] = FILL;
+    patterns[2] = marker_word(2, 31'h1234567);
+    patterns[3] = IDLE;
+    craft_pair(target, 11 * 256 - LANE_PAIR_BITS, patterns);
+    while (accepted_id.size() == 0 || accepted_id[accepted_id.size() - 1] < target)
+      @(posedge core_clk);
+    begin
+      int entry = accepted_id.size() - 1;
+      realtime deadline = $realtime + 4000.0;
+      while (accepted_id[entry] != target)
+        entry--;
+      while (u_rx_check.expected <= entry && $realtime < deadline)
+        @(posedge core_clk);
+      compared("crafted_pair");
+      if (u_rx_check.expected <= entry)
+        fail($sformatf("the crafted pair %0d is not delivered", target));
+    end
+
+    // refused register values
+    u_apb.expect_write(REG_INTERVAL, 32'd3, 1'b1, "MARKER_INTERVAL below the smallest");
+    u_apb.expect_write(REG_INTERVAL, 32'd0, 1'b1, "MARKER_INTERVAL of zero");
+    u_apb.expect_read(REG_INTERVAL, 32'd4, 32'h1fff, 1'b0, "MARKER_INTERVAL after refused writes");
+    u_apb.expect_write(REG_LANE_MAP, 32'h00, 1'b1, "LANE_MAP that is not a permutation");
+    u_apb.expect_write(REG_LANE_MAP, 32'he5, 1'b1, "LANE_MAP that is not a permutation");
+    u_apb.expect_read(REG_LANE_MAP, 32'he4, 32'hff, 1'b0, "LANE_MAP after refused writes");
+
+    // lane map change in mid-traffic, followed without loss
+    write_lane_map(8'h4e);
+    wait_delivered(4 * 32, 8000.0);
+    expect_status(4'hf, 1'b1, 1'b1);
+    u_apb.expect_read(counter_address(lane_zero, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0, "LOCK_LOSSES after the lane map change");
+    check_idle_counters(600.0);
+    require("vector_words");
+    require("crafted_pair");
+    require("lane_map_timing");
+    require("apb_writes");
+    require("rx_beats");
+  endtask
+
+  // ------------------------------------------------------------------ self-check of the reference functions
+  task automatic check_references();
+    beat_t payload [28];
+    beat_t received [56];
+    longint unsigned keep = payload_seed;
+    $readmemh("tests/cases/payload.hex", payload);
+    $readmemh("tests/cases/rx_beats.hex", received);
+    payload_seed = 1;
+    for (int index = 0; index < 28; index++) begin
+      compared("reference_vectors");
+      if (payload_beat(index / BEATS, index % BEATS) != payload[index])
+        fail($sformatf("testbench payload of pair %0d beat %0d differs from the model", index / BEATS, index % BEATS));
+    end
+    for (int index = 0; index < 56; index++) begin
+      compared("reference_vectors");
+      if (receive_beat(index / BEATS, index % BEATS) != received[index])
+        fail($sformatf("testbench receive beat %0d of pair %0d differs from the model", index % BEATS, index / BEATS));
+    end
+    payload_seed = keep;
+  endtask
+
+  // ------------------------------------------------------------------ main
+  initial begin : main
+    longint unsigned seed;
+    int rounds;
+    seed = 1;
+    rounds = 64;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      payload_seed = seed;
+    void'($value$plusargs("rounds=%d", rounds));
+    seed_random(seed);
+    for (int lane = 0; lane < LANES; lane++)
+      rx_phase[lane] = 0.05 + random_time(1.1);
+    apb_phase = 0.05 + random_time(9.0);
+    #(0.005);
+    check_references();
+    $display("RUN %s with seed %0d", test_name, seed);
+    case (test_name)
+      "workload":    run_workload();
+      "offsets":     run_offsets(rounds);
+      "reset_core":  run_reset_core();
+      "reset_tx":    run_reset_tx();
+      "reset_rx":    run_reset_rx();
+      "reset_held":  run_reset_held();
+      "gaps":        run_gaps();
+      "skew":        run_skew();
+      "start_phase": run_start_phase();
+      "ppm":         run_ppm();
+      "errors":      run_errors();
+      "review":      run_review();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    require("reference_vectors");
+    finish_run();
+  end
+
+endmodule
