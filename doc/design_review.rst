@@ -24,7 +24,7 @@ Gaillardia-PCS Interface (Interface).
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - DR-1
      - The lanes carry one pair per 14.40033 core_clk cycles. A 3-cycle
        encoder gap drains 567 bits from each lane, and tx_clk 100 ppm fast
@@ -35,8 +35,8 @@ Gaillardia-PCS Interface (Interface).
        that cannot complete a data word sends an idle word, which the
        receiver drops and which does not count in the interval (Interface
        3.3, 4.2)
-     - Testbench run with encoder gaps and tx_clk 200 ppm off nominal, in
-       which no pair is lost and the idle counts match the model
+     - ``+test=gaps +seed=7``, encoder gaps and pauses with tx_clk 200 ppm
+       fast, no pair lost and idle counters checked against the lanes
    * - DR-2
      - ``core_rst_n`` alone pulsed in mid-traffic. The FIFO write pointer
        jumps from 5 to 0, three Gray bits change at once and the tx side
@@ -47,8 +47,9 @@ Gaillardia-PCS Interface (Interface).
        reset restarts all lanes at pair 0 with a marker, and a receive reset
        holds ``rx_cw_valid`` low until the lanes align again (Spec 5.2,
        Interface 7)
-     - Testbench runs that reset each domain alone in mid-traffic and make
-       an access in the first cycle after the reset ends
+     - ``+test=reset_core +seed=3``, ``+test=reset_tx +seed=4`` and
+       ``+test=reset_rx +seed=5``, each with an access in the first cycle
+       after release, and the APB reset in ``+test=workload +seed=1``
    * - DR-3
      - The SerDes holds ``rx_rst_n2`` low while it relocks. A read of lane
        2's counter waits for rx_clk2 flops in reset, and ``apb_pready``
@@ -57,8 +58,8 @@ Gaillardia-PCS Interface (Interface).
      - Reads are served from copies held in apb_clk. An access to a register
        whose domain is in reset completes with ``apb_pslverr`` and reads
        zero, and ``RESET_STATUS`` shows each unit's reset (Interface 6.1)
-     - Testbench run that reads and writes each domain's registers while
-       that domain alone is held in reset
+     - ``+test=reset_held +seed=6``, each domain held in reset alone while
+       its registers are read and written
    * - DR-4
      - Lane 3 is 130 words late at a depth of 128. Lane 0 overwrites its
        marker's address before lane 3's marker is captured, and
@@ -68,9 +69,8 @@ Gaillardia-PCS Interface (Interface).
        a deskew error. Once aligned, the four markers are checked to be read
        in one cycle at each interval. Up to 120 words of skew are aligned and
        124 or more detected (Spec 6.4)
-     - Testbench runs at 120 words of skew, which must pass, and at 124
-       words, which must count a deskew error and recover once the skew
-       returns
+     - ``+test=skew +seed=8``, 120 words aligned, 124 words counted as
+       deskew errors, and alignment again once the skew returns to 120
    * - DR-5
      - Each partition synchronised ``tx_rst_n`` and the write pointer by
        itself. A release near a tx_clk edge starts lane 0 one cycle after
@@ -79,9 +79,9 @@ Gaillardia-PCS Interface (Interface).
      - The transmit reset is synchronised once in the top, and its release
        and the gearbox start reach the partitions over equal registered
        paths, so all gearboxes start on one tx_clk edge (Spec 5.2)
-     - Testbench assertion that the four lanes send their first marker on
-       the same tx_clk edge over random clock phases, and flat timing of the
-       start paths
+     - ``+test=start_phase +seed=9``, which asserts that the four lanes send
+       their first marker on one tx_clk edge over 24 random restarts, and
+       flat timing of the start paths
    * - DR-6
      - The transmit split had no marker slot. With the marker word and a
        separate FIFO write stage it reached 4 core_clk + 7 tx_clk = 11.99 ns
@@ -89,8 +89,8 @@ Gaillardia-PCS Interface (Interface).
      - The split counts 4 core_clk, 4 tx_clk and at most 2 tx_clk of queue
        and marker slot, and the ready threshold keeps the queue within it
        (Spec 8)
-     - Worst transmit latency of the testbench over runs with marker words,
-       held to the goal ``bench_tx_latency_ns``
+     - Worst transmit latency of ``+test=workload +seed=1`` and
+       ``+test=offsets +seed=2``, held to the goal ``bench_tx_latency_ns``
    * - DR-7
      - A FIFO of 200-bit beats stepping once a clock delivers 200 bits per
        tx_clk cycle, and the gearbox needs 256. A Gray pointer stepped by two
@@ -99,8 +99,8 @@ Gaillardia-PCS Interface (Interface).
      - Two interleaved beat FIFOs for even and odd beats, each with separate
        Gray pointers stepping at most once a clock. The gearbox takes one or
        two beats a cycle (Spec 6.1)
-     - Workload run at full rate, and the crossings check of sign-off on both
-       FIFOs
+     - ``+test=workload +seed=1`` at full rate, and the crossings check of
+       sign-off on both FIFOs
    * - DR-8
      - A marker starting at bit 200 of a raw word needs two more raw words
        before the first data word, so counting from its first word gave
@@ -109,8 +109,8 @@ Gaillardia-PCS Interface (Interface).
      - Receive latency is counted from the rx_clk edge that samples the last
        bit of the latest lane's marker, split as 4 rx_clk and 10 core_clk
        with one spare (Spec 8)
-     - Worst receive latency of the testbench over bit offsets spread across
-       all 256 values, held to the goal ``bench_rx_latency_ns``
+     - Worst receive latency of ``+test=offsets +seed=2``, with bit offsets
+       spread over all 256 values, held to the goal ``bench_rx_latency_ns``
    * - DR-9
      - The tx_clk pin between lanes 1 and 2 reaches lanes 0 and 3 60 to
        80 ps later, and the 80 ps and 100 ps skew limits let port registers
@@ -155,7 +155,7 @@ table. Each held for the plan and is fixed in the specification.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R2-1
      - One bit error in an idle word made the receiver keep it as data and
        shift the lane
@@ -164,51 +164,51 @@ table. Each held for the plan and is fixed in the specification.
        and fill with at most four of 26 groups wrong, a marker with at most
        two of its 16 fixed groups wrong (Spec 6.2). The lane model adds bit
        errors
-     - Testbench run with bit errors in idle, fill and marker words, in
-       which no pair is lost and the symbol error counts match the model
+     - ``+test=review +seed=1`` (one bit error in an idle word) and
+       ``+test=errors +seed=11`` (errors in idle, fill and marker words,
+       counted exactly without a lost pair)
    * - R2-2
      - A data word equal to the idle pattern was deleted
      - serious
      - An additive PRBS31 scrambler on data words, whose running state is
        carried twice in every marker (Interface 4.5)
-     - Testbench run whose payload puts IDLE and FILL on the line in data
-       words, which must be delivered intact
+     - ``+test=review +seed=1``, a pair whose data words equal IDLE, FILL
+       and a marker before scrambling, delivered intact
    * - R2-3
      - When the encoder paused, the end of the last pair stayed in the
        transmit gearbox, and markers advanced only with data
      - serious
      - Filler pairs, announced by a fill word on each lane and discarded by
        the reorder, are counted in the marker interval (Interface 3.4)
-     - Testbench run with encoder pauses after a pair, in which the paused
-       pair arrives within the latency goal, markers continue and no filler
-       pair reaches the receive bus
+     - ``+test=gaps +seed=7``, in which the last pair before each encoder
+       pause must be delivered while the encoder waits
    * - R2-4
      - Resets from other domains were asserted asynchronously into running
        logic
      - serious
      - Every cross-domain reset request is synchronised for assertion and
        release (Spec 5.2)
-     - Crossings check of sign-off, and the testbench runs that reset each
-       domain alone at random clock phases
+     - Crossings check of sign-off, and ``+test=reset_core +seed=3``,
+       ``+test=reset_tx +seed=4``, ``+test=reset_rx +seed=5`` and
+       ``+test=start_phase +seed=9`` at random clock phases
    * - R2-5
      - A marker interval shorter than twice the deskew depth let the deskew
        align lanes one interval apart
      - serious
      - The smallest interval is 32 pairs at a depth of 128, and the register
        refuses a smaller value (Spec 6.4, Interface 6.3)
-     - Testbench run at an interval of 32 pairs with skew at the tolerance,
-       and a write of a smaller interval that must complete with
-       ``apb_pslverr``
+     - ``+test=skew +seed=8`` at an interval of 32 pairs with 120 words of
+       skew, and ``+test=review +seed=1``, whose writes of 3 and 0 must
+       complete with ``apb_pslverr``
    * - R2-6
      - After a transmit reset in mid-pair, the encoder and the striper
        disagreed on the pair boundary
      - serious
      - The striper discards beats until ``tx_cw_first`` (Interface 3.2)
-     - Testbench run that resets the transmit unit in mid-pair while the
-       encoder resumes in mid-pair, in which the rest of that pair is
-       discarded and the next pair is delivered
+     - ``+test=reset_tx +seed=4``, transmit resets with the encoder
+       resuming in mid-pair
 
-The testbench runs in the last column are described rather than named,
-because the testbench has no named run for them yet. DR-7, DR-9, DR-10, DR-11
-and R2-4 rest in part or in full on sign-off, the floorplan check and the hold
-account, whose results are recorded with the runs.
+Testbench runs are named by their plusargs. DR-7, DR-9, DR-10, DR-11 and R2-4
+rest in part or in full on sign-off, the floorplan check and the hold account
+instead of a testbench run. The table names the test or run for each case,
+and the results stand with the runs.
