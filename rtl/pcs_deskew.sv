@@ -39,6 +39,7 @@ module pcs_deskew #(
   logic       align_clear;
   logic       capture_enable;
   logic       issue;
+  logic       settled_q;
   logic [3:0] captured;
   logic [3:0] capture_now;
   logic [3:0] has_word;
@@ -156,13 +157,14 @@ module pcs_deskew #(
 
   assign any_lane_rst   = |lane_rst;
   assign all_captured   = &(captured | capture_now);
-  assign capture_enable = ~aligned_q;
+  assign capture_enable = ~aligned_q & settled_q;
 
   // A skew error is a lane that reaches the guard before every marker is in,
-  // or a marker check of the reorder that fails. A lane that fills its store
-  // or loses lock once aligned drops the alignment without an error.
+  // or a marker check of the reorder that fails. A lane that is not locked,
+  // or that fills its store once aligned, drops the alignment without an
+  // error.
   assign skew_error   = ~any_lane_rst & ((~aligned_q & |limit_hit) | realign);
-  assign lock_lost    = aligned_q & ~&locked_q;
+  assign lock_lost    = ~&locked_q;
   assign drop         = skew_error | lock_lost | (aligned_q & |full_hit);
   assign aligned_next = (aligned_q | all_captured) & ~drop;
   assign align_clear  = drop | any_lane_rst;
@@ -171,10 +173,33 @@ module pcs_deskew #(
   // words with this rate and needs no backpressure, and the lanes deliver
   // 0.74 words a cycle at the fastest rx_clk.
   assign rate_ok = ~&issue_history_q;
-  assign issue   = aligned_next & (&has_word) & rate_ok;
+
+  // A read waits for a word in every lane. The first is the four markers,
+  // one cycle after the last of them is captured, which keeps the capture
+  // off the lockstep decision.
+  assign issue = rate_ok & ~drop & aligned_q & (&has_word);
 
   always_ff @(posedge core_clk) begin
     locked_q <= lane_locked;
+  end
+
+  // Markers are captured once all four lanes have been locked for twice the
+  // depth in cycles, more than the guard in words. A set of markers that
+  // was under way when the last lane locked has then passed, so a lane
+  // whose marker came before the lock never makes the others reach the
+  // guard.
+  localparam int SETTLE_BITS = $clog2(DESKEW_DEPTH) + 2;
+
+  logic [SETTLE_BITS-1:0] settle_count_q;
+
+  always_ff @(posedge core_clk) begin
+    if (any_lane_rst | lock_lost) begin
+      settle_count_q <= '0;
+      settled_q      <= 1'b0;
+    end else if (~settled_q) begin
+      settle_count_q <= settle_count_q + 1'b1;
+      settled_q      <= settle_count_q == SETTLE_BITS'(2 * DESKEW_DEPTH - 1);
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -212,7 +237,13 @@ module pcs_deskew #(
   logic        clear_seen_q;
   logic        clear_now;
   logic        error_q;
-  logic [31:0] error_count_q;
+  logic        count_up;
+  logic        carry;
+  logic [15:0] count_low_q;
+  logic [15:0] count_high_q;
+  logic        low_full_q;
+  logic        high_full_q;
+  logic [31:0] error_count;
   logic [5:0]  publish_count_q;
 
   pcs_sync_bit u_clear_sync (
@@ -222,21 +253,39 @@ module pcs_deskew #(
     .data_out (clear_sync)
   );
 
-  assign clear_now = clear_sync != clear_seen_q;
+  assign clear_now   = clear_sync != clear_seen_q;
+  assign count_up    = error_q & ~(low_full_q & high_full_q);
+  assign carry       = count_up & low_full_q;
+  assign error_count = {count_high_q, count_low_q};
 
-  // An error in the cycle of the clear counts after it.
+  // The counter runs as two halves whose all-ones flags are kept in
+  // registers, so the carry into the upper half waits on no adder. An error
+  // in the cycle of the clear counts after it.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      clear_seen_q  <= 1'b0;
-      error_q       <= 1'b0;
-      error_count_q <= 32'd0;
+      clear_seen_q <= 1'b0;
+      error_q      <= 1'b0;
+      count_low_q  <= 16'd0;
+      count_high_q <= 16'd0;
+      low_full_q   <= 1'b0;
+      high_full_q  <= 1'b0;
     end else begin
       clear_seen_q <= clear_sync;
       error_q      <= skew_error;
       if (clear_now) begin
-        error_count_q <= {31'd0, error_q};
-      end else if (error_q & ~&error_count_q) begin
-        error_count_q <= error_count_q + 32'd1;
+        count_low_q  <= {15'd0, error_q};
+        count_high_q <= 16'd0;
+        low_full_q   <= 1'b0;
+        high_full_q  <= 1'b0;
+      end else begin
+        if (count_up) begin
+          count_low_q <= count_low_q + 16'd1;
+          low_full_q  <= count_low_q == 16'hfffe;
+        end
+        if (carry) begin
+          count_high_q <= count_high_q + 16'd1;
+          high_full_q  <= count_high_q == 16'hfffe;
+        end
       end
     end
   end
@@ -252,7 +301,7 @@ module pcs_deskew #(
       publish_count_q <= publish_count_q + 6'd1;
       if (publish_count_q == 6'd63) begin
         stat_toggle <= ~stat_toggle;
-        stat_errors <= error_count_q;
+        stat_errors <= error_count;
       end
     end
   end

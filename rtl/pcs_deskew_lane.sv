@@ -41,6 +41,7 @@ module pcs_deskew_lane #(
   // ==========================================================================
   logic [255:0]          write_data_q;
   logic                  write_valid_q;
+  logic                  count_write_q;
   logic                  write_marker_q;
   logic [ADDR_BITS-1:0]  write_address_q;
   logic                  ram_write_q;
@@ -51,7 +52,9 @@ module pcs_deskew_lane #(
   end
 
   // Each macro input pin loads like ten gates, so the macros have their own
-  // copies of the enable and address registers.
+  // copies of the enable and address registers. The unread count has its
+  // own copy of the write flag as well, because it sits on the lockstep
+  // decision.
   always_ff @(posedge core_clk) begin
     if (lane_rst) begin
       ram_write_q         <= 1'b0;
@@ -65,10 +68,12 @@ module pcs_deskew_lane #(
   always_ff @(posedge core_clk) begin
     if (lane_rst) begin
       write_valid_q   <= 1'b0;
+      count_write_q   <= 1'b0;
       write_marker_q  <= 1'b0;
       write_address_q <= '0;
     end else begin
       write_valid_q   <= word_valid;
+      count_write_q   <= word_valid;
       write_marker_q  <= word_marker;
       write_address_q <= write_address_q + ADDR_BITS'(write_valid_q);
     end
@@ -134,11 +139,11 @@ module pcs_deskew_lane #(
   // ==========================================================================
   logic                  captured_q;
   logic [COUNT_BITS-1:0] unread_q;
+  logic                  unread_any_q;
   logic                  limit_q;
   logic                  full_q;
   logic [COUNT_BITS-1:0] unread_written;
   logic [ADDR_BITS-1:0]  read_pointer_q;
-  logic [ADDR_BITS-1:0]  next_address;
   logic                  next_is_marker;
 
   logic                  read_enable_q;
@@ -149,14 +154,13 @@ module pcs_deskew_lane #(
   assign capture_now    = capture_enable & ~captured_q & write_valid_q & write_marker_q;
   assign captured       = captured_q;
   assign unread_written = unread_q + COUNT_BITS'(write_valid_q);
-  assign has_word       = capture_now | (captured_q & ((unread_q != '0) | write_valid_q));
+  assign has_word       = unread_any_q | count_write_q;
   assign limit_hit      = limit_q;
   assign full_hit       = full_q;
-  assign next_address   = capture_now ? write_address_q : read_pointer_q;
 
   // The next word to read is a marker if it is being written now as one, or
   // if its address is the kept one.
-  assign next_is_marker = capture_now | (write_valid_q & write_marker_q & (read_pointer_q == write_address_q)) | (marker_pending_q & (read_pointer_q == marker_address_q));
+  assign next_is_marker = (write_valid_q & write_marker_q & (read_pointer_q == write_address_q)) | (marker_pending_q & (read_pointer_q == marker_address_q));
   assign marker_read    = issue & next_is_marker;
 
   // The read of a word is issued no earlier than the edge that writes it, so
@@ -167,34 +171,41 @@ module pcs_deskew_lane #(
     if (lane_rst | align_clear) begin
       captured_q     <= 1'b0;
       unread_q       <= '0;
+      unread_any_q   <= 1'b0;
       limit_q        <= 1'b0;
       full_q         <= 1'b0;
       read_pointer_q <= '0;
-      read_enable_q      <= 1'b0;
-      read_marker_q      <= 1'b0;
-      ram_read_q         <= 1'b0;
-      ram_read_address_q <= '0;
+      read_enable_q  <= 1'b0;
+      ram_read_q     <= 1'b0;
     end else begin
       captured_q    <= captured_q | capture_now;
       read_enable_q <= issue;
       ram_read_q    <= issue;
-      read_marker_q <= marker_read;
       limit_q       <= captured_q & (unread_written > LIMIT);
       full_q        <= captured_q & (unread_written >= FULL);
       if (capture_now) begin
-        unread_q <= {{(COUNT_BITS - 1){1'b0}}, ~issue};
-      end else if (captured_q & write_valid_q & ~issue) begin
-        unread_q <= unread_q + 1'b1;
-      end else if (captured_q & ~write_valid_q & issue) begin
-        unread_q <= unread_q - 1'b1;
+        unread_q     <= COUNT_BITS'(1);
+        unread_any_q <= 1'b1;
+      end else if (captured_q & count_write_q & ~issue) begin
+        unread_q     <= unread_q + 1'b1;
+        unread_any_q <= 1'b1;
+      end else if (captured_q & ~count_write_q & issue) begin
+        unread_q     <= unread_q - 1'b1;
+        unread_any_q <= unread_q[COUNT_BITS-1:1] != '0;
       end
       if (issue) begin
-        ram_read_address_q <= next_address;
-        read_pointer_q     <= next_address + 1'b1;
+        read_pointer_q <= read_pointer_q + 1'b1;
       end else if (capture_now) begin
         read_pointer_q <= write_address_q;
       end
     end
+  end
+
+  // The read address and the marker flag follow the next word every cycle
+  // and count only with a read, which keeps the read decision's load small.
+  always_ff @(posedge core_clk) begin
+    ram_read_address_q <= read_pointer_q;
+    read_marker_q      <= next_is_marker;
   end
 
   // ==========================================================================
@@ -241,9 +252,7 @@ module pcs_deskew_lane #(
   logic [ADDR_BITS-5:0] read_row_q;
 
   always_ff @(posedge core_clk) begin
-    if (issue) begin
-      fill_read_address_q <= next_address;
-    end
+    fill_read_address_q <= read_pointer_q;
   end
 
   always_ff @(posedge core_clk) begin

@@ -71,8 +71,9 @@ module pcs_reorder (
   // Gearbox control
   // ==========================================================================
   // Runs one cycle ahead of the data, on the word in the deskew output
-  // register. held_q counts the bytes kept in the two slots, so slot 0 holds
-  // them from byte (-held_q) mod 32.
+  // register, which each lane appends to its slots at the next edge. held_q
+  // counts the bytes kept once the current beat has gone, from byte
+  // (-held_q) mod 32 of the oldest slot.
   logic [5:0] held_q;
   logic [3:0] beat_index_q;
   logic       discard_q;
@@ -87,9 +88,9 @@ module pcs_reorder (
   logic [6:0] available;
   logic       emit;
   logic       consumed;
+  logic [6:0] held_after;
   logic [5:0] held_next;
-  logic       first_from_slot;
-  logic       second_from_slot;
+  logic [2:0] append;
   logic       slot0_load;
   logic       slot0_from_slot1;
   logic       slot1_load;
@@ -114,17 +115,21 @@ module pcs_reorder (
   assign available = {1'b0, held_q} + {1'b0, word_in, 5'd0};
   assign emit      = available >= {2'd0, need};
   assign consumed  = emit & (slots_used != 2'd0) & ({1'b0, offset} + {1'b0, need} >= 6'd32);
-  assign held_next = 6'(available - (emit ? {2'd0, need} : 7'd0));
+  assign held_after = available - (emit ? {2'd0, need} : 7'd0);
+  assign held_next  = held_after[5:0];
 
-  assign first_from_slot  = slots_used != 2'd0;
-  assign second_from_slot = slots_used == 2'd2;
+  assign append[0]        = word_in & (slots_used == 2'd0);
+  assign append[1]        = word_in & (slots_used == 2'd1);
+  assign append[2]        = word_in & (slots_used == 2'd2);
+
+  // fill tags of the words kept
   assign slot0_load       = consumed | (slots_used == 2'd0);
   assign slot0_from_slot1 = slots_used == 2'd2;
   assign slot1_load       = (slots_used == 2'd2) ? consumed : ((slots_used == 2'd1) & ~consumed);
 
   // A pair whose first byte lies in a word tagged by a fill word is dropped.
   assign pair_first   = emit & (beat_index_q == 4'd0);
-  assign pair_discard = pair_first ? (first_from_slot ? slot0_fill_q : word_fill) : discard_q;
+  assign pair_discard = pair_first ? ((slots_used != 2'd0) ? slot0_fill_q : word_fill) : discard_q;
 
   always_ff @(posedge core_clk) begin
     if (rst | dropped | ~synced_q) begin
@@ -148,10 +153,11 @@ module pcs_reorder (
     end
   end
 
-  // The read rate of the deskew keeps the bytes held within two slots.
+  // The read rate of the deskew keeps the bytes held within two slots, so a
+  // third slot is only ever taken by the word that arrives.
   always_ff @(posedge core_clk) begin
     if (!rst) begin
-      assert (!(word_in & (slots_used == 2'd2) & ~consumed));
+      assert (held_after <= 7'd55);
     end
   end
 
@@ -192,12 +198,9 @@ module pcs_reorder (
     .lane_data        (lane_data),
     .select_load      (select_load),
     .select_next      (select_next[0]),
-    .first_from_slot  (first_from_slot),
-    .second_from_slot (second_from_slot),
+    .append           (append),
+    .consumed         (consumed),
     .offset           (offset),
-    .slot0_load       (slot0_load),
-    .slot0_from_slot1 (slot0_from_slot1),
-    .slot1_load       (slot1_load),
     .beat             (beat[0])
   );
 
@@ -207,12 +210,9 @@ module pcs_reorder (
     .lane_data        (lane_data),
     .select_load      (select_load),
     .select_next      (select_next[1]),
-    .first_from_slot  (first_from_slot),
-    .second_from_slot (second_from_slot),
+    .append           (append),
+    .consumed         (consumed),
     .offset           (offset),
-    .slot0_load       (slot0_load),
-    .slot0_from_slot1 (slot0_from_slot1),
-    .slot1_load       (slot1_load),
     .beat             (beat[1])
   );
 
@@ -222,12 +222,9 @@ module pcs_reorder (
     .lane_data        (lane_data),
     .select_load      (select_load),
     .select_next      (select_next[2]),
-    .first_from_slot  (first_from_slot),
-    .second_from_slot (second_from_slot),
+    .append           (append),
+    .consumed         (consumed),
     .offset           (offset),
-    .slot0_load       (slot0_load),
-    .slot0_from_slot1 (slot0_from_slot1),
-    .slot1_load       (slot1_load),
     .beat             (beat[2])
   );
 
@@ -237,21 +234,22 @@ module pcs_reorder (
     .lane_data        (lane_data),
     .select_load      (select_load),
     .select_next      (select_next[3]),
-    .first_from_slot  (first_from_slot),
-    .second_from_slot (second_from_slot),
+    .append           (append),
+    .consumed         (consumed),
     .offset           (offset),
-    .slot0_load       (slot0_load),
-    .slot0_from_slot1 (slot0_from_slot1),
-    .slot1_load       (slot1_load),
     .beat             (beat[3])
   );
 
   // ==========================================================================
   // De-interleave and output register
   // ==========================================================================
-  // Symbol j of logical lanes 0 and 2 is codeword A symbol 2j and 2j+1, and
-  // of lanes 1 and 3 codeword B symbol 2j and 2j+1. Beat 13 keeps symbols 0
-  // to 23 of each codeword.
+  // Symbol j of logical lane 0 is codeword A symbol 2j of the beat, and
+  // symbol j of lane 2 is A symbol 2j+1. Lanes 1 and 3 give codeword B
+  // alike. Beat 13 keeps symbols 0 to 23 of each codeword.
+  //
+  // From the partition's word to this register the top takes seven core_clk:
+  // deskew band register, macro write, macro read, deskew output register,
+  // slot register, beat register and output register.
   logic [799:0] rx_data_next;
 
   always_comb begin

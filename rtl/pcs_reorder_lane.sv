@@ -13,13 +13,11 @@ module pcs_reorder_lane (
   input  logic              select_load,
   input  logic [3:0]        select_next,
 
-  // gearbox control for the word now in the deskew output register
-  input  logic              first_from_slot,
-  input  logic              second_from_slot,
+  // gearbox control: slot for the word now in the deskew output register,
+  // and for the next beat, whether it uses up the oldest slot and its offset
+  input  logic [2:0]        append,
+  input  logic              consumed,
   input  logic [4:0]        offset,
-  input  logic              slot0_load,
-  input  logic              slot0_from_slot1,
-  input  logic              slot1_load,
 
   output logic [199:0]      beat
 );
@@ -29,7 +27,6 @@ module pcs_reorder_lane (
   // ==========================================================================
   logic [3:0]   select_q;
   logic [255:0] mapped;
-  logic [255:0] map_q;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -46,61 +43,61 @@ module pcs_reorder_lane (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    map_q <= mapped;
-  end
-
-  // control registers in this lane's band
-  logic       first_from_slot_q;
-  logic       second_from_slot_q;
-  logic [4:0] offset_q;
-  logic       slot0_load_q;
-  logic       slot0_from_slot1_q;
-  logic       slot1_load_q;
+  // ==========================================================================
+  // Slots
+  // ==========================================================================
+  // The slots are the lane map's registers in this band. A word is appended
+  // behind the words kept, and the oldest slot moves out once a beat has
+  // used it up. Two slots hold what is kept between beats, and the third
+  // takes the word that arrives meanwhile. The move has a copy for every
+  // quarter of the word, to keep its load at 64 bits.
+  logic [3:0]   consumed_q;
+  logic [4:0]   offset_q;
+  logic [255:0] slot0_q;
+  logic [255:0] slot1_q;
+  logic [255:0] slot2_q;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      first_from_slot_q  <= 1'b0;
-      second_from_slot_q <= 1'b0;
-      offset_q           <= 5'd0;
-      slot0_load_q       <= 1'b0;
-      slot0_from_slot1_q <= 1'b0;
-      slot1_load_q       <= 1'b0;
+      consumed_q <= 4'd0;
+      offset_q   <= 5'd0;
     end else begin
-      first_from_slot_q  <= first_from_slot;
-      second_from_slot_q <= second_from_slot;
-      offset_q           <= offset;
-      slot0_load_q       <= slot0_load;
-      slot0_from_slot1_q <= slot0_from_slot1;
-      slot1_load_q       <= slot1_load;
+      consumed_q <= {4{consumed}};
+      offset_q   <= offset;
+    end
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    always_ff @(posedge core_clk) begin
+      if (append[0]) begin
+        slot0_q[64*quarter +: 64] <= mapped[64*quarter +: 64];
+      end else if (consumed_q[quarter]) begin
+        slot0_q[64*quarter +: 64] <= slot1_q[64*quarter +: 64];
+      end
+      if (append[1]) begin
+        slot1_q[64*quarter +: 64] <= mapped[64*quarter +: 64];
+      end else if (consumed_q[quarter]) begin
+        slot1_q[64*quarter +: 64] <= slot2_q[64*quarter +: 64];
+      end
+      if (append[2]) begin
+        slot2_q[64*quarter +: 64] <= mapped[64*quarter +: 64];
+      end
     end
   end
 
   // ==========================================================================
   // Gearbox, 256 to 200 bits
   // ==========================================================================
-  // A beat starts at byte offset_q of the older of two words and never
-  // reaches past the younger one, because 31 + 25 bytes fit in 64.
-  logic [255:0] slot0_q;
-  logic [255:0] slot1_q;
-  logic [255:0] first_word;
-  logic [255:0] second_word;
+  // A beat starts at byte offset_q of the oldest slot and never reaches past
+  // the next one, because 31 + 25 bytes fit in 64.
   logic [511:0] window;
   logic [199:0] shifted;
 
-  assign first_word  = first_from_slot_q ? slot0_q : map_q;
-  assign second_word = second_from_slot_q ? slot1_q : map_q;
-  assign window      = {second_word, first_word};
-  assign shifted     = 200'(window >> {offset_q, 3'b000});
+  assign window  = {slot1_q, slot0_q};
+  assign shifted = 200'(window >> {offset_q, 3'b000});
 
   always_ff @(posedge core_clk) begin
     beat <= shifted;
-    if (slot0_load_q) begin
-      slot0_q <= slot0_from_slot1_q ? slot1_q : map_q;
-    end
-    if (slot1_load_q) begin
-      slot1_q <= map_q;
-    end
   end
 
 endmodule

@@ -85,12 +85,11 @@ module pcs_striper (
   end
 
   // ==========================================================================
-  // Input stage
+  // Pair framing and ready
   // ==========================================================================
   logic         ready_q;
   logic         filler_q;
   logic [3:0]   beat_count_q;
-  logic         level_ok;
 
   logic         accept;
   logic         boundary;
@@ -100,17 +99,64 @@ module pcs_striper (
   logic         filler_next;
   logic [3:0]   beat_count_next;
 
-  // ==========================================================================
-  // Input register
-  // ==========================================================================
-  // Only the beat count and ready are decided from the pins, so that the
-  // input paths stay short.
   logic [799:0] in_data_q;
   logic         in_go_q;
   logic         in_filler_q;
   logic         in_pair_start_q;
   logic         in_last_q;
 
+  // A beat at a pair boundary starts a pair only with tx_cw_first, and is
+  // dropped without it. A boundary with ready high and no beat starts a
+  // filler pair, also before the first pair after a reset. Only the beat
+  // count and ready are decided from the pins, so that the input paths stay
+  // short.
+  assign accept       = tx_cw_valid & ready_q;
+  assign boundary     = (beat_count_q == 4'd0) & ~filler_q;
+  assign take_encoder = accept & (~boundary | tx_cw_first);
+  assign take_filler  = filler_q | (boundary & ready_q & ~tx_cw_valid);
+
+  assign beat_go         = take_encoder | take_filler;
+  assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
+  assign filler_next     = take_filler & (beat_count_q != LAST_BEAT);
+
+  // Beats on their way to the FIFOs count as written: those in the input and
+  // band registers, and the FIFO write that the level does not show yet.
+  // Every lane gets every beat, so one count serves all four.
+  logic       written_q;
+  logic [2:0] in_flight;
+  logic [3:0] level_max;
+  logic       level_ok;
+
+  assign in_flight = 3'(in_go_q) + 3'(beat_valid[0]) + 3'(written_q);
+
+  always_comb begin
+    level_max = tx_level[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (tx_level[lane] > level_max) begin
+        level_max = tx_level[lane];
+      end
+    end
+  end
+
+  assign level_ok = ({1'b0, level_max} + {2'b00, in_flight}) < {1'b0, READY_LEVEL};
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      ready_q      <= 1'b0;
+      filler_q     <= 1'b0;
+      beat_count_q <= 4'd0;
+      written_q    <= 1'b0;
+    end else begin
+      filler_q     <= filler_next;
+      beat_count_q <= beat_count_next;
+      ready_q      <= ~filler_next & level_ok & configured_q;
+      written_q    <= beat_valid[0];
+    end
+  end
+
+  assign tx_cw_ready = ready_q;
+
+  // input register
   always_ff @(posedge core_clk) begin
     in_data_q <= tx_cw_data;
   end
@@ -129,61 +175,6 @@ module pcs_striper (
     end
   end
 
-  // A beat at a pair boundary starts a pair only with tx_cw_first, and is
-  // dropped without it. A boundary with ready high and no beat starts a
-  // filler pair, also before the first pair after a reset.
-  assign accept       = tx_cw_valid & ready_q;
-  assign boundary     = (beat_count_q == 4'd0) & ~filler_q;
-  assign take_encoder = accept & (~boundary | tx_cw_first);
-  assign take_filler  = filler_q | (boundary & ready_q & ~tx_cw_valid);
-
-  assign beat_go         = take_encoder | take_filler;
-  assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
-  assign filler_next     = take_filler & (beat_count_q != LAST_BEAT);
-
-  // Beats on their way to the FIFOs count as written: those in the input and
-  // band registers, and the FIFO write that the level does not show yet.
-  // Every lane gets every beat, so one count serves all four.
-  logic       written_q;
-  logic [2:0] in_flight;
-  logic [3:0] level_max;
-
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      written_q <= 1'b0;
-    end else begin
-      written_q <= beat_valid[0];
-    end
-  end
-
-  assign in_flight = 3'(in_go_q) + 3'(beat_valid[0]) + 3'(written_q);
-
-  always_comb begin
-    level_max = tx_level[0];
-    for (int lane = 1; lane < 4; lane++) begin
-      if (tx_level[lane] > level_max) begin
-        level_max = tx_level[lane];
-      end
-    end
-  end
-
-  assign level_ok = ({1'b0, level_max} + {2'b00, in_flight}) < {1'b0, READY_LEVEL};
-
-  // pair framing and ready
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      ready_q      <= 1'b0;
-      filler_q     <= 1'b0;
-      beat_count_q <= 4'd0;
-    end else begin
-      filler_q     <= filler_next;
-      beat_count_q <= beat_count_next;
-      ready_q      <= ~filler_next & level_ok & configured_q;
-    end
-  end
-
-  assign tx_cw_ready = ready_q;
-
   // ==========================================================================
   // Marker schedule
   // ==========================================================================
@@ -191,17 +182,19 @@ module pcs_striper (
   // moment, so every interval is dealt with one map and its marker carries
   // the IDs of that map.
   logic [15:0] pair_count_q;
+  logic        pair_zero_q;
   logic [15:0] last_pair_q;
   logic [7:0]  lane_map_q;
   logic        interval_start;
   logic [7:0]  lane_map;
 
-  assign interval_start = in_pair_start_q & (pair_count_q == 16'd0);
+  assign interval_start = in_pair_start_q & pair_zero_q;
   assign lane_map       = interval_start ? lane_map_cfg_q : lane_map_q;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
       pair_count_q <= 16'd0;
+      pair_zero_q  <= 1'b1;
       last_pair_q  <= {13'd511, 3'b111};
       lane_map_q   <= 8'he4;
     end else begin
@@ -211,6 +204,7 @@ module pcs_striper (
       end
       if (in_pair_start_q) begin
         pair_count_q <= (pair_count_q == last_pair_q) ? 16'd0 : pair_count_q + 16'd1;
+        pair_zero_q  <= pair_count_q == last_pair_q;
       end
     end
   end
@@ -235,7 +229,8 @@ module pcs_striper (
   end
 
   // Physical lane p takes logical lane lane_map[2p+1:2p]. This mux is the
-  // only transmit path that crosses bands.
+  // only transmit path that crosses bands. The input register and this band
+  // register are the top's two core_clk stages ahead of the FIFO write.
   always_ff @(posedge core_clk) begin
     for (int phys = 0; phys < 4; phys++) begin
       beat_data[phys] <= dealt[lane_map[2*phys +: 2]];
@@ -260,7 +255,9 @@ module pcs_striper (
     end
   end
 
-  // start condition for the gearboxes
+  // ==========================================================================
+  // Gearbox start condition
+  // ==========================================================================
   logic [2:0] beats_written_q;
 
   always_ff @(posedge core_clk) begin
