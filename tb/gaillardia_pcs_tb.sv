@@ -308,6 +308,7 @@ module gaillardia_pcs_tb;
              accepted_id.size(), u_rx_check.delivered, u_rx_check.lost, u_rx_check.garbage_pairs);
     $display("  transmit latency worst %0.3f ns over %0d beats, receive latency worst %0.3f ns over %0d pairs",
              tx_latency_worst, tx_latency_samples, rx_latency_worst, rx_latency_samples);
+    $display("  %0.1f us simulated", $realtime / 1000.0);
     if (error_count == 0)
       $display("BENCH PASS");
     else
