@@ -84,6 +84,46 @@ load_ff   = 5
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["lane_index"]
+reason = "the lane ID comes with each beat from the striper, so the partition never reads its physical lane number"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rx_rst_n"]
+to     = ["u_rx_reset.stage1_q"]
+reason = "raw receive unit reset from the top, sampled by the rx_clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_toggle", "clr_toggle"]
+reason = "configuration and counter clear toggles held in the top's apb_clk registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_fifo.g_fifo[*].u_fifo.write_gray_q", "u_tx_fifo.g_fifo[*].u_fifo.read_gray_q", "u_rx_fifo.write_gray_q"]
+reason = "Gray-coded FIFO pointers, which change one bit a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_align.state_q"]
+to     = ["u_locked_sync.stage1_q"]
+reason = "lock state into core_clk for core_rx_locked"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_interval", "cfg_prbs_tx", "cfg_prbs_rx"]
+reason = "configuration held in the top and loaded only on the pulse of the synchronized configuration toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_fifo.g_fifo[*].u_fifo.entry_q", "u_rx_fifo.entry_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
