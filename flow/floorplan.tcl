@@ -57,11 +57,14 @@ set stack_cell $::env(FLOORPLAN_STACK_CELL)
 if {$stack_cell eq ""} {
   set core_height [expr {$::env(FLOORPLAN_ROWS) * $row_height}]
   set core_width [expr {$logic_area / $utilization / $core_height}]
+  set usable_area [expr {$core_width * $core_height}]
 } else {
-  # Partitions stack on the east edge, lane 0 to the north, and the width
-  # left to the west gives the top's own logic its utilization over the free
-  # area. The strip can't be narrower than two macro columns with their pin
-  # channels and the gap to the partitions.
+  # Partitions stack on the east edge, lane 0 to the north. The width left
+  # to the west gives the top's own logic its utilization over the area where
+  # cells may stand: the partitions' column (channels included, which only
+  # clock and repair buffers may use) and the macros with their halos are
+  # left out. The strip can't be narrower than two macro columns with their
+  # pin channels and the gap to the partitions.
   set lanes [partition_lanes $stack_cell]
   set lane_count [dict size $lanes]
   set stack_master [find_master $stack_cell]
@@ -75,13 +78,23 @@ if {$stack_cell eq ""} {
   set stack_height [expr {$lane_count * $part_height + ($lane_count - 1) * $channel}]
   set core_height [snap_up [expr {$stack_height + $block_grid}] $row_height]
 
+  set halo $::env(FLOORPLAN_HALO)
   set macro_master [find_master $::env(FLOORPLAN_MACRO_CELL)]
   set macro_width [microns [$macro_master getWidth]]
+  set macro_height [microns [$macro_master getHeight]]
+  set macro_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(FLOORPLAN_MACRO_CELL)} {
+      incr macro_count
+    }
+  }
+  set macro_keepout [expr {$macro_count * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
+  set column_width [expr {$part_width + $halo + $block_grid}]
+  set strip_by_area [expr {($logic_area / $utilization + $macro_keepout) / $core_height}]
   set strip_least [expr {2 * ($macro_width + $::env(FLOORPLAN_PIN_CHANNEL)) + $::env(FLOORPLAN_PARTITION_GAP)}]
-  set width_by_area [expr {($logic_area / $utilization + $block_area) / $core_height}]
-  set core_width [expr {max($width_by_area, $part_width + $strip_least)}]
-  puts [format "floorplan: strip %.2f um by area, %.2f um least" \
-    [expr {$width_by_area - $part_width}] $strip_least]
+  set core_width [expr {max($strip_by_area, $strip_least) + $column_width}]
+  set usable_area [expr {max($strip_by_area, $strip_least) * $core_height - $macro_keepout}]
+  puts [format "floorplan: strip %.2f um by area, %.2f um least" $strip_by_area $strip_least]
 }
 
 set die_width [snap_up [expr {$core_width + 2 * $margin}] $site_width]
@@ -105,11 +118,9 @@ if {$stack_cell ne ""} {
 }
 
 # ---------------------------------------------------------------- report
-set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
-set free_area [expr {$core_area - $block_area}]
 puts [format "floorplan: die %.3f x %.3f um, cell area %.1f um2 + scan %.1f um2, blocks %.1f um2" \
   $die_width $die_height $cell_area $scan_growth $block_area]
-puts [format "floorplan: utilization %.1f%% of %.1f um2 free core area" \
-  [expr {100.0 * $logic_area / $free_area}] $free_area]
+puts [format "floorplan: utilization %.1f%% of %.1f um2 usable core area" \
+  [expr {100.0 * $logic_area / $usable_area}] $usable_area]
 
 write_stage

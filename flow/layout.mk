@@ -129,7 +129,8 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/8_detail_place.odb flow/picture.tcl
 # ---------------------------------------------------------------- check
 layout-check: $(LAYOUT_DIR)/8_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --config flow/$(LEVEL)/config.mk \
-	  --def $(LAYOUT_DIR)/8_detail_place.def --limits signoff/$(LEVEL).limits.toml \
+	  --def $(LAYOUT_DIR)/8_detail_place.def --start-def $(LAYOUT_DIR)/5_scan_swap.def \
+	  --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LAYOUT_LEFS) --report $(LAYOUT_DIR)/reports/check_floorplan.txt
 
 layout: $(LAYOUT_DIR)/8_detail_place.odb $(LAYOUT_DIR)/placed.png $(LAYOUT_VIEWS) layout-check

@@ -130,7 +130,7 @@ if {$stack_cell ne ""} {
 tapcell -distance $::env(MACROS_TAP_DISTANCE) \
   -tapcell_master $::env(MACROS_TAP_CELL) \
   -endcap_master $::env(MACROS_TAP_CELL) \
-  -halo_width_x $::env(MACROS_HALO) \
-  -halo_width_y $::env(MACROS_HALO)
+  -halo_width_x $::env(FLOORPLAN_HALO) \
+  -halo_width_y $::env(FLOORPLAN_HALO)
 
 write_stage

@@ -41,7 +41,7 @@ if {$stack_cell ne ""} {
     -cut_pitch $::env(PDN_PARTITION_CUT_PITCH)
 
   define_pdn_grid -name deskew -macro -cells $::env(FLOORPLAN_MACRO_CELL) -voltage_domains Core \
-    -halo $::env(MACROS_HALO)
+    -halo $::env(FLOORPLAN_HALO)
   add_pdn_connect -grid deskew -layers {M4 M5}
 }
 

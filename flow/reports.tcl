@@ -7,37 +7,46 @@ file mkdir $report_dir
 set stage [file tail $::env(STAGE_OUTPUT)]
 
 # ---------------------------------------------------------------- slack by clock
-# Paths are grouped by their capturing clock. Those that end on a scan input
-# or scan enable are kept apart: the functional mode holds scan_en low, but
-# the timer still checks them, across domains too, where a chain changes
-# domain or leaves a port.
-set summary [open $report_dir/$stage.slack w]
-puts $summary [format "%-12s %12s %12s" clock functional scan]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set functional ""
-  set scan ""
-  foreach path [find_timing_paths -path_group $name -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    set endpoint [get_full_name [get_property $path endpoint]]
-    if {[string match */SI $endpoint] || [string match */SE $endpoint]} {
-      if {$scan eq ""} {
-        set scan $slack
-      }
-    } elseif {$functional eq ""} {
-      set functional $slack
+# Paths are grouped by their capturing clock and split three ways. Paths
+# launched by the same clock come first. Crossings and port paths follow,
+# whose bounds are the constraints' own. Paths that end on a scan input, a
+# scan enable or a scan output are kept apart: the functional mode holds
+# scan_en low, but the timer still checks them, across domains too, where a
+# chain changes domain or leaves a port.
+proc scan_end {path} {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  return [expr {[string match */SI $endpoint] || [string match */SE $endpoint]
+                || [string match "$::env(SCAN_OUT)\\\[*" $endpoint]}]
+}
+
+proc first_slack {paths report} {
+  foreach path $paths {
+    if {![scan_end $path]} {
       report_checks -path_delay max -to [get_property $path endpoint] \
-        -fields {fanout capacitance slew} -digits 1 > $report_dir/$stage.$name.path
+        -fields {fanout capacitance slew} -digits 1 > $report
+      return [format %.1f [get_property $path slack]]
     }
   }
-  if {$functional eq ""} {
-    error "clock $name: no functional path among its 2000 worst"
+  return ""
+}
+
+set summary [open $report_dir/$stage.slack w]
+puts $summary [format "%-12s %12s %12s %12s" clock same_clock crossing scan]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set same [first_slack [find_timing_paths -from $clock -to $clock -path_delay max \
+    -group_path_count 2000 -endpoint_path_count 1] $report_dir/$stage.$name.path]
+  set group [find_timing_paths -path_group $name -path_delay max -group_path_count 2000 -endpoint_path_count 1]
+  set crossing [first_slack $group $report_dir/$stage.$name.crossing]
+  set scan ""
+  foreach path $group {
+    if {[scan_end $path]} {
+      set scan [format %.1f [get_property $path slack]]
+      break
+    }
   }
-  if {$scan ne ""} {
-    set scan [format %.1f $scan]
-  }
-  puts $summary [format "%-12s %12.1f %12s" $name $functional $scan]
-  puts [format "slack: %-12s %10.1f ps functional, scan %s" $name $functional $scan]
+  puts $summary [format "%-12s %12s %12s %12s" $name $same $crossing $scan]
+  puts "slack: $name same clock $same, all functional $crossing, scan $scan"
 }
 close $summary
 

@@ -16,6 +16,7 @@ export FLOORPLAN_UTILIZATION   = 52
 export FLOORPLAN_MARGIN        = 1.08
 export FLOORPLAN_SITE          = asap7sc7p5t
 export FLOORPLAN_BLOCK_GRID    = 0.192
+export FLOORPLAN_HALO          = 0.54
 export FLOORPLAN_STACK_CELL    = pcs_lane
 export FLOORPLAN_MACRO_CELL    = fakeregfile_128x64
 export FLOORPLAN_CHANNEL       = 4.32
@@ -39,7 +40,6 @@ export PINS_WEST_MIDDLE   = {scan_in scan_out scan_en test_mode} \
 # ---------------------------------------------------------------- macros
 export MACROS_TAP_CELL     = TAPCELL_ASAP7_75t_R
 export MACROS_TAP_DISTANCE = 25
-export MACROS_HALO         = 0.54
 export MACROS_TRACE_DEPTH  = 4
 
 # ---------------------------------------------------------------- power grid
@@ -71,6 +71,10 @@ export SCAN_SYNC_FIRST         = *stage1_q*
 export SCAN_STRIPE             = 4.32
 
 # ---------------------------------------------------------------- placement
+# Buffers for slew, load and timing are planned on the finished placement.
+# Planned at the placer's coarse stage, they took 1.4 points more of the
+# rows at the top.
 export PLACE_DENSITY       = 0.60
 export PLACE_PAD           = 0
+export PLACE_KEEP_RESIZE   = 0
 export PLACE_REPAIR_TIMING = 1

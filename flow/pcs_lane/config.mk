@@ -14,6 +14,7 @@ export FLOORPLAN_ROWS        = 264
 export FLOORPLAN_MARGIN      = 1.08
 export FLOORPLAN_SITE        = asap7sc7p5t
 export FLOORPLAN_BLOCK_GRID  = 0.192
+export FLOORPLAN_HALO        = 0.54
 export FLOORPLAN_STACK_CELL  =
 
 # ---------------------------------------------------------------- pins
@@ -36,7 +37,6 @@ export PINS_EAST = {lane_tx_data} \
 # ---------------------------------------------------------------- macros
 export MACROS_TAP_CELL     = TAPCELL_ASAP7_75t_R
 export MACROS_TAP_DISTANCE = 25
-export MACROS_HALO         = 0.54
 
 # ---------------------------------------------------------------- power grid
 # Straps: layer, width, spacing, pitch and offset in um. The M6 straps are the
@@ -63,4 +63,5 @@ export SCAN_STRIPE       = 4.32
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY        = 0.66
 export PLACE_PAD            = 0
+export PLACE_KEEP_RESIZE   = 1
 export PLACE_REPAIR_TIMING  = 1
