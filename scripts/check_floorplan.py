@@ -12,8 +12,9 @@ from collections import defaultdict
 
 # Channels between partitions, from the requirements' floorplan targets.
 CHANNEL_LIMIT_UM = 12.0
-# Placed utilization may exceed the starting one by repair and scan buffers.
-UTILIZATION_GROWTH_PCT = 10.0
+# Rows may fill to this share at placement, so that the clock tree and hold
+# buffers still find room near their loads.
+PLACED_LIMIT_PCT = 70.0
 FACING_TOLERANCE_UM = 0.05
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -57,6 +58,7 @@ def read_lefs(paths):
                 continue
             elif words[0] == "CLASS" and pin is None:
                 macros[name]["class"] = words[1]
+                macros[name]["tap"] = "WELLTAP" in words or "ENDCAP" in words
             elif words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -181,9 +183,11 @@ class Checker:
         self.limits = tomllib.load(open(arguments.limits, "rb"))
         self.macros = read_lefs(arguments.lef)
         self.design = read_def(arguments.def_file)
+        self.start_design = read_def(arguments.start_def) if arguments.start_def else self.design
         self.level = arguments.level
         self.results = []
-        missing = {entry["master"] for entry in self.design["components"].values()} - set(self.macros)
+        missing = {entry["master"] for design in (self.design, self.start_design)
+                   for entry in design["components"].values()} - set(self.macros)
         if missing:
             raise CheckError(f"masters without LEF: {sorted(missing)[:5]}")
         self.blocks = sorted(name for name, entry in self.design["components"].items()
@@ -204,31 +208,42 @@ class Checker:
                 max(x + length for x, _, length in rows), max(y for _, y, _ in rows) + row_height)
 
     # ------------------------------------------------------------ utilization
-    def check_utilization(self):
-        core = self.core_box()
-        core_area = (core[2] - core[0]) * (core[3] - core[1])
+    def utilization(self, design, with_taps):
+        """Cell area over the rows' area, less what soft blockages cover."""
+        row_height = 0.27
+        usable = 0.0
+        for x, y, length in design["rows"]:
+            row = (x, y, x + length, y + row_height)
+            covered = 0.0
+            for blockage in design["blockages"]:
+                box = blockage["rect"]
+                width = min(row[2], box[2]) - max(row[0], box[0])
+                height = min(row[3], box[3]) - max(row[1], box[1])
+                if width > 0 and height > 0:
+                    covered += width * height
+            usable += length * row_height - covered
         cell_area = 0.0
-        block_area = 0.0
-        unplaced = 0
-        for name, entry in self.design["components"].items():
-            width, height = self.macros[entry["master"]]["size"]
-            if entry["location"] is None:
-                unplaced += 1
-            if name in self.blocks:
-                block_area += width * height
-            else:
+        for entry in design["components"].values():
+            master = self.macros[entry["master"]]
+            if master["class"] != "BLOCK" and (with_taps or not master.get("tap")):
+                width, height = master["size"]
                 cell_area += width * height
-        utilization = 100.0 * cell_area / (core_area - block_area)
+        return 100.0 * cell_area / usable, usable
+
+    def check_utilization(self):
         target = float(self.settings["FLOORPLAN_UTILIZATION"])
-        passed = target - 1.0 <= utilization <= target + UTILIZATION_GROWTH_PCT
-        self.record("utilization", passed,
-                    f"{utilization:.1f}% of {core_area - block_area:.0f} um2 free core area, "
-                    f"start {target:.0f}%, at most {target + UTILIZATION_GROWTH_PCT:.0f}%")
+        start, usable = self.utilization(self.start_design, False)
+        self.record("utilization", abs(start - target) <= 1.0,
+                    f"start {start:.1f}% of {usable:.0f} um2 of rows without taps, target {target:.0f}%")
+        placed, usable = self.utilization(self.design, True)
+        self.record("placed density", placed <= PLACED_LIMIT_PCT,
+                    f"{placed:.1f}% of {usable:.0f} um2 of rows with taps and repair, at most {PLACED_LIMIT_PCT:.0f}%")
+        unplaced = sum(1 for entry in self.design["components"].values() if entry["location"] is None)
         self.record("placed", unplaced == 0, f"{unplaced} unplaced components")
 
     # ------------------------------------------------------------ keep-outs
     def check_keepouts(self):
-        halo = float(self.settings.get("MACROS_HALO", "0"))
+        halo = float(self.settings.get("FLOORPLAN_HALO", "0"))
         die = self.design["die"]
         zones = []
         for name in self.blocks:
@@ -448,7 +463,7 @@ class Checker:
             outputs = [pin for pin, entry in pins.items() if entry["direction"] == "OUTPUT"]
             return outputs[0] if len(inputs) == 1 and len(outputs) == 1 else None
 
-        def links(net, end, depth=6):
+        def links(net, end, depth=24):
             """Scan inputs and the segment end that a net reaches, through buffers."""
             found = []
             for inst, pin in loads(net):
@@ -578,6 +593,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--start-def", help="DEF of the floorplan as swapped for scan, before placement")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report")

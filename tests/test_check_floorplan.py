@@ -89,6 +89,14 @@ class CheckFloorplan(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertIn("utilization", failed_checks(output))
 
+    def test_rows_overfilled(self):
+        rows = [line for line in self.def_text.splitlines(keepends=True) if line.startswith("ROW ")]
+        text = self.def_text.replace("".join(rows), "".join(rows[:14]))
+        code, output = run_check(def_text=text)
+        self.assertEqual(code, 1, output)
+        self.assertIn("placed", failed_checks(output))
+        self.assertIn("utilization", failed_checks(output))
+
     def test_unplaced_cell(self):
         code, output = run_check(def_text=self.doctored("scan_end_1 BUFx2_CASE + PLACED ( 8640 7560 ) N",
                                                         "scan_end_1 BUFx2_CASE"))

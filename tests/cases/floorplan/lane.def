@@ -5,7 +5,34 @@ DESIGN lane ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
 ROW ROW_0 coreSite 1080 1080 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_28 coreSite 1080 8640 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_1 coreSite 1080 1350 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_2 coreSite 1080 1620 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_3 coreSite 1080 1890 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_4 coreSite 1080 2160 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_5 coreSite 1080 2430 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_6 coreSite 1080 2700 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_7 coreSite 1080 2970 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_8 coreSite 1080 3240 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_9 coreSite 1080 3510 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_10 coreSite 1080 3780 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_11 coreSite 1080 4050 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_12 coreSite 1080 4320 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_13 coreSite 1080 4590 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_14 coreSite 1080 4860 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_15 coreSite 1080 5130 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_16 coreSite 1080 5400 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_17 coreSite 1080 5670 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_18 coreSite 1080 5940 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_19 coreSite 1080 6210 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_20 coreSite 1080 6480 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_21 coreSite 1080 6750 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_22 coreSite 1080 7020 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_23 coreSite 1080 7290 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_24 coreSite 1080 7560 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_25 coreSite 1080 7830 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_26 coreSite 1080 8100 N DO 330 BY 1 STEP 54 0 ;
+ROW ROW_27 coreSite 1080 8370 FS DO 330 BY 1 STEP 54 0 ;
+ROW ROW_28 coreSite 1080 8640 N DO 330 BY 1 STEP 54 0 ;
 COMPONENTS 5 ;
     - u_tx.data_q SDFHx1_CASE + PLACED ( 1080 1080 ) N ;
     - u_tx.sync.stage2_q SDFHx1_CASE + PLACED ( 1080 4320 ) N ;

@@ -9,7 +9,7 @@ export FLOORPLAN_STACK_CELL  =
 export PINS_WEST = {data_in} \
                    {clk_a clk_b scan_in scan_out}
 export PINS_EAST = {data_out}
-export MACROS_HALO     = 0.54
+export FLOORPLAN_HALO     = 0.54
 export PDN_PIN_LAYER   = M6
 export SCAN_IN         = scan_in
 export SCAN_OUT        = scan_out
