@@ -290,7 +290,6 @@ module gaillardia_pcs_tb;
   endtask
 
   task automatic finish_run();
-    int missing = 0;
     $display("CHECKS of run %s:", test_name);
     foreach (check_count[name]) begin
       string label = name;
@@ -301,7 +300,6 @@ module gaillardia_pcs_tb;
     foreach (required[index]) begin
       if (!check_count.exists(required[index]) || check_count[required[index]] == 0) begin
         fail($sformatf("check %s compared nothing", required[index]));
-        missing++;
       end
     end
     $display("  pairs accepted %0d, delivered %0d, lost in windows %0d, garbage pairs %0d",
@@ -380,7 +378,6 @@ module gaillardia_pcs_tb;
   // The transmit stream restarts, so the checkers start a new epoch.
   task automatic assert_tx_unit(string pin);
     tx_epoch++;
-    tx_epoch_time = $realtime;
     if (pin == "core")
       core_rst_n = 1'b0;
     else

@@ -24,7 +24,6 @@ module pcs_tb_apb (
 
   realtime completed_at;
   int      waits;
-  bit      completing;
   bit      monitor_on;
   bit      reset_wait;
 
@@ -36,7 +35,6 @@ module pcs_tb_apb (
     apb_pwdata = '0;
     completed_at = 0.0;
     waits = 0;
-    completing = 0;
     monitor_on = 0;
     reset_wait = 0;
   end

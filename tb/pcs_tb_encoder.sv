@@ -72,6 +72,7 @@ module pcs_tb_encoder (
       accepted_beats.push_back(0);
       accepted_openings.push_back(openings);
       accepted_cycle.push_back(core_cycle);
+      accepted_key.push_back(64'(receive_beat(pair, 0)));
       for (int slot = 0; slot < BEATS; slot++)
         beat_time.push_back(-1.0);
       if (!epoch_first.exists(tx_epoch))

@@ -51,13 +51,11 @@ module pcs_tb_lanes (
   int      fill_errors_done [LANES];
   bit      insert_request;
   word_t   insert_word [LANES];
-  int      inserted;
 
   // ------------------------------------------------------------------ receive side
   longint  read_word [LANES];
   longint  pending_key [LANES];
   int      pending_idles [LANES];
-  bit      prbs_tracking;
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -78,8 +76,6 @@ module pcs_tb_lanes (
     seen_epoch = 0;
     epoch_edges = 0;
     insert_request = 0;
-    inserted = 0;
-    prbs_tracking = 0;
   end
 
   function automatic void push(int lane, word_t word);
@@ -138,7 +134,6 @@ module pcs_tb_lanes (
       for (int lane = 0; lane < LANES; lane++)
         push(lane, insert_word[lane]);
       insert_request = 0;
-      inserted++;
     end
     for (int lane = 0; lane < LANES; lane++)
       push(lane, words[lane]);

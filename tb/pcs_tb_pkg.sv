@@ -10,9 +10,6 @@ package pcs_tb_pkg;
   localparam int LANE_PAIR_BITS  = 2720;
   localparam int GROUPS          = 26;
   localparam int IDLE_LIMIT      = 4;
-  localparam int MARKER_LIMIT    = 2;
-  localparam int DESKEW_DEPTH    = 128;
-  localparam int DESKEW_GUARD    = 6;
 
   typedef bit [255:0]            word_t;
   typedef bit [799:0]            beat_t;
@@ -109,7 +106,6 @@ package pcs_tb_pkg;
   // ------------------------------------------------------------------ core cycle and transmit epochs
   longint unsigned core_cycle = 0;
   int              tx_epoch = 0;
-  realtime         tx_epoch_time = 0.0;
 
   // ------------------------------------------------------------------ accepted pairs
   // Index r counts pairs whose beat 0 was accepted after a transmit-unit
@@ -119,6 +115,7 @@ package pcs_tb_pkg;
   int              accepted_beats [$];
   int              accepted_openings [$];
   longint unsigned accepted_cycle [$];
+  bit [63:0]       accepted_key [$];
   realtime         beat_time [$];
   int              epoch_first [int];
 

@@ -20,7 +20,7 @@ module pcs_tb_rx_check (
   localparam int RESYNC  = 1;
   localparam int GARBAGE = 2;
   localparam int RESET_GRACE = 12;
-  localparam int SEARCH_SPAN = 8192;
+  localparam int SEARCH_SPAN = 5 * 4096;
 
   // ------------------------------------------------------------------ state
   int      mode;
@@ -100,7 +100,8 @@ module pcs_tb_rx_check (
     if (limit > expected + SEARCH_SPAN)
       limit = expected + SEARCH_SPAN;
     for (int entry = expected; entry < limit; entry++)
-      if (accepted_beats[entry] == BEATS && receive_beat(accepted_id[entry], 0) == data)
+      if (accepted_key[entry] == data[63:0] && accepted_beats[entry] == BEATS &&
+          receive_beat(accepted_id[entry], 0) == data)
         return entry;
     return -1;
   endfunction

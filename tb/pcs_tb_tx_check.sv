@@ -30,7 +30,6 @@ module pcs_tb_tx_check (
   int        seen_epoch;
   int        fillers_since_real;
   realtime   last_edge;
-  bit        report_mismatch = 1;
 
   share_t    cache_share [8][LANES];
   int        cache_pair [8];
@@ -208,11 +207,9 @@ module pcs_tb_tx_check (
     prbs_word(state[lane], keystream, next);
     state[lane] = next;
     compared("tx_data_words");
-    if (word != (plain ^ keystream)) begin
-      if (report_mismatch)
-        fail($sformatf("lane %0d interval %0d data word %0d differs in bits %h", lane, interval[lane],
-                       data_count[lane], word ^ plain ^ keystream));
-    end
+    if (word != (plain ^ keystream))
+      fail($sformatf("lane %0d interval %0d data word %0d differs in bits %h", lane, interval[lane],
+                     data_count[lane], word ^ plain ^ keystream));
 
     // transmit latency of the beats that end in this word
     for (int number = first; number <= last; number++) begin
