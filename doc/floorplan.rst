@@ -1,0 +1,431 @@
+.. ============================================================================
+.. floorplan.rst : outline, pins, macros, grid and scan of both levels
+.. ============================================================================
+
+=============================
+Gaillardia-PCS Floorplan
+=============================
+
+1. Design
+=========
+
+The block is laid out as the top level ``gaillardia_pcs`` with the hardened
+partition ``pcs_lane`` placed four times. The partitions are stacked along the
+east edge, lane 0 to the north, so that each lane's SerDes pins face the
+partition that serves them. The top's own logic and the sixteen deskew macros
+fill a strip along the west edge, where the codeword buses, APB, core_clk,
+resets and test pins enter. Data therefore flows straight across the block:
+transmit symbols from the west pins through the striper to the partitions, and
+receive words from the partitions through the deskew macros and the reorder
+back to the west pins.
+
+Every size below is derived by the floorplan stage from the measured cell area
+of the synthesized netlist, so a new synthesis moves the outline with it. The
+figures quoted are those of layout run A (section 8). All layout steps, their
+settings and the checks are in the flow folder, and the tools that run them
+are listed in the tools folder's README.
+
+2. Grids and rules
+==================
+
+The kit's rows are 0.27 um high with 0.054 um sites. Blocks (partitions and
+macros) are placed on a 0.192 um grid, the least common step of the M4 and M6
+tracks (0.048 and 0.064 um) and of the M5 and M7 tracks, so that a block's pins
+lie on the top's tracks. Rows are cut 0.54 um around every block.
+
+The rules that the floorplan check holds each placed level to are given in
+the following table.
+
+.. list-table:: Floorplan rules
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Value
+   * - Starting utilization
+     - 58% in the partition, 52% in the top, within 1 point, of the rows that
+       cells may use, with flops at the area of their scan twins and no taps
+   * - Placed density
+     - at most 70% of those rows, taps and repair buffers included
+   * - Keep-outs
+     - no cell within 0.54 um of a block, nor between a partition and the
+       east edge
+   * - Pins
+     - partition ports on their edge and in their group order; top lane ports
+       at the height and layer of the partition pin they face; codeword bits
+       in their lane's band; control ports between the centres of lanes 1
+       and 2
+   * - Blocks
+     - all in R0; partitions flush with the east edge, channels at most 12 um;
+       four macros a band in two columns, each with a clear pin channel
+   * - Chains
+     - every scan flop on exactly one segment, segments running from their
+       scan input to their end, domains in the set order, no segment ending on
+       a synchronizer's first stage
+   * - Layers
+     - signal routing and pins up to M6 in the partition and M7 in the top;
+       the partition's grid up to M6
+
+3. Partition
+============
+
+3.1 Outline
+-----------
+
+The partition is 264 rows high, so that four partitions and three channels
+stack in about 310 um, and its width follows from its area. The derivation is
+given in the following table.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Value
+     - Unit
+   * - Cell area of the netlist (25,075 cells)
+     - 4,094.8
+     - um2
+   * - Growth of 7,003 flops to scan flops
+     - 510.5
+     - um2
+   * - Core area at 58%
+     - 7,940.3
+     - um2
+   * - Core height, 264 rows
+     - 71.28
+     - um
+   * - Core width
+     - 111.40
+     - um
+   * - Margin, core to die, each side
+     - 1.08
+     - um
+   * - Die
+     - 113.562 x 73.440
+     - um
+
+The die height, 73.44 um, is 17 times 4.32 um, so that with a 4.32 um channel
+the partition pitch of 77.76 um stays on the block grid. The margin keeps the
+M5 and M6 straps, which end at the core, clear of the edge pins.
+
+3.2 Pins
+--------
+
+The transmit half of the partition lies to the south and the receive half to
+the north, on both edges. Pins alternate between M4 and M6 and keep 1.5 um
+from the corners. Their groups, from south to north, are given in the
+following table.
+
+.. list-table:: Partition pin groups
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - Edge
+     - Groups, south to north
+     - Pins
+     - Pitch a layer (um)
+   * - West
+     - core_tx_beat_* and core_tx_level; tx_stat_*; cfg_* and clr_*;
+       core_tx_rst, core_clk, lane_index, scan_en, test_mode, scan_in,
+       scan_out, core_rx_rst; rx_stat_* and rx_in_reset; core_rx_*
+     - 672
+     - 0.21
+   * - East
+     - lane_tx_data; tx_in_reset, tx_fifo_ready, tx_start, tx_rst, tx_clk;
+       rx_clk, rx_rst_n; lane_rx_data
+     - 519
+     - 0.27
+
+The transmit clock and its controls sit at the middle of the east edge, so
+that the top's tx_clk branches to the four partitions are symmetric about the
+block's middle.
+
+3.3 Views
+---------
+
+The top reads the partition as a LEF abstract, with every layer to M6
+blocked, and one Liberty view for each of the SS, TT and FF corners. Each view
+is written in a session of its own, with the constraints' driving cells left
+out, from the placed partition with ideal clocks. Timing of the top against
+these views is therefore an estimate until they are written from the routed
+partition.
+
+4. Top level
+============
+
+4.1 Outline
+-----------
+
+The height is that of the stack of partitions, and the width gives the top's
+own logic its utilization over the rows that cells may use. The partitions'
+column, channels included, and each macro with its halo are not counted among
+those rows. The derivation is given in the following table.
+
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Value
+     - Unit
+   * - Cell area of the top's own netlist (35,812 cells with the macros)
+     - 5,424.1
+     - um2
+   * - Growth of flops to scan flops
+     - 760.3
+     - um2
+   * - Usable area at 52%
+     - 11,893
+     - um2
+   * - Macro keep-out, 16 x 9.44 x 34.68 um
+     - 5,238
+     - um2
+   * - Stack, 4 x 73.44 + 3 x 4.32 um, rounded up to rows
+     - 306.99
+     - um
+   * - Strip west of the partitions' halo
+     - 55.80
+     - um
+   * - Least strip, two columns of macro and pin channel and the gap
+     - 27.52
+     - um
+   * - Die
+     - 172.260 x 309.150
+     - um
+
+The channels between partitions are 4.32 um, well under the 12 um limit. The
+partitions block M1 to M6 and M7 runs vertically, so a channel is the only
+place where a horizontal route of the top can pass between the strip and the
+east edge; a soft blockage keeps the placer's cells out of the channels and
+leaves them to the clock tree and repair buffers.
+
+The block positions are given in the following table.
+
+.. list-table:: Top blocks
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Block
+     - x (um)
+     - y (um)
+   * - Partitions, lanes 0 to 3
+     - 57.600
+     - 234.432, 156.672, 78.912, 1.152
+   * - East macro column (banks 0 and 1)
+     - 47.040
+     - partition y and partition y + 39.744
+   * - West macro column (banks 2 and 3)
+     - 34.176
+     - partition y and partition y + 39.744
+
+4.2 Deskew macros
+-----------------
+
+Each macro is 8.36 by 33.6 um and has all its pins on its west edge on M4. A
+macro's lane and bank are found by tracing its write data back to the
+partition word bit that fills it. The four macros of a lane stand in two
+columns of two west of their partition, all in R0, with a pin channel west of
+each column. The channel must hold about five hold buffers for each of the 80
+clocked inputs of the column's two macros (write data, both addresses and
+both enables; the write mask is tied), 70 um2 of BUFx2, and the column's write
+and read registers, about 105 um2. At 60% over the 67.2 um of the column this
+needs 4.3 um, so the channel is 4.32 um. A gap of 2.16 um separates the east
+column from its partition, for the partition's west pins to reach M5 and M6.
+The gap of 5.28 um between the two macros of a column lets M2 and M4 cross the
+columns in every band.
+
+4.3 Pins
+--------
+
+The west edge is divided into four bands that match the lanes, each spanning
+its partition and half of each channel beside it. Symbol s of a transmit beat
+belongs to lane s mod 4, and on the receive bus codeword A symbol k (bits
+10k+9 to 10k) is pair symbol 2k and codeword B symbol k (bits 400+10k+9 to
+400+10k) is pair symbol 2k+1, so each band holds 200 transmit and 200 receive
+bits, transmit south of receive. The codeword pins are therefore not in bit
+order. The control, APB, core_clk, reset and test ports take a window of 124
+pins centred between lanes 1 and 2. On the east edge each lane port lies at
+the height and on the layer of the partition pin it faces, 1.1 um away, and
+tx_clk and tx_rst_n enter in the channel between lanes 1 and 2. The pin
+counts are given in the following table.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Edge
+     - Pins
+     - On each of M4 and M6
+     - Pitch a layer (um)
+   * - West
+     - 1,724
+     - 862
+     - 0.38 in the control window, 0.33 or more in the bands
+   * - East
+     - 2,058
+     - 1,029
+     - as the partition's east pins
+
+5. Power grid
+=============
+
+Both levels have M1 and M2 rails along the rows and the straps given in the
+following table. The partition's M6 straps are its supply pins. The top's M7,
+M8 and M9 straps run over the partitions, M7 joins the partitions' M6 pins and
+M5 joins the macros' M4 rails, and the top's supply pins are its M9 straps.
+
+.. list-table:: Straps
+   :header-rows: 1
+   :widths: 16 12 16 16 16 24
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+     - Via cut pitch (um)
+   * - Both
+     - M5
+     - 0.12
+     - 5.4
+     - 0.300
+     -
+   * - Both
+     - M6
+     - 0.288
+     - 5.4
+     - 0.513
+     -
+   * - Top
+     - M7
+     - 0.544
+     - 10.8
+     - 1.0
+     - 0.078 to M6
+   * - Top
+     - M8
+     - 1.6
+     - 21.6
+     - 2.0
+     -
+   * - Top
+     - M9
+     - 1.6
+     - 21.6
+     - 2.0
+     - 0.114 to M8
+
+The via arrays above M6 get an explicit cut pitch, because the default arrays
+break the via spacing rules there. The platform gives M8 and M9 no
+resistance, so the layout sessions set them to 8.4e-3 and 8.9e-3 for the
+grid analysis. The IR limits are 1.0% in the partition and 2.0% in the top.
+
+6. Scan
+=======
+
+Flops are swapped for their scan twins after the floorplan (SDFHx1 for
+DFFHQNx1 and so on, the Vt kept), and every clock gate's test enable joins
+scan_en. The chains are stitched after global placement. Within a segment the
+flops run through the domains in a set order (core_clk, tx_clk, rx_clk in the
+partition; core_clk, apb_clk, tx_clk in the top), and within a domain in a
+serpentine over 4.32 um stripes. The partition's flops form four segments of
+equal length. Each of the top's flops belongs to the band of the partition
+beside it, and a band's flops form the top segments of the four chains that
+enter that partition, so chain k runs through a top segment in band k/4 and
+then through segment k mod 4 of partition k/4. A segment never ends on a
+synchronizer's first stage. The scan flops have only QN, so every flop
+inverts the shifted data, and the last flop of a segment drives its end
+through a buffer. The segment lengths of run A are given in the following
+table.
+
+.. list-table:: Segment lengths, run A
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Segments
+     - Flops
+     - Domain changes
+   * - Partition, 4
+     - 1,750 or 1,751
+     - at most 2
+   * - Top, 16
+     - 631 to 688
+     - at most 2
+
+7. Placement
+============
+
+Global placement is timing and routability driven at a target density of
+0.66 in the partition and 0.60 in the top. Repair for slew, load and fanout,
+and setup repair, follow the stitching; the top plans these buffers on the
+finished placement only, because planned at the placer's coarse stage they
+took 1.4 points more of the rows. Detailed placement and its improvement pass
+then legalize the design, and a global route of the placed design gives the
+congestion.
+
+8. Results
+==========
+
+Layout run A is ``make layout`` for both levels with the flow of the commit
+that adds this document, on the first netlists that synthesis wrote of the
+committed RTL of both levels (25,075 and 35,812 cells). Slack is at SS with
+ideal clocks, 5% OCV and the specification's uncertainty, from placement
+parasitics. The results are given in the following table.
+
+.. list-table:: Results of run A
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pcs_lane
+     - gaillardia_pcs
+   * - Die (um)
+     - 113.562 x 73.440
+     - 172.260 x 309.150
+   * - Starting utilization, no taps
+     - 58.0%
+     - 51.9%
+   * - Placed density, taps and repair included
+     - 60.1%
+     - 66.6%
+   * - Worst slack, core_clk (ps)
+     - +224.1
+     - +171.5
+   * - Worst slack, tx_clk (ps)
+     - +237.9
+     - +486.9
+   * - Worst slack, rx_clk (ps)
+     - +308.1
+     - +480.1 (rx_clk0, a crossing)
+   * - Global route overflow
+     - 0
+     - 0
+   * - Floorplan check
+     - pass
+     - pass
+
+The targets are -44 ps on core_clk and -60 ps on tx_clk and rx_clk. The
+figures above leave out paths that end on a scan input or a scan output. In
+the functional mode the timer still checks those: a segment that changes
+domain or starts at a port forms a path across asynchronous clocks, and
+scan_out is timed from the last flop of a partition segment, whose clock is
+rx_clk. These paths read -303.4 ps in the partition (rx_clk, from scan_in[3])
+and -673.0 ps in the top (core_clk, at scan_out), and no setup repair can
+close them.
+
+9. Open points
+==============
+
+- The scan paths of section 8 need constraints of the functional mode that
+  reflect scan_en held low.
+- The grid's IR drop has not been judged by sign-off. An estimate of the top
+  at SS with the default activity, the macros' Liberty power and sources only
+  on the M9 straps read 6.8%, with its worst point at lane 0's north macros;
+  sign-off's own analysis, with the stated 3 mW a macro, decides.
+- The top's chains are 631 to 688 flops long in the top and 1,750 in the
+  partition, so the longest chain is about 2,440 flops.
+- The floorplan check's doctored tests cover the partition's rules. The top's
+  own rules (facing pins, bands, macro columns, channels) were seen to pass on
+  run A but no doctored case has yet been seen to fail them.
+- The partition's views come from its placement with ideal clocks.
