@@ -425,7 +425,10 @@ close them.
   sign-off's own analysis, with the stated 3 mW a macro, decides.
 - The top's chains are 631 to 688 flops long in the top and 1,750 in the
   partition, so the longest chain is about 2,440 flops.
-- The floorplan check's doctored tests cover the partition's rules. The top's
-  own rules (facing pins, bands, macro columns, channels) were seen to pass on
-  run A but no doctored case has yet been seen to fail them.
+- The floorplan check's committed test cases cover the partition's rules
+  only. The top's own rules were seen to fail once, on a copy of run A's DEF
+  with one lane pin moved by 2 um, one macro mirrored and one moved into a
+  pin channel (keep-outs, pins and macros failed, the rest passed). That copy
+  is a build product and is not kept, so no committed case holds the top's
+  rules yet.
 - The partition's views come from its placement with ideal clocks.
