@@ -50,6 +50,56 @@ lef  = "build/layout/pcs_lane/views/pcs_lane.lef"
 gds  = "build/layout/pcs_lane/final.gds"
 lib  = { slow = "build/layout/pcs_lane/views/pcs_lane_SS.lib", typical = "build/layout/pcs_lane/views/pcs_lane_TT.lib", fast = "build/layout/pcs_lane/views/pcs_lane_FF.lib" }
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable register field lies in bits 12:0, so the upper write data bits are ignored"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n", "rx_rst_n*"]
+to     = ["u_lane*.rx_rst_n"]
+reason = "the raw receive unit reset enters each partition, whose own sign-off checks its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "apb_rst_n", "tx_rst_n", "rx_rst_n*"]
+reason = "reset pins, asserted at once and released through a synchronizer in each domain of their reset unit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_toggle"]
+to     = ["u_striper.u_cfg_sync.stage1_q"]
+reason = "configuration toggle from the APB registers into the striper"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_deskew.stat_toggle", "u_reorder.synced_q", "u_regs.deskew_clear_toggle", "u_striper.beats_written_q[2]",
+          "u_tx_start.tx_rst_lane_q[0]", "u_lane*.tx_stat_toggle", "u_lane*.rx_stat_toggle", "u_lane*.tx_in_reset",
+          "u_lane*.rx_in_reset"]
+reason = "status toggles, reset states and the start condition, each one register bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_lane_map", "u_regs.cfg_interval"]
+to     = ["u_striper.lane_map_cfg_q", "u_striper.interval_cfg_q"]
+reason = "configuration held in the APB registers, loaded on the striper's synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane*.tx_stat_idle_count", "u_lane*.rx_stat_*", "u_deskew.stat_errors"]
+reason = "status and counters held between renewals, loaded on the synchronized status toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.cfg_toggle", "u_regs.clr_toggle", "u_regs.cfg_prbs_tx", "u_regs.cfg_prbs_rx", "u_regs.cfg_interval"]
+to     = ["u_lane*.cfg_*", "u_lane*.clr_toggle"]
+reason = "configuration and clears enter the partitions, whose own sign-off checks the synchronizers and the loads that they qualify"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
