@@ -307,10 +307,9 @@ module gaillardia_pcs_tb;
     $display("  transmit latency worst %0.3f ns over %0d beats, receive latency worst %0.3f ns over %0d pairs",
              tx_latency_worst, tx_latency_samples, rx_latency_worst, rx_latency_samples);
     $display("  %0.1f us simulated", $realtime / 1000.0);
-    if (error_count == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", error_count);
+    if (error_count != 0)
+      $fatal(1, "BENCH FAIL: %0d errors", error_count);
+    $display("BENCH PASS");
     $finish;
   endtask
 
@@ -319,15 +318,12 @@ module gaillardia_pcs_tb;
     wait (watchdog_ns > 0.0);
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
-    $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "BENCH FAIL: watchdog");
   end
 
   always @(posedge core_clk) begin
-    if (error_count >= error_limit) begin
-      $display("BENCH FAIL: stopped after %0d errors", error_count);
-      $finish;
-    end
+    if (error_count >= error_limit)
+      $fatal(1, "BENCH FAIL: stopped after %0d errors", error_count);
   end
 
   // ------------------------------------------------------------------ waiting
