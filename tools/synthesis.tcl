@@ -66,7 +66,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 read_sdc -read_dir /opt/signoff $sdc
 
 # ---------------------------------------------------------------- build
-synthesize -effort medium -stages $out_dir/stages
+# Synthesis spends every spare picosecond on area, so it builds to a late
+# derate 5% beyond the SDC's, which layout then keeps as margin. At this size
+# the margin cost no area.
+set_layout_estimate -figures {derate 0.05}
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/netlist.v
 write_hints $out_dir/hints
@@ -86,7 +90,10 @@ set area 0.0
 foreach cell [get_cells *] {
     set name [get_property $cell ref_name]
     incr total
-    set area [expr {$area + [get_property $cell area]}]
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} {
+        set area [expr {$area + $cell_area}]
+    }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> suffix]} {
         incr flavour_count($suffix)
     }
