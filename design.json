@@ -136,7 +136,8 @@
   "spec": "doc/specification.rst",
   "model": "model/pcs_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "pcs_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -468,7 +468,7 @@ module gaillardia_pcs_tb;
   localparam realtime COUNT_WINDOW = 240.0;
   localparam realtime COUNT_LAG = 12.0;
 
-  task automatic check_idle_counters(realtime span);
+  task automatic check_idle_counters(realtime span, bit insert);
     bit [31:0] tx_first [LANES];
     bit [31:0] rx_first [LANES];
     realtime tx_first_at [LANES];
@@ -480,12 +480,21 @@ module gaillardia_pcs_tb;
       read_counter(lane, CNT_RX_IDLE, rx_first[lane]);
       rx_first_at[lane] = u_apb.completed_at;
     end
+    if (insert) begin
+      wait_ns(COUNT_WINDOW);
+      for (int lane = 0; lane < LANES; lane++)
+        u_lanes.insert_word[lane] = IDLE;
+      @(posedge tx_clk);
+      u_lanes.insert_request = 1;
+    end
     wait_ns(span);
     for (int lane = 0; lane < LANES; lane++) begin
       realtime at;
       int low;
       int high;
+      bit [31:0] sent;
       read_counter(lane, CNT_TX_IDLE, value);
+      sent = value - tx_first[lane];
       at = u_apb.completed_at;
       wait_ns(COUNT_LAG);
       low = events_until(tx_idle_time, lane, tx_idle_total[lane], at - COUNT_WINDOW) -
@@ -507,7 +516,8 @@ module gaillardia_pcs_tb;
       if (int'(value - rx_first[lane]) < low || int'(value - rx_first[lane]) > high)
         fail($sformatf("RX_IDLE_WORDS of lane %0d rose by %0d, idle words received %0d to %0d", lane,
                        value - rx_first[lane], low, high));
-      $display("  idle words counted over the window on lane %0d: received %0d", lane, value - rx_first[lane]);
+      $display("  idle words counted over the window on lane %0d: sent %0d, received %0d", lane, sent,
+               value - rx_first[lane]);
     end
   endtask
 
@@ -783,6 +793,7 @@ module gaillardia_pcs_tb;
       expect_reset_status(6'(1 << (2 + lane)), $sformatf("with rx_rst_n%0d held", lane));
       expect_status(4'hf & ~(4'h1 << lane), 1'b0, 1'b0);
       expect_lane_id_zero(lane);
+      u_apb.expect_write(REG_DESKEW_ERRORS, 32'h0, 1'b0, "DESKEW_ERRORS clear");
       if (lane == 2) begin
         rx_stopped[lane] = 1;
         $display("  rx_clk2 stopped while rx_rst_n2 is held");
@@ -790,6 +801,8 @@ module gaillardia_pcs_tb;
       expect_domain_refused("rx", lane);
       u_apb.expect_read(counter_address((lane + 1) % LANES, CNT_SYMBOL), 32'h0, 32'h0, 1'b0, "another lane's counter");
       u_apb.expect_read(counter_address(lane, CNT_TX_IDLE), 32'h0, 32'h0, 1'b0, "the lane's transmit counter");
+      wait_ns(400.0);
+      u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'hffff_ffff, 1'b0, "DESKEW_ERRORS while a receive unit is in reset");
       rx_stopped[lane] = 0;
       wait_ns(8.0);
       @(posedge apb_clk);
@@ -812,6 +825,9 @@ module gaillardia_pcs_tb;
     end
     wait_ns(300.0);
     expect_status(4'hf, 1'b1, 1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      u_apb.expect_read(counter_address(lane, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0,
+                        "LOCK_LOSSES, since a reset is no lock loss");
     wait_delivered(20, 2000.0);
     require("valid_low");
     require("apb_after_reset");
@@ -953,7 +969,7 @@ module gaillardia_pcs_tb;
       wait_ns(300.0 + random_time(600.0));
       u_encoder.pause = 0;
     end
-    check_idle_counters(1500.0);
+    check_idle_counters(1500.0, 1'b0);
     wait_delivered(40, 6000.0);
     require("filler_openings");
     require("tx_fill_words");
@@ -969,7 +985,8 @@ module gaillardia_pcs_tb;
     bit [31:0] value;
     bit error;
     $display("RUN skew: 120 words between lanes aligns and delivers, 124 words counts deskew errors and keeps");
-    $display("  rx_cw_valid low, and alignment returns once the skew is 120 words again");
+    $display("  rx_cw_valid low, and alignment returns once the skew is 120 words again; lane IDs that are not");
+    $display("  a permutation also count deskew errors");
     watchdog_ns = 60000.0;
     random_lanes(0);
     offset = random_below(256);
@@ -1008,6 +1025,33 @@ module gaillardia_pcs_tb;
     u_rx_check.close_window();
     wait_delivered(32, 4000.0);
     expect_status(4'hf, 1'b1, 1'b1);
+
+    // two receive lanes fed from one transmit lane: lane IDs not a permutation
+    begin
+      int twin = (widest + 2) % LANES;
+      int keep = u_lanes.source[twin];
+      u_rx_check.open_window(1);
+      u_apb.expect_write(REG_DESKEW_ERRORS, 32'h0, 1'b0, "DESKEW_ERRORS clear");
+      set_rx_reset(twin, 1'b0);
+      wait_ns(20.0);
+      u_rx_check.valid_must_be_low = 1;
+      u_lanes.source[twin] = u_lanes.source[(twin + 1) % LANES];
+      set_rx_reset(twin, 1'b1);
+      wait_ns(6.0 * interval_ns());
+      u_apb.read(REG_DESKEW_ERRORS, value, error);
+      compared("deskew_errors");
+      if (error || value < 1)
+        fail($sformatf("DESKEW_ERRORS is %0d (pslverr %b) with lane IDs that are not a permutation", value, error));
+      set_rx_reset(twin, 1'b0);
+      wait_ns(10.0);
+      u_rx_check.valid_must_be_low = 0;
+      u_rx_check.open_window(1);
+      u_lanes.source[twin] = keep;
+      set_rx_reset(twin, 1'b1);
+      wait_synced(4, RX_RECOVERY * interval_ns() + 150.0, "alignment after the lane IDs are restored");
+      u_rx_check.close_window();
+      wait_delivered(16, 4000.0);
+    end
     require("deskew_errors");
     require("valid_low");
     require("recovery");
@@ -1055,7 +1099,7 @@ module gaillardia_pcs_tb;
     set_lane_ppm(-200.0);
     $display("  lanes now at -200 ppm");
     wait_delivered(200, 8000.0);
-    check_idle_counters(1000.0);
+    check_idle_counters(1000.0, 1'b0);
     require("rx_beats");
     require("tx_data_words");
     require("idle_counters");
@@ -1278,7 +1322,7 @@ module gaillardia_pcs_tb;
     wait_delivered(4 * 32, 8000.0);
     expect_status(4'hf, 1'b1, 1'b1);
     u_apb.expect_read(counter_address(lane_zero, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0, "LOCK_LOSSES after the lane map change");
-    check_idle_counters(600.0);
+    check_idle_counters(600.0, 1'b1);
     require("vector_words");
     require("crafted_pair");
     require("lane_map_timing");
