@@ -16,6 +16,7 @@ module pcs_tb_encoder (
 
   localparam int RESET_GRACE = 8;
   localparam int READY_RISE_LIMIT = 32;
+  localparam int FILLER_LOW = 13;
 
   // ------------------------------------------------------------------ controls
   bit  enabled;
@@ -36,6 +37,7 @@ module pcs_tb_encoder (
   // tx_cw_first is discarded.
   bit  at_boundary;
   int  openings;
+  int  filler_low;
   int  reset_cycles;
   bit  reset_seen;
   int  since_release;
@@ -54,6 +56,7 @@ module pcs_tb_encoder (
     gap_left = 0;
     at_boundary = 1;
     openings = 0;
+    filler_low = 0;
     reset_cycles = 0;
     reset_seen = 0;
     since_release = -1;
@@ -103,6 +106,7 @@ module pcs_tb_encoder (
       reset_seen = 1;
       at_boundary = 1;
       openings = 0;
+      filler_low = 0;
       since_release = -1;
     end
     if (ready_checks_on && ((in_reset && reset_cycles > RESET_GRACE) || (!in_reset && reset_seen))) begin
@@ -132,9 +136,17 @@ module pcs_tb_encoder (
     offered = tx_cw_valid === 1'b1;
     transfer = offered && (tx_cw_ready === 1'b1);
 
-    // filler openings: at a boundary, ready high and nothing offered
-    if (!in_reset && at_boundary && tx_cw_ready === 1'b1 && !offered)
+    // a filler pair starts at a boundary with ready high and nothing offered,
+    // and ready stays low for the next 13 cycles
+    if (filler_low > 0) begin
+      filler_low--;
+      compared("ready_low_in_filler");
+      if (tx_cw_ready !== 1'b0)
+        fail($sformatf("tx_cw_ready is high %0d cycles after a filler pair started", FILLER_LOW - filler_low));
+    end else if (!in_reset && at_boundary && tx_cw_ready === 1'b1 && !offered) begin
       openings++;
+      filler_low = FILLER_LOW;
+    end
 
     if (transfer) begin
       if (in_reset) begin

@@ -147,7 +147,7 @@ module pcs_tb_tx_check (
       return -2;
     end
     compared("filler_openings");
-    if ((accepted_openings[entry] > 0) != (fillers_since_real > 0))
+    if (accepted_openings[entry] != fillers_since_real)
       fail($sformatf("%0d filler pairs before pair %0d, which followed %0d cycles open to a filler",
                      fillers_since_real, accepted_id[entry], accepted_openings[entry]));
     fillers_since_real = 0;
