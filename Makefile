@@ -74,8 +74,12 @@ $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha256
 # own make include. It reads LANE_NETLIST, TOP_NETLIST and the SDC names above.
 -include flow/layout.mk
 
-LANE_PLACED_DEF     ?= $(BUILD)/layout/$(LANE)/3_place.def
-LANE_PLACED_NETLIST ?= $(BUILD)/layout/$(LANE)/3_place.v
+LANE_PLACED_DEF     ?= $(BUILD)/layout/$(LANE)/8_detail_place.def
+LANE_PLACED_NETLIST ?= $(BUILD)/layout/$(LANE)/8_detail_place.v
+
+# The layout's own make reads the synthesized netlists but does not build them.
+$(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST) layout-$(LANE): $(LANE_NETLIST)
+layout-$(TOP): $(TOP_NETLIST)
 
 # ---------------------------------------------------------------- constraints against netlists
 # Each mode's SDC is read against the synthesized netlist at SS: check_setup
