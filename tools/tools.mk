@@ -18,11 +18,12 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 PNR_RUN      = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # ---------------------------------------------------------------- simulation
-SIM         := poppy
-SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
-SIM_RUN      = $(SIM) sim --threads $(THREADS)
-SIM_TOP     := --top
-SIM_SEED    := --seed 1
+SIM           := poppy
+SIM_VERSION   := $(shell $(SIM) --version 2>/dev/null)
+SIM_RUN        = $(SIM) sim --threads $(THREADS)
+SIM_TOP       := --top
+SIM_SEED      := --seed 1
+SIM_TIMESCALE := --timescale
 
 # ---------------------------------------------------------------- equivalence
 EQCHECK         := eqcheck
