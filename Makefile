@@ -165,6 +165,7 @@ BENCH_FILES = $(call design_files,design.json,models) $(call design_files,design
               $(call design_files,design.json,bench)
 BENCH_RUNS  = $(call design_files,design.json,runs)
 BENCH_CLOCK = $(call design_files,design.json,period_ns)
+BENCH_TIME  = $(call design_files,design.json,timescale)
 
 .PHONY: sim
 sim:
@@ -174,7 +175,7 @@ sim:
 	    words=$${run//$(comma)/ }; \
 	    log=$(BUILD)/sim/$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_').log; \
 	    echo "sim: $$words"; \
-	    $(SIM_RUN) $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(BENCH_FILES) $$words +period_ns=$(BENCH_CLOCK) > $$log 2>&1 \
+	    $(SIM_RUN) $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(SIM_TIMESCALE) $(BENCH_TIME) $(BENCH_FILES) $$words +period_ns=$(BENCH_CLOCK) > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
 	done
@@ -188,12 +189,17 @@ validate:
 	signoff validate signoff/$(LANE).toml
 	signoff validate signoff/$(TOP).toml
 
+# The routed databases and GDS that the configurations name come from the
+# layout's make include.
+LANE_FINAL ?= $(BUILD)/layout/$(LANE)/final.def $(BUILD)/layout/$(LANE)/final.gds
+TOP_FINAL  ?= $(BUILD)/layout/$(TOP)/final.def $(BUILD)/layout/$(TOP)/final.gds
+
 signoff: signoff-lane signoff-top
 
-signoff-lane:
+signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
 	signoff run signoff/$(LANE).toml
 
-signoff-top: signoff-lane
+signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
 	signoff run signoff/$(TOP).toml
 
 # ---------------------------------------------------------------- continuous integration

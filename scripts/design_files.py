@@ -11,7 +11,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
-    parser.add_argument("field", choices=["rtl", "models", "bench", "bench_top", "runs", "period_ns"])
+    parser.add_argument("field", choices=["rtl", "models", "bench", "bench_top", "runs", "period_ns", "timescale"])
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -30,6 +30,8 @@ def main():
         words = [bench["top"]]
     elif args.field == "runs":
         words = [plusargs.replace(" ", ",") for plusargs in bench.get("plusargs", [])]
+    elif args.field == "timescale":
+        words = [bench.get("timescale") or "1ns/1ps"]
     else:
         words = [str(design["clocks"][0]["period_ns"])]
 
