@@ -70,9 +70,9 @@ $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha256
 	@cat $(@D)/summary.txt
 
 # ---------------------------------------------------------------- layout
-# The layout stages, through global placement, are defined by the layout's
-# own make include. It reads LANE_NETLIST, TOP_NETLIST and the SDC names above.
--include flow/layout.mk
+# The layout stages, through placement, are defined by the layout's own make
+# include, which reads the synthesized netlists and the SDC files above.
+include flow/layout.mk
 
 LANE_PLACED_DEF     ?= $(BUILD)/layout/$(LANE)/8_detail_place.def
 LANE_PLACED_NETLIST ?= $(BUILD)/layout/$(LANE)/8_detail_place.v
