@@ -468,17 +468,48 @@ module gaillardia_pcs_tb;
   localparam realtime COUNT_WINDOW = 240.0;
   localparam realtime COUNT_LAG = 12.0;
 
+  function automatic int idle_events(bit receive, int lane, realtime limit);
+    if (receive)
+      return events_until(rx_idle_time, lane, rx_idle_total[lane], limit);
+    return events_until(tx_idle_time, lane, tx_idle_total[lane], limit);
+  endfunction
+
+  // A count read at `at` covers the idle words sampled from some time in
+  // [from_low, from_high] to some time in [at - COUNT_WINDOW, at].
+  task automatic check_idle_window(bit receive, int lane, int count, realtime from_low, realtime from_high,
+                                   realtime at, string what);
+    int low;
+    int high;
+    wait_ns(COUNT_LAG);
+    low = idle_events(receive, lane, at - COUNT_WINDOW) - idle_events(receive, lane, from_high);
+    high = idle_events(receive, lane, at + COUNT_LAG) - idle_events(receive, lane, from_low);
+    compared("idle_counters");
+    if (count < low || count > high)
+      fail($sformatf("%s of lane %0d is %0d %s, the lanes carried %0d to %0d idle words", receive ?
+                     "RX_IDLE_WORDS" : "TX_IDLE_WORDS", lane, count, what, low, high));
+  endtask
+
+  // Idle counters after a clear, then their rise over `span`, optionally
+  // with one idle word inserted on every lane.
   task automatic check_idle_counters(realtime span, bit insert);
-    bit [31:0] tx_first [LANES];
-    bit [31:0] rx_first [LANES];
-    realtime tx_first_at [LANES];
-    realtime rx_first_at [LANES];
+    bit [31:0] first [2][LANES];
+    realtime first_at [2][LANES];
     bit [31:0] value;
+    realtime clear_from = $realtime;
+    realtime clear_until;
     for (int lane = 0; lane < LANES; lane++) begin
-      read_counter(lane, CNT_TX_IDLE, tx_first[lane]);
-      tx_first_at[lane] = u_apb.completed_at;
-      read_counter(lane, CNT_RX_IDLE, rx_first[lane]);
-      rx_first_at[lane] = u_apb.completed_at;
+      clear_counter(lane, CNT_TX_IDLE);
+      clear_counter(lane, CNT_RX_IDLE);
+    end
+    clear_until = u_apb.completed_at + 200.0 + COUNT_LAG;
+    wait_ns(400.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int receive = 0; receive < 2; receive++) begin
+        read_counter(lane, receive ? CNT_RX_IDLE : CNT_TX_IDLE, first[receive][lane]);
+        first_at[receive][lane] = u_apb.completed_at;
+        check_idle_window(receive, lane, first[receive][lane], clear_from, clear_until, first_at[receive][lane],
+                          "after a clear");
+      end
     end
     if (insert) begin
       wait_ns(COUNT_WINDOW);
@@ -489,35 +520,14 @@ module gaillardia_pcs_tb;
     end
     wait_ns(span);
     for (int lane = 0; lane < LANES; lane++) begin
-      realtime at;
-      int low;
-      int high;
-      bit [31:0] sent;
-      read_counter(lane, CNT_TX_IDLE, value);
-      sent = value - tx_first[lane];
-      at = u_apb.completed_at;
-      wait_ns(COUNT_LAG);
-      low = events_until(tx_idle_time, lane, tx_idle_total[lane], at - COUNT_WINDOW) -
-            events_until(tx_idle_time, lane, tx_idle_total[lane], tx_first_at[lane] + COUNT_LAG);
-      high = events_until(tx_idle_time, lane, tx_idle_total[lane], at + COUNT_LAG) -
-             events_until(tx_idle_time, lane, tx_idle_total[lane], tx_first_at[lane] - COUNT_WINDOW);
-      compared("idle_counters");
-      if (int'(value - tx_first[lane]) < low || int'(value - tx_first[lane]) > high)
-        fail($sformatf("TX_IDLE_WORDS of lane %0d rose by %0d, idle words sent %0d to %0d", lane,
-                       value - tx_first[lane], low, high));
-      read_counter(lane, CNT_RX_IDLE, value);
-      at = u_apb.completed_at;
-      wait_ns(COUNT_LAG);
-      low = events_until(rx_idle_time, lane, rx_idle_total[lane], at - COUNT_WINDOW) -
-            events_until(rx_idle_time, lane, rx_idle_total[lane], rx_first_at[lane] + COUNT_LAG);
-      high = events_until(rx_idle_time, lane, rx_idle_total[lane], at + COUNT_LAG) -
-             events_until(rx_idle_time, lane, rx_idle_total[lane], rx_first_at[lane] - COUNT_WINDOW);
-      compared("idle_counters");
-      if (int'(value - rx_first[lane]) < low || int'(value - rx_first[lane]) > high)
-        fail($sformatf("RX_IDLE_WORDS of lane %0d rose by %0d, idle words received %0d to %0d", lane,
-                       value - rx_first[lane], low, high));
-      $display("  idle words counted over the window on lane %0d: sent %0d, received %0d", lane, sent,
-               value - rx_first[lane]);
+      bit [31:0] rise [2];
+      for (int receive = 0; receive < 2; receive++) begin
+        read_counter(lane, receive ? CNT_RX_IDLE : CNT_TX_IDLE, value);
+        rise[receive] = value - first[receive][lane];
+        check_idle_window(receive, lane, rise[receive], first_at[receive][lane] - COUNT_WINDOW,
+                          first_at[receive][lane] + COUNT_LAG, u_apb.completed_at, "over the window");
+      end
+      $display("  idle words counted over the window on lane %0d: sent %0d, received %0d", lane, rise[0], rise[1]);
     end
   endtask
 
@@ -1105,6 +1115,31 @@ module gaillardia_pcs_tb;
     require("idle_counters");
   endtask
 
+  // One inverted bit in each of `count` different groups.
+  function automatic word_t group_errors(int count);
+    word_t mask = '0;
+    int chosen [$];
+    while (chosen.size() < count) begin
+      int group = random_below(GROUPS);
+      bit taken = 0;
+      foreach (chosen[index])
+        taken |= chosen[index] == group;
+      if (!taken) begin
+        chosen.push_back(group);
+        mask[10 * group + random_below(group == GROUPS - 1 ? 6 : 10)] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Three fixed groups in error, so that the marker is not recognised.
+  function automatic word_t missing_marker_mask();
+    word_t mask = '0;
+    for (int group = 0; group < 3; group++)
+      mask[10 * (4 * group + random_below(4)) + random_below(10)] = 1'b1;
+    return mask;
+  endfunction
+
   // ------------------------------------------------------------------ run: errors
   task automatic run_errors();
     int symbols [LANES];
@@ -1114,7 +1149,8 @@ module gaillardia_pcs_tb;
     int victim;
     word_t mask;
     $display("RUN errors: marker and idle bit errors counted as symbol errors without losing a pair,");
-    $display("  missed markers and loss of lock, then PRBS31 with isolated line errors counted exactly");
+    $display("  missed markers and loss of lock, then PRBS31 with 256 isolated line errors a lane, one at every");
+    $display("  bit of a word, counted exactly");
     watchdog_ns = 60000.0;
     random_lanes(30);
     start_up(32, 8'he4);
@@ -1141,22 +1177,20 @@ module gaillardia_pcs_tb;
     while (u_lanes.marker_errors_done[3] == 0)
       @(posedge tx_clk);
 
-    // inserted idle words with up to four groups in error
-    for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
-      u_lanes.insert_word[tx_lane] = IDLE;
-      for (int group = 0; group <= tx_lane; group++) begin
-        int position = 10 * (5 * group + 1) + random_below(10);
-        u_lanes.insert_word[tx_lane][position] ^= 1'b1;
+    // inserted idle words with one to four groups in error, then four on every lane
+    for (int round = 0; round < 2; round++) begin
+      for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+        int groups = (round == 0) ? tx_lane + 1 : 4;
+        u_lanes.insert_word[tx_lane] = IDLE ^ group_errors(groups);
+        symbols[receiver_of[tx_lane]] += groups;
       end
-      symbols[receiver_of[tx_lane]] += tx_lane + 1;
+      @(posedge tx_clk);
+      u_lanes.insert_request = 1;
+      wait_ns(50.0);
     end
-    @(posedge tx_clk);
-    u_lanes.insert_request = 1;
 
     // a fill word with two groups in error, from an encoder pause
-    u_lanes.fill_error[1] = '0;
-    u_lanes.fill_error[1][3] = 1'b1;
-    u_lanes.fill_error[1][253] = 1'b1;
+    u_lanes.fill_error[1] = group_errors(2);
     symbols[receiver_of[1]] += 2;
     u_encoder.pause = 1;
     while (u_lanes.fill_errors_done[1] == 0)
@@ -1172,25 +1206,33 @@ module gaillardia_pcs_tb;
                        symbols[receiver]));
     end
 
-    // one missed marker keeps lock, two in a row lose it
-    victim = random_below(LANES);
-    lane = receiver_of[victim];
-    clear_counter(lane, CNT_SYMBOL);
-    clear_counter(lane, CNT_LOCK_LOSSES);
+    // one missed marker on each lane in turn keeps lock
+    for (int receiver = 0; receiver < LANES; receiver++) begin
+      clear_counter(receiver, CNT_SYMBOL);
+      clear_counter(receiver, CNT_LOCK_LOSSES);
+    end
     wait_ns(300.0);
     u_rx_check.open_window(2);
-    mask = '0;
-    for (int group = 0; group < 3; group++)
-      mask[10 * (4 * group) + random_below(10)] = 1'b1;
-    u_lanes.marker_error[victim] = mask;
-    while (u_lanes.marker_errors_done[victim] < 2)
-      @(posedge tx_clk);
-    wait_ns(2.0 * interval_ns());
-    u_apb.expect_read(counter_address(lane, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0, "LOCK_LOSSES after one missed marker");
-    u_lanes.marker_error[victim] = mask;
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+      int done = u_lanes.marker_errors_done[tx_lane];
+      u_lanes.marker_error[tx_lane] = missing_marker_mask();
+      while (u_lanes.marker_errors_done[tx_lane] == done)
+        @(posedge tx_clk);
+      wait_ns(1.5 * interval_ns());
+    end
+    wait_ns(300.0);
+    for (int receiver = 0; receiver < LANES; receiver++)
+      u_apb.expect_read(counter_address(receiver, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0,
+                        "LOCK_LOSSES after one missed marker");
+    wait_synced(4, RX_RECOVERY * interval_ns(), "delivery after single missed markers");
+
+    // two missed markers in a row lose lock
+    victim = random_below(LANES);
+    lane = receiver_of[victim];
+    u_lanes.marker_error[victim] = missing_marker_mask();
     while (u_lanes.marker_errors_done[victim] < 3)
       @(posedge tx_clk);
-    u_lanes.marker_error[victim] = mask;
+    u_lanes.marker_error[victim] = missing_marker_mask();
     while (u_lanes.marker_errors_done[victim] < 4)
       @(posedge tx_clk);
     u_rx_check.open_window(2);
@@ -1201,7 +1243,9 @@ module gaillardia_pcs_tb;
       wait_synced(4, lost_at + RX_RECOVERY * interval_ns() - $realtime, "relock after a loss of lock");
     end
     u_rx_check.close_window();
-    u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'h0, 32'hffff_ffff, 1'b0, "SYMBOL_ERRORS after missed markers");
+    for (int receiver = 0; receiver < LANES; receiver++)
+      u_apb.expect_read(counter_address(receiver, CNT_SYMBOL), 32'h0, 32'hffff_ffff, 1'b0,
+                        "SYMBOL_ERRORS after missed markers");
     wait_delivered(16, 4000.0);
 
     // PRBS31 on every lane, then isolated line errors
@@ -1219,9 +1263,9 @@ module gaillardia_pcs_tb;
       longint last_position = 0;
       for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
         int receiver = receiver_of[tx_lane];
-        longint position = u_lanes.unread_bit(tx_lane) + 3000;
-        for (int error = 0; error <= tx_lane; error++) begin
-          position += 600 + random_below(700);
+        longint position = u_lanes.unread_bit(tx_lane) + 3000 + random_below(256);
+        for (int error = 0; error < 256; error++) begin
+          position += 301;
           u_lanes.flip_bit(tx_lane, position);
           failing[u_lanes.word_holding(receiver, position) * LANES + receiver] = 1;
           failing[u_lanes.word_holding(receiver, position + 28) * LANES + receiver] = 1;
@@ -1253,6 +1297,23 @@ module gaillardia_pcs_tb;
     require("recovery");
   endtask
 
+  // The scoreboard is strict here, so a pair is delivered intact once it passes.
+  task automatic expect_delivered(int pair, string what);
+    int entry;
+    realtime deadline;
+    while (accepted_id.size() == 0 || accepted_id[accepted_id.size() - 1] < pair)
+      @(posedge core_clk);
+    entry = accepted_id.size() - 1;
+    while (accepted_id[entry] != pair)
+      entry--;
+    deadline = $realtime + 4000.0;
+    while (u_rx_check.expected <= entry && $realtime < deadline)
+      @(posedge core_clk);
+    compared("crafted_pair");
+    if (u_rx_check.expected <= entry)
+      fail($sformatf("pair %0d %s is not delivered", pair, what));
+  endtask
+
   // ------------------------------------------------------------------ run: review cases
   task automatic run_review();
     bit [31:0] value;
@@ -1260,7 +1321,8 @@ module gaillardia_pcs_tb;
     int lane_zero;
     word_t patterns [LANES];
     $display("RUN review: lanes against the model's vectors, an idle word with one bit error, payload words");
-    $display("  equal to IDLE, FILL and a marker, refused register values and a lane map change in mid-traffic");
+    $display("  equal to IDLE, FILL and a marker, line words five groups from IDLE and FILL, a fill word on one");
+    $display("  lane only, refused register values and a lane map change in mid-traffic");
     watchdog_ns = 60000.0;
     payload_seed = 1;
     random_lanes(50);
@@ -1295,18 +1357,38 @@ module gaillardia_pcs_tb;
     patterns[2] = marker_word(2, 31'h1234567);
     patterns[3] = IDLE;
     craft_pair(target, 11 * 256 - LANE_PAIR_BITS, patterns);
-    while (accepted_id.size() == 0 || accepted_id[accepted_id.size() - 1] < target)
-      @(posedge core_clk);
+    expect_delivered(target, "with payload words equal to IDLE, FILL and a marker");
+
+    // line words five groups from IDLE and from FILL, and eighteen from IDLE
     begin
-      int entry = accepted_id.size() - 1;
-      realtime deadline = $realtime + 4000.0;
-      while (accepted_id[entry] != target)
-        entry--;
-      while (u_rx_check.expected <= entry && $realtime < deadline)
-        @(posedge core_clk);
-      compared("crafted_pair");
-      if (u_rx_check.expected <= entry)
-        fail($sformatf("the crafted pair %0d is not delivered", target));
+      bit [30:0] state = SEED_STATE;
+      word_t keystream;
+      int number;
+      target = u_encoder.pair + 40;
+      target += (9 - target % 8) % 8;
+      number = 85 * (target / 8) + 11;
+      for (int word = 0; word <= number; word++)
+        prbs_word(state, keystream, state);
+      patterns[0] = IDLE ^ group_errors(5) ^ keystream;
+      patterns[1] = FILL ^ group_errors(5) ^ keystream;
+      patterns[2] = IDLE ^ group_errors(18) ^ keystream;
+      patterns[3] = FILL ^ group_errors(5) ^ keystream;
+      craft_pair(target, 11 * 256 - LANE_PAIR_BITS, patterns);
+      expect_delivered(target, "with line words near IDLE and FILL");
+    end
+
+    // a filler pair whose fill word only one lane receives
+    for (int keep = 0; keep < LANES; keep++) begin
+      int other = (keep + 1) % LANES;
+      int done = u_lanes.fill_errors_done[other];
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != keep)
+          u_lanes.fill_error[lane] = FILL ^ IDLE;
+      u_encoder.pause = 1;
+      while (u_lanes.fill_errors_done[other] == done)
+        @(posedge tx_clk);
+      u_encoder.pause = 0;
+      wait_delivered(20, 4000.0);
     end
 
     // refused register values

@@ -88,6 +88,8 @@ module pcs_tb_lanes (
       word_kind = KIND_FILL;
       if (fill_error[lane] != '0) begin
         flips[index * LANES + lane] = fill_error[lane];
+        if (is_idle_like(word ^ fill_error[lane]))
+          word_kind = KIND_IDLE;
         fill_error[lane] = '0;
         fill_errors_done[lane]++;
       end

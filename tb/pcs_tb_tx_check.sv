@@ -12,10 +12,10 @@ module pcs_tb_tx_check (
 
   import pcs_tb_pkg::*;
 
-  localparam int WAIT_IDLE    = 0;
-  localparam int BEFORE_START = 1;
-  localparam int RUNNING      = 2;
-  localparam int PRBS         = 3;
+  localparam int WAIT_IDLE       = 0;
+  localparam int BEFORE_START    = 1;
+  localparam int RUNNING         = 2;
+  localparam int PRBS            = 3;
   localparam int IDLE_WAIT_LIMIT = 9;
 
   int        phase [LANES];
@@ -48,14 +48,12 @@ module pcs_tb_tx_check (
       phase[lane] = WAIT_IDLE;
       waited[lane] = 0;
       previous[lane] = '0;
-    end
-    for (int slot = 0; slot < 8; slot++)
-      cache_pair[slot] = -3;
-    for (int lane = 0; lane < LANES; lane++) begin
       map_seen_written[lane] = 0.0;
       markers_since_map[lane] = 0;
       prbs_started[lane] = 0;
     end
+    for (int slot = 0; slot < 8; slot++)
+      cache_pair[slot] = -3;
     prbs_word(SEED_STATE, prbs_first, prbs_state);
     seen_epoch = 0;
     fillers_since_real = 0;
