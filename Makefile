@@ -203,11 +203,11 @@ signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
 	signoff run signoff/$(TOP).toml
 
 # ---------------------------------------------------------------- continuous integration
-# The function checks of the top, the partition's flow through global
-# placement with its equivalence proof and floorplan checks, and the early
-# sign-off of both levels.
+# The function checks of the top, each SDC against its synthesized netlist,
+# the partition's flow through placement with its equivalence proof and
+# floorplan checks, and the early sign-off of both levels.
 .PHONY: ci ci-function
-ci: lock ci-function early-lane eqcheck-placed early-top $(LAYOUT_CHECKS)
+ci: lock ci-function check-constraints early-lane eqcheck-placed early-top $(LAYOUT_CHECKS)
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci_function
