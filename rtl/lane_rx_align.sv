@@ -80,6 +80,7 @@ module lane_rx_align
   logic         marker_missed;
   logic         in_verify;
   logic         in_locked;
+  logic         locked_q;
   logic         marker_confirms;
   logic         marker_taken;
   logic         slot_kept;
@@ -291,7 +292,9 @@ module lane_rx_align
       symbol_errors_q <= '0;
       idle_seen_q     <= 1'b0;
       lock_lost_q     <= 1'b0;
+      locked_q        <= 1'b0;
     end else begin
+      locked_q    <= state_q == LOCKED;
       idle_seen_q <= in_locked & idle_q;
       lock_lost_q <= lock_drop;
       if (kind_live_q & idle_q) begin
@@ -306,7 +309,7 @@ module lane_rx_align
     end
   end
 
-  assign locked        = state_q == LOCKED;
+  assign locked        = locked_q;
   assign lane_id       = lane_id_q;
   assign symbol_errors = symbol_errors_q;
   assign idle_seen     = idle_seen_q;
