@@ -300,8 +300,10 @@ A receive lane is in one of three states.
 At the locked or candidate offset a word is idle if at most four of its 26
 groups differ from IDLE, fill if at most four differ from FILL, and at an
 expected marker position a marker if at most two of its 16 fixed groups differ
-from MARKER. Anything else is data. Only data words and recognised markers
-enter the receive FIFO. A recognised marker sets the lane ID and, if its copies
+from MARKER. Anything else is data. Only data words, recognised markers and
+the slot of a missed marker enter the receive FIFO. A missed marker's slot is
+written flagged as a marker, so that the deskew and the reorder keep their
+count of words. A recognised marker sets the lane ID and, if its copies
 agree, the scrambler state.
 
 6.3 Symbol and PRBS31 errors
@@ -363,19 +365,92 @@ on that lane. Receive latency is counted from the rx_clk edge that samples the
 lane word holding the last bit of the latest lane's marker to the core_clk edge
 that launches beat 0 of the first pair after that marker.
 
+The budgets and the registers that the RTL places on each path are given in
+the following table.
+
 .. table:: Latency budgets
 
-   ========== ======================================= ========== =======================================================
-   Direction  Budget                                  ns         Planned split
-   ========== ======================================= ========== =======================================================
-   transmit   5 core_clk + 6 tx_clk                   11.672     input register, dealing, band register, FIFO write:
-                                                                 4 core_clk. Synchronizer, gearbox, output register:
-                                                                 4 tx_clk. Queue and marker slot: at most 2 tx_clk
-   receive    4 rx_clk + 11 core_clk                  14.597     next raw word, rotate, FIFO write, pointer: 4 rx_clk.
-                                                                 Synchronizer 2, FIFO read 1, band register 1,
-                                                                 deskew write and read 2, lane map 2, gearbox 1,
-                                                                 output 1: 10 core_clk, 1 spare
-   ========== ======================================= ========== =======================================================
+   ========== ========================= ======== ============================================================
+   Direction  Budget                    ns       Registers on the path
+   ========== ========================= ======== ============================================================
+   transmit   5 core_clk + 6 tx_clk     11.672   input register, band register with dealing, FIFO entry:
+                                                 3 core_clk. Pointer synchronizer 2, gearbox hold, output
+                                                 word: 4 tx_clk. Queue and marker slot: at most 2 tx_clk
+   receive    4 rx_clk + 11 core_clk    14.597   next raw word, rotate, word kind, FIFO entry with its
+                                                 pointer: 4 rx_clk. Synchronizer 2, FIFO read 1, band
+                                                 register 1, macro write 1, macro read 1, deskew output 1,
+                                                 lane map slot 1, beat 1, output 1: 10 core_clk, 1 spare
+   ========== ========================= ======== ============================================================
 
-The transmit FIFO's threshold for ``tx_cw_ready`` keeps its queue short enough
-for this budget, and idle words cover the rest.
+8.1 Transmit queue
+------------------
+
+Each beat FIFO holds eight beats. The striper keeps ``tx_cw_ready`` high while
+the fullest lane's level plus the beats in flight (input register, band
+register and the write that the level does not show yet) is below 11. The
+threshold is the sum of three terms:
+
+- 4 beats that the write side still counts after the gearbox has taken them,
+  because the read pointer reaches core_clk about 3 tx_clk late (3 x 1.28
+  beats a tx_clk).
+- 4 beats written in the last 3 tx_clk, which the gearbox cannot see yet.
+- 3 beats that the gearbox must have in view: it can take two in a cycle, and
+  one more rides out an empty cycle between pairs.
+
+A threshold of 10 lets idle words into sustained traffic, and every beat above
+11 adds about 0.9 ns to the transmit latency.
+
+8.2 Receive FIFO
+----------------
+
+The receive FIFO holds four words. core_clk reads a word in every cycle in
+which one is present, and runs 35% faster than the fastest rx_clk, so the FIFO
+never holds more than the words that are in its synchronizer.
+
+9. Size
+=======
+
+The first synthesis of each level gave the cell counts in the following table,
+which correct the plan's estimates. The top's own logic is larger than
+planned, mainly because every register keeps its polarity and the kit's flops
+have only an inverted output (about one inverter a flop).
+
+.. table:: Planned and measured size
+
+   ===================== ================ ================== =========
+   Level                 Planned cells    Synthesized cells  Registers
+   ===================== ================ ================== =========
+   pcs_lane              28,000           24,988             7,003
+   gaillardia_pcs own    19,000           34,622             10,384
+   Block                 131,000          134,574            38,396
+   ===================== ================ ================== =========
+
+``DESKEW_DEPTH`` changes the number of macro rows, not the cells. The sixteen
+``fakeregfile_128x64`` macros have only a typical timing view, so every figure
+that rests on them (macro timing, macro power) is an estimate.
+
+10. Floorplan, clock trees, scan and power
+==========================================
+
+The outline, pin order, macro columns, power grid and scan chains of both
+levels are derived in Gaillardia-PCS Floorplan, and the port budgets of the
+partition in Gaillardia-PCS Constraints. The rules that bind them are the
+following.
+
+- Partitions start at 58% utilization and the top at 52% of its free area, and
+  partitions stand at most 12 um apart on the east edge, lane 0 to the north.
+- Partitions route to M6 and the top to M7. The IR limit of 3% a rail is
+  shared as 1.0% in the partition and 2.0% in the top, with 3 mW for each
+  deskew macro.
+- Each partition builds its own core_clk, tx_clk and rx_clk trees with at most
+  80 ps skew and 350 ps insertion. The top's core_clk tree reaches its own
+  flops and the partitions' pins with at most 100 ps skew and 595 ps insertion
+  from the block pin, and tx_clk reaches the four partitions within 10 ps.
+- Registers on the block's ports sit within 30 ps of their clock's mean
+  arrival at every corner.
+- The macros' clock pins hang on the register tree, and their write ports are
+  driven from top registers in their band on the same branch.
+- There are 16 chains, each a top segment followed by one partition segment,
+  with flops ordered by domain within a segment.
+- Hold buffers stay under 8% of cell area in a partition and 10% at the top,
+  and SLVT cells under 35% of cells.
