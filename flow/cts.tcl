@@ -1,0 +1,165 @@
+# ============================================================================
+# cts.tcl : clock trees, macro clocks and post-tree setup repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+# ---------------------------------------------------------------- clock wires
+# Clock wires are estimated on M5, whose resistance is a third of the
+# platform's clock value.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# ---------------------------------------------------------------- macro clocks off
+# The tree builder would put the deskew macros on a tree of their own,
+# clocked well ahead of the registers that write them. Their clock pins are
+# taken off the net here and hung on the register tree below.
+set macro_cell $::env(CTS_MACRO_CELL)
+set macro_pins {}
+if {$macro_cell ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_cell} {
+      continue
+    }
+    foreach pin_name $::env(CTS_MACRO_CLOCK_PINS) {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "macro [$inst getName] has no net on $pin_name"
+      }
+      lappend macro_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+}
+
+# ---------------------------------------------------------------- trees
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr $::env(CTS_NDR) \
+  -no_inverters
+
+# ---------------------------------------------------------------- macro clocks on
+# Each macro joins the lowest tree net that clocks the register driving its
+# write data and that lies above every clock gate, so that its clock pins
+# and its write registers share one branch.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc register_driving {iterm depth} {
+  set frontier [list $iterm]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach sink $frontier {
+      set net [$sink getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [clock_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [[$inst getMaster] isSequential]} {
+        return $inst
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next $input
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# Nets from the register's clock pin up to the root. A clock gate on the way
+# drops the nets below it, which carry the gated clock.
+proc branch_nets {register} {
+  set chain {}
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      lappend chain $net
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match $::env(SCAN_CLOCK_GATE) [[$inst getMaster] getName]]} {
+      set chain {}
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    lappend chain $net
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $chain
+}
+
+set joined 0
+foreach inst [$block getInsts] {
+  if {$macro_cell eq "" || [[$inst getMaster] getName] ne $macro_cell} {
+    continue
+  }
+  set register [register_driving [$inst findITerm $::env(CTS_MACRO_DATA_PIN)] $::env(CTS_MACRO_TRACE_DEPTH)]
+  if {$register eq ""} {
+    error "macro [$inst getName]: no register within $::env(CTS_MACRO_TRACE_DEPTH) cells of $::env(CTS_MACRO_DATA_PIN)"
+  }
+  set chain [branch_nets $register]
+  if {[llength $chain] == 0} {
+    error "macro [$inst getName]: [$register getName] has no ungated clock branch"
+  }
+  set leaf [lindex $chain 0]
+  foreach pin_name $::env(CTS_MACRO_CLOCK_PINS) {
+    [$inst findITerm $pin_name] connect $leaf
+  }
+  incr joined
+  puts "cts: [$inst getName] on [$leaf getName] with [$register getName]"
+}
+foreach entry $macro_pins {
+  if {[[lindex $entry 0] getNet] eq "NULL"} {
+    error "macro clock pin [[[lindex $entry 0] getInst] getName] left off the tree"
+  }
+}
+
+# ---------------------------------------------------------------- constraints after the tree
+# Port budgets follow the tree's mean arrival, so the constraints are read
+# again now that the clocks are propagated.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+report_cts -out_file $::env(LAYOUT_DIR)/reports/cts.rpt
+source $::env(FLOW_DIR)/reports.tcl
+
+write_stage
