@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk : layout stages through placement, by level
+# layout.mk : layout stages from netlist to GDS, by level
 # ============================================================================
 
 LAYOUT_LEVELS  = pcs_lane gaillardia_pcs
@@ -7,7 +7,7 @@ PICTURE_WIDTH  = 900
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
-.PHONY: layout $(addprefix layout-,$(LAYOUT_LEVELS)) layout-check layout-test FORCE
+.PHONY: layout $(addprefix layout-,$(LAYOUT_LEVELS)) layout-check layout-test layout-timing FORCE
 
 ifeq ($(LEVEL),)
 
@@ -26,6 +26,11 @@ build/layout/%/8_detail_place.def build/layout/%/8_detail_place.v: FORCE
 	$(MAKE) -f flow/layout.mk LEVEL=$* $@
 
 layout-check: $(addprefix layout-check-,$(LAYOUT_LEVELS))
+
+layout-timing: $(addprefix layout-timing-,$(LAYOUT_LEVELS))
+
+layout-timing-%: FORCE
+	$(MAKE) -f flow/layout.mk LEVEL=$* layout-timing
 
 layout-check-%: FORCE
 	$(MAKE) -f flow/layout.mk LEVEL=$* layout-check
@@ -67,7 +72,11 @@ export PLATFORM_DIR
 export FLOW_DIR        = flow
 export LAYOUT_NETLIST ?= build/synth/$(LEVEL)/netlist.v
 export LAYOUT_SDC     ?= constraints/$(LEVEL)_func.sdc
+export LAYOUT_SHIFT_SDC ?= constraints/$(LEVEL)_shift.sdc
 export LAYOUT_LIBS     = $(call layout_libs,SS)
+export LAYOUT_LIBS_SS  = $(call layout_libs,SS)
+export LAYOUT_LIBS_TT  = $(call layout_libs,TT)
+export LAYOUT_LIBS_FF  = $(call layout_libs,FF)
 export LAYOUT_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                          $(foreach vt,$(LAYOUT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                          $(LAYOUT_BLOCK_LEFS)
@@ -80,10 +89,15 @@ export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*
 # only when its hash file changes.
 layout_settings = $(foreach name,$(sort $(filter $(addsuffix _%,$(1)),$(.VARIABLES))),$(name)=$($(name)))
 
+# Stages after the tree also read the corners and modes.
+LAYOUT_INCLUDES_hold         = flow/corners.tcl $(LAYOUT_SHIFT_SDC)
+LAYOUT_INCLUDES_global_route = flow/corners.tcl $(LAYOUT_SHIFT_SDC)
+LAYOUT_INCLUDES_eco          = flow/corners.tcl $(LAYOUT_SHIFT_SDC)
+
 # stage, script, setting prefixes, previous stage
 define layout_stage
 $(LAYOUT_DIR)/$(1).hash: $(if $(4),$(LAYOUT_DIR)/$(4).hash) FORCE | $(LAYOUT_DIR)/logs
-	@{ cat flow/$(2)*.tcl flow/load.tcl flow/reports.tcl; \
+	@{ cat flow/$(2)*.tcl flow/load.tcl flow/reports.tcl $(LAYOUT_INCLUDES_$(2)); \
 	   printf '%s\n' '$(call layout_settings,$(3))'; \
 	   $(if $(4),cat $(LAYOUT_DIR)/$(4).hash,cat $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_BLOCK_LEFS) $(LAYOUT_BLOCK_LIBS_SS)); \
 	 } | sha256sum > $$@.new
@@ -105,26 +119,68 @@ $(eval $(call layout_stage,5_scan_swap,scan_swap,SCAN,4_pdn))
 $(eval $(call layout_stage,6_place,place,PLACE,5_scan_swap))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,SCAN,6_place))
 $(eval $(call layout_stage,8_detail_place,detail_place,PLACE,7_scan_stitch))
+$(eval $(call layout_stage,9_cts,cts,CTS,8_detail_place))
+$(eval $(call layout_stage,10_hold,hold,HOLD,9_cts))
+$(eval $(call layout_stage,11_global_route,global_route,ROUTE HOLD,10_hold))
+$(eval $(call layout_stage,12_route,route,ROUTE,11_global_route))
+$(eval $(call layout_stage,13_fill,fill,FILL,12_route))
+$(eval $(call layout_stage,final,eco,ECO,13_fill))
 
 $(LAYOUT_DIR)/logs:
 	mkdir -p $@ $(LAYOUT_DIR)/reports
 
 # ---------------------------------------------------------------- views
-# The abstract is written in the slow corner's session.
-$(LAYOUT_DIR)/views/$(LEVEL)_%.lib: $(LAYOUT_DIR)/8_detail_place.odb flow/views.tcl
-	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(LAYOUT_DIR)/views LAYOUT_LIBS="$(call layout_libs,$*)" \
+# Each corner's timing view is written in a session of its own, from the
+# routed partition and its extracted wires. The abstract comes with the
+# slow one.
+$(LAYOUT_DIR)/views/$(LEVEL)_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl
+	STAGE_INPUT=$< VIEW_SPEF=$(LAYOUT_DIR)/final.spef VIEW_CORNER=$* VIEW_DIR=$(LAYOUT_DIR)/views \
+	  LAYOUT_LIBS="$(call layout_libs,$*)" \
 	  $(PNR_RUN) -no_init flow/views.tcl \
 	  > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
 
 $(LAYOUT_DIR)/views/$(LEVEL).lef: $(LAYOUT_DIR)/views/$(LEVEL)_SS.lib
 	test -f $@
 
-# ---------------------------------------------------------------- picture
+# ---------------------------------------------------------------- GDS
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_CELLS   = $(foreach vt,$(LAYOUT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LAYOUT_BLOCK_GDS)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(LAYOUT_BLOCK_GDS)
+	$(GDS_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LAYOUT_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --pin-layers $(GDS_PIN_LAYERS) --out $@ \
+	  > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# ---------------------------------------------------------------- pictures
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/8_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(LAYOUT_DIR)/8_detail_place.def PICTURE=$@ \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_GRID_LAYER=$(PDN_PIN_LAYER) \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(LAYOUT_DIR)/final.def PICTURE=$@ \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_GRID_LAYER=$(PDN_PIN_LAYER) \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_routed.log; exit 1; }
+
+# ---------------------------------------------------------------- timing
+# Extracted timing of the routed level in each mode at each corner, one
+# session each: setup at SS, hold at TT and FF.
+TIMING_RUNS    = func_SS func_TT func_FF shift_SS shift_TT shift_FF
+TIMING_REPORTS = $(foreach run,$(TIMING_RUNS),$(LAYOUT_DIR)/reports/timing_$(run).txt)
+
+$(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_DIR)/final.odb flow/timing.tcl
+	STAGE_INPUT=$< TIMING_SPEF=$(LAYOUT_DIR)/final.spef TIMING_REPORT=$@ \
+	  TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TIMING_SDC=constraints/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc \
+	  LAYOUT_LIBS="$(call layout_libs,$(word 2,$(subst _, ,$*)))" \
+	  $(PNR_RUN) -no_init flow/timing.tcl \
+	  > $(LAYOUT_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/timing_$*.log; exit 1; }
+
+layout-timing: $(TIMING_REPORTS)
+	@for report in $(TIMING_REPORTS); do cat $$report; echo; done
 
 # ---------------------------------------------------------------- check
 layout-check: $(LAYOUT_DIR)/8_detail_place.odb
@@ -133,7 +189,7 @@ layout-check: $(LAYOUT_DIR)/8_detail_place.odb
 	  --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LAYOUT_LEFS) --report $(LAYOUT_DIR)/reports/check_floorplan.txt
 
-layout: $(LAYOUT_DIR)/8_detail_place.odb $(LAYOUT_DIR)/placed.png $(LAYOUT_VIEWS) layout-check
+layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png $(LAYOUT_VIEWS) layout-check
 
 FORCE:
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract and timing view of a placed partition
+# views.tcl : abstract and timing view of the routed partition
 # ============================================================================
 
 # One corner a session: with several loaded, every view would take the slow
@@ -8,14 +8,15 @@ foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_INPUT)
+read_spef $::env(VIEW_SPEF)
 
 # The constraints' driving cells are dropped, because the model would count
-# the clock port's driver into every arc.
+# the clock port's driver into every arc. The clocks are propagated through
+# the built trees, so that the model carries their insertion.
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 set name $::env(LAYOUT_LEVEL)
 set corner $::env(VIEW_CORNER)

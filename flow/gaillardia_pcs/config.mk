@@ -6,6 +6,8 @@
 PARTITION_VIEWS         = build/layout/pcs_lane/views
 LAYOUT_BLOCK_LEFS       = $(PARTITION_VIEWS)/pcs_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 LAYOUT_BLOCK_LIBS_SS    = $(PARTITION_VIEWS)/pcs_lane_SS.lib $(LIB_DIR)/fakeregfile_128x64.lib
+LAYOUT_BLOCK_LIBS_TT    = $(PARTITION_VIEWS)/pcs_lane_TT.lib $(LIB_DIR)/fakeregfile_128x64.lib
+LAYOUT_BLOCK_LIBS_FF    = $(PARTITION_VIEWS)/pcs_lane_FF.lib $(LIB_DIR)/fakeregfile_128x64.lib
 export LAYOUT_SIGNAL_LAYERS = M2-M7
 export LAYOUT_CLOCK_LAYERS  = M4-M7
 
@@ -78,3 +80,57 @@ export PLACE_DENSITY       = 0.60
 export PLACE_PAD           = 0
 export PLACE_KEEP_RESIZE   = 0
 export PLACE_REPAIR_TIMING = 1
+
+# ---------------------------------------------------------------- clock tree
+# The partitions' clock pins are sinks whose own insertion the tree builder
+# takes from their timing views. The deskew macros hang on the branch of the
+# register that writes them.
+export CTS_WIRE_LAYER        = M5
+export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW          = 30
+export CTS_CLUSTER_SIZE      = 24
+export CTS_CLUSTER_DIAMETER  = 20
+export CTS_NDR               = root_only
+export CTS_SETUP_MARGIN      = 10
+export CTS_MACRO_CELL        = fakeregfile_128x64
+export CTS_MACRO_CLOCK_PINS  = wclk rclk
+export CTS_MACRO_DATA_PIN    = wdata_in[0]
+export CTS_MACRO_TRACE_DEPTH = 4
+
+# ---------------------------------------------------------------- hold
+# Hold is repaired at SS and FF in both modes, with the HB delay cells.
+export LAYOUT_CORNERS          = SS FF
+export HOLD_CELLS              = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_MARGIN             = 5
+export HOLD_MAX_BUFFER_PERCENT = 20
+
+# The top has no rx_clk register of its own, so the lane receive budgets
+# count from the bare clock pin while the partition samples about 200 ps
+# later. Hold at the partition's lane_rx_data pins can't be met by delay
+# cells in the 1.1 um between the pins, so these ends are left out of
+# repair until the constraints change.
+export HOLD_SKIP_FROM = lane*_rx_data[*]
+
+# ---------------------------------------------------------------- routing
+export ROUTE_CONGESTION_ITERATIONS = 100
+export ROUTE_SETUP_MARGIN          = 10
+export ROUTE_HOLD_MARGIN           = 3
+export ROUTE_END_ITERATION         = 64
+
+# ---------------------------------------------------------------- fill
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+
+# ---------------------------------------------------------------- ECO
+export ECO_EXTRACTION_RULES  = rcx_patterns.rules
+export ECO_ROUNDS            = 1
+export ECO_SETUP_MARGIN      = 0
+export ECO_HOLD_MARGIN       = 2
+export ECO_SCAN_DELAY_CELL   = HB1xp67_ASAP7_75t_R
+export ECO_SCAN_DELAY_ROUNDS = 3
+
+# ---------------------------------------------------------------- GDS
+# The deskew macro has no layout in the platform and keeps its abstract.
+LAYOUT_BLOCK_GDS       = build/layout/pcs_lane/final.gds
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
+export GDS_PIN_LAYERS  = 19 20 30 40 50 60 70

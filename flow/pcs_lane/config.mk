@@ -65,3 +65,48 @@ export PLACE_DENSITY        = 0.66
 export PLACE_PAD            = 0
 export PLACE_KEEP_RESIZE   = 1
 export PLACE_REPAIR_TIMING  = 1
+
+# ---------------------------------------------------------------- clock tree
+# Skew is held well under the 80 ps limit, so that the lane port registers
+# stay within 30 ps of their clock's mean arrival.
+export CTS_WIRE_LAYER        = M5
+export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW          = 25
+export CTS_CLUSTER_SIZE      = 24
+export CTS_CLUSTER_DIAMETER  = 20
+export CTS_NDR               = root_only
+export CTS_SETUP_MARGIN      = 10
+export CTS_MACRO_CELL        =
+export CTS_MACRO_CLOCK_PINS  =
+export CTS_MACRO_DATA_PIN    =
+export CTS_MACRO_TRACE_DEPTH = 0
+
+# ---------------------------------------------------------------- hold
+# Hold is repaired at SS and FF in both modes, with the HB delay cells.
+export LAYOUT_CORNERS          = SS FF
+export HOLD_CELLS              = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_MARGIN             = 5
+export HOLD_MAX_BUFFER_PERCENT = 20
+export HOLD_SKIP_FROM          =
+
+# ---------------------------------------------------------------- routing
+export ROUTE_CONGESTION_ITERATIONS = 100
+export ROUTE_SETUP_MARGIN          = 10
+export ROUTE_HOLD_MARGIN           = 3
+export ROUTE_END_ITERATION         = 64
+
+# ---------------------------------------------------------------- fill
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+
+# ---------------------------------------------------------------- ECO
+export ECO_EXTRACTION_RULES  = rcx_patterns.rules
+export ECO_ROUNDS            = 1
+export ECO_SETUP_MARGIN      = 0
+export ECO_HOLD_MARGIN       = 2
+export ECO_SCAN_DELAY_CELL   = HB1xp67_ASAP7_75t_R
+export ECO_SCAN_DELAY_ROUNDS = 3
+
+# ---------------------------------------------------------------- GDS
+export GDS_ALLOW_EMPTY =
+export GDS_PIN_LAYERS  = 19 20 30 40 50 60
