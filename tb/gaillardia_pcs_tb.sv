@@ -992,11 +992,13 @@ module gaillardia_pcs_tb;
   task automatic run_skew();
     int widest;
     int offset;
+    longint earliest;
     bit [31:0] value;
     bit error;
     $display("RUN skew: 120 words between lanes aligns and delivers, 124 words counts deskew errors and keeps");
     $display("  rx_cw_valid low, and alignment returns once the skew is 120 words again; lane IDs that are not");
-    $display("  a permutation also count deskew errors");
+    $display("  a permutation also count deskew errors; a fill word on the earliest lane alone still removes its");
+    $display("  filler pair");
     watchdog_ns = 60000.0;
     random_lanes(0);
     offset = random_below(256);
@@ -1011,12 +1013,45 @@ module gaillardia_pcs_tb;
     wait_delivered(3 * 32, 8000.0);
     u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'hffff_ffff, 1'b0, "DESKEW_ERRORS at 120 words of skew");
 
+    // a fill word that only the earliest lane receives, each lane in turn, so
+    // that its tag waits about 100 words in the deskew
+    for (int early = 0; early < LANES; early++) begin
+      int carrier;
+      int other;
+      int done;
+      u_rx_check.open_window(1);
+      for (int lane = 0; lane < LANES; lane++)
+        set_rx_reset(lane, 1'b0);
+      wait_ns(10.0);
+      for (int lane = 0; lane < LANES; lane++)
+        u_lanes.delay[lane] = offset + 256 * ((lane == early) ? 0 : 96 + random_below(20));
+      for (int lane = 0; lane < LANES; lane++)
+        set_rx_reset(lane, 1'b1);
+      wait_synced(4, RX_RECOVERY * interval_ns() + 150.0, $sformatf("alignment with lane %0d earliest", early));
+      u_rx_check.close_window();
+      carrier = u_lanes.source[early];
+      other = (carrier + 1) % LANES;
+      done = u_lanes.fill_errors_done[other];
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != carrier)
+          u_lanes.fill_error[lane] = FILL ^ IDLE;
+      u_encoder.pause = 1;
+      while (u_lanes.fill_errors_done[other] == done)
+        @(posedge tx_clk);
+      u_encoder.pause = 0;
+      wait_delivered(20, 4000.0);
+    end
+
     // one word of skew beyond the tolerance, then back
+    earliest = u_lanes.delay[(widest + 1) % LANES];
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != widest && u_lanes.delay[lane] < earliest)
+        earliest = u_lanes.delay[lane];
     u_rx_check.open_window(1);
     set_rx_reset(widest, 1'b0);
     wait_ns(20.0);
     u_rx_check.valid_must_be_low = 1;
-    u_lanes.delay[widest] = 256 * 124 + offset;
+    u_lanes.delay[widest] = earliest + 256 * 124;
     set_rx_reset(widest, 1'b1);
     show_lanes();
     wait_ns(8.0 * interval_ns());
@@ -1029,7 +1064,7 @@ module gaillardia_pcs_tb;
     wait_ns(10.0);
     u_rx_check.valid_must_be_low = 0;
     u_rx_check.open_window(1);
-    u_lanes.delay[widest] = 256 * 120 + offset;
+    u_lanes.delay[widest] = earliest + 256 * 120;
     set_rx_reset(widest, 1'b1);
     wait_synced(4, RX_RECOVERY * interval_ns() + 150.0, "alignment after the skew returns to 120 words");
     u_rx_check.close_window();
@@ -1321,8 +1356,8 @@ module gaillardia_pcs_tb;
     int lane_zero;
     word_t patterns [LANES];
     $display("RUN review: lanes against the model's vectors, an idle word with one bit error, payload words");
-    $display("  equal to IDLE, FILL and a marker, line words five groups from IDLE and FILL, a fill word on one");
-    $display("  lane only, refused register values and a lane map change in mid-traffic");
+    $display("  equal to IDLE, FILL and a marker, line words five and sixteen to twenty groups from IDLE and FILL,");
+    $display("  a fill word on one lane only, refused register values and a lane map change in mid-traffic");
     watchdog_ns = 60000.0;
     payload_seed = 1;
     random_lanes(50);
@@ -1359,22 +1394,20 @@ module gaillardia_pcs_tb;
     craft_pair(target, 11 * 256 - LANE_PAIR_BITS, patterns);
     expect_delivered(target, "with payload words equal to IDLE, FILL and a marker");
 
-    // line words five groups from IDLE and from FILL, and eighteen from IDLE
-    begin
+    // line words five groups from IDLE or FILL, and sixteen to twenty, on every lane
+    for (int round = 0; round < 4; round++) begin
       bit [30:0] state = SEED_STATE;
       word_t keystream;
       int number;
-      target = u_encoder.pair + 40;
+      target = u_encoder.pair + 24;
       target += (9 - target % 8) % 8;
       number = 85 * (target / 8) + 11;
       for (int word = 0; word <= number; word++)
         prbs_word(state, keystream, state);
-      patterns[0] = IDLE ^ group_errors(5) ^ keystream;
-      patterns[1] = FILL ^ group_errors(5) ^ keystream;
-      patterns[2] = IDLE ^ group_errors(18) ^ keystream;
-      patterns[3] = FILL ^ group_errors(5) ^ keystream;
+      for (int lane = 0; lane < LANES; lane++)
+        patterns[lane] = ((round % 2 == 0) ? IDLE : FILL) ^ group_errors(round < 2 ? 5 : 16 + lane + round % 2) ^ keystream;
       craft_pair(target, 11 * 256 - LANE_PAIR_BITS, patterns);
-      expect_delivered(target, "with line words near IDLE and FILL");
+      expect_delivered(target, "with line words near IDLE or FILL");
     end
 
     // a filler pair whose fill word only one lane receives
