@@ -26,8 +26,9 @@ SIM_SEED      := --seed 1
 SIM_TIMESCALE := --timescale
 
 # ---------------------------------------------------------------- equivalence
-EQCHECK         := eqcheck
-EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+EQUIV         := eqcheck
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+EQUIV_INPUTS  := tools/eqcheck.sh tools/eqcheck_job.py
 
 # words: WORK TOP NETLIST HINTS LIBRARIES "CLOCKS" "BLACK_BOXES" RTL_FILES..
-EQCHECK_RUN      = THREADS=$(THREADS) tools/eqcheck.sh
+EQUIV_RUN      = THREADS=$(THREADS) tools/eqcheck.sh
