@@ -125,19 +125,19 @@ EQ_NETLIST_$(LANE)-placed = $(LANE_PLACED_NETLIST)
 EQ_NETLIST_$(TOP)-synth   = $(TOP_NETLIST)
 eq_level = $(firstword $(subst -, ,$(1)))
 
-.PHONY: eqcheck eqcheck-synth eqcheck-placed
-eqcheck: eqcheck-synth eqcheck-placed
-eqcheck-synth: $(BUILD)/eqcheck/$(LANE)-synth/verdict.txt $(BUILD)/eqcheck/$(TOP)-synth/verdict.txt
-eqcheck-placed: $(BUILD)/eqcheck/$(LANE)-placed/verdict.txt
+.PHONY: equiv equiv-synth equiv-placed
+equiv: equiv-synth equiv-placed
+equiv-synth: $(BUILD)/equiv/$(LANE)-synth/verdict.txt $(BUILD)/equiv/$(TOP)-synth/verdict.txt
+equiv-placed: $(BUILD)/equiv/$(LANE)-placed/verdict.txt
 
-$(BUILD)/eqcheck/%/inputs.sha256: $$(EQ_NETLIST_$$*) FORCE
-	$(call refresh_digest,$(EQ_NETLIST_$*) $(RTL_$(call eq_level,$*)) tools/eqcheck.sh tools/eqcheck_job.py,$(EQCHECK_VERSION) $(SYNTH_VERSION))
+$(BUILD)/equiv/%/inputs.sha256: $$(EQ_NETLIST_$$*) FORCE
+	$(call refresh_digest,$(EQ_NETLIST_$*) $(RTL_$(call eq_level,$*)) $(EQUIV_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
-$(BUILD)/eqcheck/%/verdict.txt: $(BUILD)/eqcheck/%/inputs.sha256
-	$(EQCHECK_RUN) $(@D)/work $(call eq_level,$*) $(EQ_NETLIST_$*) $(BUILD)/synth/$(call eq_level,$*)/hints \
+$(BUILD)/equiv/%/verdict.txt: $(BUILD)/equiv/%/inputs.sha256
+	$(EQUIV_RUN) $(@D)/work $(call eq_level,$*) $(EQ_NETLIST_$*) $(BUILD)/synth/$(call eq_level,$*)/hints \
 	    $(BUILD)/synth/$(call eq_level,$*)/libraries.txt "$(CLOCKS_$(call eq_level,$*))" \
-	    "$(BOXES_$(call eq_level,$*))" $(RTL_$(call eq_level,$*)) > $(@D)/eqcheck.log 2>&1 \
-	    || { tail -5 $(@D)/eqcheck.log; exit 1; }
+	    "$(BOXES_$(call eq_level,$*))" $(RTL_$(call eq_level,$*)) > $(@D)/equiv.log 2>&1 \
+	    || { tail -5 $(@D)/equiv.log; exit 1; }
 	cp $(@D)/work/verdict.txt $@
 	@cat $@
 
@@ -207,11 +207,11 @@ signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
 # the partition's flow through placement with its equivalence proof and
 # floorplan checks, and the early sign-off of both levels.
 .PHONY: ci ci-function
-ci: lock ci-function check-constraints early-lane eqcheck-placed early-top $(LAYOUT_CHECKS)
+ci: lock ci-function check-constraints early-lane equiv-placed early-top $(LAYOUT_CHECKS)
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci_function
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/sim $(BUILD)/signoff_*
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/sim $(BUILD)/signoff_*
