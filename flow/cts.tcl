@@ -47,7 +47,7 @@ clock_tree_synthesis \
 # Each macro joins the lowest tree net that clocks the register driving its
 # write data and that lies above every clock gate, so that its clock pins
 # and its write registers share one branch.
-proc clock_driver {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
@@ -65,7 +65,7 @@ proc register_driving {iterm depth} {
       if {$net eq "NULL"} {
         continue
       }
-      set driver [clock_driver $net]
+      set driver [net_driver $net]
       if {$driver eq ""} {
         continue
       }
@@ -91,7 +91,7 @@ proc branch_nets {register} {
   set chain {}
   set net [[$register findITerm CLK] getNet]
   while {$net ne "NULL"} {
-    set driver [clock_driver $net]
+    set driver [net_driver $net]
     if {$driver eq ""} {
       lappend chain $net
       break

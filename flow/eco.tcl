@@ -12,7 +12,6 @@ proc extract {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef
-  read_modes
 }
 
 proc misses {} {
@@ -24,6 +23,10 @@ proc misses {} {
 }
 
 # ---------------------------------------------------------------- timing as routed
+# Both modes are read on placement estimates, as in the global route stage.
+estimate_parasitics -placement
+read_modes
+
 # The stage is written before each extraction, which drops the router's
 # metal patches.
 write_stage
@@ -44,7 +47,7 @@ if {[misses] && $::env(ECO_ROUNDS) > 0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 

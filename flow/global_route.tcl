@@ -4,6 +4,12 @@
 
 source $::env(FLOW_DIR)/corners.tcl
 
+# Both modes are read on placement estimates. Read after the global routes'
+# estimates, they took eight minutes at the top and timed setup 4.5 ns worse
+# than the functional mode alone on the same routes.
+estimate_parasitics -placement
+read_modes
+
 # ---------------------------------------------------------------- global route
 # No overflow is accepted, so the stage stops here rather than hand the
 # detailed router a congested design.
@@ -13,7 +19,6 @@ global_route -verbose \
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -global_routing
-read_modes
 unset_dont_use $::env(HOLD_CELLS)
 
 global_route -start_incremental
