@@ -179,8 +179,14 @@ $(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_DIR)/final.odb flow/timing.tcl
 	  $(PNR_RUN) -no_init flow/timing.tcl \
 	  > $(LAYOUT_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/timing_$*.log; exit 1; }
 
-layout-timing: $(TIMING_REPORTS)
-	@for report in $(TIMING_REPORTS); do cat $$report; echo; done
+# ---------------------------------------------------------------- hold account
+$(LAYOUT_DIR)/reports/hold_account_final.txt: $(LAYOUT_DIR)/final.odb flow/hold_account.tcl
+	STAGE_INPUT=$< HOLD_ACCOUNT_REPORT=$@ \
+	  $(PNR_RUN) -no_init flow/hold_account.tcl \
+	  > $(LAYOUT_DIR)/logs/hold_account.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/hold_account.log; exit 1; }
+
+layout-timing: $(TIMING_REPORTS) $(LAYOUT_DIR)/reports/hold_account_final.txt
+	@for report in $(TIMING_REPORTS) $(LAYOUT_DIR)/reports/hold_account_final.txt; do cat $$report; echo; done
 
 # ---------------------------------------------------------------- check
 layout-check: $(LAYOUT_DIR)/8_detail_place.odb

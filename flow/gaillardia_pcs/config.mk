@@ -129,6 +129,10 @@ export ECO_HOLD_MARGIN       = 2
 export ECO_SCAN_DELAY_CELL   = HB1xp67_ASAP7_75t_R
 export ECO_SCAN_DELAY_ROUNDS = 3
 
+# ---------------------------------------------------------------- hold account
+# Names of the cells that hold repair and the ECO insert.
+export ACCOUNT_CELLS = hold* eco_scan_delay*
+
 # ---------------------------------------------------------------- GDS
 # The deskew macro has no layout in the platform and keeps its abstract.
 LAYOUT_BLOCK_GDS       = build/layout/pcs_lane/final.gds
