@@ -24,6 +24,9 @@ SIM_RUN        = $(SIM) sim --threads $(THREADS)
 SIM_TOP       := --top
 SIM_SEED      := --seed 1
 SIM_TIMESCALE := --timescale
+SIM_NO_DELAYS := -nospecify
+SIM_LIBRARY   := -v
+SIM_INCLUDE   := +incdir+
 
 # ---------------------------------------------------------------- equivalence
 EQUIV         := eqcheck
