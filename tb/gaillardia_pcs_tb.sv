@@ -998,7 +998,7 @@ module gaillardia_pcs_tb;
     $display("RUN skew: 120 words between lanes aligns and delivers, 124 words counts deskew errors and keeps");
     $display("  rx_cw_valid low, and alignment returns once the skew is 120 words again; lane IDs that are not");
     $display("  a permutation also count deskew errors; a fill word on the earliest lane alone still removes its");
-    $display("  filler pair");
+    $display("  filler pair, also with encoder gaps at full skew");
     watchdog_ns = 60000.0;
     random_lanes(0);
     offset = random_below(256);
@@ -1012,6 +1012,12 @@ module gaillardia_pcs_tb;
     u_apb.expect_write(REG_DESKEW_ERRORS, 32'h0, 1'b0, "DESKEW_ERRORS clear");
     wait_delivered(3 * 32, 8000.0);
     u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'hffff_ffff, 1'b0, "DESKEW_ERRORS at 120 words of skew");
+
+    // encoder gaps at full skew, so that many fill tags wait in the deskew
+    u_encoder.gap_most = 6;
+    u_encoder.gap_percent = 50;
+    wait_delivered(4 * 32, 8000.0);
+    u_encoder.gap_percent = 0;
 
     // a fill word that only the earliest lane receives, each lane in turn, so
     // that its tag waits about 100 words in the deskew
@@ -1357,7 +1363,8 @@ module gaillardia_pcs_tb;
     word_t patterns [LANES];
     $display("RUN review: lanes against the model's vectors, an idle word with one bit error, payload words");
     $display("  equal to IDLE, FILL and a marker, line words five and sixteen to twenty groups from IDLE and FILL,");
-    $display("  a fill word on one lane only, refused register values and a lane map change in mid-traffic");
+    $display("  an all-zero pair, a fill word on one lane only, refused register values and a lane map change in");
+    $display("  mid-traffic");
     watchdog_ns = 60000.0;
     payload_seed = 1;
     random_lanes(50);
@@ -1409,6 +1416,12 @@ module gaillardia_pcs_tb;
       craft_pair(target, 11 * 256 - LANE_PAIR_BITS, patterns);
       expect_delivered(target, "with line words near IDLE or FILL");
     end
+
+    // an all-zero pair, which is a valid codeword pair and no filler
+    target = u_encoder.pair + 24;
+    for (int beat = 0; beat < BEATS; beat++)
+      crafted[target * BEATS + beat] = '0;
+    expect_delivered(target, "of zero symbols");
 
     // a filler pair whose fill word only one lane receives
     for (int keep = 0; keep < LANES; keep++) begin
