@@ -1,0 +1,150 @@
+# ============================================================================
+# flat_timing.tcl : both levels timed flat, one mode and corner
+# ============================================================================
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set figure "flat.$mode.$corner"
+set report [open $::env(FLAT_REPORT) w]
+
+# ---------------------------------------------------------------- design
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+link_design -hier $::env(FLAT_TOP)
+
+# Linking uniquifies the copies' modules (pcs_lane, pcs_lane_u_lane1 and so on).
+set copies {}
+foreach cell [get_cells -filter "is_hierarchical == 1" *] {
+  if {[string match "$::env(FLAT_PARTITION)*" [get_property $cell ref_name]]} {
+    lappend copies $cell
+  }
+}
+if {[llength $copies] == 0} {
+  error "no copy of $::env(FLAT_PARTITION) in $::env(FLAT_TOP)"
+}
+puts $report "FIGURE $figure.partition_copies [llength $copies]"
+
+# ---------------------------------------------------------------- parasitics
+read_spef $::env(FLAT_TOP_SPEF)
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $::env(FLAT_PARTITION_SPEF)
+}
+
+# ---------------------------------------------------------------- constraints
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# The top's SDC times each partition through its timing view, so it does not
+# repeat the crossings inside the partition. The partition's own
+# clock-to-clock bounds are applied again here, each with the top clocks
+# that reach the copy's clock pins.
+set partition_sdc [read [set channel [open $::env(FLAT_PARTITION_SDC)]]]
+close $channel
+set partition_clocks [dict create]
+foreach {- name port} [regexp -all -inline {create_clock\s+-name\s+(\S+)[^\n]*\[get_ports\s+(\w+)\]} $partition_sdc] {
+  dict set partition_clocks $name $port
+}
+
+proc top_clocks {copy clock} {
+  set port [dict get $::partition_clocks $clock]
+  set names {}
+  foreach item [get_property [get_pins [get_full_name $copy]/$port] clocks] {
+    lappend names [get_name $item]
+  }
+  if {[llength $names] == 0} {
+    error "no clock reaches [get_full_name $copy]/$port"
+  }
+  return $names
+}
+
+set bounds 0
+foreach copy $copies {
+  foreach {- from to bound} [regexp -all -inline \
+      {set_max_delay\s+-ignore_clock_latency\s+-from\s+\[get_clocks\s+(\w+)\]\s+-to\s+\[get_clocks\s+(\w+)\]\s+([\d.]+)} \
+      $partition_sdc] {
+    foreach launch [top_clocks $copy $from] {
+      foreach capture [top_clocks $copy $to] {
+        if {$launch eq $capture} {
+          continue
+        }
+        set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $bound
+        incr bounds
+      }
+    }
+  }
+  foreach {- from to} [regexp -all -inline \
+      {set_false_path\s+-hold\s+-from\s+\[get_clocks\s+(\w+)\]\s+-to\s+\[get_clocks\s+(\w+)\]} $partition_sdc] {
+    foreach launch [top_clocks $copy $from] {
+      foreach capture [top_clocks $copy $to] {
+        if {$launch ne $capture} {
+          set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+      }
+    }
+  }
+}
+puts $report "FIGURE $figure.partition_bounds $bounds"
+
+# ---------------------------------------------------------------- annotation
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]} {
+  error "unread parasitic annotation report: $annotation"
+}
+puts $report "FIGURE $figure.unannotated_drivers $unannotated"
+
+# ---------------------------------------------------------------- slack by clock
+# Worst slack of the paths that each clock captures. A clock that captures
+# nothing is reported as such and fails.
+foreach check $::env(FLAT_CHECKS) {
+  set delay [dict get {setup max hold min} $check]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set paths [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts $report "FIGURE $figure.$check.$name none"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $report [format "FIGURE %s.%s.%s %.1f ps %s" $figure $check $name \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+    -fields {capacitance slew} -digits 1 > $::env(FLAT_REPORT).$check
+}
+
+# ---------------------------------------------------------------- clocks through the hierarchy
+# A register's arrival is taken midway between early and late, as the port
+# budgets take it, and insertion is the latest arrival. Macros and clock
+# gates are no tree sinks.
+foreach name $::env(FLAT_TREE_CLOCKS) {
+  set arrivals {}
+  set insertion 0.0
+  set per_copy [dict create]
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match $::env(FLAT_CLOCK_GATES) [$master getName]]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    lappend arrivals [expr {($late + [get_property $pin arrival_min_rise]) / 2.0}]
+    set insertion [expr {max($insertion, $late)}]
+    dict incr per_copy [lindex [split [get_full_name $pin] /] 0]
+  }
+  foreach copy $copies {
+    if {![dict exists $per_copy [get_full_name $copy]]} {
+      error "$name reaches no register of [get_full_name $copy]"
+    }
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  puts $report "FIGURE $figure.$name.sinks [llength $arrivals]"
+  puts $report [format "FIGURE %s.%s.skew %.1f ps" $figure $name $skew]
+  puts $report [format "FIGURE %s.%s.insertion %.1f ps" $figure $name $insertion]
+}
+
+close $report
