@@ -195,12 +195,18 @@ LANE_FINAL ?= $(BUILD)/layout/$(LANE)/final.def $(BUILD)/layout/$(LANE)/final.gd
 TOP_FINAL  ?= $(BUILD)/layout/$(TOP)/final.def $(BUILD)/layout/$(TOP)/final.gds
 
 signoff: signoff-lane signoff-top
+	$(MAKE) --no-print-directory own-checks
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
 	signoff run signoff/$(LANE).toml
 
 signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
 	signoff run signoff/$(TOP).toml
+
+# ---------------------------------------------------------------- own checks
+# Flat timing, layout figures, the reset simulation and the scan shift, which
+# sign-off does not cover, run after it.
+include scripts/own_checks.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The function checks of the top, each SDC against its synthesized netlist,
