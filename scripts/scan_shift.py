@@ -24,8 +24,9 @@ def write_cells(model_dir, out, clock_to_q):
     """Run-time copy of the kit's RVT models, repeated for every Vt suffix.
 
     The netlist runs without delays, so a flop behind a deeper clock branch
-    would take its neighbour's new value in the same edge. Each flop's
-    output is delayed by clock_to_q to avoid that race.
+    than the flop that feeds it can take the new value in the same edge in a
+    simulator that settles clock and data together. Each flop's output is
+    delayed by clock_to_q, so that the shift does not depend on that order.
     """
     primitives = {}
     modules = {}
@@ -330,8 +331,17 @@ def prepare(arguments):
     figures = []
     chains = []
     used = set()
+    groups = {}
     for index in range(width):
         total, parity, parts = tracer.chain(index, arguments.scan_in, arguments.scan_out)
+        # Chain k runs through segment k mod n of the partition that serves
+        # chains n(k / n) to n(k / n) + n - 1, with n segments a partition.
+        if len(parts) > 1:
+            instance, segment = parts[1][0].split(":")
+            master = modules[arguments.top].instances[instance][0]
+            segments = len(modules[master].bits(arguments.scan_in))
+            if int(segment) != index % segments or groups.setdefault(index // segments, instance) != instance:
+                raise TraceError(f"chain {index} runs through {instance} segment {segment}")
         expected = 0
         for part, (name, length, ends) in enumerate(parts):
             segment = index if part == 0 else int(name.split(":")[1])
