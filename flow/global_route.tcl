@@ -22,7 +22,9 @@ estimate_parasitics -global_routing
 unset_dont_use $::env(HOLD_CELLS)
 
 global_route -start_incremental
-repair_design
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)

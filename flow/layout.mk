@@ -122,7 +122,7 @@ $(eval $(call layout_stage,8_detail_place,detail_place,PLACE,7_scan_stitch))
 $(eval $(call layout_stage,9_cts,cts,CTS,8_detail_place))
 $(eval $(call layout_stage,10_hold,hold,HOLD,9_cts))
 $(eval $(call layout_stage,11_global_route,global_route,ROUTE HOLD,10_hold))
-$(eval $(call layout_stage,12_route,route,ROUTE,11_global_route))
+$(eval $(call layout_stage,12_route,route,ROUTE DROUTE,11_global_route))
 $(eval $(call layout_stage,13_fill,fill,FILL,12_route))
 $(eval $(call layout_stage,final,eco,ECO,13_fill))
 

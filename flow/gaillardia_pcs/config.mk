@@ -113,10 +113,15 @@ export HOLD_MAX_BUFFER_PERCENT = 20
 export HOLD_SKIP_FROM = lane*_rx_data[*]
 
 # ---------------------------------------------------------------- routing
+# Slew and load are repaired after the tree only. On the global routes of
+# the top, repair_design ran for over nine minutes on one thread without
+# an end.
+export ROUTE_REPAIR_DESIGN         = 0
 export ROUTE_CONGESTION_ITERATIONS = 100
 export ROUTE_SETUP_MARGIN          = 10
 export ROUTE_HOLD_MARGIN           = 3
 export ROUTE_END_ITERATION         = 64
+export DROUTE_TIME_LIMIT           = 1800
 
 # ---------------------------------------------------------------- fill
 export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*

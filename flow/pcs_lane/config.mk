@@ -91,10 +91,12 @@ export HOLD_MAX_BUFFER_PERCENT = 20
 export HOLD_SKIP_FROM          =
 
 # ---------------------------------------------------------------- routing
+export ROUTE_REPAIR_DESIGN         = 1
 export ROUTE_CONGESTION_ITERATIONS = 100
 export ROUTE_SETUP_MARGIN          = 10
 export ROUTE_HOLD_MARGIN           = 3
 export ROUTE_END_ITERATION         = 64
+export DROUTE_TIME_LIMIT           = 0
 
 # ---------------------------------------------------------------- fill
 export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
