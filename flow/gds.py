@@ -64,7 +64,7 @@ def main():
         print("gds: no layout for " + ", ".join(unexplained), file=sys.stderr)
         return 1
     for name in missing:
-        print(f"gds: {name} keeps its LEF abstract")
+        print(f"gds: {name} has no layout and stays an empty cell")
 
     # ---------------------------------------------------------------- pins
     # Pin shapes of the design's own cell are copied to the metal layer, so

@@ -21,13 +21,15 @@ proc is_hold_cell {inst} {
 }
 
 # ---------------------------------------------------------------- endpoints
-# The pins that a hold cell serves are found through the hold cells behind
-# it. A cell that reaches a deskew macro counts there; one that reaches only
-# scan inputs and scan ports counts as chain repair; the rest serve data pins.
+# The pins that a hold cell serves are the register, macro and port pins
+# reached through the logic behind it, up to a few cells deep. A cell that
+# reaches a deskew macro counts there; one that reaches only scan inputs and
+# scan ports counts as chain repair; the rest serve data pins.
 proc served {inst} {
   set pins {}
+  set seen [dict create]
   set frontier [list $inst]
-  while {[llength $frontier] > 0} {
+  for {set depth 0} {$depth < $::env(ACCOUNT_DEPTH) && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach cell $frontier {
       foreach iterm [$cell getITerms] {
@@ -43,10 +45,12 @@ proc served {inst} {
             continue
           }
           set load [$sink getInst]
-          if {[is_hold_cell $load]} {
+          set master [$load getMaster]
+          if {[$master isBlock] || [$master isSequential]} {
+            lappend pins [$master getName]/[[$sink getMTerm] getName]
+          } elseif {![dict exists $seen [$load getName]]} {
+            dict set seen [$load getName] 1
             lappend next $load
-          } else {
-            lappend pins [[$load getMaster] getName]/[[$sink getMTerm] getName]
           }
         }
       }

@@ -167,12 +167,17 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 
 # ---------------------------------------------------------------- timing
 # Extracted timing of the routed level in each mode at each corner, one
-# session each: setup at SS, hold at TT and FF.
+# session each: setup at SS, hold at TT and FF. TIMING_STAGE=11_global_route
+# times the global routes on their estimates instead, for a level whose
+# detailed route has not closed.
+TIMING_STAGE  ?= final
+TIMING_SPEF    = $(if $(filter final,$(TIMING_STAGE)),$(LAYOUT_DIR)/final.spef)
 TIMING_RUNS    = func_SS func_TT func_FF shift_SS shift_TT shift_FF
-TIMING_REPORTS = $(foreach run,$(TIMING_RUNS),$(LAYOUT_DIR)/reports/timing_$(run).txt)
+TIMING_PREFIX  = $(LAYOUT_DIR)/reports/timing_$(if $(filter final,$(TIMING_STAGE)),,$(TIMING_STAGE)_)
+TIMING_REPORTS = $(foreach run,$(TIMING_RUNS),$(TIMING_PREFIX)$(run).txt)
 
-$(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_DIR)/final.odb flow/timing.tcl
-	STAGE_INPUT=$< TIMING_SPEF=$(LAYOUT_DIR)/final.spef TIMING_REPORT=$@ \
+$(TIMING_PREFIX)%.txt: $(LAYOUT_DIR)/$(TIMING_STAGE).odb $(TIMING_SPEF) flow/timing.tcl
+	STAGE_INPUT=$< TIMING_SPEF="$(TIMING_SPEF)" TIMING_REPORT=$@ \
 	  TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	  TIMING_SDC=constraints/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc \
 	  LAYOUT_LIBS="$(call layout_libs,$(word 2,$(subst _, ,$*)))" \
@@ -180,13 +185,13 @@ $(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_DIR)/final.odb flow/timing.tcl
 	  > $(LAYOUT_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/timing_$*.log; exit 1; }
 
 # ---------------------------------------------------------------- hold account
-$(LAYOUT_DIR)/reports/hold_account_final.txt: $(LAYOUT_DIR)/final.odb flow/hold_account.tcl
+$(LAYOUT_DIR)/reports/hold_account_$(TIMING_STAGE).txt: $(LAYOUT_DIR)/$(TIMING_STAGE).odb flow/hold_account.tcl
 	STAGE_INPUT=$< HOLD_ACCOUNT_REPORT=$@ \
 	  $(PNR_RUN) -no_init flow/hold_account.tcl \
 	  > $(LAYOUT_DIR)/logs/hold_account.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/hold_account.log; exit 1; }
 
-layout-timing: $(TIMING_REPORTS) $(LAYOUT_DIR)/reports/hold_account_final.txt
-	@for report in $(TIMING_REPORTS) $(LAYOUT_DIR)/reports/hold_account_final.txt; do cat $$report; echo; done
+layout-timing: $(TIMING_REPORTS) $(LAYOUT_DIR)/reports/hold_account_$(TIMING_STAGE).txt
+	@for report in $(TIMING_REPORTS) $(LAYOUT_DIR)/reports/hold_account_$(TIMING_STAGE).txt; do cat $$report; echo; done
 
 # ---------------------------------------------------------------- check
 layout-check: $(LAYOUT_DIR)/8_detail_place.odb

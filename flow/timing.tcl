@@ -6,8 +6,12 @@ foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_INPUT)
-read_spef $::env(TIMING_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(TIMING_SPEF) ne ""} {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 

@@ -135,11 +135,13 @@ export ECO_SCAN_DELAY_CELL   = HB1xp67_ASAP7_75t_R
 export ECO_SCAN_DELAY_ROUNDS = 3
 
 # ---------------------------------------------------------------- hold account
-# Names of the cells that hold repair and the ECO insert.
+# Names of the cells that hold repair and the ECO insert, and how many cells
+# deep the count looks for the pins that they serve.
 export ACCOUNT_CELLS = hold* eco_scan_delay*
+export ACCOUNT_DEPTH = 8
 
 # ---------------------------------------------------------------- GDS
-# The deskew macro has no layout in the platform and keeps its abstract.
+# The deskew macro has no layout in the platform and stays an empty cell.
 LAYOUT_BLOCK_GDS       = build/layout/pcs_lane/final.gds
 export GDS_ALLOW_EMPTY = fakeregfile_128x64
 export GDS_PIN_LAYERS  = 19 20 30 40 50 60 70

@@ -110,8 +110,10 @@ export ECO_SCAN_DELAY_CELL   = HB1xp67_ASAP7_75t_R
 export ECO_SCAN_DELAY_ROUNDS = 3
 
 # ---------------------------------------------------------------- hold account
-# Names of the cells that hold repair and the ECO insert.
+# Names of the cells that hold repair and the ECO insert, and how many cells
+# deep the count looks for the pins that they serve.
 export ACCOUNT_CELLS = hold* eco_scan_delay*
+export ACCOUNT_DEPTH = 8
 
 # ---------------------------------------------------------------- GDS
 export GDS_ALLOW_EMPTY =
