@@ -44,9 +44,10 @@ clock_tree_synthesis \
   -no_inverters
 
 # ---------------------------------------------------------------- macro clocks on
-# Each macro joins the lowest tree net that clocks the register driving its
-# write data and that lies above every clock gate, so that its clock pins
-# and its write registers share one branch.
+# Each macro joins the tree net that clocks the register driving its write
+# data, or the net up to CTS_MACRO_LEVEL buffers above it, and lies above
+# every clock gate, so that its clock pins and its write registers share
+# one branch.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -130,7 +131,8 @@ foreach inst [$block getInsts] {
   if {[llength $chain] == 0} {
     error "macro [$inst getName]: [$register getName] has no ungated clock branch"
   }
-  set leaf [lindex $chain 0]
+  set level [expr {min($::env(CTS_MACRO_LEVEL), [llength $chain] - 1)}]
+  set leaf [lindex $chain $level]
   foreach pin_name $::env(CTS_MACRO_CLOCK_PINS) {
     [$inst findITerm $pin_name] connect $leaf
   }

@@ -96,6 +96,11 @@ export CTS_SETUP_MARGIN      = 10
 export CTS_MACRO_CELL        = fakeregfile_128x64
 export CTS_MACRO_CLOCK_PINS  = wclk rclk
 export CTS_MACRO_DATA_PIN    = wdata_in[0]
+# Joined one buffer above their write registers' leaf, the macros' clock
+# pins no longer load that leaf, which had made its registers the latest of
+# core_clk, and their clock comes slightly ahead of the write data, which
+# eases hold at their inputs.
+export CTS_MACRO_LEVEL       = 1
 export CTS_MACRO_TRACE_DEPTH = 4
 
 # ---------------------------------------------------------------- hold

@@ -80,6 +80,7 @@ export CTS_SETUP_MARGIN      = 10
 export CTS_MACRO_CELL        =
 export CTS_MACRO_CLOCK_PINS  =
 export CTS_MACRO_DATA_PIN    =
+export CTS_MACRO_LEVEL       = 0
 export CTS_MACRO_TRACE_DEPTH = 0
 
 # ---------------------------------------------------------------- hold
