@@ -34,15 +34,23 @@ proc read_modes {} {
     set ::shift_scenes 1
   }
   read_sdc -mode shift $::env(LAYOUT_SHIFT_SDC)
+  set_mode shift
+  skip_hold_ends shift
   set_mode func
-  skip_hold_ends
+  skip_hold_ends func
 }
 
-# Functional hold ends that no delay cell can meet in the rows that the
-# floorplan leaves them are kept out of repair, so that no buffers go to
-# a partial fix. Sign-off still times them.
-proc skip_hold_ends {} {
-  foreach pattern $::env(HOLD_SKIP_FROM) {
-    set_false_path -hold -from [get_ports $pattern]
+# Hold ends that no delay cell can meet in the rows that the floorplan
+# leaves them are kept out of repair, so that no buffers go to a partial
+# fix: inputs in the functional mode, outputs in both. Sign-off still times
+# them.
+proc skip_hold_ends {mode} {
+  if {$mode eq "func"} {
+    foreach pattern $::env(HOLD_SKIP_FROM) {
+      set_false_path -hold -from [get_ports $pattern]
+    }
+  }
+  foreach pattern $::env(HOLD_SKIP_TO) {
+    set_false_path -hold -to [get_ports $pattern]
   }
 }

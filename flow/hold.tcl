@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/corners.tcl
 
 estimate_parasitics -placement
 read_sdc -mode func $::env(LAYOUT_SDC)
-skip_hold_ends
+skip_hold_ends func
 
 # ---------------------------------------------------------------- delay cells
 # The kit's HB delay cells are freed for hold alone. The platform's list

@@ -165,6 +165,12 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_routed.log; exit 1; }
 
+$(LAYOUT_DIR)/%_unclean.png: $(LAYOUT_DIR)/%_unclean.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< PICTURE=$@ \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_GRID_LAYER=$(PDN_PIN_LAYER) \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_$*.log; exit 1; }
+
 # ---------------------------------------------------------------- timing
 # Extracted timing of the routed level in each mode at each corner, one
 # session each: setup at SS, hold at TT and FF. TIMING_STAGE=11_global_route

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed stage
+# picture.tcl : layout picture of a placed or routed stage
 # ============================================================================
 
 foreach lef $::env(LAYOUT_LEFS) {

@@ -115,7 +115,12 @@ export HOLD_MAX_BUFFER_PERCENT = 20
 # later. Hold at the partition's lane_rx_data pins can't be met by delay
 # cells in the 1.1 um between the pins, so these ends are left out of
 # repair until the constraints change.
-export HOLD_SKIP_FROM = lane*_rx_data[*]
+export HOLD_SKIP_FROM          = lane*_rx_data[*]
+
+# In the shift mode the lane transmit outputs miss hold against scan_clk's
+# mean, and their delay cells, which can't stand between the partition and
+# the east edge, drew 195 nets across that edge and overflowed it.
+export HOLD_SKIP_TO            = lane*_tx_data[*]
 
 # ---------------------------------------------------------------- routing
 # Slew and load are repaired after the tree only. On the global routes of

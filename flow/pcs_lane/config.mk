@@ -90,6 +90,7 @@ export HOLD_CELLS              = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67
 export HOLD_MARGIN             = 5
 export HOLD_MAX_BUFFER_PERCENT = 20
 export HOLD_SKIP_FROM          =
+export HOLD_SKIP_TO            = 
 
 # ---------------------------------------------------------------- routing
 export ROUTE_REPAIR_DESIGN         = 1
