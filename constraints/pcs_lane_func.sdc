@@ -104,3 +104,14 @@ set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk] 888.8
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+
+# ---------------------------------------------------------------- scan paths
+# Each scan segment runs through core_clk, tx_clk and rx_clk flops in that
+# order, and the last segment starts on rx_clk flops, so shift paths enter
+# rx_clk from scan_in and from the other domains. scan_en is held low in this
+# mode, so no SI pin is selected and these paths carry no data. They are
+# bounded like crossings, by the core_clk period.
+set_max_delay -ignore_clock_latency -from [get_clocks {core_clk tx_clk}] -to [get_clocks rx_clk] 888.8
+# No hold relation exists between asynchronous clocks. The scan inputs keep
+# their hold check.
+set_false_path -hold -from [all_registers -clock {core_clk tx_clk}] -to [get_clocks rx_clk]
