@@ -21,7 +21,8 @@ back to the west pins.
 
 Every size below is derived by the floorplan stage from the measured cell area
 of the synthesized netlist, so a new synthesis moves the outline with it. The
-figures quoted are those of layout run A (section 8). All layout steps, their
+sizes quoted are those of layout run A, and the figures of the trees, hold
+repair and routing those of run B (section 11). All layout steps, their
 settings and the checks are in the flow folder, and the tools that run them
 are listed in the tools folder's README.
 
@@ -147,9 +148,8 @@ block's middle.
 The top reads the partition as a LEF abstract, with every layer to M6
 blocked, and one Liberty view for each of the SS, TT and FF corners. Each view
 is written in a session of its own, with the constraints' driving cells left
-out, from the placed partition with ideal clocks. Timing of the top against
-these views is therefore an estimate until they are written from the routed
-partition.
+out, from the routed partition with its built trees and extracted wires
+(section 10). Every later change to the partition therefore rebuilds the top.
 
 4. Top level
 ============
@@ -364,8 +364,192 @@ took 1.4 points more of the rows. Detailed placement and its improvement pass
 then legalize the design, and a global route of the placed design gives the
 congestion.
 
-8. Results
-==========
+8. Clock trees
+==============
+
+Each level builds its trees after detailed placement. Clock wires are
+estimated on M5, whose resistance is about a third of the platform's clock
+value, and the trees use LVT buffers from BUFx4 to BUFx12f under a BUFx16f
+root, without inverters. Leaf clusters hold up to 24 sinks within 20 um, and
+only the root nets get a non-default rule. The tree builder is held to 25 ps
+of skew in the partition and 30 ps in the top, well inside the 80 ps and
+100 ps limits, so that the registers on port paths stay near their clock's
+mean arrival without a group of their own.
+
+The partition's core_clk, tx_clk and rx_clk pins enter the top's trees as
+sinks whose own insertion the tree builder takes from the partition's timing
+view. A view written from the placed partition with ideal clocks showed each
+clock pin with the load of every flop behind it, and the top's rx_clk trees
+then reached 3.3 ns of slew, so the top is built only on views of the routed
+partition (section 3.3).
+
+The deskew macros' clock pins are taken off core_clk before the tree is
+built, because the tree builder would give them a tree of their own, ahead
+of their registers. Afterwards each macro joins the tree net one buffer
+above the leaf that clocks the register driving its write data, above every
+clock gate. The write port and its registers thus share one branch, and the
+macros' clock pins leave that leaf's load alone. Run B hung them on the leaf
+itself, which made the deskew write registers the latest of core_clk.
+
+Once the tree stands, the constraints are read again, so that every port
+budget counts from the mean arrival of its clock, and setup is repaired with
+a margin of 10 ps. The trees of run B are given in the following table. The
+figures are taken at SS on extracted wires, midway between the early and
+late arrival at each register, and the port offset is the largest distance
+of a port register from its clock's mean.
+
+.. list-table:: Clock trees of run B at SS
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Level and clock
+     - Sinks
+     - Insertion (ps)
+     - Spread (ps)
+     - Port offset (ps)
+     - Limit (ps)
+   * - pcs_lane core_clk
+     - 3,590
+     - 229.3
+     - 14.6
+     - 8.1
+     - 350, 80, 30
+   * - pcs_lane tx_clk
+     - 897
+     - 182.5
+     - 10.2
+     - 3.2
+     - 350, 80, 30
+   * - pcs_lane rx_clk
+     - 2,516
+     - 205.3
+     - 11.0
+     - 4.6
+     - 350, 80, 30
+   * - gaillardia_pcs core_clk
+     - 9,539
+     - 518.9
+     - 128.4
+     - 22.9
+     - 595, 100, 30
+   * - gaillardia_pcs tx_clk
+     - 15
+     - 269.3
+     - 3.6
+     - 0.1
+     - 595, 100, 30
+   * - gaillardia_pcs apb_clk
+     - 830
+     - 242.5
+     - 21.7
+     - 11.4
+     - 595, 100, 30
+
+The top's figures count its own registers only, not the partitions' or the
+macros', and come from its global routes' estimates, because its detailed
+route has not closed. The top's rx_clk0 to rx_clk3 reach no register of the
+top. The core_clk spread misses its limit (section 12).
+
+9. Hold repair
+==============
+
+Hold is repaired at SS and FF with both modes in view. The functional mode
+is repaired first. The shift mode, in which scan_clk drives every clock pin,
+then gets scenes of its own at both corners, and a second repair pass sees
+the functional mode's setup as well as the shift mode's hold, so that no
+chain link takes slack that a functional path needs. The kit's HB delay
+cells, which the platform's list of barred cells leaves out with every other
+xp cell, are freed for these passes. The margin is 5 ps after the tree, 3 ps
+on the global routes and 2 ps in the last repair on extracted wires.
+
+Two kinds of hold end are handled apart.
+
+- Where the functional constraints time scan_in to the scan input of a
+  register in another domain as a synchronous path, although scan_en is
+  held low, the repair keeps that path's setup and will not add delay, and
+  the same link then misses hold in the shift mode. The last repair puts
+  one HB1xp67 in front of each such scan input.
+- The top has no rx_clk register of its own, so its lane receive budgets
+  count from the bare clock pin, while the partition samples its lane pins
+  some 200 ps later. No delay cell fits in the 1.1 um between the block's
+  lane pins and the partition's, so these ends are kept out of repair and
+  stand as misses (section 12).
+
+The hold cells of run B are counted by the pins that they serve in the
+following table. A cell counts for the deskew macros if any pin behind it,
+through other hold cells, is a macro input, and for the chains if all of
+them are scan inputs or scan ports. The budget is 8% of the partition's cell
+area and 10% of the top's.
+
+.. list-table:: Hold cells of run B
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pins served
+     - pcs_lane cells
+     - pcs_lane area (um2)
+     - gaillardia_pcs cells
+     - gaillardia_pcs area (um2)
+   * - Deskew macro pins
+     - 0
+     - 0.0
+     - 3,611
+     - 301.5
+   * - Scan chain links
+     - 278
+     - 16.4
+     - 557
+     - 33.4
+   * - Data pins, both modes
+     - 1,920
+     - 120.4
+     - 4,179
+     - 276.3
+   * - Total
+     - 2,198
+     - 136.8
+     - 8,347
+     - 611.2
+   * - Share of cell area
+     - 2.7% of 5,090 um2
+     -
+     - 7.1% of 8,636 um2
+     -
+
+The top's count is that of its global route stage. Hanging the macros'
+clocks one buffer higher, as the flow now does, took the hold stage's
+macro-pin repair from 2,905 cells and 258 um2 to 2,415 cells and 198 um2;
+the global route stage of that build was not counted.
+
+10. Routing and GDS
+===================
+
+Signals route on M2 to M6 in the partition and M2 to M7 in the top, with
+clocks on M4 and above. The global route must end without overflow, or the
+stage stops. On the global routes setup and hold are repaired again with
+both modes in view, then antennas are checked; the kit has no antenna rules,
+so none were found. The detailed router must end with no violation. Filler
+cells of every Vt, FILLER and FILLERxp5, then fill each gap of the rows.
+
+The last stage extracts the filled design, and where setup or hold misses it
+removes the fillers, repairs on the extracted wires, reroutes only the nets
+whose pins changed or moved, and fills again. The database and DEF are
+written before each extraction, because the extraction drops the router's
+metal patches.
+
+The GDS is merged with KLayout from the final DEF and the platform's cell
+layouts. The LEF files are named with absolute paths, since the platform's
+technology file counts its own from the folder of the DEF and the vias go
+missing otherwise. The deskew macro has no layout in the platform and stays
+an empty cell, and pin shapes of the design's own cell are copied from
+datatype 251 to the metal. The top's GDS takes the partition's GDS in place
+of its abstract. The partition's LEF abstract and its Liberty views for SS,
+TT and FF are then written from the routed partition and its extracted
+wires, each corner in a session of its own, from constraints without their
+driving cells.
+
+11. Results
+===========
 
 Layout run A is ``make layout`` for both levels with the flow of the commit
 that adds this document, on the first netlists that synthesis wrote of the
@@ -414,11 +598,100 @@ rx_clk. These paths read -303.4 ps in the partition (rx_clk, from scan_in[3])
 and -673.0 ps in the top (core_clk, at scan_out), and no setup repair can
 close them.
 
-9. Open points
-==============
+Layout run B is ``make layout`` for the partition and the top's stages
+through ``12_route``, with the flow of the commit that adds sections 8 to
+10, on the netlists that synthesis wrote after the high-effort change
+(24,988 and 34,622 cells), with 8 threads. It placed both levels again, so
+its die widths differ from run A's by under 0.8 um. Partition timing is
+extracted from the final database at each corner in a session of its own.
+The top's detailed route ended with violations (section 12), so its figures
+come from its global routes and their estimates. The results are given in
+the following table.
 
-- The scan paths of section 8 need constraints of the functional mode that
-  reflect scan_en held low.
+.. list-table:: Results of run B
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pcs_lane (final, extracted)
+     - gaillardia_pcs (global route)
+   * - Die (um)
+     - 113.076 x 73.440
+     - 171.504 x 309.150
+   * - Setup at SS, core_clk (ps)
+     - +123.2
+     - +4.6, -530.5 at scan_out
+   * - Setup at SS, tx_clk (ps)
+     - +147.7
+     - +121.0
+   * - Setup at SS, rx_clk (ps)
+     - +151.8
+     - +379.6 (rx_clk2)
+   * - Hold, func, at SS, TT and FF (ps)
+     - +22.5, +17.1, +9.5
+     - +7.0, +13.4, +4.9, lane receive ends -134.6 at SS
+   * - Hold, shift, at SS, TT and FF (ps)
+     - +8.3, +9.2, +9.5
+     - -72.4, -64.6, -61.4
+   * - Hold cells, area and share
+     - 2,198, 136.8 um2, 2.7%
+     - 8,347, 611.2 um2, 7.1%
+   * - Global route overflow
+     - 0
+     - 0
+   * - Detailed route violations
+     - 0
+     - 6,557
+   * - Antenna violations
+     - 0
+     - 0 at global route
+   * - Wall time, netlist to GDS and views
+     - about 6 min
+     - about 12 min to the end of detailed routing
+
+The partition meets setup and hold in both modes at every corner. Its
+functional constraints of run B bound the scan paths into rx_clk like
+crossings, so the last stage found nothing to repair and the partition's
+ECO round did not run. In the shift mode the registers on port paths lie
+within 30.6 ps of scan_clk's mean at SS, because every domain's tree shares
+that clock.
+
+12. Open points
+===============
+
+- The top's detailed route of run B ended after four rounds with 6,557
+  violations (shorts, end-of-line and spacing on M4 to M6), nearly all over
+  the deskew macro columns and worst in the north half of lane 2, and the
+  router gave the same count with a 30-minute limit. Its picture shows M5
+  filled along the whole strip and M7 over the partitions almost unused. A
+  global route that took half of M5 and M6 over the macros, where the
+  macros block M1 to M4, overflowed by 5,856 tracks there. The columns lack
+  horizontal tracks for the partitions' 672 west pins a band, the east
+  column's macro pins and the lane map's crossings between bands. Wider
+  gaps between the two macros of a column, a wider strip or fewer straps
+  over the macros are for the floorplan to decide.
+- The top's figures of run B were made on the partition's views of its
+  first route. Rebuilt on the views of the partition routed under its later
+  constraints, the top's placement repair buffered 93 lane transmit ports in
+  each of lanes 0 to 2, and the global route overflowed 299 gcell edges at
+  the east edge of lane 0, where 195 nets had to cross the 2.2 um between
+  the partition and the edge. Keeping the shift mode's lane output ends out
+  of hold repair left that overflow as it was, so the cause lies in the
+  placement's repair of those ports and has not been found.
+- The top's core_clk registers spread over 128.4 ps at SS on the global
+  routes' estimates (65 ps on the tree's M5 estimates), against 100 ps. The
+  latest were the deskew write registers, whose leaf also carried the
+  macros' clock pins.
+- The top has no rx_clk register of its own, so the lane receive budgets
+  count from the bare clock pin while the partitions sample some 200 ps
+  later, and hold at the partitions' lane_rx_data pins misses by about
+  135 ps at SS. The constraints must count these budgets from the
+  partitions' lane registers. In the shift mode, lane and APB outputs of the
+  top miss hold by up to 72 ps for the same reason.
+- In the top's functional mode, scan_out is timed from the last flop of a
+  partition segment, whose clock is rx_clk, and setup there reads about
+  -530 ps. The top's constraints need to bound this path as the partition's
+  now bound theirs.
 - The grid's IR drop has not been judged by sign-off. An estimate of the top
   at SS with the default activity, the macros' Liberty power and sources only
   on the M9 straps read 6.8%, with its worst point at lane 0's north macros;
@@ -431,4 +704,6 @@ close them.
   pin channel (keep-outs, pins and macros failed, the rest passed). That copy
   is a build product and is not kept, so no committed case holds the top's
   rules yet.
-- The partition's views come from its placement with ideal clocks.
+- Sign-off has not been run on the outputs of run B, and the partition's
+  GDS has not been through DRC or LVS. The top has no final database, GDS or
+  SPEF.
