@@ -4,6 +4,42 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
+# ---------------------------------------------------------------- direct ports
+# Ports that face a partition pin 1.1 um away get no buffer. One placed by
+# an earlier repair can stand only in a channel row, and its nets then cross
+# the strip east of the partition, which has too few tracks for a lane's
+# worth of them. Such buffers are removed, and the nets are kept as they are.
+proc direct_port_nets {} {
+  set nets {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $::env(CTS_DIRECT_PORTS) {
+      set pattern [string map {\[ \\\[ \] \\\]} $pattern]
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set direct_buffers {}
+foreach net [direct_port_nets] {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match $::env(CTS_DIRECT_BUFFERS) [$master getName]]} {
+      lappend direct_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+if {[llength $direct_buffers] > 0} {
+  remove_buffers {*}$direct_buffers
+}
+set direct_nets [lmap net [direct_port_nets] {$net getName}]
+if {[llength $direct_nets] > 0} {
+  set_dont_touch [get_nets $direct_nets]
+}
+puts "cts: [llength $direct_buffers] buffers removed, [llength $direct_nets] port nets kept"
+
 # ---------------------------------------------------------------- clock wires
 # Clock wires are estimated on M5, whose resistance is a third of the
 # platform's clock value.

@@ -86,6 +86,8 @@ export PLACE_REPAIR_TIMING = 1
 # takes from their timing views. The deskew macros hang on the branch of the
 # register that writes them.
 export CTS_WIRE_LAYER        = M5
+export CTS_DIRECT_PORTS      = lane*_tx_data[*] lane*_rx_data[*]
+export CTS_DIRECT_BUFFERS    = BUF*
 export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW          = 30

@@ -70,6 +70,8 @@ export PLACE_REPAIR_TIMING  = 1
 # Skew is held well under the 80 ps limit, so that the lane port registers
 # stay within 30 ps of their clock's mean arrival.
 export CTS_WIRE_LAYER        = M5
+export CTS_DIRECT_PORTS      = 
+export CTS_DIRECT_BUFFERS    = BUF*
 export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW          = 25
