@@ -676,8 +676,9 @@ that clock.
   each of lanes 0 to 2, and the global route overflowed 299 gcell edges at
   the east edge of lane 0, where 195 nets had to cross the 2.2 um between
   the partition and the edge. Keeping the shift mode's lane output ends out
-  of hold repair left that overflow as it was, so the cause lies in the
-  placement's repair of those ports and has not been found.
+  of hold repair left that overflow as it was. The flow now takes those
+  buffers off before the tree, and the first global route closes again, but
+  the route after repair on it fails on the macro columns' congestion.
 - The top's core_clk registers spread over 128.4 ps at SS on the global
   routes' estimates (65 ps on the tree's M5 estimates), against 100 ps. The
   latest were the deskew write registers, whose leaf also carried the

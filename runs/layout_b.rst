@@ -1,9 +1,9 @@
 .. ============================================================================
-.. layout_b.rst : layout runs B to D, trees to routing
+.. layout_b.rst : layout runs B to E, trees to routing
 .. ============================================================================
 
 ====================
-Layout Runs B to D
+Layout Runs B to E
 ====================
 
 1. Run B
@@ -126,8 +126,8 @@ macro pins, crosses them on M6 or in the 5.28 um gaps. The cut was taken
 out again. The columns need more horizontal room, which is for the
 floorplan to give.
 
-3. Run D
-========
+3. Runs D and E
+===============
 
 Run D rebuilt the top on the partition's views of its second route, after
 the partition's functional constraints had bounded its scan paths into
@@ -143,6 +143,16 @@ overflowed at the east edge of lane 0:
 Keeping the shift mode's lane output ends out of hold repair gave the same
 congestion report, so the ports' buffers come from placement, and why the new
 views make them worth buffering has not been found.
+
+Run E takes those 278 buffers off before the tree and keeps the 2,048 lane
+port nets untouched. Its first global route closed with no overflow again,
+and the route after repair on the global routes, which added 3,271 hold
+cells, failed on the macro columns:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 150% near (52.4, 125.4) um.
+   [ERROR GRT-0232] Routing congestion too high.
 
 4. Pictures
 ===========
