@@ -10,21 +10,157 @@ Runs
 ============
 
 Every run that decided something is listed in the following table, failed
-ones too. Slack is the worst of every clock at the stated corner, in ps. A
-dash means that the run did not reach or did not measure the figure.
+ones too. Slack is the worst over every clock, in ps, at SS for setup and at
+the worst of SS, TT and FF for hold. A dash means that the run did not reach
+or did not measure the figure. Layout runs A to E are recorded in the layout
+run records, runs S1 and S2 in the sign-off records, and runs Y1 and T1 below.
 
-.. table:: Runs
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 6 9 22 10 9 9 8 8 10 12
 
-   ===== ======== ======================== ============= ======== ======== ======= ========= ===== ===========
-   Run   Commit   Level and stage reached  Setup WNS     TNS      Hold WNS Overflow DRC       Cells Area (um2)
-   ===== ======== ======================== ============= ======== ======== ======= ========= ===== ===========
-   R01   3750f5d  both, synthesis          +132.6 SS     0        -0.6     -       -         24,988 / 34,622  4,072.9 / 9,779.6
-   R02   64668d5  both, detailed placement +171.5 SS     0        -        0       -         -     -
-   R03   58783ea  top, testbench           -             -        -        -       -         -     -
-   R04   d34d67f  pcs_lane, sign-off       -385.1 SS     -385.1   +10.0 FF 0       0         29,568 5,117.1
-   R05   72b761a  pcs_lane, timing checks  +126.3 SS     0        +8.2 FF  -       -         -     -
-   ===== ======== ======================== ============= ======== ======== ======= ========= ===== ===========
+   * - Run
+     - Commit
+     - Level, stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - Y1
+     - 3750f5d
+     - pcs_lane, synthesis
+     - +166.0
+     - 0
+     - -0.6
+     - -
+     - -
+     - 24,988
+     - 4,072.9
+   * - Y1
+     - 3750f5d
+     - gaillardia_pcs, synthesis
+     - +132.6
+     - 0
+     - -0.6
+     - -
+     - -
+     - 34,622
+     - 9,779.6
+   * - A
+     - 64668d5
+     - pcs_lane, detailed placement
+     - +224.1
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - A
+     - 64668d5
+     - gaillardia_pcs, detailed placement
+     - +171.5
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - T1
+     - 58783ea
+     - gaillardia_pcs, testbench, 12 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - B
+     - c68de67
+     - pcs_lane, GDS
+     - +121.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 29,568
+     - 5,117.1
+   * - B
+     - c68de67
+     - gaillardia_pcs, detailed route (6,557 violations)
+     - +4.6 (global route)
+     - -
+     - -72.4 (shift)
+     - 0
+     - -
+     - -
+     - -
+   * - S1
+     - d34d67f
+     - pcs_lane, whole sign-off, FAIL
+     - -385.1
+     - -385.1
+     - +10.0
+     - 0
+     - 0
+     - 29,568
+     - 5,117.1
+   * - S2
+     - 72b761a
+     - pcs_lane, slack, constrained and exceptions
+     - +126.3
+     - 0
+     - +8.2
+     - -
+     - -
+     - -
+     - -
 
-Cells and area of R01 are given for the partition and the top's own logic;
-R04 counts placed cells without fill. The records below give the cause and the
-fix of each decision.
+The cell and area figures of Y1 are those of synthesis (the size check's
+cells), those of B and S1 the placed cells of the routed partition without
+fill.
+
+2. Synthesis, run Y1
+====================
+
+Run Y1 synthesized both levels from the first complete RTL at SS, with the
+register policy that keeps every register and its polarity. The partition gave
+24,988 cells and the top's own logic 34,622, against the plan's 28,000 and
+19,000. The top is larger because the kit's flops have only an inverted output
+and every register keeps its polarity, which costs about one inverter a flop
+(7,327 INVx1 of 10,384 registers). The specification's size table was
+corrected from this run. The SLVT share was 0.5% in the partition and 0.3% in
+the top.
+
+3. Testbench, run T1
+====================
+
+Run T1 is ``signoff run signoff/gaillardia_pcs.toml --only lock,design,bench``
+on commit 58783ea. All twelve runs passed in 23 s of simulation. The locked
+goals read as follows.
+
+.. code-block:: text
+
+   PASS  bench        21 of 21 items passed, 74 s
+   figures: bench_pair_cycles=14.4 bench_tx_latency_ns=10.878 bench_rx_latency_ns=13.683
+
+.. list-table:: Testbench goals, run T1
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Limit
+     - Run T1
+   * - Cycles a pair, larger direction
+     - 14.4
+     - 14.40
+   * - Transmit latency (ns)
+     - 11.672
+     - 10.878
+   * - Receive latency (ns)
+     - 14.597
+     - 13.683

@@ -1,0 +1,99 @@
+.. ============================================================================
+.. signoff_s1.rst : first whole sign-off of the partition
+.. ============================================================================
+
+===============================
+Sign-off Runs S1 and S2
+===============================
+
+1. Run S1
+=========
+
+Run S1 was the first whole ``signoff run signoff/pcs_lane.toml`` of the
+partition, on the routed database of layout run B. The checkout stood at
+d34d67f, but the partition's netlist had been synthesized before commit
+52441b5, which registers the lock state ahead of its synchronizer. The run
+ended in SIGNOFF FAIL with 21 checks passed. The verdicts were as follows.
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, bench, coverage, equiv, lvs,
+         parasitics, corners, routing, drc, gatesim, constrained, clocks,
+         exceptions, sdc, power, ir
+   FAIL  crossings    5 of 8 items passed
+   FAIL  electrical   12 of 13 items passed
+   FAIL  slack        27 of 30 items passed
+   FAIL  mutants      1 of 2 items passed
+   FAIL  rtl          4 of 5 items passed
+   FAIL  record       runs/signoff.csv has no row for pcs_lane
+
+The main figures were 16.8 mW of power on the workload, 0.30% of static IR
+drop against the partition's 1.0%, no DRC marker beyond the stock block's
+rules, 98.4% of lines and 98.0% of branches covered, and hold +10.0 ps at FF.
+
+The failures and their causes are listed in the following table.
+
+.. list-table:: Failures of run S1
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Check
+     - Report line
+     - Cause and fix
+   * - slack
+     - ``setup/func/SS: -0.3851 ns, scan_in[3] to
+       u_rx_fifo.entry_q[3][42]/SI; 1 of 14646 endpoints miss``
+     - The last scan segment starts on rx_clk flops, so scan_in (timed on
+       core_clk) reaches rx_clk with no bound. The functional SDC now bounds
+       shift paths into rx_clk like crossings (run S2).
+   * - crossings
+     - ``u_rx_align.raw_q[224] (rx_clk) to scan_out[3] (core_clk)``
+     - A segment's last flop drives scan_out in the functional mode. The
+       chain end is to pass through an AND with scan_en.
+   * - crossings
+     - ``logic ahead of u_locked_sync.stage1_q joins
+       u_rx_align.state_q[0], u_rx_align.state_q[1] and can glitch``
+     - The lock state was decoded into the synchronizer. Commit 52441b5
+       registers it first, and the layout was older.
+   * - electrical
+     - ``port_buffers: 12 ports meet logic with no buffer or pad between:
+       cfg_prbs_tx, core_rx_rst, core_tx_beat_data[0] ...``
+     - Synthesis and the flow's repair left these ports without a buffer.
+       A flow step is to buffer every port that lacks one.
+   * - rtl
+     - ``2 of 7003 registers' next states differ from the RTL:
+       u_locked_sync.stage1_q, u_rx_monitor.locked_q``
+     - The layout was older than commit 52441b5.
+   * - mutants
+     - ``25 of 30 caught (at least 85%)``
+     - The partition's own draw has five survivors, among them the transmit
+       FIFO's reset value of a Gray pointer bit and a PRBS31 checker group.
+       The testbench is to be strengthened.
+
+2. Run S2
+=========
+
+Run S2 repeated the timing checks of the same layout with the functional SDC
+of commit 72b761a (``--only slack,constrained,exceptions``). Slack passed at
+every corner in both modes.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 187 s
+   PASS  exceptions   3 of 3 items passed, 804 s
+   PASS  constrained  19 of 19 items passed, 804 s
+   figures: setup_slack_ns=0.12634 hold_slack_ns=0.008225
+
+.. list-table:: Partition slack before and after the scan path bound
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run S1
+     - Run S2
+   * - Setup, func, SS (ps)
+     - -385.1
+     - +126.3
+   * - Hold, worst corner (ps)
+     - +10.0
+     - +8.2
