@@ -4,6 +4,57 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
+# ---------------------------------------------------------------- port buffers
+# Each switching port gets a buffer of its own beside its pin. The port net
+# and its buffer are kept out of later repair, which would otherwise hang hold
+# cells on that net or turn the buffer into a delay cell.
+if {$::env(PLACE_PORT_BUFFER) ne ""} {
+  set port_buffers 0
+  foreach bterm [unbuffered_ports] {
+    set net [$bterm getNet]
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 1])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 1])}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(PLACE_PORT_BUFFER) \
+      -net [sta::db_net_to_sta $net] -location [list [microns $x] [microns $y]] \
+      -buffer_name port_$name -net_name port_$name]]
+
+    # An output whose driver also feeds logic inside keeps that logic on the
+    # driver's side, so the port is left with its buffer alone.
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set inside [[$buffer findITerm A] getNet]
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $inside
+        }
+      }
+    }
+    incr port_buffers
+  }
+  puts "port buffers: $port_buffers inserted"
+  set unbuffered [unbuffered_ports]
+  if {[llength $unbuffered] > 0} {
+    error "[llength $unbuffered] ports still have no buffer: [lmap bterm [lrange $unbuffered 0 9] {$bterm getName}]"
+  }
+  foreach bterm [$block getBTerms] {
+    set skip [expr {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"}]
+    foreach pattern $::env(PLACE_PORTS_UNBUFFERED) {
+      if {[string match $pattern [$bterm getName]]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      [$bterm getNet] setDoNotTouch 1
+      foreach iterm [[$bterm getNet] getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design

@@ -119,6 +119,15 @@ if {[misses] && $::env(ECO_ROUNDS) > 0} {
   misses
 }
 
+# ---------------------------------------------------------------- port buffers
+if {$::env(PLACE_PORT_BUFFER) ne ""} {
+  set unbuffered [unbuffered_ports]
+  puts "port buffers: [llength $unbuffered] ports without one"
+  if {[llength $unbuffered] > 0} {
+    error "ports without a buffer: [lmap bterm [lrange $unbuffered 0 9] {$bterm getName}]"
+  }
+}
+
 # ---------------------------------------------------------------- reports
 check_antennas
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \

@@ -87,6 +87,37 @@ proc partition_lanes {cell} {
   return $lanes
 }
 
+# Signal ports whose net reaches anything but one buffer, leaving out the
+# ports named in PLACE_PORTS_UNBUFFERED.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    set skip 0
+    foreach pattern $::env(PLACE_PORTS_UNBUFFERED) {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set master ""
+    if {[llength $iterms] == 1} {
+      set master [[[[lindex $iterms 0] getInst] getMaster] getName]
+    }
+    if {[llength [$net getBTerms]] != 1 || ![string match $::env(PLACE_PORT_BUFFERS) $master]} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
 # Taps carry no logic and stay out of the netlist that equivalence reads.
 proc write_stage {} {
   write_db $::env(STAGE_OUTPUT).odb

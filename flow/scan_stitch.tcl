@@ -91,6 +91,10 @@ if {[llength $segments] != $::env(SCAN_SEGMENTS)} {
 }
 
 # ---------------------------------------------------------------- stitching
+set scan_enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+if {$scan_enable_net eq "NULL"} {
+  error "scan enable port $::env(SCAN_ENABLE) has no net"
+}
 proc connect_new {iterm name} {
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
@@ -232,13 +236,15 @@ for {set segment 0} {$segment < $::env(SCAN_SEGMENTS)} {incr segment} {
     }
   }
 
-  # The last flop's QN drives the end through a buffer, so that its own
-  # functional net stays apart from the chain's end.
-  set buffer [odb::dbInst_create $block [find_master $::env(SCAN_END_BUFFER)] "scan_segment_${segment}_end"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $end_net
-  $buffer setLocation {*}[[lindex $chain end 0] getLocation]
-  $buffer setPlacementStatus PLACED
+  # The last flop's QN reaches the end through an AND with scan_en. The
+  # chain's end is then constant in the functional mode, so the flop's own
+  # domain never reaches a scan output or the next segment there.
+  set gate [odb::dbInst_create $block [find_master $::env(SCAN_END_GATE)] "scan_segment_${segment}_end"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $end_net
+  $gate setLocation {*}[[lindex $chain end 0] getLocation]
+  $gate setPlacementStatus PLACED
 
   puts $report [format "%-8d %6d  %-40s %-40s %s" $segment [llength $chain] \
     [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName] [join $domains ,]]

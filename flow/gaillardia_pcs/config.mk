@@ -68,7 +68,7 @@ export SCAN_FLOPS              = SDF*
 export SCAN_CLOCK_GATE         = ICG*
 export SCAN_TIE_CELLS          = TIE*
 export SCAN_INVERTER           = INVx2_ASAP7_75t_R
-export SCAN_END_BUFFER         = BUFx2_ASAP7_75t_R
+export SCAN_END_GATE           = AND2x2_ASAP7_75t_R
 export SCAN_SYNC_FIRST         = *stage1_q*
 export SCAN_STRIPE             = 4.32
 
@@ -80,6 +80,11 @@ export PLACE_DENSITY       = 0.60
 export PLACE_PAD           = 0
 export PLACE_KEEP_RESIZE   = 0
 export PLACE_REPAIR_TIMING = 1
+# The lane ports face their partition pins and keep no buffer of their own
+# (see the clock tree's direct ports), so no port buffers are put in here.
+export PLACE_PORT_BUFFER      =
+export PLACE_PORT_BUFFERS     = BUF*
+export PLACE_PORTS_UNBUFFERED =
 
 # ---------------------------------------------------------------- clock tree
 # The partitions' clock pins are sinks whose own insertion the tree builder

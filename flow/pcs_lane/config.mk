@@ -56,7 +56,7 @@ export SCAN_FLOPS        = SDF*
 export SCAN_CLOCK_GATE   = ICG*
 export SCAN_TIE_CELLS    = TIE*
 export SCAN_INVERTER     = INVx2_ASAP7_75t_R
-export SCAN_END_BUFFER   = BUFx2_ASAP7_75t_R
+export SCAN_END_GATE     = AND2x2_ASAP7_75t_R
 export SCAN_SYNC_FIRST   = *stage1_q*
 export SCAN_STRIPE       = 4.32
 
@@ -65,6 +65,11 @@ export PLACE_DENSITY        = 0.66
 export PLACE_PAD            = 0
 export PLACE_KEEP_RESIZE   = 1
 export PLACE_REPAIR_TIMING  = 1
+# Every switching port gets a buffer beside its pin. Clocks get trees, and
+# scan_en and test_mode are constant under case analysis.
+export PLACE_PORT_BUFFER      = BUFx4_ASAP7_75t_R
+export PLACE_PORT_BUFFERS     = BUF*
+export PLACE_PORTS_UNBUFFERED = core_clk tx_clk rx_clk scan_en test_mode
 
 # ---------------------------------------------------------------- clock tree
 # Skew is held well under the 80 ps limit, so that the lane port registers
