@@ -12,6 +12,7 @@ from pathlib import Path
 FLOP = re.compile(r"^SDF[HL]x\d")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+GATE = re.compile(r"^(N?)AND\d")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]")
 
 
@@ -162,13 +163,14 @@ def read_netlist(path):
 
 # ---------------------------------------------------------------- chains
 class Tracer:
-    def __init__(self, modules, top, scan_out):
+    def __init__(self, modules, top, scan_out, shift_ports):
         self.modules = modules
         self.scan_out = scan_out
         self.top = modules[top]
         self.loads = {}
         self.drivers = {}
         self.copies = {}
+        self.shift_high = {}
         for name, module in modules.items():
             loads = {}
             drivers = {}
@@ -192,6 +194,22 @@ class Tracer:
             for target, source in module.aliases.items():
                 self.copies[name].setdefault(source, []).append(target)
 
+            # Nets that shift holds high: the scan enable and test mode
+            # ports and their buffered copies.
+            high = set()
+            frontier = [port for port in shift_ports if port in module.direction]
+            while frontier:
+                net = frontier.pop()
+                if net in high:
+                    continue
+                high.add(net)
+                frontier.extend(self.copies[name].get(net, []))
+                for instance, pin in loads.get(net, []):
+                    master, pins = module.instances[instance]
+                    if BUFFER.match(master) and "Y" in pins:
+                        frontier.extend(pins["Y"])
+            self.shift_high[name] = high
+
     def next_element(self, module, net, parity, depth=32):
         """Chain elements that a net reaches through buffers and inverters."""
         found = []
@@ -205,12 +223,19 @@ class Tracer:
                 found.append(("partition", (instance, pin), parity))
             elif FLOP.match(master) and pin == "SI":
                 found.append(("flop", instance, parity))
-            elif depth > 0 and (BUFFER.match(master) or INVERTER.match(master)):
+            elif depth > 0 and (BUFFER.match(master) or INVERTER.match(master) or self.passes(module, master, pins, pin)):
                 output = pins.get("Y")
+                inverts = bool(INVERTER.match(master)) or master.startswith("NAND")
                 if output:
-                    found.extend(self.next_element(module, output[0], parity ^ bool(INVERTER.match(master)),
-                                                   depth - 1))
+                    found.extend(self.next_element(module, output[0], parity ^ inverts, depth - 1))
         return found
+
+    def passes(self, module, master, pins, pin):
+        """True for an AND or NAND gate whose other inputs shift holds high."""
+        if not GATE.match(master):
+            return False
+        others = [bits[0] for other, bits in pins.items() if other not in (pin, "Y") and bits]
+        return bool(others) and all(net in self.shift_high[module.name] for net in others)
 
     def segment(self, module, start_net):
         """Flops from a net to a scan output port or a partition's scan input."""
@@ -323,7 +348,7 @@ def prepare(arguments):
         raise TraceError(f"no module {arguments.top} in {arguments.netlist}")
     record = read_record(arguments.record)
     partition_record = read_record(arguments.partition_record) if arguments.partition_record else {}
-    tracer = Tracer(modules, arguments.top, arguments.scan_out)
+    tracer = Tracer(modules, arguments.top, arguments.scan_out, (arguments.scan_enable, arguments.test_mode))
     width = len(modules[arguments.top].bits(arguments.scan_in))
     if width != len(record):
         raise TraceError(f"{width} scan inputs against {len(record)} recorded segments")

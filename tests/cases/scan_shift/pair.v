@@ -1,5 +1,5 @@
 // ============================================================================
-// pair.v : two stitched chains, one with an inverter
+// pair.v : two stitched chains, gated and inverted ends
 // ============================================================================
 
 module scan_pair (clk, data, scan_en, test_mode, scan_in, scan_out);
@@ -22,7 +22,7 @@ module scan_pair (clk, data, scan_en, test_mode, scan_in, scan_out);
  SDFHx1_ASAP7_75t_R f0 (.CLK(clk), .D(data), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
  SDFHx1_ASAP7_75t_R f1 (.CLK(clk), .D(data), .SE(scan_en), .SI(q0), .QN(q1));
  SDFHx1_ASAP7_75t_L f2 (.CLK(clk), .D(q1), .SE(scan_en), .SI(q1), .QN(q2));
- BUFx2_ASAP7_75t_R end0 (.A(q2), .Y(scan_out[0]));
+ AND2x2_ASAP7_75t_R end0 (.A(q2), .B(scan_en), .Y(scan_out[0]));
  SDFHx1_ASAP7_75t_SL f3 (.CLK(clk), .D(data), .SE(scan_en), .SI(scan_in[1]), .QN(q3));
  INVx1_ASAP7_75t_R flip (.A(q3), .Y(flipped));
  HB1xp67_ASAP7_75t_R delay (.A(flipped), .Y(delayed));
