@@ -92,39 +92,9 @@ foreach copy $copies {
 puts $report "FIGURE $figure.partition_bounds $bounds"
 
 # ---------------------------------------------------------------- annotation
-# A driver without parasitics counts only where its net has a load, because
-# the unused outputs of adders carry no wire.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation - listed]} {
-  error "unread parasitic annotation report"
-}
-set unannotated 0
-set section ""
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found \d+ (.*) drivers} $line - section]} {
-    continue
-  }
-  if {$section ne "unannotated" || ![regexp {^\s+(\S+)$} $line - name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "unannotated driver $name is not in the design"
-  }
-  set loads 0
-  set pins [$pin connected_pin_iterator]
-  while {[$pins has_next]} {
-    if {[[$pins next] is_load]} {
-      incr loads
-    }
-  }
-  $pins finish
-  if {$loads > 0} {
-    incr unannotated
-  }
-}
-puts $report "FIGURE $figure.unannotated_drivers $unannotated loaded of $listed"
-regexp {Found (\d+) partially unannotated drivers} $annotation - partial
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [missing_parasitics] unannotated partial
+puts $report "FIGURE $figure.unannotated_drivers $unannotated"
 puts $report "FIGURE $figure.partially_annotated_drivers $partial"
 
 # ---------------------------------------------------------------- slack by clock

@@ -14,6 +14,11 @@ read_spef $::env(FIGURES_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FIGURES_SDC)
 
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [missing_parasitics] unannotated partial
+puts $report "FIGURE layout.$level.$corner.unannotated_drivers $unannotated"
+puts $report "FIGURE layout.$level.$corner.partially_annotated_drivers $partial"
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

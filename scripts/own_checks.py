@@ -24,6 +24,8 @@ RULES = [
     ("flat.*.partition_copies", "equal", 4, ""),
     ("flat.*.unannotated_drivers", "equal", 0, ""),
     ("flat.*.partially_annotated_drivers", "equal", 0, ""),
+    ("layout.*.unannotated_drivers", "equal", 0, ""),
+    ("layout.*.partially_annotated_drivers", "equal", 0, ""),
     ("flat.*.setup.*", "min", 0.0, "ps"),
     ("flat.*.hold.*", "min", 0.0, "ps"),
     ("flat.func.*.core_clk.skew", "max", 100.0, "ps"),
