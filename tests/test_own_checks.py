@@ -160,7 +160,8 @@ class LayoutFigures(unittest.TestCase):
         self.assertEqual(code, 0, output)
         code, output = judge(own / "layout" / "pcs_lane_TT.txt")
         self.assertEqual(code, 1, output)
-        self.assertEqual(verdicts(output)["layout.pcs_lane.TT.core_clk.insertion"], "FAIL")
+        self.assertEqual(verdicts(output)["layout.pcs_lane.TT.exit_status"], "FAIL")
+        self.assertIn("has no built tree", (own / "layout" / "pcs_lane_TT.txt.log").read_text())
 
 
 # ---------------------------------------------------------------- flat timing
