@@ -89,6 +89,11 @@ if {$stack_cell eq ""} {
     }
   }
   set macro_keepout [expr {$macro_count * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
+
+  # The gap between each band's east macro column and its partition is kept
+  # free of placed logic for the routes to the partition's west pins.
+  set gap_keepout [expr {$lane_count * ($::env(FLOORPLAN_PARTITION_GAP) - $halo) * $part_height}]
+  set macro_keepout [expr {$macro_keepout + $gap_keepout}]
   set column_width [expr {$part_width + $halo + $block_grid}]
   set strip_by_area [expr {($logic_area / $utilization + $macro_keepout) / $core_height}]
   set strip_least [expr {2 * ($macro_width + $::env(FLOORPLAN_PIN_CHANNEL)) + $::env(FLOORPLAN_PARTITION_GAP)}]

@@ -49,6 +49,22 @@ proc trace_to_partition {iterm stack_cell depth} {
   return ""
 }
 
+# A column's pin edge is moved west until it stands just west of a strap
+# pair of the given layer. The pairs' via stacks down to the M2 rails block
+# M4 tracks in every row, so the pin channel in front of the macro pins is
+# kept clear of them.
+proc clear_of_straps {x layer clearance grid} {
+  foreach strap $::env(PDN_STRAPS) {
+    lassign $strap strap_layer width spacing pitch offset
+    if {$strap_layer eq $layer} {
+      set origin [expr {[microns [[$::block getCoreArea] xMin]] + $offset}]
+      set strap_x [expr {$origin + floor(($x + $clearance - $origin) / $pitch) * $pitch}]
+      return [snap_down [expr {$strap_x - $clearance}] $grid]
+    }
+  }
+  error "no $layer straps in PDN_STRAPS"
+}
+
 # ---------------------------------------------------------------- deskew macros
 # Each macro is traced back from its write data to the partition word bit
 # that fills it, which gives its lane and its bank (64 bits a bank).
@@ -94,8 +110,10 @@ if {$stack_cell ne ""} {
     set part_left [microns [$box xMin]]
     set part_bottom [microns [$box yMin]]
     set part_top [microns [$box yMax]]
-    set east_x [snap_down [expr {$part_left - $::env(FLOORPLAN_PARTITION_GAP) - $macro_width}] $grid]
-    set west_x [snap_down [expr {$east_x - $::env(FLOORPLAN_PIN_CHANNEL) - $macro_width}] $grid]
+    set east_x [clear_of_straps [expr {$part_left - $::env(FLOORPLAN_PARTITION_GAP) - $macro_width}] \
+      $::env(MACROS_STRAP_LAYER) $::env(MACROS_STRAP_CLEARANCE) $grid]
+    set west_x [clear_of_straps [expr {$east_x - $::env(FLOORPLAN_PIN_CHANNEL) - $macro_width}] \
+      $::env(MACROS_STRAP_LAYER) $::env(MACROS_STRAP_CLEARANCE) $grid]
     set south_y [snap_up $part_bottom $grid]
     set north_y [snap_down [expr {$part_top - $macro_height}] $grid]
     for {set bank 0} {$bank < 4} {incr bank} {
@@ -123,6 +141,18 @@ if {$stack_cell ne ""} {
     set lower [[dict get $lanes $lane] getBBox]
     create_blockage -region [list [microns [$lower xMin]] [microns [$lower yMax]] \
       [microns [$lower xMax]] [microns [$upper yMin]]] -soft
+  }
+}
+
+# Between each east column and its partition, the nets to the partition's
+# west pins step down from M6 to their M4 and M6 pins, so the placer keeps
+# its cells out of that gap as well.
+if {$stack_cell ne ""} {
+  dict for {lane partition} $lanes {
+    set box [$partition getBBox]
+    set part_left [microns [$box xMin]]
+    create_blockage -region [list [expr {$part_left - $::env(FLOORPLAN_PARTITION_GAP) + $::env(FLOORPLAN_HALO)}] \
+      [microns [$box yMin]] $part_left [microns [$box yMax]]] -soft
   }
 }
 

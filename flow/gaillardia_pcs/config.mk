@@ -23,7 +23,10 @@ export FLOORPLAN_STACK_CELL    = pcs_lane
 export FLOORPLAN_MACRO_CELL    = fakeregfile_128x64
 export FLOORPLAN_CHANNEL       = 4.32
 export FLOORPLAN_PIN_CHANNEL   = 4.32
-export FLOORPLAN_PARTITION_GAP = 2.16
+# The partition gap carries each band's 672 west pin nets from M6 over the
+# east column down to their pins. At 2.16 um, 625 of them had to cross an
+# edge of 687 tracks there.
+export FLOORPLAN_PARTITION_GAP = 6.48
 
 # ---------------------------------------------------------------- pins
 export PINS_LAYERS        = M4 M6
@@ -40,9 +43,11 @@ export PINS_WEST_MIDDLE   = {scan_in scan_out scan_en test_mode} \
                             {apb_*}
 
 # ---------------------------------------------------------------- macros
-export MACROS_TAP_CELL     = TAPCELL_ASAP7_75t_R
-export MACROS_TAP_DISTANCE = 25
-export MACROS_TRACE_DEPTH  = 4
+export MACROS_TAP_CELL        = TAPCELL_ASAP7_75t_R
+export MACROS_TAP_DISTANCE    = 25
+export MACROS_TRACE_DEPTH     = 4
+export MACROS_STRAP_LAYER     = M5
+export MACROS_STRAP_CLEARANCE = 0.3
 
 # ---------------------------------------------------------------- power grid
 # Straps: layer, width, spacing, pitch and offset in um. M7 to M9 run over
