@@ -1191,7 +1191,7 @@ module gaillardia_pcs_tb;
     word_t mask;
     $display("RUN errors: marker and idle bit errors counted as symbol errors without losing a pair,");
     $display("  missed markers and loss of lock, then PRBS31 with 256 isolated line errors a lane, one at every");
-    $display("  bit of a word, counted exactly");
+    $display("  bit of a word, counted exactly, and a jump of the PRBS31 phase that fails one bit");
     watchdog_ns = 60000.0;
     random_lanes(30);
     start_up(32, 8'he4);
@@ -1332,8 +1332,37 @@ module gaillardia_pcs_tb;
           $display("  PRBS_ERRORS of lane %0d is %0d as expected", receiver, value);
       end
     end
+
+    // a jump to another PRBS31 phase fails one bit, at a different place in the word on every lane
+    for (int receiver = 0; receiver < LANES; receiver++)
+      clear_counter(receiver, CNT_PRBS);
+    wait_ns(300.0);
+    begin
+      int failing_bit [LANES] = '{164, 0, 255, 97};
+      longint last_position = 0;
+      for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+        int receiver = receiver_of[tx_lane];
+        longint position = u_lanes.unread_bit(tx_lane) + 3000;
+        position += (failing_bit[receiver] - (position + u_lanes.delay[receiver]) % 256 + 256) % 256;
+        u_lanes.shift_phase(tx_lane, position);
+        if (position > last_position)
+          last_position = position;
+      end
+      for (int tx_lane = 0; tx_lane < LANES; tx_lane++)
+        while (u_lanes.unread_bit(tx_lane) < last_position + 1024)
+          @(posedge tx_clk);
+      wait_ns(300.0);
+      for (int receiver = 0; receiver < LANES; receiver++) begin
+        read_counter(receiver, CNT_PRBS, value);
+        compared("prbs_phase_jump");
+        if (value != 1)
+          fail($sformatf("PRBS_ERRORS of lane %0d is %0d after a jump of the PRBS31 phase that fails bit %0d of one word",
+                         receiver, value, failing_bit[receiver]));
+      end
+    end
     require("symbol_errors");
     require("prbs_errors");
+    require("prbs_phase_jump");
     require("tx_prbs_words");
     require("recovery");
   endtask

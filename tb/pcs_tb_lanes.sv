@@ -52,6 +52,11 @@ module pcs_tb_lanes (
   bit      insert_request;
   word_t   insert_word [LANES];
 
+  // ------------------------------------------------------------------ PRBS31 phase shift
+  bit        shift_on [LANES];
+  longint    shift_next [LANES];
+  bit [30:0] shift_state [LANES];
+
   // ------------------------------------------------------------------ receive side
   longint  read_word [LANES];
   longint  pending_key [LANES];
@@ -69,6 +74,9 @@ module pcs_tb_lanes (
       fill_error[lane] = '0;
       fill_errors_done[lane] = 0;
       insert_word[lane] = IDLE;
+      shift_on[lane] = 0;
+      shift_next[lane] = 0;
+      shift_state[lane] = '0;
       read_word[lane] = 0;
       pending_key[lane] = -1;
       pending_idles[lane] = 0;
@@ -114,6 +122,24 @@ module pcs_tb_lanes (
     if (marker_key.exists((index - DEPTH) * LANES + lane))
       marker_key.delete((index - DEPTH) * LANES + lane);
     written[lane] = index + 1;
+    if (shift_on[lane])
+      extend_shift(lane);
+  endfunction
+
+  function automatic void add_flips(int lane, longint index, word_t mask);
+    if (flips.exists(index * LANES + lane))
+      flips[index * LANES + lane] ^= mask;
+    else
+      flips[index * LANES + lane] = mask;
+  endfunction
+
+  function automatic void extend_shift(int lane);
+    word_t pattern;
+    while (shift_next[lane] < written[lane]) begin
+      prbs_word(shift_state[lane], pattern, shift_state[lane]);
+      add_flips(lane, shift_next[lane], pattern);
+      shift_next[lane]++;
+    end
   endfunction
 
   // ------------------------------------------------------------------ transmit side
@@ -227,13 +253,24 @@ module pcs_tb_lanes (
   // ------------------------------------------------------------------ test helpers
   // Invert stream bit `position` of transmit lane `lane`.
   function automatic void flip_bit(int lane, longint position);
-    longint index = position / 256;
     word_t mask = '0;
     mask[position % 256] = 1'b1;
-    if (flips.exists(index * LANES + lane))
-      flips[index * LANES + lane] ^= mask;
-    else
-      flips[index * LANES + lane] = mask;
+    add_flips(lane, position / 256, mask);
+  endfunction
+
+  // From stream bit `position` on, add a PRBS31 sequence whose first one is
+  // at that bit. The line then carries the pattern at another phase, so only
+  // that one bit fails the check, and it stays so for the rest of the run.
+  function automatic void shift_phase(int lane, longint position);
+    bit [286:0] bits = '0;
+    int start = int'(position % 256);
+    for (int n = 31; n < 287; n++)
+      bits[n] = (n - 31 == start) ? 1'b1 : ((n - 31 > start) ? bits[n-31] ^ bits[n-28] : 1'b0);
+    add_flips(lane, position / 256, bits[286:31]);
+    shift_state[lane] = bits[286:256];
+    shift_next[lane] = position / 256 + 1;
+    shift_on[lane] = 1;
+    extend_shift(lane);
   endfunction
 
   // A stopped rx clock keeps the line moving, as a SerDes does.
