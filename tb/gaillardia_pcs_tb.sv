@@ -1173,6 +1173,14 @@ module gaillardia_pcs_tb;
     return mask;
   endfunction
 
+  // One inverted bit in each of groups 0 to count - 1.
+  function automatic word_t first_group_errors(int count);
+    word_t mask = '0;
+    for (int group = 0; group < count; group++)
+      mask[10 * group + random_below(10)] = 1'b1;
+    return mask;
+  endfunction
+
   // Three fixed groups in error, so that the marker is not recognised.
   function automatic word_t missing_marker_mask();
     word_t mask = '0;
@@ -1392,8 +1400,8 @@ module gaillardia_pcs_tb;
     word_t patterns [LANES];
     $display("RUN review: lanes against the model's vectors, an idle word with one bit error, payload words");
     $display("  equal to IDLE, FILL and a marker, line words five and sixteen to twenty groups from IDLE and FILL,");
-    $display("  an all-zero pair, a fill word on one lane only, refused register values and a lane map change in");
-    $display("  mid-traffic");
+    $display("  line words that differ from them in groups 0 to 15 alone, an all-zero pair, a fill word on one lane");
+    $display("  only, refused register values and a lane map change in mid-traffic");
     watchdog_ns = 60000.0;
     payload_seed = 1;
     random_lanes(50);
@@ -1430,20 +1438,35 @@ module gaillardia_pcs_tb;
     craft_pair(target, 11 * 256 - LANE_PAIR_BITS, patterns);
     expect_delivered(target, "with payload words equal to IDLE, FILL and a marker");
 
-    // line words five groups from IDLE or FILL, and sixteen to twenty, on every lane
-    for (int round = 0; round < 4; round++) begin
+    // line words five groups from IDLE or FILL, sixteen to twenty, and exactly the first sixteen, on every lane
+    for (int round = 0; round < 6; round++) begin
       bit [30:0] state = SEED_STATE;
       word_t keystream;
+      word_t errors;
       int number;
       target = u_encoder.pair + 24;
       target += (9 - target % 8) % 8;
       number = 85 * (target / 8) + 11;
       for (int word = 0; word <= number; word++)
         prbs_word(state, keystream, state);
-      for (int lane = 0; lane < LANES; lane++)
-        patterns[lane] = ((round % 2 == 0) ? IDLE : FILL) ^ group_errors(round < 2 ? 5 : 16 + lane + round % 2) ^ keystream;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (round < 2)
+          errors = group_errors(5);
+        else if (round < 4)
+          errors = group_errors(16 + lane + round % 2);
+        else
+          errors = first_group_errors(16);
+        patterns[lane] = ((round % 2 == 0) ? IDLE : FILL) ^ errors ^ keystream;
+        u_lanes.watch(lane, patterns[lane] ^ keystream);
+      end
       craft_pair(target, 11 * 256 - LANE_PAIR_BITS, patterns);
       expect_delivered(target, "with line words near IDLE or FILL");
+      for (int lane = 0; lane < LANES; lane++) begin
+        compared("crafted_line_words");
+        if (u_lanes.watch_seen[lane] != 1)
+          fail($sformatf("lane %0d sent the crafted line word of round %0d %0d times, not once", lane, round,
+                         u_lanes.watch_seen[lane]));
+      end
     end
 
     // an all-zero pair, which is a valid codeword pair and no filler
@@ -1482,6 +1505,7 @@ module gaillardia_pcs_tb;
     check_idle_counters(600.0, 1'b1);
     require("vector_words");
     require("crafted_pair");
+    require("crafted_line_words");
     require("lane_map_timing");
     require("apb_writes");
     require("rx_beats");

@@ -52,6 +52,11 @@ module pcs_tb_lanes (
   bit      insert_request;
   word_t   insert_word [LANES];
 
+  // ------------------------------------------------------------------ watched words
+  word_t   watch_word [LANES];
+  bit      watch_on [LANES];
+  int      watch_seen [LANES];
+
   // ------------------------------------------------------------------ PRBS31 phase shift
   bit        shift_on [LANES];
   longint    shift_next [LANES];
@@ -74,6 +79,9 @@ module pcs_tb_lanes (
       fill_error[lane] = '0;
       fill_errors_done[lane] = 0;
       insert_word[lane] = IDLE;
+      watch_word[lane] = '0;
+      watch_on[lane] = 0;
+      watch_seen[lane] = 0;
       shift_on[lane] = 0;
       shift_next[lane] = 0;
       shift_state[lane] = '0;
@@ -89,6 +97,8 @@ module pcs_tb_lanes (
   function automatic void push(int lane, word_t word);
     longint index = written[lane];
     byte word_kind = KIND_DATA;
+    if (watch_on[lane] && word == watch_word[lane])
+      watch_seen[lane]++;
     if (word == IDLE) begin
       word_kind = KIND_IDLE;
       armed[lane] |= epoch_edges > 8;
@@ -271,6 +281,13 @@ module pcs_tb_lanes (
     shift_next[lane] = position / 256 + 1;
     shift_on[lane] = 1;
     extend_shift(lane);
+  endfunction
+
+  // Count the words of a transmit lane that equal `word`.
+  function automatic void watch(int lane, word_t word);
+    watch_word[lane] = word;
+    watch_on[lane] = 1;
+    watch_seen[lane] = 0;
   endfunction
 
   // A stopped rx clock keeps the line moving, as a SerDes does.
