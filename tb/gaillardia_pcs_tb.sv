@@ -192,6 +192,7 @@ module gaillardia_pcs_tb;
 
   realtime rx_phase [LANES] = '{0.1, 0.1, 0.1, 0.1};
   bit      rx_stopped [LANES] = '{0, 0, 0, 0};
+  realtime rx_slip [LANES] = '{0.0, 0.0, 0.0, 0.0};
   bit      level [LANES] = '{0, 0, 0, 0};
 
   initial begin : rx_clock0
@@ -200,7 +201,8 @@ module gaillardia_pcs_tb;
     edge_time = rx_phase[0];
     #(edge_time - $realtime);
     forever begin
-      edge_time += rx_period[0] / 2.0;
+      edge_time += rx_period[0] / 2.0 + rx_slip[0];
+      rx_slip[0] = 0.0;
       #(edge_time - $realtime);
       level[0] = ~level[0];
       rx_clk0 = level[0] && !rx_stopped[0];
@@ -215,7 +217,8 @@ module gaillardia_pcs_tb;
     edge_time = rx_phase[1];
     #(edge_time - $realtime);
     forever begin
-      edge_time += rx_period[1] / 2.0;
+      edge_time += rx_period[1] / 2.0 + rx_slip[1];
+      rx_slip[1] = 0.0;
       #(edge_time - $realtime);
       level[1] = ~level[1];
       rx_clk1 = level[1] && !rx_stopped[1];
@@ -230,7 +233,8 @@ module gaillardia_pcs_tb;
     edge_time = rx_phase[2];
     #(edge_time - $realtime);
     forever begin
-      edge_time += rx_period[2] / 2.0;
+      edge_time += rx_period[2] / 2.0 + rx_slip[2];
+      rx_slip[2] = 0.0;
       #(edge_time - $realtime);
       level[2] = ~level[2];
       rx_clk2 = level[2] && !rx_stopped[2];
@@ -245,7 +249,8 @@ module gaillardia_pcs_tb;
     edge_time = rx_phase[3];
     #(edge_time - $realtime);
     forever begin
-      edge_time += rx_period[3] / 2.0;
+      edge_time += rx_period[3] / 2.0 + rx_slip[3];
+      rx_slip[3] = 0.0;
       #(edge_time - $realtime);
       level[3] = ~level[3];
       rx_clk3 = level[3] && !rx_stopped[3];
@@ -951,15 +956,17 @@ module gaillardia_pcs_tb;
   // ------------------------------------------------------------------ run: encoder gaps
   task automatic run_gaps();
     int last;
+    int backlog [LANES][LANES] = '{'{110, 42, 78, 0}, '{0, 100, 110, 42}, '{78, 0, 42, 100}, '{42, 110, 0, 78}};
     $display("RUN gaps: random encoder gaps and pauses with tx_clk 200 ppm fast; no pair lost, filler");
-    $display("  pairs flush the last pair before each pause, idle counters agree with the lanes");
-    watchdog_ns = 60000.0;
+    $display("  pairs flush the last pair before each pause, idle counters agree with the lanes; then a filler");
+    $display("  pair after every pair while three lanes at a time are early by 42 to 110 words");
+    watchdog_ns = 150000.0;
     set_lane_ppm(200.0);
     u_encoder.gap_most = 20;
     u_encoder.gap_percent = 30;
     u_encoder.mid_gap_percent = 2;
     random_lanes(40);
-    start_up(32, 8'he4);
+    start_up(48, 8'he4);
     reach_alignment(4, 8000.0);
     for (int pause = 0; pause < 3; pause++) begin
       wait_delivered(30 + random_below(40), 6000.0);
@@ -981,10 +988,50 @@ module gaillardia_pcs_tb;
     end
     check_idle_counters(1500.0, 1'b0);
     wait_delivered(40, 6000.0);
+
+    // a filler pair after every pair, three lanes early in each turn
+    // The early lanes hold 42, 78, 100 or 110 words unread while fill tags are
+    // written. At 42 and 110 the pair that starts 32 or 96 words before a fill
+    // word shares its column in a store kept in rows of 16 words, and at 78
+    // and 100 the pair 74 or 95 words before is read while the tag is
+    // written, so a tag stored in the wrong place drops a pair. The interval
+    // of 48 pairs moves the fill words over every store address within 1,000
+    // pairs, and the rx clock phases change in every turn.
+    u_encoder.gap_most = 1;
+    u_encoder.gap_percent = 100;
+    u_encoder.mid_gap_percent = 0;
+    for (int turn = 0; turn < LANES; turn++) begin
+      int first_entry;
+      int missing = 0;
+      u_rx_check.open_window(1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_rx_reset(lane, 1'b0);
+        rx_slip[lane] = random_time(rx_period[lane]);
+      end
+      wait_ns(10.0);
+      for (int lane = 0; lane < LANES; lane++)
+        u_lanes.delay[lane] = u_lanes.delay[lane] % 256 + 256 * (110 - backlog[turn][lane]);
+      for (int lane = 0; lane < LANES; lane++)
+        set_rx_reset(lane, 1'b1);
+      show_lanes();
+      wait_synced(4, RX_RECOVERY * interval_ns() + 150.0, $sformatf("alignment in turn %0d of the early lanes", turn));
+      u_rx_check.close_window();
+      first_entry = accepted_id.size();
+      wait_delivered(500, 20000.0);
+      for (int entry = first_entry; entry < accepted_id.size(); entry++)
+        missing += int'(accepted_openings[entry] != 1);
+      compared("early_lane_fillers");
+      if (missing != 0)
+        fail($sformatf("%0d of %0d pairs in turn %0d of the early lanes do not follow exactly one filler pair", missing,
+                       accepted_id.size() - first_entry, turn));
+    end
+    u_encoder.gap_percent = 0;
+    wait_delivered(20, 2000.0);
     require("filler_openings");
     require("tx_fill_words");
     require("pause_flush");
     require("idle_counters");
+    require("early_lane_fillers");
     require("rx_beats");
   endtask
 
