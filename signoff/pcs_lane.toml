@@ -110,7 +110,7 @@ reason = "Gray-coded FIFO pointers, which change one bit a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_align.state_q"]
+from   = ["u_rx_align.locked_q"]
 to     = ["u_locked_sync.stage1_q"]
 reason = "lock state into core_clk for core_rx_locked"
 
