@@ -6,8 +6,10 @@ source $::env(FLOW_DIR)/load.tcl
 
 # ---------------------------------------------------------------- port buffers
 # Each switching port gets a buffer of its own beside its pin. The port net
-# and its buffer are kept out of later repair, which would otherwise hang hold
-# cells on that net or turn the buffer into a delay cell.
+# is kept out of later repair, which would otherwise hang hold cells on it
+# beside the buffer. Hold repair may still turn the buffer into a delay cell,
+# which stays a buffer, because a buffer held as it is left shift-mode hold
+# misses of up to 12.3 ps at the synchronizers behind clr_toggle.
 if {$::env(PLACE_PORT_BUFFER) ne ""} {
   set port_buffers 0
   foreach bterm [unbuffered_ports] {
@@ -48,9 +50,6 @@ if {$::env(PLACE_PORT_BUFFER) ne ""} {
     }
     if {!$skip} {
       [$bterm getNet] setDoNotTouch 1
-      foreach iterm [[$bterm getNet] getITerms] {
-        [$iterm getInst] setDoNotTouch 1
-      }
     }
   }
 }

@@ -111,7 +111,13 @@ proc unbuffered_ports {} {
     if {[llength $iterms] == 1} {
       set master [[[[lindex $iterms 0] getInst] getMaster] getName]
     }
-    if {[llength [$net getBTerms]] != 1 || ![string match $::env(PLACE_PORT_BUFFERS) $master]} {
+    set buffered 0
+    foreach pattern $::env(PLACE_PORT_BUFFERS) {
+      if {[llength [$net getBTerms]] == 1 && [string match $pattern $master]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
       lappend ports $bterm
     }
   }

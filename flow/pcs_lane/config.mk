@@ -68,7 +68,7 @@ export PLACE_REPAIR_TIMING  = 1
 # Every switching port gets a buffer beside its pin. Clocks get trees, and
 # scan_en and test_mode are constant under case analysis.
 export PLACE_PORT_BUFFER      = BUFx4_ASAP7_75t_R
-export PLACE_PORT_BUFFERS     = BUF*
+export PLACE_PORT_BUFFERS     = BUF* HB*
 export PLACE_PORTS_UNBUFFERED = core_clk tx_clk rx_clk scan_en test_mode
 
 # ---------------------------------------------------------------- clock tree
@@ -91,10 +91,13 @@ export CTS_MACRO_LEVEL       = 0
 export CTS_MACRO_TRACE_DEPTH = 0
 
 # ---------------------------------------------------------------- hold
-# Hold is repaired at SS and FF in both modes, with the HB delay cells.
+# Hold is repaired at SS and FF in both modes, with the HB delay cells. The
+# margin covers the shift-mode paths from input ports to the rx_clk
+# synchronizers, which read up to 15 ps worse on extracted wires than on the
+# hold stage's estimates, and which the last stage does not see.
 export LAYOUT_CORNERS          = SS FF
 export HOLD_CELLS              = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export HOLD_MARGIN             = 5
+export HOLD_MARGIN             = 15
 export HOLD_MAX_BUFFER_PERCENT = 20
 export HOLD_SKIP_FROM          =
 export HOLD_SKIP_TO            = 
