@@ -21,8 +21,9 @@ back to the west pins.
 
 Every size below is derived by the floorplan stage from the measured cell area
 of the synthesized netlist, so a new synthesis moves the outline with it. The
-sizes quoted are those of layout run A, and the figures of the trees, hold
-repair and routing those of run B (section 11). All layout steps, their
+partition's sizes quoted are those of layout run A, the top's those of run
+J, and the figures of the trees and hold repair those of run B, with the
+later runs' results in section 11. All layout steps, their
 settings and the checks are in the flow folder, and the tools that run them
 are listed in the tools folder's README.
 
@@ -159,8 +160,9 @@ out, from the routed partition with its built trees and extracted wires
 
 The height is that of the stack of partitions, and the width gives the top's
 own logic its utilization over the rows that cells may use. The partitions'
-column, channels included, and each macro with its halo are not counted among
-those rows. The derivation is given in the following table.
+column, channels included, each macro with its halo, and the gap beside each
+partition (section 4.2) are not counted among those rows. The derivation of
+run J is given in the following table.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -169,29 +171,32 @@ those rows. The derivation is given in the following table.
    * - Quantity
      - Value
      - Unit
-   * - Cell area of the top's own netlist (35,812 cells with the macros)
-     - 5,424.1
+   * - Cell area of the top's own netlist (34,622 cells with the macros)
+     - 5,376.6
      - um2
    * - Growth of flops to scan flops
-     - 760.3
+     - 757.0
      - um2
    * - Usable area at 52%
-     - 11,893
+     - 11,795
      - um2
    * - Macro keep-out, 16 x 9.44 x 34.68 um
      - 5,238
+     - um2
+   * - Gap keep-out, 4 x 5.94 x 73.44 um
+     - 1,745
      - um2
    * - Stack, 4 x 73.44 + 3 x 4.32 um, rounded up to rows
      - 306.99
      - um
    * - Strip west of the partitions' halo
-     - 55.80
+     - 61.17
      - um
    * - Least strip, two columns of macro and pin channel and the gap
-     - 27.52
+     - 31.84
      - um
    * - Die
-     - 172.260 x 309.150
+     - 188.136 x 309.150
      - um
 
 The channels between partitions are 4.32 um, well under the 12 um limit. The
@@ -200,9 +205,9 @@ place where a horizontal route of the top can pass between the strip and the
 east edge; a soft blockage keeps the placer's cells out of the channels and
 leaves them to the clock tree and repair buffers.
 
-The block positions are given in the following table.
+The block positions of run J are given in the following table.
 
-.. list-table:: Top blocks
+.. list-table:: Top blocks, run J
    :header-rows: 1
    :widths: 30 35 35
 
@@ -210,13 +215,13 @@ The block positions are given in the following table.
      - x (um)
      - y (um)
    * - Partitions, lanes 0 to 3
-     - 57.600
+     - 62.976
      - 234.432, 156.672, 78.912, 1.152
    * - East macro column (banks 0 and 1)
-     - 47.040
+     - 44.160
      - partition y and partition y + 39.744
    * - West macro column (banks 2 and 3)
-     - 34.176
+     - 28.032
      - partition y and partition y + 39.744
 
 4.2 Deskew macros
@@ -230,10 +235,21 @@ each column. The channel must hold about five hold buffers for each of the 80
 clocked inputs of the column's two macros (write data, both addresses and
 both enables; the write mask is tied), 70 um2 of BUFx2, and the column's write
 and read registers, about 105 um2. At 60% over the 67.2 um of the column this
-needs 4.3 um, so the channel is 4.32 um. A gap of 2.16 um separates the east
-column from its partition, for the partition's west pins to reach M5 and M6.
-The gap of 5.28 um between the two macros of a column lets M2 and M4 cross the
-columns in every band.
+needs 4.3 um, so the channel is at least 4.32 um.
+
+The macros block M1 to M4, so each of the partition's 672 west pins a band is
+reached from M6 over the east column, and its net steps down to its M4 or M6
+pin between the column and the partition. That gap is at least 6.48 um, and
+a soft blockage keeps the placer's cells out of the 5.94 um next to the
+partition. With a gap of 2.16 um, 625 nets had to cross an edge of 687
+tracks there. The gap of 5.28 um between the two macros of a column lets M2
+and M4 cross the columns in every band.
+
+Each column is then moved west until its pin edge stands 0.3 um west of an
+M5 strap pair, snapped to the block grid, because the pairs' via stacks down
+to the M2 rails block M4 in every row. The 4.8 um in front of the pins thus
+hold no strap, and in run J the central pin channel is 7.77 um wide and the
+gap 10.30 um.
 
 4.3 Pins
 --------
@@ -335,8 +351,9 @@ beside it, and a band's flops form the top segments of the four chains that
 enter that partition, so chain k runs through a top segment in band k/4 and
 then through segment k mod 4 of partition k/4. A segment never ends on a
 synchronizer's first stage. The scan flops have only QN, so every flop
-inverts the shifted data, and the last flop of a segment drives its end
-through a buffer. The segment lengths of run A are given in the following
+inverts the shifted data. The last flop of a segment drives its end through
+an AND2 gate with scan_en, so every chain end is constant in the functional
+mode and no flop's clock reaches a scan output or the next segment there. The segment lengths of run A are given in the following
 table.
 
 .. list-table:: Segment lengths, run A
@@ -357,12 +374,21 @@ table.
 ============
 
 Global placement is timing and routability driven at a target density of
-0.66 in the partition and 0.60 in the top. Repair for slew, load and fanout,
+0.66 in the partition and 0.60 in the top. At 0.55 the top's global routes
+did not improve and its detailed route diverged (run I). Repair for slew, load and fanout,
 and setup repair, follow the stitching; the top plans these buffers on the
 finished placement only, because planned at the placer's coarse stage they
 took 1.4 points more of the rows. Detailed placement and its improvement pass
 then legalize the design, and a global route of the placed design gives the
 congestion.
+
+Before that repair, the partition puts a BUFx4 beside the pin of every port
+that does not meet exactly one buffer, leaving out core_clk, tx_clk, rx_clk,
+scan_en and test_mode. On an output whose driver also feeds logic inside,
+that logic stays on the driver's side. The port nets are kept out of later
+repair, and the last stage fails if any such port has lost its buffer. Hold
+repair may turn a port buffer into an HB delay cell, which counts as a
+buffer. Run K put in 1,114 port buffers.
 
 8. Clock trees
 ==============
@@ -656,20 +682,64 @@ ECO round did not run. In the shift mode the registers on port paths lie
 within 30.6 ps of scan_clk's mean at SS, because every domain's tree shares
 that clock.
 
+Layout run K is the partition's ``make`` from the netlist of the current
+RTL (31,629 cells) to GDS and views, with the port buffers, the AND gates at
+the chain ends and a hold margin of 15 ps, and the top's flow through
+detailed routing on those views, with the columns of run J. Their records,
+with runs F to J, are in Layout Runs F to K. The top's figures come from
+its global routes and their estimates, because its detailed route has not
+closed. The results are given in the following table.
+
+.. list-table:: Results of run K
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pcs_lane (final, extracted)
+     - gaillardia_pcs (global route)
+   * - Die (um)
+     - 124.038 x 73.440
+     - 188.136 x 309.150
+   * - Setup at SS, func (ps)
+     - +108.5 (core_clk)
+     - +51.9 (core_clk)
+   * - Hold, func, at SS, TT and FF (ps)
+     - +28.1, +19.3, +13.3
+     - +4.8 at FF, lane receive ends -163.6 at SS
+   * - Hold, shift, at SS, TT and FF (ps)
+     - +3.2, -0.5, -1.3
+     - +28.1, +12.2, -0.2
+   * - core_clk spread at SS (ps)
+     - 7.5
+     - 139.6
+   * - Hold cells, area and share
+     - 1,263, 77.71 um2, 1.42%
+     - 8,009, 582.19 um2, 6.73%
+   * - Global route overflow
+     - 0
+     - 0 after repair, peak 136%
+   * - Detailed route violations
+     - 0
+     - 8,380
+   * - Port buffers
+     - 1,114, none missing at the end
+     - none put in
+
 12. Open points
 ===============
 
-- The top's detailed route of run B ended after four rounds with 6,557
-  violations (shorts, end-of-line and spacing on M4 to M6), nearly all over
-  the deskew macro columns and worst in the north half of lane 2, and the
-  router gave the same count with a 30-minute limit. Its picture shows M5
-  filled along the whole strip and M7 over the partitions almost unused. A
-  global route that took half of M5 and M6 over the macros, where the
-  macros block M1 to M4, overflowed by 5,856 tracks there. The columns lack
-  horizontal tracks for the partitions' 672 west pins a band, the east
-  column's macro pins and the lane map's crossings between bands. Wider
-  gaps between the two macros of a column, a wider strip or fewer straps
-  over the macros are for the floorplan to decide.
+- The top does not route. In runs J and K the global route after repair
+  closes with no overflow, but the detailed router stops with 7,290 and
+  8,380 violations, of which about 6,200 and 6,400 lie on the deskew macros'
+  pin edges, about 390 for each of the 16 macros. The macro's M4 pins are
+  0.024 um squares on its west edge, and its M4 supply rails start 0.048 um
+  from that edge, so a wire that ends on a pin beside a rail breaks the
+  spacing and end-of-line rules. The faults repeat with the rails' period
+  and do not move with the floorplan. Wider pin channels with a density cap
+  (run G), taller channels between partitions (run H), a lower placement
+  density (run I) and the router's via-in-pin option did not cure it. The
+  macro's abstract, or the way its pins are entered, must change before the
+  top can route.
 - The top's figures of run B were made on the partition's views of its
   first route. Rebuilt on the views of the partition routed under its later
   constraints, the top's placement repair buffered 93 lane transmit ports in
@@ -677,22 +747,28 @@ that clock.
   the east edge of lane 0, where 195 nets had to cross the 2.2 um between
   the partition and the edge. Keeping the shift mode's lane output ends out
   of hold repair left that overflow as it was. The flow now takes those
-  buffers off before the tree, and the first global route closes again, but
-  the route after repair on it fails on the macro columns' congestion.
-- The top's core_clk registers spread over 128.4 ps at SS on the global
-  routes' estimates (65 ps on the tree's M5 estimates), against 100 ps. The
-  latest were the deskew write registers, whose leaf also carried the
-  macros' clock pins.
+  buffers off before the tree, and the first global route closes again. In
+  run E the route after repair failed on the macro columns' congestion,
+  which the wider gap of run F and the columns of run J cleared.
+- The top's core_clk registers spread over 139.6 ps at SS on run K's global
+  routes (128.4 ps in run B), against 100 ps. In run B the latest were the
+  deskew write registers, whose leaf also carried the macros' clock pins.
 - The top has no rx_clk register of its own, so the lane receive budgets
   count from the bare clock pin while the partitions sample some 200 ps
-  later, and hold at the partitions' lane_rx_data pins misses by about
-  135 ps at SS. The constraints must count these budgets from the
-  partitions' lane registers. In the shift mode, lane and APB outputs of the
-  top miss hold by up to 72 ps for the same reason.
-- In the top's functional mode, scan_out is timed from the last flop of a
-  partition segment, whose clock is rx_clk, and setup there reads about
-  -530 ps. The top's constraints need to bound this path as the partition's
-  now bound theirs.
+  later, and hold at the partitions' lane_rx_data pins misses by 163.6 ps
+  at SS in run K. The constraints must count these budgets from the
+  partitions' lane registers. In run B's shift mode, lane and APB outputs of
+  the top missed hold by up to 72 ps for the same reason; on run K's global
+  routes the shift mode misses by 0.2 ps at FF.
+- In run B's functional mode, the top's scan_out was timed from the last
+  flop of a partition segment, whose clock is rx_clk, at about -530 ps. The
+  AND gate at each segment end now holds every chain end constant in that
+  mode. The top has not been timed on routed wires since.
+- The floorplan check's chain rule follows only cells of one input, so it
+  stops at the AND gate that ends each segment, and the layout check of run
+  K fails on that rule alone. The scan shift simulation's tracer follows the
+  gate, and on run K's routed partition all four chains of 1,751 flops
+  shifted with no bad bit.
 - The grid's IR drop has not been judged by sign-off. An estimate of the top
   at SS with the default activity, the macros' Liberty power and sources only
   on the M9 straps read 6.8%, with its worst point at lane 0's north macros;
@@ -705,6 +781,10 @@ that clock.
   pin channel (keep-outs, pins and macros failed, the rest passed). That copy
   is a build product and is not kept, so no committed case holds the top's
   rules yet.
-- Sign-off has not been run on the outputs of run B, and the partition's
-  GDS has not been through DRC or LVS. The top has no final database, GDS or
-  SPEF.
+- Sign-off has been run on run K's partition for the crossings, electrical
+  and rtl checks alone, which passed. The partition's GDS has not been
+  through DRC or LVS. The top has no final database, GDS or SPEF.
+- The partition's shift mode misses hold by 0.5 ps at TT and 1.3 ps at FF
+  from rx_rst_n to the first stage of u_rx_reset. The last stage judges only
+  the first scene of its modes, so it does not repair shift-mode misses on
+  the extracted wires.
