@@ -18,7 +18,8 @@ layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 
 layout-gaillardia_pcs: layout-pcs_lane
 
-layout-%:
+# A static pattern, because make looks for no implicit rule of a phony target.
+$(addprefix layout-,$(LAYOUT_LEVELS)): layout-%:
 	$(MAKE) -f flow/layout.mk LEVEL=$* layout
 
 # Placed outputs that other targets read, made by the level's own make.
