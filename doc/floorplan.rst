@@ -785,6 +785,7 @@ closed. The results are given in the following table.
   and rtl checks alone, which passed. The partition's GDS has not been
   through DRC or LVS. The top has no final database, GDS or SPEF.
 - The partition's shift mode misses hold by 0.5 ps at TT and 1.3 ps at FF
-  from rx_rst_n to the first stage of u_rx_reset. The last stage judges only
-  the first scene of its modes, so it does not repair shift-mode misses on
-  the extracted wires.
+  from rx_rst_n to the first stage of u_rx_reset. The flow's sessions, which
+  hold both modes, read that path at FF as +13.3 ps on the same extracted
+  wires, so no stage repairs it. Why the two kinds of session differ on the
+  shift mode's input paths has not been found.

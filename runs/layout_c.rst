@@ -41,9 +41,11 @@ synchronizer, because repair could neither resize the buffer nor add a
 cell behind it. Run K lets hold repair turn a port buffer into a delay cell,
 which counts as a buffer, and raises the hold stage's margin from 5 to
 15 ps, because the shift-mode paths from input ports to the rx_clk
-synchronizers read up to 15 ps worse on extracted wires than on the hold
-stage's estimates. The last stage does not see them, since it judges the
-first scene alone. Run K reads:
+synchronizers read up to 15 ps worse in a session of one mode and corner,
+as sign-off times them, than in the flow's sessions of both modes. On run
+K's extracted wires the last stage's session reads the shift mode's worst
+hold at FF as +13.3 ps, where the session of the shift mode at FF alone
+reads -1.3 ps. Run K reads:
 
 .. code-block:: text
 

@@ -93,8 +93,8 @@ export CTS_MACRO_TRACE_DEPTH = 0
 # ---------------------------------------------------------------- hold
 # Hold is repaired at SS and FF in both modes, with the HB delay cells. The
 # margin covers the shift-mode paths from input ports to the rx_clk
-# synchronizers, which read up to 15 ps worse on extracted wires than on the
-# hold stage's estimates, and which the last stage does not see.
+# synchronizers, which read up to 15 ps worse in a session of one mode and
+# corner, as sign-off times them, than in the flow's sessions of both modes.
 export LAYOUT_CORNERS          = SS FF
 export HOLD_CELLS              = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_MARGIN             = 15
