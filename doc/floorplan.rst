@@ -485,8 +485,11 @@ then gets scenes of its own at both corners, and a second repair pass sees
 the functional mode's setup as well as the shift mode's hold, so that no
 chain link takes slack that a functional path needs. The kit's HB delay
 cells, which the platform's list of barred cells leaves out with every other
-xp cell, are freed for these passes. The margin is 5 ps after the tree, 3 ps
-on the global routes and 2 ps in the last repair on extracted wires.
+xp cell, are freed for these passes. The margin after the tree is 5 ps in
+the top and 15 ps in the partition, whose shift-mode input paths read up to
+15 ps worse in a session of one mode and corner than in the flow's sessions
+of both modes. The margin is 3 ps on the global routes and 2 ps in the last
+repair on extracted wires.
 
 Two kinds of hold end are handled apart.
 
