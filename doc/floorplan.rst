@@ -713,7 +713,7 @@ closed. The results are given in the following table.
      - +3.2, -0.5, -1.3
      - +28.1, +12.2, -0.2
    * - core_clk spread at SS (ps)
-     - 7.5
+     - 7.6
      - 139.6
    * - Hold cells, area and share
      - 1,263, 77.71 um2, 1.42%

@@ -91,7 +91,7 @@ The shift mode still misses hold by 0.5 ps at TT and 1.3 ps at FF from
 rx_rst_n through its port buffer to the first stage of u_rx_reset. A route
 margin of 10 ps on the global routes left it at -0.7 and -1.5 ps and was
 taken out again. The core_clk, tx_clk and rx_clk trees of run K spread over
-7.6, 4.4 and 13.7 ps at SS, with insertions of 170.5, 161.6 and 204.8 ps.
+7.6, 4.3 and 13.5 ps at SS, with insertions of 170.1, 161.6 and 204.3 ps.
 
 The project's scan shift simulation (the scan target of the own checks,
 with the tracer that follows the scan_en gate) passed on run K's routed
