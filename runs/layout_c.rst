@@ -239,8 +239,9 @@ macro's M4 pins are 0.024 um squares on the west edge every 0.144 um, and
 its M4 rails start 0.048 um from that edge, so a wire that ends on a pin
 next to a rail breaks the spacing and end-of-line rules there. This fault
 does not depend on the floorplan. Run B left 6,557 faults, about 410 a
-macro, but their positions were not sorted this way. A route with the router's via-in-pin option on M4
-gave the same counts in each of its first five rounds and was stopped.
+macro, but their positions were not sorted this way. A route with the
+router's via-in-pin option on M4 gave the same counts in each of its first
+five rounds and was stopped.
 
 2.7 Run K
 ---------
