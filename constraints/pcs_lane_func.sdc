@@ -106,12 +106,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks co
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
 # ---------------------------------------------------------------- scan paths
-# Each scan segment runs through core_clk, tx_clk and rx_clk flops in that
-# order, and the last segment starts on rx_clk flops, so shift paths enter
-# rx_clk from scan_in and from the other domains. scan_en is held low in this
-# mode, so no SI pin is selected and these paths carry no data. They are
-# bounded like crossings, by the core_clk period.
-set_max_delay -ignore_clock_latency -from [get_clocks {core_clk tx_clk}] -to [get_clocks rx_clk] 888.8
-# No hold relation exists between asynchronous clocks. The scan inputs keep
-# their hold check.
-set_false_path -hold -from [all_registers -clock {core_clk tx_clk}] -to [get_clocks rx_clk]
+# The last scan segment starts on rx_clk flops, so scan_in[3] reaches rx_clk
+# through a scan input. scan_en is held low in this mode, so no SI pin is
+# selected and the path carries no data. It is bounded like a crossing, by
+# the core_clk period, and keeps its hold check. A bound from clock to clock
+# instead made synthesis infer a fifth of the clock gates.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks rx_clk] 888.8
