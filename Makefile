@@ -209,14 +209,14 @@ signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
 include scripts/own_checks.mk
 
 # ---------------------------------------------------------------- continuous integration
-# The function checks of the top, each SDC against its synthesized netlist,
+# The function checks of the top with its mutants, each SDC against its synthesized netlist,
 # the partition's flow through placement with its equivalence proof and
 # floorplan checks, and the early sign-off of both levels.
 .PHONY: ci ci-function
 ci: lock ci-function check-constraints early-lane equiv-placed early-top $(LAYOUT_CHECKS)
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_ci_function
 
 .PHONY: clean
 clean:

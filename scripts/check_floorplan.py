@@ -463,12 +463,25 @@ class Checker:
             outputs = [pin for pin, entry in pins.items() if entry["direction"] == "OUTPUT"]
             return outputs[0] if len(inputs) == 1 and len(outputs) == 1 else None
 
+        end_gate = self.settings.get("SCAN_END_GATE", "")
+        enable_net = self.design["pins"].get(self.settings.get("SCAN_ENABLE", ""), {}).get("net")
+
+        def gated_end(inst, pin):
+            """The output of a segment's end gate, entered on A with scan_en on B."""
+            if not end_gate or components[inst]["master"] != end_gate or pin != "A":
+                return None
+            if net_of.get((inst, "B")) != enable_net:
+                return None
+            return net_of.get((inst, "Y"))
+
         def links(net, end, depth=24):
             """Scan inputs and the segment end that a net reaches, through buffers."""
             found = []
             for inst, pin in loads(net):
                 if (inst, pin) == end or (inst in flops and pin == "SI"):
                     found.append((inst, pin))
+                elif depth > 0 and inst != "PIN" and gated_end(inst, pin):
+                    found.extend(links(gated_end(inst, pin), end, depth - 1))
                 elif depth > 0 and inst != "PIN" and inst not in flops and single_output(inst):
                     following = net_of.get((inst, single_output(inst)))
                     if following:
