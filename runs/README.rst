@@ -13,7 +13,8 @@ Every run that decided something is listed in the following table, failed
 ones too. Slack is the worst over every clock, in ps, at SS for setup and at
 the worst of SS, TT and FF for hold. A dash means that the run did not reach
 or did not measure the figure. Layout runs A to E are recorded in the layout
-run records, runs S1 and S2 in the sign-off records, and runs Y1 and T1 below.
+run records, runs F to K in the second layout record, runs S1 to S4 in the
+partition's sign-off record, and runs Y1, T1 and M1 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -119,6 +120,46 @@ run records, runs S1 and S2 in the sign-off records, and runs Y1 and T1 below.
      - -
      - -
      - -
+   * - M1
+     - 6b0e32d
+     - gaillardia_pcs, design, bench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - K
+     - 72bc2ef
+     - pcs_lane, GDS
+     - +108.5
+     - 0
+     - -1.3 (shift)
+     - 0
+     - 0
+     - -
+     - -
+   * - K
+     - 72bc2ef
+     - gaillardia_pcs, detailed route (8,380 violations)
+     - +51.9 (global route)
+     - -
+     - -163.6
+     - 0
+     - -
+     - -
+     - -
+   * - S3
+     - 6653e6c
+     - pcs_lane, whole sign-off, FAIL
+     - +85.8
+     - 0
+     - -15.1 (shift)
+     - 0
+     - 0
+     - 31,629
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
@@ -164,3 +205,36 @@ goals read as follows.
    * - Receive latency (ns)
      - 14.597
      - 13.683
+
+4. Mutants, run M1
+==================
+
+Run M1 is ``signoff run signoff/gaillardia_pcs.toml --only
+design,bench,coverage,mutants`` on commit 6b0e32d, after runs were added for
+the mutants that survived the first draw. It caught 27 of 30 mutants over all
+modules and 18 of 20 in control logic, and covered 98.7% of lines and 98.5% of
+branches.
+
+.. list-table:: Mutants of the top's draw
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First draw
+     - Run M1
+   * - Caught, all modules (26 needed)
+     - 23 of 30
+     - 27 of 30
+   * - Caught, control logic (14 needed)
+     - 16 of 20
+     - 18 of 20
+
+The runs that caught the four new mutants jump the line to another PRBS31
+phase so that exactly one checker bit fails, send line words that differ from
+IDLE in ten-bit groups 0 to 15 only, and alternate filler pairs with pairs
+while three lanes are held early by 42 to 110 words. Of the three survivors
+of the whole draw, one acts only under metastability (a toggle synchronizer)
+and one only after 2^32 events (a counter's saturation). The third acts only
+in the tx_clk cycle after test_mode rises while a transmit reset is asserted,
+a case that the specification does not define, and has no test. Both
+survivors of the control draw are toggle synchronizers.

@@ -2,9 +2,9 @@
 .. signoff_s1.rst : first whole sign-off of the partition
 .. ============================================================================
 
-===============================
-Sign-off Runs S1 and S2
-===============================
+===================================
+Partition Sign-off Runs S1 to S4
+===================================
 
 1. Run S1
 =========
@@ -97,3 +97,68 @@ every corner in both modes.
    * - Hold, worst corner (ps)
      - +10.0
      - +8.2
+
+3. Run S3
+=========
+
+Run S3 was a whole sign-off of the partition rebuilt by layout run K, at
+commit 6653e6c: scan segments now end through an AND with scan_en, every
+switching port has a buffer, and the netlist holds the registered lock state.
+It ended in SIGNOFF FAIL with 22 checks passed. The causes of the failures
+are given in the following table.
+
+.. list-table:: Failures of run S3
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Check
+     - Report line
+     - Cause and fix
+   * - crossings
+     - ``1 crossings with no [[crossing]] entry: u_rx_align.locked_q (rx_clk)
+       to u_locked_sync.stage1_q (core_clk)``
+     - The synchronizer's entry still named the old decoded state. Commit
+       e4d9fbd names the new flop.
+   * - slack
+     - ``hold/shift/SS: -0.015114 ns, clr_toggle[2] to
+       g_rx_clear[2].u_clear.u_sync.stage1_q/D; 5 of 14141 endpoints miss``
+     - Port inputs into synchronizer first stages in the shift mode. Run K
+       let hold repair turn port buffers into delay cells and raised the
+       partition's hold margin to 15 ps.
+   * - constrained
+     - ``input_delay/func: 2 inputs have no set_input_delay: lane_index[0],
+       lane_index[1]``
+     - The unread lane number got a port buffer. The port is removed.
+   * - mutants
+     - ``25 of 30 caught``
+     - The partition's own draw, unchanged from run S1.
+
+Synthesis of this run gave 31,629 cells instead of 25,023, with 134 clock
+gates instead of 640. A trial synthesis with each form of the scan path bound
+showed the cause: the hold false path from the core_clk and tx_clk registers
+into rx_clk.
+Commit b216818 bounds only the path from scan_in, and synthesis gives 25,023
+cells again.
+
+.. list-table:: Partition synthesis and the scan path bound
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Functional SDC
+     - Cells
+     - Clock gates
+   * - no scan path bound
+     - 25,023
+     - 640
+   * - bound from scan_in only
+     - 25,023
+     - 640
+   * - bound from scan_in, and from tx_clk into rx_clk
+     - 25,448
+     - 584
+   * - hold false path from core_clk and tx_clk registers into rx_clk alone
+     - 31,467
+     - 134
+   * - bound and hold false path from core_clk and tx_clk into rx_clk (run S3)
+     - 31,629
+     - 134
