@@ -148,9 +148,6 @@ SDC.
      - 1204.4 ps
      - receive status, configuration into the partitions
 
-``lane_index`` is tied in the top and read nowhere in the partition, so it
-takes no constraint.
-
 4. Checks
 =========
 

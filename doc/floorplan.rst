@@ -129,7 +129,7 @@ following table.
      - Pitch a layer (um)
    * - West
      - core_tx_beat_* and core_tx_level; tx_stat_*; cfg_* and clr_*;
-       core_tx_rst, core_clk, lane_index, scan_en, test_mode, scan_in,
+       core_tx_rst, core_clk, scan_en, test_mode, scan_in,
        scan_out, core_rx_rst; rx_stat_* and rx_in_reset; core_rx_*
      - 672
      - 0.21

@@ -116,7 +116,6 @@ and ``cfg_*`` and ``clr_*`` are held in the apb_clk domain of the top.
    core_clk                       in    -         core clock
    tx_clk                         in    -         transmit clock
    rx_clk                         in    -         recovered clock of this lane
-   lane_index[1:0]                in    static    physical lane number, tied in the top
    core_tx_rst                    in    core_clk  synchronous reset of the FIFO's write side
    tx_rst                         in    tx_clk    synchronous reset of the FIFO's read side and gearbox
    tx_start                       in    tx_clk    gearboxes start, level, from the top

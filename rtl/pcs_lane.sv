@@ -6,9 +6,6 @@ module pcs_lane (
   input  logic         core_clk,
   input  logic         tx_clk,
   input  logic         rx_clk,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]   lane_index,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         core_tx_rst,
   input  logic         tx_rst,
   input  logic         tx_start,

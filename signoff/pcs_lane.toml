@@ -84,12 +84,6 @@ load_ff   = 5
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# ---------------------------------------------------------------- structure
-[[allow]]
-what   = "unread_input"
-names  = ["lane_index"]
-reason = "the lane ID comes with each beat from the striper, so the partition never reads its physical lane number"
-
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "reset"

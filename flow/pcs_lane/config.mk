@@ -26,7 +26,7 @@ export PINS_END_CLEARANCE  = 1.5
 export PINS_WEST = {core_tx_beat_* core_tx_level} \
                    {tx_stat_*} \
                    {cfg_* clr_*} \
-                   {core_tx_rst core_clk lane_index scan_en test_mode scan_in scan_out core_rx_rst} \
+                   {core_tx_rst core_clk scan_en test_mode scan_in scan_out core_rx_rst} \
                    {rx_stat_* rx_in_reset} \
                    {core_rx_*}
 export PINS_EAST = {lane_tx_data} \
