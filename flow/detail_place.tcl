@@ -55,8 +55,14 @@ if {$::env(PLACE_PORT_BUFFER) ne ""} {
 }
 
 # ---------------------------------------------------------------- repair
+# The functional mode holds scan_en by case analysis, and repair leaves the
+# nets of such ports with all their loads, which broke the slew limit at the
+# scan enables. The case is lifted for this repair, so that scan_en gets a
+# buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup
 }
