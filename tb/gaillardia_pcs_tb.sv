@@ -1393,7 +1393,7 @@ module gaillardia_pcs_tb;
       clear_counter(receiver, CNT_PRBS);
     wait_ns(300.0);
     begin
-      int failing_bit [LANES] = '{164, 0, 255, 97};
+      int failing_bit [LANES] = '{164, 0, 255, 200};
       longint last_position = 0;
       for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
         int receiver = receiver_of[tx_lane];
