@@ -14,7 +14,7 @@ ones too. Slack is the worst over every clock, in ps, at SS for setup and at
 the worst of SS, TT and FF for hold. A dash means that the run did not reach
 or did not measure the figure. Layout runs A to E are recorded in the layout
 run records, runs F to K in the second layout record, runs S1 to S4 in the
-partition's sign-off record, and runs Y1, T1 and M1 below.
+partition's sign-off record, and runs Y1, T1, M1 and M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -160,6 +160,46 @@ partition's sign-off record, and runs Y1, T1 and M1 below.
      - 0
      - 31,629
      - -
+   * - S4
+     - b216818
+     - pcs_lane, whole sign-off, FAIL
+     - +115.9
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 25,023
+     - 5,175.4
+   * - S5
+     - 9883634
+     - pcs_lane, whole sign-off, OPEN (mutants)
+     - +132.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 25,018
+     - 5,302.8
+   * - M2
+     - af5fe7a
+     - gaillardia_pcs, design, bench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S6
+     - af5fe7a
+     - pcs_lane, whole sign-off, PASS
+     - +132.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 25,018
+     - 5,302.8
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
@@ -238,3 +278,7 @@ and one only after 2^32 events (a counter's saturation). The third acts only
 in the tx_clk cycle after test_mode rises while a transmit reset is asserted,
 a case that the specification does not define, and has no test. Both
 survivors of the control draw are toggle synchronizers.
+
+Run M2 repeated run M1's checks on commit af5fe7a, after lane 3's single
+PRBS31 failure moved to bit 200: 27 of 30 and 18 of 20 mutants were caught
+again, with 98.7% of lines and 98.5% of branches covered.

@@ -162,3 +162,94 @@ cells again.
    * - bound and hold false path from core_clk and tx_clk into rx_clk (run S3)
      - 31,629
      - 134
+
+4. Run S4
+=========
+
+Run S4 was a whole sign-off of the partition rebuilt at commit b216818, with
+the scan path bound narrowed to scan_in (25,023 cells). It ended in SIGNOFF
+FAIL with 23 checks passed: slack passed at every corner in both modes (setup
++115.9 ps, hold +14.1 ps), and crossings, rtl and port buffers passed. Three
+checks failed.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 66 pins over; worst u_rx_align.raw_q[198]/SE 0.3348 ns (at most 0.32)
+   FAIL  constrained  18 of 19 items passed
+         fail input_delay/func: 2 inputs have no set_input_delay: lane_index[0], lane_index[1]
+   FAIL  mutants      25 of 30 caught
+
+The scan enable is held by case analysis in the functional mode, and repair
+leaves the nets of such ports with all their loads, so 66 scan enable pins
+broke the slew limit. Commit cf9aba4 lifts the case for the placement repair.
+The unread lane number had gained a port buffer, so the port was removed
+(commit c98fab2).
+
+5. Run S5
+=========
+
+Run S5 was a whole sign-off of the partition rebuilt at commit 9883634. It
+ended in SIGNOFF OPEN with 25 checks passed, the mutant check being the only
+open item. Its figures are given in the following table.
+
+.. list-table:: Partition figures, run S5
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Run S5
+   * - Setup, func, SS (ps)
+     - 0
+     - +132.2
+   * - Hold, worst of both modes and three corners (ps)
+     - 0
+     - +14.1 (FF)
+   * - Clock skew (ps)
+     - 80
+     - 70.1
+   * - Clock insertion (ps)
+     - 350
+     - 209.3
+   * - Static IR drop (% of supply)
+     - 1.0
+     - 0.28
+   * - Power on the workload (mW)
+     - -
+     - 17.0
+   * - Synthesized cells
+     - 84,000 (1.5 x 56,000)
+     - 25,018
+   * - DRC markers beyond the stock block's rules
+     - 0
+     - 0
+
+A run of the bench and mutant checks alone then showed that the phase jump's
+single failing bit fell in checker groups 10, 0, 15 and 6 of the four lanes,
+so a stuck group 12 went unseen. Commit af5fe7a moves lane 3's bit to 200,
+and the partition's draw then catches 26 of 30.
+
+6. Run S6
+=========
+
+Run S6 was a whole sign-off of the same partition layout as run S5 with the
+testbench of commit af5fe7a, with the record option. It ended in SIGNOFF PASS,
+and runs/signoff.csv holds its main figures. The picture of the signed-off
+partition is ``pcs_lane_s6.png``.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1049 s
+   PASS  power        5 of 5 items passed, 1163 s
+   PASS  ir           2 of 2 items passed, 1216 s
+   figures: bench_pair_cycles=14.4 bench_tx_latency_ns=10.878 bench_rx_latency_ns=13.683
+            synth_cells=25018 die_area_um2=8308.3 core_area_um2=7909.9 cell_area_um2=5302.8
+            power_mw=17.014 setup_slack_ns=0.13221 hold_slack_ns=0.014057
+   SIGNOFF PASS pcs_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+            levels, goals, faults, record
+
+The partition's own scripts of section 5 of the requirements' sign-off list
+were not run on this layout as one set: the reset simulation, the scan shift
+through the four chains and the partition's layout figures passed on the
+layout of 18:51 (commit 6653e6c's flow), and flat timing needs the top.
