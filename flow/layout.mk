@@ -113,6 +113,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).hash $(if $(4),$(LAYOUT_DIR)/$(4).odb
 endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan,LAYOUT FLOORPLAN,))
+$(LAYOUT_DIR)/1_floorplan.hash: $(filter $(MACRO_ABSTRACT_DIR)/%,$(LAYOUT_BLOCK_LEFS))
 $(eval $(call layout_stage,2_pins,pins,PINS,1_floorplan))
 $(eval $(call layout_stage,3_macros,macros,MACROS,2_pins))
 $(eval $(call layout_stage,4_pdn,pdn,PDN,3_macros))
@@ -142,6 +143,11 @@ $(LAYOUT_DIR)/views/$(LEVEL)_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl
 
 $(LAYOUT_DIR)/views/$(LEVEL).lef: $(LAYOUT_DIR)/views/$(LEVEL)_SS.lib
 	test -f $@
+
+# ---------------------------------------------------------------- macro abstracts
+$(MACRO_ABSTRACT_DIR)/%.lef: $(PLATFORM_DIR)/lef/%.lef scripts/macro_abstract.py
+	mkdir -p $(@D)
+	python3 scripts/macro_abstract.py --spacing $(MACRO_ABSTRACT_SPACING) --grid $(MACRO_ABSTRACT_GRID) $< $@
 
 # ---------------------------------------------------------------- GDS
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)

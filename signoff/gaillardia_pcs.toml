@@ -42,6 +42,7 @@ load_ff = 3
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeregfile_128x64"
+lef   = "build/layout/abstracts/fakeregfile_128x64.lef"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]

@@ -4,7 +4,14 @@
 
 # ---------------------------------------------------------------- design
 PARTITION_VIEWS         = build/layout/pcs_lane/views
-LAYOUT_BLOCK_LEFS       = $(PARTITION_VIEWS)/pcs_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# The deskew macro's abstract is a run-time copy of the kit's, with its M4
+# supply rails started 0.072 um clear of its signal pins (the technology's
+# wide-metal spacing), since the kit's rails come within 0.024 um of 131 of
+# its 210 pins and every wire that ends on one of them broke the rule.
+MACRO_ABSTRACT_DIR      = build/layout/abstracts
+MACRO_ABSTRACT_SPACING  = 0.072
+MACRO_ABSTRACT_GRID     = 0.001
+LAYOUT_BLOCK_LEFS       = $(PARTITION_VIEWS)/pcs_lane.lef $(MACRO_ABSTRACT_DIR)/fakeregfile_128x64.lef
 LAYOUT_BLOCK_LIBS_SS    = $(PARTITION_VIEWS)/pcs_lane_SS.lib $(LIB_DIR)/fakeregfile_128x64.lib
 LAYOUT_BLOCK_LIBS_TT    = $(PARTITION_VIEWS)/pcs_lane_TT.lib $(LIB_DIR)/fakeregfile_128x64.lib
 LAYOUT_BLOCK_LIBS_FF    = $(PARTITION_VIEWS)/pcs_lane_FF.lib $(LIB_DIR)/fakeregfile_128x64.lib
