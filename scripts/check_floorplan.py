@@ -466,11 +466,29 @@ class Checker:
         end_gate = self.settings.get("SCAN_END_GATE", "")
         enable_net = self.design["pins"].get(self.settings.get("SCAN_ENABLE", ""), {}).get("net")
 
+        # The scan enable and the nets that buffers or delay cells drive from
+        # it, since repair gives the enable a buffer tree. An inverter ends
+        # the tree: an end gate behind one would pass the chain in the
+        # functional mode.
+        enable_nets = set()
+        pending = [enable_net] if enable_net else []
+        while pending:
+            net = pending.pop()
+            if net in enable_nets:
+                continue
+            enable_nets.add(net)
+            for inst, pin in loads(net):
+                if inst == "PIN" or not re.match(r"(BUF|HB)", components[inst]["master"]):
+                    continue
+                output = single_output(inst)
+                if output and net_of.get((inst, output)):
+                    pending.append(net_of[(inst, output)])
+
         def gated_end(inst, pin):
             """The output of a segment's end gate, entered on A with scan_en on B."""
             if not end_gate or components[inst]["master"] != end_gate or pin != "A":
                 return None
-            if net_of.get((inst, "B")) != enable_net:
+            if net_of.get((inst, "B")) not in enable_nets:
                 return None
             return net_of.get((inst, "Y"))
 

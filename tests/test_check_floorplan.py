@@ -55,6 +55,32 @@ class CheckFloorplan(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertIn("pin", failed_checks(output))
 
+    def gated_case(self, enable_master):
+        """Segment 0 ends on an end gate whose scan_en input comes through one cell."""
+        text = self.doctored("COMPONENTS 5 ;", "COMPONENTS 7 ;\n"
+                             "    - scan_end_0 AND2_CASE + PLACED ( 8640 7020 ) N ;\n"
+                             "    - scan_en_cell " + enable_master + " + PLACED ( 8640 6480 ) N ;")
+        text = text.replace("PINS 8 ;", "PINS 9 ;\n"
+                            "    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL\n"
+                            "      + LAYER M4 ( -42 -12 ) ( 42 12 ) + PLACED ( 42 6200 ) N ;")
+        text = text.replace("    - scan_out[0] ( PIN scan_out[0] ) ( u_tx.sync.stage2_q QN ) ;",
+                            "    - tx_sync_qn ( u_tx.sync.stage2_q QN ) ( scan_end_0 A ) ;\n"
+                            "    - scan_out[0] ( PIN scan_out[0] ) ( scan_end_0 Y ) ;\n"
+                            "    - scan_en ( PIN scan_en ) ( scan_en_cell A ) ;\n"
+                            "    - scan_en_tree ( scan_en_cell Y ) ( scan_end_0 B ) ;")
+        config = self.config_text.replace("{clk_a clk_b scan_in scan_out}", "{clk_a clk_b scan_in scan_out scan_en}")
+        config += "export SCAN_ENABLE     = scan_en\nexport SCAN_END_GATE   = AND2_CASE\n"
+        return run_check(def_text=text, config_text=config)
+
+    def test_end_gate_on_buffered_enable(self):
+        code, output = self.gated_case("BUFx2_CASE")
+        self.assertEqual(code, 0, output)
+
+    def test_end_gate_behind_inverted_enable(self):
+        code, output = self.gated_case("INV_CASE")
+        self.assertEqual(code, 1, output)
+        self.assertIn("chains", failed_checks(output))
+
     def test_broken_chain(self):
         code, output = run_check(def_text=self.doctored("( u_tx.sync.stage2_q SI ) ", ""))
         self.assertEqual(code, 1, output)

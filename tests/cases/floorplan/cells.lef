@@ -35,3 +35,28 @@ MACRO BUFx2_CASE
     DIRECTION OUTPUT ;
   END Y
 END BUFx2_CASE
+
+MACRO AND2_CASE
+  CLASS CORE ;
+  SIZE 0.5 BY 0.27 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END AND2_CASE
+
+MACRO INV_CASE
+  CLASS CORE ;
+  SIZE 0.5 BY 0.27 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END INV_CASE
