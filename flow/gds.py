@@ -81,6 +81,8 @@ def main():
     # cells that the cell layouts brought in.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that the same database streams to the same bytes.
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(arguments.out, save)
     print(f"gds: wrote {arguments.out}, top cell {top.name}, {len(design_cells)} cells used")
