@@ -155,6 +155,7 @@ proc branch_nets {register} {
 }
 
 set joined 0
+set macro_joins {}
 foreach inst [$block getInsts] {
   if {$macro_cell eq "" || [[$inst getMaster] getName] ne $macro_cell} {
     continue
@@ -174,6 +175,46 @@ foreach inst [$block getInsts] {
   }
   incr joined
   puts "cts: [$inst getName] on [$leaf getName] with [$register getName]"
+  lappend macro_joins [list $inst $leaf]
+}
+
+# Each macro's two clock pins load 50 fF, several times a leaf buffer's
+# input, and hung straight on the branch they made it the latest of the
+# tree (run K: 384.6 ps at SS against a mean of 315.4 ps on placement
+# estimates). Each macro gets a buffer of its own, placed at its clock pins,
+# so that the branch sees one buffer input and the macro is clocked one
+# buffer below the branch, about where the leaf registers are.
+set macro_buffers 0
+foreach entry $macro_joins {
+  lassign $entry inst leaf
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach pin_name $::env(CTS_MACRO_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin_name]
+    lappend loads [get_pins [$inst getName]/$pin_name]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "macro [$inst getName] pin $pin_name has no shape"
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [microns [expr {[tcl::mathfunc::min {*}$xs] - [dbu $::env(CTS_MACRO_BUFFER_OFFSET)]}]]
+  set y [microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins $loads \
+                -location [list $x $y] -buffer_name macro_clkbuf -net_name macro_clknet]
+  set buffer_inst [sta::sta_to_db_inst $buffer]
+  foreach iterm [$buffer_inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+  incr macro_buffers
+}
+puts "cts: $macro_buffers macro clock buffers inserted"
+if {$macro_buffers != $joined} {
+  error "$joined macros joined the tree but $macro_buffers got a clock buffer"
 }
 foreach entry $macro_pins {
   if {[[lindex $entry 0] getNet] eq "NULL"} {

@@ -115,12 +115,19 @@ export CTS_SETUP_MARGIN      = 10
 export CTS_MACRO_CELL        = fakeregfile_128x64
 export CTS_MACRO_CLOCK_PINS  = wclk rclk
 export CTS_MACRO_DATA_PIN    = wdata_in[0]
-# Joined one buffer above their write registers' leaf, the macros' clock
-# pins no longer load that leaf, which had made its registers the latest of
-# core_clk, and their clock comes slightly ahead of the write data, which
-# eases hold at their inputs.
-export CTS_MACRO_LEVEL       = 1
+# Each macro joins the branch of its write registers three buffers above
+# their leaf, through a buffer of its own, so that its clock pins load
+# neither the leaf nor the branch. Joined one buffer above the leaf (run M),
+# the macros were clocked about 60 ps after their registers at SS on
+# placement estimates and took 1,716 hold cells at their pins; three
+# buffers above, about 40 ps earlier, they took 758 in a trial of the hold
+# stage on the same placement.
+export CTS_MACRO_LEVEL       = 3
 export CTS_MACRO_TRACE_DEPTH = 4
+# Each macro's clock pins (2 x 25 fF) get a buffer of their own, placed
+# west of their pins by the offset in um.
+export CTS_MACRO_BUFFER        = BUFx8_ASAP7_75t_L
+export CTS_MACRO_BUFFER_OFFSET = 1.0
 
 # ---------------------------------------------------------------- hold
 # Hold is repaired at SS and FF in both modes, with the HB delay cells.

@@ -89,6 +89,8 @@ export CTS_MACRO_CLOCK_PINS  =
 export CTS_MACRO_DATA_PIN    =
 export CTS_MACRO_LEVEL       = 0
 export CTS_MACRO_TRACE_DEPTH = 0
+export CTS_MACRO_BUFFER        =
+export CTS_MACRO_BUFFER_OFFSET = 0
 
 # ---------------------------------------------------------------- hold
 # Hold is repaired at SS and FF in both modes, with the HB delay cells. The
