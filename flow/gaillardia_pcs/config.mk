@@ -92,11 +92,16 @@ export PLACE_DENSITY       = 0.60
 export PLACE_PAD           = 0
 export PLACE_KEEP_RESIZE   = 0
 export PLACE_REPAIR_TIMING = 1
-# The lane ports face their partition pins and keep no buffer of their own
-# (see the clock tree's direct ports), so no port buffers are put in here.
-export PLACE_PORT_BUFFER      =
-export PLACE_PORT_BUFFERS     = BUF*
-export PLACE_PORTS_UNBUFFERED =
+# Every switching port of the top's own logic gets a buffer beside its pin;
+# in run M repair had left nine of them (apb_paddr[0] among them) meeting
+# logic directly. The lane data ports face their partition pins 1.1 um away
+# and keep no buffer of their own (see the clock tree's direct ports): the
+# partition's own port buffer stands behind each of those pins. The clocks
+# and the test controls are left out, as in the partition.
+export PLACE_PORT_BUFFER      = BUFx4_ASAP7_75t_R
+export PLACE_PORT_BUFFERS     = BUF* HB*
+export PLACE_PORTS_UNBUFFERED = core_clk tx_clk apb_clk rx_clk? scan_en test_mode \
+                                lane?_tx_data* lane?_rx_data*
 
 # ---------------------------------------------------------------- clock tree
 # The partitions' clock pins are sinks whose own insertion the tree builder
