@@ -21,7 +21,7 @@ layout_setting = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/layo
 with_status = status=0; $(2) || status=$$?; echo "FIGURE $(1).exit_status $$status" >> $@; \
               [ $$status -eq 0 ] || touch -d @0 $@
 
-.PHONY: own-checks own-checks-test own-flat own-layout own-reset own-scan
+.PHONY: own-checks own-checks-test own-flat own-layout own-reset own-scan own-ports
 
 # ---------------------------------------------------------------- flat timing
 # Both levels' routed netlists linked, with each copy's parasitics, in one
@@ -155,14 +155,30 @@ $(OWN)/scan/%/figures.txt: $(OWN)/scan/%/scan_dut.svh $(OWN)/scan/cells.v tests/
 own-scan: $(SCAN_FIGURES)
 	$(OWN_JUDGE) --check scan $^
 
+# ---------------------------------------------------------------- lane port buffers
+# Each top lane data port runs straight to its partition pin, and behind
+# that pin the partition's own port buffer stands: sign-off sees the
+# partition as a black box and can't look behind it.
+PORT_FIGURES := $(OWN)/ports/figures.txt
+
+$(OWN)/ports/figures.txt: $(OWN_LAYOUT)/$(TOP)/final.def $(OWN_LAYOUT)/$(LANE)/final.def scripts/port_buffers.py $(OWN_RULES)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call with_status,ports,python3 scripts/port_buffers.py --top-def $(OWN_LAYOUT)/$(TOP)/final.def \
+	  --partition-def $(OWN_LAYOUT)/$(LANE)/final.def --report $@.figures > $@.log 2>&1); \
+	  cat $@.figures >> $@ 2>/dev/null || true
+
+own-ports: $(PORT_FIGURES)
+	$(OWN_JUDGE) --check ports $^
+
 # ---------------------------------------------------------------- all own checks
 # Each figure file is made even where another fails, and the table then
 # lists every figure. A file that could not be made fails as missing.
-OWN_FIGURES := $(FLAT_FIGURES) $(LAYOUT_FIGURES) $(RESET_FIGURES) $(SCAN_FIGURES)
+OWN_FIGURES := $(FLAT_FIGURES) $(LAYOUT_FIGURES) $(RESET_FIGURES) $(SCAN_FIGURES) $(PORT_FIGURES)
 
 own-checks:
 	-@$(MAKE) --no-print-directory -k $(OWN_FIGURES)
-	@$(OWN_JUDGE) --check flat --check layout --check reset_x --check scan $(OWN_FIGURES) | tee $(OWN)/own_checks.txt
+	@$(OWN_JUDGE) --check flat --check layout --check reset_x --check scan --check ports $(OWN_FIGURES) | tee $(OWN)/own_checks.txt
 
 own-checks-test:
 	python3 -m unittest -v tests/test_own_checks.py

@@ -45,6 +45,10 @@ RULES = [
     ("reset_x.*.checks", "min", 1, ""),
     ("reset_x.*.unknown", "equal", 0, ""),
     ("scan.*.bad_bits", "equal", 0, ""),
+    ("ports.gaillardia_pcs.lane_ports", "equal", 2048, ""),
+    ("ports.pcs_lane.lane_ports", "equal", 512, ""),
+    ("ports.*.not_direct", "equal", 0, ""),
+    ("ports.*.unbuffered", "equal", 0, ""),
     ("scan.*", "expect", None, ""),
 ]
 
@@ -62,6 +66,8 @@ REQUIRED = {
                       "hold.macro_pin.area", "hold.cross_domain_shift.area")]
     + ["layout.gaillardia_pcs.channel.*", "layout.block.slvt_share"],
     "reset_x": [f"reset_x.{start}.{figure}" for start in ("each", "together") for figure in ("checks", "unknown")],
+    "ports": ["ports.gaillardia_pcs.lane_ports", "ports.gaillardia_pcs.not_direct",
+              "ports.pcs_lane.lane_ports", "ports.pcs_lane.unbuffered"],
     "scan": [f"scan.{level}.chain*.{figure}" for level in LEVELS
              for figure in ("length", "inversion", "bad_bits", "traced_length")]
     + [f"scan.{level}.chains" for level in LEVELS],

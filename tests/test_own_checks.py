@@ -126,6 +126,53 @@ class ResetX(unittest.TestCase):
         self.assertEqual(table["reset_x.each.exit_status"], "FAIL")
 
 
+# ---------------------------------------------------------------- lane port buffers
+class PortBuffers(unittest.TestCase):
+    def figures(self, name, top_text=None, lane_text=None):
+        own = fresh(name)
+        case = CASES / "port_buffers"
+        top = own / "top.def"
+        lane = own / "lane.def"
+        top.write_text(top_text if top_text is not None else (case / "top.def").read_text())
+        lane.write_text(lane_text if lane_text is not None else (case / "lane.def").read_text())
+        report = own / "figures.txt"
+        result = subprocess.run([sys.executable, "scripts/port_buffers.py", "--top-def", str(top),
+                                 "--partition-def", str(lane), "--lanes", "1", "--report", str(report)],
+                                capture_output=True, text=True, cwd=ROOT)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        return dict(line.split()[1:3] for line in report.read_text().splitlines())
+
+    def test_direct_ports_and_buffers_pass(self):
+        self.assertEqual(self.figures("ports_good"), {
+            "ports.gaillardia_pcs.lane_ports": "2", "ports.gaillardia_pcs.not_direct": "0",
+            "ports.pcs_lane.lane_ports": "2", "ports.pcs_lane.unbuffered": "0"})
+
+    def test_extra_load_at_top_fails(self):
+        text = (CASES / "port_buffers" / "top.def").read_text().replace(
+            "( u_lane0 lane_tx_data[0] )", "( u_lane0 lane_tx_data[0] ) ( u_reg D )")
+        figures = self.figures("ports_extra", top_text=text)
+        self.assertEqual(figures["ports.gaillardia_pcs.not_direct"], "1")
+        own = WORK / "ports_extra"
+        (own / "judged.txt").write_text("".join(f"FIGURE {name} {value}\n" for name, value in figures.items()))
+        code, output = judge(own / "judged.txt")
+        self.assertEqual(code, 1, output)
+        self.assertEqual(verdicts(output)["ports.gaillardia_pcs.not_direct"], "FAIL")
+
+    def test_logic_behind_partition_pin_fails(self):
+        text = (CASES / "port_buffers" / "lane.def").read_text().replace(
+            "( port_lane_rx_data_0 A )", "( u_nand A )")
+        figures = self.figures("ports_logic", lane_text=text)
+        self.assertEqual(figures["ports.pcs_lane.unbuffered"], "1")
+
+    def test_unreadable_def_fails(self):
+        own = fresh("ports_empty")
+        (own / "top.def").write_text("VERSION 5.8 ;\n")
+        result = subprocess.run([sys.executable, "scripts/port_buffers.py", "--top-def", str(own / "top.def"),
+                                 "--partition-def", str(CASES / "port_buffers" / "lane.def"),
+                                 "--report", str(own / "figures.txt")], capture_output=True, text=True, cwd=ROOT)
+        self.assertEqual(result.returncode, 1)
+
+
 # ---------------------------------------------------------------- layout figures
 class LayoutFigures(unittest.TestCase):
     def test_wide_channel_fails(self):
