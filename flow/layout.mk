@@ -213,7 +213,8 @@ layout-check: $(LAYOUT_DIR)/8_detail_place.odb
 	  --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LAYOUT_LEFS) --report $(LAYOUT_DIR)/reports/check_floorplan.txt
 
-layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png $(LAYOUT_VIEWS) layout-check
+layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png $(LAYOUT_VIEWS) $(HANDOFF_VIEWS) \
+        layout-check
 
 FORCE:
 

@@ -3,6 +3,10 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- design
+# Hand-off views of the block: its abstract and a timing view for each
+# corner, written as the partition's are. The name keeps them out of the
+# stages' settings, which no view changes.
+HANDOFF_VIEWS = $(addprefix $(LAYOUT_DIR)/views/gaillardia_pcs,.lef _SS.lib _TT.lib _FF.lib)
 PARTITION_VIEWS         = build/layout/pcs_lane/views
 # The deskew macro's abstract is a run-time copy of the kit's, with its M4
 # supply rails started 0.072 um clear of its signal pins (the technology's
