@@ -222,6 +222,53 @@ foreach entry $macro_pins {
   }
 }
 
+# ---------------------------------------------------------------- branches the routes move
+# The tree is balanced on estimated wires. Routed, some branches come out
+# early by an amount that the layout's runs measured, and those get delay
+# here: a cell behind the output of every clock gate, and cells in front of
+# named partition clock pins.
+proc mark_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+}
+
+set gated_delays 0
+if {$::env(CTS_GATED_DELAY_CELL) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match $::env(SCAN_CLOCK_GATE) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm $::env(CTS_GATE_OUTPUT)] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set cell [insert_buffer -buffer_cell $::env(CTS_GATED_DELAY_CELL) -net [sta::db_net_to_sta $net] \
+                -buffer_name gated_clk_delay -net_name gated_clk_delay]
+    mark_clock_net [sta::sta_to_db_inst $cell]
+    incr gated_delays
+  }
+}
+puts "cts: $gated_delays clock gate outputs delayed"
+
+set partition_delays 0
+foreach inst [$block getInsts] {
+  if {$::env(FLOORPLAN_STACK_CELL) eq "" || [[$inst getMaster] getName] ne $::env(FLOORPLAN_STACK_CELL)} {
+    continue
+  }
+  foreach pin_name $::env(CTS_PARTITION_DELAY_PINS) {
+    foreach cell_name $::env(CTS_PARTITION_DELAY_CELLS) {
+      set cell [insert_buffer -buffer_cell $cell_name -load_pins [get_pins [$inst getName]/$pin_name] \
+                  -buffer_name partition_clk_delay -net_name partition_clk_delay]
+      mark_clock_net [sta::sta_to_db_inst $cell]
+      incr partition_delays
+    }
+  }
+}
+puts "cts: $partition_delays cells in front of partition clock pins"
+
 # ---------------------------------------------------------------- constraints after the tree
 # Port budgets follow the tree's mean arrival, so the constraints are read
 # again now that the clocks are propagated.

@@ -137,6 +137,18 @@ export CTS_MACRO_TRACE_DEPTH = 4
 # west of their pins by the offset in um.
 export CTS_MACRO_BUFFER        = BUFx8_ASAP7_75t_L
 export CTS_MACRO_BUFFER_OFFSET = 1.0
+# Routed and extracted, run O's core_clk registers behind clock gates came
+# about 35 ps before the others at SS (325 to 341 ps against 351 to 386 ps),
+# though balanced on estimates, and the partitions' core_clk registers
+# about 42 ps before the top's mean (316 against 358 ps in flat timing),
+# which moved the flat clock mean off the top's and made the codeword
+# inputs miss hold by 4.2 ps there. Each clock gate output gets a BUFx2
+# (about 15 to 25 ps), and each partition core_clk pin two BUFx4 (51 ps on
+# estimates).
+export CTS_GATE_OUTPUT           = GCLK
+export CTS_GATED_DELAY_CELL      = BUFx2_ASAP7_75t_L
+export CTS_PARTITION_DELAY_PINS  = core_clk
+export CTS_PARTITION_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------- hold
 # Hold is repaired at SS and FF in both modes, with the HB delay cells.

@@ -91,6 +91,10 @@ export CTS_MACRO_LEVEL       = 0
 export CTS_MACRO_TRACE_DEPTH = 0
 export CTS_MACRO_BUFFER        =
 export CTS_MACRO_BUFFER_OFFSET = 0
+export CTS_GATE_OUTPUT           = GCLK
+export CTS_GATED_DELAY_CELL      =
+export CTS_PARTITION_DELAY_PINS  =
+export CTS_PARTITION_DELAY_CELLS =
 
 # ---------------------------------------------------------------- hold
 # Hold is repaired at SS and FF in both modes, with the HB delay cells. The
