@@ -37,9 +37,30 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits
   > $::env(LAYOUT_DIR)/reports/eco_before.setup
 
 # ---------------------------------------------------------------- repair
+# Scan inputs whose shift-mode hold lies below ECO_SCAN_IN_MARGIN, paths
+# from a scan_in port to a scan flop's SI pin.
+proc short_scan_inputs {} {
+  set pins {}
+  set_mode shift
+  foreach path [find_timing_paths -from [get_ports $::env(SCAN_IN)*] -path_delay min \
+                  -slack_max $::env(ECO_SCAN_IN_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[string match */SI [get_full_name $end]]} {
+      lappend pins $end
+    }
+  }
+  set_mode func
+  return $pins
+}
+
 # Cells are repaired on the extracted wires. Every net whose pins changed or
 # moved loses its wires, and the router reroutes those alone.
-if {[misses] && $::env(ECO_ROUNDS) > 0} {
+set repair [misses]
+if {[llength [short_scan_inputs]] > 0} {
+  puts "eco: [llength [short_scan_inputs]] scan inputs below $::env(ECO_SCAN_IN_MARGIN) ps of hold"
+  set repair 1
+}
+if {$repair && $::env(ECO_ROUNDS) > 0} {
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -54,17 +75,10 @@ if {[misses] && $::env(ECO_ROUNDS) > 0} {
   # The functional mode times scan_in to the scan input of a register in
   # another domain as a synchronous path, although scan_en is held low, so
   # repair keeps that path's setup and leaves its shift-mode hold miss.
-  # Delay cells go in front of those scan inputs alone.
-  set_mode shift
+  # Delay cells go in front of those scan inputs alone, until each has the
+  # level's margin.
   for {set round 0} {$round < $::env(ECO_SCAN_DELAY_ROUNDS)} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-      set start [get_full_name [get_property $path startpoint]]
-      set end [get_property $path endpoint]
-      if {[string match "$::env(SCAN_IN)\\\[*" $start] && [string match */SI [get_full_name $end]]} {
-        lappend pins $end
-      }
-    }
+    set pins [short_scan_inputs]
     if {[llength $pins] == 0} {
       break
     }

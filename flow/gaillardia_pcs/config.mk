@@ -189,7 +189,13 @@ export ECO_ROUNDS            = 1
 export ECO_SETUP_MARGIN      = 0
 export ECO_HOLD_MARGIN       = 2
 export ECO_SCAN_DELAY_CELL   = HB1xp67_ASAP7_75t_R
-export ECO_SCAN_DELAY_ROUNDS = 3
+export ECO_SCAN_DELAY_ROUNDS = 4
+# The scan inputs' shift-mode hold is kept to 30 ps in the top's own
+# view: in flat timing the shift clock's mean also counts the partitions'
+# lane registers, clocked straight from their pins, and lies earlier, so
+# that run P's first scan hops read 24 ps (SS) and 12 ps (FF) less there
+# (scan_in[5]: +12.3 ps at SS in the top's view, -11.9 ps flat).
+export ECO_SCAN_IN_MARGIN   = 30
 
 # ---------------------------------------------------------------- hold account
 # Names of the cells that hold repair and the ECO insert, and how many cells
