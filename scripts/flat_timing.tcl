@@ -117,6 +117,27 @@ foreach check $::env(FLAT_CHECKS) {
     -fields {capacitance slew} -digits 1 > $::env(FLAT_REPORT).$check
 }
 
+# ---------------------------------------------------------------- scan paths
+# In the shift mode the chains' own hops are given apart: the worst hold of
+# the paths that end on a scan input or a scan output port. The figure above
+# covers every end, the functional inputs of the scan flops too.
+if {[info exists ::env(FLAT_SCAN_ENDS)] && $::env(FLAT_SCAN_ENDS) ne "" && "hold" in $::env(FLAT_CHECKS)} {
+  set ends [get_pins -hierarchical $::env(FLAT_SCAN_ENDS)]
+  set ports [get_ports -quiet $::env(FLAT_SCAN_PORTS)]
+  if {[llength $ends] == 0} {
+    error "no scan input matches $::env(FLAT_SCAN_ENDS)"
+  }
+  set paths [find_timing_paths -to [concat $ends $ports] -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $report "FIGURE $figure.hold.scan_paths none"
+  } else {
+    set path [lindex $paths 0]
+    puts $report [format "FIGURE %s.hold.scan_paths %.1f ps %s" $figure [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  puts $report "FIGURE $figure.scan_ends [llength $ends]"
+}
+
 # ---------------------------------------------------------------- clocks through the hierarchy
 # A register's arrival is taken midway between early and late, as the port
 # budgets take it, and insertion is the latest arrival. Macros and clock

@@ -163,6 +163,41 @@ proc is_scan_end {pin} {
   return 0
 }
 
+proc is_scan_end_name {name} {
+  foreach pattern $::env(FIGURES_SCAN_ENDS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pins of hardened blocks that an instance drives, through single-input
+# cells, as INSTANCE/PIN names, read from the database.
+proc block_loads {inst depth} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set master [$load_inst getMaster]
+      if {[$master isBlock]} {
+        lappend found "[$load_inst getName]/[[$load getMTerm] getName]"
+      } elseif {$depth > 0 && [llength [lmap term [$master getMTerms] {
+                   expr {[$term getIoType] eq "INPUT" && [$term getSigType] eq "SIGNAL" ? 1 : [continue]}
+                 }]] == 1} {
+        lappend found {*}[block_loads $load_inst [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 set clock_cache [dict create]
 set account [dict create same_domain {0 0.0} macro_pin {0 0.0} cross_domain_shift {0 0.0}]
 set cell_area 0.0
@@ -179,6 +214,31 @@ foreach inst [$block getInsts] {
   set output [get_pins -of_objects $sta_inst -filter "direction == output"]
   set starts [get_fanin -to $input -flat -startpoints_only]
   set ends [get_fanout -from $output -flat -endpoints_only]
+  if {[llength $ends] == 0} {
+    # A partition pin that the functional view gives no check, such as a
+    # scan input, ends the path itself.
+    foreach pin [get_fanout -from $output -flat] {
+      if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend ends $pin
+      }
+    }
+  }
+  # A buffer between a segment's end gate and a partition's scan input is
+  # constant in the functional mode, and the partition's view gives its scan
+  # inputs no check, so the buffer has no start or no end there; it is a
+  # shift-mode cell by the partition pins that it drives.
+  set block_loads [block_loads $inst 8]
+  set scan_only [expr {([llength $starts] == 0 || [llength $ends] == 0) && [llength $block_loads] > 0}]
+  foreach name $block_loads {
+    if {![is_scan_end_name $name]} {
+      set scan_only 0
+    }
+  }
+  if {$scan_only} {
+    lassign [dict get $account cross_domain_shift] count total
+    dict set account cross_domain_shift [list [incr count] [expr {$total + [area $inst]}]]
+    continue
+  }
   if {[llength $starts] == 0 || [llength $ends] == 0} {
     error "hold buffer [$inst getName] lies on no path"
   }

@@ -35,6 +35,8 @@ FLAT_CHECKS_TT := hold
 FLAT_CHECKS_FF := hold
 FLAT_TREES_func  := core_clk
 FLAT_TREES_shift :=
+FLAT_SCAN_ENDS_func  :=
+FLAT_SCAN_ENDS_shift := */SI
 flat_mode   = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -52,6 +54,7 @@ $(OWN)/flat/%.txt: $(FLAT_INPUTS) constraints/$(TOP)_$$(call flat_mode,$$*).sdc 
 	  FLAT_PARTITION_SDC=constraints/$(LANE)_$(call flat_mode,$*).sdc \
 	  FLAT_CHECKS="$(FLAT_CHECKS_$(call flat_corner,$*))" FLAT_TREE_CLOCKS="$(FLAT_TREES_$(call flat_mode,$*))" \
 	  FLAT_CLOCK_GATES='$(call layout_setting,$(TOP),SCAN_CLOCK_GATE)' FLAT_REPORT=$@ \
+	  FLAT_SCAN_ENDS='$(FLAT_SCAN_ENDS_$(call flat_mode,$*))' FLAT_SCAN_PORTS='scan_out*' \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $@.log 2>&1)
 
 own-flat: $(FLAT_FIGURES)

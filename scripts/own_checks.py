@@ -24,6 +24,7 @@ RULES = [
     ("flat.*.partition_copies", "equal", 4, ""),
     ("flat.*.unannotated_drivers", "equal", 0, ""),
     ("flat.*.partially_annotated_drivers", "equal", 0, ""),
+    ("flat.shift.*.scan_ends", "min", 1, ""),
     ("layout.*.unannotated_drivers", "equal", 0, ""),
     ("layout.*.partially_annotated_drivers", "equal", 0, ""),
     ("flat.*.setup.*", "min", 0.0, "ps"),
@@ -57,7 +58,8 @@ RULES = [
 REQUIRED = {
     "flat": [f"flat.{mode}.SS.setup.*" for mode in ("func", "shift")]
     + [f"flat.{mode}.{corner}.hold.*" for mode in ("func", "shift") for corner in CORNERS]
-    + [f"flat.func.{corner}.core_clk.{figure}" for corner in CORNERS for figure in ("skew", "insertion")],
+    + [f"flat.func.{corner}.core_clk.{figure}" for corner in CORNERS for figure in ("skew", "insertion")]
+    + [f"flat.shift.{corner}.hold.scan_paths" for corner in CORNERS],
     "layout": [f"layout.pcs_lane.{corner}.{clock}.{figure}" for corner in CORNERS
                for clock in PARTITION_CLOCKS for figure in ("skew", "insertion")]
     + [f"layout.gaillardia_pcs.{corner}.tx_clk.balance" for corner in CORNERS]
