@@ -37,7 +37,7 @@ layout-check-%: FORCE
 	$(MAKE) -f flow/layout.mk LEVEL=$* layout-check
 
 layout-test:
-	python3 -m unittest tests/test_check_floorplan.py
+	python3 -m unittest tests/test_check_floorplan.py tests/test_macro_abstract.py
 
 LANE_PLACED_DEF     = build/layout/pcs_lane/8_detail_place.def
 LANE_PLACED_NETLIST = build/layout/pcs_lane/8_detail_place.v

@@ -4,6 +4,8 @@
 
 include = "signoff/gaillardia_pcs.limits.toml"
 design = "design.json"
+# The top's timing audit took over 45 minutes a mode on run M's database.
+patience = 3
 
 [files]
 synth = "build/synth/gaillardia_pcs/netlist.v"
