@@ -99,6 +99,13 @@ reason = "status and counters held between renewals, loaded on the synchronized 
 
 [[crossing]]
 scheme = "other"
+modes  = ["func"]
+from   = ["u_lane*.scan_out"]
+to     = ["scan_out"]
+reason = "each partition's scan outputs leave an AND gate with scan_en at the end of its segments, held low in the functional mode, and the partition's own sign-off checks them; the top only buffers them to its scan_out ports"
+
+[[crossing]]
+scheme = "other"
 from   = ["u_regs.cfg_toggle", "u_regs.clr_toggle", "u_regs.cfg_prbs_tx", "u_regs.cfg_prbs_rx", "u_regs.cfg_interval"]
 to     = ["u_lane*.cfg_*", "u_lane*.clr_toggle"]
 reason = "configuration and clears enter the partitions, whose own sign-off checks the synchronizers and the loads that they qualify"
