@@ -62,13 +62,18 @@ export MACROS_STRAP_CLEARANCE = 0.3
 
 # ---------------------------------------------------------------- power grid
 # Straps: layer, width, spacing, pitch and offset in um. M7 to M9 run over
-# the partitions; the supply pins are the M9 straps.
+# the partitions; the supply pins are the M9 straps. M8 and M9 carry no
+# signal, so their pitch is set by the drop alone: at 21.6 um run Q's VDD
+# dropped 3.95% in sign-off (run S8), mostly under the deskew macros' 6.2 mW
+# each, and the same power and grid rebuilt at 7.2 um read 1.49% for VDD
+# and 1.52% for VSS in the flow's own analysis, which had read 4.08% and
+# 2.12% for the grid of run Q.
 export PDN_PIN_LAYER           = M9
 export PDN_STRAPS              = {M5 0.12 0.072 5.4 0.300} \
                                  {M6 0.288 0.096 5.4 0.513} \
                                  {M7 0.544 0.192 10.8 1.0} \
-                                 {M8 1.6 1.0 21.6 2.0} \
-                                 {M9 1.6 1.0 21.6 2.0}
+                                 {M8 1.6 1.0 7.2 2.0} \
+                                 {M9 1.6 1.0 7.2 2.0}
 export PDN_CONNECTS            = {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}
 export PDN_PARTITION_LAYERS    = M6 M7
 export PDN_PARTITION_CUT_PITCH = 0.078
@@ -134,9 +139,13 @@ export CTS_MACRO_DATA_PIN    = wdata_in[0]
 export CTS_MACRO_LEVEL       = 3
 export CTS_MACRO_TRACE_DEPTH = 4
 # Each macro's clock pins (2 x 25 fF) get a buffer of their own, placed
-# west of their pins by the offset in um.
+# west of their pins by the offset in um. At 1 um the buffers stood in the
+# 4.8 um in front of the pins that holds no M5 strap, fed over M1 and M2
+# rails alone, and were the grid's worst points (VSS 1.99% in the flow's
+# analysis of run S); 4 um further west, beside the next strap pair, the
+# same analysis read 1.28%.
 export CTS_MACRO_BUFFER        = BUFx8_ASAP7_75t_L
-export CTS_MACRO_BUFFER_OFFSET = 1.0
+export CTS_MACRO_BUFFER_OFFSET = 5.0
 # Routed and extracted, run O's core_clk registers behind clock gates came
 # about 35 ps before the others at SS (325 to 341 ps against 351 to 386 ps),
 # though balanced on estimates, and the partitions' core_clk registers
@@ -154,7 +163,11 @@ export CTS_PARTITION_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Hold is repaired at SS and FF in both modes, with the HB delay cells.
 export LAYOUT_CORNERS          = SS FF
 export HOLD_CELLS              = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export HOLD_MARGIN             = 5
+# The margin is 15 ps, as in the partition: sign-off's sessions of one mode
+# and corner read the shift mode's input paths worse than the flow's
+# sessions of both modes, and run Q's codeword input tx_cw_data[598] missed
+# shift-mode hold there by 0.4 ps at SS (run S8) with a margin of 5 ps.
+export HOLD_MARGIN             = 15
 export HOLD_MAX_BUFFER_PERCENT = 20
 
 # The top has no rx_clk register of its own, so the lane receive budgets
