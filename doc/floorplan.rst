@@ -251,6 +251,17 @@ to the M2 rails block M4 in every row. The 4.8 um in front of the pins thus
 hold no strap, and in run J the central pin channel is 7.77 um wide and the
 gap 10.30 um.
 
+The kit's abstract of the macro starts its 0.096 um M4 supply rails
+0.024 um from its 0.024 um M4 signal pins, where the technology LEF asks
+0.072 um between metal wider than 0.025 um and any other metal, so 131 of
+the 210 pins cannot be reached without a spacing fault; in runs J and K
+about 6,400 of the router's faults lay there. The top is therefore laid out
+on a copy of the abstract, written at build time by
+``scripts/macro_abstract.py``, in which each rail on the pin layer starts at
+x = 0.096 um, the pins' east edge plus that spacing. Nothing else changes,
+and the macro's GDS cell stays empty. The sign-off configuration names the
+same copy as the macro's view.
+
 4.3 Pins
 --------
 
@@ -322,13 +333,13 @@ M5 joins the macros' M4 rails, and the top's supply pins are its M9 straps.
    * - Top
      - M8
      - 1.6
-     - 21.6
+     - 7.2
      - 2.0
      -
    * - Top
      - M9
      - 1.6
-     - 21.6
+     - 7.2
      - 2.0
      - 0.114 to M8
 
@@ -336,6 +347,19 @@ The via arrays above M6 get an explicit cut pitch, because the default arrays
 break the via spacing rules there. The platform gives M8 and M9 no
 resistance, so the layout sessions set them to 8.4e-3 and 8.9e-3 for the
 grid analysis. The IR limits are 1.0% in the partition and 2.0% in the top.
+
+M8 and M9 carry no signal, so their pitch is set by the drop alone. With
+straps every 21.6 um the top's VDD dropped 3.95% and VSS 2.28% in sign-off
+(run S8 on layout run Q), worst beside the deskew macros, which draw
+6.2 mW each there (their Liberty power and the 3 mW that the specification
+adds). The flow's own analysis of that grid with sign-off's instance powers
+read 4.08% and 2.12%, and the same placement with the grid rebuilt read
+1.92% and 1.58% at a pitch of 10.8 um and 1.49% and 1.52% at 7.2 um; denser
+M5 straps over the macros gained under 0.1 point. The top's M8 and M9
+straps are therefore 7.2 um apart. On that grid the worst points were the
+macros' clock buffers, then 1 um west of the macro pins, where the 4.8 um in
+front of the pins hold no M5 strap (run S: 1.45% and 1.99%); 5 um west of
+the pins they read 1.39% and 1.30% (run T).
 
 6. Scan
 =======
@@ -411,11 +435,25 @@ partition (section 3.3).
 
 The deskew macros' clock pins are taken off core_clk before the tree is
 built, because the tree builder would give them a tree of their own, ahead
-of their registers. Afterwards each macro joins the tree net one buffer
+of their registers. Afterwards each macro joins the tree net three buffers
 above the leaf that clocks the register driving its write data, above every
-clock gate. The write port and its registers thus share one branch, and the
-macros' clock pins leave that leaf's load alone. Run B hung them on the leaf
-itself, which made the deskew write registers the latest of core_clk.
+clock gate, through a BUFx8 of its own placed 5 um west of its clock pins,
+beside the first M5 strap pair west of the pin channel's strap-free strip
+(section 5).
+The write port and its registers thus share one branch. Each macro's two
+clock pins load 50 fF: hung straight on a tree net (runs B to L) they made
+that branch the latest of core_clk and its registers spread over 76.6 ps on
+placement estimates, and one buffer above the leaf (run M) the macros came
+about 60 ps after their registers and took 1,716 hold cells at their pins,
+against 758 three buffers above (run N).
+
+The tree is balanced on estimated wires, and two groups came out early once
+routed and extracted (run O): the registers behind the 392 clock gates,
+about 35 ps before the others at SS, and the partitions' core_clk
+registers, about 42 ps before the top's mean in flat timing. The tree stage
+therefore puts a BUFx2 behind every clock gate output and two BUFx4 in
+front of each partition's core_clk pin, which delay that pin from about 127
+to 180 ps at SS on estimates (run P).
 
 Once the tree stands, the constraints are read again, so that every port
 budget counts from the mean arrival of its clock, and setup is repaired with
@@ -497,7 +535,11 @@ Two kinds of hold end are handled apart.
   register in another domain as a synchronous path, although scan_en is
   held low, the repair keeps that path's setup and will not add delay, and
   the same link then misses hold in the shift mode. The last repair puts
-  one HB1xp67 in front of each such scan input.
+  HB1xp67 cells in front of each such scan input, at the top until its
+  shift-mode hold from the scan_in port reads 30 ps in the top's own view:
+  flat timing's shift clock mean also counts the partitions' lane
+  registers, which take scan_clk straight from their pins, and read those
+  hops 24 ps (SS) and 12 ps (FF) worse (run P).
 - The top has no rx_clk register of its own, so its lane receive budgets
   count from the bare clock pin, while the partition samples its lane pins
   some 200 ps later. No delay cell fits in the 1.1 um between the block's
@@ -728,67 +770,95 @@ closed. The results are given in the following table.
      - 1,114, none missing at the end
      - none put in
 
+Layout run T is the top's flow from the netlist to GDS and views on the
+partition layout of sign-off runs S5 to S7, with the macro abstract's copy,
+the macros' clock buffers, the delays after the tree, the port buffers, the
+scan input margin and the grid of sections 4.2, 5, 8 and 9. Its records,
+with runs L to S, are in Layout Runs L to T. The partition's figures come
+from sign-off run S7 and the top's from the own checks on run T, extracted
+at each corner in a session of its own. The results are given in the
+following table.
+
+.. list-table:: Results of run T
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pcs_lane (run S7)
+     - gaillardia_pcs (run T)
+   * - Die (um)
+     - 113.130 x 73.440
+     - 177.174 x 309.150
+   * - Core (um)
+     - 110.970 x 71.280
+     - 175.014 x 306.990
+   * - Setup at SS, func (ps)
+     - +132.2
+     - +97.8 (flat, core_clk)
+   * - Hold, func, at SS, TT and FF (ps)
+     - +33.5, +23.7, +14.1
+     - +31.7, +23.2, +13.1 (flat)
+   * - Hold, shift, at SS, TT and FF (ps)
+     - +30.6, +22.0, +14.1
+     - scan hops +34.9, +17.8, +8.8; every end -73.1, -64.0, -56.6 (flat)
+   * - core_clk skew and insertion at SS (ps)
+     - 13.0, 233.1
+     - 55.2, 403.2 through the hierarchy (flat)
+   * - Port registers from the mean at SS, TT, FF (ps)
+     - 6.7, 4.9, 5.7 (core_clk, run S7)
+     - 28.9, 22.5, 19.4 (core_clk)
+   * - Hold cells, area and share
+     - 4,417, 262.85 um2, 4.96%
+     - 6,041, 373.36 um2, 4.36%
+   * - Static drop, VDD and VSS, flow's analysis
+     - 0.28% (run S7)
+     - 1.39%, 1.30%
+   * - Detailed route violations
+     - 0
+     - 0
+   * - Port buffers
+     - none missing
+     - 1,725, none missing; lane data ports direct
+
 12. Open points
 ===============
 
-- The top does not route. In runs J and K the global route after repair
-  closes with no overflow, but the detailed router stops with 7,290 and
-  8,380 violations, of which about 6,200 and 6,400 lie on the deskew macros'
-  pin edges, about 390 for each of the 16 macros. The macro's M4 pins are
-  0.024 um squares on its west edge, and its M4 supply rails start 0.048 um
-  from that edge, so a wire that ends on a pin beside a rail breaks the
-  spacing and end-of-line rules. The faults repeat with the rails' period
-  and do not move with the floorplan. Wider pin channels with a density cap
-  (run G), taller channels between partitions (run H), a lower placement
-  density (run I) and the router's via-in-pin option did not cure it. The
-  macro's abstract, or the way its pins are entered, must change before the
-  top can route.
-- The top's figures of run B were made on the partition's views of its
-  first route. Rebuilt on the views of the partition routed under its later
-  constraints, the top's placement repair buffered 93 lane transmit ports in
-  each of lanes 0 to 2, and the global route overflowed 299 gcell edges at
-  the east edge of lane 0, where 195 nets had to cross the 2.2 um between
-  the partition and the edge. Keeping the shift mode's lane output ends out
-  of hold repair left that overflow as it was. The flow now takes those
-  buffers off before the tree, and the first global route closes again. In
-  run E the route after repair failed on the macro columns' congestion,
-  which the wider gap of run F and the columns of run J cleared.
-- The top's core_clk registers spread over 139.6 ps at SS on run K's global
-  routes (128.4 ps in run B), against 100 ps. In run B the latest were the
-  deskew write registers, whose leaf also carried the macros' clock pins.
-- The top has no rx_clk register of its own, so the lane receive budgets
-  count from the bare clock pin while the partitions sample some 200 ps
-  later, and hold at the partitions' lane_rx_data pins misses by 163.6 ps
-  at SS in run K. The constraints must count these budgets from the
-  partitions' lane registers. In run B's shift mode, lane and APB outputs of
-  the top missed hold by up to 72 ps for the same reason; on run K's global
-  routes the shift mode misses by 0.2 ps at FF.
-- In run B's functional mode, the top's scan_out was timed from the last
-  flop of a partition segment, whose clock is rx_clk, at about -530 ps. The
-  AND gate at each segment end now holds every chain end constant in that
-  mode. The top has not been timed on routed wires since.
-- The floorplan check's chain rule follows only cells of one input, so it
-  stops at the AND gate that ends each segment, and the layout check of run
-  K fails on that rule alone. The scan shift simulation's tracer follows the
-  gate, and on run K's routed partition all four chains of 1,751 flops
-  shifted with no bad bit.
-- The grid's IR drop has not been judged by sign-off. An estimate of the top
-  at SS with the default activity, the macros' Liberty power and sources only
-  on the M9 straps read 6.8%, with its worst point at lane 0's north macros;
-  sign-off's own analysis, with the stated 3 mW a macro, decides.
-- The top's chains are 631 to 688 flops long in the top and 1,750 in the
-  partition, so the longest chain is about 2,440 flops.
+- In flat timing's shift mode the partitions' receive FIFO read inputs
+  (u_rx_fifo.entry_q, written on rx_clk, to u_rx_fifo.data_q on core_clk)
+  miss hold by 73.1 ps at SS and 56.6 ps at FF in run T. The top feeds each
+  partition's rx_clk pin straight from its port and its core_clk pin
+  through its tree, about 180 ps later at SS, while the partition's own
+  shift-mode repair saw its three clock pins at one arrival. In the shift
+  mode scan_en holds these flops on their scan inputs, and the scan hops
+  themselves meet hold in flat timing (+8.8 ps at FF), but the figure over
+  every end is a listed miss. Closing it needs the partition's shift-mode
+  repair to know the top's clock pin arrivals, or rx_clk delayed to the
+  partitions in the shift mode alone.
+- Sign-off times the top with the partition's timing view. Its mean clock
+  arrival leaves a hardened block's registers out, so it counts the lane
+  receive budgets from the bare rx_clkN pin and reads hold misses of up to
+  190 ps at the 1,024 lane receive ends. Flat timing, which counts the
+  partitions' registers, reads every path that rx_clk0 to 3 capture at
+  +34.7 ps at SS and +13.9 ps at FF.
+- Sign-off counts the partition pins behind the 2,048 lane data ports as
+  logic without a port buffer. The own ports check finds every such port
+  running straight to its partition pin and a single buffer behind each pin.
+- The layout rewires the 16 partition scan inputs to the top segments' end
+  gates, which sign-off's equivalence compares with the synthesized
+  netlist's feedthrough, because its list of inserted scan points takes top
+  ports alone.
+- Routed, the top's core_clk registers north of y = 240 um arrive 25 to
+  35 ps before the rest at SS, which the tree builder balanced on
+  estimates; the spread is 55.2 ps against 100 ps, and the port registers
+  lie within 28.9 ps of the mean, near the 30 ps of the specification.
+- The deskew macro is laid out on a run-time copy of the kit's abstract
+  with its supply rails moved clear of its pins (section 4.2). A real
+  memory's abstract would replace it.
+- The scan chains are 609 to 703 flops in the top and 1,751 in the
+  partition, so the longest chain is about 2,450 flops.
 - The floorplan check's committed test cases cover the partition's rules
-  only. The top's own rules were seen to fail once, on a copy of run A's DEF
-  with one lane pin moved by 2 um, one macro mirrored and one moved into a
-  pin channel (keep-outs, pins and macros failed, the rest passed). That copy
-  is a build product and is not kept, so no committed case holds the top's
-  rules yet.
-- Sign-off has been run on run K's partition for the crossings, electrical
-  and rtl checks alone, which passed. The partition's GDS has not been
-  through DRC or LVS. The top has no final database, GDS or SPEF.
-- The partition's shift mode misses hold by 0.5 ps at TT and 1.3 ps at FF
-  from rx_rst_n to the first stage of u_rx_reset. The flow's sessions, which
-  hold both modes, read that path at FF as +13.3 ps on the same extracted
-  wires, so no stage repairs it. Why the two kinds of session differ on the
-  shift mode's input paths has not been found.
+  and the chain rule's end gate. The top's own rules were seen to fail once,
+  on a copy of run A's DEF with one lane pin moved by 2 um, one macro
+  mirrored and one moved into a pin channel (keep-outs, pins and macros
+  failed, the rest passed). That copy is a build product and is not kept,
+  so no committed case holds the top's rules yet.

@@ -1,0 +1,112 @@
+.. ============================================================================
+.. signoff_s7.rst : sign-off of both levels on the top's first clean route
+.. ============================================================================
+
+===================================
+Sign-off Runs S7 to S9
+===================================
+
+1. Run S7, partition
+====================
+
+Run S7 was a whole ``signoff run signoff/pcs_lane.toml`` at commit 9949a1e,
+on the partition layout of runs S5 and S6, rebuilt from the tree stage on
+after the tree script changed (the same DEF), and streamed without time
+stamps. It ended in SIGNOFF PASS with 27 checks passed in about 65 minutes
+with 4 jobs. Its figures equal run S6's.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1590 s
+   PASS  clocks       16 of 16 items passed, 3045 s
+   PASS  power        5 of 5 items passed, 2610 s
+   PASS  ir           2 of 2 items passed, 2901 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+            levels, goals, faults
+
+.. list-table:: Partition figures, run S7
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Run S7
+   * - Setup, func, SS (ps)
+     - 0
+     - +132.2
+   * - Hold, func, SS, TT, FF (ps)
+     - 0
+     - +33.5, +23.7, +14.1
+   * - Hold, shift, SS, TT, FF (ps)
+     - 0
+     - +30.6, +22.0, +14.1
+   * - Clock skew, insertion (ps)
+     - 80, 350
+     - 70.1, 209.3
+   * - Port registers from their mean, func, worst clock and corner (ps)
+     - 44.4 (5% of the period); 30 in the specification
+     - 6.7 (core_clk, SS)
+   * - Port registers from their mean, shift (ps)
+     - 500
+     - 49.5 (scan_clk, SS)
+   * - Static IR drop (% of supply)
+     - 1.0
+     - 0.28
+   * - Power on the workload (mW)
+     - -
+     - 17.0
+   * - Die and core (um)
+     - -
+     - 113.13 x 73.44, 110.97 x 71.28
+   * - DRC and router violations
+     - 0
+     - 0, 0
+   * - Mutants caught (all, control)
+     - 26 of 30
+     - 26 of 30, 80%
+   * - Lines and branches covered (%)
+     - 90
+     - 98.4, 98.0
+
+2. Run S8, top on layout run Q
+==============================
+
+Run S8 was the first whole ``signoff run signoff/gaillardia_pcs.toml``
+(with ``--record``), on layout run Q, with the checkout at commit 70ee254 and
+a first pending list that commit da13608 completed. It was stopped after about 50 minutes, during drc, the clocks check
+and the mutants, once its failures had shown what the layout had to change;
+it gave no verdict. The checks that had ended were as follows.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, grid, placement, lvs, coverage,
+         bench (21 of 21), macros, power, parasitics, corners, routing,
+         gatesim (24 of 24)
+   FAIL  crossings    8 of 9 items passed
+         fail unlisted/func: 16 crossings with no [[crossing]] entry:
+              u_lane0.scan_out[3] (asynchronous) to scan_out[3] (core_clk) ...
+   FAIL  equiv        5 of 6 items passed
+         fail macros: 16 of 4324 macro inputs differ from the synthesised
+              netlist: u_lane3/scan_in[0] ...
+   FAIL  rtl          5 of 6 items passed (the same 16 pins)
+   OPEN  electrical   12 of 13 items passed
+         fail port_buffers: 2048 ports meet logic with no buffer or pad
+              between: lane0_rx_data[0] ...
+   FAIL  slack        31 of 36 items passed
+         fail hold/shift/SS: -0.000433 ns, tx_cw_data[598] to
+              u_striper.in_data_q[598]$_DFF_P_/D; 1 of 24306 endpoints miss
+         fail hold/shift/TT: -0.000163 ns, the same path
+         fail hold/func/SS, TT, FF: -0.18644, -0.14002, -0.11567 ns,
+              lane0_rx_data[149] to u_lane0/lane_rx_data[149]; 1024 ends
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 3.9494 % (at most 2), 27.6 mV at macro_clkbuf98355
+         fail drop/VSS: 2.2831 % (at most 2), 16 mV at macro_clkbuf98366
+
+The partitions' scan outputs are now listed as a crossing, with the reason
+that each leaves an AND gate with scan_en held low in the functional mode.
+The partition scan inputs that the layout rewires, the lane ports' buffers
+behind the partition pins and the lane receive hold ends stand as 'tool:'
+rows in ``signoff/pending``, each with the own check that stands in. The
+shift-mode hold and the drop were mended in layout runs R to T (Layout
+Runs L to T, section 8).
