@@ -53,9 +53,37 @@ proc short_scan_inputs {} {
   return $pins
 }
 
+# Both modes hold scan_en by case analysis, so no repair after the
+# placement sees the slew on its tree, and the global route stage's sizing
+# left a BUFx2 driving 47 scan enables at 435 ps against 320 ps in run T.
+# Its slew is counted with the case lifted in both modes.
+proc scan_enable_case {lifted} {
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    if {$lifted} {
+      unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    } else {
+      set_case_analysis $value [get_ports $::env(SCAN_ENABLE)]
+    }
+  }
+  set_mode func
+}
+
+proc scan_enable_slew_misses {} {
+  scan_enable_case 1
+  set count [sta::max_slew_violation_count]
+  scan_enable_case 0
+  return $count
+}
+
 # Cells are repaired on the extracted wires. Every net whose pins changed or
 # moved loses its wires, and the router reroutes those alone.
 set repair [misses]
+set slew_misses [scan_enable_slew_misses]
+puts "eco: $slew_misses slew misses with scan_en free"
+if {$slew_misses > 0} {
+  set repair 1
+}
 if {[llength [short_scan_inputs]] > 0} {
   puts "eco: [llength [short_scan_inputs]] scan inputs below $::env(ECO_SCAN_IN_MARGIN) ps of hold"
   set repair 1
@@ -68,6 +96,35 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
 
   remove_fillers
   global_route -start_incremental
+  # The scan enable's buffers that drive a pin over the slew limit get the
+  # stronger cell, a round at a time. A whole repair_design here also cut
+  # the long wires of timed paths and cost 175 ps of setup (run U's first
+  # form).
+  for {set round 0} {$round < 3 && [scan_enable_slew_misses] > 0} {incr round} {
+    scan_enable_case 1
+    set drivers [dict create]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    foreach line [split $text "\n"] {
+      if {![string match *VIOLATED* $line]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex $line 0]]]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [$driver instance]] 1
+      }
+    }
+    scan_enable_case 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+        replace_cell [get_cells $name] $::env(ECO_SCAN_ENABLE_BUFFER)
+      }
+    }
+    puts "eco: round $round, [dict size $drivers] scan enable drivers made $::env(ECO_SCAN_ENABLE_BUFFER)"
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
@@ -131,6 +188,7 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
   write_stage
   extract $rules $spef
   misses
+  puts "eco: [scan_enable_slew_misses] slew misses with scan_en free after repair"
 }
 
 # ---------------------------------------------------------------- port buffers

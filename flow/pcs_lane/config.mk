@@ -127,6 +127,7 @@ export ECO_HOLD_MARGIN       = 2
 export ECO_SCAN_DELAY_CELL   = HB1xp67_ASAP7_75t_R
 export ECO_SCAN_DELAY_ROUNDS = 3
 export ECO_SCAN_IN_MARGIN   = 0
+export ECO_SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_R
 
 # ---------------------------------------------------------------- hold account
 # Names of the cells that hold repair and the ECO insert, and how many cells
