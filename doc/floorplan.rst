@@ -770,22 +770,23 @@ closed. The results are given in the following table.
      - 1,114, none missing at the end
      - none put in
 
-Layout run T is the top's flow from the netlist to GDS and views on the
+Layout run U is the top's flow from the netlist to GDS and views on the
 partition layout of sign-off runs S5 to S7, with the macro abstract's copy,
 the macros' clock buffers, the delays after the tree, the port buffers, the
-scan input margin and the grid of sections 4.2, 5, 8 and 9. Its records,
-with runs L to S, are in Layout Runs L to T. The partition's figures come
-from sign-off run S7 and the top's from the own checks on run T, extracted
+scan input margin, the grid and the scan enable's sizing of sections 4.2,
+5, 8 and 9. Its records, with runs L to T, are in Layout Runs L to U. The
+partition's figures come from sign-off run S7 and the top's from the own
+checks on run U, extracted
 at each corner in a session of its own. The results are given in the
 following table.
 
-.. list-table:: Results of run T
+.. list-table:: Results of run U
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - pcs_lane (run S7)
-     - gaillardia_pcs (run T)
+     - gaillardia_pcs (run U)
    * - Die (um)
      - 113.130 x 73.440
      - 177.174 x 309.150
@@ -797,7 +798,7 @@ following table.
      - +97.8 (flat, core_clk)
    * - Hold, func, at SS, TT and FF (ps)
      - +33.5, +23.7, +14.1
-     - +31.7, +23.2, +13.1 (flat)
+     - +30.9, +23.2, +13.1 (flat)
    * - Hold, shift, at SS, TT and FF (ps)
      - +30.6, +22.0, +14.1
      - scan hops +34.9, +17.8, +8.8; every end -73.1, -64.0, -56.6 (flat)
@@ -825,7 +826,7 @@ following table.
 
 - In flat timing's shift mode the partitions' receive FIFO read inputs
   (u_rx_fifo.entry_q, written on rx_clk, to u_rx_fifo.data_q on core_clk)
-  miss hold by 73.1 ps at SS and 56.6 ps at FF in run T. The top feeds each
+  miss hold by 73.1 ps at SS and 56.6 ps at FF in run U. The top feeds each
   partition's rx_clk pin straight from its port and its core_clk pin
   through its tree, about 180 ps later at SS, while the partition's own
   shift-mode repair saw its three clock pins at one arrival. In the shift

@@ -453,3 +453,30 @@ following.
   with flops ordered by domain within a segment.
 - Hold buffers stay under 8% of cell area in a partition and 10% at the top,
   and SLVT cells under 35% of cells.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit c98fab2, the last commit that changes a file of
+``rtl/``, after the first full pass of both levels from that RTL to GDS and
+sign-off in both modes at every corner (partition sign-off run S7, top
+layout run U and top sign-off run S10). From here an RTL change needs a
+reason from a report, a review finding or a failing test, and names it.
+
+The outlines at freeze are given in the following table. The floorplan
+stage derives them from the measured cell area (Gaillardia-PCS Floorplan,
+sections 3.1 and 4.1), so a later synthesis that moves the area moves them
+too, and the change must be stated.
+
+.. table:: Outlines at RTL freeze
+
+   ================ ===================== ===================== ==============
+   Level            Die (um)              Core (um)             Core margin
+   ================ ===================== ===================== ==============
+   pcs_lane         113.130 x 73.440      110.970 x 71.280      1.08 um
+   gaillardia_pcs   177.174 x 309.150     175.014 x 306.990     1.08 um
+   ================ ===================== ===================== ==============
+
+The top's core holds the four partitions, stacked on its east edge with
+4.32 um channels, the sixteen deskew macros in two columns a band, and its
+own logic at 51.35% of the rows left free (layout run U).

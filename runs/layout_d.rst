@@ -1,9 +1,9 @@
 .. ============================================================================
-.. layout_d.rst : layout runs L to T, the top's first clean routes
+.. layout_d.rst : layout runs L to U, the top's first clean routes
 .. ============================================================================
 
 =====================
-Layout Runs L to T
+Layout Runs L to U
 =====================
 
 All runs below rebuild the top level on the partition layout of sign-off
@@ -291,7 +291,7 @@ core_clk in the shift mode alone.
 8. Runs R to T, sign-off's findings
 ===================================
 
-Sign-off run S8 (Sign-off Runs S7 to S9) judged run Q and found, beside the
+Sign-off run S8 (Sign-off Runs S7 to S10) judged run Q and found, beside the
 three items that it cannot judge across the hierarchy, a static drop of
 3.95% on VDD and 2.28% on VSS against 2.0%, and a shift-mode hold miss of
 0.4 ps at SS and 0.2 ps at TT on the codeword input tx_cw_data[598], which
@@ -320,7 +320,7 @@ pins. Its global routes read setup +89.9 ps and hold +11.3 ps, the detailed
 router ended with no violation in 1.5 minutes, and the ECO stage put delay
 cells in front of three scan inputs, rerouted 31 nets and read setup
 +96.7 ps and hold +13.1 ps. The grid analysis reads 1.39% on VDD and 1.30%
-on VSS. Run T is the top of RTL freeze.
+on VSS.
 
 The own checks on run T (``make own-checks``, 258 figures) failed on the
 three figures of section 7 alone. The top's main figures are given in the
@@ -379,3 +379,21 @@ following table; the partition's are those of the run Q table.
      - 0 bad bits; 0 unknown control outputs
      - 0
      - pass
+
+9. Run U, the scan enable's slew
+================================
+
+Sign-off run S9 on run T, stopped after 27 minutes (Sign-off Runs S7 to
+S10), passed the shift-mode hold that run S8 had missed, and found 48 scan
+enables behind one BUFx2 at 423 ps of slew against 320 ps at SS. Both modes
+hold scan_en by case analysis, so after the placement no repair saw that
+slew, and the global route stage's sizing had left the weak buffer. The ECO
+stage now counts the slew misses with the case lifted in both modes and
+gives each buffer that drives one of them a BUFx6f. A first form that ran
+repair_design there buffered 430 nets, cut long wires of timed paths and
+read setup at -78.6 ps, and was taken out.
+
+Run U (commit c7895e0) reran the ECO stage of run T with the sizing alone:
+one buffer became a BUFx6f, no slew miss was left, three scan inputs got
+delay cells, 34 nets were rerouted with no violation, and the stage read
+setup +96.7 ps and hold +13.1 ps. Run U is the top of RTL freeze.

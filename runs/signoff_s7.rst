@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===================================
-Sign-off Runs S7 to S9
+Sign-off Runs S7 to S10
 ===================================
 
 1. Run S7, partition
@@ -109,4 +109,25 @@ The partition scan inputs that the layout rewires, the lane ports' buffers
 behind the partition pins and the lane receive hold ends stand as 'tool:'
 rows in ``signoff/pending``, each with the own check that stands in. The
 shift-mode hold and the drop were mended in layout runs R to T (Layout
-Runs L to T, section 8).
+Runs L to U, section 8).
+
+3. Run S9, top on layout run T
+==============================
+
+Run S9 was a whole sign-off with ``--record`` at commit 338c1aa on layout run
+T. It was stopped after 27 minutes, once the electrical check had failed,
+and gave no verdict; the ir, clocks, drc, mutants and later checks had not
+ended. The checks that had ended were as follows.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, crossings, lvs, bench,
+         grid, power, parasitics, corners, coverage
+   OPEN  equiv, rtl   (the partition scan inputs, pending 'tool:')
+   OPEN  slack        33 of 36 items passed (the lane receive ends alone)
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 48 pins over; worst
+              u_striper.beat_data[577]$_DFF_P_/SE 0.4232 ns (at most 0.32)
+         fail slew/shift/SS: the same 48 pins
+
+The slew was mended in layout run U (Layout Runs L to U, section 9).
