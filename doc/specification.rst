@@ -459,9 +459,11 @@ following.
 
 The RTL is frozen at commit c98fab2, the last commit that changes a file of
 ``rtl/``, after the first full pass of both levels from that RTL to GDS and
-sign-off in both modes at every corner (partition sign-off run S7, top
-layout run U and top sign-off run S10). From here an RTL change needs a
-reason from a report, a review finding or a failing test, and names it.
+sign-off in both modes at every corner: partition sign-off run S7, top
+layout run U, and top sign-off runs S8 to S10, of which S8 and S9 judged
+earlier top layouts and S10 had not ended when the freeze was declared.
+From here an RTL change needs a reason from a report, a review finding or
+a failing test, and names it.
 
 The outlines at freeze are given in the following table. The floorplan
 stage derives them from the measured cell area (Gaillardia-PCS Floorplan,

@@ -13,8 +13,9 @@ Every run that decided something is listed in the following table, failed
 ones too. Slack is the worst over every clock, in ps, at SS for setup and at
 the worst of SS, TT and FF for hold. A dash means that the run did not reach
 or did not measure the figure. Layout runs A to E are recorded in the layout
-run records, runs F to K in the second layout record, runs S1 to S4 in the
-partition's sign-off record, and runs Y1, T1, M1 and M2 below.
+run records, runs F to K in the second layout record, runs L to U in Layout
+Runs L to U, runs S1 to S6 in the partition's sign-off record, runs S7 to
+S10 in Sign-off Runs S7 to S10, and runs Y1, T1, M1 and M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -200,10 +201,153 @@ partition's sign-off record, and runs Y1, T1, M1 and M2 below.
      - 0
      - 25,018
      - 5,302.8
+   * - L
+     - 3661b3d
+     - gaillardia_pcs, detailed route, 371 violations
+     - -160.6 (global route)
+     - -
+     - -
+     - 0
+     - 371
+     - -
+     - -
+   * - M
+     - 70f94a0 (first form)
+     - gaillardia_pcs, routed, ECO
+     - +92.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - -
+     - -
+   * - N
+     - 70f94a0
+     - gaillardia_pcs, routed, ECO
+     - +99.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - -
+     - -
+   * - O
+     - 9949a1e
+     - gaillardia_pcs, routed, ECO, own checks
+     - +55.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - -
+     - -
+   * - P
+     - 05b0c85
+     - gaillardia_pcs, routed, ECO, own checks
+     - +66.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - -
+     - -
+   * - Q
+     - 70ee254
+     - gaillardia_pcs, routed, ECO, own checks
+     - +66.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 59,589
+     - 8,536.4
+   * - S7
+     - 9949a1e
+     - pcs_lane, whole sign-off, PASS
+     - +132.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 25,018
+     - 5,302.8
+   * - S8
+     - 70ee254
+     - gaillardia_pcs on Q, whole sign-off, stopped in drc
+     - met
+     - 0
+     - -0.4 (shift SS), lane ends -186.4
+     - 0
+     - -
+     - 34,622
+     - -
+   * - R
+     - 338c1aa (first form)
+     - gaillardia_pcs, detailed route
+     - +82.2 (global route)
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - -
+     - -
+   * - S
+     - 338c1aa (second form)
+     - gaillardia_pcs, routed, ECO
+     - +54.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - -
+     - -
+   * - T
+     - 338c1aa
+     - gaillardia_pcs, routed, ECO, own checks
+     - +96.7
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 60,399
+     - 8,565.3
+   * - S9
+     - 338c1aa
+     - gaillardia_pcs on T, whole sign-off, stopped in ir
+     - met
+     - 0
+     - lane ends only
+     - 0
+     - -
+     - 34,622
+     - -
+   * - U
+     - c7895e0
+     - gaillardia_pcs, routed, ECO, own checks
+     - +96.7
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 60,399
+     - 8,565.3
+   * - S10
+     - c7895e0
+     - gaillardia_pcs on U, whole sign-off, not ended at landing
+     - met
+     - 0
+     - lane ends only
+     - 0
+     - not ended
+     - 34,622
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
-fill.
+fill, and those of Q, T and U the top's own placed cells and their area in the
+own checks' layout figures. The slack of runs M to U is the ECO stage's reading
+on its extracted wires, both modes at SS and FF, which leaves out the lane
+receive ends (Layout Runs L to U, section 5).
 
 2. Synthesis, run Y1
 ====================

@@ -397,3 +397,7 @@ Run U (commit c7895e0) reran the ECO stage of run T with the sizing alone:
 one buffer became a BUFx6f, no slew miss was left, three scan inputs got
 delay cells, 34 nets were rerouted with no violation, and the stage read
 setup +96.7 ps and hold +13.1 ps. Run U is the top of RTL freeze.
+
+The own checks on run U gave run T's figures but the flat functional hold
+at SS, +30.9 ps, and the top's cell area, 8,565.34 um2; the three
+shift-mode figures of section 7 still fail.
