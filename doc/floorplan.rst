@@ -848,6 +848,11 @@ following table.
   gates, which sign-off's equivalence compares with the synthesized
   netlist's feedthrough, because its list of inserted scan points takes top
   ports alone.
+- The partition's timing views are written in the functional mode, where
+  each partition scan output is held low by its segment's end gate, so they
+  carry no arc to scan_out, and sign-off's constrained check finds the
+  top's 16 scan_out ports unconstrained in both modes (run S10). The views
+  need writing with scan_en free.
 - Routed, the top's core_clk registers north of y = 240 um arrive 25 to
   35 ps before the rest at SS, which the tree builder balanced on
   estimates; the spread is 55.2 ps against 100 ps, and the port registers

@@ -333,7 +333,7 @@ S10 in Sign-off Runs S7 to S10, and runs Y1, T1, M1 and M2 below.
      - 8,565.3
    * - S10
      - c7895e0
-     - gaillardia_pcs on U, whole sign-off, not ended at landing
+     - gaillardia_pcs on U, whole sign-off, not ended at landing, constrained failed
      - met
      - 0
      - lane ends only

@@ -137,23 +137,32 @@ The slew was mended in layout run U (Layout Runs L to U, section 9).
 
 Run S10 is a whole sign-off with ``--record`` at commit c7895e0 on layout
 run U, with 4 jobs. It had not ended when this record was written, about
-65 minutes after its start: the timing audits of the clocks, sdc,
-constrained and exceptions checks and the drc windows (49 of 112 done)
-were still running, and mutants, gatesim, levels, goals, faults and record
-had not started. The checks that had ended were as follows.
+90 minutes after its start: the drc windows (94 of 112 done) were still
+running, and mutants, levels, goals, faults and record had not ended. The
+checks that had ended were as follows.
 
 .. code-block:: text
 
    PASS  lock, design, size, structure, crossings, grid, placement, lvs,
          coverage, bench (21 of 21), power, macros, routing, parasitics,
-         corners, ir (2 of 2)
+         corners, ir (2 of 2), gatesim (24 of 24), exceptions,
+         clocks (13 of 13), sdc (26 of 26)
    OPEN  equiv        5 of 6 items passed (partition scan inputs, 'tool:')
    OPEN  rtl          5 of 6 items passed (the same pins, 'tool:')
    OPEN  electrical   12 of 13 items passed (lane port buffers, 'tool:')
    OPEN  slack        33 of 36 items passed (lane receive ends, 'tool:')
+   FAIL  constrained  17 of 19 items passed
+         fail endpoints/func: 16 endpoints are unconstrained: scan_out[0],
+              scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+         fail endpoints/shift: the same 16 ports
    N/A   rebuilt, frozen, antenna
 
 Its grid analysis read a static drop of 1.43% on VDD and 1.29% on VSS,
 against 2.0%, for 246 mW over 24 VDD and 25 VSS pin shapes on M9. Every
 setup item of both modes and every hold item but the lane receive ends
-passed at SS, TT and FF.
+passed at SS, TT and FF. The constrained miss comes from the partition's
+timing views: written in the functional mode, where each partition scan
+output is held low by its segment's end gate, they carry no arc to
+scan_out, so the top's scan_out ports have no timed path in either mode.
+The views need writing with scan_en free; the miss stands in
+``signoff/pending``.
