@@ -17,6 +17,10 @@ rename set_driving_cell ""
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+# The constraints hold scan_en low, which holds every scan output at its
+# segment's end gate. The view is written with scan_en free, so that it keeps
+# the arcs to and from the scan ports that the top times in both modes.
+unset_case_analysis [get_ports scan_en]
 
 set name $::env(LAYOUT_LEVEL)
 set corner $::env(VIEW_CORNER)
