@@ -125,6 +125,15 @@ set_max_delay -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks a
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks apb_clk]
 
+# Each partition's last scan segments end on its rx_clk flops, so those
+# partition scan outputs reach the top's scan_out ports, whose budget counts
+# from core_clk. In this mode each of them is held low by its segment's end
+# gate and carries no data. Bounded like the partition's own receive crossing,
+# by the core_clk period.
+set_max_delay -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_ports {scan_out[*]}] 888.8
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from [get_clocks rx_clk*] -to [get_ports {scan_out[*]}]
+
 # Configuration and counter clears cross from apb_clk into the partitions'
 # tx_clk synchronizers.
 set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks tx_clk] 1204.7
