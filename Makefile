@@ -194,14 +194,17 @@ validate:
 LANE_FINAL ?= $(BUILD)/layout/$(LANE)/final.def $(BUILD)/layout/$(LANE)/final.gds
 TOP_FINAL  ?= $(BUILD)/layout/$(TOP)/final.def $(BUILD)/layout/$(TOP)/final.gds
 
+# Each level's whole sign-off runs on SIGNOFF_JOBS cores.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: signoff-lane signoff-top
 	$(MAKE) --no-print-directory own-checks
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
-	signoff run signoff/$(LANE).toml
+	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
 # ---------------------------------------------------------------- own checks
 # Flat timing, layout figures, the reset simulation and the scan shift, which
