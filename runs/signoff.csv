@@ -1,4 +1,20 @@
 name,figure,value
+gaillardia_pcs,bench_pair_cycles,14.4
+gaillardia_pcs,bench_rx_latency_ns,13.683
+gaillardia_pcs,bench_tx_latency_ns,10.878
+gaillardia_pcs,cell_area_um2,8436.82
+gaillardia_pcs,core_area_um2,53727.5
+gaillardia_pcs,die_area_um2,54773.3
+gaillardia_pcs,excepted_endpoints,1696
+gaillardia_pcs,exceptions,26
+gaillardia_pcs,hold_slack_ns,-0.185926
+gaillardia_pcs,max_delays_ns,13.2979
+gaillardia_pcs,period_ns,0.8888
+gaillardia_pcs,power_mw,246.382
+gaillardia_pcs,setup_slack_ns,0.049613
+gaillardia_pcs,synth_cells,34544
+gaillardia_pcs,timed_endpoints,52540
+gaillardia_pcs,wire_length_um,727546
 pcs_lane,bench_pair_cycles,14.4
 pcs_lane,bench_rx_latency_ns,13.683
 pcs_lane,bench_tx_latency_ns,10.878
