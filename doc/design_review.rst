@@ -231,39 +231,41 @@ netlists.
      - State
    * - DR-1
      - ``+test=gaps +seed=7`` passes: no pair lost, idle counters match
-     - S7, S10
+     - S7, S12
      - closed
    * - DR-2
      - ``+test=reset_core``, ``reset_tx`` and ``reset_rx`` pass, with an
        access in the first cycle after release
-     - S7, S10
+     - S7, S12
      - closed
    * - DR-3
      - ``+test=reset_held +seed=6`` passes: every access to a domain held in
        reset completes with ``apb_pslverr``
-     - S7, S10
+     - S7, S12
      - closed
    * - DR-4
      - ``+test=skew +seed=8`` passes: 120 words aligned, 124 counted as
        deskew errors, and aligned again
-     - S7, S10
+     - S7, S12
      - closed
    * - DR-5
      - ``+test=start_phase +seed=9`` passes (first markers on one tx_clk edge
        over 24 restarts); the start paths meet setup and hold in flat timing
-       (tx_clk: setup +139.7 ps at SS, hold +14.5 ps at FF)
-     - S10, own checks on U
+       (tx_clk: setup +139.7 ps at SS, hold +14.5 ps at FF, layout run W)
+     - S12, own checks on W
      - closed
    * - DR-9
      - Port registers lie within 6.7 ps of their mean in the partition
-       (functional mode, sign-off's clocks check, run S7) and within 28.9,
-       22.5 and 19.4 ps at SS, TT and FF on the top's core_clk (extracted,
-       layout run U); tx_clk reaches the four partition pins within 5.5,
-       3.1 and 2.1 ps
-     - S7, U
+       (functional mode, sign-off's clocks check, run S7) and within 19.3,
+       17.1 and 15.6 ps at SS, TT and FF on the top's core_clk (sign-off's
+       clocks check, run S12); tx_clk reaches the four partition pins
+       within 8.5, 8.6 and 8.5 ps at SS, TT and FF (own checks on layout
+       run W)
+     - S7, S12, W
      - closed
    * - DR-10
-     - Hold account of the top: 1,602 cells and 97.85 um2 at the macro
-       pins, 6,041 cells and 4.36% of the cell area in all, against 10%
-     - U
+     - Hold account of the top: 1,881 cells and 120.55 um2 at the macro
+       pins, 5,801 cells and 4.30% of the cell area in all, against 10%
+       (layout run W)
+     - W
      - closed

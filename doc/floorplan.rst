@@ -770,23 +770,24 @@ closed. The results are given in the following table.
      - 1,114, none missing at the end
      - none put in
 
-Layout run U is the top's flow from the netlist to GDS and views on the
-partition layout of sign-off runs S5 to S7, with the macro abstract's copy,
-the macros' clock buffers, the delays after the tree, the port buffers, the
+Layout run W is the top's flow from the netlist to GDS and views on the
+partition layout of sign-off run S7, with the macro abstract's copy, the
+macros' clock buffers, the delays after the tree, the port buffers, the
 scan input margin, the grid and the scan enable's sizing of sections 4.2,
-5, 8 and 9. Its records, with runs L to T, are in Layout Runs L to U. The
-partition's figures come from sign-off run S7 and the top's from the own
-checks on run U, extracted
-at each corner in a session of its own. The results are given in the
-following table.
+5, 8 and 9, and on the partition's timing views written with scan_en free.
+Its records are in Layout Runs V and W, and those of runs L to U in Layout
+Runs L to U. The partition's figures come from sign-off run S7 and the
+top's from the own checks on run W, extracted at each corner in a session
+of its own, and from sign-off run S12 where marked. The results are given
+in the following table.
 
-.. list-table:: Results of run U
+.. list-table:: Results of run W
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - pcs_lane (run S7)
-     - gaillardia_pcs (run U)
+     - gaillardia_pcs (run W)
    * - Die (um)
      - 113.130 x 73.440
      - 177.174 x 309.150
@@ -795,52 +796,52 @@ following table.
      - 175.014 x 306.990
    * - Setup at SS, func (ps)
      - +132.2
-     - +97.8 (flat, core_clk)
+     - +52.5 (flat, core_clk)
    * - Hold, func, at SS, TT and FF (ps)
      - +33.5, +23.7, +14.1
-     - +30.9, +23.2, +13.1 (flat)
+     - +35.2, +24.0, +9.2 (flat)
    * - Hold, shift, at SS, TT and FF (ps)
      - +30.6, +22.0, +14.1
-     - scan hops +34.9, +17.8, +8.8; every end -73.1, -64.0, -56.6 (flat)
+     - scan hops +29.8, +16.2, +13.6; every end -76.4, -68.5, -61.4 (flat)
    * - core_clk skew and insertion at SS (ps)
      - 13.0, 233.1
-     - 55.2, 403.2 through the hierarchy (flat)
-   * - Port registers from the mean at SS, TT, FF (ps)
-     - 6.7, 4.9, 5.7 (core_clk, run S7)
-     - 28.9, 22.5, 19.4 (core_clk)
+     - 38.9, 412.4 through the hierarchy (flat)
+   * - Port registers from the mean, worst clock and corner (ps)
+     - 6.7 (core_clk, SS, run S7)
+     - 19.3, 17.1, 15.6 at SS, TT, FF (core_clk, run S12)
    * - Hold cells, area and share
      - 4,417, 262.85 um2, 4.96%
-     - 6,041, 373.36 um2, 4.36%
-   * - Static drop, VDD and VSS, flow's analysis
+     - 5,801, 362.91 um2, 4.30%
+   * - Static drop, VDD and VSS
      - 0.28% (run S7)
-     - 1.39%, 1.30%
+     - 1.43%, 1.29% (run S12)
    * - Detailed route violations
      - 0
      - 0
    * - Port buffers
      - none missing
-     - 1,725, none missing; lane data ports direct
+     - none missing; lane data ports direct
 
 12. Open points
 ===============
 
 - In flat timing's shift mode the partitions' receive FIFO read inputs
   (u_rx_fifo.entry_q, written on rx_clk, to u_rx_fifo.data_q on core_clk)
-  miss hold by 73.1 ps at SS and 56.6 ps at FF in run U. The top feeds each
+  miss hold by 76.4 ps at SS and 61.4 ps at FF in run W. The top feeds each
   partition's rx_clk pin straight from its port and its core_clk pin
   through its tree, about 180 ps later at SS, while the partition's own
   shift-mode repair saw its three clock pins at one arrival. In the shift
   mode scan_en holds these flops on their scan inputs, and the scan hops
-  themselves meet hold in flat timing (+8.8 ps at FF), but the figure over
+  themselves meet hold in flat timing (+13.6 ps at FF), but the figure over
   every end is a listed miss. Closing it needs the partition's shift-mode
   repair to know the top's clock pin arrivals, or rx_clk delayed to the
   partitions in the shift mode alone.
 - Sign-off times the top with the partition's timing view. Its mean clock
   arrival leaves a hardened block's registers out, so it counts the lane
   receive budgets from the bare rx_clkN pin and reads hold misses of up to
-  190 ps at the 1,024 lane receive ends. Flat timing, which counts the
-  partitions' registers, reads every path that rx_clk0 to 3 capture at
-  +34.7 ps at SS and +13.9 ps at FF.
+  186 ps at the 1,024 lane receive ends (run S12). Flat timing, which
+  counts the partitions' registers, reads every path that rx_clk0 to 3
+  capture at +35.2 ps at SS and +13.9 ps at FF (run W).
 - Sign-off counts the partition pins behind the 2,048 lane data ports as
   logic without a port buffer. The own ports check finds every such port
   running straight to its partition pin and a single buffer behind each pin.
@@ -848,20 +849,17 @@ following table.
   gates, which sign-off's equivalence compares with the synthesized
   netlist's feedthrough, because its list of inserted scan points takes top
   ports alone.
-- The partition's timing views are written in the functional mode, where
-  each partition scan output is held low by its segment's end gate, so they
-  carry no arc to scan_out, and sign-off's constrained check finds the
-  top's 16 scan_out ports unconstrained in both modes (run S10). The views
-  need writing with scan_en free.
-- Routed, the top's core_clk registers north of y = 240 um arrive 25 to
-  35 ps before the rest at SS, which the tree builder balanced on
-  estimates; the spread is 55.2 ps against 100 ps, and the port registers
-  lie within 28.9 ps of the mean, near the 30 ps of the specification.
+- The tree builder balances the top's core_clk tree on estimates. In run U
+  the registers north of y = 240 um arrived 25 to 35 ps before the rest at
+  SS once routed (spread 55.2 ps); in run W the spread through the
+  hierarchy is 38.9 ps at SS against 100 ps, and sign-off's clocks check
+  finds the port registers within 19.3 ps of their mean at SS (run S12), against
+  the 30 ps of the specification.
 - The deskew macro is laid out on a run-time copy of the kit's abstract
   with its supply rails moved clear of its pins (section 4.2). A real
   memory's abstract would replace it.
-- The scan chains are 609 to 703 flops in the top and 1,751 in the
-  partition, so the longest chain is about 2,450 flops.
+- The scan segments are 606 to 700 flops in the top and 1,751 in the
+  partition, so the longest chain is 2,451 flops (run W).
 - The floorplan check's committed test cases cover the partition's rules
   and the chain rule's end gate. The top's own rules were seen to fail once,
   on a copy of run A's DEF with one lane pin moved by 2 um, one macro

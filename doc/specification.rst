@@ -463,7 +463,12 @@ sign-off in both modes at every corner: partition sign-off run S7, top
 layout run U, and top sign-off runs S8 to S10, of which S8 and S9 judged
 earlier top layouts and S10 had not ended when the freeze was declared.
 From here an RTL change needs a reason from a report, a review finding or
-a failing test, and names it.
+a failing test, and names it. No file of ``rtl/`` has changed since. The
+top was laid out again from the same RTL as layout run W, on the
+partition's timing views written with scan_en free, and sign-off run S12
+judged it: SIGNOFF OPEN, with 25 checks passed and the equiv, rtl, slack
+and electrical checks open on items that stand in ``signoff/pending``,
+each a 'tool:' row with the own check that stands in.
 
 The outlines at freeze are given in the following table. The floorplan
 stage derives them from the measured cell area (Gaillardia-PCS Floorplan,
@@ -481,4 +486,4 @@ too, and the change must be stated.
 
 The top's core holds the four partitions, stacked on its east edge with
 4.32 um channels, the sixteen deskew macros in two columns a band, and its
-own logic at 51.35% of the rows left free (layout run U).
+own logic at 51.35% of the rows left free (layout runs U and W).

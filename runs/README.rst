@@ -14,8 +14,9 @@ ones too. Slack is the worst over every clock, in ps, at SS for setup and at
 the worst of SS, TT and FF for hold. A dash means that the run did not reach
 or did not measure the figure. Layout runs A to E are recorded in the layout
 run records, runs F to K in the second layout record, runs L to U in Layout
-Runs L to U, runs S1 to S6 in the partition's sign-off record, runs S7 to
-S10 in Sign-off Runs S7 to S10, and runs Y1, T1, M1 and M2 below.
+Runs L to U, runs V and W in Layout Runs V and W, runs S1 to S6 in the
+partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, run
+S11 in Sign-off Run S11, and runs Y1, T1, M1 and M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -341,11 +342,51 @@ S10 in Sign-off Runs S7 to S10, and runs Y1, T1, M1 and M2 below.
      - not ended
      - 34,622
      - -
+   * - V
+     - 570e0d7
+     - gaillardia_pcs, routed, ECO
+     - -599.6
+     - -
+     - +13.5
+     - 0
+     - 0
+     - -
+     - -
+   * - W
+     - c8253cc
+     - gaillardia_pcs, routed, ECO, own checks
+     - +51.3
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 59,717
+     - 8,436.8
+   * - S11
+     - c8253cc
+     - gaillardia_pcs on W, whole sign-off, stopped after constrained failed on a stale pending row
+     - met
+     - 0
+     - lane ends only
+     - 0
+     - not ended
+     - 34,544
+     - -
+   * - S12
+     - 9c96ffb
+     - gaillardia_pcs on W, whole sign-off, SIGNOFF OPEN (four 'tool:' rows)
+     - +49.6
+     - 0
+     - lane ends only
+     - 0
+     - 0
+     - 34,544
+     - 8,436.8
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
-fill, and those of Q, T and U the top's own placed cells and their area in the
-own checks' layout figures. The slack of runs M to U is the ECO stage's reading
+fill, and those of Q, T, U and W the top's own placed cells and their area in
+the own checks' layout figures. The slack of runs M to W is the ECO stage's reading
 on its extracted wires, both modes at SS and FF, which leaves out the lane
 receive ends (Layout Runs L to U, section 5).
 
