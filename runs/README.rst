@@ -15,8 +15,8 @@ the worst of SS, TT and FF for hold. A dash means that the run did not reach
 or did not measure the figure. Layout runs A to E are recorded in the layout
 run records, runs F to K in the second layout record, runs L to U in Layout
 Runs L to U, runs V and W in Layout Runs V and W, runs S1 to S6 in the
-partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, run
-S11 in Sign-off Run S11, and runs Y1, T1, M1 and M2 below.
+partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, runs
+S11 to S13 in Sign-off Runs S11 to S13, and runs Y1, T1, M1 and M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -375,6 +375,16 @@ S11 in Sign-off Run S11, and runs Y1, T1, M1 and M2 below.
    * - S12
      - 9c96ffb
      - gaillardia_pcs on W, whole sign-off, SIGNOFF OPEN (four 'tool:' rows)
+     - +49.6
+     - 0
+     - lane ends only
+     - 0
+     - 0
+     - 34,544
+     - 8,436.8
+   * - S13
+     - bcd5551
+     - both levels, make signoff from a clean checkout: pcs_lane SIGNOFF PASS, top SIGNOFF OPEN, own checks 255 of 258
      - +49.6
      - 0
      - lane ends only

@@ -200,5 +200,5 @@ levels, the partition's layout, its views and the top's layout, in about
        d790e7d8..., GDS 37968062...
      - all equal
 
-The sign-off command itself was run in the working checkout only (Sign-off
-Run S11), not in these clones.
+``make signoff`` then ran in the clone of c8253cc, as run S13 (Sign-off
+Runs S11 to S13).

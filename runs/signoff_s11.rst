@@ -1,14 +1,15 @@
 .. ============================================================================
-.. signoff_s11.rst : sign-off of the top on layout run W
+.. signoff_s11.rst : sign-off of both levels on layout run W
 .. ============================================================================
 
-=========================
-Sign-off Runs S11 and S12
-=========================
+==============================
+Sign-off Runs S11 to S13
+==============================
 
-Both runs are whole ``signoff run signoff/gaillardia_pcs.toml --record``
-runs on layout run W (Layout Runs V and W), on the partition layout that
-run S7 signed off, with signoff 1.6d.
+Runs S11 and S12 are whole ``signoff run signoff/gaillardia_pcs.toml
+--record`` runs on layout run W (Layout Runs V and W), on the partition
+layout that run S7 signed off; run S13 is ``make signoff`` in a clean
+checkout. All ran signoff 1.6d.
 
 1. Run S11
 ==========
@@ -131,3 +132,36 @@ netlists and each copy's parasitics, gives +52.5 ps on core_clk. The surviving m
 draws: the toggle synchronizer's seen register (two), the idle counter's
 saturation, test_mode in the transmit start reset, and the deskew toggle's
 seen register.
+
+3. Run S13, make signoff from a clean checkout
+==============================================
+
+Run S13 is ``make THREADS=8 SIGNOFF_JOBS=8 signoff`` in a fresh clone whose
+empty build folder had been filled only by ``make THREADS=8 layout-pcs_lane
+layout-gaillardia_pcs`` at commit c8253cc (Layout Runs V and W, section 4),
+brought to commit bcd5551, which changes no input of a stage, so make
+rebuilt nothing. It ran the partition's whole sign-off, the top's, and the
+own checks, in about 100 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/pcs_lane.toml -j 8
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros,
+            antenna, rebuilt, levels, goals, faults
+   signoff run signoff/gaillardia_pcs.toml -j 8
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN gaillardia_pcs (not signed off): 26 passed; open: equiv,
+            rtl, slack, electrical; not applicable: frozen, antenna,
+            rebuilt, faults
+   own checks (flat layout reset_x scan ports): FAIL, 3 of 258
+   make: *** [Makefile:201: signoff] Error 2
+
+The partition passed again, with its figures equal to run S7's in
+``runs/signoff.csv``, and the top ended as run S12 did, its record check
+now comparing its figures with those that run S12 wrote, all equal. The
+own checks gave run W's figures; the three that fail are the shift mode's
+every-end hold of section 7 of Layout Runs L to U (-76.4, -68.5 and
+-61.4 ps at SS, TT and FF), and ``make signoff`` ends with an error for
+them. The four-state reset simulation ran in this build (0 unknown control
+outputs in 8,724 and 6,698 checks).
