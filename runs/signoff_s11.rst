@@ -128,10 +128,10 @@ Sign-off reads the top's setup with the partition's timing views. The
 worst at SS (+49.6 ps) is the bound of an rx_clk scan output of lane 0 to
 scan_out[3], in the functional mode, the path that run V missed and run W
 bounded; the own flat timing on run W, which reads the partitions'
-netlists and each copy's parasitics, gives +52.5 ps on core_clk. The surviving mutants are those of the earlier
-draws: the toggle synchronizer's seen register (two), the idle counter's
-saturation, test_mode in the transmit start reset, and the deskew toggle's
-seen register.
+netlists and each copy's parasitics, gives +52.5 ps on core_clk. The surviving mutants are the transmit
+configuration toggle synchronizer's seen register (two), the idle
+counter's saturation, test_mode in the transmit start reset, and the
+deskew toggle's seen register in the APB registers.
 
 3. Run S13, make signoff from a clean checkout
 ==============================================
