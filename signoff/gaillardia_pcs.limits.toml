@@ -103,3 +103,8 @@ max = 11.672
 [[goal]]
 figure = "bench_rx_latency_ns"
 max = 14.597
+
+# outline at RTL freeze: 52% starting utilization of the top's free area
+[[goal]]
+figure = "die_area_um2"
+max = 54800

@@ -34,3 +34,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
+
+# ---------------------------------------------------------------- goals
+# outline at RTL freeze: 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8350
