@@ -176,6 +176,16 @@ The four-state reset simulation was not run again for run W: it reads the
 RTL alone, which did not change, and make found its results current
 (0 unknown control outputs in 8,724 and 6,698 checks).
 
+``gaillardia_pcs_run_w_floorplan.png`` is run W's final DEF (sha256
+d790e7d8...) as the flow's ``floorplan.png`` target draws it. It is a
+generated file, written by ``flow/floorplan_picture.py`` with KLayout from
+the DEF and the LEF views that the top's layout read, and it carries that
+DEF's sha256 in a text chunk. The partitions are blue with their instance
+names, the deskew macros brown, the top's placed cells green and its signal
+wires pale grey. The supply grid, the fill cells and the taps are left out,
+so the channels between the partitions and the macros' pin channels show
+as gaps.
+
 4. Rebuilt from a clean checkout
 ================================
 
