@@ -63,8 +63,8 @@ own-flat: $(FLAT_FIGURES)
 # ---------------------------------------------------------------- layout figures
 # Clock trees at every corner, and in the SS session the Vt mix and the hold
 # account, from each level's routed database and extracted wires. The top's
-# session reads the partition's views. Utilization and channels come from the
-# floorplan check's own measures.
+# session reads the partition's views from the same layout folder.
+# Utilization and channels come from the floorplan check's own measures.
 LAYOUT_FIGURES := $(foreach level,$(LEVELS),$(foreach corner,$(OWN_CORNERS),$(OWN)/layout/$(level)_$(corner).txt) \
                     $(OWN)/layout/$(level)_floorplan.txt)
 FIGURES_TREES_$(LANE)    := core_clk tx_clk rx_clk
@@ -74,14 +74,17 @@ FIGURES_BALANCE_$(TOP)   := tx_clk
 FIGURES_SCAN_ENDS        := */SI scan_out* */scan_in*
 FIGURES_SLVT_CELLS       := *_ASAP7_75t_SL
 FIGURES_MACRO            := fakeregfile_128x64
+# The ECO stage's own name for the delay cells before short scan inputs.
+FIGURES_SCAN_DELAY_NAMES := eco_scan_delay*
 figures_corner = $(lastword $(subst _, ,$(1)))
 figures_level  = $(patsubst %_$(call figures_corner,$(1)),%,$(1))
 
-$(OWN)/layout/%.txt: $(OWN_LAYOUT)/$$(call figures_level,$$*)/final.odb scripts/layout_figures.tcl $(OWN_RULES)
+$(OWN)/layout/%.txt: $(OWN_LAYOUT)/$$(call figures_level,$$*)/final.odb scripts/layout_figures.tcl \
+                     scripts/hold_account.tcl $(OWN_RULES)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(call with_status,layout.$(call figures_level,$*).$(call figures_corner,$*),FIGURES_LEVEL=$(call figures_level,$*) FIGURES_CORNER=$(call figures_corner,$*) \
-	  FIGURES_LIBS="$(call layout_setting,$(call figures_level,$*),LAYOUT_LIBS_$(call figures_corner,$*))" \
+	  FIGURES_LIBS="$(subst $(BUILD)/layout/,$(OWN_LAYOUT)/,$(call layout_setting,$(call figures_level,$*),LAYOUT_LIBS_$(call figures_corner,$*)))" \
 	  FIGURES_DB=$< FIGURES_SPEF=$(OWN_LAYOUT)/$(call figures_level,$*)/final.spef \
 	  FIGURES_SDC=constraints/$(call figures_level,$*)_func.sdc \
 	  FIGURES_TREE_CLOCKS="$(FIGURES_TREES_$(call figures_level,$*))" \
@@ -91,6 +94,7 @@ $(OWN)/layout/%.txt: $(OWN_LAYOUT)/$$(call figures_level,$$*)/final.odb scripts/
 	  FIGURES_SLVT_CELLS='$(FIGURES_SLVT_CELLS)' FIGURES_MACRO=$(FIGURES_MACRO) \
 	  FIGURES_HOLD_NAMES='$(call layout_setting,$(call figures_level,$*),ACCOUNT_CELLS)' \
 	  FIGURES_HOLD_CELLS='$(call layout_setting,$(call figures_level,$*),HOLD_CELLS)' \
+	  FIGURES_SCAN_DELAY_NAMES='$(FIGURES_SCAN_DELAY_NAMES)' \
 	  FIGURES_SCAN_ENDS='$(FIGURES_SCAN_ENDS)' FIGURES_REPORT=$@ \
 	  $(PNR_RUN) scripts/layout_figures.tcl > $@.log 2>&1)
 
