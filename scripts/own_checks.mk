@@ -21,7 +21,7 @@ layout_setting = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/layo
 with_status = status=0; $(2) || status=$$?; echo "FIGURE $(1).exit_status $$status" >> $@; \
               [ $$status -eq 0 ] || touch -d @0 $@
 
-.PHONY: own-checks own-checks-test own-flat own-layout own-reset own-scan own-ports
+.PHONY: own-checks own-checks-test own-flat own-layout own-reset own-scan own-ports hold-account
 
 # ---------------------------------------------------------------- flat timing
 # Both levels' routed netlists linked, with each copy's parasitics, in one
@@ -37,6 +37,11 @@ FLAT_TREES_func  := core_clk
 FLAT_TREES_shift :=
 FLAT_SCAN_ENDS_func  :=
 FLAT_SCAN_ENDS_shift := */SI
+FLAT_LANE_PORTS_func  := lane*_rx_data[*] lane*_tx_data[*]
+FLAT_LANE_PORTS_shift :=
+# The partition's own views, which its netlist replaces here, wherever the
+# layout folder lies.
+FLAT_VIEWS  = $(OWN_LAYOUT)/$(LANE)/% $(BUILD)/layout/$(LANE)/%
 flat_mode   = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -45,8 +50,8 @@ $(OWN)/flat/%.txt: $(FLAT_INPUTS) constraints/$(TOP)_$$(call flat_mode,$$*).sdc 
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(call with_status,flat.$(call flat_mode,$*).$(call flat_corner,$*),FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
-	  FLAT_LIBS="$(filter-out $(OWN_LAYOUT)/$(LANE)/%,$(call layout_setting,$(TOP),LAYOUT_LIBS_$(call flat_corner,$*)))" \
-	  FLAT_LEFS="$(filter-out $(OWN_LAYOUT)/$(LANE)/%,$(call layout_setting,$(TOP),LAYOUT_LEFS))" \
+	  FLAT_LIBS="$(filter-out $(FLAT_VIEWS),$(call layout_setting,$(TOP),LAYOUT_LIBS_$(call flat_corner,$*)))" \
+	  FLAT_LEFS="$(filter-out $(FLAT_VIEWS),$(call layout_setting,$(TOP),LAYOUT_LEFS))" \
 	  FLAT_TOP=$(TOP) FLAT_TOP_NETLIST=$(OWN_LAYOUT)/$(TOP)/final.v FLAT_TOP_SPEF=$(OWN_LAYOUT)/$(TOP)/final.spef \
 	  FLAT_PARTITION=$(LANE) FLAT_PARTITION_NETLIST=$(OWN_LAYOUT)/$(LANE)/final.v \
 	  FLAT_PARTITION_SPEF=$(OWN_LAYOUT)/$(LANE)/final.spef \
@@ -55,6 +60,7 @@ $(OWN)/flat/%.txt: $(FLAT_INPUTS) constraints/$(TOP)_$$(call flat_mode,$$*).sdc 
 	  FLAT_CHECKS="$(FLAT_CHECKS_$(call flat_corner,$*))" FLAT_TREE_CLOCKS="$(FLAT_TREES_$(call flat_mode,$*))" \
 	  FLAT_CLOCK_GATES='$(call layout_setting,$(TOP),SCAN_CLOCK_GATE)' FLAT_REPORT=$@ \
 	  FLAT_SCAN_ENDS='$(FLAT_SCAN_ENDS_$(call flat_mode,$*))' FLAT_SCAN_PORTS='scan_out*' \
+	  FLAT_LANE_PORTS='$(FLAT_LANE_PORTS_$(call flat_mode,$*))' \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $@.log 2>&1)
 
 own-flat: $(FLAT_FIGURES)
@@ -111,6 +117,17 @@ $(OWN)/layout/%_floorplan.txt: $(OWN_LAYOUT)/%/final.def $(OWN)/layout/%_SS.txt 
 
 own-layout: $(LAYOUT_FIGURES)
 	$(OWN_JUDGE) --check layout $^
+
+# ---------------------------------------------------------------- hold account
+# The layout figures' hold account of both levels as a datasheet, which
+# names the layout run of OWN_LAYOUT given as HOLD_ACCOUNT_RUN.
+HOLD_ACCOUNT_DOC     ?= doc/hold_account.rst
+HOLD_ACCOUNT_RUN     ?=
+HOLD_ACCOUNT_FIGURES := $(OWN)/layout/$(LANE)_SS.txt $(OWN)/layout/$(TOP)_SS.txt
+
+hold-account: $(HOLD_ACCOUNT_FIGURES) scripts/hold_account.py
+	python3 scripts/hold_account.py --run '$(HOLD_ACCOUNT_RUN)' --layout $(OWN_LAYOUT) \
+	  --figures $(HOLD_ACCOUNT_FIGURES) --out $(HOLD_ACCOUNT_DOC)
 
 # ---------------------------------------------------------------- reset simulation
 # The RTL from unknown registers: every domain's reset released alone, then
@@ -188,4 +205,4 @@ own-checks:
 	@$(OWN_JUDGE) --check flat --check layout --check reset_x --check scan --check ports $(OWN_FIGURES) | tee $(OWN)/own_checks.txt
 
 own-checks-test:
-	python3 -m unittest -v tests/test_own_checks.py
+	python3 -m unittest -v tests/test_own_checks.py tests/test_hold_account.py

@@ -42,6 +42,7 @@ RULES = [
     ("layout.*.slvt_share", "max", 35.0, "%"),
     ("layout.pcs_lane.hold.total.share", "max", 8.0, "%"),
     ("layout.gaillardia_pcs.hold.total.share", "max", 10.0, "%"),
+    ("layout.*.hold.total.buffers", "min", 1, ""),
     ("layout.*", "info", None, ""),
     ("reset_x.*.checks", "min", 1, ""),
     ("reset_x.*.unknown", "equal", 0, ""),
