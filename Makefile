@@ -206,6 +206,53 @@ signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
 signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
+# ---------------------------------------------------------------- hand-off views
+# GDS, abstract, timing view at each corner, netlist with scan, parasitics and
+# the SDC of each mode, copied from each level's routed layout into a folder
+# of its own with a manifest of their sha256 sums. ASAP7 has one set of
+# extraction rules, which sign-off applies at every corner, so one SPEF
+# serves SS, TT and FF. By default the layout of this checkout is built
+# first. HANDOFF_LAYOUT points the target at a kept layout instead.
+HANDOFF        ?= $(BUILD)/handoff
+HANDOFF_LAYOUT ?= $(BUILD)/layout
+handoff_files   = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+handoff_copy    = @mkdir -p $(@D) && cp $< $@
+
+.PHONY: handoff handoff-files
+handoff:
+ifeq ($(HANDOFF_LAYOUT),$(BUILD)/layout)
+	$(MAKE) --no-print-directory layout
+endif
+	$(MAKE) --no-print-directory handoff-files
+	@for level in $(LEVELS); do echo "$(HANDOFF)/$$level/manifest.sha256:"; cat $(HANDOFF)/$$level/manifest.sha256; done
+
+handoff-files: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.sha256)
+
+# $(call handoff_level,LEVEL)
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LAYOUT)/$(1)/final.gds
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_LAYOUT)/$(1)/views/$(1).lef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_LAYOUT)/$(1)/views/$(1)_%.lib
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_LAYOUT)/$(1)/final.v
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_LAYOUT)/$(1)/final.spef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/manifest.sha256: $(call handoff_files,$(1))
+	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F).new && mv $$(@F).new $$(@F)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
 # ---------------------------------------------------------------- own checks
 # Flat timing, layout figures, the reset simulation and the scan shift, which
 # sign-off does not cover, run after it.
