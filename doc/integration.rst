@@ -327,6 +327,12 @@ are needed to time the top hierarchically.
      - constraints for the ``func`` and ``shift`` modes
      - constraints for the ``func`` and ``shift`` modes
 
+``make handoff`` copies these views into a folder for each level
+(``build/handoff/LEVEL/``) with a manifest of their sha256 sums. ASAP7 has
+one set of extraction rules, so the one SPEF of each level serves every
+corner. Each SDC sources the sign-off command's port budget helper
+(``at_mean_arrival``), which the receiving flow must provide.
+
 The sign-off corners are setup at SS, 0.63 V, 100 C, with 5% OCV, and hold at
 SS, TT and FF. The deskew macro has only a typical Liberty view, so timing
 figures of the top that pass through the macros are estimates at all corners.
