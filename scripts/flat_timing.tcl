@@ -167,4 +167,107 @@ foreach name $::env(FLAT_TREE_CLOCKS) {
   puts $report [format "FIGURE %s.%s.insertion %.1f ps" $figure $name $insertion]
 }
 
+# ---------------------------------------------------------------- lane port clocks
+# The lane port budgets count from the mean clock arrival at the partition's
+# registers behind its lane pins, which the top's own view can't show. Each
+# lane port is followed through the partition pin that it faces, across
+# buffers and delay cells, to the registers that it feeds or that drive it.
+# A register's arrival is taken midway between early and late, less the
+# arrival at the clock's block pin.
+proc source_arrival {clock side} {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "[get_name $clock] has [llength $sources] source pins"
+  }
+  set arrival [get_property [lindex $sources 0] arrival_${side}_rise]
+  if {![string is double -strict $arrival]} {
+    error "no arrival of [get_name $clock] at [get_full_name [lindex $sources 0]]: $arrival"
+  }
+  return $arrival
+}
+
+# Registers reached from a pin, forward over its net's loads or back to its
+# driver, through cells of one input and one output alone.
+proc lane_registers {pin forward depth} {
+  set found {}
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_hierarchical] || [$other is_top_level_port]} {
+      continue
+    }
+    if {($forward && ![$other is_load]) || (!$forward && ![$other is_driver])} {
+      continue
+    }
+    set cell [$other instance]
+    set name [get_full_name $cell]
+    if {[dict exists $::register_clocks $name]} {
+      lappend found $name
+      continue
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {$depth == 0 || [llength $inputs] != 1 || [llength $outputs] != 1} {
+      continue
+    }
+    set next [expr {$forward ? [lindex $outputs 0] : [lindex $inputs 0]}]
+    lappend found {*}[lane_registers $next $forward [expr {$depth - 1}]]
+  }
+  $pins finish
+  return [lsort -unique $found]
+}
+
+if {[info exists ::env(FLAT_LANE_PORTS)] && $::env(FLAT_LANE_PORTS) ne ""} {
+  set register_clocks [dict create]
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      dict set register_clocks [get_full_name [$pin instance]] [list [get_name $clock] $pin]
+    }
+  }
+
+  set buses [dict create]
+  foreach port [get_ports $::env(FLAT_LANE_PORTS)] {
+    dict lappend buses [regsub {\[\d+\]$} [get_full_name $port] ""] $port
+  }
+  if {[dict size $buses] == 0} {
+    error "no lane port matches $::env(FLAT_LANE_PORTS)"
+  }
+
+  foreach bus [lsort -dictionary [dict keys $buses]] {
+    set groups [dict create]
+    set unreached 0
+    foreach port [dict get $buses $bus] {
+      set forward [expr {[get_property $port direction] eq "input"}]
+      set registers [lane_registers [sta::get_port_pin $port] $forward 8]
+      if {[llength $registers] == 0} {
+        incr unreached
+      }
+      foreach name $registers {
+        lassign [dict get $register_clocks $name] clock pin
+        dict lappend groups [list $clock [lindex [split $name /] 0]] $pin
+      }
+    }
+    puts $report "FIGURE $figure.$bus.ports_without_register $unreached"
+
+    dict for {group pins} $groups {
+      lassign $group clock owner
+      set source_early [source_arrival [get_clocks $clock] min]
+      set source_late  [source_arrival [get_clocks $clock] max]
+      set arrivals {}
+      foreach pin [lsort -unique $pins] {
+        set early [expr {[get_property $pin arrival_min_rise] - $source_early}]
+        set late  [expr {[get_property $pin arrival_max_rise] - $source_late}]
+        lappend arrivals [expr {($early + $late) / 2.0}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set name "$figure.$bus.$owner"
+      puts $report "FIGURE $name.registers [llength $arrivals] cells $clock"
+      puts $report [format "FIGURE %s.arrival %.1f ps %s" $name $mean $clock]
+      puts $report [format "FIGURE %s.arrival_least %.1f ps %s" $name [tcl::mathfunc::min {*}$arrivals] $clock]
+      puts $report [format "FIGURE %s.arrival_greatest %.1f ps %s" $name [tcl::mathfunc::max {*}$arrivals] $clock]
+      puts $report [format "FIGURE %s.block_pin %.1f ps %s" $name [expr {($source_early + $source_late) / 2.0}] $clock]
+    }
+  }
+}
+
 close $report

@@ -29,6 +29,7 @@ RULES = [
     ("layout.*.partially_annotated_drivers", "equal", 0, ""),
     ("flat.*.setup.*", "min", 0.0, "ps"),
     ("flat.*.hold.*", "min", 0.0, "ps"),
+    ("flat.*.ports_without_register", "equal", 0, ""),
     ("flat.func.*.core_clk.skew", "max", 100.0, "ps"),
     ("flat.func.*.core_clk.insertion", "max", 595.0, "ps"),
     ("flat.*", "info", None, ""),
@@ -60,7 +61,9 @@ REQUIRED = {
     "flat": [f"flat.{mode}.SS.setup.*" for mode in ("func", "shift")]
     + [f"flat.{mode}.{corner}.hold.*" for mode in ("func", "shift") for corner in CORNERS]
     + [f"flat.func.{corner}.core_clk.{figure}" for corner in CORNERS for figure in ("skew", "insertion")]
-    + [f"flat.shift.{corner}.hold.scan_paths" for corner in CORNERS],
+    + [f"flat.shift.{corner}.hold.scan_paths" for corner in CORNERS]
+    + [f"flat.func.{corner}.lane{lane}_{bus}_data.{figure}" for corner in CORNERS for lane in range(4)
+       for bus in ("rx", "tx") for figure in ("ports_without_register", "u_lane*.arrival")],
     "layout": [f"layout.pcs_lane.{corner}.{clock}.{figure}" for corner in CORNERS
                for clock in PARTITION_CLOCKS for figure in ("skew", "insertion")]
     + [f"layout.gaillardia_pcs.{corner}.tx_clk.balance" for corner in CORNERS]

@@ -65,6 +65,18 @@ class Judge(unittest.TestCase):
         self.assertEqual(table["timing.core_clk.setup"], "FAIL")
         self.assertIn("unparsed line", output)
 
+    def test_lane_port_without_register_and_missing_arrival_fail(self):
+        code, output = judge(CASES / "own_checks" / "flat_lanes_bad.txt", checks=["flat"])
+        self.assertEqual(code, 1, output)
+        table = verdicts(output)
+        self.assertEqual(table["flat.func.SS.lane0_rx_data.ports_without_register"], "PASS")
+        self.assertEqual(table["flat.func.SS.lane1_rx_data.ports_without_register"], "FAIL")
+        self.assertEqual(table["flat.func.SS.lane0_rx_data.u_lane0.arrival"], "info")
+        self.assertIn("no figure flat.func.SS.lane1_rx_data.u_lane*.arrival", output)
+        self.assertIn("no figure flat.func.TT.lane0_rx_data.u_lane*.arrival", output)
+        self.assertNotIn("no figure flat.func.SS.lane0_rx_data.u_lane*.arrival", output)
+        self.assertNotIn("no figure flat.func.SS.lane1_tx_data.u_lane*.arrival", output)
+
     def test_missing_file_and_figures_fail(self):
         code, output = judge(CASES / "own_checks" / "reset_x_good.txt", WORK / "no_such_figures.txt",
                              checks=["reset_x", "scan"])
