@@ -142,8 +142,7 @@ Gaillardia-PCS Four-Lane PCS Specification, section 5.1.
      - east, band of lane n
      - recovered clock of lane n
 
-In ``shift`` mode the chip must drive the test clock, at 100 MHz, onto all
-seven clock pins. The block has no separate scan clock pin.
+In ``shift`` mode the test clock drives all seven clock pins (section 7).
 
 The clock trees are built to the following targets, which are limits for the
 build and not measured figures. Within a partition each domain has at most 80 ps
@@ -151,7 +150,8 @@ skew and 350 ps insertion. core_clk reaches the top's flops and the
 partitions' flops with at most 100 ps skew and 595 ps insertion from the block
 pin. tx_clk is balanced to the four partition pins within 10 ps. The registers
 on the block's ports sit within 30 ps of their clock's mean arrival at every
-corner, and the port budgets of section 6 are taken against that mean.
+corner, and the port budgets of section 6 are taken against that mean. For the
+lane data ports these registers stand in the partitions (section 6.2).
 
 5. Resets
 =========
@@ -197,6 +197,9 @@ holds all internal resets inactive, so the resets need not be driven in
 
 6. Port budgets
 ===============
+
+6.1 Budgets
+-----------
 
 The input and output delays of the ports are given in the following table, in
 the ``func`` mode against the port's clock and in the ``shift`` mode
@@ -244,7 +247,163 @@ delay is zero. Each output leaves a register and each input enters one
 (Gaillardia-PCS Interface, section 2.2), so no path runs through the block
 from pin to pin.
 
-7. Scan chains
+6.2 Lane clock reference
+------------------------
+
+Every budget counts from the mean arrival of its clock at the registers behind
+the ports, each register taken midway between its early and late arrival
+(Gaillardia-PCS Constraints, section 1). The lane data ports have no register
+in the top. Each runs 1.1 um straight to the facing pin of its partition,
+behind which stand the partition's port buffer and its lane register, so the
+lane budgets count from the clock's arrival at the partitions' lane registers.
+rx_clk<n> reaches them from its block pin through the partition's own tree,
+and tx_clk through the top's tree to the four partition pins and then the
+partition's tree. Sign-off times the top with the partition's timing view,
+which holds no register, so it counts the lane receive budgets from the bare
+clock pin instead (section 12).
+
+The arrival at each corner is given in the following table, in ps after the
+clock edge at the block pin. The figures come from the own flat timing of both
+levels (``scripts/flat_timing.tcl``, figures
+``flat.func.CORNER.lane<n>_rx_data.u_lane<n>.arrival`` and the same for
+``lane<n>_tx_data``), run with the own checks' make rules on a kept copy of
+the databases of layout run W (commit c8253cc), with each partition copy's
+extracted parasitics and 5% OCV. Each bus reaches 256 registers of its
+partition, and these lie within 3.5 ps of each other at every corner. The
+figures move with every new layout of either level, and the own checks report
+them for each one.
+
+.. list-table:: Clock arrival at the lane registers, layout run W (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Registers behind
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``lane0_rx_data``
+     - rx_clk0
+     - 236.8
+     - 175.4
+     - 141.3
+   * - ``lane1_rx_data``
+     - rx_clk1
+     - 236.1
+     - 175.2
+     - 141.4
+   * - ``lane2_rx_data``
+     - rx_clk2
+     - 236.0
+     - 174.8
+     - 140.8
+   * - ``lane3_rx_data``
+     - rx_clk3
+     - 240.4
+     - 177.6
+     - 142.7
+   * - ``lane0_tx_data``
+     - tx_clk
+     - 201.3
+     - 149.6
+     - 120.8
+   * - ``lane1_tx_data``
+     - tx_clk
+     - 200.7
+     - 149.1
+     - 120.4
+   * - ``lane2_tx_data``
+     - tx_clk
+     - 192.7
+     - 141.0
+     - 112.3
+   * - ``lane3_tx_data``
+     - tx_clk
+     - 200.0
+     - 148.0
+     - 119.1
+
+6.3 SerDes timing
+-----------------
+
+With T the arrival of section 6.2 for the lane and corner, the SerDes meets
+the lane budgets as follows, all measured at the block pins against the
+rising clock edge there.
+
+- Each word on ``lane<n>_rx_data`` may change no earlier than T + 20 ps after
+  the rx_clk<n> edge that launches it, and must be stable no later than
+  T + 480 ps after that edge.
+- The block holds each word on ``lane<n>_tx_data`` from 480 ps − T before the
+  tx_clk edge at which the SerDes samples it until T after that edge. The
+  SerDes's setup requirement at the pins must not exceed the first and its
+  hold requirement the second.
+
+The resulting limits are given in the following table for the lane whose
+arrival binds each limit. The block's own setup and hold uncertainty is
+already counted on its side.
+
+.. list-table:: SerDes limits at the block pins, layout run W (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Receive word changes no earlier than
+     - Receive word stable no later than
+     - Transmit setup at most
+     - Transmit hold at most
+   * - SS
+     - 260.4 (lane 3)
+     - 716.0 (lane 2)
+     - 278.7 (lane 0)
+     - 192.7 (lane 2)
+   * - TT
+     - 197.6 (lane 3)
+     - 654.8 (lane 2)
+     - 330.4 (lane 0)
+     - 141.0 (lane 2)
+   * - FF
+     - 162.7 (lane 3)
+     - 620.8 (lane 2)
+     - 359.2 (lane 0)
+     - 112.3 (lane 2)
+
+7. Shift mode
+=============
+
+7.1 Test clock
+--------------
+
+In ``shift`` mode the chip drives one test clock, at 100 MHz, onto all seven
+clock pins (``core_clk``, ``apb_clk``, ``tx_clk`` and ``rx_clk0`` to
+``rx_clk3``), with ``scan_en`` and ``test_mode`` high. The block has no
+separate scan clock pin. ``test_mode`` holds every internal reset inactive, so
+the reset pins need not be driven.
+
+The chains cross domains and partitions (section 8), so the shift constraints
+define the test clock as one clock on the seven pins and take its edge at the
+same time on all of them. The only allowance for a difference between the
+pins is the 8 ps hold uncertainty that every check carries, and the worst
+shift-mode hold slack of the top's sign-off was +3.7 ps at FF (run S12). The
+chip must therefore drive the seven pins from one point of its test clock
+tree, with matched delays to the pins.
+
+7.2 Partition clock pins
+------------------------
+
+Inside the block the test clock reaches the partitions' clock pins at
+different times: rx_clk<n> straight from its block pin, core_clk through the
+top's tree and the two delay buffers in front of each partition's core_clk
+pin, and tx_clk through the top's balanced tree.
+
+**Open.** The partition's shift constraints are to give each of its clock
+pins (``core_clk``, ``tx_clk`` and ``rx_clk``) a source latency equal to the
+top's arrival at that pin. The arrivals that they assume, and the limits
+within which the top must deliver the test clock to those pins, will be
+given here in a table with that change. Until then the partition is repaired
+with its three clock pins at one arrival, and flat timing of the shift mode
+misses hold inside the partitions (section 12).
+
+8. Scan chains
 ==============
 
 The block has 16 scan chains, shifted at 100 MHz with ``scan_en`` and
@@ -279,22 +438,164 @@ The chain lengths are set when the chains are stitched in the layout and are
 given with the netlist of the top level. In the RTL the scan outputs follow
 the scan inputs.
 
-8. Power
+9. Power
 ========
 
-The block has one supply, VDD, with ground VSS. The partition grid runs up to
-M6, and the top grid continues on M7 to M9 over the whole block. The block's
-supply pins are the top grid's straps on M9, and the chip connects to them
-from above.
+The block has one supply, VDD, with ground VSS, and no power domain. Its
+supply pins are the top grid's vertical M9 straps, which run over the whole
+block, and the chip connects to them from above. In layout run W these are 24
+VDD and 25 VSS straps of 1.6 um, from y = 1.071 um to 308.079 um, each VDD
+strap 1.0 um east of a VSS strap, with a pair every 7.2 um.
+
+The grid of each level is given in the following table. Both levels have M1
+and M2 rails along the rows and join them to M5. The partition's M6 straps are
+its supply pins, which the top's M7 straps join, and the top's M5 straps join
+the deskew macros' M4 rails.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 14 10 14 14 14 14 20
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Joined to
+   * - Both
+     - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - M2 rails, M6
+   * - Both
+     - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - M7 in the top
+   * - Top
+     - M7
+     - vertical
+     - 0.544
+     - 0.192
+     - 10.8
+     - M6 at a cut pitch of 0.078
+   * - Top
+     - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 7.2
+     - M7, M9
+   * - Top
+     - M9
+     - vertical
+     - 1.6
+     - 1.0
+     - 7.2
+     - M8 at a cut pitch of 0.114
 
 The static IR drop within the block is held to 3% of the supply on each rail,
 measured from the block's supply pins. It is shared out as 1.0% in the
 partition and 2.0% in the top, because the drops of the two levels add. The
-budget assumes 3 mW for each of the 16 deskew macros. The drop in the chip
-grid up to the block's pins is outside this budget.
+drop in the chip grid up to the block's pins is outside this budget. The two
+shares rest on the sources and loads given in the following table. No other
+feed point is set in the sign-off configurations, so each level is fed over
+all of its supply pins on their top layer.
 
-9. Hand-off views
-=================
+.. list-table:: IR drop shares
+   :header-rows: 1
+   :widths: 16 10 30 30 14
+
+   * - Level
+     - Share
+     - Fed at
+     - Load
+     - Drop
+   * - ``gaillardia_pcs``
+     - 2.0%
+     - every M9 strap, held at the supply by the chip
+     - the top's cells on the sign-off workload, each deskew macro at its
+       Liberty power plus 3 mW, each partition at the 17.01 mW of its own
+       run (246.4 mW in all)
+     - 1.43% VDD, 1.29% VSS (run S12)
+   * - ``pcs_lane``
+     - 1.0%
+     - every M6 strap, held at the supply by the top
+     - the partition's cells on the sign-off workload (17.0 mW)
+     - 0.28% (run S7)
+
+The top's share thus covers the drop from the M9 straps down to the
+partitions' M6 straps and to the rails of its own cells and macros, and the
+partition's share the drop from its M6 straps to its cells. The 3 mW for each
+deskew macro is the specification's (Gaillardia-PCS Four-Lane PCS
+Specification, section 10), and sign-off adds it to the macro's Liberty power.
+
+10. Deskew macro
+================
+
+The sixteen deskew memories are the kit's ``fakeregfile_128x64`` macro, 128
+words of 64 bits with separate read and write clocks (``rclk``, ``wclk``),
+8.36 by 33.6 um. The kit provides its abstract and a typical Liberty view but
+no layout, so the block's GDS holds an empty cell of that name and timing
+through the macros is an estimate at every corner (section 11).
+
+The kit's abstract puts all 210 signal pins, 0.024 um wide, on M4 at the
+west edge (x = 0 to 0.024 um), and 88 horizontal M4 supply rails of 0.096 um
+from x = 0.048 um. The technology LEF asks 0.072 um between metal wider than
+0.025 um and any other metal, so 131 of the pins lie too close to a rail to be
+reached without a spacing fault. Routed on the kit's abstract, 6,424 of the
+top's 8,380 router violations lay within 0.3 um inside the macros' pin edges
+(layout run K). The layout therefore reads a copy of the abstract that
+``scripts/macro_abstract.py`` writes at build time
+(``build/layout/abstracts/fakeregfile_128x64.lef``), in which each supply
+rail on the pin layer starts at x = 0.096 um, the pins' east edge plus that
+spacing. Nothing else changes. On that copy the top routed with no violation
+on a macro pin (layout run L) and then with none at all (runs M to W). The
+sign-off configuration names the same copy as the macro's view. The copy
+changes only what the router and sign-off are told, not the macro, so a real
+memory must keep its supply metal clear of its pins in its own abstract and
+layout.
+
+A memory that replaces this macro must keep what the layout relies on, as
+given in the following table. Its name and pin names are settings of the
+layout and the RTL wrapper, which change with it.
+
+.. list-table:: What a replacement deskew macro must keep
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Property
+     - Requirement
+   * - Outline
+     - 8.36 by 33.6 um, or the floorplan's columns and channels are derived
+       again (Gaillardia-PCS Floorplan, section 4.2)
+   * - Signal pins
+     - all on the west edge and on one layer, M4, so that they face the pin
+       channel with the macro in R0
+   * - Supply
+     - VDD and VSS as horizontal M4 rails across the macro, which the top's M5
+       straps join, with no supply metal on M4 within 0.072 um of a signal pin
+   * - Blockages
+     - none above M4, because the top's M5 straps and its routing to the
+       partitions pass over the macros
+   * - Clock and data pins
+     - ``wclk`` and ``rclk`` as the clock pins and ``wdata_in`` as the write
+       data, which the clock tree and the floorplan trace to place the macro
+       and its clock buffer
+   * - Views
+     - Liberty at SS, TT and FF, so that the derate on the macro can drop
+       from 10% to the 5% of every cell, and a GDS layout for the block's GDS
+   * - Power
+     - at most its Liberty power plus the 3 mW that the IR drop budget allows
+       (section 9)
+
+11. Hand-off views
+==================
 
 The views in the following table are handed off for each level. The Makefile
 builds them from the routed database of that level. The top-level views
@@ -309,7 +610,8 @@ are needed to time the top hierarchically.
      - ``gaillardia_pcs``
      - ``pcs_lane``
    * - GDS
-     - full layout, partitions, deskew macros and cells merged
+     - full layout with the partitions and cells merged, the deskew macros as
+       empty cells (section 10)
      - layout of one partition
    * - LEF
      - abstract with pins, supply straps and blockages, for the chip floorplan
@@ -336,3 +638,54 @@ corner. Each SDC sources the sign-off command's port budget helper
 The sign-off corners are setup at SS, 0.63 V, 100 C, with 5% OCV, and hold at
 SS, TT and FF. The deskew macro has only a typical Liberty view, so timing
 figures of the top that pass through the macros are estimates at all corners.
+
+12. Open items
+==============
+
+The top is routed with no violation (layout run W), but its sign-off ended
+SIGNOFF OPEN (run S12), so the block is not signed off. The partition is
+signed off (SIGNOFF PASS, run S7). Each item that sign-off leaves open stands
+in the sign-off configuration's list of pending items with its reason and the
+own check that stands in for it. The items are given in the following table.
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - What is open
+     - Own check that stands in
+   * - Lane receive hold (``slack``)
+     - Sign-off times the top with the partition's timing view and counts the
+       lane receive budgets from the bare rx_clk<n> pin, while the
+       partition's registers sample about 236 ps later at SS (section 6.2).
+       It reads hold at -185.9 ps at SS on the 1,024 lane receive ends (run
+       S12).
+     - Flat timing of both levels, which counts the partitions' registers,
+       reads every path that rx_clk0 to rx_clk3 capture at +35.2 ps (SS) and
+       +13.9 ps (FF) (layout run W). The partition's own sign-off passes the
+       same budget (run S7).
+   * - Lane port buffers (``electrical``)
+     - The 2,048 lane data ports run 1.1 um straight to their partition pins,
+       and the check counts those pins as logic without a port buffer.
+     - The own ports check finds every lane port direct and a single buffer
+       behind every partition lane pin (layout run W). The partition's own
+       port buffer check passes (run S7).
+   * - Scan inputs of the partitions (``equiv`` and ``rtl``)
+     - The layout rewires the 16 partition scan inputs from the ``scan_in``
+       ports to the top segments' end gates, which hold them low in the
+       functional mode. The checks compare those pins with the synthesized
+       netlist's and the RTL's feedthrough, because their list of inserted
+       scan points takes top ports alone.
+     - The own scan shift simulation passes every chain through them (layout
+       run W). The partition's own equivalence lists its scan inputs as
+       inserted, and its functional logic reads none of them (run S7).
+
+One of the own checks is open as well and is listed with the same items.
+In flat timing's shift mode the partitions' receive FIFO read inputs
+(``u_rx_fifo.entry_q`` on rx_clk to ``u_rx_fifo.data_q`` on core_clk) miss hold
+by 76.4 ps at SS and 61.4 ps at FF (layout run W), because the top feeds each
+partition's rx_clk pin straight from its block pin and its core_clk pin
+through its tree (section 7.2). The scan hops themselves meet hold there, at
++29.8 ps (SS) to +13.6 ps (FF). Sign-off's shift mode, which times the
+partition by its view, passes (+3.7 ps at FF, run S12).
