@@ -181,16 +181,16 @@ $(LAYOUT_DIR)/%_unclean.png: $(LAYOUT_DIR)/%_unclean.def flow/picture.tcl
 # The floorplan picture draws the blocks, macros and placed cells over the
 # dimmed signal wires, without the supply grid, fill or taps. The DEF and the
 # output may be named, to draw a kept copy of a run.
-FLOORPLAN_PICTURE       ?= $(LAYOUT_DIR)/floorplan.png
-FLOORPLAN_PICTURE_DEF   ?= $(LAYOUT_DIR)/final.def
-FLOORPLAN_PICTURE_WIDTH  = 360
+PICTURE_FLOORPLAN       ?= $(LAYOUT_DIR)/floorplan.png
+PICTURE_FLOORPLAN_DEF   ?= $(LAYOUT_DIR)/final.def
+PICTURE_FLOORPLAN_WIDTH  = 360
 
-$(FLOORPLAN_PICTURE): $(FLOORPLAN_PICTURE_DEF) flow/floorplan_picture.py $(filter $(MACRO_ABSTRACT_DIR)/%,$(LAYOUT_BLOCK_LEFS))
+$(PICTURE_FLOORPLAN): $(PICTURE_FLOORPLAN_DEF) flow/floorplan_picture.py $(filter $(MACRO_ABSTRACT_DIR)/%,$(LAYOUT_BLOCK_LEFS))
 	mkdir -p $(@D)
-	$(GDS_PYTHON) flow/floorplan_picture.py --def $(FLOORPLAN_PICTURE_DEF) --lef $(LAYOUT_LEFS) \
+	$(GDS_PYTHON) flow/floorplan_picture.py --def $(PICTURE_FLOORPLAN_DEF) --lef $(LAYOUT_LEFS) \
 	  --blocks $(FLOORPLAN_STACK_CELL) --macros $(FLOORPLAN_MACRO_CELL) \
 	  --hide $(foreach cell,$(FILL_CELLS) $(MACROS_TAP_CELL),'$(cell)') \
-	  --width $(FLOORPLAN_PICTURE_WIDTH) --out $@ \
+	  --width $(PICTURE_FLOORPLAN_WIDTH) --out $@ \
 	  > $@.log 2>&1 || { grep -v '^Warning: No mapping' $@.log | tail -20; exit 1; }
 
 # ---------------------------------------------------------------- timing
@@ -228,7 +228,7 @@ layout-check: $(LAYOUT_DIR)/8_detail_place.odb
 	  --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LAYOUT_LEFS) --report $(LAYOUT_DIR)/reports/check_floorplan.txt
 
-layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png $(FLOORPLAN_PICTURE) \
+layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png $(PICTURE_FLOORPLAN) \
         $(LAYOUT_VIEWS) $(HANDOFF_VIEWS) \
         layout-check
 
