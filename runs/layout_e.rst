@@ -186,6 +186,20 @@ wires pale grey. The supply grid, the fill cells and the taps are left out,
 so the channels between the partitions and the macros' pin channels show
 as gaps.
 
+The own flat timing was run again in the functional mode at SS, TT and FF
+on a kept copy of run W's databases, with the lane clock figures that the
+flat timing script now reports (commit bbbea16). Its other figures equal
+those above: setup +52.5 ps at SS, hold of the paths that rx_clk0 to 3
+capture +35.2, +24.0 and +13.9 ps, core_clk skew 38.9, 32.3 and 33.9 ps.
+Every lane bus reached 256 registers of its partition. The arrivals are
+given in Gaillardia-PCS Integration Notes, section 6.2, for example rx_clk0
+at 236.8 ps (SS) and 141.3 ps (FF) and tx_clk at lane 0's registers at
+201.3 ps and 120.8 ps. Two sessions on bad inputs failed as they should: one
+given ``test_mode`` among the lane ports reported a port that reaches no
+register, which the own checks fail, and one given a pattern that matches
+no port stopped with an error (exit status 1). The shift mode was not run
+again.
+
 4. Rebuilt from a clean checkout
 ================================
 
