@@ -191,9 +191,12 @@ widths are given in the following table.
 
 The 4.82 ns width is four periods of an 830.078 MHz clock running 200 ppm
 slow. A SerDes that stops rx_clk<n> while it relocks must keep
-``rx_rst_n<n>`` low until rx_clk<n> has run for four cycles. ``test_mode``
-holds all internal resets inactive, so the resets need not be driven in
-``shift`` mode.
+``rx_rst_n<n>`` low until rx_clk<n> has run for four cycles, and one that
+stops tx_clk must keep ``tx_rst_n`` low from four cycles before the stop to
+four cycles after tx_clk runs again. ``test_mode`` holds all internal resets
+inactive, so the resets need not be driven in ``shift`` mode. It is meant to
+be static, and where it changes it must stay at each level for the minimum
+pulse of the reset pins.
 
 6. Port budgets
 ===============

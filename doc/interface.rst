@@ -683,6 +683,12 @@ applied as follows.
 - A new ``PRBS_CONTROL`` value is applied at the next word boundary of each
   lane.
 
+Each unit takes the configuration that the register block holds while the
+unit is in reset, as well as each change that reaches it while it runs. A unit
+whose clock was stopped when the configuration changed, for example across an
+``apb_rst_n``, therefore leaves reset with the configuration held at its
+release.
+
 A write of the value that a register already holds changes nothing. The
 outcome where a write meets traffic or another request is given in section 8.
 
@@ -824,7 +830,12 @@ given in the following table.
        the register block holds at the time, which is the reset configuration
        while ``apb_rst_n`` is low. After the register block leaves reset,
        accesses to core, tx and rx registers complete with ``apb_pslverr``
-       until their units leave reset
+       until their units leave reset. Open: the RTL does not restart the
+       transmit unit while ``apb_rst_n`` is low, because the striper waits
+       for a configuration change to reach it and none is sent while the
+       register block is in reset. ``tx_cw_ready`` stays low and the lanes send
+       idle words until ``apb_rst_n`` rises. The testbench does not check the
+       rise of ``tx_cw_ready`` while ``apb_rst_n`` is low
    * - tx and rx<n>
      - Independent
    * - tx and apb
@@ -835,8 +846,8 @@ given in the following table.
    * - rx<n> and apb
      - Independent
 
-7.5 A receive lane held in reset
---------------------------------
+7.5 A lane clock stopped in reset
+---------------------------------
 
 A SerDes can hold ``rx_rst_n<n>`` low for a long time, for example while its
 clock recovery relocks, and rx_clk<n> can stop meanwhile. The other lanes stay
@@ -846,6 +857,43 @@ Reads of lane n's receive counters complete with ``apb_pslverr`` and return
 zero, and the other registers work as usual. No deskew error is counted
 while any receive unit is in reset. rx_clk<n> must run for at least the
 minimum pulse width before ``rx_rst_n<n>`` is released.
+
+The transmit SerDes can likewise stop tx_clk while ``tx_rst_n`` is held low,
+once tx_clk has run for the minimum pulse width after the pin fell. tx_clk
+must run for the minimum pulse width again before ``tx_rst_n`` is released.
+The lanes then leave reset with the configuration that the register block
+holds at the release (section 6.5), also where it changed while tx_clk was
+stopped. For example, a ``PRBS_CONTROL`` bit that an ``apb_rst_n`` clears
+while tx_clk is stopped sends no PRBS31 word after the release.
+
+7.6 Test mode during a reset
+----------------------------
+
+``test_mode`` holds every internal reset inactive (Gaillardia-PCS Four-Lane
+PCS Specification, section 5.3). It is meant to be static, and it must stay at
+each level for at least the minimum pulse width of the reset pins. The outcome
+of a change of ``test_mode`` while ``scan_en`` is low is given in the following
+table.
+
+.. list-table:: test_mode and the reset pins
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Outcome
+   * - ``test_mode`` rises while a reset pin is low
+     - Every unit of that pin leaves reset at once and restarts as after the
+       release of its last reset (section 7.2). For the transmit unit,
+       ``tx_cw_ready`` rises within 32 core_clk cycles, and the gearboxes start
+       once pair 0 has begun, within one marker interval, on one tx_clk edge
+       with a marker carrying S = 0x7FFFFFFF
+   * - ``test_mode`` high while a reset pin is low
+     - ``RESET_STATUS`` and the refusal of accesses follow the pins, not
+       ``test_mode``. With ``tx_rst_n`` low, bit 1 stays set and accesses to
+       ``TX_IDLE_WORDS`` complete with ``apb_pslverr`` while the transmit unit
+       runs
+   * - ``test_mode`` falls while a reset pin is low
+     - The units of that pin enter reset as when the pin falls (section 7.2)
 
 8. Requests that meet
 =====================

@@ -235,6 +235,16 @@ In ``func`` mode ``scan_en`` and ``test_mode`` are low. In ``shift`` mode
 Each of the 16 block chains runs through a segment in the top and then through
 segment k mod 4 of partition k / 4.
 
+``test_mode`` is meant to be static. If it rises while the functional clocks
+run and ``scan_en`` is low, every internal reset is released on the first edge
+of its clock at which ``test_mode`` is high, without the delay of the reset
+synchronizers. A unit whose reset pin is low then starts as after the release
+of that pin, and the transmit start registers leave reset on the same tx_clk
+edge as the gearboxes. If ``test_mode`` falls while a reset pin is still low,
+the units of that pin enter reset as when the pin falls. ``test_mode`` must
+stay at each level for at least the minimum pulse width of the reset pins.
+What this shows at the ports is given in Gaillardia-PCS Interface, section 7.6.
+
 6. Units
 ========
 

@@ -192,6 +192,7 @@ class Transmitter:
         if interval % 8:
             raise ValueError("the marker interval is a multiple of eight pairs")
         self.interval = interval
+        self.pending_interval = interval
         self.pending_map = lane_map_fields(lane_map)
         self.lane_map = list(self.pending_map)
         self.states = [SEED_STATE] * LANES
@@ -200,9 +201,16 @@ class Transmitter:
         self.words = [[] for _ in range(LANES)]
         self.kinds = [[] for _ in range(LANES)]
         self.pair_index = 0
+        self.pair_in_interval = 0
 
     def set_lane_map(self, value):
         self.pending_map = lane_map_fields(value)
+
+    def set_interval(self, pairs):
+        """A new marker interval, applied from the next interval on."""
+        if pairs % 8:
+            raise ValueError("the marker interval is a multiple of eight pairs")
+        self.pending_interval = pairs
 
     def _emit(self, lane, kind, word):
         self.words[lane].append(word)
@@ -210,8 +218,9 @@ class Transmitter:
 
     def send_pair(self, beats):
         """Deal one pair; None sends a filler pair."""
-        if self.pair_index % self.interval == 0:
+        if self.pair_in_interval == 0:
             self.lane_map = list(self.pending_map)
+            self.interval = self.pending_interval
             for lane in range(LANES):
                 assert self.bit_count[lane] == 0
                 self._emit(lane, "marker", marker_word(self.lane_map[lane], self.states[lane]))
@@ -228,6 +237,7 @@ class Transmitter:
                 self.bits[lane] >>= WORD_BITS
                 self.bit_count[lane] -= WORD_BITS
         self.pair_index += 1
+        self.pair_in_interval = (self.pair_in_interval + 1) % self.interval
 
 
 def insert_idles(words, positions):
@@ -276,6 +286,7 @@ class LaneReceiver:
 
     def __init__(self, interval=DEFAULT_INTERVAL, check_prbs=False):
         self.interval_words = interval * 85 // 8
+        self.pending_words = self.interval_words
         self.state = "search"
         self.previous = None
         self.offset = None
@@ -291,6 +302,10 @@ class LaneReceiver:
         self.idle_words = 0
         self.lock_losses = 0
 
+    def set_interval(self, pairs):
+        """A new marker interval, used from the next marker slot or search on."""
+        self.pending_words = pairs * 85 // 8
+
     def push(self, raw):
         if self.previous is None:
             self.previous = raw
@@ -300,6 +315,7 @@ class LaneReceiver:
         window = self.previous | (raw << WORD_BITS)
         self.previous = raw
         if self.state == "search":
+            self.interval_words = self.pending_words
             for offset in range(WORD_BITS):
                 if (window >> offset) & SEARCH_MASK == MARKER & SEARCH_MASK:
                     self.offset = offset
@@ -332,6 +348,7 @@ class LaneReceiver:
             self.tag_next = True
             return
         if due:
+            self.interval_words = self.pending_words
             recognised = groups_differing(word, MARKER, FIXED_GROUPS) <= MARKER_GROUP_LIMIT
             first_id, second_id, first_state, second_state = marker_fields(word)
             if self.state == "verify":
@@ -361,6 +378,88 @@ class LaneReceiver:
         if self.state == "locked":
             self.fifo.append(("data", word ^ keystream, self.tag_next))
         self.tag_next = False
+
+
+# ---------------------------------------------------------------- resets, test mode and registers
+RESET_PINS = ("core_rst_n", "tx_rst_n", "apb_rst_n") + tuple(f"rx_rst_n{lane}" for lane in range(LANES))
+COUNTER_LIMIT = 0xFFFFFFFF
+REG_DESKEW_ERRORS = 0x018
+REG_LANE_BASE = 0x100
+COUNTER_NAMES = ("SYMBOL_ERRORS", "PRBS_ERRORS", "RX_IDLE_WORDS", "LOCK_LOSSES", "TX_IDLE_WORDS")
+
+
+def pins_requested(pins):
+    """Units that the reset pins (True is high, released) ask to hold in reset."""
+    core = not pins.get("core_rst_n", True)
+    units = {
+        "core": core,
+        "transmit": core or not pins.get("tx_rst_n", True),
+        "registers": not pins.get("apb_rst_n", True),
+    }
+    for lane in range(LANES):
+        units[f"receive{lane}"] = core or not pins.get(f"rx_rst_n{lane}", True)
+    return units
+
+
+def units_in_reset(pins, test_mode=False):
+    """Units held in reset; test_mode holds every internal reset inactive."""
+    return {unit: requested and not test_mode for unit, requested in pins_requested(pins).items()}
+
+
+def reset_status(pins):
+    """RESET_STATUS, which follows the pins whatever test_mode is."""
+    units = pins_requested(pins)
+    value = int(units["core"]) | int(units["transmit"]) << 1
+    for lane in range(LANES):
+        value |= int(units[f"receive{lane}"]) << (2 + lane)
+    return value
+
+
+def access_refused_in_reset(address, pins):
+    """Whether an access to a counter completes with pslverr for its domain's reset."""
+    status = reset_status(pins)
+    if address == REG_DESKEW_ERRORS:
+        return bool(status & 1)
+    lane, offset = divmod(address - REG_LANE_BASE, 0x20)
+    if not 0 <= lane < LANES or offset % 4 or offset // 4 >= len(COUNTER_NAMES):
+        raise ValueError(f"0x{address:03x} is no counter")
+    if COUNTER_NAMES[offset // 4] == "TX_IDLE_WORDS":
+        return bool(status & 2)
+    return bool(status & (4 << lane))
+
+
+class HeldConfiguration:
+    """A unit's copy of the configuration that the register block holds.
+
+    The copy takes the held value in every cycle of the unit's own reset and
+    whenever a change reaches the running unit. A stopped clock has no
+    cycles, so it takes nothing until the clock runs again.
+    """
+
+    def __init__(self, value):
+        self.value = value
+
+    def cycle(self, held, in_reset, change_arrived):
+        if in_reset or change_arrived:
+            self.value = held
+        return self.value
+
+
+class Counter:
+    """A 32-bit event counter that stops at 0xFFFF_FFFF."""
+
+    def __init__(self):
+        self.value = 0
+
+    def cycle(self, events=0, clear=False, reset=False):
+        if reset:
+            self.value = 0
+        elif clear:
+            # an event in the cycle of the clear is counted after it
+            self.value = min(events, COUNTER_LIMIT)
+        else:
+            self.value = min(self.value + events, COUNTER_LIMIT)
+        return self.value
 
 
 # ---------------------------------------------------------------- reorder

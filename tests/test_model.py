@@ -182,6 +182,73 @@ def test_marker_bit_errors_count_symbol_errors():
     assert receivers[2].symbol_errors == 2 and receivers[2].lock_losses == 0
 
 
+def test_interval_change_applies_from_the_next_interval():
+    transmitter = model.Transmitter(INTERVAL)
+    for pair in range(3 * INTERVAL + 48):
+        if pair == INTERVAL + 5:
+            transmitter.set_interval(48)
+        transmitter.send_pair(model.payload_beats(3, pair))
+    kinds = [kind for kind in transmitter.kinds[1] if kind != "idle"]
+    markers = [index for index, kind in enumerate(kinds) if kind == "marker"]
+    gaps = [later - earlier - 1 for earlier, later in zip(markers, markers[1:])]
+    assert gaps == [INTERVAL * 85 // 8, INTERVAL * 85 // 8, 48 * 85 // 8]
+
+
+def test_interval_change_loses_lock_at_most_once():
+    transmitter = model.Transmitter(INTERVAL)
+    for pair in range(12 * 48):
+        if pair == 3 * INTERVAL + 7:
+            transmitter.set_interval(48)
+        transmitter.send_pair(model.payload_beats(4, pair))
+    # the new length reaches the receiver in the interval before the change,
+    # where it loses lock once, or in the interval that the change opens
+    losses = []
+    for change_word in (3 * (INTERVAL * 85 // 8 + 1) - 100, 3 * (INTERVAL * 85 // 8 + 1) + 120):
+        for lane, delay in enumerate((0, 300, 77, 1000)):
+            receiver = model.LaneReceiver(INTERVAL)
+            raw_words = model.line_words(transmitter.words[lane], delay, None, (), model.IDLE)
+            for index, raw in enumerate(raw_words):
+                if index == change_word:
+                    receiver.set_interval(48)
+                receiver.push(raw)
+            assert receiver.state == "locked"
+            losses.append(receiver.lock_losses)
+    assert losses == [1] * model.LANES + [0] * model.LANES
+
+
+# ---------------------------------------------------------------- resets and registers
+def test_test_mode_releases_a_held_transmit_unit():
+    pins = {"tx_rst_n": False}
+    assert model.units_in_reset(pins)["transmit"]
+    released = model.units_in_reset(pins, test_mode=True)
+    assert not any(released.values())
+    assert model.reset_status(pins) == 0x02
+    assert model.access_refused_in_reset(0x110, pins)
+    assert not model.access_refused_in_reset(0x100, pins)
+    assert model.units_in_reset(pins, test_mode=False)["transmit"]
+
+
+def test_configuration_taken_in_reset_after_a_stopped_clock():
+    copy = model.HeldConfiguration(0x1)
+    held = 0x0
+    assert copy.cycle(held, in_reset=False, change_arrived=False) == 0x1
+    assert copy.cycle(held, in_reset=True, change_arrived=False) == 0x0
+    copy = model.HeldConfiguration(0x1)
+    for _ in range(4):
+        copy.cycle(held, in_reset=True, change_arrived=False)
+    assert copy.value == held
+
+
+def test_counter_stops_at_its_limit_and_counts_after_a_clear():
+    counter = model.Counter()
+    counter.value = model.COUNTER_LIMIT - 1
+    assert counter.cycle(events=3) == model.COUNTER_LIMIT
+    assert counter.cycle(events=1) == model.COUNTER_LIMIT
+    assert counter.cycle(events=1, clear=True) == 1
+    assert counter.cycle(events=2) == 3
+    assert counter.cycle(events=1, reset=True) == 0
+
+
 # ---------------------------------------------------------------- refusals
 def test_register_values_below_smallest_are_refused():
     assert model.smallest_interval(128) == 32 and model.smallest_interval(256) == 56
