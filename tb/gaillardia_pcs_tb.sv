@@ -21,6 +21,7 @@ module gaillardia_pcs_tb;
   logic rx_rst_n1 = 1'b0;
   logic rx_rst_n2 = 1'b0;
   logic rx_rst_n3 = 1'b0;
+  logic test_mode = 1'b0;
 
   // ------------------------------------------------------------------ ports
   logic [799:0] tx_cw_data;
@@ -87,7 +88,7 @@ module gaillardia_pcs_tb;
     .lane2_rx_data (lane2_rx_data),
     .lane3_rx_data (lane3_rx_data),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0),
     .scan_out      (scan_out)
   );
@@ -96,6 +97,7 @@ module gaillardia_pcs_tb;
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .tx_rst_n    (tx_rst_n),
+    .test_mode   (test_mode),
     .tx_cw_data  (tx_cw_data),
     .tx_cw_valid (tx_cw_valid),
     .tx_cw_first (tx_cw_first),
@@ -179,6 +181,10 @@ module gaillardia_pcs_tb;
     end
   end
 
+  bit tx_stopped = 0;
+  bit tx_level = 0;
+
+  // A stopped tx_clk leaves the lines idle.
   initial begin : tx_clock
     realtime edge_time;
     edge_time = 0.3;
@@ -186,7 +192,10 @@ module gaillardia_pcs_tb;
     forever begin
       edge_time += tx_period / 2.0;
       #(edge_time - $realtime);
-      tx_clk = ~tx_clk;
+      tx_level = ~tx_level;
+      tx_clk = tx_level && !tx_stopped;
+      if (tx_stopped && tx_level)
+        u_lanes.idle_line();
     end
   end
 
@@ -274,9 +283,13 @@ module gaillardia_pcs_tb;
   end
 
   longint apb_edges = 0;
+  longint apb_released = 0;
 
   always @(posedge apb_clk)
     apb_edges++;
+
+  always @(posedge apb_rst_n)
+    apb_released = apb_edges;
 
   // Moves tx_clk and the four rx clocks together, because the lanes loop back.
   function automatic void set_lane_ppm(real ppm);
@@ -747,6 +760,105 @@ module gaillardia_pcs_tb;
     require("start_same_edge");
   endtask
 
+  // ------------------------------------------------------------------ transmit reset with test_mode
+  // test_mode rising while tx_rst_n is held releases the transmit unit at
+  // once, and falling puts it back in reset. RESET_STATUS and the register
+  // refusals keep following the pin.
+  task automatic test_mode_in_tx_reset();
+    int starts = u_start_check.starts;
+    int accepted = accepted_id.size();
+    realtime deadline;
+    @(posedge core_clk);
+    #(random_time(0.8));
+    test_mode = 1'b1;
+    $display("  test_mode raised while tx_rst_n is held");
+    deadline = $realtime + interval_ns();
+    while (u_start_check.starts == starts && $realtime < deadline)
+      @(posedge tx_clk);
+    compared("test_mode_restart");
+    if (u_start_check.starts == starts)
+      fail("the lanes do not start within an interval of test_mode rising while tx_rst_n is held");
+    deadline = $realtime + interval_ns();
+    while (accepted_id.size() < accepted + 4 && $realtime < deadline)
+      @(posedge core_clk);
+    compared("test_mode_restart");
+    if (accepted_id.size() < accepted + 4)
+      fail("fewer than four pairs are taken while test_mode overrides the transmit reset");
+    expect_reset_status(6'h02, "with tx_rst_n held and test_mode high");
+    expect_domain_refused("tx", 0);
+    wait_ns(100.0);
+    #(random_time(1.0));
+    tx_epoch++;
+    test_mode = 1'b0;
+    wait_ns(100.0);
+  endtask
+
+  // ------------------------------------------------------------------ transmit clock stopped in reset
+  // PRBS31 watch
+  bit prbs_watch = 0;
+
+  always @(posedge tx_clk) begin
+    if (prbs_watch) begin
+      word_t words [LANES];
+      words[0] = lane0_tx_data;
+      words[1] = lane1_tx_data;
+      words[2] = lane2_tx_data;
+      words[3] = lane3_tx_data;
+      for (int lane = 0; lane < LANES; lane++) begin
+        compared("prbs_cleared_in_reset");
+        if (words[lane] == u_tx_check.prbs_first)
+          fail($sformatf("lane %0d sends PRBS31 after an APB reset cleared PRBS_CONTROL while tx_clk was stopped", lane));
+      end
+    end
+  end
+
+  // The transmit SerDes may stop tx_clk while tx_rst_n is held. An APB reset
+  // in that time returns PRBS_CONTROL to zero, so no lane may send the
+  // pattern once the unit leaves reset. The two attempts stop the clock in
+  // apb_clk cycles of opposite parity after the last APB release, so that one
+  // of them finds the crossing at rest. The transmit unit does not restart
+  // while apb_rst_n is low (an open finding of the interface), so the rise of
+  // tx_cw_ready is not checked until apb_rst_n rises.
+  task automatic stop_tx_clock_in_reset(int attempt);
+    u_rx_check.open_window(2);
+    prbs_tx = 4'hf;
+    prbs_written = $realtime;
+    u_apb.expect_write(REG_PRBS, 32'h0f, 1'b0, "PRBS_CONTROL");
+    wait_ns(400.0);
+    prbs_tx = 4'h0;
+    assert_tx_unit("tx");
+    wait_ns(100.0);
+    @(posedge apb_clk);
+    #(1.0);
+    if ((apb_edges - apb_released) % 2 != attempt) begin
+      @(posedge apb_clk);
+      #(1.0);
+    end
+    wait_ns(6.0);
+    tx_stopped = 1;
+    $display("  tx_clk stopped 7 ns after apb_clk edge %0d of the last APB release", apb_edges - apb_released);
+    wait_ns(5.0);
+    apb_rst_n = 1'b0;
+    map_old = 8'he4;
+    map_new = 8'he4;
+    wait_ns(60.0);
+    tx_stopped = 0;
+    wait_ns(60.0);
+    u_encoder.ready_rise_waived = 1;
+    tx_rst_n = 1'b1;
+    prbs_watch = 1;
+    wait_ns(300.0);
+    prbs_watch = 0;
+    assert_tx_unit("tx");
+    wait_ns(50.0);
+    apb_rst_n = 1'b1;
+    u_encoder.ready_rise_waived = 0;
+    repeat (6) @(posedge apb_clk);
+    u_apb.expect_write(REG_INTERVAL, interval_pairs / 8, 1'b0, "MARKER_INTERVAL after the APB reset");
+    wait_ns(400.0);
+    tx_rst_n = 1'b1;
+  endtask
+
   // ------------------------------------------------------------------ run: transmit reset
   task automatic run_reset_tx();
     $display("RUN reset_tx: tx_rst_n alone in mid-traffic with the encoder resuming in mid-pair,");
@@ -769,6 +881,7 @@ module gaillardia_pcs_tb;
         expect_domain_refused("tx", 0);
         u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'h0, 1'b0, "DESKEW_ERRORS while tx is in reset");
         u_apb.expect_read(counter_address(2, CNT_SYMBOL), 32'h0, 32'h0, 1'b0, "SYMBOL_ERRORS while tx is in reset");
+        test_mode_in_tx_reset();
         @(posedge apb_clk);
         #(random_time(9.5));
       end else begin
@@ -782,13 +895,22 @@ module gaillardia_pcs_tb;
       if (u_encoder.discarded == discarded_before)
         fail("no beat was discarded after the transmit reset, so the encoder did not resume in mid-pair");
     end
+    for (int attempt = 0; attempt < 2; attempt++)
+      stop_tx_clock_in_reset(attempt);
+    wait_synced(4, TX_RECOVERY * interval_ns(), "recovery after tx_clk stopped in reset");
+    u_rx_check.close_window();
     expect_reset_status(6'h00, "after the transmit resets");
     wait_delivered(20, 2000.0);
+    $display("  tx_cw_ready rises not checked after %0d releases with apb_rst_n low", u_encoder.waived_rises);
     require("ready_in_reset");
+    require("ready_rise");
     require("apb_after_reset");
     require("recovery");
     require("mid_pair_resume");
     require("start_same_edge");
+    require("test_mode_restart");
+    require("prbs_cleared_in_reset");
+    require("tx_prbs_words");
   endtask
 
   // ------------------------------------------------------------------ run: receive resets

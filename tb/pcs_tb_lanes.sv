@@ -290,6 +290,12 @@ module pcs_tb_lanes (
     watch_seen[lane] = 0;
   endfunction
 
+  // A stopped tx clock sends idle words on every line.
+  function automatic void idle_line();
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, IDLE);
+  endfunction
+
   // A stopped rx clock keeps the line moving, as a SerDes does.
   function automatic void skip_word(int lane);
     read_word[lane]++;

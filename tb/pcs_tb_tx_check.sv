@@ -340,6 +340,7 @@ module pcs_tb_tx_check (
       for (int lane = 0; lane < LANES; lane++) begin
         phase[lane] = WAIT_IDLE;
         waited[lane] = 0;
+        prbs_started[lane] = 0;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
