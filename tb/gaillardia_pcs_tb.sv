@@ -376,7 +376,8 @@ module gaillardia_pcs_tb;
   localparam real TX_RECOVERY = 6.5;
 
   function automatic realtime interval_ns();
-    return real'(interval_words + 1) * tx_period;
+    int longer = (interval_old_words > interval_words) ? interval_old_words : interval_words;
+    return real'(longer + 1) * tx_period;
   endfunction
 
   // ------------------------------------------------------------------ resets
@@ -473,11 +474,26 @@ module gaillardia_pcs_tb;
     u_apb.expect_write(counter_address(lane, counter), 32'h0, 1'b0, "counter clear");
   endtask
 
-  task automatic write_lane_map(bit [7:0] value);
-    u_apb.expect_write(REG_LANE_MAP, {24'h0, value}, 1'b0, "LANE_MAP");
-    map_old = map_new;
+  // A second write within 200 ns of the first may leave the first value
+  // unapplied, so both the value before and the first value stay allowed.
+  task automatic write_lane_map(bit [7:0] value, bit [31:0] unnamed_bits = 32'h0);
+    bit quick = $realtime - map_written < 200.0 && map_old != map_new;
+    u_apb.expect_write(REG_LANE_MAP, (unnamed_bits & 32'hffff_ff00) | {24'h0, value}, 1'b0, "LANE_MAP");
+    if (quick) begin
+      map_between = map_new;
+    end else begin
+      map_old = map_new;
+      map_between = map_new;
+    end
     map_new = value;
     map_written = u_apb.completed_at;
+  endtask
+
+  // The marker interval, written with unnamed bits that must be ignored.
+  task automatic write_interval(int pairs, bit [31:0] unnamed_bits = 32'h0);
+    u_apb.expect_write(REG_INTERVAL, (unnamed_bits & 32'hffff_e000) | 32'(pairs / 8), 1'b0, "MARKER_INTERVAL");
+    change_interval(pairs, u_apb.completed_at);
+    u_apb.expect_read(REG_INTERVAL, 32'(pairs / 8), 32'hffff_ffff, 1'b0, "MARKER_INTERVAL with its unnamed bits");
   endtask
 
   // ------------------------------------------------------------------ idle counters
@@ -580,6 +596,7 @@ module gaillardia_pcs_tb;
   task automatic start_up(int interval, bit [7:0] lane_map);
     set_interval(interval);
     map_old = lane_map;
+    map_between = map_old;
     map_new = lane_map;
     show_lanes();
     #(20.0 + random_time(30.0));
@@ -621,6 +638,9 @@ module gaillardia_pcs_tb;
   endtask
 
   // ------------------------------------------------------------------ run: workload
+  realtime apb_reset_from = 0.0;
+  realtime apb_reset_until = 0.0;
+
   task automatic run_workload();
     int rx_first;
     int tx_first;
@@ -658,14 +678,27 @@ module gaillardia_pcs_tb;
     @(posedge apb_clk);
     #(random_time(9.0));
     apb_rst_n = 1'b0;
+    apb_reset_from = $realtime;
     wait_ns(45.0 + random_time(20.0));
     apb_rst_n = 1'b1;
+    apb_reset_until = $realtime + 200.0 + COUNT_LAG;
     map_old = 8'he4;
+    map_between = map_old;
     map_new = 8'he4;
     access_after_apb_reset(REG_INTERVAL, 32'd512, apb_edges, "MARKER_INTERVAL");
     u_apb.expect_read(REG_LANE_MAP, 32'he4, 32'hff, 1'b0, "LANE_MAP after the APB reset");
     u_apb.expect_read(REG_INTERVAL, 32'd512, 32'h1fff, 1'b0, "MARKER_INTERVAL after the APB reset");
     u_apb.expect_read(REG_PRBS, 32'h0, 32'hff, 1'b0, "PRBS_CONTROL after the APB reset");
+
+    // the APB reset cleared every idle counter
+    wait_ns(400.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int receive = 0; receive < 2; receive++) begin
+        bit [31:0] value;
+        read_counter(lane, receive ? CNT_RX_IDLE : CNT_TX_IDLE, value);
+        check_idle_window(receive, lane, value, apb_reset_from, apb_reset_until, u_apb.completed_at, "after an APB reset");
+      end
+    end
     wait_delivered(200, 5000.0);
     require("tx_data_words");
     require("tx_markers");
@@ -673,6 +706,7 @@ module gaillardia_pcs_tb;
     require("throughput");
     require("start_same_edge");
     require("apb_after_reset");
+    require("idle_counters");
   endtask
 
   // ------------------------------------------------------------------ run: offsets
@@ -840,6 +874,7 @@ module gaillardia_pcs_tb;
     wait_ns(5.0);
     apb_rst_n = 1'b0;
     map_old = 8'he4;
+    map_between = map_old;
     map_new = 8'he4;
     wait_ns(60.0);
     tx_stopped = 0;
@@ -884,6 +919,10 @@ module gaillardia_pcs_tb;
         test_mode_in_tx_reset();
         @(posedge apb_clk);
         #(random_time(9.5));
+      end else if (pulse == 1) begin
+        // a lane map that arrives within 200 ns of the restart
+        write_lane_map(8'h4e);
+        #(random_time(20.0));
       end else begin
         wait_ns(6.0 + random_time(20.0));
       end
@@ -911,6 +950,7 @@ module gaillardia_pcs_tb;
     require("test_mode_restart");
     require("prbs_cleared_in_reset");
     require("tx_prbs_words");
+    require("lane_map_timing");
   endtask
 
   // ------------------------------------------------------------------ run: receive resets
@@ -921,9 +961,22 @@ module gaillardia_pcs_tb;
     random_lanes(30);
     start_up(32, 8'he4);
     reach_alignment(4, 8000.0);
+
+    // three symbol errors on every lane, which each receive reset clears
+    for (int lane = 0; lane < LANES; lane++)
+      u_lanes.insert_word[lane] = IDLE ^ group_errors(3);
+    @(posedge tx_clk);
+    u_lanes.insert_request = 1;
+    wait_ns(300.0);
+    for (int lane = 0; lane < LANES; lane++)
+      u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'd3, 32'hffff_ffff, 1'b0, "SYMBOL_ERRORS before the resets");
+
     for (int lane = 0; lane < LANES; lane++) begin
       wait_delivered(8 + random_below(20), 4000.0);
       u_rx_check.open_window(1);
+      // a clear that meets the reset on odd lanes
+      if (lane % 2 == 1)
+        clear_counter(lane, CNT_SYMBOL);
       #(random_time(1.2));
       set_rx_reset(lane, 1'b0);
       wait_ns(250.0);
@@ -945,7 +998,7 @@ module gaillardia_pcs_tb;
       @(posedge apb_clk);
       #(random_time(9.5));
       set_rx_reset(lane, 1'b1);
-      access_after_reset(counter_address(lane, CNT_LOCK_LOSSES), "LOCK_LOSSES");
+      reads_after_rx_reset(lane, 3, $realtime);
       wait_synced(4, RX_RECOVERY * interval_ns(), $sformatf("recovery after rx_rst_n%0d", lane));
       u_rx_check.close_window();
     end
@@ -969,6 +1022,46 @@ module gaillardia_pcs_tb;
     require("valid_low");
     require("apb_after_reset");
     require("recovery");
+    require("reads_after_reset");
+    require("other_lane_counters");
+  endtask
+
+  // ------------------------------------------------------------------ reads after a receive reset
+  // From the first cycle after the pin rises, and for 200 ns, a read may be
+  // refused with zero, or return
+  // the count from before the reset (an open finding of the interface) or the
+  // count after it. From 200 ns on it returns no count from before the reset.
+  // Lanes not yet reset keep their count.
+  task automatic reads_after_rx_reset(int lane, bit [31:0] count_before, realtime released);
+    bit [31:0] value;
+    bit error;
+    int refused = 0;
+    int stale = 0;
+    int cleared = 0;
+    while ($realtime < released + 170.0) begin
+      u_apb.read(counter_address(lane, CNT_SYMBOL), value, error);
+      compared("reads_after_reset");
+      compared("apb_after_reset");
+      if (error && value != 0)
+        fail($sformatf("read of lane %0d after its receive reset: pslverr with data 0x%08h", lane, value));
+      if (!error && value != count_before && value != 0)
+        fail($sformatf("SYMBOL_ERRORS of lane %0d reads %0d %0.0f ns after its receive reset, neither %0d nor 0", lane,
+                       value, u_apb.completed_at - released, count_before));
+      refused += int'(error);
+      stale += int'(!error && value == count_before && count_before != 0);
+      cleared += int'(!error && value == 0);
+    end
+    $display("  reads of lane %0d in the first 170 ns after its reset: %0d refused, %0d from before, %0d zero", lane,
+             refused, stale, cleared);
+    wait_ns(released + 200.0 - $realtime);
+    u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'h0, 32'hffff_ffff, 1'b0,
+                      "SYMBOL_ERRORS 200 ns after a receive reset");
+    compared("reads_after_reset");
+    for (int other = lane + 1; other < LANES; other++) begin
+      compared("other_lane_counters");
+      u_apb.expect_read(counter_address(other, CNT_SYMBOL), count_before, 32'hffff_ffff, 1'b0,
+                        "SYMBOL_ERRORS of a lane whose receive unit was not reset");
+    end
   endtask
 
   // ------------------------------------------------------------------ run: registers of a domain in reset
@@ -1031,6 +1124,7 @@ module gaillardia_pcs_tb;
     u_apb.expect_write(REG_LANE_MAP, 32'h1b, 1'b0, "LANE_MAP");
     map_new = 8'h1b;
     map_old = 8'he4;
+    map_between = map_old;
     map_written = u_apb.completed_at;
     @(posedge apb_clk);
     #(random_time(9.0));
@@ -1064,6 +1158,7 @@ module gaillardia_pcs_tb;
         fail($sformatf("the held read completes on apb_clk edge %0d after apb_rst_n rises", done - risen));
     end
     map_old = 8'he4;
+    map_between = map_old;
     map_new = 8'he4;
     u_apb.expect_read(REG_INTERVAL, 32'd512, 32'h1fff, 1'b0, "MARKER_INTERVAL after the APB reset");
     expect_reset_status(6'h00, "after every reset");
@@ -1537,10 +1632,28 @@ module gaillardia_pcs_tb;
                          receiver, value, failing_bit[receiver]));
       end
     end
+
+    // PCS words again: the lanes resume the stream that ran behind the
+    // pattern, the receive lanes lock and deliver, and the check counts no more
+    u_rx_check.open_window(1);
+    u_lanes.end_shifts();
+    prbs_tx = 4'h0;
+    prbs_written = $realtime;
+    u_apb.expect_write(REG_PRBS, 32'h0, 1'b0, "PRBS_CONTROL");
+    wait_ns(300.0);
+    for (int receiver = 0; receiver < LANES; receiver++)
+      clear_counter(receiver, CNT_PRBS);
+    wait_synced(4, TX_RECOVERY * interval_ns(), "delivery after PRBS31 is switched off");
+    u_rx_check.close_window();
+    wait_delivered(16, 4000.0);
+    for (int receiver = 0; receiver < LANES; receiver++)
+      u_apb.expect_read(counter_address(receiver, CNT_PRBS), 32'h0, 32'hffff_ffff, 1'b0,
+                        "PRBS_ERRORS with the check switched off");
     require("symbol_errors");
     require("prbs_errors");
     require("prbs_phase_jump");
     require("tx_prbs_words");
+    require("tx_resumed_markers");
     require("recovery");
   endtask
 
@@ -1671,11 +1784,60 @@ module gaillardia_pcs_tb;
     wait_delivered(4 * 32, 8000.0);
     expect_status(4'hf, 1'b1, 1'b1);
     u_apb.expect_read(counter_address(lane_zero, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0, "LOCK_LOSSES after the lane map change");
+
+    // marker interval change in mid-traffic, with a lane map change within 200 ns
+    for (int lane = 0; lane < LANES; lane++)
+      clear_counter(lane, CNT_LOCK_LOSSES);
+    wait_ns(300.0);
+    begin
+      realtime old_ns = interval_ns();
+      realtime written;
+      u_rx_check.open_window(2);
+      u_tx_check.first_new_length = -1;
+      u_tx_check.first_new_map = -1;
+      write_interval(48, 32'ha5a5_a000);
+      written = interval_written;
+      write_lane_map(8'h1b, 32'h5a5a_5a00);
+      u_apb.expect_read(REG_LANE_MAP, 32'h1b, 32'hffff_ffff, 1'b0, "LANE_MAP with its unnamed bits");
+
+      // pairs in flight can arrive before the lanes see the change, so only
+      // pairs taken three old intervals after the write count for recovery
+      wait_ns(written + 3.0 * old_ns - $realtime);
+      u_rx_check.open_window(2);
+      wait_synced(4, written + 3.0 * old_ns + 4.5 * interval_ns() - $realtime, "alignment after a marker interval change");
+      u_rx_check.close_window();
+      compared("interval_change");
+      if (u_tx_check.first_new_length < 0 || u_tx_check.first_new_map < 0)
+        fail($sformatf("the new marker interval (interval %0d) or lane map (interval %0d) was never sent",
+                       u_tx_check.first_new_length, u_tx_check.first_new_map));
+      else if (u_tx_check.first_new_length > u_tx_check.first_new_map + 1 ||
+               u_tx_check.first_new_map > u_tx_check.first_new_length + 1)
+        fail($sformatf("the new marker interval starts at interval %0d and the new lane map at interval %0d",
+                       u_tx_check.first_new_length, u_tx_check.first_new_map));
+      $display("  marker interval 48 from interval %0d, lane map 0x1b from interval %0d", u_tx_check.first_new_length,
+               u_tx_check.first_new_map);
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_counter(lane, CNT_LOCK_LOSSES, value);
+        compared("interval_change");
+        $display("  lane %0d lost lock %0d times after the marker interval change", lane, value);
+        if (value > 1)
+          fail($sformatf("lane %0d loses lock %0d times after a marker interval change", lane, value));
+      end
+    end
+    wait_delivered(2 * 48, 8000.0);
+
+    // two lane map writes within 200 ns: the last one is applied
+    write_lane_map(8'h4e);
+    write_lane_map(8'he4);
+    wait_delivered(3 * 48, 12000.0);
+    expect_status(4'hf, 1'b1, 1'b1);
     check_idle_counters(600.0, 1'b1);
     require("vector_words");
     require("crafted_pair");
     require("crafted_line_words");
     require("lane_map_timing");
+    require("interval_length");
+    require("interval_change");
     require("apb_writes");
     require("rx_beats");
   endtask

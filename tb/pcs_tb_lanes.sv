@@ -283,6 +283,12 @@ module pcs_tb_lanes (
     extend_shift(lane);
   endfunction
 
+  // The line adds no more of the shifted sequence to words sent from now on.
+  function automatic void end_shifts();
+    for (int lane = 0; lane < LANES; lane++)
+      shift_on[lane] = 0;
+  endfunction
+
   // Count the words of a transmit lane that equal `word`.
   function automatic void watch(int lane, word_t word);
     watch_word[lane] = word;

@@ -84,7 +84,10 @@ package pcs_tb_pkg;
   longint unsigned payload_seed = 1;
   int              interval_pairs = 4096;
   int              interval_words = 43520;
+  int              interval_old_words = 43520;
+  realtime         interval_written = 0.0;
   bit [7:0]        map_old = 8'he4;
+  bit [7:0]        map_between = 8'he4;
   bit [7:0]        map_new = 8'he4;
   realtime         map_written = 0.0;
   bit [3:0]        prbs_tx = 4'h0;
@@ -97,6 +100,16 @@ package pcs_tb_pkg;
   function automatic void set_interval(int pairs);
     interval_pairs = pairs;
     interval_words = pairs * 85 / 8;
+    interval_old_words = interval_words;
+  endfunction
+
+  // The interval opened by the first marker sent after `written` has the old
+  // or the new length, and every later one the new length.
+  function automatic void change_interval(int pairs, realtime written);
+    interval_old_words = interval_words;
+    interval_pairs = pairs;
+    interval_words = pairs * 85 / 8;
+    interval_written = written;
   endfunction
 
   function automatic int map_field(bit [7:0] lane_map, int physical);

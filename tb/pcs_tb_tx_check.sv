@@ -16,6 +16,7 @@ module pcs_tb_tx_check (
   localparam int BEFORE_START    = 1;
   localparam int RUNNING         = 2;
   localparam int PRBS            = 3;
+  localparam int RESUMED         = 4;
   localparam int IDLE_WAIT_LIMIT = 9;
 
   int        phase [LANES];
@@ -38,10 +39,19 @@ module pcs_tb_tx_check (
   int        interval_lanes [longint];
   realtime   map_seen_written [LANES];
   int        markers_since_map [LANES];
+  int        length [LANES];
+  realtime   interval_seen_written [LANES];
+  int        markers_since_interval [LANES];
+  int        closed_words [longint];
+  int        closed_lanes [longint];
+  int        first_new_length;
+  int        first_new_map;
   bit        interval_has_real [LANES];
   word_t     prbs_first;
   bit [30:0] prbs_state;
   bit        prbs_started [LANES];
+  int        known_number;
+  bit [30:0] known_state;
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -51,7 +61,12 @@ module pcs_tb_tx_check (
       map_seen_written[lane] = 0.0;
       markers_since_map[lane] = 0;
       prbs_started[lane] = 0;
+      length[lane] = 0;
+      interval_seen_written[lane] = 0.0;
+      markers_since_interval[lane] = 0;
     end
+    first_new_length = -1;
+    first_new_map = -1;
     for (int slot = 0; slot < 8; slot++)
       cache_pair[slot] = -3;
     prbs_word(SEED_STATE, prbs_first, prbs_state);
@@ -88,11 +103,64 @@ module pcs_tb_tx_check (
     interval_lanes[key]++;
     if (interval_lanes[key] == LANES) begin
       compared("lane_map");
-      if (interval_ids[key] != int'(map_old) && interval_ids[key] != int'(map_new))
+      if (interval_ids[key] != int'(map_old) && interval_ids[key] != int'(map_between) &&
+          interval_ids[key] != int'(map_new))
         fail($sformatf("interval %0d carries lane IDs 0x%02h, the lane map is 0x%02h (before 0x%02h)",
                        number, interval_ids[key], map_new, map_old));
+      if (map_old != map_new && interval_ids[key] == int'(map_new) && first_new_map < 0 && last_edge > map_written)
+        first_new_map = number;
       interval_lanes.delete(key);
       interval_ids.delete(key);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------ interval length
+  // Opening an interval: its length is the old one before the write, old or
+  // new for the first marker after it, and new from the second on.
+  function automatic void open_interval(int lane);
+    if (interval_seen_written[lane] != interval_written) begin
+      interval_seen_written[lane] = interval_written;
+      markers_since_interval[lane] = 0;
+    end
+    if (last_edge > interval_written)
+      markers_since_interval[lane]++;
+    if (interval_old_words == interval_words || markers_since_interval[lane] >= 2)
+      length[lane] = interval_words;
+    else if (markers_since_interval[lane] == 0)
+      length[lane] = interval_old_words;
+    else
+      length[lane] = -1;
+  endfunction
+
+  // Whether the word at this place closes the interval. With the length
+  // open, the shorter one closes it only if a marker stands there.
+  function automatic bit marker_due(int lane, word_t word);
+    int shorter = (interval_old_words < interval_words) ? interval_old_words : interval_words;
+    int longer = (interval_old_words < interval_words) ? interval_words : interval_old_words;
+    if (length[lane] >= 0)
+      return data_count[lane] == length[lane];
+    if (data_count[lane] == shorter && is_marker_exact(word))
+      return 1'b1;
+    return data_count[lane] == longer;
+  endfunction
+
+  // All four lanes close an interval after the same number of data words.
+  function automatic void note_closed(int lane, int number, int words);
+    longint key = interval_key(number);
+    if (!closed_lanes.exists(key)) begin
+      closed_lanes[key] = 0;
+      closed_words[key] = words;
+    end
+    closed_lanes[key]++;
+    compared("interval_length");
+    if (closed_words[key] != words)
+      fail($sformatf("lane %0d closes interval %0d after %0d data words, another lane after %0d", lane, number,
+                     words, closed_words[key]));
+    if (closed_lanes[key] == LANES) begin
+      if (interval_old_words != interval_words && words == interval_words && first_new_length < 0)
+        first_new_length = number;
+      closed_lanes.delete(key);
+      closed_words.delete(key);
     end
   endfunction
 
@@ -112,7 +180,8 @@ module pcs_tb_tx_check (
     old_allowed = markers_since_map[lane] <= 1;
     new_allowed = markers_since_map[lane] >= 1;
     compared("lane_map_timing");
-    if (!((old_allowed && id == map_field(map_old, lane)) || (new_allowed && id == map_field(map_new, lane))))
+    if (!((old_allowed && (id == map_field(map_old, lane) || id == map_field(map_between, lane))) ||
+          (new_allowed && id == map_field(map_new, lane))))
       fail($sformatf("lane %0d marker %0d after the lane map write carries lane ID %0d", lane,
                      markers_since_map[lane], id));
   endfunction
@@ -154,6 +223,44 @@ module pcs_tb_tx_check (
     if (!interval_has_real[lane])
       interval_of_pair[entry] = interval_key(interval[lane]);
     return entry;
+  endfunction
+
+  // ------------------------------------------------------------------ resuming after PRBS31
+  // The interval whose marker carries `found`, counted from the last marker
+  // seen at the interval length in force.
+  function automatic int interval_of_state(bit [30:0] found);
+    bit [30:0] running = known_state;
+    word_t keystream;
+    for (int number = known_number + 1; number < known_number + 400; number++) begin
+      for (int count = 0; count < interval_words; count++)
+        prbs_word(running, keystream, running);
+      if (running == found)
+        return number;
+    end
+    return -1;
+  endfunction
+
+  // Pairs dealt while no lane was checked, in the order the encoder gave them.
+  function automatic void skip_to(int index);
+    int epoch = seen_epoch;
+    while (pair_order.size() < index) begin
+      int entry;
+      if (!epoch_next_real.exists(epoch))
+        epoch_next_real[epoch] = epoch_first[epoch];
+      entry = epoch_next_real[epoch];
+      if (entry >= accepted_id.size()) begin
+        fail($sformatf("lanes resume at pair %0d, beyond the pairs accepted", index));
+        return;
+      end
+      if (fillers_since_real < accepted_openings[entry]) begin
+        pair_order.push_back(-1);
+        fillers_since_real++;
+      end else begin
+        pair_order.push_back(entry);
+        fillers_since_real = 0;
+        epoch_next_real[epoch] = entry + 1;
+      end
+    end
   endfunction
 
   // ------------------------------------------------------------------ one data word
@@ -266,11 +373,14 @@ module pcs_tb_tx_check (
             epoch_start_time[seen_epoch] = last_edge;
           end
           base[lane] = epoch_sequence_base[seen_epoch];
+          known_number = 0;
+          known_state = SEED_STATE;
           interval[lane] = 0;
           interval_has_real[lane] = 0;
           data_count[lane] = 0;
           fill_pending[lane] = 0;
           phase[lane] = RUNNING;
+          open_interval(lane);
           check_map_marker(lane, lane_id[lane]);
           note_lane_id(lane, 0, lane_id[lane]);
         end else begin
@@ -284,21 +394,27 @@ module pcs_tb_tx_check (
           note_idle(lane);
         end else if (word == FILL) begin
           compared("tx_fill_words");
-          if (data_count[lane] == interval_words)
+          if (data_count[lane] == length[lane])
             fail($sformatf("lane %0d sends a fill word where its marker is due", lane));
           if (fill_pending[lane])
             fail($sformatf("lane %0d sends two fill words for one data word", lane));
           fill_pending[lane] = 1;
-        end else if (data_count[lane] == interval_words) begin
+        end else if (marker_due(lane, word)) begin
           lane_id[lane] = int'(word[131:130]);
           compared("tx_markers");
           if (word != marker_word(lane_id[lane], state[lane]))
             fail($sformatf("lane %0d marker %0d is %h, expected lane ID %0d and state %h", lane,
                            interval[lane] + 1, word, lane_id[lane], state[lane]));
+          note_closed(lane, interval[lane], data_count[lane]);
           interval[lane]++;
+          if (interval[lane] > known_number) begin
+            known_number = interval[lane];
+            known_state = state[lane];
+          end
           interval_has_real[lane] = 0;
-          base[lane] += interval_pairs;
+          base[lane] += data_count[lane] * 8 / 85;
           data_count[lane] = 0;
+          open_interval(lane);
           check_map_marker(lane, lane_id[lane]);
           note_lane_id(lane, interval[lane], lane_id[lane]);
         end else begin
@@ -315,6 +431,34 @@ module pcs_tb_tx_check (
         end else if ($realtime > prbs_written + 200.0 + 4.0 * tx_period) begin
           fail($sformatf("lane %0d does not start PRBS31 from the seed within 200 ns of the setting", lane));
           prbs_started[lane] = 1;
+        end
+      end
+      // PCS words again after PRBS31. The path behind the pattern kept
+      // running, so the first marker carries the scrambler state of a later
+      // interval of the same epoch, from which the check goes on.
+      RESUMED: begin
+        if (is_marker_exact(word)) begin
+          int number = interval_of_state(word[180:150]);
+          compared("tx_resumed_markers");
+          if (number < 0) begin
+            fail($sformatf("lane %0d resumes with a marker whose state %h opens no later interval", lane,
+                           word[180:150]));
+          end else begin
+            lane_id[lane] = int'(word[131:130]);
+            state[lane] = word[180:150];
+            interval[lane] = number;
+            base[lane] = epoch_sequence_base[seen_epoch] + number * interval_pairs;
+            data_count[lane] = 0;
+            fill_pending[lane] = 0;
+            interval_has_real[lane] = 0;
+            skip_to(base[lane]);
+            phase[lane] = RUNNING;
+            open_interval(lane);
+            check_map_marker(lane, lane_id[lane]);
+          end
+        end else if (word != IDLE && word != FILL) begin
+          if ($realtime > prbs_written + 200.0 + 4.0 * tx_period && prbs_failures(previous[lane], word) == '0)
+            fail($sformatf("lane %0d still sends PRBS31 200 ns after the setting was cleared", lane));
         end
       end
       default: ;
@@ -346,6 +490,8 @@ module pcs_tb_tx_check (
     for (int lane = 0; lane < LANES; lane++) begin
       if (prbs_tx[lane] && phase[lane] != PRBS)
         phase[lane] = PRBS;
+      if (!prbs_tx[lane] && phase[lane] == PRBS)
+        phase[lane] = RESUMED;
       lane_word(lane, words[lane]);
     end
     last_edge = $realtime;
