@@ -422,7 +422,10 @@ and after each restart of the transmit unit.
 The lane switches between PCS words and the pattern at a word boundary. While
 the pattern is sent, the transmit path behind it keeps running, so
 ``tx_cw_ready`` and the other lanes are not affected and the PCS words of
-that lane are lost.
+that lane are lost. When the bit is cleared the lane returns to the words of
+that path, so its next marker carries the lane ID and scrambler state of the
+interval that it opens, and the far-end receiver locks again as described in
+section 5.1.
 
 5. Receive
 ==========
@@ -922,7 +925,14 @@ occur and the testbench must accept both outcomes.
    * - Access and a reset of the register's domain, within 200 ns of the
        reset pin falling or of the unit leaving reset
      - Order free. The access either completes with ``apb_pslverr`` (read
-       zero, write ignored) or completes normally
+       zero, write ignored) or completes normally. A read that completes
+       normally in the 200 ns after the reset pin rises returns the value
+       from before the reset or the value after it, and from 200 ns on a read
+       returns no count and no status from before the reset. Open: where the
+       reset lasted longer than 200 ns, the value from before it is older
+       than section 6.5 allows. The register block keeps each domain's last
+       published values until the first renewal after the reset, which
+       comes about 90 ns after the pin rises
    * - Two writes to one configuration register within 200 ns
      - The last value written is applied. An earlier value may never be
        applied

@@ -135,6 +135,19 @@ def test_lane_map_change_keeps_lock():
     assert len(pairs) == len(real) - first
 
 
+def test_two_lane_map_writes_apply_the_last():
+    transmitter = model.Transmitter(INTERVAL)
+    for pair in range(3 * INTERVAL):
+        if pair == INTERVAL + 3:
+            transmitter.set_lane_map(0x4E)
+            transmitter.set_lane_map(0x1B)
+        transmitter.send_pair(model.payload_beats(6, pair))
+    ids = [[(word >> 130) & 3 for word, kind in zip(transmitter.words[lane], transmitter.kinds[lane]) if kind == "marker"]
+           for lane in range(model.LANES)]
+    assert [lane_ids[1] for lane_ids in ids] == [0, 1, 2, 3]
+    assert [lane_ids[2] for lane_ids in ids] == [3, 2, 1, 0]
+
+
 def test_idle_with_one_bit_error_costs_no_pair():
     transmitter, real = sent_pairs(4 * INTERVAL)
     for lane in range(model.LANES):
