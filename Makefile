@@ -259,14 +259,17 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 include scripts/own_checks.mk
 
 # ---------------------------------------------------------------- continuous integration
-# The function checks of the top with its mutants, each SDC against its synthesized netlist,
-# the partition's flow through placement with its equivalence proof and
-# floorplan checks, and the early sign-off of both levels.
+# The function checks of the top with its coverage and mutants, each SDC
+# against its synthesized netlist, the partition's flow through placement
+# with its equivalence proof and floorplan checks, and the early sign-off of
+# both levels.
 .PHONY: ci ci-function
 ci: lock ci-function check-constraints early-lane equiv-placed early-top $(LAYOUT_CHECKS)
 
+CI_FUNCTION_OUT ?= $(BUILD)/signoff_ci_function
+
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_ci_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_FUNCTION_OUT)
 
 .PHONY: clean
 clean:
