@@ -686,11 +686,10 @@ applied as follows.
 - A new ``PRBS_CONTROL`` value is applied at the next word boundary of each
   lane.
 
-Each unit takes the configuration that the register block holds while the
-unit is in reset, as well as each change that reaches it while it runs. A unit
-whose clock was stopped when the configuration changed, for example across an
-``apb_rst_n``, therefore leaves reset with the configuration held at its
-release.
+A unit that leaves reset runs with the configuration that the register block
+holds at its release, also where its clock was stopped when that
+configuration changed, for example across an ``apb_rst_n``. A write that
+arrives within 200 ns of the release is order free (section 8).
 
 A write of the value that a register already holds changes nothing. The
 outcome where a write meets traffic or another request is given in section 8.
