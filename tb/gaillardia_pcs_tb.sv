@@ -1794,10 +1794,10 @@ module gaillardia_pcs_tb;
       realtime written;
       u_rx_check.open_window(2);
       u_tx_check.first_new_length = -1;
-      u_tx_check.first_new_map = -1;
       write_interval(48, 32'ha5a5_a000);
       written = interval_written;
       write_lane_map(8'h1b, 32'h5a5a_5a00);
+      u_tx_check.first_new_map = -1;
       u_apb.expect_read(REG_LANE_MAP, 32'h1b, 32'hffff_ffff, 1'b0, "LANE_MAP with its unnamed bits");
 
       // pairs in flight can arrive before the lanes see the change, so only
