@@ -125,14 +125,15 @@ set_max_delay -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks a
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks apb_clk]
 
-# Each partition's last scan segments end on its rx_clk flops, so those
-# partition scan outputs reach the top's scan_out ports, whose budget counts
-# from core_clk. In this mode each of them is held low by its segment's end
-# gate and carries no data. Bounded like the partition's own receive crossing,
-# by the core_clk period.
-set_max_delay -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_ports {scan_out[*]}] 888.8
+# Each scan input enters a partition segment. Segments 0 and 1 of each
+# partition start on rx_clk flops, so their scan inputs reach the lane
+# receive clocks through a scan input pin. scan_en is held low in this mode,
+# so no SI pin is selected and the path carries no data. Bounded like the
+# partition's own scan inputs, by the core_clk period. Segments 2 and 3
+# start on tx_clk flops, which the core_clk to tx_clk bound covers.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks rx_clk*] 888.8
 # No hold relation exists between asynchronous clocks.
-set_false_path -hold -from [get_clocks rx_clk*] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks rx_clk*]
 
 # Configuration and counter clears cross from apb_clk into the partitions'
 # tx_clk synchronizers.

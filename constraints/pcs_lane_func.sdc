@@ -106,10 +106,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks co
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
 # ---------------------------------------------------------------- scan paths
-# The last scan segment starts on rx_clk flops, so scan_in[3] reaches rx_clk
-# through a scan input. scan_en is held low in this mode, so no SI pin is
-# selected and the path carries no data. It is bounded like a crossing, by
-# the core_clk period, and keeps its hold check. A hold false path from the
+# Scan segments 0 and 1 start on rx_clk flops, so their scan inputs reach
+# rx_clk through a scan input pin. scan_en is held low in this mode, so no
+# SI pin is selected and the path carries no data. It is bounded like a
+# crossing, by the core_clk period, and keeps its hold check. Segments 2 and
+# 3 start on tx_clk flops, which the core_clk to tx_clk bound covers. A hold false path from the
 # core_clk and tx_clk registers into rx_clk made synthesis infer a fifth of
 # the clock gates, so none is set.
 set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks rx_clk] 888.8

@@ -7,8 +7,9 @@ source $::env(FLOW_DIR)/load.tcl
 # ---------------------------------------------------------------- flops by domain
 # A flop's domain is the clock that reaches it in the functional mode. Each
 # segment runs through the domains in this order, so a chain changes domain
-# only at the few places where one domain's run ends.
-set domain_order $::env(SCAN_DOMAINS)
+# only at the few places where one domain's run ends. Domains joined by "|"
+# share a place in the order, and each segment takes one of them.
+set domain_order [lmap group $::env(SCAN_DOMAINS) {split $group |}]
 array set domain {}
 foreach clock [all_clocks] {
   foreach cell [all_registers -clock $clock -cells] {
@@ -26,8 +27,16 @@ foreach inst [$block getInsts] {
   if {![info exists domain($name)]} {
     error "scan flop $name has no clock"
   }
-  set rank [lsearch -exact $domain_order $domain($name)]
-  if {$rank < 0} {
+  set rank -1
+  set member -1
+  foreach group $domain_order {
+    incr rank
+    set member [lsearch -exact $group $domain($name)]
+    if {$member >= 0} {
+      break
+    }
+  }
+  if {$member < 0} {
     error "scan flop $name is on $domain($name), which is not in the domain order"
   }
   lassign [$inst getLocation] x y
@@ -35,18 +44,18 @@ foreach inst [$block getInsts] {
   # even stripes and back in odd ones.
   set row [expr {$y / $stripe}]
   set along [expr {$row % 2 == 0 ? $x : -$x}]
-  lappend flops [list $inst $rank $row $along $y]
+  lappend flops [list $inst $rank $row $along $y $member]
 }
 
 # ---------------------------------------------------------------- segments
-# In the top, a flop belongs to the band of the partition beside it, and each
-# band's flops form the top segments of the chains that enter that
-# partition, so a chain stays in its band. A partition's flops are cut into
-# its segments in one piece.
+# Each domain's flops are cut into as many pieces as there are segments, and
+# a segment joins one piece of each domain in the domain order, so every
+# segment starts and ends in the same domains. In the top, a flop belongs to
+# the band of the partition beside it, and each band's flops form the top
+# segments of the chains that run through that partition.
 proc serpentine {flops} {
   set ordered [lsort -integer -index 3 $flops]
-  set ordered [lsort -integer -index 2 $ordered]
-  return [lsort -integer -index 1 $ordered]
+  return [lsort -integer -index 2 $ordered]
 }
 
 proc cut {flops count} {
@@ -59,6 +68,77 @@ proc cut {flops count} {
     set start $end
   }
   return $pieces
+}
+
+proc cut_sizes {flops sizes} {
+  set pieces {}
+  set start 0
+  foreach size $sizes {
+    lappend pieces [lrange $flops $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $pieces
+}
+
+# The domains of a shared place split the segments between them in equal
+# runs, so that no segment passes from one of them to another. The largest
+# domain that every segment takes is then cut to even out the segments'
+# lengths.
+proc domain_segments {flops count} {
+  set pieces {}
+  set filler -1
+  set rank 0
+  foreach group $::domain_order {
+    set members [llength $group]
+    if {$count % $members != 0} {
+      error "$members domains ($group) can't share $count segments"
+    }
+    set share [expr {$count / $members}]
+    set of_rank [lsearch -all -inline -exact -integer -index 1 $flops $rank]
+    set parts {}
+    for {set member 0} {$member < $members} {incr member} {
+      set own [lsearch -all -inline -exact -integer -index 5 $of_rank $member]
+      lappend parts {*}[cut [serpentine $own] $share]
+    }
+    lappend pieces $parts
+    if {$members == 1 && ($filler < 0 || [llength $of_rank] > $filler_flops)} {
+      set filler $rank
+      set filler_flops [llength $of_rank]
+    }
+    incr rank
+  }
+
+  if {$filler >= 0} {
+    set fixed [lrepeat $count 0]
+    set rank 0
+    foreach parts $pieces {
+      if {$rank != $filler} {
+        for {set segment 0} {$segment < $count} {incr segment} {
+          lset fixed $segment [expr {[lindex $fixed $segment] + [llength [lindex $parts $segment]]}]
+        }
+      }
+      incr rank
+    }
+    set own [serpentine [concat {*}[lindex $pieces $filler]]]
+    set total [expr {[tcl::mathop::+ {*}$fixed] + [llength $own]}]
+    set sizes {}
+    set left [llength $own]
+    for {set segment 0} {$segment < $count} {incr segment} {
+      set size [expr {max(0, ($segment + 1) * $total / $count - $segment * $total / $count - [lindex $fixed $segment])}]
+      set size [expr {$segment == $count - 1 ? $left : min($size, $left)}]
+      lappend sizes $size
+      incr left -$size
+    }
+    lset pieces $filler [cut_sizes $own $sizes]
+  }
+
+  set segments [lrepeat $count {}]
+  foreach parts $pieces {
+    for {set segment 0} {$segment < $count} {incr segment} {
+      lset segments $segment [concat [lindex $segments $segment] [lindex $parts $segment]]
+    }
+  }
+  return $segments
 }
 
 set stack_cell $::env(FLOORPLAN_STACK_CELL)
@@ -81,10 +161,10 @@ if {$stack_cell ne ""} {
     lappend band_flops($band) $flop
   }
   for {set lane 0} {$lane < $lane_count} {incr lane} {
-    lappend segments {*}[cut [serpentine $band_flops($lane)] $::env(SCAN_PARTITION_SEGMENTS)]
+    lappend segments {*}[domain_segments $band_flops($lane) $::env(SCAN_PARTITION_SEGMENTS)]
   }
 } else {
-  set segments [cut [serpentine $flops] $::env(SCAN_SEGMENTS)]
+  set segments [domain_segments $flops $::env(SCAN_SEGMENTS)]
 }
 if {[llength $segments] != $::env(SCAN_SEGMENTS)} {
   error "[llength $segments] segments, not $::env(SCAN_SEGMENTS)"
@@ -104,26 +184,11 @@ proc connect_new {iterm name} {
   return $net
 }
 
-# What a segment ends on: the scan output port, or in the top the
-# partition's segment input, whose segment output must already drive the port.
-proc segment_end {segment} {
-  set out_port [$::block findBTerm "$::env(SCAN_OUT)\[$segment\]"]
-  if {$::env(FLOORPLAN_STACK_CELL) eq ""} {
-    return [list $out_port "" $out_port]
-  }
-  set lane [expr {$segment / $::env(SCAN_PARTITION_SEGMENTS)}]
-  set partition [dict get $::lanes $lane]
-  set local [expr {$segment % $::env(SCAN_PARTITION_SEGMENTS)}]
-  return [list [$partition findITerm "$::env(SCAN_IN)\[$local\]"] \
-    [$partition findITerm "$::env(SCAN_OUT)\[$local\]"] $out_port]
-}
-
-# True if a pin drives the port, directly or through the buffers that the
+# True if a net reaches another, directly or through the buffers that the
 # placer's repair may have put on the way.
-proc reaches {pin port} {
-  set net [$pin getNet]
+proc reaches {net target} {
   for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
-    if {[$port getNet] eq $net} {
+    if {$net eq $target} {
       return 1
     }
     set next "NULL"
@@ -144,6 +209,33 @@ proc reaches {pin port} {
     set net $next
   }
   return 0
+}
+
+# Where a segment's flops start, and the scan output port that it ends on.
+# In the top, the scan input port keeps its netlist connection to the
+# partition's segment input, and the top's flops follow the partition's
+# segment output, which the netlist wires to the port.
+proc segment_ends {segment} {
+  set in_port [$::block findBTerm "$::env(SCAN_IN)\[$segment\]"]
+  set out_port [$::block findBTerm "$::env(SCAN_OUT)\[$segment\]"]
+  if {[$in_port getNet] eq "NULL"} {
+    error "scan input [$in_port getName] has no net"
+  }
+  if {$::env(FLOORPLAN_STACK_CELL) eq ""} {
+    return [list [$in_port getNet] $out_port]
+  }
+  set lane [expr {$segment / $::env(SCAN_PARTITION_SEGMENTS)}]
+  set partition [dict get $::lanes $lane]
+  set local [expr {$segment % $::env(SCAN_PARTITION_SEGMENTS)}]
+  set partition_in [$partition findITerm "$::env(SCAN_IN)\[$local\]"]
+  set partition_out [$partition findITerm "$::env(SCAN_OUT)\[$local\]"]
+  if {![reaches [$in_port getNet] [$partition_in getNet]]} {
+    error "[$in_port getName] is not wired to [$partition getName]/[[$partition_in getMTerm] getName]"
+  }
+  if {![reaches [$partition_out getNet] [$out_port getNet]]} {
+    error "[$partition getName]/[[$partition_out getMTerm] getName] is not wired to [$out_port getName]"
+  }
+  return [list [$partition_out getNet] $out_port]
 }
 
 # Removes a net left without loads, and the buffers that only fed it.
@@ -197,26 +289,28 @@ for {set segment 0} {$segment < $::env(SCAN_SEGMENTS)} {incr segment} {
     set chain [linsert [lreplace $chain $index $index] end $tail]
   }
 
-  set in_port [$block findBTerm "$::env(SCAN_IN)\[$segment\]"]
-  set in_net [$in_port getNet]
-  if {$in_net eq "NULL"} {
-    error "scan input $::env(SCAN_IN)\[$segment\] has no net"
-  }
-
-  # Free the segment's end from the feedthrough of the netlist.
-  lassign [segment_end $segment] end_pin out_pin out_port
-  set old [$end_pin getNet]
+  # Free the scan output port from the feedthrough of the netlist. The
+  # partition's segment output keeps its own net, which the dropped port
+  # buffers leave without loads.
+  lassign [segment_ends $segment] previous out_port
+  set old [$out_port getNet]
   if {$old ne "NULL"} {
-    $end_pin disconnect
+    $out_port disconnect
     drop_dangling $old
   }
-  set end_net [odb::dbNet_create $block "scan_segment_${segment}_out"]
-  $end_pin connect $end_net
-  if {$out_pin ne "" && ![reaches $out_pin $out_port]} {
-    error "[[$out_pin getInst] getName]/[[$out_pin getMTerm] getName] is not wired to [$out_port getName]"
+  # A partition's segment output may keep the port's net name, which would
+  # read as the port's net beside the netlist in the SPEF.
+  if {$previous ne "NULL"} {
+    set namesake [$block findBTerm [$previous getName]]
+    if {$namesake ne "NULL" && [$namesake getNet] ne $previous} {
+      $previous rename "scan_partition_${segment}_out"
+    }
   }
-
-  set previous $in_net
+  set end_net [odb::dbNet_create $block "scan_segment_${segment}_out"]
+  $out_port connect $end_net
+  if {$previous eq "NULL"} {
+    error "segment $segment has no start net"
+  }
   set domains {}
   foreach entry $chain {
     set inst [lindex $entry 0]
@@ -236,9 +330,9 @@ for {set segment 0} {$segment < $::env(SCAN_SEGMENTS)} {incr segment} {
     }
   }
 
-  # The last flop's QN reaches the end through an AND with scan_en. The
+  # The last flop's QN reaches the port through an AND with scan_en. The
   # chain's end is then constant in the functional mode, so the flop's own
-  # domain never reaches a scan output or the next segment there.
+  # domain never reaches a scan output there.
   set gate [odb::dbInst_create $block [find_master $::env(SCAN_END_GATE)] "scan_segment_${segment}_end"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable_net

@@ -527,7 +527,9 @@ class Checker:
         flops = {name for name, entry in components.items()
                  if fnmatch.fnmatchcase(entry["master"], self.settings["SCAN_FLOPS"])}
         segments = int(self.settings["SCAN_SEGMENTS"])
-        order = self.settings["SCAN_DOMAINS"].split()
+        # Domains joined by "|" share a place in the order, and a segment
+        # takes only one of them.
+        order = [group.split("|") for group in self.settings["SCAN_DOMAINS"].split()]
         sync_first = self.settings["SCAN_SYNC_FIRST"]
         per_partition = int(self.settings.get("SCAN_PARTITION_SEGMENTS", segments))
         lanes = self.lanes() if self.partitions else {}
@@ -536,11 +538,18 @@ class Checker:
         lengths = []
         for segment in range(segments):
             scan_in = f"{self.settings['SCAN_IN']}[{segment}]"
-            if lanes:
-                end = (lanes[segment // per_partition], f"{self.settings['SCAN_IN']}[{segment % per_partition}]")
-            else:
-                end = ("PIN", f"{self.settings['SCAN_OUT']}[{segment}]")
+            end = ("PIN", f"{self.settings['SCAN_OUT']}[{segment}]")
             net = self.design["pins"][scan_in]["net"]
+            # In the top, the scan input reaches the partition's segment
+            # input with no flop on the way, and the top's flops follow the
+            # partition's segment output.
+            if lanes:
+                partition = lanes[segment // per_partition]
+                local = segment % per_partition
+                entry = (partition, f"{self.settings['SCAN_IN']}[{local}]")
+                if links(net, entry) != [entry]:
+                    faults.append(f"{scan_in} does not reach {entry[0]}/{entry[1]} alone")
+                net = net_of.get((partition, f"{self.settings['SCAN_OUT']}[{local}]"))
             chain = []
             reached = False
             for _ in range(len(flops) + 1):
@@ -560,14 +569,20 @@ class Checker:
             if chain and fnmatch.fnmatchcase(chain[-1], sync_first):
                 faults.append(f"segment {segment} ends on synchronizer stage {chain[-1]}")
             ranks = []
+            clocks = set()
             for inst in chain:
                 clock = domain(inst)
-                if clock is None or re.sub(r"\[\d+\]$", "", clock) not in order:
+                rank = next((index for index, group in enumerate(order)
+                             if clock is not None and re.sub(r"\[\d+\]$", "", clock) in group), None)
+                if rank is None:
                     faults.append(f"{inst} has no clock of the domain order ({clock})")
                     break
-                ranks.append(order.index(clock))
+                ranks.append(rank)
+                clocks.add(re.sub(r"\[\d+\]$", "", clock))
             if ranks != sorted(ranks):
                 faults.append(f"segment {segment} returns to an earlier domain")
+            if any(len(clocks.intersection(group)) > 1 for group in order):
+                faults.append(f"segment {segment} passes between domains that share a place")
             repeated = visited.intersection(chain)
             if repeated:
                 faults.append(f"segment {segment} runs through {len(repeated)} flops of another segment")

@@ -260,8 +260,8 @@ class Tracer:
     def chain(self, index, scan_in, scan_out):
         """One chain of the level, through any partition segment on its way."""
         flops, parity, kind, item = self.segment(self.top, f"{scan_in}[{index}]")
-        parts = [(self.top.name, len(flops), flops[:1] + flops[-1:])]
-        total = len(flops)
+        top_flops = list(flops)
+        parts = []
         if kind == "partition":
             instance, pin = item
             master, pins = self.top.instances[instance]
@@ -271,16 +271,18 @@ class Tracer:
             if inner_kind != "port" or inner_item != f"{scan_out}[{segment}]":
                 raise TraceError(f"{instance} segment {segment} ends on {inner_item}")
             parts.append((f"{instance}:{segment}", len(inner), inner[:1] + inner[-1:]))
-            total += len(inner)
             parity ^= inner_parity
             out_bits = partition.bits(scan_out)
             out_net = pins[scan_out][out_bits.index(inner_item)]
             flops, more_parity, kind, item = self.segment(self.top, out_net)
-            if flops:
-                raise TraceError(f"chain {index} runs through top flops after {instance}")
+            top_flops.extend(flops)
             parity ^= more_parity
         if kind != "port" or item != f"{scan_out}[{index}]":
             raise TraceError(f"chain {index} ends on {item}, not {scan_out}[{index}]")
+        # The top's flops of a chain form one stitched segment, whether they
+        # lie ahead of the partition's segment or after it.
+        parts.insert(0, (self.top.name, len(top_flops), top_flops[:1] + top_flops[-1:]))
+        total = sum(length for _, length, _ in parts)
         return total, parity, parts
 
 

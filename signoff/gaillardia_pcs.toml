@@ -100,9 +100,9 @@ reason = "status and counters held between renewals, loaded on the synchronized 
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["u_lane*.scan_out"]
-to     = ["scan_out"]
-reason = "each partition's scan outputs leave an AND gate with scan_en at the end of its segments, held low in the functional mode, and the partition's own sign-off checks them; the top only buffers them to its scan_out ports"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+reason = "each scan input enters a partition segment, whose first flops are on rx_clk or tx_clk; scan_en holds their scan inputs unselected in the functional mode, and the partition's own sign-off checks them"
 
 [[crossing]]
 scheme = "other"

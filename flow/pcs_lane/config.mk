@@ -6,6 +6,9 @@
 export LAYOUT_SIGNAL_LAYERS = M2-M6
 export LAYOUT_CLOCK_LAYERS  = M4-M6
 LAYOUT_VIEWS = $(addprefix $(LAYOUT_DIR)/views/pcs_lane,.lef _SS.lib _TT.lib _FF.lib)
+# Inputs whose hold checks the timing views keep, although the functional
+# constraints drop them: the top times them in shift mode.
+export VIEW_HOLD_INPUTS = cfg_* clr_toggle[*] rx_rst_n
 
 # ---------------------------------------------------------------- floorplan
 # 264 rows give the 73.44 um tall outline that four partitions stack in.
@@ -51,7 +54,11 @@ export SCAN_ENABLE       = scan_en
 export SCAN_IN           = scan_in
 export SCAN_OUT          = scan_out
 export SCAN_SEGMENTS     = 4
-export SCAN_DOMAINS      = core_clk tx_clk rx_clk
+# Two segments run from rx_clk and two from tx_clk flops to core_clk flops,
+# so each one that the top continues leaves the partition on core_clk, the
+# domain of the top's first flops of that chain, and no segment passes
+# between the two lane clocks, which have no exception between them.
+export SCAN_DOMAINS      = rx_clk|tx_clk core_clk
 export SCAN_FLOPS        = SDF*
 export SCAN_CLOCK_GATE   = ICG*
 export SCAN_TIE_CELLS    = TIE*
@@ -95,6 +102,12 @@ export CTS_GATE_OUTPUT           = GCLK
 export CTS_GATED_DELAY_CELL      =
 export CTS_PARTITION_DELAY_PINS  =
 export CTS_PARTITION_DELAY_CELLS =
+export CTS_PARTITION_ALIGN_TO       =
+export CTS_PARTITION_ALIGN_STEPS    =
+export CTS_PARTITION_ALIGN_CELL     =
+export CTS_PARTITION_ALIGN_TRIM_CELLS =
+export CTS_PARTITION_ALIGN_MAX      = 0
+export CTS_PARTITION_ALIGN_STEP     = 0
 
 # ---------------------------------------------------------------- hold
 # Hold is repaired at SS and FF in both modes, with the HB delay cells. The
