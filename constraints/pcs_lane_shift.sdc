@@ -35,5 +35,10 @@ set scan_reference [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan_reference -max 5000 [all_inputs -no_clocks]
 set_input_delay  {*}$scan_reference -min 20   [all_inputs -no_clocks]
+# The top aligns each partition's rx_clk pin with its core_clk pin in this
+# mode, so the lane input registers clock up to about 30 ps after the
+# block's mean arrival, from which the lane inputs count (layout runs Y and
+# Z). The lane inputs are taken to change up to 20 ps before the mean here.
+set_input_delay  {*}$scan_reference -min -20  [get_ports {lane_rx_data[*]}]
 set_output_delay {*}$scan_reference -max 5000 [all_outputs]
 set_output_delay {*}$scan_reference -min 0    [all_outputs]

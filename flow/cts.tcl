@@ -275,9 +275,149 @@ puts "cts: $partition_delays cells in front of partition clock pins"
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- partition clock pins aligned for shift
+# In shift mode the test clock enters on every clock pin, and each
+# partition's own constraints take its clock pins to see it within 20 ps.
+# Cells go in front of partition clock pins in the steps that the settings
+# list, each measured on estimated wires of legal cells.
+proc pin_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# A new cell stands in the channel beside the partition, below it where
+# there is one, east to west from the pin's end, so that every partition's
+# cells sit alike.
+proc place_in_channel {cell pin index} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  set core [$::block getCoreArea]
+  set channel [dbu $::env(FLOORPLAN_CHANNEL)]
+  if {[$box yMin] - [$core yMin] > $channel / 2} {
+    set y [expr {[$box yMin] - $channel / 2}]
+  } else {
+    set y [expr {[$box yMax] + $channel / 2}]
+  }
+  set x [expr {[[$iterm getBBox] xMin] - [dbu 1.0] * ($index + 1)}]
+  set inst [sta::sta_to_db_inst $cell]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Adds one cell in front of each pin at a time while the mean gap to the
+# targets is more than half a cell's delay, first as set and then as seen.
+proc grow {pins targets} {
+  set step $::env(CTS_PARTITION_ALIGN_STEP)
+  set cells 0
+  set gap [mean [lmap pin $pins target $targets {expr {$target - [pin_arrival $pin]}}]]
+  while {$gap > $step / 2.0 && $cells < $::env(CTS_PARTITION_ALIGN_MAX)} {
+    foreach pin $pins {
+      set cell [insert_buffer -buffer_cell $::env(CTS_PARTITION_ALIGN_CELL) -load_pins $pin \
+                  -buffer_name partition_clk_align -net_name partition_clk_align]
+      mark_clock_net [sta::sta_to_db_inst $cell]
+      place_in_channel $cell $pin $cells
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set later [mean [lmap pin $pins target $targets {expr {$target - [pin_arrival $pin]}}]]
+    set step [expr {$gap - $later}]
+    set gap $later
+    incr cells
+  }
+  return $cells
+}
+
+# Gives the cell that drives a pin the size, of those set, that brings the
+# pin's arrival closest to the target.
+proc trim {pin target} {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match partition_clk_align* [[$driver getInst] getName]]} {
+    error "[get_full_name $pin] is driven by no alignment cell"
+  }
+  set inst [sta::db_to_sta_inst [$driver getInst]]
+  set best ""
+  set best_error 0.0
+  foreach master $::env(CTS_PARTITION_ALIGN_TRIM_CELLS) {
+    replace_cell $inst $master
+    detailed_placement
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $pin] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  replace_cell $inst $best
+  detailed_placement
+  estimate_parasitics -placement
+  return $best
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {$::env(FLOORPLAN_STACK_CELL) ne "" && [[$inst getMaster] getName] eq $::env(FLOORPLAN_STACK_CELL)} {
+    lappend partitions [$inst getName]
+  }
+}
+
+proc report_pin {name pin_name cells target} {
+  puts [format "cts: %s/%s %d cells, %.1f ps against %.1f ps" $name $pin_name $cells \
+    [pin_arrival [get_pins $name/$pin_name]] $target]
+}
+
+# Each step names its kind and pin: equal brings the pin of every partition
+# to the latest of them, balanced gives every partition the same cells until
+# the pins' mean arrival is the lag after the reference pins' mean, each
+# brings every partition's pin to the lag after its own reference pin, and
+# trim sizes the last cell in front of every partition's pin for the pins'
+# mean arrival.
+set reference $::env(CTS_PARTITION_ALIGN_TO)
+foreach step $::env(CTS_PARTITION_ALIGN_STEPS) {
+  lassign $step kind pin_name lag
+  if {[llength $partitions] == 0} {
+    break
+  }
+  switch $kind {
+    equal {
+      set latest [tcl::mathfunc::max {*}[lmap name $partitions {pin_arrival [get_pins $name/$pin_name]}]]
+      foreach name $partitions {
+        report_pin $name $pin_name [grow [list [get_pins $name/$pin_name]] [list $latest]] $latest
+      }
+    }
+    balanced {
+      set pins [lmap name $partitions {get_pins $name/$pin_name}]
+      set targets [lmap name $partitions {expr {[pin_arrival [get_pins $name/$reference]] + $lag}}]
+      set cells [grow $pins $targets]
+      foreach name $partitions target $targets {
+        report_pin $name $pin_name $cells $target
+      }
+    }
+    each {
+      foreach name $partitions {
+        set target [expr {[pin_arrival [get_pins $name/$reference]] + $lag}]
+        report_pin $name $pin_name [grow [list [get_pins $name/$pin_name]] [list $target]] $target
+      }
+    }
+    trim {
+      set target [mean [lmap name $partitions {pin_arrival [get_pins $name/$pin_name]}]]
+      foreach name $partitions {
+        set cell [trim [get_pins $name/$pin_name] $target]
+        puts [format "cts: %s/%s driven by %s, %.1f ps against %.1f ps" $name $pin_name $cell \
+          [pin_arrival [get_pins $name/$pin_name]] $target]
+      }
+    }
+    default {
+      error "alignment step $step is of no known kind"
+    }
+  }
+}
 
 # ---------------------------------------------------------------- repair
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement

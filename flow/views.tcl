@@ -21,6 +21,12 @@ read_sdc $::env(LAYOUT_SDC)
 # segment's end gate. The view is written with scan_en free, so that it keeps
 # the arcs to and from the scan ports that the top times in both modes.
 unset_case_analysis [get_ports scan_en]
+# The asynchronous inputs keep their hold checks in the view. The top's
+# functional constraints drop them again with its own crossing exceptions,
+# and in shift mode they are paths on the test clock that the top repairs.
+if {$::env(VIEW_HOLD_INPUTS) ne ""} {
+  unset_path_exceptions -hold -from [get_ports $::env(VIEW_HOLD_INPUTS)]
+}
 
 set name $::env(LAYOUT_LEVEL)
 set corner $::env(VIEW_CORNER)

@@ -79,6 +79,13 @@ output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
+# The top aligns rx_clk with core_clk at each partition in shift mode, so
+# the lane input registers clock after the block's mean arrival.
+[[timing.port]]
+name      = "lane_rx_data"
+modes     = ["shift"]
+input_ns  = [-0.020, 5.0]
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -7,6 +7,7 @@
 # corner, written as the partition's are. The name keeps them out of the
 # stages' settings, which no view changes.
 HANDOFF_VIEWS = $(addprefix $(LAYOUT_DIR)/views/gaillardia_pcs,.lef _SS.lib _TT.lib _FF.lib)
+export VIEW_HOLD_INPUTS =
 PARTITION_VIEWS         = build/layout/pcs_lane/views
 # The deskew macro's abstract is a run-time copy of the kit's, with its M4
 # supply rails started 0.072 um clear of its signal pins (the technology's
@@ -158,6 +159,32 @@ export CTS_GATE_OUTPUT           = GCLK
 export CTS_GATED_DELAY_CELL      = BUFx2_ASAP7_75t_L
 export CTS_PARTITION_DELAY_PINS  = core_clk
 export CTS_PARTITION_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# In shift mode the test clock enters on every clock pin, and core_clk then
+# reached the partitions through the top's tree about 112 ps (SS) and 73 ps
+# (FF) after rx_clk and 93 and 56 ps after tx_clk, which run W's flat timing
+# showed as hold misses of up to 76.4 ps from the lane registers into
+# core_clk. The partitions' core_clk pins are first brought to the latest of
+# them, since run Y found them up to 15 ps apart at FF. tx_clk then gets the
+# same cells at every partition and a cell more where it came early, and the
+# last cell of each is sized for the four pins' mean, which keeps the lanes'
+# transmit clocks balanced (run AC: 25 ps apart on estimates, run AE: 10.7
+# ps at SS once routed without sizing), and each rx_clk pin its own cells. The cells' delay grows more from FF
+# to SS than the tree's does, so the pins are aligned at SS with a lag in ps,
+# which leaves them a few ps ahead of core_clk at FF. rx_clk lags more,
+# because the receive FIFO's read paths into core_clk have less margin than
+# the transmit FIFO's (run Z: +4.0 ps against +5.0 ps at FF, flat). BUFx2
+# cells on long wires came out up to 70 ps later once routed than on
+# estimates (run AA, lane 1's tx_clk), so the cells are BUFx4 and are
+# placed legally before each measure.
+export CTS_PARTITION_ALIGN_TO       = core_clk
+export CTS_PARTITION_ALIGN_STEPS    = {equal core_clk} {balanced tx_clk 8} {equal tx_clk} {trim tx_clk} \
+                                      {each rx_clk 16}
+export CTS_PARTITION_ALIGN_CELL     = BUFx4_ASAP7_75t_L
+export CTS_PARTITION_ALIGN_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                                        BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_PARTITION_ALIGN_MAX      = 12
+export CTS_PARTITION_ALIGN_STEP     = 27
 
 # ---------------------------------------------------------------- hold
 # Hold is repaired at SS and FF in both modes, with the HB delay cells.
