@@ -76,13 +76,16 @@ proc pin_clocks {pin direction} {
   return [dict get $::clock_cache $key]
 }
 
-# Pins of hardened blocks that an instance drives, through single-input
-# cells, as INSTANCE/PIN names, read from the database.
+# Pins of hardened blocks and ports that an instance drives, through
+# single-input cells, as INSTANCE/PIN and port names, read from the database.
 proc block_loads {inst depth} {
   set found {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      lappend found [$bterm getName]
     }
     foreach load [[$iterm getNet] getITerms] {
       if {$load eq $iterm} {
@@ -125,10 +128,10 @@ proc served_classes {inst} {
     }
   }
 
-  # A buffer between a segment's end gate and a partition's scan input is
-  # constant in the functional mode, and the partition's view gives its scan
-  # inputs no check, so the buffer has no start or no end there. It is a
-  # shift-mode cell by the partition pins that it drives.
+  # A buffer behind a segment's end gate, before a scan output port or a
+  # partition's scan input, is constant in the functional mode, so it has no
+  # start or no end there. It is a shift-mode cell by the scan ends that it
+  # drives.
   if {[llength $starts] == 0 || [llength $ends] == 0} {
     set loads [block_loads $inst 8]
     if {[llength $loads] > 0 && [llength [lmap name $loads {expr {[matches_any $::env(FIGURES_SCAN_ENDS) $name] ? [continue] : $name}}]] == 0} {
