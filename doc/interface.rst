@@ -865,8 +865,8 @@ once tx_clk has run for the minimum pulse width after the pin fell. tx_clk
 must run for the minimum pulse width again before ``tx_rst_n`` is released.
 The lanes then leave reset with the configuration that the register block
 holds at the release (section 6.5), also where it changed while tx_clk was
-stopped. For example, a ``PRBS_CONTROL`` bit that an ``apb_rst_n`` clears
-while tx_clk is stopped sends no PRBS31 word after the release.
+stopped. For example, after an ``apb_rst_n`` that clears ``PRBS_CONTROL``
+while tx_clk is stopped, no lane sends PRBS31 once it leaves reset.
 
 7.6 Test mode during a reset
 ----------------------------
@@ -943,7 +943,12 @@ occur and the testbench must accept both outcomes.
      - Each lane loses lock at most once. The receive bus carries no
        guaranteed pair from the write until the lanes are aligned again,
        which happens within three intervals of the old length and four of
-       the new length after the write
+       the new length after the write. Open: in a simulation that changed
+       the interval from 32 to 48 pairs with no other write near it,
+       delivery restarted in that time with pair 16 of the first interval
+       of the new length and delivered the rest of that interval intact,
+       where section 5.3 has delivery restart with pair 0 of an interval.
+       The cause has not been found
    * - ``LANE_MAP`` write and the start of an interval
      - As for ``MARKER_INTERVAL``. No pair is lost or changed on the receive
        bus, and ``STATUS`` shows the new lane IDs after the change

@@ -16,7 +16,8 @@ or did not measure the figure. Layout runs A to E are recorded in the layout
 run records, runs F to K in the second layout record, runs L to U in Layout
 Runs L to U, runs V and W in Layout Runs V and W, runs S1 to S6 in the
 partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, runs
-S11 to S13 in Sign-off Runs S11 to S13, and runs Y1, T1, M1 and M2 below.
+S11 to S13 in Sign-off Runs S11 to S13, run M3 in Mutants, Run M3, and runs
+Y1, T1, M1 and M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -392,6 +393,16 @@ S11 to S13 in Sign-off Runs S11 to S13, and runs Y1, T1, M1 and M2 below.
      - 0
      - 34,544
      - 8,436.8
+   * - M3
+     - caf2828
+     - both levels, lock, design, bench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
@@ -476,4 +487,6 @@ survivors of the control draw are toggle synchronizers.
 
 Run M2 repeated run M1's checks on commit af5fe7a, after lane 3's single
 PRBS31 failure moved to bit 200: 27 of 30 and 18 of 20 mutants were caught
-again, with 98.7% of lines and 98.5% of branches covered.
+again, with 98.7% of lines and 98.5% of branches covered. The specification
+has since defined the case of ``test_mode`` in a transmit reset, and run M3
+(Mutants, Run M3) records its test and the survivors that remain.
