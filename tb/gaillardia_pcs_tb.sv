@@ -1162,12 +1162,101 @@ module gaillardia_pcs_tb;
     map_new = 8'he4;
     u_apb.expect_read(REG_INTERVAL, 32'd512, 32'h1fff, 1'b0, "MARKER_INTERVAL after the APB reset");
     expect_reset_status(6'h00, "after every reset");
+    overlapping_resets();
     require("apb_reads");
     require("apb_writes");
     require("apb_timing");
     require("apb_after_reset");
     require("ready_in_reset");
     require("valid_low");
+    require("overlapping_resets");
+  endtask
+
+  // ------------------------------------------------------------------ two resets asserted together
+  // The lanes start within a microsecond of the transmit unit leaving
+  // reset, or not at all while it is held.
+  task automatic expect_start(int starts, bit started, string what);
+    realtime deadline = $realtime + 1000.0;
+    while (u_start_check.starts == starts && $realtime < deadline)
+      @(posedge tx_clk);
+    compared("overlapping_resets");
+    if ((u_start_check.starts != starts) != started)
+      fail($sformatf("the lanes %s %s", started ? "do not start" : "start", what));
+  endtask
+
+  task automatic overlapping_resets();
+    int starts;
+    $display("  two resets asserted together, the earlier released first");
+
+    // core and tx: releasing tx_rst_n alone leaves the transmit unit in reset
+    assert_tx_unit("tx");
+    wait_ns(20.0);
+    core_rst_n = 1'b0;
+    wait_ns(100.0);
+    starts = u_start_check.starts;
+    tx_rst_n = 1'b1;
+    expect_start(starts, 1'b0, "after tx_rst_n rises while core_rst_n is low");
+    expect_reset_status(6'h3f, "with core_rst_n low after tx_rst_n rose");
+    core_rst_n = 1'b1;
+    expect_start(starts, 1'b1, "after core_rst_n rises, the later release");
+    wait_ns(200.0);
+
+    // core and rx<n>: the core release restarts transmit, lane n stays in reset
+    set_rx_reset(1, 1'b0);
+    wait_ns(20.0);
+    assert_tx_unit("core");
+    wait_ns(100.0);
+    starts = u_start_check.starts;
+    core_rst_n = 1'b1;
+    expect_start(starts, 1'b1, "after core_rst_n rises while rx_rst_n1 is low");
+    expect_reset_status(6'h08, "with rx_rst_n1 low after core_rst_n rose");
+    expect_domain_refused("rx", 1);
+    u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'h0, 1'b0, "DESKEW_ERRORS with rx_rst_n1 low after core_rst_n rose");
+    set_rx_reset(1, 1'b1);
+    wait_ns(200.0);
+
+    // tx and rx<n>: independent
+    set_rx_reset(2, 1'b0);
+    assert_tx_unit("tx");
+    wait_ns(100.0);
+    starts = u_start_check.starts;
+    tx_rst_n = 1'b1;
+    expect_start(starts, 1'b1, "after tx_rst_n rises while rx_rst_n2 is low");
+    expect_reset_status(6'h10, "with rx_rst_n2 low after tx_rst_n rose");
+    set_rx_reset(2, 1'b1);
+    wait_ns(200.0);
+
+    // rx<n> and rx<m>: independent
+    set_rx_reset(0, 1'b0);
+    set_rx_reset(3, 1'b0);
+    wait_ns(100.0);
+    set_rx_reset(0, 1'b1);
+    wait_ns(200.0);
+    expect_reset_status(6'h20, "with rx_rst_n3 low after rx_rst_n0 rose");
+    u_apb.expect_read(counter_address(0, CNT_SYMBOL), 32'h0, 32'h0, 1'b0, "lane 0 counter after its release");
+    expect_domain_refused("rx", 3);
+    set_rx_reset(3, 1'b1);
+    wait_ns(200.0);
+
+    // core and apb: after the register block leaves reset, core registers
+    // are refused until the core leaves reset
+    assert_tx_unit("core");
+    wait_ns(20.0);
+    @(posedge apb_clk);
+    #(random_time(9.0));
+    apb_rst_n = 1'b0;
+    wait_ns(60.0);
+    apb_rst_n = 1'b1;
+    repeat (8) @(posedge apb_clk);
+    expect_reset_status(6'h3f, "with core_rst_n low after apb_rst_n rose");
+    expect_domain_refused("core", 0);
+    expect_domain_refused("tx", 0);
+    starts = u_start_check.starts;
+    core_rst_n = 1'b1;
+    expect_start(starts, 1'b1, "after core_rst_n rises, the later release");
+    wait_ns(200.0);
+    u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'hffff_ffff, 1'b0, "DESKEW_ERRORS after both resets");
+    expect_reset_status(6'h00, "after the overlapping resets");
   endtask
 
   // ------------------------------------------------------------------ run: encoder gaps
@@ -1825,6 +1914,16 @@ module gaillardia_pcs_tb;
       end
     end
     wait_delivered(2 * 48, 8000.0);
+
+    // the interval written again with the value it holds changes nothing
+    for (int lane = 0; lane < LANES; lane++)
+      clear_counter(lane, CNT_LOCK_LOSSES);
+    wait_ns(300.0);
+    write_interval(48);
+    wait_delivered(2 * 48, 8000.0);
+    for (int lane = 0; lane < LANES; lane++)
+      u_apb.expect_read(counter_address(lane, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0,
+                        "LOCK_LOSSES after the interval was written with its own value");
 
     // two lane map writes within 200 ns: the last one is applied
     write_lane_map(8'h4e);
