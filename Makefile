@@ -194,17 +194,20 @@ validate:
 LANE_FINAL ?= $(BUILD)/layout/$(LANE)/final.def $(BUILD)/layout/$(LANE)/final.gds
 TOP_FINAL  ?= $(BUILD)/layout/$(TOP)/final.def $(BUILD)/layout/$(TOP)/final.gds
 
-# Each level's whole sign-off runs on SIGNOFF_JOBS cores.
-SIGNOFF_JOBS ?= $(THREADS)
+# Each level's whole sign-off runs on SIGNOFF_JOBS cores. SIGNOFF_FLAGS adds
+# options to both runs, such as --record to write the run's figures to
+# runs/signoff.csv.
+SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 
 signoff: signoff-lane signoff-top
 	$(MAKE) --no-print-directory own-checks
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
-	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract, timing view at each corner, netlist with scan, parasitics and
