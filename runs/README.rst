@@ -394,7 +394,7 @@ Y1, T1, M1 and M2 below.
      - 34,544
      - 8,436.8
    * - M3
-     - caf2828
+     - dd4cbc3
      - both levels, lock, design, bench, coverage and mutants
      - -
      - -

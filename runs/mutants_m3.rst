@@ -14,8 +14,8 @@ transmit configuration synchronizer's seen register, one of the idle
 counter's saturation, one of ``test_mode`` in the transmit start reset, and
 the deskew status toggle's seen register in the APB registers. The testbench
 was extended from the specification and the interface (commits 54151e6,
-8a0411c and caf2828), and run M3 repeated the function checks of both levels
-at commit caf2828 with signoff 1.6d, 4 jobs each::
+8a0411c, caf2828 and dd4cbc3), and run M3 repeated the function checks of
+both levels at commit dd4cbc3 with signoff 1.6d, 4 jobs each::
 
    signoff run signoff/gaillardia_pcs.toml --only lock,design,bench,coverage,mutants \
        -j 4 --out build/signoff_h1_mutants
@@ -29,9 +29,9 @@ top's report read as follows.
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        21 of 21 items passed, 261 s
-   PASS  coverage     3 of 3 items passed, 262 s
-   PASS  mutants      2 of 2 items passed, 762 s
+   PASS  bench        21 of 21 items passed, 178 s
+   PASS  coverage     3 of 3 items passed, 183 s
+   PASS  mutants      2 of 2 items passed, 718 s
          note: survivor 16 (all): rtl/lane_stat_counter.sv:44: bit 1 of a constant
                inverted in 'end else if (overflow) begin', in the logic of
                u_lane0.u_gearbox.u_idle_count.ones_q
@@ -44,10 +44,10 @@ top's report read as follows.
    SIGNOFF PARTIAL gaillardia_pcs (not signed off): 5 passed
 
 The same checks through ``make ci-function`` at commit 94307e8, before the
-fix of caf2828 to one check's bookkeeping, gave the same mutants and
+last two testbench commits, and at caf2828 gave the same mutants and
 coverage. ``signoff run ... --only bench`` into ``build/signoff_h1_bench``
 and ``build/signoff_h1_lane_bench`` passed 21 of 21 and 17 of 17 items at
-caf2828. The figures before and after are given in the following table.
+dd4cbc3. The figures before and after are given in the following table.
 
 .. list-table:: Function figures, runs S12, S7 and M3
    :header-rows: 1
@@ -88,13 +88,16 @@ caf2828. The figures before and after are given in the following table.
      - 98.4, 98.0
      - 98.4, 98.0
      - S7
-   * - Simulation of the twelve runs, top bench (s)
+   * - Simulation of the twelve runs, top bench alone (s)
      - 40
      - 21.1
-     - 29.7
+     - 17.3
      - bench alone at b5e1250
 
-The partition's eight survivors are those of run S7 and were not worked on.
+The simulation times are wall times on a machine shared with other runs,
+so they move with its load; beside coverage and the partition's checks the
+twelve runs took 24.8 s. The partition's eight survivors are those of run
+S7 and were not worked on.
 
 2. Survivors
 ============
@@ -111,21 +114,24 @@ given in the following table.
      - Outcome
    * - 15, ``u_lane0.u_tx_config.seen_q`` in reset, inverted
      - reset_tx: tx_clk stopped while ``tx_rst_n`` is held, across an APB
-       reset that clears ``PRBS_CONTROL`` (Interface, sections 6.5 and 7.5)
+       reset that clears ``PRBS_CONTROL`` (Gaillardia-PCS Interface,
+       sections 6.5 and 7.5)
      - Caught by test=reset_tx,seed=4. The mutant stops the lane taking the
        held configuration in reset, so lane 0 sends PRBS31 after the release
    * - 94, ``u_lane1.u_tx_config.seen_q`` stuck at 1
-     - The same run
+     - The same run, which also exercises lane 1's synchronizer
      - Survives, see below
    * - 16, ``u_lane0.u_gearbox.u_idle_count.ones_q`` on saturation
      - None in the testbench. The model's counter test covers the rule
      - Survives, see below
    * - 17, ``~test_mode`` stuck at 1 in ``tx_start_rst``
      - reset_tx: ``test_mode`` raised and lowered in a held transmit reset
-       (Specification, section 5.3; Interface, section 7.6)
+       (Gaillardia-PCS Four-Lane PCS Specification, section 5.3;
+       Gaillardia-PCS Interface, section 7.6)
      - Survives, see below
    * - 95, ``u_regs.deskew_toggle_seen_q`` stuck at 1
-     - reset_rx: reads from the first cycle after each receive reset
+     - None that the interface allows. reset_rx checks the rule it touches,
+       reads after a reset, on the receive counters
      - Survives, see below
 
 The four remaining survivors cannot be caught from the ports within the
@@ -155,16 +161,17 @@ specification, for the following reasons.
   toggle is low. It reads the snapshot up to two apb_clk cycles early, which
   the 200 ns rule allows, and after a core reset in which the toggle rested
   low it reads zero where the RTL reads the count from before the reset. The
-  RTL's value there is the open item of the Interface, section 8 (reads in
-  the 200 ns after a reset), so a test that caught this mutant would also
-  fail the RTL on that item.
+  RTL's value there is the open item of reads in the 200 ns after a reset
+  (Gaillardia-PCS Interface, section 8), so a test that caught this mutant
+  would also fail the RTL on that item.
 
 3. New checks
 =============
 
 Each new check was seen to fail once, in a scratch copy of the testbench or
 of the RTL that was not committed. The checks and the inputs that made them
-fail are given in the following table.
+fail are given in the following table, where the rule column gives the
+section of Gaillardia-PCS Interface.
 
 .. list-table:: New checks and their failing inputs
    :header-rows: 1
@@ -234,6 +241,19 @@ fail are given in the following table.
      - errors
      - Words counted only while the check is enabled (6.4)
      - one error expected
+   * - overlapping_resets
+     - reset_held
+     - Two resets asserted together (7.4)
+     - a start expected after ``tx_rst_n`` rose with ``core_rst_n`` low;
+       RESET_STATUS expected as 0x0A with only ``rx_rst_n1`` low
+   * - refusals after the APB reset
+     - reset_held
+     - Core and apb asserted together (7.4)
+     - DESKEW_ERRORS expected to answer while ``core_rst_n`` is low
+   * - a write of the held value
+     - review
+     - A write of the value held changes nothing (6.5)
+     - one lock loss expected
 
 The model's new tests were seen to fail on scratch copies of the model in
 which a new interval applied at once, a receive lane took it at once,
@@ -247,29 +267,30 @@ Three findings stand open in the interface, because the RTL and the
 interface disagree and the RTL is frozen.
 
 - While ``apb_rst_n`` is low, the transmit unit does not restart after a
-  core or transmit reset (Interface, section 7.4), because the striper waits
-  for a configuration change that the register block does not send in
-  reset. A directed simulation held ``apb_rst_n`` low while the other resets
-  were released: ``tx_cw_ready`` stayed low for 2 us and no lane started until
-  ``apb_rst_n`` rose. The reset_tx run releases ``tx_rst_n`` with
-  ``apb_rst_n`` low, and there the testbench does not check the rise of
-  ``tx_cw_ready`` (2 releases in the run).
+  core or transmit reset (Gaillardia-PCS Interface, section 7.4), because
+  the striper waits for a configuration change that the register block does
+  not send in reset. A directed simulation held ``apb_rst_n`` low while the
+  other resets were released: ``tx_cw_ready`` stayed low for 2 us and no
+  lane started until ``apb_rst_n`` rose. The reset_tx run releases
+  ``tx_rst_n`` with ``apb_rst_n`` low, and there the testbench does not
+  check the rise of ``tx_cw_ready`` (2 releases in the run).
 - A read in the 200 ns after a reset pin rises can return the count from
-  before the reset, also after a reset far longer than 200 ns (Interface,
-  section 8). test=reset_rx,seed=5 reads the count from before a receive
-  reset of about 1 us twice on lane 0, 36 ns and 76 ns after the release. The
-  testbench accepts that value in the first 200 ns and checks zero after.
+  before the reset, also after a reset far longer than 200 ns
+  (Gaillardia-PCS Interface, section 8). test=reset_rx,seed=5 reads the
+  count from before a receive reset of about 1 us twice on lane 0, 36 ns
+  and 76 ns after the release. The testbench accepts that value in the
+  first 200 ns and checks zero after.
 - After a change of ``MARKER_INTERVAL`` from 32 to 48 pairs, delivery can
-  restart inside an interval (Interface, section 8). The scratch copies
-  of the review run that wrote ``LANE_MAP`` two or five old intervals after
-  the interval, rather than within 200 ns, failed with ``delivery restarts
-  with pair 812, which does not open an interval``: the receive bus lost
-  pairs 796 to 811, the first 16 of the first interval of the new length,
-  and then delivered pairs 812 to 843 intact. The interface gives no
-  guaranteed pair in that time, but section 5.3 has delivery restart with
-  pair 0 of an interval. The committed run writes ``LANE_MAP`` within
-  200 ns and passes, so the case is not in the testbench, and its cause
-  was not found.
+  restart inside an interval (Gaillardia-PCS Interface, section 8). The
+  scratch copies of the review run that wrote ``LANE_MAP`` two or five old
+  intervals after the interval, rather than within 200 ns, failed with
+  ``delivery restarts with pair 812, which does not open an interval``: the
+  receive bus lost pairs 796 to 811, the first 16 of the first interval of
+  the new length, and then delivered pairs 812 to 843 intact. The interface
+  gives no guaranteed pair in that time, but section 5.3 has delivery
+  restart with pair 0 of an interval. The committed run writes
+  ``LANE_MAP`` within 200 ns and passes, so the case is not in the
+  testbench, and its cause was not found.
 
 The first of these scratch runs also showed a fault of the testbench:
 the check that the interval and the lane map apply at the same or
@@ -292,9 +313,9 @@ The following were not checked.
 
 CI's function piece now also runs coverage, at the specification's 90% of
 lines and branches. ``make ci-function`` took 12 min 2 s on 4 threads at
-commit 94307e8, and the same checks took 12 min 44 s at caf2828 beside the
-partition's, on a machine shared with other runs. The piece ended after
-594 s in the last CI log, where it was the longest piece of ``make -j 3 ci``
-(10 min 1 s in all), so CI should take about 13 min. The other pieces of
-``make ci`` were not repeated, because they start the layout through
-placement.
+commit 94307e8, and the same checks took 12 min 44 s at caf2828 and 12 min
+0 s at dd4cbc3, each beside the partition's, on a machine shared with other
+runs. The piece ended after 594 s in the last CI log, where it was the
+longest piece of ``make -j 3 ci`` (10 min 1 s in all), so CI should take
+about 13 min. The other pieces of ``make ci`` were not repeated, because
+they start the layout through placement.
