@@ -258,7 +258,8 @@ section of Gaillardia-PCS Interface.
 The model's new tests were seen to fail on scratch copies of the model in
 which a new interval applied at once, a receive lane took it at once,
 ``test_mode`` released no reset, a held configuration was not taken in
-reset, the counter wrapped, and the first of two lane map writes was kept.
+reset, the counter wrapped, the first of two lane map writes was kept, and
+``RESET_STATUS`` lost its transmit bit.
 
 4. Findings and what went unchecked
 ===================================

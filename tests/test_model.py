@@ -241,6 +241,19 @@ def test_test_mode_releases_a_held_transmit_unit():
     assert model.units_in_reset(pins, test_mode=False)["transmit"]
 
 
+def test_overlapping_resets_release_at_the_later_pin():
+    both = {"core_rst_n": False, "tx_rst_n": False}
+    assert model.units_in_reset(both)["transmit"]
+    assert model.units_in_reset({"core_rst_n": False})["transmit"]
+    assert model.reset_status({"core_rst_n": False}) == 0x3F
+    assert model.reset_status({"rx_rst_n1": False}) == 0x08
+    assert model.reset_status({"rx_rst_n3": False}) == 0x20
+    units = model.units_in_reset({"rx_rst_n2": False})
+    assert not units["transmit"] and units["receive2"] and not units["receive1"]
+    assert model.access_refused_in_reset(model.REG_DESKEW_ERRORS, {"core_rst_n": False, "apb_rst_n": True})
+    assert not model.access_refused_in_reset(model.REG_DESKEW_ERRORS, {"rx_rst_n1": False})
+
+
 def test_configuration_taken_in_reset_after_a_stopped_clock():
     copy = model.HeldConfiguration(0x1)
     held = 0x0
