@@ -15,12 +15,11 @@ counter's saturation, one of ``test_mode`` in the transmit start reset, and
 the deskew status toggle's seen register in the APB registers. The testbench
 was extended from the specification and the interface (commits 54151e6,
 8a0411c, caf2828 and dd4cbc3), and run M3 repeated the function checks of
-both levels at commit dd4cbc3 with signoff 1.6d, 4 jobs each::
+both levels at commit dd4cbc3 with signoff 1.6d, 4 jobs each, each run
+into a build folder of its own::
 
-   signoff run signoff/gaillardia_pcs.toml --only lock,design,bench,coverage,mutants \
-       -j 4 --out build/signoff_h1_mutants
-   signoff run signoff/pcs_lane.toml --only lock,design,bench,coverage,mutants \
-       -j 4 --out build/signoff_h1_lane_final
+   signoff run signoff/gaillardia_pcs.toml --only lock,design,bench,coverage,mutants -j 4
+   signoff run signoff/pcs_lane.toml --only lock,design,bench,coverage,mutants -j 4
 
 No file of ``rtl/`` changed, so the draws are those of runs S12 and S7. The
 top's report read as follows.
@@ -45,9 +44,8 @@ top's report read as follows.
 
 The same checks through ``make ci-function`` at commit 94307e8, before the
 last two testbench commits, and at caf2828 gave the same mutants and
-coverage. ``signoff run ... --only bench`` into ``build/signoff_h1_bench``
-and ``build/signoff_h1_lane_bench`` passed 21 of 21 and 17 of 17 items at
-dd4cbc3. The figures before and after are given in the following table.
+coverage. ``signoff run ... --only bench`` of the top and of the
+partition passed 21 of 21 and 17 of 17 items at dd4cbc3. The figures before and after are given in the following table.
 
 .. list-table:: Function figures, runs S12, S7 and M3
    :header-rows: 1
