@@ -1028,10 +1028,9 @@ module gaillardia_pcs_tb;
 
   // ------------------------------------------------------------------ reads after a receive reset
   // From the first cycle after the pin rises, and for 200 ns, a read may be
-  // refused with zero, or return
-  // the count from before the reset (an open finding of the interface) or the
-  // count after it. From 200 ns on it returns no count from before the reset.
-  // Lanes not yet reset keep their count.
+  // refused with zero, or return the count from before the reset (an open
+  // finding of the interface) or the count after it. From 200 ns on it
+  // returns no count from before the reset. Lanes not yet reset keep theirs.
   task automatic reads_after_rx_reset(int lane, bit [31:0] count_before, realtime released);
     bit [31:0] value;
     bit error;
