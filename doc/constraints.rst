@@ -123,6 +123,14 @@ SDC.
      - ``cfg_*``, ``clr_toggle``, ``rx_rst_n`` ports
      - 600 ps
      - the partition's half of the top's crossing bound
+   * - pcs_lane
+     - ``scan_in`` ports to rx_clk
+     - 888.8 ps
+     - scan inputs of the segments' first flops, unselected in ``func``
+   * - gaillardia_pcs
+     - ``scan_in`` ports to rx_clk0 to rx_clk3
+     - 888.8 ps
+     - the same scan inputs, reached through the partition pins
    * - gaillardia_pcs
      - ``core_rst_n``, ``tx_rst_n``, ``rx_rst_n*`` ports
      - 888.8 ps
@@ -162,3 +170,63 @@ run.
 In ``shift`` mode the feedthrough from ``scan_in`` to ``scan_out`` misses
 setup on a netlist before stitching, because it takes 5 ns on each side of a
 10 ns period. The stitched netlist has no such path.
+
+5. Partition clock pins in shift mode
+=====================================
+
+In ``shift`` mode the test clock enters the block on all seven clock pins at
+once, and the partition's ``shift`` SDC creates ``scan_clk`` on its three
+clock pins. The top drives ``core_clk`` to each partition through its own
+tree and two BUFx4 cells, but its ``tx_clk`` and ``rx_clk`` pins lie on the
+block's east edge, a few um from the lane clock ports. In layout run W the
+test clock therefore reached the partition pins at the times given in the
+following table, in ps.
+
+.. list-table:: Test clock arrival at the partition pins, run W
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 150.8 to 184.0
+     - 113.9 to 138.4
+     - 92.8 to 111.9
+   * - ``tx_clk``
+     - 64.6 to 86.1
+     - 47.1 to 65.0
+     - 37.7 to 53.4
+   * - ``rx_clk``
+     - 54.5 to 68.3
+     - 38.0 to 47.2
+     - 28.9 to 35.5
+
+Inside a partition ``core_clk`` thus came about 110 ps (SS) and 75 ps (FF)
+after the lane clocks, and flat timing of run W missed hold at every receive
+FIFO read register by up to 76.4 ps (SS). The partition alone, with its pins
+at one arrival, had between 17.0 and 25.6 ps of hold slack at FF on the
+paths from its lane domains into core_clk.
+
+The top therefore aligns each partition's clock pins in its tree stage,
+with BUFx4 cells placed in the channel beside the partition and measured on
+estimated wires: the four core_clk pins are brought to the latest of them,
+every ``tx_clk`` pin gets the same number of cells, one more where it came
+early and a last cell sized for the four pins' mean, which keeps the
+transmit clocks of the lanes balanced, and each ``rx_clk`` pin gets cells
+until it arrives 16 ps after its own partition's core_clk pin (Gaillardia-PCS
+Floorplan, section 8). The partition's shift constraints keep its three
+clock pins at one arrival. A source latency that lets each pin come up to
+20 ps late against the others was tried (layout runs AB to AD): it reached
+the ports as well, whose budgets count from the mean arrival, and the
+partition's repair then put about 60 ps more on its inputs, which cost the
+top's codeword paths about 50 ps of setup.
+
+The alignment puts the lane registers about as late as the core registers,
+so the lane inputs reach them later against the block's mean test clock
+arrival than before. The partition therefore takes its ``lane_rx_data``
+inputs as changing up to 20 ps before its own mean arrival in ``shift``
+mode, 40 ps earlier than its other inputs. Flat timing of the top at SS, TT
+and FF in ``shift`` mode (``flat.shift.*.hold``) checks the result: +31.2,
++14.1 and +0.6 ps in layout run AF.

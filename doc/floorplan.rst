@@ -366,21 +366,27 @@ the pins they read 1.39% and 1.30% (run T).
 
 Flops are swapped for their scan twins after the floorplan (SDFHx1 for
 DFFHQNx1 and so on, the Vt kept), and every clock gate's test enable joins
-scan_en. The chains are stitched after global placement. Within a segment the
-flops run through the domains in a set order (core_clk, tx_clk, rx_clk in the
-partition; core_clk, apb_clk, tx_clk in the top), and within a domain in a
-serpentine over 4.32 um stripes. The partition's flops form four segments of
-equal length. Each of the top's flops belongs to the band of the partition
-beside it, and a band's flops form the top segments of the four chains that
-enter that partition, so chain k runs through a top segment in band k/4 and
-then through segment k mod 4 of partition k/4. A segment never ends on a
-synchronizer's first stage. The scan flops have only QN, so every flop
-inverts the shifted data. The last flop of a segment drives its end through
-an AND2 gate with scan_en, so every chain end is constant in the functional
-mode and no flop's clock reaches a scan output or the next segment there. The segment lengths of run A are given in the following
+scan_en. The chains are stitched after global placement. Each domain's
+flops are ordered in a serpentine over 4.32 um stripes and cut into as many
+pieces as there are segments, and a segment joins one piece of each domain
+in a set order: rx_clk, tx_clk, core_clk in the partition, so that every
+partition segment starts on rx_clk and ends on core_clk, and core_clk,
+apb_clk, tx_clk in the top. Each of the top's flops belongs to the band of
+the partition beside it. Chain k enters at ``scan_in[k]``, which keeps its
+netlist connection to segment k mod 4 of partition k/4, and continues from
+that segment's output through a top segment of the band of that partition
+to ``scan_out[k]``. The partition scan inputs are thus those of the RTL, and
+the partition's last flop and the top's first flop of a chain are both on
+core_clk. A segment never ends on a synchronizer's first stage. The scan
+flops have only QN, so every flop inverts the shifted data. The last flop
+of a segment drives its end through an AND2 gate with scan_en, so every
+chain end is constant in the functional mode and no flop's clock reaches a
+scan output there. Up to run W the top segment came first and ended on the
+partition's scan input, which the layout then rewired away from the RTL's
+connection. The segment lengths of run AF are given in the following
 table.
 
-.. list-table:: Segment lengths, run A
+.. list-table:: Segment lengths, run AF
    :header-rows: 1
    :widths: 40 30 30
 
@@ -388,10 +394,10 @@ table.
      - Flops
      - Domain changes
    * - Partition, 4
-     - 1,750 or 1,751
-     - at most 2
+     - 1,751
+     - 1
    * - Top, 16
-     - 631 to 688
+     - 615 to 680
      - at most 2
 
 7. Placement
@@ -454,6 +460,21 @@ registers, about 42 ps before the top's mean in flat timing. The tree stage
 therefore puts a BUFx2 behind every clock gate output and two BUFx4 in
 front of each partition's core_clk pin, which delay that pin from about 127
 to 180 ps at SS on estimates (run P).
+
+In the shift mode the test clock enters on all seven clock pins, and each
+partition's shift constraints take its three clock pins to see it together.
+The top's lane clock pins lie a few um from the east edge ports, so without
+more cells core_clk reached each partition about 110 ps (SS) after its lane
+clocks (run W). After the delays above, the tree stage therefore puts BUFx4
+cells in front of the partition clock pins, placed in the channel beside
+each partition and measured on estimated wires of legal cells: the four
+core_clk pins are brought to the latest of them, every tx_clk pin gets the
+same number of cells, one more where it came early and a last cell sized
+among BUFx2 to BUFx8 for the four pins' mean, and each rx_clk pin gets
+cells until it arrives 16 ps after its core_clk pin (Gaillardia-PCS
+Constraints, section 5). In run AF this put five or six cells in front of
+each tx_clk pin and four in front of each rx_clk pin, and the four tx_clk
+pins lie within 3.4 ps of each other at SS.
 
 Once the tree stands, the constraints are read again, so that every port
 budget counts from the mean arrival of its clock, and setup is repaired with
@@ -822,33 +843,63 @@ in the following table.
      - none missing
      - none missing; lane data ports direct
 
+Layout run AF rebuilds the partition with the new scan order and the top
+with the clock pin alignment of section 8, from commit 72d1e18. Its
+records, with runs X to AE, are in Layout Runs X to AF. The figures come
+from the own checks on run AF and from sign-off run S14 where marked. The
+results are given in the following table.
+
+.. list-table:: Results of run AF
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pcs_lane
+     - gaillardia_pcs
+   * - Die (um)
+     - 113.130 x 73.440
+     - 177.174 x 309.150
+   * - Setup at SS, func (ps)
+     - +107.9 (run S14)
+     - +82.3 (flat, core_clk)
+   * - Hold, func, at SS, TT and FF (ps)
+     - +14.0 at worst (run S14)
+     - +34.4, +20.2, +13.3 (flat)
+   * - Hold, shift, at SS, TT and FF (ps)
+     - +14.0 at worst (run S14)
+     - +31.2, +14.1, +0.6; scan hops +39.0, +23.6, +13.3 (flat)
+   * - core_clk skew and insertion at SS (ps)
+     - 9.8, 224.3
+     - 47.2, 404.3 through the hierarchy (flat)
+   * - tx_clk at the partition pins, SS, TT, FF (ps)
+     - not applicable
+     - within 3.4, 2.5, 5.3
+   * - Hold cells, area and share
+     - 4,222, 255.16 um2, 4.83%
+     - 6,164, 385.09 um2, 4.51%
+   * - Detailed route violations
+     - 0
+     - 0
+
 12. Open points
 ===============
 
-- In flat timing's shift mode the partitions' receive FIFO read inputs
-  (u_rx_fifo.entry_q, written on rx_clk, to u_rx_fifo.data_q on core_clk)
-  miss hold by 76.4 ps at SS and 61.4 ps at FF in run W. The top feeds each
-  partition's rx_clk pin straight from its port and its core_clk pin
-  through its tree, about 180 ps later at SS, while the partition's own
-  shift-mode repair saw its three clock pins at one arrival. In the shift
-  mode scan_en holds these flops on their scan inputs, and the scan hops
-  themselves meet hold in flat timing (+13.6 ps at FF), but the figure over
-  every end is a listed miss. Closing it needs the partition's shift-mode
-  repair to know the top's clock pin arrivals, or rx_clk delayed to the
-  partitions in the shift mode alone.
 - Sign-off times the top with the partition's timing view. Its mean clock
   arrival leaves a hardened block's registers out, so it counts the lane
   receive budgets from the bare rx_clkN pin and reads hold misses of up to
-  186 ps at the 1,024 lane receive ends (run S12). Flat timing, which
-  counts the partitions' registers, reads every path that rx_clk0 to 3
-  capture at +35.2 ps at SS and +13.9 ps at FF (run W).
+  227.1 ps at SS at the 1,024 lane receive ends (layout run AF). Flat
+  timing, which counts the partitions' registers, reads every path that
+  rx_clk0 to 3 capture at +43.5 ps at SS and +14.3 ps at FF (run AF).
 - Sign-off counts the partition pins behind the 2,048 lane data ports as
   logic without a port buffer. The own ports check finds every such port
   running straight to its partition pin and a single buffer behind each pin.
-- The layout rewires the 16 partition scan inputs to the top segments' end
-  gates, which sign-off's equivalence compares with the synthesized
-  netlist's feedthrough, because its list of inserted scan points takes top
-  ports alone.
+- The shift mode's flat hold at FF is +0.6 ps at the receive FIFO read
+  registers of lanes 0 and 3 in run AF, whose rx_clk pins stopped 9 ps short
+  of their target on estimates (section 8). A lag of a cell more would add
+  about 15 ps there and take it from the lane inputs' margin.
+- The alignment cells put about 110 ps (rx_clk) and 170 ps (tx_clk) at SS
+  on the lane clocks' insertion from the block pin, which the SerDes limits
+  of the integration notes follow.
 - The tree builder balances the top's core_clk tree on estimates. In run U
   the registers north of y = 240 um arrived 25 to 35 ps before the rest at
   SS once routed (spread 55.2 ps); in run W the spread through the
@@ -858,8 +909,8 @@ in the following table.
 - The deskew macro is laid out on a run-time copy of the kit's abstract
   with its supply rails moved clear of its pins (section 4.2). A real
   memory's abstract would replace it.
-- The scan segments are 606 to 700 flops in the top and 1,751 in the
-  partition, so the longest chain is 2,451 flops (run W).
+- The scan segments are 615 to 680 flops in the top and 1,751 in the
+  partition, so the longest chain is 2,431 flops (run AF).
 - The floorplan check's committed test cases cover the partition's rules
   and the chain rule's end gate. The top's own rules were seen to fail once,
   on a copy of run A's DEF with one lane pin moved by 2 um, one macro

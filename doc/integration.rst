@@ -263,20 +263,23 @@ rx_clk<n> reaches them from its block pin through the partition's own tree,
 and tx_clk through the top's tree to the four partition pins and then the
 partition's tree. Sign-off times the top with the partition's timing view,
 which holds no register, so it counts the lane receive budgets from the bare
-clock pin instead (section 12).
+clock pin instead (section 12). Both lane clocks also pass the cells that
+the top puts in front of each partition's clock pins to align them with
+core_clk for the shift mode (section 7.2), which add about 100 to 150 ps at
+SS to their arrival.
 
 The arrival at each corner is given in the following table, in ps after the
 clock edge at the block pin. The figures come from the own flat timing of both
 levels (``scripts/flat_timing.tcl``, figures
 ``flat.func.CORNER.lane<n>_rx_data.u_lane<n>.arrival`` and the same for
-``lane<n>_tx_data``), run with the own checks' make rules on a kept copy of
-the databases of layout run W (commit c8253cc), with each partition copy's
-extracted parasitics and 5% OCV. Each bus reaches 256 registers of its
-partition, and these lie within 3.5 ps of each other at every corner. The
+``lane<n>_tx_data``), run by the own checks on the databases of layout run AF (commit 72d1e18),
+with each partition copy's extracted parasitics and 5% OCV. Each bus reaches
+256 registers of its partition, and these lie within 8 ps of each other at
+every corner. The
 figures move with every new layout of either level, and the own checks report
 them for each one.
 
-.. list-table:: Clock arrival at the lane registers, layout run W (ps)
+.. list-table:: Clock arrival at the lane registers, layout run AF (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -287,44 +290,44 @@ them for each one.
      - FF
    * - ``lane0_rx_data``
      - rx_clk0
-     - 236.8
-     - 175.4
-     - 141.3
+     - 346.4
+     - 252.7
+     - 199.0
    * - ``lane1_rx_data``
      - rx_clk1
-     - 236.1
-     - 175.2
-     - 141.4
+     - 365.6
+     - 267.7
+     - 211.6
    * - ``lane2_rx_data``
      - rx_clk2
-     - 236.0
-     - 174.8
-     - 140.8
+     - 362.2
+     - 265.9
+     - 210.6
    * - ``lane3_rx_data``
      - rx_clk3
-     - 240.4
-     - 177.6
-     - 142.7
+     - 346.5
+     - 252.8
+     - 199.1
    * - ``lane0_tx_data``
      - tx_clk
-     - 201.3
-     - 149.6
-     - 120.8
+     - 368.4
+     - 273.4
+     - 219.1
    * - ``lane1_tx_data``
      - tx_clk
-     - 200.7
-     - 149.1
-     - 120.4
+     - 367.9
+     - 274.2
+     - 220.6
    * - ``lane2_tx_data``
      - tx_clk
-     - 192.7
-     - 141.0
-     - 112.3
+     - 375.1
+     - 274.0
+     - 216.5
    * - ``lane3_tx_data``
      - tx_clk
-     - 200.0
-     - 148.0
-     - 119.1
+     - 371.6
+     - 274.1
+     - 218.3
 
 6.3 SerDes timing
 -----------------
@@ -345,7 +348,7 @@ The resulting limits are given in the following table for the lane whose
 arrival binds each limit. The block's own setup and hold uncertainty is
 already counted on its side.
 
-.. list-table:: SerDes limits at the block pins, layout run W (ps)
+.. list-table:: SerDes limits at the block pins, layout run AF (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -355,20 +358,20 @@ already counted on its side.
      - Transmit setup at most
      - Transmit hold at most
    * - SS
-     - 260.4 (lane 3)
-     - 716.0 (lane 2)
-     - 278.7 (lane 0)
-     - 192.7 (lane 2)
+     - 385.6 (lane 1)
+     - 826.4 (lane 0)
+     - 104.9 (lane 2)
+     - 367.9 (lane 1)
    * - TT
-     - 197.6 (lane 3)
-     - 654.8 (lane 2)
-     - 330.4 (lane 0)
-     - 141.0 (lane 2)
+     - 287.7 (lane 1)
+     - 732.7 (lane 0)
+     - 205.8 (lane 1)
+     - 273.4 (lane 0)
    * - FF
-     - 162.7 (lane 3)
-     - 620.8 (lane 2)
-     - 359.2 (lane 0)
-     - 112.3 (lane 2)
+     - 231.6 (lane 1)
+     - 679.0 (lane 0)
+     - 259.4 (lane 1)
+     - 216.5 (lane 2)
 
 7. Shift mode
 =============
@@ -385,60 +388,93 @@ the reset pins need not be driven.
 The chains cross domains and partitions (section 8), so the shift constraints
 define the test clock as one clock on the seven pins and take its edge at the
 same time on all of them. The only allowance for a difference between the
-pins is the 8 ps hold uncertainty that every check carries, and the worst
-shift-mode hold slack of the top's sign-off was +3.7 ps at FF (run S12). The
-chip must therefore drive the seven pins from one point of its test clock
-tree, with matched delays to the pins.
+pins is the 8 ps hold uncertainty that every check carries. The chip must
+therefore drive the seven pins from one point of its test clock tree, with
+matched delays to the pins.
 
 7.2 Partition clock pins
 ------------------------
 
-Inside the block the test clock reaches the partitions' clock pins at
-different times: rx_clk<n> straight from its block pin, core_clk through the
-top's tree and the two delay buffers in front of each partition's core_clk
-pin, and tx_clk through the top's balanced tree.
+The partition's shift constraints create the test clock on its three clock
+pins with no latency between them, so its hold repair and sign-off assume
+that ``core_clk``, ``tx_clk`` and ``rx_clk`` of each partition see the test
+clock together. The top drives ``core_clk`` to each partition through its
+tree and two BUFx4 cells, and its lane clock pins lie a few um from the east
+edge ports. In the tree stage the top therefore puts cells in front of each
+partition's clock pins, in the channel beside the partition: the four
+core_clk pins are brought to the latest of them, every tx_clk pin gets the
+same number of BUFx4 cells, one more where it came early and a last cell
+sized for the four pins' mean, which keeps the transmit clocks balanced, and
+each rx_clk pin gets its own number of BUFx4 cells (Gaillardia-PCS
+Constraints, section 5). The arrivals at the partition pins in shift mode in
+layout run AF are given in the following table, in ps after the test clock
+edge at the block pins.
 
-**Open.** The partition's shift constraints are to give each of its clock
-pins (``core_clk``, ``tx_clk`` and ``rx_clk``) a source latency equal to the
-top's arrival at that pin. The arrivals that they assume, and the limits
-within which the top must deliver the test clock to those pins, will be
-given here in a table with that change. Until then the partition is repaired
-with its three clock pins at one arrival, and flat timing of the shift mode
-misses hold inside the partitions (section 12).
+.. list-table:: Test clock arrival at the partition pins, layout run AF (ps)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 154.9 to 186.3
+     - 114.7 to 139.5
+     - 91.9 to 112.7
+   * - ``tx_clk``
+     - 163.0 to 191.3
+     - 120.5 to 141.0
+     - 94.8 to 114.0
+   * - ``rx_clk``
+     - 155.9 to 196.4
+     - 112.1 to 142.4
+     - 86.8 to 111.2
+
+A replacement top must deliver the test clock to the three pins of each
+partition within the margins that the partition's shift-mode hold leaves
+between its domains: at FF, in run AF's partition, rx_clk may lead core_clk
+by at most 21.5 ps and tx_clk by at most 27.9 ps, and tx_clk may lag
+core_clk by at most 30.7 ps, less the on-chip variation of the top's part of
+the two clock paths. The partition takes its ``lane_rx_data`` inputs as
+changing up to 20 ps before its own mean arrival in this mode, because the
+aligned lane registers clock after the block's mean arrival.
 
 8. Scan chains
 ==============
 
 The block has 16 scan chains, shifted at 100 MHz with ``scan_en`` and
-``test_mode`` high. Chain k enters at ``scan_in[k]``, runs through a segment
-in the top and then through segment k mod 4 of the partition of lane k / 4
-(rounded down), and leaves at ``scan_out[k]``. The top segment of a chain is
-made of top flops in the band of that partition, so the chain stays in its
-band. Within a segment the flops are ordered by clock domain. The chains are
-given in the following table.
+``test_mode`` high. Chain k enters at ``scan_in[k]``, runs through segment k
+mod 4 of the partition of lane k / 4 (rounded down) and then through a top
+segment in the band of that partition, and leaves at ``scan_out[k]``. The
+partition's scan inputs are therefore wired to the block's ``scan_in`` ports
+as in the RTL. Partition segments 0 and 1 run from rx_clk to core_clk flops,
+segments 2 and 3 from tx_clk to core_clk flops, and every top segment starts
+on core_clk flops. The chains are given in the following table.
 
 .. list-table:: Scan chains
    :header-rows: 1
    :widths: 20 40 40
 
    * - Chains
-     - Top segment
      - Partition segments
+     - Top segment
    * - 0 to 3
-     - band 0
      - lane 0, segments 0 to 3
+     - band 0
    * - 4 to 7
-     - band 1
      - lane 1, segments 0 to 3
+     - band 1
    * - 8 to 11
-     - band 2
      - lane 2, segments 0 to 3
+     - band 2
    * - 12 to 15
-     - band 3
      - lane 3, segments 0 to 3
+     - band 3
 
 The chain lengths are set when the chains are stitched in the layout and are
-given with the netlist of the top level. In the RTL the scan outputs follow
+given with the netlist of the top level: 2,381 to 2,431 flops in layout run
+AF, each partition segment 1,751 of them. In the RTL the scan outputs follow
 the scan inputs.
 
 9. Power
@@ -645,11 +681,12 @@ figures of the top that pass through the macros are estimates at all corners.
 12. Open items
 ==============
 
-The top is routed with no violation (layout run W), but its sign-off ended
-SIGNOFF OPEN (run S12), so the block is not signed off. The partition is
-signed off (SIGNOFF PASS, run S7). Each item that sign-off leaves open stands
-in the sign-off configuration's list of pending items with its reason and the
-own check that stands in for it. The items are given in the following table.
+The top is routed with no violation (layout run AF) and its sign-off ends
+SIGNOFF OPEN on two items that the sign-off command cannot judge across the
+hierarchy, so the block is not signed off. The partition is signed off
+(SIGNOFF PASS, run S14). Each open item stands in the sign-off
+configuration's list of pending items with its reason and the own check that
+stands in for it. The items are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -661,34 +698,20 @@ own check that stands in for it. The items are given in the following table.
    * - Lane receive hold (``slack``)
      - Sign-off times the top with the partition's timing view and counts the
        lane receive budgets from the bare rx_clk<n> pin, while the
-       partition's registers sample about 236 ps later at SS (section 6.2).
-       It reads hold at -185.9 ps at SS on the 1,024 lane receive ends (run
-       S12).
+       partition's registers sample about 346 to 366 ps later at SS (section
+       6.2). It reads hold at -227.1 ps at SS on the 1,024 lane receive ends
+       (layout run AF).
      - Flat timing of both levels, which counts the partitions' registers,
-       reads every path that rx_clk0 to rx_clk3 capture at +35.2 ps (SS) and
-       +13.9 ps (FF) (layout run W). The partition's own sign-off passes the
-       same budget (run S7).
+       reads every path that rx_clk0 to rx_clk3 capture at +43.5 ps (SS) and
+       +14.3 ps (FF) (layout run AF). The partition's own sign-off passes the
+       same budget (run S14).
    * - Lane port buffers (``electrical``)
      - The 2,048 lane data ports run 1.1 um straight to their partition pins,
        and the check counts those pins as logic without a port buffer.
      - The own ports check finds every lane port direct and a single buffer
-       behind every partition lane pin (layout run W). The partition's own
-       port buffer check passes (run S7).
-   * - Scan inputs of the partitions (``equiv`` and ``rtl``)
-     - The layout rewires the 16 partition scan inputs from the ``scan_in``
-       ports to the top segments' end gates, which hold them low in the
-       functional mode. The checks compare those pins with the synthesized
-       netlist's and the RTL's feedthrough, because their list of inserted
-       scan points takes top ports alone.
-     - The own scan shift simulation passes every chain through them (layout
-       run W). The partition's own equivalence lists its scan inputs as
-       inserted, and its functional logic reads none of them (run S7).
+       behind every partition lane pin (layout run AF). The partition's own
+       port buffer check passes (run S14).
 
-One of the own checks is open as well and is listed with the same items.
-In flat timing's shift mode the partitions' receive FIFO read inputs
-(``u_rx_fifo.entry_q`` on rx_clk to ``u_rx_fifo.data_q`` on core_clk) miss hold
-by 76.4 ps at SS and 61.4 ps at FF (layout run W), because the top feeds each
-partition's rx_clk pin straight from its block pin and its core_clk pin
-through its tree (section 7.2). The scan hops themselves meet hold there, at
-+29.8 ps (SS) to +13.6 ps (FF). Sign-off's shift mode, which times the
-partition by its view, passes (+3.7 ps at FF, run S12).
+Every own check passes on layout run AF, among them flat timing of both
+modes at SS, TT and FF. Its thinnest figure is the shift mode's hold at FF,
++0.6 ps at the receive FIFO read registers of lane 3 (section 7.2).

@@ -459,8 +459,9 @@ following.
   arrival at every corner.
 - The macros' clock pins hang on the register tree, and their write ports are
   driven from top registers in their band on the same branch.
-- There are 16 chains, each a top segment followed by one partition segment,
-  with flops ordered by domain within a segment.
+- There are 16 chains, each a partition segment entered from its scan input
+  port and followed by one top segment, with flops ordered by domain within a
+  segment.
 - Hold buffers stay under 8% of cell area in a partition and 10% at the top,
   and SLVT cells under 35% of cells.
 

@@ -16,8 +16,9 @@ or did not measure the figure. Layout runs A to E are recorded in the layout
 run records, runs F to K in the second layout record, runs L to U in Layout
 Runs L to U, runs V and W in Layout Runs V and W, runs S1 to S6 in the
 partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, runs
-S11 to S13 in Sign-off Runs S11 to S13, run M3 in Mutants, Run M3, and runs
-Y1, T1, M1 and M2 below.
+S11 to S13 in Sign-off Runs S11 to S13, run M3 in Mutants, Run M3, runs X
+to AF in Layout Runs X to AF, runs S14 onward in Sign-off Runs S14 on, and
+runs Y1, T1, M1 and M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -403,11 +404,121 @@ Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - X
+     - 59d39dd
+     - pcs_lane, hold stage stopped at its buffer limit (source latency in the shift SDC)
+     - -
+     - -
+     - -92.5 (shift, before repair)
+     - -
+     - -
+     - -
+     - -
+   * - Y
+     - 59d39dd
+     - both levels, routed, ECO; fixed chains in front of the lane clock pins
+     - +78.6
+     - 0
+     - -2.3
+     - 0
+     - -
+     - -
+     - -
+   * - Z
+     - 59d39dd
+     - both levels, routed, ECO; lane clock pins aligned to each core_clk pin
+     - +93.7
+     - 0
+     - -19.8
+     - 0
+     - -
+     - -
+     - -
+   * - AA
+     - 59d39dd
+     - both levels, routed, ECO; partition segments from rx_clk or tx_clk
+     - +54.1
+     - 0
+     - +14.2
+     - 0
+     - -
+     - -
+     - -
+   * - AB
+     - 72d1e18
+     - both levels, routed, ECO; 20 ps pin tolerance in the partition
+     - -2.7
+     - -
+     - +13.3
+     - 0
+     - -
+     - -
+     - -
+   * - AC
+     - 72d1e18
+     - top to global route, stopped; cells placed in the channels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - AD
+     - 72d1e18
+     - both levels, routed, ECO; tx_clk pins equalized
+     - +2.3
+     - 0
+     - +13.0
+     - 0
+     - -
+     - -
+     - -
+   * - AE
+     - 72d1e18
+     - both levels, routed, ECO, own checks 471 of 473 (tx_clk balance)
+     - +60.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 60,570
+     - 8,513.4
+   * - AF
+     - 72d1e18
+     - both levels, routed, ECO, own checks 473 of 473
+     - +80.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 60,392
+     - 8,547.3
+   * - S14
+     - cd0051d
+     - pcs_lane on AF, whole sign-off, SIGNOFF FAIL on record alone (27 checks passed)
+     - +107.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 25,013
+     - -
+   * - S15
+     - cd0051d
+     - gaillardia_pcs on AF, equiv, rtl and crossings: all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
 fill, and those of Q, T, U and W the top's own placed cells and their area in
-the own checks' layout figures. The slack of runs M to W is the ECO stage's reading
+the own checks' layout figures, as are those of AE and AF. The slack of runs M to W and X to AF is the ECO stage's reading
 on its extracted wires, both modes at SS and FF, which leaves out the lane
 receive ends (Layout Runs L to U, section 5).
 
