@@ -259,13 +259,13 @@ netlists.
        (functional mode, sign-off's clocks check, run S7) and within 19.3,
        17.1 and 15.6 ps at SS, TT and FF on the top's core_clk (sign-off's
        clocks check, run S12); tx_clk reaches the four partition pins
-       within 8.5, 8.6 and 8.5 ps at SS, TT and FF (own checks on layout
-       run W)
-     - S7, S12, W
+       within 3.4, 2.5 and 5.3 ps at SS, TT and FF (own checks on layout
+       run AF)
+     - S7, S12, AF
      - closed
    * - DR-10
-     - Hold account of the top: 1,881 cells and 120.55 um2 at the macro
-       pins, 5,801 cells and 4.30% of the cell area in all, against 10%
-       (layout run W)
-     - W
+     - Hold account of the top: 1,902 cells and 122.19 um2 at the macro
+       pins, 6,164 cells and 4.51% of the cell area in all, against 10%
+       (layout run AF)
+     - AF
      - closed

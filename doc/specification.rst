@@ -479,7 +479,11 @@ top was laid out again from the same RTL as layout run W, on the
 partition's timing views written with scan_en free, and sign-off run S12
 judged it: SIGNOFF OPEN, with 25 checks passed and the equiv, rtl, slack
 and electrical checks open on items that stand in ``signoff/pending``,
-each a 'tool:' row with the own check that stands in.
+each a 'tool:' row with the own check that stands in. Layout run AF rebuilt
+both levels from the same RTL with the scan chains entering each partition
+segment from its scan input port and with the partitions' clock pins
+aligned for the shift mode, which closed the equiv and rtl items and the
+flat shift-mode hold (runs S15 and AF).
 
 The outlines at freeze are given in the following table. The floorplan
 stage derives them from the measured cell area (Gaillardia-PCS Floorplan,

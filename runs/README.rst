@@ -514,6 +514,16 @@ runs Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - S16
+     - cd0051d
+     - gaillardia_pcs on AF, timing, electrical and constraint checks: slack and electrical open on the two 'tool:' rows
+     - +74.1
+     - 0
+     - lane ends only
+     - 0
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

@@ -1,0 +1,59 @@
+.. ============================================================================
+.. signoff_s14.rst : sign-off runs on layout run AF and of release 1.0
+.. ============================================================================
+
+======================
+Sign-off Runs S14 on
+======================
+
+These runs judge layout run AF (Layout Runs X to AF), whose databases a
+clean checkout rebuilds from commit 72d1e18 on. Each ran with 8 or 6 jobs
+and its own output folder.
+
+1. Run S14, the partition
+=========================
+
+Run S14 is ``signoff run signoff/pcs_lane.toml -j 8`` at commit cd0051d.
+Every check passed but the record of figures, which compares the run's
+main figures with ``runs/signoff.csv`` and failed on two of them, because
+the scan order and the shift-mode repair of run AF moved them:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed
+         fail excepted_endpoints: 1964, recorded as 1953 (within 0.02)
+         fail setup_slack_ns: 0.10787, recorded as 0.13221 (within 0.0178)
+   SIGNOFF FAIL pcs_lane (not signed off): 27 passed; failed: record
+
+The run read setup +107.9 ps at SS and hold +14.0 ps at FF in both modes,
+clock skew 29.3 ps, insertion 202.6 ps, static drop 0.27% (VDD) and 0.23%
+(VSS), 17.1 mW on the workload, DRC 0 and the 14.40 cycles a pair of the
+throughput goal. The figures are recorded again with ``--record`` on the
+clean checkout's run.
+
+2. Runs S15 and S16, the top's checks on run AF
+===============================================
+
+Run S15 is ``--only equiv,rtl,crossings`` at commit cd0051d. All three
+pass: the partition scan inputs now follow the ``scan_in`` ports as in the
+RTL, and the new crossing entry takes the scan inputs into the partitions.
+
+Run S16 is ``--only slack,clocks,electrical,sdc,constrained,exceptions,
+corners,parasitics``. When release 1.0 was cut, corners and parasitics
+had passed and slack and electrical had ended open on the two 'tool:' rows
+alone, while clocks, sdc, constrained and exceptions were still running:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.22709 ns, lane1_rx_data[128] to u_lane1/lane_rx_data[128];
+        1024 of 24275 endpoints miss [open: tool: ...]
+   fail hold/func/TT: -0.17653 ns ... [open: tool: ...]
+   fail hold/func/FF: -0.14768 ns ... [open: tool: ...]
+   fail port_buffers: 2048 ports meet logic with no buffer or pad between [open: tool: ...]
+
+Setup reads +74.1 ps at SS in the functional mode, and shift-mode hold
++23.7, +11.8 and +6.4 ps at SS, TT and FF. The lane receive ends read
+150 to 230 ps worse than in run S12, because the top's mean arrival counts
+from the bare rx_clk pin while the lane registers now sample about 110 ps
+later behind the alignment cells; flat timing reads them at +43.5 ps (SS)
+and +14.3 ps (FF).
