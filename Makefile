@@ -189,11 +189,6 @@ validate:
 	signoff validate signoff/$(LANE).toml
 	signoff validate signoff/$(TOP).toml
 
-# The routed databases and GDS that the configurations name come from the
-# layout's make include.
-LANE_FINAL ?= $(BUILD)/layout/$(LANE)/final.def $(BUILD)/layout/$(LANE)/final.gds
-TOP_FINAL  ?= $(BUILD)/layout/$(TOP)/final.def $(BUILD)/layout/$(TOP)/final.gds
-
 # Each level's whole sign-off runs on SIGNOFF_JOBS cores. SIGNOFF_FLAGS adds
 # options to both runs, such as --record to write the run's figures to
 # runs/signoff.csv.
@@ -203,10 +198,12 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-lane signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
+# Each level's layout is built, or found up to date by its stages' content
+# digests, before its sign-off, so a clean checkout goes from RTL to GDS.
+signoff-lane: layout-$(LANE)
 	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-lane $(TOP_NETLIST) $(TOP_FINAL)
+signoff-top: signoff-lane layout-$(TOP)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------- hand-off views
