@@ -524,6 +524,16 @@ runs Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - R0
+     - b71eee3
+     - both levels, make signoff from a clean checkout with an empty build folder: stopped, no rule for the partition's final.def
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

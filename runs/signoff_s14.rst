@@ -39,9 +39,9 @@ pass: the partition scan inputs now follow the ``scan_in`` ports as in the
 RTL, and the new crossing entry takes the scan inputs into the partitions.
 
 Run S16 is ``--only slack,clocks,electrical,sdc,constrained,exceptions,
-corners,parasitics``. When release 1.0 was cut, corners and parasitics
-had passed and slack and electrical had ended open on the two 'tool:' rows
-alone, while clocks, sdc, constrained and exceptions were still running:
+corners,parasitics`` (SIGNOFF PARTIAL, 6 passed). Clocks, sdc,
+constrained, exceptions, corners and parasitics passed, and slack and
+electrical were open on the two 'tool:' rows alone:
 
 .. code-block:: text
 
@@ -57,3 +57,21 @@ Setup reads +74.1 ps at SS in the functional mode, and shift-mode hold
 from the bare rx_clk pin while the lane registers now sample about 110 ps
 later behind the alignment cells; flat timing reads them at +43.5 ps (SS)
 and +14.3 ps (FF).
+
+3. The first cut of release 1.0
+===============================
+
+Release 1.0 was first cut at commit b71eee3. In a clean checkout with an
+empty build folder, ``make THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+signoff`` stopped at once:
+
+.. code-block:: text
+
+   make: *** No rule to make target 'build/layout/pcs_lane/final.def',
+   needed by 'signoff-lane'.  Stop.
+
+The layout's stages are made by the layout's own make, and ``make signoff``
+named the final databases as files without building them; run S13 had only
+passed because its build folder was filled by the layout targets first.
+Commit 18e376f makes each level's sign-off depend on its layout target, and
+release 1.0 was cut again at commit 1ae92a3.
