@@ -4,6 +4,11 @@
 
 include = "signoff/pcs_lane.limits.toml"
 design = "designs/pcs_lane.json"
+# The power workload runs the top's bench on four copies of the routed
+# netlist. In run R1 it had no verdict after the default 40 minutes, and the
+# same simulation run alone took 43.7 minutes, so every tool's time-out is
+# tripled, as at the top.
+patience = 3
 
 [files]
 synth = "build/synth/pcs_lane/netlist.v"
