@@ -534,6 +534,26 @@ runs Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - R1
+     - 1ae92a3
+     - both levels, make signoff from a clean checkout with an empty build folder: layout run AF rebuilt to the same DEF and GDS; pcs_lane SIGNOFF FAIL on power and ir (workload time-out), stopped before the top
+     - +107.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 25,013
+     - -
+   * - S17
+     - 1ae92a3
+     - gaillardia_pcs on R1's build, whole sign-off, stopped after 48 minutes; 13 checks passed, slack and electrical open on the two 'tool:' rows
+     - -
+     - -
+     - lane ends only
+     - 0
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
