@@ -554,6 +554,16 @@ runs Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - R2
+     - d354832
+     - both levels, make signoff from a clean checkout of release 1.0 with an empty build folder: layout run AF rebuilt to the same DEF and GDS; pcs_lane SIGNOFF PASS (27 checks); gaillardia_pcs SIGNOFF OPEN on the two 'tool:' rows alone (27 checks passed); own checks 473 of 473
+     - +74.1
+     - 0
+     - lane ends only
+     - 0
+     - 0
+     - 34,544
+     - 8,547.3
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

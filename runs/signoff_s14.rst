@@ -138,3 +138,69 @@ gatesim, and both rows still failed with run S16's figures:
 
 The static drop read 1.42% on VDD and 1.29% on VSS (limit 2.0%), from
 the supply pins on M9, in the ir check's logs.
+
+6. Run R2, release 1.0
+======================
+
+Run R2 is ``make -j2 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+signoff`` in a fresh clone of commit d354832, the third cut of release
+1.0, with an empty build folder. It synthesized both levels, built layout
+run AF again to the same DEF and GDS as run R1, ran the partition's whole
+sign-off beside the top's layout, then the top's whole sign-off and the
+own checks. ``--record`` wrote each level's main figures to
+``runs/signoff.csv``, which is committed from that run.
+
+The partition is signed off:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 4005 s
+   PASS  ir           2 of 2 items passed, 4080 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+         levels, faults, record
+
+Its figures equal run S14's: setup +107.9 ps at SS, hold +14.0 ps at FF
+in both modes, clock skew 29.3 ps, insertion 202.6 ps, port registers
+within 14.9 ps of their mean, 17.05 mW on the workload, static drop 0.27%,
+DRC 0 on the 36 windows drawn, router violations 0, 98.4% of lines and
+98.0% of branches covered, and 26 of 30 and 16 of 20 mutants caught.
+
+The top ends OPEN on the two 'tool:' rows alone, with run S17's figures,
+and its levels check passes on the partition's verdict:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 818 s
+         fail port_buffers: 2048 ports meet logic with no buffer or pad between [open: tool: ...]
+   OPEN  slack        33 of 36 items passed, 822 s
+         fail hold/func/SS: -0.22709 ns, lane1_rx_data[128] to u_lane1/lane_rx_data[128];
+              1024 of 24275 endpoints miss [open: tool: ...]
+         fail hold/func/TT: -0.17653 ns ... [open: tool: ...]
+         fail hold/func/FF: -0.14768 ns ... [open: tool: ...]
+   PASS  clocks       13 of 13 items passed, 4706 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN gaillardia_pcs (not signed off): 27 passed; open: slack, electrical;
+         not applicable: frozen, antenna, rebuilt, faults, record
+
+It read setup +74.1 ps at SS in the functional mode, shift-mode hold
++23.7, +11.8 and +6.4 ps at SS, TT and FF, the top's core_clk port
+registers within 20.2, 16.9 and 15.8 ps of their mean at SS, TT and FF
+(at most 44.4 ps), a static drop of 1.42% on VDD and 1.29% on VSS
+(limit 2.0%), 246.9 mW on the workload of which 215.3 mW is the deskew
+macros' stated power, DRC 0 on the 112 windows drawn, router violations
+0, 98.7% of lines and 98.5% of branches covered, and 28 of 30 and 18 of
+20 mutants caught, with the survivors of run M3 (Mutants, Run M3).
+
+The own checks then passed, 473 figures with the same flat figures as
+layout run AF (setup +82.3 ps at SS; functional hold +34.4, +20.2 and
++13.3 ps and shift hold +31.2, +14.1 and +0.6 ps at SS, TT and FF; scan
+hops +39.0, +23.6 and +13.3 ps), and make ended with status 0:
+
+.. code-block:: text
+
+   own checks (flat layout reset_x scan ports): PASS
+
+The release bars, ``signoff run --release`` on each level with its own
+output folder, had not been run when these records were written.
