@@ -564,6 +564,26 @@ runs Y1, T1, M1 and M2 below.
      - 0
      - 34,544
      - 8,547.3
+   * - R3
+     - d354832
+     - pcs_lane, signoff run --release on R2's build: every check passed; SIGNOFF FAIL on the record alone, since the release commit held the record of the layout before AF
+     - +107.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 25,013
+     - -
+   * - R4
+     - d354832
+     - gaillardia_pcs, signoff run --release on R2's build: stopped after 30 seconds, since the release commit's record was stale for the top too
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

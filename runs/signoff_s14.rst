@@ -202,5 +202,32 @@ hops +39.0, +23.6 and +13.3 ps), and make ended with status 0:
 
    own checks (flat layout reset_x scan ports): PASS
 
-The release bars, ``signoff run --release`` on each level with its own
-output folder, had not been run when these records were written.
+7. Runs R3 and R4, the release bars on the third cut
+====================================================
+
+Run R3 is ``signoff run signoff/pcs_lane.toml --release -j 8 --out
+build/release_pcs_lane`` in the clean checkout of run R2 (commit d354832),
+on run R2's build. It took 66.6 minutes. Every check passed as in run R2,
+and the release bars failed on the record alone:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+         fail excepted_endpoints: 1964, recorded as 1953 (within 0.02)
+         fail setup_slack_ns: 0.10787, recorded as 0.13221 (within 0.0178)
+   SIGNOFF FAIL pcs_lane (not signed off): 27 passed; failed: record;
+         not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Cause: the release bars compare the run's figures with
+``runs/signoff.csv`` at the release commit. Run R2's ``--record`` wrote
+that file after the cut, and commit d354832 still held the figures of the
+layout before run AF (runs S7 and S12). The figures of run R3 equal run
+R2's record, committed at 010184d. The top's record at d354832 is of the
+same earlier layout (setup +49.6 ps and hold -185.9 ps recorded, against
++74.1 and -227.1 ps read by run R2), so its release run would fail on the
+record too. Run R4, the top's release run, was stopped 30 seconds in for
+that reason, and nothing of it is recorded.
+
+Fix: release 1.0 is cut a fourth time on a commit that holds run R2's
+record. The layout's inputs are unchanged from d354832; only ``runs/`` and
+the README differ.
