@@ -584,6 +584,26 @@ runs Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - R5
+     - 28806e3
+     - both levels, make signoff with the release bars from a clean checkout of release 1.0 with an empty build folder: layout run AF rebuilt to the same DEF and GDS; pcs_lane SIGNOFF PASS (28 checks, record compared); gaillardia_pcs SIGNOFF FAIL on the two 'tool:' rows alone (28 checks passed); own checks 473 of 473, the same as R2's
+     - +74.1
+     - 0
+     - lane ends only
+     - 0
+     - 0
+     - 34,544
+     - 8,547.3
+   * - R6
+     - 28806e3
+     - gaillardia_pcs on R5's build, ordinary whole sign-off: SIGNOFF OPEN on the two 'tool:' rows alone (28 checks passed)
+     - +74.1
+     - 0
+     - lane ends only
+     - 0
+     - 0
+     - 34,544
+     - 8,547.3
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

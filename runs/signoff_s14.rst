@@ -231,3 +231,82 @@ that reason, and nothing of it is recorded.
 Fix: release 1.0 is cut a fourth time on a commit that holds run R2's
 record. The layout's inputs are unchanged from d354832; only ``runs/`` and
 the README differ.
+
+8. Runs R5 and R6, release 1.0
+==============================
+
+Run R5 is ``make -k -j2 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+signoff`` in a fresh clone of commit 28806e3, the fourth cut of release
+1.0, with an empty build folder, followed by ``make THREADS=8
+own-checks``. The make synthesized both levels and built layout run AF
+again to the same DEF and GDS as runs R1 and R2 (sha256 9074b564... and
+43686a10... for the partition, 7523af68... and 88daa64d... for the top).
+It then ran ``signoff run --release`` on each level, each in its own
+output folder (``build/signoff/pcs_lane`` and
+``build/signoff/gaillardia_pcs``): the partition's beside the top's
+layout, then the top's. It took 1 hour 53 minutes and ended with status 2,
+since the top's release run fails; ``-k`` kept the rest going, and the own
+checks were then run by their own target, since ``make signoff`` runs them
+only after both levels pass.
+
+The partition passes the release bars, now with the record compared:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 3539 s
+   PASS  ir           2 of 2 items passed, 3599 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pcs_lane: 28 passed; not applicable: frozen, macros, antenna,
+         rebuilt, levels, faults
+
+The top fails the release bars on its two 'tool:' rows alone; every other
+check passes, the record among them:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 894 s
+         fail port_buffers: 2048 ports meet logic with no buffer or pad between [open: tool: ...]
+   FAIL  slack        33 of 36 items passed, 897 s
+         fail hold/func/SS: -0.22709 ns (at least 0), lane1_rx_data[128] to
+              u_lane1/lane_rx_data[128]; 1024 of 24275 endpoints miss [open: tool: ...]
+         fail hold/func/TT: -0.17653 ns ... [open: tool: ...]
+         fail hold/func/FF: -0.14768 ns ... [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL gaillardia_pcs (not signed off): 28 passed; failed: slack,
+         electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks passed, and their 473 figures are the same, line for line,
+as run R2's:
+
+.. code-block:: text
+
+   own checks (flat layout reset_x scan ports): PASS
+
+Run R6 is ``signoff run signoff/gaillardia_pcs.toml -j 8 --out
+build/signoff_open_gaillardia_pcs`` on run R5's build, the top's ordinary
+sign-off at the release commit. It took 49 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 739 s
+   OPEN  slack        33 of 36 items passed, 743 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN gaillardia_pcs (not signed off): 28 passed; open: slack,
+         electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure in the reports of runs R5 and R6 equals run R2's, and the
+record check found each within its tolerance of ``runs/signoff.csv``:
+partition setup +107.9 ps at SS and hold +14.0 ps at FF; top setup
++74.1 ps at SS, shift-mode hold +23.7, +11.8 and +6.4 ps, lane receive
+hold -227.1, -176.5 and -147.7 ps ('tool:' row); the top's core_clk port
+registers within 20.2, 16.9 and 15.8 ps of their mean; static drop 0.27%
+in the partition and 1.42% (VDD) and 1.29% (VSS) at the top; 17.05 mW and
+246.9 mW; DRC 0; coverage 98.4% and 98.0% (partition) and 98.7% and 98.5%
+(top) of lines and branches; mutants 26 of 30 and 16 of 20 (partition),
+28 of 30 and 18 of 20 (top). Only the run times and the output paths
+differ.
+
+Release 1.0 is therefore commit 28806e3: the partition is signed off,
+under the release bars too; the top is not, its sign-off ending OPEN and
+its release bars FAIL on the two 'tool:' rows alone.
