@@ -604,6 +604,16 @@ runs Y1, T1, M1 and M2 below.
      - 0
      - 34,544
      - 8,547.3
+   * - R7
+     - 28806e3
+     - gaillardia_pcs on R5's build, slack and electrical alone, the 'tool:' rows tried again with sign-off 1.6d: both open on those rows alone, with R6's figures
+     - +74.1
+     - 0
+     - lane ends only
+     - -
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

@@ -310,3 +310,58 @@ differ.
 Release 1.0 is therefore commit 28806e3: the partition is signed off,
 under the release bars too; the top is not, its sign-off ending OPEN and
 its release bars FAIL on the two 'tool:' rows alone.
+
+9. Run R7, the 'tool:' rows tried again
+=======================================
+
+Run R7 is ``signoff run signoff/gaillardia_pcs.toml --only
+slack,electrical -j 8 --out build/signoff_retry_top`` on run R5's build
+of release 1.0 (commit 28806e3, layout run AF), run after the sign-off
+command's notes on tool traps ('signoff help closing', section asap7, at
+20,000 cells and more) were read again. The command is still version
+1.6d, the same as in runs R5 and R6. It took 5 minutes 36 seconds and
+ended SIGNOFF PARTIAL, as a run of two checks does; both were open on
+the two 'tool:' rows alone, with the same figures as run R6:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 333 s
+         fail port_buffers: 2048 ports meet logic with no buffer or pad
+              between: lane0_rx_data[0] ... and 2043 more [open: tool: ...]
+   OPEN  slack        33 of 36 items passed, 334 s
+         fail hold/func/SS: -0.22709 ns (at least 0), lane1_rx_data[128] to
+              u_lane1/lane_rx_data[128]; 1024 of 24275 endpoints miss [open: tool: ...]
+         fail hold/func/TT: -0.17653 ns ... [open: tool: ...]
+         fail hold/func/FF: -0.14768 ns, lane1_rx_data[236] ... [open: tool: ...]
+   figures: period_ns=0.8888 setup_slack_ns=0.074061 hold_slack_ns=-0.22709
+
+The worst lane receive path at SS, read from the run's hold report: the
+data leaves the port at the budget's 20 ps, counted from the bare
+``rx_clk1`` pin since the top has no register on that clock, and reaches
+``u_lane1/lane_rx_data[128]`` at 21.8 ps; the clock reaches
+``u_lane1/rx_clk`` at 201.3 ps through the root buffer and the four
+buffers that align the partitions' clock pins, and the partition's view
+asks 39.7 ps of hold after it, plus 8 ps of uncertainty, so the check
+requires 248.9 ps. The partition's registers, which the view hides, take
+the clock later still, and the flat timing that counts them meets hold
+there (+43.5 ps at SS, +14.3 ps at FF, layout run AF). The cause is the
+reference of the budget, not the layout, so both rows stay 'tool:' rows.
+
+The notes' traps were checked against the flow with the following
+results, read on run R5's build:
+
+- Each corner's timing view of the partition is written in a session of
+  its own (``flow/views.tcl``), from the constraints without their
+  driving cells. The three views differ as their corners do: the first
+  entry of the clock-to-output table of ``lane_tx_data[0]`` reads 311.19,
+  220.62 and 169.09 ps in the SS, TT and FF views, and the hold table of
+  ``lane_rx_data[0]`` 18.41, 26.66 and 32.34 ps. No view carries the slow
+  corner's delays.
+- A clock gate whose enable or test enable is held at 1 passes no rising
+  edge in OpenSTA. In the shift mode, where ``scan_en`` and ``test_mode``
+  are held at 1, a one-off timing session at SS (the Liberty, the routed
+  netlist and its SPEF, the shift-mode SDC, then each register clock pin's
+  clocks counted) found a clock at every register: 0 of 7,004 in the
+  partition and 0 of 10,412 at the top without one, and ``check_setup
+  -unconstrained_endpoints -no_clock`` printed nothing. That session is
+  not part of the own checks.
