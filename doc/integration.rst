@@ -672,7 +672,11 @@ are needed to time the top hierarchically.
 (``build/handoff/LEVEL/``) with a manifest of their sha256 sums. ASAP7 has
 one set of extraction rules, so the one SPEF of each level serves every
 corner. Each SDC sources the sign-off command's port budget helper
-(``at_mean_arrival``), which the receiving flow must provide.
+(``at_mean_arrival``), which the receiving flow must provide. A copy
+written back out by the timer on the routed layout, with every reference
+pin named, was tried and left out, since it did not time the ports as the
+committed SDC does in both the place-and-route tool's timer and OpenSTA
+(Hand-off Run H1).
 
 The sign-off corners are setup at SS, 0.63 V, 100 C, with 5% OCV, and hold at
 SS, TT and FF. The deskew macro has only a typical Liberty view, so timing

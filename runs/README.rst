@@ -17,8 +17,8 @@ run records, runs F to K in the second layout record, runs L to U in Layout
 Runs L to U, runs V and W in Layout Runs V and W, runs S1 to S6 in the
 partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, runs
 S11 to S13 in Sign-off Runs S11 to S13, run M3 in Mutants, Run M3, runs X
-to AF in Layout Runs X to AF, runs S14 onward in Sign-off Runs S14 on, and
-runs Y1, T1, M1 and M2 below.
+to AF in Layout Runs X to AF, runs S14 onward in Sign-off Runs S14 on, run
+H1 in Hand-off Run H1, and runs Y1, T1, M1 and M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -610,6 +610,16 @@ runs Y1, T1, M1 and M2 below.
      - +74.1
      - 0
      - lane ends only
+     - -
+     - -
+     - -
+     - -
+   * - H1
+     - not committed
+     - both levels on R5's build, each mode's SDC written back out by the timer and timed against the committed one: not reproduced in both timers, left out of the hand-off
+     - -
+     - -
+     - -
      - -
      - -
      - -
