@@ -672,7 +672,12 @@ are needed to time the top hierarchically.
 (``build/handoff/LEVEL/``) with a manifest of their sha256 sums. ASAP7 has
 one set of extraction rules, so the one SPEF of each level serves every
 corner. Each SDC sources the sign-off command's port budget helper
-(``at_mean_arrival``), which the receiving flow must provide. A copy
+(``at_mean_arrival``), which the receiving flow must provide, in a session
+that holds the routed database (the place-and-route tool or openroad):
+without one the helper can't tell a hardened block and counts the
+partitions' clock pins among the top's registers, so that the lane receive
+budgets count from ``u_laneN/rx_clk`` instead of the bare pin that sign-off
+uses (Hand-off Run H1). A copy
 written back out by the timer on the routed layout, with every reference
 pin named, was tried and left out, since it did not time the ports as the
 committed SDC does in both the place-and-route tool's timer and OpenSTA
