@@ -1259,13 +1259,16 @@ module gaillardia_pcs_tb;
   endtask
 
   // ------------------------------------------------------------------ run: encoder gaps
+  localparam realtime STALL_SPAN = 80000.0;
+
   task automatic run_gaps();
     int last;
     int backlog [LANES][LANES] = '{'{110, 42, 78, 0}, '{0, 100, 110, 42}, '{78, 0, 42, 100}, '{42, 110, 0, 78}};
     $display("RUN gaps: random encoder gaps and pauses with tx_clk 200 ppm fast; no pair lost, filler");
-    $display("  pairs flush the last pair before each pause, idle counters agree with the lanes; then a filler");
-    $display("  pair after every pair while three lanes at a time are early by 42 to 110 words");
-    watchdog_ns = 150000.0;
+    $display("  pairs flush the last pair before each pause, idle counters agree with the lanes, also past 65,535");
+    $display("  over a stall of 80 us within a pair; then a filler pair after every pair while three lanes at a");
+    $display("  time are early by 42 to 110 words");
+    watchdog_ns = 240000.0;
     set_lane_ppm(200.0);
     u_encoder.gap_most = 20;
     u_encoder.gap_percent = 30;
@@ -1292,6 +1295,28 @@ module gaillardia_pcs_tb;
       u_encoder.pause = 0;
     end
     check_idle_counters(1500.0, 1'b0);
+    wait_delivered(40, 6000.0);
+
+    // stall within a pair
+    // Every lane sends idle words while the encoder holds a pair open, and
+    // 80 us of them carry each idle counter past 65,535 into its third byte.
+    begin
+      int idle_before [LANES];
+      for (int lane = 0; lane < LANES; lane++)
+        idle_before[lane] = tx_idle_total[lane];
+      u_encoder.stall = 1;
+      while (!u_encoder.stalled)
+        @(posedge core_clk);
+      $display("  encoder stalled within pair %0d for %0.0f ns", u_encoder.pair, STALL_SPAN);
+      check_idle_counters(STALL_SPAN, 1'b0);
+      u_encoder.stall = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        compared("idle_count_carry");
+        if (tx_idle_total[lane] - idle_before[lane] <= 65536)
+          fail($sformatf("lane %0d sent %0d idle words in the stall, too few to carry into the third byte", lane,
+                         tx_idle_total[lane] - idle_before[lane]));
+      end
+    end
     wait_delivered(40, 6000.0);
 
     // a filler pair after every pair, three lanes early in each turn
@@ -1337,6 +1362,7 @@ module gaillardia_pcs_tb;
     require("pause_flush");
     require("idle_counters");
     require("early_lane_fillers");
+    require("idle_count_carry");
     require("rx_beats");
   endtask
 

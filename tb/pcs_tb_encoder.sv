@@ -26,6 +26,8 @@ module pcs_tb_encoder (
   int  mid_gap_percent;
   bit  pause;
   bit  paused;
+  bit  stall;
+  bit  stalled;
 
   // ------------------------------------------------------------------ driver state
   int  pair;
@@ -54,6 +56,8 @@ module pcs_tb_encoder (
     mid_gap_percent = 0;
     pause = 0;
     paused = 0;
+    stall = 0;
+    stalled = 0;
     pair = 0;
     beat = 0;
     gap_left = 0;
@@ -188,10 +192,11 @@ module pcs_tb_encoder (
       gap_left--;
     end
     paused = pause && beat == 0 && !offered;
+    stalled = stall && beat != 0 && !offered;
     if (offered && !transfer)
       tx_cw_valid <= 1'b1;
     else
-      tx_cw_valid <= enabled && !(gap_left > 0 || (pause && beat == 0));
+      tx_cw_valid <= enabled && !(gap_left > 0 || (pause && beat == 0) || (stall && beat != 0));
     tx_cw_first <= (beat == 0);
     tx_cw_data <= payload_beat(pair, beat);
   end
