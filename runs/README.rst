@@ -18,7 +18,8 @@ Runs L to U, runs V and W in Layout Runs V and W, runs S1 to S6 in the
 partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, runs
 S11 to S13 in Sign-off Runs S11 to S13, run M3 in Mutants, Run M3, runs X
 to AF in Layout Runs X to AF, runs S14 onward in Sign-off Runs S14 on, run
-H1 in Hand-off Run H1, and runs Y1, T1, M1 and M2 below.
+H1 in Hand-off Run H1, run M4 in Mutants, Run M4, and runs Y1, T1, M1 and
+M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -617,6 +618,16 @@ H1 in Hand-off Run H1, and runs Y1, T1, M1 and M2 below.
    * - H1
      - not committed
      - both levels on R5's build, each mode's SDC written back out by the timer and timed against the committed one: not reproduced in both timers, left out of the hand-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - M4
+     - 2eb616d
+     - pcs_lane, lock, design, bench, coverage and mutants: 26 of 30 and 17 of 20 mutants caught
      - -
      - -
      - -
