@@ -205,6 +205,8 @@ lanes aligned, ``tx_rst_n`` falls, ``test_mode`` rises k tx_clk edges later
 for k from 1 to 12, and the lanes must send their first marker within one
 interval and 300 ns, as Gaillardia-PCS Interface, section 7.6 requires. The
 RTL fails it for k from 1 to 6 (seed 4), and the test was not committed.
+The same run on the top's mutated bench with mutant 17 selected gave the same
+log, line for line, which bears out the reasoning above.
 
 .. code-block:: text
 
