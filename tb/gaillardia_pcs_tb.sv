@@ -1516,6 +1516,65 @@ module gaillardia_pcs_tb;
     require("tx_markers");
   endtask
 
+  // ------------------------------------------------------------------ run: test_mode early in a transmit reset
+  // The start may come one marker interval after test_mode rises, plus the
+  // 32 core_clk cycles in which tx_cw_ready rises and the eight tx_clk edges
+  // of a reset entry. The RTL fails this run for small k, so it is kept out
+  // of the sign-off runs.
+  task automatic run_test_mode_early();
+    int failed_steps = 0;
+    $display("RUN test_mode_early: test_mode rises 1 to 12 tx_clk edges after tx_rst_n falls in mid-traffic;");
+    $display("  the transmit unit must restart, the lanes starting within one marker interval on one edge");
+    watchdog_ns = 200000.0;
+    error_limit = 100000;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    wait_delivered(8, 4000.0);
+    for (int k = 1; k <= 12; k++) begin
+      int starts;
+      int errors_before;
+      realtime raised;
+      realtime limit;
+      errors_before = error_count;
+      u_rx_check.open_window(2);
+      @(posedge tx_clk);
+      #(0.3);
+      starts = u_start_check.starts;
+      $display("  k = %0d: tx_rst_n falls at %0.3f ns", k, $realtime);
+      assert_tx_unit("tx");
+      repeat (k) @(posedge tx_clk);
+      #(0.2);
+      test_mode = 1'b1;
+      raised = $realtime;
+      limit = interval_ns() + 32.0 * core_period + 8.0 * tx_period;
+      while (u_start_check.starts == starts && $realtime < raised + limit)
+        @(posedge tx_clk);
+      compared("test_mode_early");
+      if (u_start_check.starts == starts)
+        fail($sformatf("k = %0d: the lanes do not start within %0.1f ns of test_mode rising", k, limit));
+      else
+        $display("  k = %0d: the lanes start %0.1f ns after test_mode rises", k, $realtime - raised);
+
+      // release and recover
+      wait_ns(300.0);
+      tx_epoch++;
+      test_mode = 1'b0;
+      wait_ns(100.0);
+      tx_rst_n = 1'b1;
+      wait_synced(4, TX_RECOVERY * interval_ns(), $sformatf("k = %0d: recovery", k));
+      u_rx_check.close_window();
+      wait_delivered(8, 4000.0);
+      if (error_count != errors_before)
+        failed_steps++;
+      $display("  k = %0d: %0d errors in the step", k, error_count - errors_before);
+    end
+    $display("  %0d of 12 steps with errors", failed_steps);
+    require("test_mode_early");
+    require("start_same_edge");
+    require("recovery");
+  endtask
+
   // ------------------------------------------------------------------ run: rx clock offsets
   task automatic run_ppm();
     $display("RUN ppm: lanes at +200 ppm, then at -200 ppm in mid-traffic, without a pair lost");
@@ -2006,19 +2065,20 @@ module gaillardia_pcs_tb;
     check_references();
     $display("RUN %s with seed %0d", test_name, seed);
     case (test_name)
-      "workload":    run_workload();
-      "offsets":     run_offsets(rounds);
-      "reset_core":  run_reset_core();
-      "reset_tx":    run_reset_tx();
-      "reset_rx":    run_reset_rx();
-      "reset_held":  run_reset_held();
-      "gaps":        run_gaps();
-      "skew":        run_skew();
-      "start_phase": run_start_phase();
-      "ppm":         run_ppm();
-      "errors":      run_errors();
-      "review":      run_review();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "offsets":         run_offsets(rounds);
+      "reset_core":      run_reset_core();
+      "reset_tx":        run_reset_tx();
+      "reset_rx":        run_reset_rx();
+      "reset_held":      run_reset_held();
+      "gaps":            run_gaps();
+      "skew":            run_skew();
+      "start_phase":     run_start_phase();
+      "ppm":             run_ppm();
+      "errors":          run_errors();
+      "review":          run_review();
+      "test_mode_early": run_test_mode_early();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     require("reference_vectors");
     finish_run();
