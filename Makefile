@@ -180,6 +180,34 @@ sim:
 	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
 	done
 
+# Runs that the RTL is known to fail, kept out of the sign-off runs. Each is
+# run as in sim, and the target fails while any of them still fails.
+SIM_MISSES := test=test_mode_early,seed=4
+
+.PHONY: sim-misses
+sim-misses:
+	@test -n "$(BENCH_TOP)" || { echo "sim-misses: design.json names no bench"; exit 1; }
+	@mkdir -p $(BUILD)/sim_misses
+	@status=0; \
+	for run in $(SIM_MISSES); do \
+	    words=+$${run//$(comma)/ +}; \
+	    log=$(BUILD)/sim_misses/$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_').log; \
+	    echo "sim-misses: $$words"; \
+	    if $(SIM_RUN) $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(SIM_TIMESCALE) $(BENCH_TIME) $(BENCH_FILES) $$words +period_ns=$(BENCH_CLOCK) > $$log 2>&1 \
+	        && tail -1 $$log | grep -qx 'BENCH PASS'; then \
+	        echo "sim-misses: $$words now passes, log $$log"; \
+	    elif grep -q 'BENCH FAIL' $$log; then \
+	        tail -20 $$log; \
+	        echo "sim-misses: $$words fails as listed, log $$log"; \
+	        status=1; \
+	    else \
+	        tail -20 $$log; \
+	        echo "sim-misses: $$words did not finish, log $$log"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------- sign-off
 .PHONY: signoff signoff-lane signoff-top lock validate
 lock:
@@ -273,4 +301,4 @@ ci-function:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/sim $(BUILD)/signoff_*
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/sim $(BUILD)/sim_misses $(BUILD)/signoff_*
