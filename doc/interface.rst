@@ -888,7 +888,9 @@ table.
        release of its last reset (section 7.2). For the transmit unit,
        ``tx_cw_ready`` rises within 32 core_clk cycles, and the gearboxes start
        once pair 0 has begun, within one marker interval, on one tx_clk edge
-       with a marker carrying S = 0x7FFFFFFF
+       with a marker carrying S = 0x7FFFFFFF. Open: the RTL does not restart
+       the transmit unit when ``test_mode`` rises within six tx_clk edges of
+       ``tx_rst_n`` falling, as the testbench run test_mode_early shows
    * - ``test_mode`` high while a reset pin is low
      - ``RESET_STATUS`` and the refusal of accesses follow the pins, not
        ``test_mode``. With ``tx_rst_n`` low, bit 1 stays set and accesses to
