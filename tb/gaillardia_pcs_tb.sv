@@ -1557,7 +1557,11 @@ module gaillardia_pcs_tb;
         $display("  k = %0d: the lanes start %0.1f ns after test_mode rises", k, $realtime - raised);
 
       // release and recover
+      // test_mode falling puts the unit back in reset, so the window opens
+      // again; pairs of a unit that never restarted must not count as
+      // recovery.
       wait_ns(300.0);
+      u_rx_check.open_window(2);
       tx_epoch++;
       test_mode = 1'b0;
       wait_ns(100.0);
