@@ -200,13 +200,13 @@ changes at the ports. Later, the start registers are already in reset, and
 the core_clk side, which was reset as well, writes its first beats long after
 the extra edge.
 
-A test of that case was written in a scratch copy of the testbench: with the
-lanes aligned, ``tx_rst_n`` falls, ``test_mode`` rises k tx_clk edges later
-for k from 1 to 12, and the lanes must send their first marker within one
-interval and 300 ns, as Gaillardia-PCS Interface, section 7.6 requires. The
-RTL fails it for k from 1 to 6 (seed 4), and the test was not committed.
-The same run on the top's mutated bench with mutant 17 selected gave the same
-log, line for line, which bears out the reasoning above.
+The case was first probed in a scratch copy of the testbench: with the lanes
+aligned, ``tx_rst_n`` falls, ``test_mode`` rises k tx_clk edges later for k
+from 1 to 12, and the lanes must send their first marker within one interval
+and 300 ns, as Gaillardia-PCS Interface, section 7.6 requires. The RTL fails
+it for k from 1 to 6 (seed 4). The same probe on the top's mutated bench with
+mutant 17 selected gave the same log, line for line, which bears out the
+reasoning above. The probe printed the following lines.
 
 .. code-block:: text
 
@@ -222,9 +222,72 @@ gearboxes run on, and the receive bus then delivered a wrong pair.
 Gaillardia-PCS Four-Lane PCS Specification, section 5.2 has both sides of a
 reset unit in reset together, and section 5.3 has the unit start as after a
 release. The testbench's other checks of the restart also failed in these
-steps, but they rest on its model of the first eight edges of a reset and
-are not counted here. The RTL is frozen, so the case stands open against
-the RTL, and survivor 17 stays listed.
+steps. They rest on its model of the first eight edges of a reset, so only
+the start check is counted against the RTL. The RTL is frozen, so the case
+stands open against the RTL, and survivor 17 stays listed.
+
+The check is now in the testbench as the listed-miss run test_mode_early
+(``+test=test_mode_early +seed=4``), commits 25f004e and e014e5f. It repeats
+the probe's steps, and its start check allows one marker interval plus the
+32 core_clk cycles in which ``tx_cw_ready`` rises and the eight tx_clk edges
+of a reset entry, 448.9 ns at an interval of 32 pairs. It is not one of the
+twelve sign-off runs. ``make sim-misses`` runs it as ``make sim`` runs those,
+and fails while it fails. On the frozen RTL it fails for k from 1 to 6 and
+passes for k from 7 to 12, where the lanes start 21.5 to 31.1 ns after
+``test_mode`` rises. Its failing lines and step summaries were as follows.
+
+.. code-block:: text
+
+   ERROR 2299.481 ns: k = 1: the lanes do not start within 448.9 ns of test_mode rising
+     k = 1: 2463 errors in the step
+   ERROR 5023.321 ns: k = 2: the lanes do not start within 448.9 ns of test_mode rising
+     k = 2: 2467 errors in the step
+   ERROR 7758.004 ns: k = 3: the lanes do not start within 448.9 ns of test_mode rising
+     k = 3: 2471 errors in the step
+   ERROR 10495.095 ns: k = 4: the lanes do not start within 448.9 ns of test_mode rising
+     k = 4: 2397 errors in the step
+   ERROR 12406.964 ns: k = 5: the lanes do not start within 448.9 ns of test_mode rising
+     k = 5: 2401 errors in the step
+   ERROR 14315.218 ns: k = 6: the lanes do not start within 448.9 ns of test_mode rising
+     k = 6: 2405 errors in the step
+     k = 7: the lanes start 21.5 ns after test_mode rises
+     k = 7: 0 errors in the step
+     6 of 12 steps with errors
+
+The run ends with BENCH FAIL and 14,604 errors. The testbench's other checks,
+kept as they are, give the rest of them in the six failing steps, as the
+following table shows.
+
+.. list-table:: Other errors of test_mode_early
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Message
+     - Steps
+     - Count
+   * - lane n sends a word other than the idle word after a transmit reset
+     - k = 1 to 6
+     - 14,568
+   * - ``tx_cw_ready`` is 1 in the first cycle after reset
+     - k = 1 to 3
+     - 3
+   * - delivery restarts with a pair that does not open an interval
+     - k = 1 to 3
+     - 3
+   * - lane n sends a word before its first marker
+     - k = 4 to 6
+     - 24, two words on each lane in each step
+
+The first version of the run, commit 25f004e, let the pairs of a unit that
+never restarted count towards the recovery, so the strict scoreboard then
+failed the far-end relock after steps 1 to 3 with 678 beat mismatches and
+three delivery timeouts (15,276 errors). Commit e014e5f opens the receive
+window again when ``test_mode`` falls.
+
+With the new run in the testbench, ``make sim`` passed the twelve sign-off
+runs in 24.6 s and 25.6 s in two passes, each run compiled and simulated in
+turn on 4 threads. These times include the compiles, so they do not compare
+with the figures of section 1.
 
 5. What went unchecked
 ======================
@@ -232,6 +295,6 @@ the RTL, and survivor 17 stays listed.
 The following were not checked.
 
 - Survivors 8, 10, 13, 19, 101, 107 and 108, for the reasons in section 2.
-- The transmit restart when ``test_mode`` rises within six tx_clk edges of
-  ``tx_rst_n`` falling, which the RTL fails (section 4).
+- The run test_mode_early on the top's mutated bench with mutant 17, and on
+  any netlist. Only the scratch probe ran with mutant 17 (section 4).
 - The netlist simulation of the new stall, which only a whole sign-off runs.
