@@ -724,3 +724,10 @@ stands in for it. The items are given in the following table.
 Every own check passes on layout run AF, among them flat timing of both
 modes at SS, TT and FF. Its thinnest figure is the shift mode's hold at FF,
 +0.6 ps at the receive FIFO read registers of lane 3 (section 7.2).
+
+The testbench also keeps a listed miss of the RTL, outside sign-off. When
+``test_mode`` rises within six tx_clk edges of ``tx_rst_n`` falling, the
+transmit unit does not restart (Gaillardia-PCS Interface, section 7.6), so
+``test_mode`` must be held static in functional operation, or raised at
+least seven tx_clk cycles after a transmit reset begins. ``make
+sim-misses`` runs that case (Mutants, Run M4).
