@@ -635,6 +635,26 @@ M2 below.
      - -
      - -
      - -
+   * - S18
+     - 5757f68
+     - pcs_lane on R5's layout, whole sign-off with the testbench of M4: SIGNOFF PASS, 28 checks; mutants 26 of 30 and 17 of 20
+     - +107.9
+     - 0
+     - +14.0
+     - -
+     - 0
+     - 25,013
+     - -
+   * - S19
+     - 5757f68
+     - gaillardia_pcs on R5's layout, whole sign-off with the testbench of M4: SIGNOFF OPEN on the two 'tool:' rows alone (28 checks passed)
+     - +74.1
+     - 0
+     - lane ends only
+     - -
+     - 0
+     - 34,544
+     - 8,547.3
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

@@ -365,3 +365,74 @@ results, read on run R5's build:
   partition and 0 of 10,412 at the top without one, and ``check_setup
   -unconstrained_endpoints -no_clock`` printed nothing. That session is
   not part of the own checks.
+
+10. Runs S18 and S19, the testbench of run M4
+=============================================
+
+Runs S18 and S19 are the whole sign-off of the partition and then of the
+top at commit 5757f68, which adds the idle counter stall to the gaps run
+and the listed-miss run ``test_mode_early`` (Mutants, Run M4), on run R5's
+synthesis and layout (layout run AF; the RTL, constraints and flow are
+those of release 1.0). Each ran with 8 jobs in its own output folder::
+
+   signoff run signoff/pcs_lane.toml -j 8 --out build/signoff/pcs_lane
+   signoff run signoff/gaillardia_pcs.toml -j 8 --out build/signoff/gaillardia_pcs
+
+The partition passed in 49 minutes, its netlist simulations included with
+the longer gaps run:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 542 s
+   PASS  gatesim      24 of 24 items passed, 2126 s
+   PASS  mutants      2 of 2 items passed, 2336 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pcs_lane: 28 passed; not applicable: frozen, macros, antenna,
+         rebuilt, levels, faults
+
+The top ended OPEN on the two 'tool:' rows alone in 51 minutes, with run
+R6's figures:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 797 s
+   OPEN  slack        33 of 36 items passed, 800 s
+   PASS  gatesim      24 of 24 items passed, 1928 s
+   PASS  mutants      2 of 2 items passed, 2466 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN gaillardia_pcs (not signed off): 28 passed; open: slack,
+         electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The figures that changed are given in the following table. Every other
+figure equals run R5's or R6's.
+
+.. list-table:: Function figures, runs R5 and R6 against S18 and S19
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Figure
+     - Limit
+     - R5, R6
+     - S18, S19
+   * - Partition mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 26 of 30, 16 of 20
+     - 26 of 30, 17 of 20
+   * - Top mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - RTL simulation of the twelve runs, partition's report (s)
+     - 40
+     - 27.1
+     - 34.8
+   * - RTL simulation of the twelve runs, top's report (s)
+     - 40
+     - 17.3 (R5), 22.7 (R6)
+     - 28.9
+
+The simulation times are wall times on a loaded machine: CI ran beside
+run S18. Run one at a time on an idle machine, the twelve runs took 24.4 s
+(Mutants, Run M4), so the margin to the 40 s of the bench is thinner than
+before and should be watched.
