@@ -159,21 +159,24 @@ early-top: $(TOP_NETLIST)
 
 # ---------------------------------------------------------------- simulation
 # Every run of the top's testbench, as sign-off runs them, on the simulator.
+# SIM_DESIGN names another design description, such as an ECO's.
 comma := ,
-BENCH_TOP   = $(call design_files,design.json,bench_top)
-BENCH_FILES = $(call design_files,design.json,models) $(call design_files,design.json,rtl) \
-              $(call design_files,design.json,bench)
-BENCH_RUNS  = $(call design_files,design.json,runs)
-BENCH_CLOCK = $(call design_files,design.json,period_ns)
-BENCH_TIME  = $(call design_files,design.json,timescale)
+SIM_DESIGN ?= design.json
+SIM_OUT    ?= $(BUILD)/sim
+BENCH_TOP   = $(call design_files,$(SIM_DESIGN),bench_top)
+BENCH_FILES = $(call design_files,$(SIM_DESIGN),models) $(call design_files,$(SIM_DESIGN),rtl) \
+              $(call design_files,$(SIM_DESIGN),bench)
+BENCH_RUNS  = $(call design_files,$(SIM_DESIGN),runs)
+BENCH_CLOCK = $(call design_files,$(SIM_DESIGN),period_ns)
+BENCH_TIME  = $(call design_files,$(SIM_DESIGN),timescale)
 
 .PHONY: sim
 sim:
 	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no bench"; exit 1; }
-	@mkdir -p $(BUILD)/sim
+	@mkdir -p $(SIM_OUT)
 	@for run in $(BENCH_RUNS); do \
 	    words=$${run//$(comma)/ }; \
-	    log=$(BUILD)/sim/$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_').log; \
+	    log=$(SIM_OUT)/$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_').log; \
 	    echo "sim: $$words"; \
 	    $(SIM_RUN) $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(SIM_TIMESCALE) $(BENCH_TIME) $(BENCH_FILES) $$words +period_ns=$(BENCH_CLOCK) > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
@@ -182,16 +185,17 @@ sim:
 
 # Runs that the RTL is known to fail, kept out of the sign-off runs. Each is
 # run as in sim, and the target fails while any of them still fails.
-SIM_MISSES := test=test_mode_early,seed=4
+SIM_MISSES     ?= test=test_mode_early,seed=4
+SIM_MISSES_OUT ?= $(BUILD)/sim_misses
 
 .PHONY: sim-misses
 sim-misses:
 	@test -n "$(BENCH_TOP)" || { echo "sim-misses: design.json names no bench"; exit 1; }
-	@mkdir -p $(BUILD)/sim_misses
+	@mkdir -p $(SIM_MISSES_OUT)
 	@status=0; \
 	for run in $(SIM_MISSES); do \
 	    words=+$${run//$(comma)/ +}; \
-	    log=$(BUILD)/sim_misses/$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_').log; \
+	    log=$(SIM_MISSES_OUT)/$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_').log; \
 	    echo "sim-misses: $$words"; \
 	    if $(SIM_RUN) $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(SIM_TIMESCALE) $(BENCH_TIME) $(BENCH_FILES) $$words +period_ns=$(BENCH_CLOCK) > $$log 2>&1 \
 	        && tail -1 $$log | grep -qx 'BENCH PASS'; then \
@@ -285,6 +289,9 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # Flat timing, layout figures, the reset simulation and the scan shift, which
 # sign-off does not cover, run after it.
 include scripts/own_checks.mk
+
+# ---------------------------------------------------------------- release 1.1 ECO
+include eco/eco.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The function checks of the top with its coverage and mutants, each SDC

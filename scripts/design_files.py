@@ -8,6 +8,10 @@ import json
 import sys
 
 
+def is_model(path):
+    return ("/" + path).find("/rtl/models/") >= 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
@@ -21,9 +25,9 @@ def main():
     # Models of macros are for simulation only; synthesis takes the
     # macro from its Liberty view.
     if args.field == "rtl":
-        words = [path for path in design["files"] if not path.startswith("rtl/models/")]
+        words = [path for path in design["files"] if not is_model(path)]
     elif args.field == "models":
-        words = [path for path in design["files"] if path.startswith("rtl/models/")]
+        words = [path for path in design["files"] if is_model(path)]
     elif args.field == "bench":
         words = bench.get("files", [])
     elif args.field == "bench_top":

@@ -1,0 +1,59 @@
+# ============================================================================
+# eco.mk : sources and stages of release 1.1's functional ECO
+# ============================================================================
+
+ECO          := eco1
+ECO_DIR      := eco/$(ECO)
+ECO_BUILD    := $(BUILD)/$(ECO)
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_DESIGN   := $(ECO_DIR)/design.json
+ECO_PATCHES   = $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_TREES    := rtl tb model
+
+# ---------------------------------------------------------------- patched sources
+# The committed trees of release 1.0 are copied under the build folder and
+# the ECO's patches applied to the copy, in name order.
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_BUILD)/sources.sha256: FORCE
+	$(call refresh_digest,$(ECO_PATCHES) $(shell find $(ECO_TREES) -type f -not -path "*/__pycache__/*" | sort),$(ECO))
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -d $(ECO_SRC) -p1 -s -N -r - --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# ---------------------------------------------------------------- simulation
+# The testbench's runs on the patched RTL, and the runs it is known to fail.
+ECO_SIM_MISSES ?=
+
+.PHONY: eco-sim eco-sim-misses
+eco-sim: eco-sources
+	$(MAKE) --no-print-directory sim SIM_DESIGN=$(ECO_DESIGN) SIM_OUT=$(ECO_BUILD)/sim
+
+eco-sim-misses: eco-sources
+	$(MAKE) --no-print-directory sim-misses SIM_DESIGN=$(ECO_DESIGN) SIM_MISSES_OUT=$(ECO_BUILD)/sim_misses \
+	    SIM_MISSES='$(ECO_SIM_MISSES)'
+
+# ---------------------------------------------------------------- synthesis
+# The patched RTL is synthesized as the top of release 1.0 was, with the
+# same script and constraints.
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP)/netlist.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_BUILD)/synth/$(TOP)/inputs.sha256: $(ECO_SRC)/applied FORCE
+	$(call refresh_digest,$(SYNTH_SCRIPT) $(SDC_FUNC_$(TOP)) $(ECO_DESIGN) $(call design_files,$(ECO_DESIGN),rtl),$(SYNTH_VERSION) $(FLOW_HOME))
+
+$(ECO_NETLIST): $(ECO_BUILD)/synth/$(TOP)/inputs.sha256
+	@echo "synthesis: $(TOP), $(ECO)"
+	$(SYNTH_RUN) $(TOP) $(@D) $(SDC_FUNC_$(TOP)) $(THREADS) $(call design_files,$(ECO_DESIGN),rtl) \
+	    > $(@D)/synthesis.log 2>&1 || { tail -20 $(@D)/synthesis.log; exit 1; }
+	@cat $(@D)/summary.txt
