@@ -156,7 +156,7 @@ table. Each held for the plan and is fixed in the specification.
      - Severity
      - Fix
      - Test or run
-   * - R2-1
+   * - DR-12
      - One bit error in an idle word made the receiver keep it as data and
        shift the lane
      - serious
@@ -167,14 +167,14 @@ table. Each held for the plan and is fixed in the specification.
      - ``+test=review +seed=1`` (one bit error in an idle word) and
        ``+test=errors +seed=11`` (errors in idle, fill and marker words,
        counted exactly without a lost pair)
-   * - R2-2
+   * - DR-13
      - A data word equal to the idle pattern was deleted
      - serious
      - An additive PRBS31 scrambler on data words, whose running state is
        carried twice in every marker (Interface 4.5)
      - ``+test=review +seed=1``, a pair whose data words equal IDLE, FILL
        and a marker before scrambling, delivered intact
-   * - R2-3
+   * - DR-14
      - When the encoder paused, the end of the last pair stayed in the
        transmit gearbox, and markers advanced only with data
      - serious
@@ -182,7 +182,7 @@ table. Each held for the plan and is fixed in the specification.
        the reorder, are counted in the marker interval (Interface 3.4)
      - ``+test=gaps +seed=7``, in which the last pair before each encoder
        pause must be delivered while the encoder waits
-   * - R2-4
+   * - DR-15
      - Resets from other domains were asserted asynchronously into running
        logic
      - serious
@@ -191,7 +191,7 @@ table. Each held for the plan and is fixed in the specification.
      - Crossings check of sign-off, and ``+test=reset_core +seed=3``,
        ``+test=reset_tx +seed=4``, ``+test=reset_rx +seed=5`` and
        ``+test=start_phase +seed=9`` at random clock phases
-   * - R2-5
+   * - DR-16
      - A marker interval shorter than twice the deskew depth let the deskew
        align lanes one interval apart
      - serious
@@ -200,7 +200,7 @@ table. Each held for the plan and is fixed in the specification.
      - ``+test=skew +seed=8`` at an interval of 32 pairs with 120 words of
        skew, and ``+test=review +seed=1``, whose writes of 3 and 0 must
        complete with ``apb_pslverr``
-   * - R2-6
+   * - DR-17
      - After a transmit reset in mid-pair, the encoder and the striper
        disagreed on the pair boundary
      - serious
@@ -208,7 +208,7 @@ table. Each held for the plan and is fixed in the specification.
      - ``+test=reset_tx +seed=4``, transmit resets with the encoder
        resuming in mid-pair
 
-Testbench runs are named by their plusargs. DR-7, DR-9, DR-10, DR-11 and R2-4
+Testbench runs are named by their plusargs. DR-7, DR-9, DR-10, DR-11 and DR-15
 rest in part or in full on sign-off, the floorplan check and the hold account
 instead of a testbench run. The table names the test or run for each case,
 and the results stand with the runs.
