@@ -61,6 +61,8 @@ name = "pcs_lane"
 lef  = "build/layout/pcs_lane/views/pcs_lane.lef"
 gds  = "build/layout/pcs_lane/final.gds"
 lib  = { slow = "build/layout/pcs_lane/views/pcs_lane_SS.lib", typical = "build/layout/pcs_lane/views/pcs_lane_TT.lib", fast = "build/layout/pcs_lane/views/pcs_lane_FF.lib" }
+# The partition's sign-off inside the patched top.
+report = "build/signoff/pcs_lane_eco1/report.json"
 
 # ---------------------------------------------------------------- structure
 [[allow]]
@@ -94,6 +96,12 @@ from   = ["u_deskew.stat_toggle", "u_reorder.synced_q", "u_regs.deskew_clear_tog
           "u_tx_start.tx_rst_lane_q[0]", "u_lane*.tx_stat_toggle", "u_lane*.rx_stat_toggle", "u_lane*.tx_in_reset",
           "u_lane*.rx_in_reset"]
 reason = "status toggles, reset states and the start condition, each one register bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.apb_rst_q"]
+to     = ["u_striper.u_cfg_reset_sync.stage1_q"]
+reason = "the register block's reset state into the striper, which takes the reset configuration while it is high"
 
 [[crossing]]
 scheme = "qualified"
