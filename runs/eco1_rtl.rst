@@ -1,0 +1,143 @@
+.. ============================================================================
+.. eco1_rtl.rst : RTL change of release 1.1's functional ECO
+.. ============================================================================
+
+==========================
+ECO 1, RTL change
+==========================
+
+1. Change
+=========
+
+Release 1.1 changes the top's own units where the RTL of release 1.0 disagrees
+with Gaillardia-PCS Interface, sections 7.4 and 8. The change stands in
+``eco/eco1/rtl.patch``, which ``make eco-sources`` applies to a copy of
+``rtl/`` under ``build/eco1/src``. No partition file changes, no module is
+added, and the reference model needs no change, because it already follows
+the interface. Each fix was first seen to fail on release 1.0 in a run of the
+testbench, or in a scratch copy of it with extra lines that print what the
+run saw, and then to pass on the patched RTL.
+
+2. Transmit restart while apb_rst_n is low
+==========================================
+
+On release 1.0 the striper waits for a change of ``cfg_toggle`` after its
+own reset, and the register block holds that toggle at zero while
+``apb_rst_n`` is low. A transmit unit released in that time therefore never
+raised ``tx_cw_ready`` (Gaillardia-PCS Interface, section 7.4, core and apb).
+
+The register block now also drives ``cfg_in_reset`` from its existing
+register ``apb_rst_q``. The striper synchronizes that level
+(``u_cfg_reset_sync``, a ``pcs_sync_bit``) and, while it is high, loads the
+reset configuration (interval field 512, lane map 0xE4) as constants and sets
+``configured_q``. No value of the APB bus crosses in reset, and from X the
+level resolves as soon as the APB reset synchronizer does.
+
+The scratch copy of reset_tx (seed 4) printed the following lines after each
+release of ``tx_rst_n`` with ``apb_rst_n`` low, first on release 1.0 and then
+on the patched RTL.
+
+.. code-block:: text
+
+   1.0:  SCRATCH apb_rst_n low: tx_rst_n released, tx_cw_ready rose -1.0 ns later (-1: not within 300 ns), lane starts 0
+   ECO:  SCRATCH apb_rst_n low: tx_rst_n released, tx_cw_ready rose 12.1 ns later (-1: not within 300 ns), lane starts 1
+   ECO:  SCRATCH apb_rst_n low: tx_rst_n released, tx_cw_ready rose 11.8 ns later (-1: not within 300 ns), lane starts 1
+
+The committed run reset_tx (seed 4) passes on release 1.0 and fails on the
+patched RTL with the following two lines.
+
+.. code-block:: text
+
+   ERROR 16830.667 ns: recovery after tx_clk stopped in reset: 0 of 4 pairs delivered within 2670 ns
+   ERROR 18870.667 ns: 0 of 20 pairs delivered within 2000 ns
+
+The run releases ``tx_rst_n`` while ``apb_rst_n`` is low and resets the unit
+again 300 ns later, on the assumption, stated in the testbench, that the unit
+does not restart in that time. It now restarts at the reset interval of 4,096
+pairs, so the far-end receive lanes enter Verify on its first marker and
+expect the next marker 43,520 data words later. A scratch probe of the run
+showed lane 0 still in Verify 40 us after the last restart, with 9,097 of
+those words left, which Gaillardia-PCS Interface, section 8 allows (three
+intervals of the old length after the write of the new interval). The
+testbench's bound of 6.5 intervals of 32 pairs no longer holds for this
+sequence. With fix 3 alone the run passes.
+
+3. Reads after a reset
+======================
+
+On release 1.0 a domain's snapshot in the register block keeps its last
+value until the first renewal after that domain's reset, about 90 ns after
+the pin rises, so a read in that time returns a count or status from before
+a reset of any length (Gaillardia-PCS Interface, section 8).
+
+A flag per snapshot (``tx_renewed_q[3:0]``, ``rx_renewed_q[3:0]``,
+``deskew_renewed_q``) is now cleared while the register block sees the
+domain in reset, and set at the first renewal after it. Reads of a counter,
+of ``DESKEW_ERRORS`` and of the lane locked and lane ID fields of ``STATUS``
+return zero while the flag is clear. The snapshot registers themselves keep
+their logic, so the change touches 9 new registers and the 32 read data
+registers, where clearing the snapshots would have changed 684 registers.
+
+The run reset_rx (seed 5) counts the reads of ``SYMBOL_ERRORS`` in the first
+170 ns after each receive reset. Its lines for lane 0, which had three
+errors counted before the reset, were as follows.
+
+.. code-block:: text
+
+   1.0:  reads of lane 0 in the first 170 ns after its reset: 0 refused, 2 from before, 3 zero
+   ECO:  reads of lane 0 in the first 170 ns after its reset: 0 refused, 0 from before, 5 zero
+
+4. Registers and crossings
+==========================
+
+The registers that the change adds or whose fan-in it changes are given in
+the following table. No register is removed or renamed.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Register
+     - Change
+     - Fix
+   * - ``u_regs.tx_renewed_q[3:0]``, ``u_regs.rx_renewed_q[3:0]``,
+       ``u_regs.deskew_renewed_q``
+     - new
+     - reads after a reset
+   * - ``u_regs.apb_prdata[31:0]``
+     - fan-in
+     - reads after a reset
+   * - ``u_striper.u_cfg_reset_sync.stage1_q``, ``stage2_q``
+     - new
+     - restart while apb_rst_n is low
+   * - ``u_striper.configured_q``, ``u_striper.interval_cfg_q[12:0]``,
+       ``u_striper.lane_map_cfg_q[7:0]``
+     - fan-in
+     - restart while apb_rst_n is low
+
+``u_regs.apb_rst_q`` keeps its logic and gains one load. The one new
+crossing runs from ``u_regs.apb_rst_q`` (apb_clk) to
+``u_striper.u_cfg_reset_sync.stage1_q`` (core_clk), one register bit into a
+two-flop synchronizer. The flags are all in apb_clk and take only signals
+that are already synchronized.
+
+5. Checks
+=========
+
+The checks run on the patched RTL are given in the following table.
+
+.. list-table:: Checks of the patched RTL
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Check
+     - Result
+   * - Testbench, the twelve runs of ``eco/eco1/design.json``
+     - 11 pass. reset_tx fails with the two lines of section 2
+   * - ``make eco-synth THREADS=4``
+     - 34,585 cells and 9,778.8 um2, against 34,564 cells and 9,772.2 um2
+       for release 1.0
+   * - Four-state reset simulation (``make own-reset`` with
+       ``RESET_SOURCES`` set to the patched files and its own ``OWN``)
+     - PASS, each 8,724 checks and together 6,698 checks, no unknown
+       control output
