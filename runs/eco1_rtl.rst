@@ -10,7 +10,7 @@ ECO 1, RTL change
 =========
 
 Release 1.1 changes the top's own units where the RTL of release 1.0 disagrees
-with Gaillardia-PCS Interface, sections 7.4 and 8. The change stands in
+with Gaillardia-PCS Interface, sections 7.4, 7.6 and 8. The change stands in
 ``eco/eco1/rtl.patch``, which ``make eco-sources`` applies to a copy of
 ``rtl/`` under ``build/eco1/src``. No partition file changes, no module is
 added, and the reference model needs no change, because it already follows
@@ -60,7 +60,7 @@ showed lane 0 still in Verify 40 us after the last restart, with 9,097 of
 those words left, which Gaillardia-PCS Interface, section 8 allows (three
 intervals of the old length after the write of the new interval). The
 testbench's bound of 6.5 intervals of 32 pairs no longer holds for this
-sequence. With fix 3 alone the run passes.
+sequence. With the change of section 3 alone the run passes.
 
 3. Reads after a reset
 ======================
@@ -87,7 +87,76 @@ errors counted before the reset, were as follows.
    1.0:  reads of lane 0 in the first 170 ns after its reset: 0 refused, 2 from before, 3 zero
    ECO:  reads of lane 0 in the first 170 ns after its reset: 0 refused, 0 from before, 5 zero
 
-4. Registers and crossings
+4. Delivery after a marker interval change
+==========================================
+
+On release 1.0 a change of ``MARKER_INTERVAL`` from 32 to 48 pairs could
+restart delivery with pair 16 of the first interval of the new length
+(Gaillardia-PCS Interface, section 8). A scratch copy of the review run
+(seed 1) that writes ``LANE_MAP`` two old intervals after the interval,
+the variant of Mutants, Run M3, failed on release 1.0 with the following
+line.
+
+.. code-block:: text
+
+   ERROR 11394.222 ns: delivery restarts with pair 812, which does not open an interval
+
+Probes in the scratch copy showed the cause. The receive lanes took the new
+interval before the marker that opened the transmitter's last interval of
+32 pairs, and the transmitter applied it one interval later, as section 6.5
+allows. Each lane then took that marker as a data word after 341 data
+words, missed its expected marker after 510, and kept that slot flagged as
+a marker with its last lane ID. The four kept slots reached the reorder in
+one cycle as a permutation, so it stayed aligned. The 170 words between the
+true markers and the slots were descrambled one step out of step, which
+gave 16 wrong pairs, and the extra step of the marker word and the missing
+step of the slot cancelled, so pairs 16 to 47 were right. The lanes lost
+lock at the next marker.
+
+The reorder now checks the slots of a marker set. A slot counts as a marker
+word when at least two of fixed groups 0 to 3 equal MARKER, and a set in
+which no lane holds a marker word ends the alignment, without a deskew
+error, as a lock loss does. Only a set with a marker word starts an
+alignment. The scratch copy then passed (BENCH PASS). Across the twelve runs
+the wrong pairs delivered inside the testbench's windows fell from 57 to 26
+in errors and from 63 to 16 in review. The testbench's own run for this
+case was not yet available, so it was not run.
+
+5. Test mode early in a transmit reset, not fixed
+=================================================
+
+The listed-miss run test_mode_early (seed 4) fails on release 1.0 and on the
+patched RTL alike, for k = 1 to 6.
+
+.. code-block:: text
+
+   ERROR 2299.481 ns: k = 1: the lanes do not start within 448.9 ns of test_mode rising
+   ERROR 14315.218 ns: k = 6: the lanes do not start within 448.9 ns of test_mode rising
+     k = 7: the lanes start 21.5 ns after test_mode rises
+     6 of 12 steps with errors
+
+A gearbox restarts only through its own reset, which clears its running
+state and sets the scrambler to S = 0x7FFFFFFF. The request reaches it
+through six tx_clk registers, three in the top's reset synchronizer, two in
+``pcs_tx_start`` and one in the partition, and the partition masks it with
+``test_mode`` after the last (``pcs_lane``, ``tx_reset``). Probes showed the
+gearbox reset for k = 7 only, on the seventh edge.
+
+.. code-block:: text
+
+   k = 7: tx_rst_n falls at 15780.440 ns
+   SCRATCH 15788.573 u_lane0 gearbox tx_reset 1 test_mode 0
+   SCRATCH 15789.778 u_lane0 gearbox tx_reset 0 test_mode 1
+
+For k = 1 to 3 no part of the unit entered reset. For k = 4 to 6 the core_clk
+side (``core_tx_rst``) was reset for one to three cycles, and for k = 5 and 6
+also the start registers, while the gearboxes ran on. Once ``test_mode`` is
+high, no signal of the top can reset a gearbox, and the top can shorten the
+path by at most three edges. A restart for every k would need a gearbox reset
+while ``test_mode`` is high, against Gaillardia-PCS Four-Lane PCS
+Specification, section 5.3. The RTL was left unchanged for this case.
+
+6. Registers and crossings
 ==========================
 
 The registers that the change adds or whose fan-in it changes are given in
@@ -114,14 +183,17 @@ the following table. No register is removed or renamed.
        ``u_striper.lane_map_cfg_q[7:0]``
      - fan-in
      - restart while apb_rst_n is low
+   * - ``u_reorder.synced_q``
+     - fan-in
+     - delivery after an interval change
 
 ``u_regs.apb_rst_q`` keeps its logic and gains one load. The one new
 crossing runs from ``u_regs.apb_rst_q`` (apb_clk) to
 ``u_striper.u_cfg_reset_sync.stage1_q`` (core_clk), one register bit into a
 two-flop synchronizer. The flags are all in apb_clk and take only signals
-that are already synchronized.
+that are already synchronized, and the reorder's check is in core_clk.
 
-5. Checks
+7. Checks
 =========
 
 The checks run on the patched RTL are given in the following table.
@@ -135,8 +207,10 @@ The checks run on the patched RTL are given in the following table.
    * - Testbench, the twelve runs of ``eco/eco1/design.json``
      - 11 pass. reset_tx fails with the two lines of section 2
    * - ``make eco-synth THREADS=4``
-     - 34,585 cells and 9,778.8 um2, against 34,564 cells and 9,772.2 um2
-       for release 1.0
+     - 34,737 cells and 9,791.3 um2, against 34,564 cells and 9,772.2 um2
+       for release 1.0 (34,585 cells with fixes 2 and 3 alone)
+   * - ``make eco-sim-misses`` with test_mode_early
+     - fails for k = 1 to 6, as on release 1.0
    * - Four-state reset simulation (``make own-reset`` with
        ``RESET_SOURCES`` set to the patched files and its own ``OWN``)
      - PASS, each 8,724 checks and together 6,698 checks, no unknown

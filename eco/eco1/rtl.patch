@@ -145,6 +145,66 @@ diff -ru a/rtl/pcs_regs.sv b/rtl/pcs_regs.sv
    always_ff @(posedge apb_clk) begin
      if (apb_rst) begin
        cfg_toggle          <= reset_entry & ~cfg_toggle;
+diff -ru a/rtl/pcs_reorder.sv b/rtl/pcs_reorder.sv
+--- a/rtl/pcs_reorder.sv	2026-12-22 05:09:39.690593408 +0000
++++ b/rtl/pcs_reorder.sv	2026-12-22 05:20:56.181321872 +0000
+@@ -31,6 +31,9 @@
+   logic             any_marker;
+   logic [3:0][3:0]  select_next;
+   logic             permutation;
++  logic [3:0]       marker_word;
++  logic             marker_set;
++  logic             kept_set;
+   logic             mismatch;
+   logic             select_load;
+ 
+@@ -49,10 +52,36 @@
+   assign permutation = (|select_next[0]) & (|select_next[1]) & (|select_next[2]) & (|select_next[3]);
+   assign select_load = all_markers & permutation;
+ 
++  // A lane that misses an expected marker keeps the slot, flagged as a
++  // marker. Where every lane keeps a slot that holds scrambled data, the
++  // true markers passed earlier as data, for example after a marker interval
++  // change that the transmitter applied one interval after the lanes, and
++  // the words since then were descrambled out of step. A slot counts as a
++  // marker word when at least two of fixed groups 0 to 3 equal MARKER's.
++  // Scrambled data matches one group in 1,024, and a marker passes with
++  // two of those groups in error.
++  always_comb begin
++    for (int phys = 0; phys < 4; phys++) begin
++      logic [25:0] differs;
++      logic [2:0]  count;
++      differs = pcs_pkg::group_differs(lane_data[phys], pcs_pkg::MARKER);
++      count   = 3'd0;
++      for (int g = 0; g < 4; g++) begin
++        count = count + 3'(differs[g]);
++      end
++      marker_word[phys] = count <= 3'd2;
++    end
++  end
++
++  assign marker_set = select_load & (|marker_word);
++  assign kept_set   = select_load & ~(|marker_word);
++
+   // Once aligned, markers that are not read in one cycle end the alignment.
+   // Before that, the first read after the deskew aligns is the four markers,
+   // and a set of lane IDs that is not a permutation ends it. Either case
+-  // counts as a deskew error. Stray words after a loss are ignored.
++  // counts as a deskew error. Stray words after a loss are ignored. A set of
++  // kept slots without a marker word ends the alignment without an error,
++  // as a lock loss does, and only a set with a marker word starts one.
+   assign mismatch    = synced_q ? (any_marker & ~select_load) : (all_markers & ~permutation);
+ 
+   always_ff @(posedge core_clk) begin
+@@ -60,7 +89,7 @@
+       synced_q <= 1'b0;
+       realign  <= 1'b0;
+     end else begin
+-      synced_q <= ~mismatch & (synced_q | select_load);
++      synced_q <= ~mismatch & ((synced_q & ~kept_set) | marker_set);
+       realign  <= mismatch;
+     end
+   end
 diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
 --- a/rtl/pcs_striper.sv	2026-12-22 05:09:39.690677857 +0000
 +++ b/rtl/pcs_striper.sv	2026-12-22 05:09:59.489043938 +0000
