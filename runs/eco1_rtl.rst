@@ -10,13 +10,14 @@ ECO 1, RTL change
 =========
 
 Release 1.1 changes the top's own units where the RTL of release 1.0 disagrees
-with Gaillardia-PCS Interface, sections 7.4, 7.6 and 8. The change stands in
+with Gaillardia-PCS Interface, sections 7.4 and 8. The case of section 7.6
+cannot be mended in the top (section 5). The change stands in
 ``eco/eco1/rtl.patch``, which ``make eco-sources`` applies to a copy of
 ``rtl/`` under ``build/eco1/src``. No partition file changes, no module is
 added, and the reference model needs no change, because it already follows
-the interface. Each fix was first seen to fail on release 1.0 in a run of the
-testbench, or in a scratch copy of it with extra lines that print what the
-run saw, and then to pass on the patched RTL.
+the interface. Each change was first seen to fail on release 1.0 in a run of
+the testbench, or in a scratch copy of it with extra lines that print what
+the run saw, and then to pass on the patched RTL.
 
 2. Transmit restart while apb_rst_n is low
 ==========================================
@@ -208,7 +209,7 @@ The checks run on the patched RTL are given in the following table.
      - 11 pass. reset_tx fails with the two lines of section 2
    * - ``make eco-synth THREADS=4``
      - 34,737 cells and 9,791.3 um2, against 34,564 cells and 9,772.2 um2
-       for release 1.0 (34,585 cells with fixes 2 and 3 alone)
+       for release 1.0 (34,585 cells with the changes of sections 2 and 3)
    * - ``make eco-sim-misses`` with test_mode_early
      - fails for k = 1 to 6, as on release 1.0
    * - Four-state reset simulation (``make own-reset`` with
