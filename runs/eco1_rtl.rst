@@ -44,8 +44,25 @@ on the patched RTL.
    ECO:  SCRATCH apb_rst_n low: tx_rst_n released, tx_cw_ready rose 12.1 ns later (-1: not within 300 ns), lane starts 1
    ECO:  SCRATCH apb_rst_n low: tx_rst_n released, tx_cw_ready rose 11.8 ns later (-1: not within 300 ns), lane starts 1
 
-The committed run reset_tx (seed 4) passes on release 1.0 and fails on the
-patched RTL with the following two lines.
+The testbench patch of the ECO, first part (``eco/eco1/tb.patch`` at commit
+8333796 of its branch, applied in the build folder only), adds the check
+restart_in_apb_reset to reset_tx. On release 1.0 it failed with the
+following lines, among others.
+
+.. code-block:: text
+
+   ERROR 11420.889 ns: tx_cw_ready stays low 32 cycles after the transmit unit left reset
+   ERROR 12392.507 ns: the lanes do not start within 1000 ns of core_rst_n rising while apb_rst_n is low
+
+On the patched RTL the check passed, with the following line.
+
+.. code-block:: text
+
+   lanes start 29.1 ns after core_rst_n rises with apb_rst_n low
+
+The committed reset_tx (seed 4), which passes on release 1.0, fails on the
+patched RTL with the following two lines. With the testbench patch the same
+two checks fail, at 19,921 and 21,960 ns.
 
 .. code-block:: text
 
@@ -61,7 +78,11 @@ showed lane 0 still in Verify 40 us after the last restart, with 9,097 of
 those words left, which Gaillardia-PCS Interface, section 8 allows (three
 intervals of the old length after the write of the new interval). The
 testbench's bound of 6.5 intervals of 32 pairs no longer holds for this
-sequence. With the change of section 3 alone the run passes.
+sequence. With the change of section 3 alone the run passes, and with the
+testbench patch a probe showed lane 0 entering Verify at 16,445 ns with
+43,520 words to count. The new check avoids the case by returning the lanes
+to 32 pairs over a core reset, and the older sequence with the stopped
+tx_clk needs the same treatment or a longer bound.
 
 3. Reads after a reset
 ======================
@@ -81,12 +102,21 @@ registers, where clearing the snapshots would have changed 684 registers.
 
 The run reset_rx (seed 5) counts the reads of ``SYMBOL_ERRORS`` in the first
 170 ns after each receive reset. Its lines for lane 0, which had three
-errors counted before the reset, were as follows.
+errors counted before the reset, were as follows, with the committed
+testbench.
 
 .. code-block:: text
 
    1.0:  reads of lane 0 in the first 170 ns after its reset: 0 refused, 2 from before, 3 zero
    ECO:  reads of lane 0 in the first 170 ns after its reset: 0 refused, 0 from before, 5 zero
+
+With the testbench patch, reset_rx failed on release 1.0 with the following
+lines and passed on the patched RTL.
+
+.. code-block:: text
+
+   ERROR 3748.115 ns: SYMBOL_ERRORS of lane 0 reads 3, its count from before a reset of 1254 ns, 36 ns after the release
+   ERROR 3788.115 ns: STATUS reads 0x0000930f 76 ns after the receive reset of lane 0, locked or aligned as before the reset
 
 4. Delivery after a marker interval change
 ==========================================
