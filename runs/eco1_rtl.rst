@@ -81,8 +81,9 @@ testbench's bound of 6.5 intervals of 32 pairs no longer holds for this
 sequence. With the change of section 3 alone the run passes, and with the
 testbench patch a probe showed lane 0 entering Verify at 16,445 ns with
 43,520 words to count. The new check avoids the case by returning the lanes
-to 32 pairs over a core reset, and the older sequence with the stopped
-tx_clk needs the same treatment or a longer bound.
+to 32 pairs over a core reset. The second part of the testbench patch
+(commit 7b1c086) resets the receive lanes before the last release of the
+stopped-clock sequence, and reset_tx then passes on the patched RTL.
 
 3. Reads after a reset
 ======================
@@ -150,14 +151,26 @@ which no lane holds a marker word ends the alignment, without a deskew
 error, as a lock loss does. Only a set with a marker word starts an
 alignment. The scratch copy then passed (BENCH PASS). Across the twelve runs
 the wrong pairs delivered inside the testbench's windows fell from 57 to 26
-in errors and from 63 to 16 in review. The testbench's own run for this
-case was not yet available, so it was not run.
+in errors and from 63 to 16 in review.
+
+The second part of the testbench patch ends the run ppm (seed 10) with this
+change alone, 50 words into an interval, and the lane map written two old
+intervals later. On release 1.0 it failed with the following line, and on
+the patched RTL it passed, with 16 wrong pairs inside the window where
+release 1.0 delivered 29.
+
+.. code-block:: text
+
+   ERROR 10986.222 ns: delivery restarts with pair 784, which does not open an interval
 
 5. Test mode early in a transmit reset, not fixed
 =================================================
 
 The listed-miss run test_mode_early (seed 4) fails on release 1.0 and on the
-patched RTL alike, for k = 1 to 6.
+patched RTL alike, for k = 1 to 6. The second part of the testbench patch
+moves its steps to the end of start_phase (seed 9), which then stops at the
+error limit in the step k = 1 on both, after 21 errors, the first of them
+``tx_cw_ready is 1 in the first cycle after reset`` at 4,761.333 ns.
 
 .. code-block:: text
 
@@ -237,6 +250,9 @@ The checks run on the patched RTL are given in the following table.
      - Result
    * - Testbench, the twelve runs of ``eco/eco1/design.json``
      - 11 pass. reset_tx fails with the two lines of section 2
+   * - The same runs with the testbench patch at commit 7b1c086
+     - 11 pass. start_phase fails in its test_mode steps (section 5).
+       Release 1.0 fails reset_tx, reset_rx, start_phase and ppm
    * - ``make eco-synth THREADS=4``
      - 34,737 cells and 9,791.3 um2, against 34,564 cells and 9,772.2 um2
        for release 1.0 (34,585 cells with the changes of sections 2 and 3)
