@@ -167,10 +167,7 @@ release 1.0 delivered 29.
 =================================================
 
 The listed-miss run test_mode_early (seed 4) fails on release 1.0 and on the
-patched RTL alike, for k = 1 to 6. The second part of the testbench patch
-moves its steps to the end of start_phase (seed 9), which then stops at the
-error limit in the step k = 1 on both, after 21 errors, the first of them
-``tx_cw_ready is 1 in the first cycle after reset`` at 4,761.333 ns.
+patched RTL alike, for k = 1 to 6, with the following lines among others.
 
 .. code-block:: text
 
@@ -178,6 +175,11 @@ error limit in the step k = 1 on both, after 21 errors, the first of them
    ERROR 14315.218 ns: k = 6: the lanes do not start within 448.9 ns of test_mode rising
      k = 7: the lanes start 21.5 ns after test_mode rises
      6 of 12 steps with errors
+
+The second part of the testbench patch moves these steps to the end of
+start_phase (seed 9). That run stops at the error limit in the step k = 1,
+on both, after 21 errors, the first of them ``tx_cw_ready is 1 in the first
+cycle after reset`` at 4,761.333 ns.
 
 A gearbox restarts only through its own reset, which clears its running
 state and sets the scrambler to S = 0x7FFFFFFF. The request reaches it
