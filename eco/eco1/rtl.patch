@@ -1,7 +1,16 @@
 diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
 --- a/rtl/gaillardia_pcs.sv	2026-12-22 05:09:39.689793647 +0000
-+++ b/rtl/gaillardia_pcs.sv	2026-12-22 05:09:59.489766304 +0000
-@@ -129,6 +129,7 @@
++++ b/rtl/gaillardia_pcs.sv	2026-12-22 05:51:20.152558095 +0000
+@@ -97,6 +97,8 @@
+   // Signals between units and partitions
+   // ==========================================================================
+   logic              core_tx_rst;
++  logic              tx_test_mode;
++  logic              ready_hold;
+   logic [3:0]        tx_rst;
+   logic [3:0]        tx_start;
+   logic              primed;
+@@ -129,6 +131,7 @@
    logic [3:0]        cfg_prbs_tx;
    logic [3:0]        cfg_prbs_rx;
    logic              cfg_toggle;
@@ -9,15 +18,25 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
    logic [3:0][4:0]   clr_toggle;
    logic              deskew_clear_toggle;
    logic              deskew_stat_toggle;
-@@ -172,6 +173,7 @@
+@@ -155,6 +158,8 @@
+     .core_rst_n    (core_rst_n),
+     .tx_rst_n      (tx_rst_n),
+     .test_mode     (test_mode),
++    .tx_test_mode  (tx_test_mode),
++    .ready_hold    (ready_hold),
+     .primed        (primed),
+     .core_tx_rst   (core_tx_rst),
+     .tx_fifo_ready (tx_fifo_ready),
+@@ -172,6 +177,8 @@
      .cfg_interval (cfg_interval),
      .cfg_lane_map (cfg_lane_map),
      .cfg_toggle   (cfg_toggle),
 +    .cfg_in_reset (cfg_in_reset),
++    .ready_hold   (ready_hold),
      .tx_level     (tx_level),
      .beat_data    (beat_data),
      .beat_valid   (beat_valid),
-@@ -246,6 +248,7 @@
+@@ -246,6 +253,7 @@
      .cfg_prbs_tx           (cfg_prbs_tx),
      .cfg_prbs_rx           (cfg_prbs_rx),
      .cfg_toggle            (cfg_toggle),
@@ -25,6 +44,53 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .clr_toggle            (clr_toggle),
      .deskew_clear_toggle   (deskew_clear_toggle),
      .tx_stat_toggle        (tx_stat_toggle),
+@@ -267,6 +275,10 @@
+   // ==========================================================================
+   // Lane partitions, lane 0 to the north
+   // ==========================================================================
++  // Each partition masks its gearbox reset with its test_mode pin, so the
++  // pins take the delayed copy, and a transmit reset in flight when
++  // test_mode rises still reaches the gearboxes. The partition's receive
++  // reset takes the same copy.
+   pcs_lane u_lane0 (
+     .core_clk              (core_clk),
+     .tx_clk                (tx_clk),
+@@ -308,7 +320,7 @@
+     .rx_stat_lock_losses   (rx_stat_lock_losses[0]),
+     .rx_in_reset           (rx_in_reset[0]),
+     .scan_en               (scan_en),
+-    .test_mode             (test_mode),
++    .test_mode             (tx_test_mode),
+     .scan_in               (scan_in[3:0]),
+     .scan_out              (scan_out[3:0])
+   );
+@@ -354,7 +366,7 @@
+     .rx_stat_lock_losses   (rx_stat_lock_losses[1]),
+     .rx_in_reset           (rx_in_reset[1]),
+     .scan_en               (scan_en),
+-    .test_mode             (test_mode),
++    .test_mode             (tx_test_mode),
+     .scan_in               (scan_in[7:4]),
+     .scan_out              (scan_out[7:4])
+   );
+@@ -400,7 +412,7 @@
+     .rx_stat_lock_losses   (rx_stat_lock_losses[2]),
+     .rx_in_reset           (rx_in_reset[2]),
+     .scan_en               (scan_en),
+-    .test_mode             (test_mode),
++    .test_mode             (tx_test_mode),
+     .scan_in               (scan_in[11:8]),
+     .scan_out              (scan_out[11:8])
+   );
+@@ -446,7 +458,7 @@
+     .rx_stat_lock_losses   (rx_stat_lock_losses[3]),
+     .rx_in_reset           (rx_in_reset[3]),
+     .scan_en               (scan_en),
+-    .test_mode             (test_mode),
++    .test_mode             (tx_test_mode),
+     .scan_in               (scan_in[15:12]),
+     .scan_out              (scan_out[15:12])
+   );
 diff -ru a/rtl/pcs_regs.sv b/rtl/pcs_regs.sv
 --- a/rtl/pcs_regs.sv	2026-12-22 05:09:39.690557881 +0000
 +++ b/rtl/pcs_regs.sv	2026-12-22 05:09:53.293793326 +0000
@@ -207,16 +273,17 @@ diff -ru a/rtl/pcs_reorder.sv b/rtl/pcs_reorder.sv
    end
 diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
 --- a/rtl/pcs_striper.sv	2026-12-22 05:09:39.690677857 +0000
-+++ b/rtl/pcs_striper.sv	2026-12-22 05:09:59.489043938 +0000
-@@ -16,6 +16,7 @@
++++ b/rtl/pcs_striper.sv	2026-12-22 05:51:20.150720987 +0000
+@@ -16,6 +16,8 @@
    input  logic [12:0]           cfg_interval,
    input  logic [7:0]            cfg_lane_map,
    input  logic                  cfg_toggle,
 +  input  logic                  cfg_in_reset,
++  input  logic                  ready_hold,
  
    // transmit FIFO levels of the four partitions
    input  logic [3:0][3:0]       tx_level,
-@@ -53,6 +54,7 @@
+@@ -53,6 +55,7 @@
    // Configuration crossing
    // ==========================================================================
    logic        cfg_toggle_sync;
@@ -224,7 +291,7 @@ diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
    logic        cfg_toggle_seen_q;
    logic        configured_q;
    logic [12:0] interval_cfg_q;
-@@ -65,9 +67,18 @@
+@@ -65,9 +68,18 @@
      .data_out (cfg_toggle_sync)
    );
  
@@ -244,7 +311,7 @@ diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
    always_ff @(posedge core_clk) begin
      if (rst) begin
        cfg_toggle_seen_q <= 1'b0;
-@@ -76,7 +87,11 @@
+@@ -76,7 +88,11 @@
        lane_map_cfg_q    <= 8'he4;
      end else begin
        cfg_toggle_seen_q <= cfg_toggle_sync;
@@ -257,3 +324,162 @@ diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
          configured_q   <= 1'b1;
          interval_cfg_q <= cfg_interval;
          lane_map_cfg_q <= cfg_lane_map;
+@@ -88,6 +104,7 @@
+   // Pair framing and ready
+   // ==========================================================================
+   logic         ready_q;
++  logic         ready;
+   logic         filler_q;
+   logic [3:0]   beat_count_q;
+ 
+@@ -109,11 +126,13 @@
+   // dropped without it. A boundary with ready high and no beat starts a
+   // filler pair, also before the first pair after a reset. Only the beat
+   // count and ready are decided from the pins, so that the input paths stay
+-  // short.
+-  assign accept       = tx_cw_valid & ready_q;
++  // short. ready_hold keeps ready low while a reset that test_mode has cut
++  // short at the pins has still to reach the striper.
++  assign ready        = ready_q & ~ready_hold;
++  assign accept       = tx_cw_valid & ready;
+   assign boundary     = (beat_count_q == 4'd0) & ~filler_q;
+   assign take_encoder = accept & (~boundary | tx_cw_first);
+-  assign take_filler  = filler_q | (boundary & ready_q & ~tx_cw_valid);
++  assign take_filler  = filler_q | (boundary & ready & ~tx_cw_valid);
+ 
+   assign beat_go         = take_encoder | take_filler;
+   assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
+@@ -154,7 +173,7 @@
+     end
+   end
+ 
+-  assign tx_cw_ready = ready_q;
++  assign tx_cw_ready = ready;
+ 
+   // input register
+   always_ff @(posedge core_clk) begin
+diff -ru a/rtl/pcs_tx_start.sv b/rtl/pcs_tx_start.sv
+--- a/rtl/pcs_tx_start.sv	2026-12-22 05:09:39.691188505 +0000
++++ b/rtl/pcs_tx_start.sv	2026-12-22 05:55:06.466046787 +0000
+@@ -8,6 +8,8 @@
+   input  logic       core_rst_n,
+   input  logic       tx_rst_n,
+   input  logic       test_mode,
++  output logic       tx_test_mode,
++  output logic       ready_hold,
+ 
+   // core_clk side
+   input  logic       primed,
+@@ -19,6 +21,11 @@
+   output logic [3:0] tx_start
+ );
+ 
++  logic       test_mode_sync;
++  logic [5:0] test_mode_delay_q;
++  logic       core_test_mode_sync;
++  logic       core_test_mode;
++
+   logic       request_n;
+   logic       core_request_rst;
+   logic       tx_request_rst;
+@@ -34,21 +41,57 @@
+   logic [3:0] start_lane_q;
+ 
+   // ==========================================================================
++  // test_mode, delayed in rise
++  // ==========================================================================
++  // test_mode masks the request where it enters the synchronizers, so a
++  // reset already in flight when it rises runs out as a whole pulse. The
++  // masks on the outputs rise eight tx_clk edges late, and fall at once. The
++  // gearbox takes a request six edges after the synchronizer's first flop,
++  // and that flop and this copy's first flop can take test_mode on the same
++  // edge, which needs seven. The eighth lets the core_clk side take the last
++  // pulse of tx_rst_lane_q before its own mask rises.
++  pcs_sync_bit u_test_mode_sync (
++    .clk      (tx_clk),
++    .rst      (1'b0),
++    .data_in  (test_mode),
++    .data_out (test_mode_sync)
++  );
++
++  // The delay registers are not on a scan chain. In scan test_mode is
++  // static high and they hold 1.
++  always_ff @(posedge tx_clk) begin
++    test_mode_delay_q <= {test_mode_delay_q[4:0], test_mode_sync};
++  end
++
++  assign tx_test_mode = test_mode & test_mode_delay_q[5];
++
++  // The core_clk copy is taken from the tx_clk copy, so the core_clk side
++  // never leaves its reset before the tx_clk side.
++  pcs_sync_bit u_core_test_mode_sync (
++    .clk      (core_clk),
++    .rst      (1'b0),
++    .data_in  (test_mode_delay_q[5]),
++    .data_out (core_test_mode_sync)
++  );
++
++  assign core_test_mode = test_mode & core_test_mode_sync;
++
++  // ==========================================================================
+   // Reset request, synchronised once into each clock
+   // ==========================================================================
+-  assign request_n = core_rst_n & tx_rst_n;
++  assign request_n = (core_rst_n & tx_rst_n) | test_mode;
+ 
+   pcs_reset_sync u_core_rst_sync (
+     .clk           (core_clk),
+     .rst_request_n (request_n),
+-    .test_mode     (test_mode),
++    .test_mode     (core_test_mode),
+     .rst           (core_request_rst)
+   );
+ 
+   pcs_reset_sync u_tx_rst_sync (
+     .clk           (tx_clk),
+     .rst_request_n (request_n),
+-    .test_mode     (test_mode),
++    .test_mode     (tx_test_mode),
+     .rst           (tx_request_rst)
+   );
+ 
+@@ -57,15 +100,15 @@
+   // ==========================================================================
+   // Every partition gets its reset and start from its own last register, all
+   // fed by one common register, so the four gearboxes leave reset and start
+-  // on the same tx_clk edge. test_mode is applied after the last register to
+-  // keep the reset inactive while the chains shift.
++  // on the same tx_clk edge. The delayed test_mode is applied after the last
++  // register to keep the reset inactive while the chains shift.
+   always_ff @(posedge tx_clk) begin
+     tx_rst_q      <= tx_request_rst;
+     tx_rst_lane_q <= {4{tx_rst_q}};
+   end
+ 
+-  assign tx_rst       = tx_rst_lane_q & {4{~test_mode}};
+-  assign tx_start_rst = tx_rst_q & ~test_mode;
++  assign tx_rst       = tx_rst_lane_q & {4{~tx_test_mode}};
++  assign tx_start_rst = tx_rst_q & ~tx_test_mode;
+ 
+   pcs_sync_bit u_primed_sync (
+     .clk      (tx_clk),
+@@ -102,6 +145,18 @@
+     core_tx_rst_q <= core_request_rst | tx_side_rst;
+   end
+ 
+-  assign core_tx_rst = core_tx_rst_q & ~test_mode;
++  assign core_tx_rst = core_tx_rst_q & ~core_test_mode;
++
++  // ==========================================================================
++  // core_clk: no beat taken that a reset in flight would lose
++  // ==========================================================================
++  // A reset that test_mode cuts short at the pins reaches the striper only
++  // after test_mode has risen. Until the core_clk copy rises, tx_cw_ready is
++  // held low while a pin is low or the core_clk side holds the request.
++  // test_mode and the pins enter this hold unsynchronized, so that it acts
++  // from the first edge. A transfer split by them is cleared by the reset
++  // that follows, except where a pin falls after test_mode has risen.
++  assign ready_hold = test_mode & ~core_test_mode_sync
++                    & (~(core_rst_n & tx_rst_n) | core_request_rst | core_tx_rst_q);
+ 
+ endmodule
