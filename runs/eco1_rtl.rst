@@ -10,8 +10,7 @@ ECO 1, RTL change
 =========
 
 Release 1.1 changes the top's own units where the RTL of release 1.0 disagrees
-with Gaillardia-PCS Interface, sections 7.4 and 8. The case of section 7.6
-cannot be mended in the top (section 5). The change stands in
+with Gaillardia-PCS Interface, sections 7.4, 7.6 and 8. The change stands in
 ``eco/eco1/rtl.patch``, which ``make eco-sources`` applies to a copy of
 ``rtl/`` under ``build/eco1/src``. No partition file changes, no module is
 added, and the reference model needs no change, because it already follows
@@ -66,8 +65,8 @@ two checks fail, at 19,921 and 21,960 ns.
 
 .. code-block:: text
 
-   ERROR 16830.667 ns: recovery after tx_clk stopped in reset: 0 of 4 pairs delivered within 2670 ns
-   ERROR 18870.667 ns: 0 of 20 pairs delivered within 2000 ns
+   ERROR 16851.111 ns: recovery after tx_clk stopped in reset: 0 of 4 pairs delivered within 2670 ns
+   ERROR 18891.111 ns: 0 of 20 pairs delivered within 2000 ns
 
 The run releases ``tx_rst_n`` while ``apb_rst_n`` is low and resets the unit
 again 300 ns later, on the assumption, stated in the testbench, that the unit
@@ -163,44 +162,98 @@ release 1.0 delivered 29.
 
    ERROR 10986.222 ns: delivery restarts with pair 784, which does not open an interval
 
-5. Test mode early in a transmit reset, not fixed
-=================================================
+5. Test mode early in a transmit reset
+======================================
 
-The listed-miss run test_mode_early (seed 4) fails on release 1.0 and on the
-patched RTL alike, for k = 1 to 6, with the following lines among others.
+On release 1.0 the listed-miss run test_mode_early (seed 4) fails for k = 1
+to 6 with the following lines among others, and start_phase of the
+testbench patch stops at the error limit in its step k = 1.
 
 .. code-block:: text
 
    ERROR 2299.481 ns: k = 1: the lanes do not start within 448.9 ns of test_mode rising
+   ERROR 5023.321 ns: k = 2: the lanes do not start within 448.9 ns of test_mode rising
+   ERROR 7758.004 ns: k = 3: the lanes do not start within 448.9 ns of test_mode rising
+   ERROR 10495.095 ns: k = 4: the lanes do not start within 448.9 ns of test_mode rising
+   ERROR 12406.964 ns: k = 5: the lanes do not start within 448.9 ns of test_mode rising
    ERROR 14315.218 ns: k = 6: the lanes do not start within 448.9 ns of test_mode rising
      k = 7: the lanes start 21.5 ns after test_mode rises
      6 of 12 steps with errors
 
-The second part of the testbench patch moves these steps to the end of
-start_phase (seed 9). That run stops at the error limit in the step k = 1,
-on both, after 21 errors, the first of them ``tx_cw_ready is 1 in the first
-cycle after reset`` at 4,761.333 ns.
-
-A gearbox restarts only through its own reset, which clears its running
-state and sets the scrambler to S = 0x7FFFFFFF. The request reaches it
+A gearbox restarts only through its own reset. The request reaches it
 through six tx_clk registers, three in the top's reset synchronizer, two in
-``pcs_tx_start`` and one in the partition, and the partition masks it with
-``test_mode`` after the last (``pcs_lane``, ``tx_reset``). Probes showed the
-gearbox reset for k = 7 only, on the seventh edge.
+``pcs_tx_start`` and one in the partition. Release 1.0 masks it with
+``test_mode`` at the synchronizer outputs, at ``tx_rst``, ``tx_start_rst``
+and ``core_tx_rst``, and in the partition after its register, so a rise of
+``test_mode`` cut a reset in flight at different depths. For k = 1 to 3 no
+part of the unit entered reset. For k = 4 to 6 the core_clk side, and for
+k = 5 and 6 also the start registers, were reset while the gearboxes ran on.
+
+The top now lets a reset in flight run out whole. The request into both
+synchronizers of ``pcs_tx_start`` is ORed with ``test_mode``, so a pin that
+falls while ``test_mode`` is high is ignored. The masks after the
+synchronizers take a copy of ``test_mode`` that rises eight tx_clk edges
+late, through a two-flop synchronizer and six registers, and falls at once.
+The gearbox takes a request on the sixth edge after the synchronizer's first
+flop, and that flop and the copy's first flop can take ``test_mode`` on the
+same edge, which needs seven edges. The eighth lets the core_clk side take
+the last tx_clk pulse of the request before its own mask rises. The tx_clk
+copy masks the tx_clk synchronizer, ``tx_rst`` and ``tx_start_rst``, and
+drives the ``test_mode`` pins of the four partitions, whose masks of the
+gearbox reset it delays as well. A core_clk copy, taken from the last tx_clk
+register through a two-flop synchronizer, masks the core_clk synchronizer
+and ``core_tx_rst``, so the core_clk side never leaves reset before the
+tx_clk side.
+
+With these masks alone test_mode_early still failed for k = 1 to 3, and
+start_phase of the testbench patch stopped in its step k = 1 after 21
+errors, with the following lines.
 
 .. code-block:: text
 
-   k = 7: tx_rst_n falls at 15780.440 ns
-   SCRATCH 15788.573 u_lane0 gearbox tx_reset 1 test_mode 0
-   SCRATCH 15789.778 u_lane0 gearbox tx_reset 0 test_mode 1
+   ERROR 1851.111 ns: tx_cw_ready is 1 in the first cycle after reset
+   ERROR 4796.836 ns: lane 0 interval 0 data word 0 differs in bits 4f41e1cab4c22d9efc298ea70ed9c15088ad7597898277eec73ebc77313e870c
 
-For k = 1 to 3 no part of the unit entered reset. For k = 4 to 6 the core_clk
-side (``core_tx_rst``) was reset for one to three cycles, and for k = 5 and 6
-also the start registers, while the gearboxes ran on. Once ``test_mode`` is
-high, no signal of the top can reset a gearbox, and the top can shorten the
-path by at most three edges. A restart for every k would need a gearbox reset
-while ``test_mode`` is high, against Gaillardia-PCS Four-Lane PCS
-Specification, section 5.3. The RTL was left unchanged for this case.
+The request reaches the striper only after ``test_mode`` has risen, so the
+striper took pairs that its reset then lost. The striper now holds
+``tx_cw_ready`` low (``ready_hold``) from the rise of ``test_mode`` until the
+core_clk copy rises, while a reset pin is low or ``core_request_rst`` or
+``core_tx_rst_q`` is set. The hold must act on the first core_clk edge
+after the rise, so ``test_mode`` and the pins enter it unsynchronized, as
+``test_mode`` enters the reset masks of release 1.0. A hold on a
+synchronized copy of the request instead of the pins failed start_phase at
+k = 1, where the pin fell one core_clk edge before ``test_mode`` rose.
+
+On the patched RTL test_mode_early passed with the following lines.
+
+.. code-block:: text
+
+   k = 1: the lanes start 33.5 ns after test_mode rises
+   k = 2: the lanes start 39.6 ns after test_mode rises
+   k = 3: the lanes start 29.9 ns after test_mode rises
+   k = 4: the lanes start 31.1 ns after test_mode rises
+   k = 5: the lanes start 37.1 ns after test_mode rises
+   k = 6: the lanes start 29.9 ns after test_mode rises
+   k = 7: the lanes start 37.1 ns after test_mode rises
+   k = 8: the lanes start 34.7 ns after test_mode rises
+   k = 9: the lanes start 34.7 ns after test_mode rises
+   k = 10: the lanes start 33.5 ns after test_mode rises
+   k = 11: the lanes start 31.1 ns after test_mode rises
+   k = 12: the lanes start 31.1 ns after test_mode rises
+   0 of 12 steps with errors
+
+start_phase of the testbench patch passed, with the lanes starting 27.5 to
+44.4 ns after ``test_mode`` rose for k = 1 to 12.
+
+Three cases are left that no run reaches. A pin that falls less than one
+tx_clk period before ``test_mode`` rises can be taken by one of the two
+synchronizers only, and the unit is then partly reset. A pin that falls in
+the 12 ns after ``test_mode`` rises is ignored, but its edge can split a
+transfer at ``ready_hold`` that no reset clears. A rise of ``test_mode``
+now releases a held transmit unit about 12 ns late. The partitions' receive
+resets take the delayed copy too, and are released up to eight tx_clk edges
+after the core_clk side of the same receive unit, whose synchronizers in
+the top, like those of core_clk and apb_clk, keep the masks of release 1.0.
 
 6. Registers and crossings
 ==========================
@@ -232,12 +285,64 @@ the following table. No register is removed or renamed.
    * - ``u_reorder.synced_q``
      - fan-in
      - delivery after an interval change
+   * - ``u_tx_start.u_test_mode_sync.stage1_q``, ``stage2_q``,
+       ``u_tx_start.test_mode_delay_q[5:0]``,
+       ``u_tx_start.u_core_test_mode_sync.stage1_q``, ``stage2_q``
+     - new
+     - test mode early in a transmit reset
+   * - ``u_tx_start.u_core_rst_sync.stage1_q``,
+       ``u_tx_start.u_tx_rst_sync.stage1_q``
+     - fan-in
+     - test mode early in a transmit reset
+   * - Every register reset by ``tx_rst``, ``tx_start_rst``,
+       ``core_request_rst`` or ``core_tx_rst`` of ``u_tx_start``
+     - fan-in
+     - test mode early in a transmit reset
+   * - ``u_striper.ready_q``, ``filler_q``, ``beat_count_q[3:0]``,
+       ``in_go_q``, ``in_filler_q``, ``in_pair_start_q``
+     - fan-in
+     - test mode early in a transmit reset
 
-``u_regs.apb_rst_q`` keeps its logic and gains one load. The one new
-crossing runs from ``u_regs.apb_rst_q`` (apb_clk) to
-``u_striper.u_cfg_reset_sync.stage1_q`` (core_clk), one register bit into a
-two-flop synchronizer. The flags are all in apb_clk and take only signals
-that are already synchronized, and the reorder's check is in core_clk.
+``u_regs.apb_rst_q`` keeps its logic and gains one load. Two new gates drive
+nets that release 1.0 took straight from a port. The ``test_mode`` pins of
+``u_lane0`` to ``u_lane3`` take ``u_tx_start.tx_test_mode``, the AND of
+``test_mode`` and ``test_mode_delay_q[5]``, and ``tx_cw_ready`` takes
+``u_striper.ready_q`` ANDed with the inverse of ``ready_hold``. The new
+registers have no reset and are not on a scan chain. In scan ``test_mode``
+is static high, and they hold 1.
+
+The new crossings are given in the following table.
+
+.. list-table:: Crossings of the change
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - From
+     - To
+     - Scheme
+   * - ``u_regs.apb_rst_q`` (apb_clk)
+     - ``u_striper.u_cfg_reset_sync.stage1_q`` (core_clk)
+     - one register bit into a two-flop synchronizer
+   * - ``test_mode`` (asynchronous input)
+     - ``u_tx_start.u_test_mode_sync.stage1_q`` (tx_clk)
+     - two-flop synchronizer
+   * - ``test_mode`` (asynchronous input)
+     - ``u_tx_start.u_core_rst_sync.stage1_q`` (core_clk),
+       ``u_tx_start.u_tx_rst_sync.stage1_q`` (tx_clk)
+     - joins the pins' request into the three-flop reset synchronizers
+   * - ``u_tx_start.test_mode_delay_q[5]`` (tx_clk)
+     - ``u_tx_start.u_core_test_mode_sync.stage1_q`` (core_clk)
+     - one register bit into a two-flop synchronizer
+   * - ``test_mode``, ``core_rst_n``, ``tx_rst_n`` (asynchronous inputs)
+     - the striper registers above (core_clk), through ``ready_hold``
+     - unsynchronized, only in the 12 ns after ``test_mode`` rises and
+       followed by a reset of the striper (section 5)
+   * - ``u_tx_start.tx_test_mode`` (tx_clk)
+     - reset masks in the partitions, also of the receive reset (rx_clk)
+     - quasi-static mask, as ``test_mode`` in release 1.0
+
+The flags are all in apb_clk and take only signals that are already
+synchronized, and the reorder's check is in core_clk.
 
 7. Checks
 =========
@@ -252,14 +357,19 @@ The checks run on the patched RTL are given in the following table.
      - Result
    * - Testbench, the twelve runs of ``eco/eco1/design.json``
      - 11 pass. reset_tx fails with the two lines of section 2
-   * - The same runs with the testbench patch at commit 7b1c086
-     - 11 pass. start_phase fails in its test_mode steps (section 5).
-       Release 1.0 fails reset_tx, reset_rx, start_phase and ppm
+   * - The same runs and test_mode_early with the testbench patch at
+       commit c081b00
+     - All 13 pass. Release 1.0 fails reset_tx, reset_rx, start_phase and
+       ppm with the patch at commit 7b1c086
    * - ``make eco-synth THREADS=4``
-     - 34,737 cells and 9,791.3 um2, against 34,564 cells and 9,772.2 um2
-       for release 1.0 (34,585 cells with the changes of sections 2 and 3)
+     - 34,692 cells and 9,790.1 um2, against 34,564 cells and 9,772.2 um2
+       for release 1.0 (34,737 cells with the changes of sections 2 to 4)
    * - ``make eco-sim-misses`` with test_mode_early
-     - fails for k = 1 to 6, as on release 1.0
+     - passes for k = 1 to 12 (section 5), where release 1.0 fails for
+       k = 1 to 6
+   * - Lint (Verilator 5.046, ``--lint-only -Wall``, the files of
+       ``eco/eco1/design.json``)
+     - no warning
    * - Four-state reset simulation (``make own-reset`` with
        ``RESET_SOURCES`` set to the patched files and its own ``OWN``)
      - PASS, each 8,724 checks and together 6,698 checks, no unknown
