@@ -29,7 +29,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      tx_rst_n = 1'b1;
      prbs_watch = 1;
      wait_ns(300.0);
-@@ -887,13 +884,82 @@
+@@ -887,13 +884,92 @@
      assert_tx_unit("tx");
      wait_ns(50.0);
      apb_rst_n = 1'b1;
@@ -38,6 +38,16 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
 -    u_apb.expect_write(REG_INTERVAL, interval_pairs / 8, 1'b0, "MARKER_INTERVAL after the APB reset");
 +    u_apb.expect_write(REG_INTERVAL, 32 / 8, 1'b0, "MARKER_INTERVAL after the APB reset");
 +    set_interval(32);
++
++    // receive lanes again in search
++    // A receive lane may have taken the first marker after the restart in
++    // the APB reset as its candidate, and would then wait 43,520 data words
++    // for the next one, which the interface allows.
++    for (int lane = 0; lane < LANES; lane++)
++      set_rx_reset(lane, 1'b0);
++    wait_ns(10.0);
++    for (int lane = 0; lane < LANES; lane++)
++      set_rx_reset(lane, 1'b1);
      wait_ns(400.0);
      tx_rst_n = 1'b1;
    endtask
@@ -114,7 +124,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
    // ------------------------------------------------------------------ run: transmit reset
    task automatic run_reset_tx();
      $display("RUN reset_tx: tx_rst_n alone in mid-traffic with the encoder resuming in mid-pair,");
-@@ -934,13 +1000,13 @@
+@@ -934,13 +1010,13 @@
        if (u_encoder.discarded == discarded_before)
          fail("no beat was discarded after the transmit reset, so the encoder did not resume in mid-pair");
      end
@@ -129,7 +139,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      require("ready_in_reset");
      require("ready_rise");
      require("apb_after_reset");
-@@ -951,6 +1017,7 @@
+@@ -951,6 +1027,7 @@
      require("prbs_cleared_in_reset");
      require("tx_prbs_words");
      require("lane_map_timing");
@@ -137,7 +147,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
    endtask
  
    // ------------------------------------------------------------------ run: receive resets
-@@ -972,6 +1039,7 @@
+@@ -972,6 +1049,7 @@
        u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'd3, 32'hffff_ffff, 1'b0, "SYMBOL_ERRORS before the resets");
  
      for (int lane = 0; lane < LANES; lane++) begin
@@ -145,7 +155,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
        wait_delivered(8 + random_below(20), 4000.0);
        u_rx_check.open_window(1);
        // a clear that meets the reset on odd lanes
-@@ -979,6 +1047,7 @@
+@@ -979,6 +1057,7 @@
          clear_counter(lane, CNT_SYMBOL);
        #(random_time(1.2));
        set_rx_reset(lane, 1'b0);
@@ -153,7 +163,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
        wait_ns(250.0);
        expect_reset_status(6'(1 << (2 + lane)), $sformatf("with rx_rst_n%0d held", lane));
        expect_status(4'hf & ~(4'h1 << lane), 1'b0, 1'b0);
-@@ -998,7 +1067,7 @@
+@@ -998,7 +1077,7 @@
        @(posedge apb_clk);
        #(random_time(9.5));
        set_rx_reset(lane, 1'b1);
@@ -162,7 +172,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
        wait_synced(4, RX_RECOVERY * interval_ns(), $sformatf("recovery after rx_rst_n%0d", lane));
        u_rx_check.close_window();
      end
-@@ -1023,15 +1092,20 @@
+@@ -1023,15 +1102,20 @@
      require("apb_after_reset");
      require("recovery");
      require("reads_after_reset");
@@ -187,7 +197,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      bit [31:0] value;
      bit error;
      int refused = 0;
-@@ -1046,13 +1120,24 @@
+@@ -1046,13 +1130,24 @@
        if (!error && value != count_before && value != 0)
          fail($sformatf("SYMBOL_ERRORS of lane %0d reads %0d %0.0f ns after its receive reset, neither %0d nor 0", lane,
                         value, u_apb.completed_at - released, count_before));
@@ -213,3 +223,142 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'h0, 32'hffff_ffff, 1'b0,
                        "SYMBOL_ERRORS 200 ns after a receive reset");
      compared("reads_after_reset");
+@@ -1489,8 +1584,9 @@
+   // ------------------------------------------------------------------ run: start phases
+   task automatic run_start_phase();
+     int starts;
+-    $display("RUN start_phase: 24 transmit restarts at random phases between core_clk and tx_clk; the four");
+-    $display("  lanes must send their first marker on the same tx_clk edge");
++    $display("RUN start_phase: 24 transmit restarts at random phases between core_clk and tx_clk, then test_mode");
++    $display("  rising 1 to 12 tx_clk edges after tx_rst_n falls; the four lanes must send their first marker on");
++    $display("  the same tx_clk edge, within one marker interval of test_mode rising");
+     watchdog_ns = 40000.0;
+     random_lanes(20);
+     start_up(32, 8'he4);
+@@ -1512,8 +1608,61 @@
+     u_rx_check.close_window();
+     wait_delivered(16, 4000.0);
+     compared("restarts", u_start_check.starts);
++
++    // test_mode early in a transmit reset, last because a failing step
++    // fails every later check of the unit
++    u_rx_check.open_window(2);
++    for (int k = 1; k <= 12; k++)
++      test_mode_early_step(k);
++    u_rx_check.open_window(2);
++    wait_synced(4, TX_RECOVERY * interval_ns(), "recovery after test_mode");
++    u_rx_check.close_window();
+     require("start_same_edge");
+     require("tx_markers");
++    require("test_mode_early");
++  endtask
++
++  // ------------------------------------------------------------------ test_mode early in a transmit reset
++  // test_mode rises k tx_clk edges after tx_rst_n falls, with pairs flowing.
++  // The start may come one marker interval after test_mode rises, plus the
++  // 32 core_clk cycles in which tx_cw_ready rises and the eight tx_clk edges
++  // of a reset entry. test_mode falling puts the unit back in reset, and the
++  // pin's release restarts it.
++  task automatic test_mode_early_step(int k);
++    int starts;
++    int accepted;
++    realtime raised;
++    realtime limit;
++    @(posedge tx_clk);
++    #(0.3);
++    starts = u_start_check.starts;
++    assert_tx_unit("tx");
++    repeat (k) @(posedge tx_clk);
++    #(0.2);
++    test_mode = 1'b1;
++    raised = $realtime;
++    limit = interval_ns() + 32.0 * core_period + 8.0 * tx_period;
++    while (u_start_check.starts == starts && $realtime < raised + limit)
++      @(posedge tx_clk);
++    compared("test_mode_early");
++    if (u_start_check.starts == starts)
++      fail($sformatf("k = %0d: the lanes do not start within %0.1f ns of test_mode rising", k, limit));
++    else
++      $display("  test_mode %0d tx_clk edges after tx_rst_n falls: the lanes start %0.1f ns after it rises", k,
++               $realtime - raised);
++    accepted = accepted_id.size();
++    wait_ns(150.0);
++    compared("test_mode_early");
++    if (accepted_id.size() < accepted + 4)
++      fail($sformatf("k = %0d: fewer than four pairs are taken while test_mode overrides the transmit reset", k));
++    tx_epoch++;
++    test_mode = 1'b0;
++    wait_ns(20.0);
++    starts = u_start_check.starts;
++    tx_rst_n = 1'b1;
++    while (u_start_check.starts == starts && $realtime < raised + 1000.0)
++      @(posedge tx_clk);
++    wait_ns(100.0 + random_time(40.0));
+   endtask
+ 
+   // ------------------------------------------------------------------ run: test_mode early in a transmit reset
+@@ -1581,7 +1730,8 @@
+ 
+   // ------------------------------------------------------------------ run: rx clock offsets
+   task automatic run_ppm();
+-    $display("RUN ppm: lanes at +200 ppm, then at -200 ppm in mid-traffic, without a pair lost");
++    $display("RUN ppm: lanes at +200 ppm, then at -200 ppm in mid-traffic, without a pair lost; then the marker");
++    $display("  interval changed from 32 to 48 pairs alone, with the lane map written two old intervals later");
+     watchdog_ns = 60000.0;
+     set_lane_ppm(200.0);
+     random_lanes(60);
+@@ -1592,9 +1742,54 @@
+     $display("  lanes now at -200 ppm");
+     wait_delivered(200, 8000.0);
+     check_idle_counters(1000.0, 1'b0);
++    interval_change_alone(48, 2.0, 8'h1b);
+     require("rx_beats");
+     require("tx_data_words");
+     require("idle_counters");
++    require("interval_change");
++    require("restart_at_interval");
++  endtask
++
++  // ------------------------------------------------------------------ marker interval change alone
++  // No pair is guaranteed from the write until the lanes align again, within
++  // three old and four new intervals, and each lane loses lock at most once.
++  // Delivery then restarts with pair 0 of an interval. The lane map written
++  // some old intervals after the interval meets the lanes while they relock.
++  // The access starts 15 data words before a marker of transmit lane 0 and
++  // completes about 50 words after it, a phase at which a change was seen to
++  // restart delivery inside an interval.
++  task automatic interval_change_alone(int pairs, real map_after, bit [7:0] lane_map);
++    bit [31:0] value;
++    realtime old_ns = interval_ns();
++    realtime written;
++    for (int lane = 0; lane < LANES; lane++)
++      clear_counter(lane, CNT_LOCK_LOSSES);
++    wait_ns(300.0);
++    u_rx_check.open_window(2);
++    while (u_tx_check.data_count[0] >= interval_words - 15)
++      @(posedge tx_clk);
++    while (u_tx_check.data_count[0] < interval_words - 15)
++      @(posedge tx_clk);
++    write_interval(pairs);
++    $display("  marker interval written at %0.3f ns, %0d data words into interval %0d of transmit lane 0",
++             interval_written, u_tx_check.data_count[0], u_tx_check.interval[0]);
++    written = interval_written;
++    wait_ns(written + map_after * old_ns - $realtime);
++    write_lane_map(lane_map);
++    if ($realtime < written + 3.0 * old_ns)
++      wait_ns(written + 3.0 * old_ns - $realtime);
++    u_rx_check.open_window(2);
++    wait_synced(4, written + 3.0 * old_ns + 4.5 * interval_ns() - $realtime,
++                $sformatf("alignment after the interval changed to %0d pairs alone", pairs));
++    u_rx_check.close_window();
++    for (int lane = 0; lane < LANES; lane++) begin
++      read_counter(lane, CNT_LOCK_LOSSES, value);
++      compared("interval_change");
++      if (value > 1)
++        fail($sformatf("lane %0d loses lock %0d times after a marker interval change", lane, value));
++    end
++    wait_delivered(2 * pairs, 8000.0);
++    expect_status(4'hf, 1'b1, 1'b1);
+   endtask
+ 
+   // One inverted bit in each of `count` different groups.
