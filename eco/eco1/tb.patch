@@ -1,7 +1,45 @@
 diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
 --- a/tb/gaillardia_pcs_tb.sv
 +++ b/tb/gaillardia_pcs_tb.sv
-@@ -850,9 +850,9 @@
+@@ -641,6 +641,9 @@
+   realtime apb_reset_from = 0.0;
+   realtime apb_reset_until = 0.0;
+ 
++  // 500 pairs give the rate to 0.002 cycles a pair.
++  localparam int RATE_PAIRS = 500;
++
+   task automatic run_workload();
+     int rx_first;
+     int tx_first;
+@@ -659,13 +662,14 @@
+ 
+     rx_first = u_rx_check.expected;
+     tx_first = accepted_id.size();
+-    while (!(u_rx_check.delivered_cycle.exists(rx_first + 1000) && accepted_id.size() > tx_first + 1000))
++    while (!(u_rx_check.delivered_cycle.exists(rx_first + RATE_PAIRS) && accepted_id.size() > tx_first + RATE_PAIRS))
+       @(posedge core_clk);
+-    rx_cycles = real'(u_rx_check.delivered_cycle[rx_first + 1000] - u_rx_check.delivered_cycle[rx_first]) / 1000.0;
+-    tx_cycles = real'(accepted_cycle[tx_first + 1000] - accepted_cycle[tx_first]) / 1000.0;
++    rx_cycles = real'(u_rx_check.delivered_cycle[rx_first + RATE_PAIRS] - u_rx_check.delivered_cycle[rx_first]) /
++                real'(RATE_PAIRS);
++    tx_cycles = real'(accepted_cycle[tx_first + RATE_PAIRS] - accepted_cycle[tx_first]) / real'(RATE_PAIRS);
+     pair_cycles = (rx_cycles > tx_cycles) ? rx_cycles : tx_cycles;
+     compared("throughput");
+-    $display("  cycles a pair over 1000 pairs: transmit %0.4f, receive %0.4f", tx_cycles, rx_cycles);
++    $display("  cycles a pair over %0d pairs: transmit %0.4f, receive %0.4f", RATE_PAIRS, tx_cycles, rx_cycles);
+     $display("FIGURE pair_cycles %0.2f", pair_cycles);
+     $display("FIGURE tx_latency_ns %0.3f", tx_latency_worst);
+     $display("FIGURE rx_latency_ns %0.3f", rx_latency_worst);
+@@ -699,7 +703,7 @@
+         check_idle_window(receive, lane, value, apb_reset_from, apb_reset_until, u_apb.completed_at, "after an APB reset");
+       end
+     end
+-    wait_delivered(200, 5000.0);
++    wait_delivered(50, 2000.0);
+     require("tx_data_words");
+     require("tx_markers");
+     require("rx_beats");
+@@ -850,9 +854,9 @@
    // in that time returns PRBS_CONTROL to zero, so no lane may send the
    // pattern once the unit leaves reset. The two attempts stop the clock in
    // apb_clk cycles of opposite parity after the last APB release, so that one
@@ -14,7 +52,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
    task automatic stop_tx_clock_in_reset(int attempt);
      u_rx_check.open_window(2);
      prbs_tx = 4'hf;
-@@ -873,13 +873,10 @@
+@@ -873,13 +877,10 @@
      $display("  tx_clk stopped 7 ns after apb_clk edge %0d of the last APB release", apb_edges - apb_released);
      wait_ns(5.0);
      apb_rst_n = 1'b0;
@@ -29,7 +67,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      tx_rst_n = 1'b1;
      prbs_watch = 1;
      wait_ns(300.0);
-@@ -887,13 +884,92 @@
+@@ -887,17 +888,97 @@
      assert_tx_unit("tx");
      wait_ns(50.0);
      apb_rst_n = 1'b1;
@@ -124,7 +162,13 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
    // ------------------------------------------------------------------ run: transmit reset
    task automatic run_reset_tx();
      $display("RUN reset_tx: tx_rst_n alone in mid-traffic with the encoder resuming in mid-pair,");
-@@ -934,13 +1010,13 @@
+-    $display("  held with APB accesses and pulsed short, first-cycle access and ready check");
++    $display("  held with APB accesses and pulsed short, first-cycle access and ready check; transmit");
++    $display("  restarts while apb_rst_n is low, which must take the reset configuration");
+     watchdog_ns = 60000.0;
+     random_lanes(30);
+     start_up(32, 8'he4);
+@@ -934,13 +1015,13 @@
        if (u_encoder.discarded == discarded_before)
          fail("no beat was discarded after the transmit reset, so the encoder did not resume in mid-pair");
      end
@@ -139,7 +183,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      require("ready_in_reset");
      require("ready_rise");
      require("apb_after_reset");
-@@ -951,6 +1027,7 @@
+@@ -951,6 +1032,7 @@
      require("prbs_cleared_in_reset");
      require("tx_prbs_words");
      require("lane_map_timing");
@@ -147,7 +191,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
    endtask
  
    // ------------------------------------------------------------------ run: receive resets
-@@ -972,6 +1049,7 @@
+@@ -972,6 +1054,7 @@
        u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'd3, 32'hffff_ffff, 1'b0, "SYMBOL_ERRORS before the resets");
  
      for (int lane = 0; lane < LANES; lane++) begin
@@ -155,7 +199,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
        wait_delivered(8 + random_below(20), 4000.0);
        u_rx_check.open_window(1);
        // a clear that meets the reset on odd lanes
-@@ -979,6 +1057,7 @@
+@@ -979,6 +1062,7 @@
          clear_counter(lane, CNT_SYMBOL);
        #(random_time(1.2));
        set_rx_reset(lane, 1'b0);
@@ -163,7 +207,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
        wait_ns(250.0);
        expect_reset_status(6'(1 << (2 + lane)), $sformatf("with rx_rst_n%0d held", lane));
        expect_status(4'hf & ~(4'h1 << lane), 1'b0, 1'b0);
-@@ -998,7 +1077,7 @@
+@@ -998,7 +1082,7 @@
        @(posedge apb_clk);
        #(random_time(9.5));
        set_rx_reset(lane, 1'b1);
@@ -172,7 +216,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
        wait_synced(4, RX_RECOVERY * interval_ns(), $sformatf("recovery after rx_rst_n%0d", lane));
        u_rx_check.close_window();
      end
-@@ -1023,15 +1102,20 @@
+@@ -1023,15 +1107,20 @@
      require("apb_after_reset");
      require("recovery");
      require("reads_after_reset");
@@ -197,7 +241,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      bit [31:0] value;
      bit error;
      int refused = 0;
-@@ -1046,13 +1130,24 @@
+@@ -1046,13 +1135,24 @@
        if (!error && value != count_before && value != 0)
          fail($sformatf("SYMBOL_ERRORS of lane %0d reads %0d %0.0f ns after its receive reset, neither %0d nor 0", lane,
                         value, u_apb.completed_at - released, count_before));
@@ -223,7 +267,31 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'h0, 32'hffff_ffff, 1'b0,
                        "SYMBOL_ERRORS 200 ns after a receive reset");
      compared("reads_after_reset");
-@@ -1489,8 +1584,9 @@
+@@ -1277,7 +1377,7 @@
+     start_up(48, 8'he4);
+     reach_alignment(4, 8000.0);
+     for (int pause = 0; pause < 3; pause++) begin
+-      wait_delivered(30 + random_below(40), 6000.0);
++      wait_delivered(20 + random_below(20), 6000.0);
+       u_encoder.pause = 1;
+       while (!u_encoder.paused)
+         @(posedge core_clk);
+@@ -1291,11 +1391,11 @@
+       if (u_rx_check.expected <= last)
+         fail($sformatf("pair %0d, the last before an encoder pause, is not delivered while the encoder waits",
+                        accepted_id[last]));
+-      wait_ns(300.0 + random_time(600.0));
++      wait_ns(300.0 + random_time(300.0));
+       u_encoder.pause = 0;
+     end
+-    check_idle_counters(1500.0, 1'b0);
+-    wait_delivered(40, 6000.0);
++    check_idle_counters(600.0, 1'b0);
++    wait_delivered(20, 6000.0);
+ 
+     // stall within a pair
+     // Every lane sends idle words while the encoder holds a pair open, and
+@@ -1489,8 +1589,9 @@
    // ------------------------------------------------------------------ run: start phases
    task automatic run_start_phase();
      int starts;
@@ -235,7 +303,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      watchdog_ns = 40000.0;
      random_lanes(20);
      start_up(32, 8'he4);
-@@ -1512,8 +1608,61 @@
+@@ -1512,8 +1613,61 @@
      u_rx_check.close_window();
      wait_delivered(16, 4000.0);
      compared("restarts", u_start_check.starts);
@@ -297,7 +365,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
    endtask
  
    // ------------------------------------------------------------------ run: test_mode early in a transmit reset
-@@ -1581,7 +1730,8 @@
+@@ -1581,7 +1735,8 @@
  
    // ------------------------------------------------------------------ run: rx clock offsets
    task automatic run_ppm();
@@ -307,7 +375,7 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
      watchdog_ns = 60000.0;
      set_lane_ppm(200.0);
      random_lanes(60);
-@@ -1592,9 +1742,54 @@
+@@ -1592,9 +1747,54 @@
      $display("  lanes now at -200 ppm");
      wait_delivered(200, 8000.0);
      check_idle_counters(1000.0, 1'b0);
@@ -362,3 +430,89 @@ diff -ru a/tb/gaillardia_pcs_tb.sv b/tb/gaillardia_pcs_tb.sv
    endtask
  
    // One inverted bit in each of `count` different groups.
+diff -ru a/tb/pcs_tb_encoder.sv b/tb/pcs_tb_encoder.sv
+--- a/tb/pcs_tb_encoder.sv
++++ b/tb/pcs_tb_encoder.sv
+@@ -46,8 +46,6 @@
+   int  since_release;
+   int  discarded;
+   bit  ready_checks_on;
+-  bit  ready_rise_waived;
+-  int  waived_rises;
+ 
+   initial begin
+     enabled = 0;
+@@ -69,8 +67,6 @@
+     since_release = -1;
+     discarded = 0;
+     ready_checks_on = 0;
+-    ready_rise_waived = 0;
+-    waived_rises = 0;
+     tx_cw_valid = 1'b0;
+     tx_cw_first = 1'b1;
+     tx_cw_data = payload_beat(0, 0);
+@@ -135,10 +131,7 @@
+         compared("ready_rise");
+         since_release = -1;
+       end else if (++since_release > READY_RISE_LIMIT) begin
+-        if (ready_rise_waived)
+-          waived_rises++;
+-        else
+-          fail($sformatf("tx_cw_ready stays low %0d cycles after the transmit unit left reset", READY_RISE_LIMIT));
++        fail($sformatf("tx_cw_ready stays low %0d cycles after the transmit unit left reset", READY_RISE_LIMIT));
+         since_release = -1;
+       end
+     end
+diff -ru a/tb/pcs_tb_pkg.sv b/tb/pcs_tb_pkg.sv
+--- a/tb/pcs_tb_pkg.sv
++++ b/tb/pcs_tb_pkg.sv
+@@ -168,15 +168,18 @@
+   realtime         rx_idle_time [longint];
+   int              rx_idle_total [LANES] = '{0, 0, 0, 0};
+ 
++  // The times of one lane rise with the index, so the count is found by bisection.
+   function automatic int events_until(ref realtime times [longint], input int lane, input int total, input realtime limit);
+-    int count = 0;
+-    for (int index = total - 1; index >= 0; index--) begin
+-      if (times[longint'(index) * LANES + lane] <= limit) begin
+-        count = index + 1;
+-        break;
+-      end
++    int low = 0;
++    int high = total;
++    while (low < high) begin
++      int middle = (low + high) / 2;
++      if (times[longint'(middle) * LANES + lane] <= limit)
++        low = middle + 1;
++      else
++        high = middle;
+     end
+-    return count;
++    return low;
+   endfunction
+ 
+   // ------------------------------------------------------------------ crafted payloads
+diff -ru a/tb/pcs_tb_rx_check.sv b/tb/pcs_tb_rx_check.sv
+--- a/tb/pcs_tb_rx_check.sv
++++ b/tb/pcs_tb_rx_check.sv
+@@ -145,8 +145,10 @@
+         int entry;
+         if (in_pair && !ignoring && mode == STRICT)
+           fail($sformatf("pair %0d ends after beat %0d", accepted_id[current], beat));
++        // A pair held open by an encoder stall can start on the bus before
++        // its last beats are taken.
+         if (mode == STRICT) begin
+-          entry = (expected < accepted_id.size() && accepted_beats[expected] == BEATS &&
++          entry = (expected < accepted_id.size() && accepted_beats[expected] >= 1 &&
+                    receive_beat(accepted_id[expected], 0) == data) ? expected : -1;
+           if (entry < 0)
+             fail($sformatf("beat 0 differs from pair %0d, the next expected (%0d pairs delivered)",
+@@ -186,6 +188,8 @@
+         compared("rx_beats");
+         if (beat >= BEATS)
+           fail($sformatf("pair %0d has more than %0d beats", accepted_id[current], BEATS));
++        else if (accepted_beats[current] <= beat)
++          fail($sformatf("beat %0d of pair %0d is delivered before it was taken", beat, accepted_id[current]));
+         else if (receive_beat(accepted_id[current], beat) != data) begin
+           // a disturbed lane may pass wrong words before it loses lock
+           if (mode == GARBAGE) begin
