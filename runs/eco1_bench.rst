@@ -1,0 +1,307 @@
+.. ============================================================================
+.. eco1_bench.rst : testbench change of release 1.1's functional ECO
+.. ============================================================================
+
+==========================
+ECO 1, testbench change
+==========================
+
+1. Change
+=========
+
+Release 1.1 checks the places where the RTL of release 1.0 disagrees with
+Gaillardia-PCS Interface, sections 7.4, 7.6 and 8. The testbench of release
+1.0 stays as it is, and the change stands in ``eco/eco1/tb.patch``, which
+``make eco-sources`` applies to a copy of ``tb/`` under ``build/eco1/src``.
+The sign-off runs are still the twelve of ``design.json`` with the same
+plusargs, so the bench section of ``eco/eco1/design.json`` is unchanged. The
+new checks are given in the following table.
+
+.. list-table:: New checks of the ECO testbench
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - Check
+     - Run
+     - Rule (Gaillardia-PCS Interface)
+     - Steps
+   * - restart_in_apb_reset
+     - reset_tx
+     - Core and apb: the transmit unit restarts with the reset configuration
+       while ``apb_rst_n`` is low (7.4)
+     - ``core_rst_n`` released 250 ns into an APB reset with the lane map at
+       0x4E and an interval of 32 pairs. ``tx_cw_ready`` must rise within 32
+       core_clk cycles, the lanes start with lane IDs of map 0xE4, and 1.3 us
+       later every lane is still in its first interval after more than 1,000
+       data words, with at least 32 pairs taken
+   * - ready_rise
+     - reset_tx
+     - The same, tx and apb (7.4)
+     - The two releases of ``tx_rst_n`` in an APB reset with tx_clk stopped
+       are no longer waived. The reset interval and lane map may apply from
+       pair 0 or the next interval there, because they arrive 120 ns before
+       the release (8)
+   * - reads_after_reset, status_after_reset
+     - reset_rx
+     - A read returns a count or status as it stood at most 200 ns earlier
+       (6.5, 8)
+     - After each receive reset of about 1.2 us, no read returns the count
+       from before the reset, and ``STATUS`` shows neither the lane locked
+       nor the lanes aligned. Only a read that completes within 210 ns of
+       the pin falling may return the earlier count
+   * - test_mode_early
+     - start_phase
+     - ``test_mode`` rising while a reset pin is low (7.6)
+     - At the end of the run, ``test_mode`` rises k = 1 to 12 tx_clk edges
+       after ``tx_rst_n`` falls, with pairs flowing. The lanes must start
+       within one interval plus 32 core_clk and 8 tx_clk cycles (448.9 ns),
+       and four pairs must be taken in 150 ns
+   * - restart_at_interval, interval_change
+     - ppm
+     - ``MARKER_INTERVAL`` write and the receive lanes (8), where delivery
+       restarts (5.3)
+     - At the end of the run, the interval changes from 32 to 48 pairs with
+       no other write near it, the access completing about 50 data words
+       after a marker of transmit lane 0, and ``LANE_MAP`` is written two
+       old intervals later. Delivery must restart with pair 0 of an
+       interval, and each lane loses lock at most once
+
+The run test_mode_early, the listed miss of ``make sim-misses``, is kept in
+the patched testbench unchanged. Its steps now stand in start_phase, with
+the receive lanes recovering once after the twelve steps.
+
+2. Results on release 1.0 and on the patched RTL
+================================================
+
+Each new check was run on release 1.0 (``rtl/``) and on the patched RTL
+(``eco/eco1/rtl.patch`` of the RTL branch at commit 21031d6, applied in the
+build folder only), through scratch design descriptions that take the
+testbench from ``build/eco1/src/tb``. The outcomes are given in the
+following table.
+
+.. list-table:: New checks on both RTLs
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run, check
+     - Release 1.0
+     - Patched RTL
+   * - reset_tx, restart_in_apb_reset and ready_rise
+     - BENCH FAIL, 9 errors
+     - BENCH PASS
+   * - reset_rx, reads and status after a reset
+     - BENCH FAIL, 2 errors
+     - BENCH PASS
+   * - ppm, interval change alone
+     - BENCH FAIL, 1 error
+     - BENCH PASS
+   * - start_phase, test_mode_early
+     - BENCH FAIL, k = 1 to 6
+     - BENCH FAIL, k = 1 to 6
+
+On release 1.0 reset_tx printed the following lines.
+
+.. code-block:: text
+
+   ERROR 11420.889 ns: tx_cw_ready stays low 32 cycles after the transmit unit left reset
+   ERROR 12392.507 ns: the lanes do not start within 1000 ns of core_rst_n rising while apb_rst_n is low
+   ERROR 13692.507 ns: 0 pairs taken in 1.3 us after the lanes start with apb_rst_n low
+   ERROR 15869.778 ns: tx_cw_ready stays low 32 cycles after the transmit unit left reset
+   ERROR 17420.000 ns: tx_cw_ready stays low 32 cycles after the transmit unit left reset
+
+On the patched RTL the run printed ``lanes start 29.1 ns after core_rst_n
+rises with apb_rst_n low`` and passed. On release 1.0 reset_rx printed the
+following lines, and on the patched RTL it passed with no read from before
+a reset on any lane.
+
+.. code-block:: text
+
+   ERROR 3748.115 ns: SYMBOL_ERRORS of lane 0 reads 3, its count from before a reset of 1254 ns, 36 ns after the release
+   ERROR 3788.115 ns: STATUS reads 0x0000930f 76 ns after the receive reset of lane 0, locked or aligned as before the reset
+
+On release 1.0 ppm printed the following lines. The pair was delivered
+690 ns after the interval was written, before the lane map write, so the
+interval change alone gives the fault, as the open item of the interface
+describes. On the patched RTL the run passed.
+
+.. code-block:: text
+
+   marker interval written at 10298.510 ns, 45 data words into interval 23 of transmit lane 0
+   ERROR 10986.222 ns: delivery restarts with pair 784, which does not open an interval
+
+The fault depends on the phase of the write. In scratch copies of ppm
+(seed 10) on release 1.0, a write that completed 45 to 62 data words after
+the marker failed and one that completed 4 to 28 or 70 to 103 words after it
+passed. In scratch copies of review (seeds 1 to 8), the writes that
+completed 40 or 41 words after the marker failed and those at 0 to 16 or 331
+to 340 passed, with or without the lane map write. The committed step
+therefore waits for that phase.
+
+start_phase fails on both RTLs at k = 1, where the testbench's other checks
+of a transmit reset (idle words from the eighth edge, ``tx_cw_ready`` low in
+the first cycle) reach the error limit first. A scratch copy with no error
+limit printed the following lines, the same on both RTLs, which match the
+listed-miss run of Mutants, Run M4.
+
+.. code-block:: text
+
+   ERROR 5210.051 ns: k = 1: the lanes do not start within 448.9 ns of test_mode rising
+   ERROR 9167.509 ns: k = 6: the lanes do not start within 448.9 ns of test_mode rising
+     test_mode 7 tx_clk edges after tx_rst_n falls: the lanes start 31.1 ns after it rises
+     test_mode 12 tx_clk edges after tx_rst_n falls: the lanes start 17.9 ns after it rises
+
+The patched RTL leaves this case unchanged, so start_phase is a failing
+sign-off run of the ECO until the RTL or the interface changes. The other
+eleven runs pass on the patched RTL.
+
+3. Testbench faults found
+=========================
+
+Two faults of the testbench showed on the patched RTL or with shorter runs,
+and were mended in the patch.
+
+- The stopped-clock sequence of reset_tx assumed that the transmit unit did
+  not restart while ``apb_rst_n`` was low. On the patched RTL it restarts at
+  4,096 pairs, a receive lane can take its first marker as a candidate and
+  then wait 43,520 data words in Verify, and the recovery bound of 6.5
+  intervals of 32 pairs failed. The sequence now resets the receive lanes
+  after the interval is written back, before the last release.
+- The strict scoreboard took beat 0 of a pair only once all 14 beats had
+  been taken. With the shorter pauses of gaps, the encoder stall fell on
+  beat 10 of pair 310, whose first beats the block delivered while the rest
+  waited, and the run failed on both RTLs with ``beat 0 differs from pair
+  310``. Beat b of a pair is now compared once beat b was taken, and a beat
+  delivered before it was taken is an error.
+
+4. Run times
+============
+
+The sign-off command runs the bench in Verilator, and ``make eco-sim`` in the
+simulator. The times of each run, one at a time on the shared machine, are
+given in the following table. The Verilator times are those of one binary
+built with ``--binary --timing`` and run from the project's root.
+
+.. list-table:: Run times, release 1.0 testbench and ECO testbench
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14
+
+   * - Run
+     - 1.0, simulated (us)
+     - 1.0, Verilator (s)
+     - ECO, simulated (us)
+     - ECO, Verilator (s)
+     - ECO, simulator (s)
+   * - workload
+     - 122.5
+     - 8.86
+     - 114.1
+     - 8.41
+     - 2.79
+   * - offsets
+     - 79.7
+     - 5.82
+     - 79.7
+     - 5.20
+     - 3.53
+   * - reset_core
+     - 7.3
+     - 0.47
+     - 7.3
+     - 0.65
+     - 1.41
+   * - reset_tx
+     - 15.4
+     - 1.27
+     - 18.5
+     - 1.44
+     - 1.53
+   * - reset_rx
+     - 15.2
+     - 1.38
+     - 15.2
+     - 1.54
+     - 1.40
+   * - reset_held
+     - 12.6
+     - 1.23
+     - 12.6
+     - 1.00
+     - 1.18
+   * - gaps
+     - 155.0
+     - 14.06
+     - 152.5
+     - 11.71
+     - 2.61
+   * - skew
+     - 21.1
+     - 1.57
+     - 21.1
+     - 1.63
+     - 1.58
+   * - start_phase
+     - 4.8
+     - 0.34
+     - 12.8
+     - 0.9, estimate
+     - 1.1, stops at k = 1
+   * - ppm
+     - 9.5
+     - 0.73
+     - 14.7
+     - 1.00
+     - 1.61
+   * - errors
+     - 15.3
+     - 0.98
+     - 15.3
+     - 1.11
+     - 1.83
+   * - review
+     - 21.3
+     - 1.50
+     - 21.3
+     - 1.34
+     - 2.17
+   * - Total
+     - 479.7
+     - 38.21
+     - 485.1
+     - 35.9
+     - 22.7
+
+The start_phase time of the ECO is an estimate from its 12.8 us at the rate
+of the other runs, because the run stops at k = 1 on the patched RTL; a
+scratch copy without the error limit simulated to its end. In Verilator the
+twelve runs take 35.9 s against 38.2 s for release 1.0, under the limit of
+40 s but above the aim of 25 s. In the simulator they take 22.7 s, and
+``make eco-sim`` on release 1.0 took 24.4 s with its compiles. The workload
+still prints its figures, equal to those of release 1.0.
+
+.. code-block:: text
+
+   cycles a pair over 500 pairs: transmit 14.4000, receive 14.4000
+   FIGURE pair_cycles 14.40
+   FIGURE tx_latency_ns 10.878
+   FIGURE rx_latency_ns 13.683
+
+Four parts of the runs cannot be shortened without losing a check. The workload
+measures the throughput at the default interval of 4,096 pairs
+(Gaillardia-PCS Four-Lane PCS Specification, section 3), and alignment there
+takes three markers, about 105 us. The stall of gaps must send more than
+65,536 idle words on each lane, at least 78.9 us. The offsets run relocks 64
+times to cover every bit offset, and each relock takes three markers
+whatever the phase of the release, which a trial that timed the release to
+the marker confirmed (79.7 us in both cases). The early-lane turns of gaps
+keep their 500 pairs, because a filler after every pair needs 960 to 1,008
+pairs to put a fill tag on every deskew address at an interval of 48 pairs.
+
+5. What went unchecked
+======================
+
+- The gate-level runs and the mutants of the ECO testbench, which a whole
+  sign-off runs. The draw on the patched RTL is still to come.
+- The restart in an APB reset through ``tx_rst_n`` with tx_clk running; it
+  is covered only with tx_clk stopped, where the configuration is order free.
+- The interval change alone on other seeds and at the phases that passed,
+  which were run only in the scratch copies of section 2.
