@@ -158,10 +158,11 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) --out $(BUILD)/signoff_early_top
 
 # ---------------------------------------------------------------- simulation
-# Every run of the top's testbench, as sign-off runs them, on the simulator.
-# SIM_DESIGN names another design description, such as an ECO's.
+# Every run of the top's testbench, as sign-off runs them, on the simulator,
+# by default on release 1.1's patched sources. SIM_DESIGN=design.json runs
+# release 1.0's.
 comma := ,
-SIM_DESIGN ?= design.json
+SIM_DESIGN ?= $(ECO_DESIGN)
 SIM_OUT    ?= $(BUILD)/sim
 BENCH_TOP   = $(call design_files,$(SIM_DESIGN),bench_top)
 BENCH_FILES = $(call design_files,$(SIM_DESIGN),models) $(call design_files,$(SIM_DESIGN),rtl) \
@@ -171,7 +172,7 @@ BENCH_CLOCK = $(call design_files,$(SIM_DESIGN),period_ns)
 BENCH_TIME  = $(call design_files,$(SIM_DESIGN),timescale)
 
 .PHONY: sim
-sim:
+sim: eco-sources
 	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no bench"; exit 1; }
 	@mkdir -p $(SIM_OUT)
 	@for run in $(BENCH_RUNS); do \
@@ -184,14 +185,16 @@ sim:
 	done
 
 # Runs that the RTL is known to fail, kept out of the sign-off runs. Each is
-# run as in sim, and the target fails while any of them still fails.
-SIM_MISSES     ?= test=test_mode_early,seed=4
+# run as in sim, and the target fails while any of them still fails. Release
+# 1.1 has none. Release 1.0 failed test=test_mode_early,seed=4.
+SIM_MISSES     ?=
 SIM_MISSES_OUT ?= $(BUILD)/sim_misses
 
 .PHONY: sim-misses
-sim-misses:
+sim-misses: eco-sources
 	@test -n "$(BENCH_TOP)" || { echo "sim-misses: design.json names no bench"; exit 1; }
 	@mkdir -p $(SIM_MISSES_OUT)
+	@test -n "$(SIM_MISSES)" || echo "sim-misses: no run is listed"
 	@status=0; \
 	for run in $(SIM_MISSES); do \
 	    words=+$${run//$(comma)/ +}; \
@@ -298,13 +301,21 @@ include eco/eco.mk
 # against its synthesized netlist, the partition's flow through placement
 # with its equivalence proof and floorplan checks, and the early sign-off of
 # both levels.
-.PHONY: ci ci-function
+# Each level's function checks run in its released form: release 1.1's
+# patched top and the partition inside it.
+.PHONY: ci ci-function ci-function-top ci-function-lane
 ci: lock ci-function check-constraints early-lane equiv-placed early-top $(LAYOUT_CHECKS)
 
 CI_FUNCTION_OUT ?= $(BUILD)/signoff_ci_function
+CI_FUNCTION     := lock,design,bench,coverage,mutants
 
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_FUNCTION_OUT)
+ci-function: ci-function-top ci-function-lane
+
+ci-function-top: eco-sources
+	signoff run signoff/$(TOP)_$(ECO).toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_FUNCTION_OUT)_top
+
+ci-function-lane: eco-sources
+	signoff run signoff/$(LANE)_$(ECO).toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_FUNCTION_OUT)_lane
 
 .PHONY: clean
 clean:

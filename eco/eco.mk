@@ -30,7 +30,8 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/sources.sha256
 	touch $@
 
 # ---------------------------------------------------------------- simulation
-# The testbench's runs on the patched RTL, and the runs it is known to fail.
+# make sim runs the patched sources by default. These names run them
+# explicitly, and ECO_SIM_MISSES names runs to try as listed misses.
 ECO_SIM_MISSES ?=
 
 .PHONY: eco-sim eco-sim-misses
