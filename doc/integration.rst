@@ -263,7 +263,7 @@ rx_clk<n> reaches them from its block pin through the partition's own tree,
 and tx_clk through the top's tree to the four partition pins and then the
 partition's tree. Sign-off times the top with the partition's timing view,
 which holds no register, so it counts the lane receive budgets from the bare
-clock pin instead (section 12). Both lane clocks also pass the cells that
+clock pin instead (section 13). Both lane clocks also pass the cells that
 the top puts in front of each partition's clock pins to align them with
 core_clk for the shift mode (section 7.2), which add about 100 to 150 ps at
 SS to their arrival.
@@ -687,7 +687,50 @@ The sign-off corners are setup at SS, 0.63 V, 100 C, with 5% OCV, and hold at
 SS, TT and FF. The deskew macro has only a typical Liberty view, so timing
 figures of the top that pass through the macros are estimates at all corners.
 
-12. Open items
+12. Release 1.1
+===============
+
+Release 1.1 is a functional ECO of the top on the routed database of
+release 1.0. Its ports, pins, outline and placement, the partition and its
+views, and the clock tree are those of release 1.0. The behaviour that a chip
+holding release 1.0 sees differently is given in the following table, with
+the section of Gaillardia-PCS Interface that gives release 1.1's behaviour.
+
+.. list-table:: Behaviour of release 1.0 where release 1.1 differs
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Case (Interface section)
+     - Release 1.0
+     - What a chip with release 1.0 must do
+   * - Transmit reset released while ``apb_rst_n`` is low (7.4)
+     - The transmit unit does not restart. ``tx_cw_ready`` stays low and the
+       lanes send idle words until ``apb_rst_n`` rises
+     - Release ``apb_rst_n`` before or with the transmit unit's resets
+   * - Counter or status read after a reset of its domain (8)
+     - A read up to about 90 ns after the reset pin rises can return the
+       count or status from before a reset of any length
+     - Read no counter or status in the 200 ns after a reset pin rises
+   * - ``MARKER_INTERVAL`` change from 32 to 48 pairs (8)
+     - Where the write completes about 40 to 62 data words after a marker,
+       delivery can restart with pair 16 of an interval, and the 16 pairs
+       before it are wrong
+     - Take the receive bus down from the write until the lanes are aligned
+       again, or change the interval only with the receive units in reset
+   * - ``test_mode`` rising within six tx_clk edges of ``tx_rst_n``
+       falling (7.6)
+     - The transmit unit does not restart
+     - Hold ``test_mode`` static, or raise it at least seven tx_clk cycles
+       after a transmit reset begins
+
+Release 1.1 adds one rule: a reset pin of the transmit unit must not fall
+from one tx_clk period before a rise of ``test_mode`` until 12 ns after it.
+Inside the top, the four partitions' ``test_mode`` pins now take a copy of
+``test_mode`` that rises eight tx_clk edges late and falls at once, so that a
+reset in flight completes. In shift mode ``test_mode`` is static, and scan
+operation is as in release 1.0.
+
+13. Open items
 ==============
 
 The top is routed with no violation (layout run AF) and its sign-off ends
@@ -725,9 +768,6 @@ Every own check passes on layout run AF, among them flat timing of both
 modes at SS, TT and FF. Its thinnest figure is the shift mode's hold at FF,
 +0.6 ps at the receive FIFO read registers of lane 3 (section 7.2).
 
-The testbench also keeps a listed miss of the RTL, outside sign-off. When
-``test_mode`` rises within six tx_clk edges of ``tx_rst_n`` falling, the
-transmit unit does not restart (Gaillardia-PCS Interface, section 7.6), so
-``test_mode`` must be held static in functional operation, or raised at
-least seven tx_clk cycles after a transmit reset begins. ``make
-sim-misses`` runs that case (Mutants, Run M4).
+The testbench of release 1.0 keeps one listed miss of its RTL, the case of
+``test_mode`` rising early in a transmit reset (section 12), which release
+1.1 mends.

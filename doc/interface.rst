@@ -16,7 +16,8 @@ ten-bit symbols over four transmit lanes of 256-bit words with an alignment
 marker in each lane. On receive, the block locks to each lane at any bit
 offset, removes the skew between the lanes, puts them back in order and returns
 the pairs on the receive codeword bus. Configuration, status and counters are
-APB registers.
+APB registers. This datasheet gives the behaviour of release 1.1, and
+Gaillardia-PCS Integration Notes, section 12, lists where release 1.0 differs.
 
 A pair is two codewords, A and B, interleaved symbol by symbol. A logical lane
 is one quarter of the symbols of a pair, and a physical lane is one SerDes lane
@@ -832,12 +833,7 @@ given in the following table.
        the register block holds at the time, which is the reset configuration
        while ``apb_rst_n`` is low. After the register block leaves reset,
        accesses to core, tx and rx registers complete with ``apb_pslverr``
-       until their units leave reset. Open: the RTL does not restart the
-       transmit unit while ``apb_rst_n`` is low, because the striper waits
-       for a configuration change to reach it and none is sent while the
-       register block is in reset. ``tx_cw_ready`` stays low and the lanes send
-       idle words until ``apb_rst_n`` rises. The testbench does not check the
-       rise of ``tx_cw_ready`` while ``apb_rst_n`` is low
+       until their units leave reset
    * - tx and rx<n>
      - Independent
    * - tx and apb
@@ -873,9 +869,11 @@ while tx_clk is stopped, no lane sends PRBS31 once it leaves reset.
 
 ``test_mode`` holds every internal reset inactive (Gaillardia-PCS Four-Lane
 PCS Specification, section 5.3). It is meant to be static, and it must stay at
-each level for at least the minimum pulse width of the reset pins. The outcome
-of a change of ``test_mode`` while ``scan_en`` is low is given in the following
-table.
+each level for at least the minimum pulse width of the reset pins. A reset pin
+of the transmit unit (``core_rst_n`` or ``tx_rst_n``) must not fall from one
+tx_clk period before a rise of ``test_mode`` until 12 ns after it, because the
+outcome of such a fall is not specified. The outcome of a change of
+``test_mode`` while ``scan_en`` is low is given in the following table.
 
 .. list-table:: test_mode and the reset pins
    :header-rows: 1
@@ -884,13 +882,14 @@ table.
    * - Event
      - Outcome
    * - ``test_mode`` rises while a reset pin is low
-     - Every unit of that pin leaves reset at once and restarts as after the
-       release of its last reset (section 7.2). For the transmit unit,
-       ``tx_cw_ready`` rises within 32 core_clk cycles, and the gearboxes start
-       once pair 0 has begun, within one marker interval, on one tx_clk edge
-       with a marker carrying S = 0x7FFFFFFF. Open: the RTL does not restart
-       the transmit unit when ``test_mode`` rises within six tx_clk edges of
-       ``tx_rst_n`` falling, as the testbench run test_mode_early shows
+     - Every unit of that pin leaves reset and restarts as after the release
+       of its last reset (section 7.2). The transmit unit first completes a
+       reset that the pin has begun and leaves it eight tx_clk edges after
+       ``test_mode`` rises. ``tx_cw_ready`` is low from the first core_clk
+       edge after the rise until the restart and rises within 32 core_clk
+       cycles of it, and the gearboxes start once pair 0 has begun, within
+       one marker interval, on one tx_clk edge with a marker carrying
+       S = 0x7FFFFFFF
    * - ``test_mode`` high while a reset pin is low
      - ``RESET_STATUS`` and the refusal of accesses follow the pins, not
        ``test_mode``. With ``tx_rst_n`` low, bit 1 stays set and accesses to
@@ -929,11 +928,7 @@ occur and the testbench must accept both outcomes.
        zero, write ignored) or completes normally. A read that completes
        normally in the 200 ns after the reset pin rises returns the value
        from before the reset or the value after it, and from 200 ns on a read
-       returns no count and no status from before the reset. Open: where the
-       reset lasted longer than 200 ns, the value from before it is older
-       than section 6.5 allows. The register block keeps each domain's last
-       published values until the first renewal after the reset, which
-       comes about 90 ns after the pin rises
+       returns no count and no status from before the reset
    * - Two writes to one configuration register within 200 ns
      - The last value written is applied. An earlier value may never be
        applied
@@ -945,12 +940,8 @@ occur and the testbench must accept both outcomes.
      - Each lane loses lock at most once. The receive bus carries no
        guaranteed pair from the write until the lanes are aligned again,
        which happens within three intervals of the old length and four of
-       the new length after the write. Open: in a simulation that changed
-       the interval from 32 to 48 pairs with no other write near it,
-       delivery restarted in that time with pair 16 of the first interval
-       of the new length and delivered the rest of that interval intact,
-       where section 5.3 has delivery restart with pair 0 of an interval.
-       The cause has not been found
+       the new length after the write. Delivery restarts with pair 0 of an
+       interval (section 5.3)
    * - ``LANE_MAP`` write and the start of an interval
      - As for ``MARKER_INTERVAL``. No pair is lost or changed on the receive
        bus, and ``STATUS`` shows the new lane IDs after the change
