@@ -236,12 +236,17 @@ Each of the 16 block chains runs through a segment in the top and then through
 segment k mod 4 of partition k / 4.
 
 ``test_mode`` is meant to be static. If it rises while the functional clocks
-run and ``scan_en`` is low, every internal reset is released on the first edge
-of its clock at which ``test_mode`` is high, without the delay of the reset
-synchronizers. A unit whose reset pin is low then starts as after the release
-of that pin, and the transmit start registers leave reset on the same tx_clk
-edge as the gearboxes. If ``test_mode`` falls while a reset pin is still low,
-the units of that pin enter reset as when the pin falls. ``test_mode`` must
+run and ``scan_en`` is low, a unit whose reset pin is low starts as after the
+release of that pin. For the transmit unit, ``test_mode`` masks the request
+where it enters the reset synchronizers, and the masks behind them, in the top
+and at the partitions' ``test_mode`` pins, take a copy of ``test_mode`` that
+rises eight tx_clk edges late (the core_clk copy two core_clk edges after
+that) and falls at once. A reset that the pin has begun therefore reaches
+every register of the unit in order before the unit leaves it, and
+``tx_cw_ready`` is held low from the rise until the striper has been reset.
+The other units' resets are released on the first edge of their clock at
+which ``test_mode`` is high. If ``test_mode`` falls while a reset pin is still
+low, the units of that pin enter reset as when the pin falls. ``test_mode`` must
 stay at each level for at least the minimum pulse width of the reset pins.
 What this shows at the ports is given in Gaillardia-PCS Interface, section 7.6.
 
@@ -355,6 +360,11 @@ the smallest interval is 32 pairs (340 words) at depth 128 and 56 pairs at 256.
 
 The reorder takes logical lane L from the physical lane whose marker carried
 lane ID L. If the four IDs are not a permutation the lanes are not aligned.
+A lane that misses an expected marker keeps that slot flagged as a marker, so
+the reorder also checks the words of each set. A slot counts as a marker word
+when at least two of fixed groups 0 to 3 equal the marker's, and a set in
+which no lane holds a marker word ends the alignment, as a lock loss does,
+without a deskew error.
 It removes markers, converts each lane's 256-bit words to 200-bit beats,
 discards every pair that starts in a word tagged by a fill word, and
 de-interleaves the pair onto the receive bus.
@@ -474,7 +484,10 @@ sign-off in both modes at every corner: partition sign-off run S7, top
 layout run U, and top sign-off runs S8 to S10, of which S8 and S9 judged
 earlier top layouts and S10 had not ended when the freeze was declared.
 From here an RTL change needs a reason from a report, a review finding or
-a failing test, and names it. No file of ``rtl/`` has changed since. The
+a failing test, and names it. No file of ``rtl/`` has changed since.
+Release 1.1 changes the top's own units by a functional ECO, whose patch
+stands apart from ``rtl/`` and is applied to a copy, for four failing tests
+of the testbench (Gaillardia-PCS Integration Notes, section 12). The
 top was laid out again from the same RTL as layout run W, on the
 partition's timing views written with scan_en free, and sign-off run S12
 judged it: SIGNOFF OPEN, with 25 checks passed and the equiv, rtl, slack
