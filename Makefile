@@ -235,15 +235,19 @@ signoff-top: signoff-lane layout-$(TOP)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, abstract, timing view at each corner, netlist with scan, parasitics and
-# the SDC of each mode, copied from each level's routed layout into a folder
-# of its own with a manifest of their sha256 sums. ASAP7 has one set of
-# extraction rules, which sign-off applies at every corner, so one SPEF
-# serves SS, TT and FF. By default the layout of this checkout is built
-# first. HANDOFF_LAYOUT points the target at a kept layout instead.
+# GDS, abstract, timing view at each corner, netlist with scan, parasitics,
+# the committed SDC of each mode and the standalone SDC of each mode and
+# corner, copied from each level's routed layout into a folder of its own
+# with a manifest of their sha256 sums. ASAP7 has one set of extraction
+# rules, which sign-off applies at every corner, so one SPEF serves SS, TT
+# and FF. By default the layout of this checkout is built first.
+# HANDOFF_LAYOUT points the target at a kept layout instead.
 HANDOFF        ?= $(BUILD)/handoff
 HANDOFF_LAYOUT ?= $(BUILD)/layout
-handoff_files   = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+handoff_files   = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc \
+                    $(foreach run,$(SDC_RUNS),_$(run).sdc))
+
+include scripts/handoff_sdc.mk
 handoff_copy    = @mkdir -p $(@D) && cp $< $@
 
 .PHONY: handoff handoff-files
@@ -274,6 +278,9 @@ $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_LAYOUT)/$(1)/final.spef
 	$$(handoff_copy)
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	$$(handoff_copy)
+
+$(foreach run,$(SDC_RUNS),$(HANDOFF)/$(1)/$(1)_$(run).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: $(STANDALONE)/$(1)/$(1)_%.sdc
 	$$(handoff_copy)
 
 $(HANDOFF)/$(1)/manifest.sha256: $(call handoff_files,$(1))
