@@ -9,6 +9,12 @@ foreach lib $::env(PORT_TIMING_LIBS) {
 if {[info exists ::env(PORT_TIMING_DB)] && $::env(PORT_TIMING_DB) ne ""} {
   read_db $::env(PORT_TIMING_DB)
 } else {
+  # OpenROAD links a netlist only over a technology, which OpenSTA has no use for.
+  if {[info exists ::env(PORT_TIMING_LEFS)]} {
+    foreach lef $::env(PORT_TIMING_LEFS) {
+      read_lef $lef
+    }
+  }
   read_verilog $::env(PORT_TIMING_NETLIST)
   link_design $::env(PORT_TIMING_TOP)
 }
