@@ -223,7 +223,8 @@ def budget_commands(delays, facts):
         "plus, for an input, or less, for an output, the clock arrival at the reference "
         "register named below its clock, late for an input's -max and an output's -min. "
         "An output's budget also keeps the credit that the timer gave the clock path "
-        "that the port's launching register shares with the reference.")
+        "that the port's launching register shares with the reference. The reason for "
+        "each budget stands in the committed SDC.")
     order = {"in": 0, "out": 1, "max": 0, "min": 1}
     for clock in sorted(references):
         lines.append("")
