@@ -82,7 +82,7 @@ $(SDC_COMPARE)/report.txt: $(call sdc_reports,$(SDC_SIDES)) scripts/compare_port
 	    --pair $(level)_$(run) $(SDC_COMPARE)/$(level)_$(run).committed.txt $(SDC_COMPARE)/$(level)_$(run).standalone.txt \
 	    --other $(level)_$(run) sta_standalone $(SDC_COMPARE)/$(level)_$(run).sta_standalone.txt \
 	    --other $(level)_$(run) sta_committed $(SDC_COMPARE)/$(level)_$(run).sta_committed.txt)) \
-	  || { mv $@.new $@.failed; exit 1; }
+	  || { mv $@.new $@.failed; rm -f $@; exit 1; }
 	mv $@.new $@
 
 # $(call sdc_timing,LEVEL,SIDE,SDC,DB)
