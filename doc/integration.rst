@@ -665,23 +665,60 @@ are needed to time the top hierarchically.
      - parasitics of the top level at each extraction corner
      - parasitics of one partition
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-     - constraints for the ``func`` and ``shift`` modes
+     - standalone constraints for each mode at SS, TT and FF, and the
+       committed constraints of the ``func`` and ``shift`` modes
+     - standalone constraints for each mode at SS, TT and FF, and the
+       committed constraints of the ``func`` and ``shift`` modes
 
 ``make handoff`` copies these views into a folder for each level
 (``build/handoff/LEVEL/``) with a manifest of their sha256 sums. ASAP7 has
 one set of extraction rules, so the one SPEF of each level serves every
-corner. Each SDC sources the sign-off command's port budget helper
-(``at_mean_arrival``), which the receiving flow must provide, in a session
-that holds the routed database (the place-and-route tool or openroad):
-without one the helper can't tell a hardened block and counts the
-partitions' clock pins among the top's registers, so that the lane receive
-budgets count from ``u_laneN/rx_clk`` instead of the bare pin that sign-off
-uses (Hand-off Run H1). A copy
-written back out by the timer on the routed layout, with every reference
-pin named, was tried and left out, since it did not time the ports as the
-committed SDC does in both the place-and-route tool's timer and OpenSTA
+corner.
+
+The constraints are handed off in two forms. ``LEVEL_MODE_CORNER.sdc``, one
+for each mode at SS, TT and FF, stands alone: it sources no file and sets
+every port budget as a plain number for its corner, so that OpenSTA,
+OpenROAD and the place-and-route tool's timer take the same budgets from it.
+These are the constraints for timing the routed block. ``LEVEL_MODE.sdc`` is
+the committed SDC of each mode, kept for a flow that builds the layout
+again. It counts the budgets from the clock arrival on whatever layout the
+session holds, through the sign-off command's port budget helper
+(``at_mean_arrival``), which that flow must provide in a session with the
+routed database. Without the database the helper can't tell a hardened
+block and counts the partitions' clock pins among the top's registers
 (Hand-off Run H1).
+
+A standalone SDC is written from the level's routed database and SPEF, one
+corner in each session, by ``scripts/standalone_sdc.tcl`` and
+``scripts/standalone_sdc.py``, and its header names both and the database.
+The place-and-route tool's timer reads the committed SDC, and each budget
+is then written from the clock arrival at the register that the helper took
+as the reference at that corner, which the SDC names with its early and late
+arrival. An input budget is the committed budget plus the late arrival for
+``-max`` and plus the early arrival for ``-min``. An output budget is the
+committed budget less the early arrival for ``-max`` and less the late
+arrival for ``-min``, and it also keeps the credit that the timer gives the
+clock path shared by the port's launching register and the reference. The
+lane receive budgets of the top have no reference register, because none of
+the top's registers stands behind those ports (section 6.2), so they count
+from the rx_clk<n> pin as in sign-off. The rest of the SDC is the committed
+one, with the clocks always propagated, since the budgets hold the routed
+tree's arrival.
+
+The figures belong to one layout. ``make standalone-sdc`` writes them again
+for a new routed database, and ``STANDALONE_DB_LEVEL``,
+``STANDALONE_SPEF_LEVEL`` and ``STANDALONE_NETLIST_LEVEL`` name another
+database of a level, such as the top's after an ECO stage. ``make
+sdc-compare`` times each level, mode and corner on its routed database with
+both forms and fails where the worst setup or hold slack of a clock, of the
+input ports, of the output ports or of any port group differs by more than
+1 ps. It also times the standalone SDCs in OpenSTA from the routed netlist,
+SPEF and Liberty alone, where they need no other file. OpenSTA reads some
+paths through the kit's AO332 and OA332 cells up to 23.5 ps more
+optimistically than the place-and-route tool's timer, and in the ``shift``
+mode leaves the partition's registers behind its clock gates unclocked,
+since it passes no edge through a gate whose test enable is held at 1
+(Hand-off Run H2).
 
 The sign-off corners are setup at SS, 0.63 V, 100 C, with 5% OCV, and hold at
 SS, TT and FF. The deskew macro has only a typical Liberty view, so timing

@@ -18,8 +18,8 @@ Runs L to U, runs V and W in Layout Runs V and W, runs S1 to S6 in the
 partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, runs
 S11 to S13 in Sign-off Runs S11 to S13, run M3 in Mutants, Run M3, runs X
 to AF in Layout Runs X to AF, runs S14 onward in Sign-off Runs S14 on, run
-H1 in Hand-off Run H1, run M4 in Mutants, Run M4, and runs Y1, T1, M1 and
-M2 below.
+H1 in Hand-off Run H1, run H2 in Hand-off Run H2, run M4 in Mutants, Run
+M4, and runs Y1, T1, M1 and M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -655,6 +655,16 @@ M2 below.
      - 0
      - 34,544
      - 8,547.3
+   * - H2
+     - bec0294
+     - both levels on layout run AF of release 1.0, a standalone SDC of each mode and corner against the committed one: every clock and port group within 0.001 ps in the place-and-route tool's timer, OpenSTA apart only on complex cell arcs and the partition's gated shift registers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
