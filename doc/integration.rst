@@ -714,7 +714,7 @@ both forms and fails where the worst setup or hold slack of a clock, of the
 input ports, of the output ports or of any port group differs by more than
 1 ps. It also times the standalone SDCs in OpenSTA from the routed netlist,
 SPEF and Liberty alone, where they need no other file. OpenSTA reads some
-paths through the kit's AO332 and OA332 cells up to 23.5 ps more
+paths through the kit's AO33, AO332 and OA332 cells up to 23.5 ps more
 optimistically than the place-and-route tool's timer, and in the ``shift``
 mode leaves the partition's registers behind its clock gates unclocked,
 since it passes no edge through a gate whose test enable is held at 1

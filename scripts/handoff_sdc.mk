@@ -12,7 +12,7 @@ sdc_corner   = $(word 2,$(subst _, ,$(1)))
 # ---------------------------------------------------------------- inputs
 # Each level's routed database, parasitics and netlist, by default from the
 # hand-off's layout folder. Any routed database may be named, such as the
-# top's from an ECO stage; the top reads the partition's timing views from
+# top's from an ECO stage. The top reads the partition's timing views from
 # STANDALONE_VIEWS.
 STANDALONE             ?= $(BUILD)/standalone_sdc
 STANDALONE_LAYOUT      ?= $(HANDOFF_LAYOUT)
@@ -39,10 +39,10 @@ sdc-test:
 	python3 -m unittest -v tests/test_standalone_sdc.py
 
 # ---------------------------------------------------------------- standalone SDCs
-# One session a level, mode and corner: the committed SDC is read on the
-# routed database, and its budgets are written out as plain numbers. Corners
-# never share a session, since the helper then picks one reference pin for
-# all of them and the clock latencies mix.
+# One session a level, mode and corner reads the committed SDC on the routed
+# database and writes its budgets out as plain numbers. Corners never share
+# a session, since the helper then picks one reference pin for all of them
+# and the clock latencies mix.
 standalone-sdc: $(foreach level,$(LEVELS),$(foreach run,$(SDC_RUNS),$(STANDALONE)/$(level)/$(level)_$(run).sdc))
 
 # $(call standalone_level,LEVEL)

@@ -34,8 +34,8 @@ puts $report "annotation unannotated_drivers $unannotated"
 puts $report "annotation partially_annotated_drivers $partial"
 
 # ---------------------------------------------------------------- worst slack
-# One line a group and check: the worst slack in ps and its endpoint, or
-# none where no constrained path is found.
+# One line a group and check, with the worst slack in ps and its endpoint,
+# or none where no constrained path is found.
 proc worst {group check paths} {
   set slack ""
   set endpoint "-"

@@ -282,6 +282,8 @@ def header(committed):
 
 def compose(committed, budgets, name, corner, sources):
     before, section, after = split_budgets(committed)
+    if re.search(r"^\s*set_(input|output)_delay\b", before + after, re.M):
+        raise Unread("a port delay stands outside the port budgets section")
     for variable in re.findall(r"^\s*set (\w+) ", section, re.M):
         if re.search(r"\$" + variable + r"\b", after):
             raise Unread(f"${variable} is set among the budgets and used after them")

@@ -102,6 +102,15 @@ class Writer(unittest.TestCase):
         self.assertEqual(code, 1)
         self.assertIn("data_inputs", error)
 
+    def test_delay_outside_budget_section_fails(self):
+        folder = fresh("outside")
+        committed = folder / "committed.sdc"
+        committed.write_text((CASES / "committed.sdc").read_text()
+                             + "set_input_delay -clock clk 100 [get_ports rst_n]\n")
+        code, error, text = write(folder, committed=committed)
+        self.assertEqual(code, 1)
+        self.assertIn("outside the port budgets section", error)
+
     def test_unknown_reference_fails(self):
         folder = fresh("reference")
         resolved = folder / "resolved.sdc"
