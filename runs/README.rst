@@ -656,7 +656,7 @@ M4, and runs Y1, T1, M1 and M2 below.
      - 34,544
      - 8,547.3
    * - H2
-     - bec0294
+     - e0bb3cf
      - both levels on layout run AF of release 1.0, a standalone SDC of each mode and corner against the committed one: every clock and port group within 0.001 ps in the place-and-route tool's timer, OpenSTA apart only on complex cell arcs and the partition's gated shift registers
      - -
      - -

@@ -15,8 +15,8 @@ tool's timer and in OpenSTA 3.1.0.
 1. What was run
 ===============
 
-``make -j2 THREADS=2 sdc-compare handoff-files`` with ``HANDOFF_LAYOUT``
-on that build. For each level, mode and corner, one session of the
+``make -j2 THREADS=2 sdc-compare handoff-files`` at commit e0bb3cf, with
+``HANDOFF_LAYOUT`` on that build. For each level, mode and corner, one session of the
 place-and-route tool's timer read the corner's Liberty, the routed database
 and its SPEF and the committed SDC, and ``scripts/standalone_sdc.tcl`` and
 ``scripts/standalone_sdc.py`` wrote the standalone SDC. The level was then
@@ -182,7 +182,8 @@ reference register that moves the partition's outputs by 3.6 to 41.6 ps.
 3. Failure check
 ================
 
-The comparison was seen to fail once on an altered budget. The core_clk
+The comparison was seen to fail once on an altered budget, at commit
+59235d5. The core_clk
 ``-max`` input budget of ``pcs_lane_func_SS.sdc`` was raised by hand from
 619.509 to 621.509 ps, and ``make sdc-compare`` failed with 9 lines such
 as::
