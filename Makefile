@@ -74,6 +74,10 @@ $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha256
 # include, which reads the synthesized netlists and the SDC files above.
 include flow/layout.mk
 
+# Release 1.1's functional ECO of the top: patched sources, synthesis and
+# the ECO stages on the routed top of release 1.0.
+include eco/eco.mk
+
 LANE_PLACED_DEF     ?= $(BUILD)/layout/$(LANE)/8_detail_place.def
 LANE_PLACED_NETLIST ?= $(BUILD)/layout/$(LANE)/8_detail_place.v
 
@@ -216,13 +220,12 @@ sim-misses: eco-sources
 	exit $$status
 
 # ---------------------------------------------------------------- sign-off
-.PHONY: signoff signoff-lane signoff-top lock validate
+.PHONY: signoff signoff-lane signoff-top signoff-1.0 signoff-lane-1.0 signoff-top-1.0 lock validate
 lock:
 	signoff lock
 
 validate:
-	signoff validate signoff/$(LANE).toml
-	signoff validate signoff/$(TOP).toml
+	for config in $(LANE) $(TOP) $(LANE)_$(ECO) $(TOP)_$(ECO); do signoff validate signoff/$$config.toml || exit 1; done
 
 # Each level's whole sign-off runs on SIGNOFF_JOBS cores. SIGNOFF_FLAGS adds
 # options to both runs, such as --record to write the run's figures to
@@ -230,15 +233,27 @@ validate:
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
+# Release 1.1 is signed off in its released form: the partition's layout of
+# release 1.0 with its bench inside the patched top, and the top after the
+# ECO. Each layout is built first, or found up to date by its stages'
+# content digests, so a clean checkout goes from RTL to GDS.
 signoff: signoff-lane signoff-top
+	$(MAKE) --no-print-directory own-checks-eco
+
+signoff-lane: layout-$(LANE) eco-sources
+	signoff run signoff/$(LANE)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top: signoff-lane eco-layout-folder
+	signoff run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release 1.0's sign-off of both levels and its own checks.
+signoff-1.0: signoff-lane-1.0 signoff-top-1.0
 	$(MAKE) --no-print-directory own-checks
 
-# Each level's layout is built, or found up to date by its stages' content
-# digests, before its sign-off, so a clean checkout goes from RTL to GDS.
-signoff-lane: layout-$(LANE)
+signoff-lane-1.0: layout-$(LANE)
 	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-lane layout-$(TOP)
+signoff-top-1.0: signoff-lane-1.0 layout-$(TOP)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------- hand-off views
@@ -247,10 +262,12 @@ signoff-top: signoff-lane layout-$(TOP)
 # corner, copied from each level's routed layout into a folder of its own
 # with a manifest of their sha256 sums. ASAP7 has one set of extraction
 # rules, which sign-off applies at every corner, so one SPEF serves SS, TT
-# and FF. By default the layout of this checkout is built first.
-# HANDOFF_LAYOUT points the target at a kept layout instead.
+# and FF. By default release 1.1's layouts are built first: the top's
+# after the ECO and the partition's of release 1.0, which the ECO's layout
+# folder links. HANDOFF_LAYOUT points the target at a kept layout instead,
+# such as $(BUILD)/layout for release 1.0.
 HANDOFF        ?= $(BUILD)/handoff
-HANDOFF_LAYOUT ?= $(BUILD)/layout
+HANDOFF_LAYOUT ?= $(ECO_LAYOUT_ROOT)
 handoff_files   = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc \
                     $(foreach run,$(SDC_RUNS),_$(run).sdc))
 
@@ -259,6 +276,9 @@ handoff_copy    = @mkdir -p $(@D) && cp $< $@
 
 .PHONY: handoff handoff-files
 handoff:
+ifeq ($(HANDOFF_LAYOUT),$(ECO_LAYOUT_ROOT))
+	$(MAKE) --no-print-directory eco-layout-folder
+endif
 ifeq ($(HANDOFF_LAYOUT),$(BUILD)/layout)
 	$(MAKE) --no-print-directory layout
 endif
@@ -299,9 +319,6 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # Flat timing, layout figures, the reset simulation and the scan shift, which
 # sign-off does not cover, run after it.
 include scripts/own_checks.mk
-
-# ---------------------------------------------------------------- release 1.1 ECO
-include eco/eco.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The function checks of the top with its coverage and mutants, each SDC

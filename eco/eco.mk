@@ -58,3 +58,23 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth/$(TOP)/inputs.sha256
 	$(SYNTH_RUN) $(TOP) $(@D) $(SDC_FUNC_$(TOP)) $(THREADS) $(call design_files,$(ECO_DESIGN),rtl) \
 	    > $(@D)/synthesis.log 2>&1 || { tail -20 $(@D)/synthesis.log; exit 1; }
 	@cat $(@D)/summary.txt
+
+# ---------------------------------------------------------------- layout folder
+# The ECO's layout folder holds the top after the ECO and links the
+# partition's layout of release 1.0 and the top's start of scan, so that
+# sign-off, the own checks and the hand-off read release 1.1 from one place.
+ECO_LAYOUT_ROOT := $(ECO_BUILD)/layout
+ECO_OWN         := $(ECO_BUILD)/own
+
+.PHONY: eco-layout-folder own-checks-eco
+eco-layout-folder: layout-$(TOP)
+	$(MAKE) --no-print-directory eco-layout
+	ln -sfn ../../layout/$(LANE) $(ECO_LAYOUT_ROOT)/$(LANE)
+	ln -sfn ../../../layout/$(TOP)/5_scan_swap.def $(ECO_LAYOUT_ROOT)/$(TOP)/5_scan_swap.def
+
+# The own checks of release 1.1, on the ECO's layout folder and the patched
+# RTL.
+own-checks-eco: eco-layout-folder
+	$(MAKE) --no-print-directory own-checks OWN=$(ECO_OWN) OWN_LAYOUT=$(ECO_LAYOUT_ROOT) \
+	    RESET_SOURCES="$(call design_files,$(ECO_DESIGN),rtl) $(call design_files,$(ECO_DESIGN),models)" \
+	    SCAN_DESIGN_$(TOP)=$(ECO_DESIGN)
