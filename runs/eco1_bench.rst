@@ -97,7 +97,7 @@ following table.
      - BENCH PASS
    * - start_phase, test_mode_early
      - BENCH FAIL, k = 1 to 6
-     - BENCH FAIL, k = 1 to 6
+     - BENCH FAIL, k = 1 to 6 at 21031d6, BENCH PASS at 2490452
 
 On release 1.0 reset_tx printed the following lines.
 
@@ -150,9 +150,12 @@ listed-miss run of Mutants, Run M4.
      test_mode 7 tx_clk edges after tx_rst_n falls: the lanes start 31.1 ns after it rises
      test_mode 12 tx_clk edges after tx_rst_n falls: the lanes start 17.9 ns after it rises
 
-The patched RTL leaves this case unchanged, so start_phase is a failing
-sign-off run of the ECO until the RTL or the interface changes. The other
-eleven runs pass on the patched RTL.
+The RTL patch at 21031d6 left this case unchanged, and the other eleven
+runs passed on it. The final RTL patch, commit 2490452, restarts the
+transmit unit when ``test_mode`` rises within six tx_clk edges of
+``tx_rst_n`` falling. On it start_phase passed in the simulator with the
+testbench patch of commit 3b94423 (``BENCH PASS``, 10.3 us simulated), so
+all twelve runs pass.
 
 3. Testbench faults found
 =========================
@@ -296,11 +299,103 @@ the marker confirmed (79.7 us in both cases). The early-lane turns of gaps
 keep their 500 pairs, because a filler after every pair needs 960 to 1,008
 pairs to put a fill tag on every deskew address at an interval of 48 pairs.
 
-5. What went unchecked
+5. Run time of the encoder stall
+================================
+
+The stall of gaps is the largest part of the runs that serves one check
+alone, about 6 s of the 35.9 s in Verilator. It cannot share its 80 us with
+the relocks of offsets or with any other wait of the twelve runs, because
+every such wait needs markers. A marker opens pair 0 of an interval, and
+exactly MI x 85 / 8 data words stand between two markers (Gaillardia-PCS
+Interface, section 4.2), so no lane sends a marker while the encoder holds
+a pair open. Filler pairs keep the markers running while the encoder pauses
+between pairs (section 3.4), but they fill the lanes, and gaps counted 8 idle
+words a lane over 600 ns of pauses and gaps. Over the stall every word was an
+idle word, as gaps printed the following lines.
+
+.. code-block:: text
+
+   encoder stalled within pair 310 for 80000 ns
+   idle words counted over the window on lane 0: sent 66752, received 66752
+
+The 65,537 idle words that carry a counter into its third byte therefore
+take at least 79 us of tx_clk with no marker. A run that relocks needs a
+marker every 32 pairs, and a workload at the default interval needs pairs at
+full rate, so neither can carry the stall. The testbench patch and the
+plusargs of ``eco/eco1/design.json`` and ``eco/eco1/pcs_lane.json`` were
+left unchanged, and the twelve runs stay at about 35.9 s in Verilator, above
+the aim of 28 s and under the limit of 40 s.
+
+6. Surviving mutants
+====================
+
+The function checks of the patched top (sign-off configuration
+gaillardia_pcs_eco1) left survivors 11, 17 and 95, and those of the
+partition inside it (pcs_lane_eco1) left survivors 8, 10, 13, 19 and 101.
+None of them changes a port in a way that Gaillardia-PCS Interface makes
+observable, for the reasons given in the following table. No mutant was
+run again with the testbench, and no new test was added.
+
+.. list-table:: Survivors of the ECO's function checks
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Mutant
+     - Reason
+   * - Top 11, ``~tx_test_mode`` stuck at 1 in the transmit reset of lane 0
+       (``pcs_tx_start.sv``, line 110)
+     - The partition masks its gearbox reset with its ``test_mode`` pin,
+       which is the same delayed copy (``pcs_lane.sv``, line 114), so the
+       gearbox and FIFO resets are unchanged. Only the partition's
+       ``tx_in_reset`` stays high for at most two more tx_clk edges after
+       the copy rises with a reset in flight, which needs a reset pin low.
+       While that pin is low the register block sets ``RESET_STATUS`` bit 1
+       and refuses ``TX_IDLE_WORDS`` from the pin itself (``pcs_regs.sv``,
+       line 144, and section 7.6), and a pin released a few tx_clk cycles
+       earlier gives a difference of 2.4 ns within the order-free 200 ns of
+       sections 6.5 and 8
+   * - Top 17, ``ones_q`` loaded with 101 on overflow
+       (``lane_stat_counter.sv``, line 44)
+     - The constant is loaded only when the counter reaches 0xFFFF_FFFF,
+       which takes 2^32 idle words, over 5 s of tx_clk. A counter can be
+       cleared but not preloaded through APB
+   * - Top 95, ``deskew_toggle_seen_q`` stuck at 1 (``pcs_regs.sv``, line
+       164)
+     - The snapshot of ``DESKEW_ERRORS`` and its renewal flag are taken
+       whenever the synchronised toggle is low, up to two apb_clk cycles
+       before the RTL takes the same value, which the 200 ns of section 6.5
+       allows. After a core reset the renewal flag of the final RTL patch is
+       cleared while the core is in reset, and the counter is zero, so both
+       read zero, where release 1.0 read the count from before the reset
+   * - Partition 8, reset value of the odd transmit FIFO's write pointer
+     - As in Mutants, Run M4. The word launched on the seventh tx_clk edge of
+       a reset entry can differ, and section 7.2 sets the lane word only from
+       the eighth. The RTL patch does not change the lane partition
+   * - Partition 10, ``seen_q`` of the transmit configuration synchronizer
+       stuck at 1
+     - As in Mutants, Run M4. The toggle of the final RTL patch still flips
+       every apb_clk cycle and rests low in an APB reset, so a value is taken
+       up to two tx_clk cycles early, within the 200 ns of sections 6.5
+       and 8
+   * - Partition 13, ``residue <= 41`` stuck at 1
+     - As in Mutants, Run M4, whose probe found no cycle with a last beat
+       offered first and a residue above 41. The probe was not repeated with
+       this testbench
+   * - Partition 19, reset value of the gearbox's renewal count
+     - As in Mutants, Run M4. The phase of the idle count renewals after a
+       reset is left open, and a read may return a count up to 200 ns old
+   * - Partition 101, second stage of the receive configuration
+       synchronizer inverted
+     - Equivalent. The output is used only through the exclusive OR of two
+       successive values
+
+7. What went unchecked
 ======================
 
-- The gate-level runs and the mutants of the ECO testbench, which a whole
-  sign-off runs. The draw on the patched RTL is still to come.
+- The gate-level runs of the ECO testbench, which a whole sign-off runs.
+- A probe of top survivor 11 with a transmit pin released within a few
+  tx_clk cycles of the delayed ``test_mode`` copy rising. Its reason rests on
+  the RTL lines alone.
 - The restart in an APB reset through ``tx_rst_n`` with tx_clk running; it
   is covered only with tx_clk stopped, where the configuration is order free.
 - The interval change alone on other seeds and at the phases that passed,
