@@ -1,0 +1,20 @@
+module small(clk, x, y, z, out);
+  input clk;
+  input x;
+  input y;
+  input z;
+  output out;
+  wire m1;
+  wire m2;
+  wire m3;
+  wire qa;
+  wire qb;
+  wire qd;
+  AND2x2_ASAP7_75t_R h1 (.A(y), .B(x), .Y(m1));
+  INVx1_ASAP7_75t_R h2 (.A(m1), .Y(m2));
+  OR2x2_ASAP7_75t_R h3 (.A(x), .B(y), .Y(m3));
+  DFFHQNx1_ASAP7_75t_R \a_q$_DFF_P_ (.CLK(clk), .D(m2), .QN(qa));
+  DFFHQNx1_ASAP7_75t_R \b_q$_DFF_P_ (.CLK(clk), .D(m3), .QN(qb));
+  DFFHQNx1_ASAP7_75t_R \d_q$_DFF_P_ (.CLK(clk), .D(z), .QN(qd));
+  AND2x2_ASAP7_75t_R h4 (.A(qa), .B(qd), .Y(out));
+endmodule

@@ -1,0 +1,20 @@
+module small(clk, x, y, z, out);
+  input clk;
+  input x;
+  input y;
+  input z;
+  output out;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire qa;
+  wire qb;
+  wire qe;
+  NAND2xp5_ASAP7_75t_R g1 (.A(x), .B(y), .Y(n1));
+  AND2x2_ASAP7_75t_R g2 (.A(x), .B(y), .Y(n2));
+  INVx1_ASAP7_75t_R g3 (.A(qe), .Y(n3));
+  DFFHQNx1_ASAP7_75t_R \a_q$_DFF_P_ (.CLK(clk), .D(n1), .QN(qa));
+  DFFHQNx1_ASAP7_75t_R \b_q$_DFF_P_ (.CLK(clk), .D(n2), .QN(qb));
+  DFFHQNx1_ASAP7_75t_R \e_q$_DFF_P_ (.CLK(clk), .D(z), .QN(qe));
+  AND2x2_ASAP7_75t_R g4 (.A(qa), .B(n3), .Y(out));
+endmodule
