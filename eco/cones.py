@@ -598,8 +598,8 @@ class Patch:
         self.lines = []
         self.copied = {}
         self.nets = {}
-        self.inverted_leaves = {}
-        self.count = 0
+        self.gates = {}
+        self.reuse = {}
 
     def name(self, text):
         return self.prefix + "_" + re.sub(r"[^A-Za-z0-9]+", "_", text).strip("_")
@@ -612,6 +612,19 @@ class Patch:
         leaf = values.leaf(new_net)
         if leaf is not None:
             identifier = self.leaf(leaf)
+            self.nets[new_net] = identifier
+            return identifier
+        if new_net in self.reuse:
+            old_net, inverted = self.reuse[new_net]
+            identifier = self.name("reuse_" + old_net)
+            if inverted:
+                self.lines.append(f"leaf\t{identifier}_raw\tnet\t{old_net}")
+                cell_name = self.name("invert_" + old_net)
+                self.lines += [f"net\t{identifier}", f"cell\t{cell_name}\tINVx1_ASAP7_75t_R",
+                               f"connect\t{cell_name}\tA\t{identifier}_raw",
+                               f"connect\t{cell_name}\tY\t{identifier}"]
+            else:
+                self.lines.append(f"leaf\t{identifier}\tnet\t{old_net}")
             self.nets[new_net] = identifier
             return identifier
         instance, pin = self.new.netlist.driver[new_net]
@@ -695,11 +708,12 @@ def register_target(patch, source, old, new):
     if before["gates"] and not after["gates"]:
         raise SystemExit(f"cones: {source} loses its clock gate, which the patch does not build")
     if after["gates"] and before["gates"]:
-        # Same enable, proved or equal in value, keeps the layout's gate.
+        # A changed enable goes to the layout's own gate, which must then
+        # serve only registers that take that same enable.
         old_enable = old.values.value(old.netlist.instances[before["gates"][0]][1]["ENA"])
         new_enable = new.values.value(new.netlist.instances[after["gates"][0]][1]["ENA"])
         if old_enable != new_enable:
-            raise SystemExit(f"cones: {source} changes its clock gate's enable, which the patch does not build")
+            patch.gates.setdefault(before["gates"][0], []).append((source, after["gates"][0], new_enable))
     d_net = patch.net(after["d"])
     invert = old.netlist.polarity[source] != new.netlist.polarity[source]
     if after["gates"] and not before["gates"]:
@@ -728,6 +742,69 @@ def register_target(patch, source, old, new):
                         f"connect\t{name}_cell\tA\t{d_net}", f"connect\t{name}_cell\tY\t{name}"]
         d_net = name
     patch.lines.append(f"target\tregister\t{before['instance']}\tD\t{d_net}")
+
+
+def cone_nets(new, nets):
+    """Every net of the new netlist in the cones of these nets, leaves aside."""
+    found = set()
+    work = list(nets)
+    while work:
+        net = work.pop()
+        if net in found or new.values.leaf(net) is not None:
+            continue
+        found.add(net)
+        instance, _ = new.netlist.driver[net]
+        for pin, other in new.netlist.instances[instance][1].items():
+            cell = new.netlist.cells[new.netlist.instances[instance][0]]
+            if other is not None and cell.directions.get(pin.split("[")[0]) != "output":
+                work.append(other)
+    return found
+
+
+def find_reuse(old, new, nets, available):
+    """Nets of the start that compute a net of the new cones, or its
+    complement, proved equal; the patch then taps them instead of copying
+    their cones."""
+    by_value = {}
+    for net, value in old.values.values.items():
+        if net in available and old.values.leaf(net) is None and value not in (0, MASK):
+            by_value.setdefault(value, net)
+    pairs, keys = [], []
+    for net in sorted(cone_nets(new, nets)):
+        value = new.values.value(net)
+        for candidate, inverted in ((by_value.get(value), False), (by_value.get(value ^ MASK), True)):
+            if candidate is not None:
+                pairs.append((candidate, net, inverted, False))
+                keys.append((net, candidate, inverted))
+                break
+    differ = set(prove(pairs, old.values, new.values))
+    return {net: (candidate, inverted) for index, (net, candidate, inverted) in enumerate(keys) if index not in differ}
+
+
+def read_layout_nets(path):
+    nets = set()
+    text = open(path).read()
+    for declaration in re.findall(r"^\s*wire\s+([^;]*);", text, re.M):
+        for name in re.findall(r"\\\S+|[^\s,]+", declaration):
+            nets.add(unescape(name).replace("\\", ""))
+    return nets
+
+
+def gate_targets(patch, old, new):
+    """Lines that move each changed clock gate of the layout to its new
+    enable, once every register behind it is known to take that enable."""
+    for gate, members in sorted(patch.gates.items()):
+        behind = sorted(source for source, entry in old.registers.items() if gate in entry["gates"])
+        moved = sorted(source for source, _, _ in members)
+        if behind != moved:
+            missing = sorted(set(behind) - set(moved))
+            raise SystemExit(f"cones: gate {gate} changes its enable for {len(moved)} of its {len(behind)} registers, "
+                             f"not for {missing[:4]}")
+        if len({value for _, _, value in members}) != 1:
+            raise SystemExit(f"cones: the registers behind gate {gate} take different enables")
+        new_gate = members[0][1]
+        enable = patch.net(new.netlist.instances[new_gate][1]["ENA"])
+        patch.lines.append(f"target\tpin\t{gate}\tENA\t{enable}")
 
 
 def new_register(patch, source, new):
@@ -759,6 +836,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--bring", default="", help="registers to bring over (patterns), default all changed")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--layout-netlist", help="netlist of the start layout, whose nets the patch may tap")
     parser.add_argument("--vectors", type=int, default=WIDTH, help="random input vectors per leaf")
     parser.add_argument("--report", required=True)
     parser.add_argument("--patch", required=True)
@@ -780,10 +858,15 @@ def main():
     bring += [s for s in result["restructured"] if patterns and any(fnmatch.fnmatchcase(s, p) for p in patterns)]
 
     patch = Patch(arguments.prefix, old, new, cells)
+    if arguments.layout_netlist:
+        roots = [new.registers[source]["d"] for source in bring + result["added"]]
+        roots += [new.sinks[key] for key, _ in result["sinks_changed"]]
+        patch.reuse = find_reuse(old, new, roots, read_layout_nets(arguments.layout_netlist))
     for source in result["added"]:
         new_register(patch, source, new)
     for source in bring:
         register_target(patch, source, old, new)
+    gate_targets(patch, old, new)
     for key, _ in result["sinks_changed"]:
         sink_target(patch, key, new)
     for source in result["removed"]:
@@ -802,6 +885,8 @@ def main():
         out.write(f"sinks changed         {len(result['sinks_changed'])}\n")
         out.write(f"sinks restructured    {len(result['sinks_restructured'])}\n")
         out.write(f"patch cells           {sum(1 for line in patch.lines if line.startswith('cell'))}\n")
+        tapped = sum(1 for line in patch.lines if line.split("\t")[:3][-1:] == ["net"])
+        out.write(f"start nets tapped     {tapped}\n")
         for title, entries in (("changed", [f"{s}\t{why}" for s, why in result["changed"]]),
                                ("brought", bring),
                                ("new", result["added"]), ("removed", result["removed"]),
