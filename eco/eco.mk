@@ -57,3 +57,11 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth/$(TOP)/inputs.sha256
 	$(SYNTH_RUN) $(TOP) $(@D) $(SDC_FUNC_$(TOP)) $(THREADS) $(call design_files,$(ECO_DESIGN),rtl) \
 	    > $(@D)/synthesis.log 2>&1 || { tail -20 $(@D)/synthesis.log; exit 1; }
 	@cat $(@D)/summary.txt
+
+# ---------------------------------------------------------------- layout
+# The ECO's stages run from the release's routed top in a make of their
+# own (eco/layout.mk), which reads the release database by its digest and
+# never builds it.
+.PHONY: eco-cones eco-layout eco-timing
+eco-cones eco-layout eco-timing: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -f eco/layout.mk ECO=$(ECO) $@
