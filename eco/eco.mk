@@ -62,6 +62,9 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth/$(TOP)/inputs.sha256
 # The ECO's stages run from the release's routed top in a make of their
 # own (eco/layout.mk), which reads the release database by its digest and
 # never builds it.
-.PHONY: eco-cones eco-layout eco-timing
+.PHONY: eco-cones eco-layout eco-timing eco-timing-start
+eco-timing-start:
+	$(MAKE) --no-print-directory -f eco/layout.mk ECO=$(ECO) $@
+
 eco-cones eco-layout eco-timing: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -f eco/layout.mk ECO=$(ECO) $@

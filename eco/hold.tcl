@@ -1,5 +1,5 @@
 # ============================================================================
-# hold.tcl : hold on the new paths, at every corner in both modes
+# hold.tcl : setup and hold on the new paths, every corner and mode
 # ============================================================================
 
 set ::env(LAYOUT_CORNERS) $::env(ECO_CORNERS)
@@ -11,6 +11,7 @@ unset_dont_use $::env(HOLD_CELLS)
 set rules $::env(PLATFORM_DIR)/$::env(ECO_EXTRACTION_RULES)
 set spef $::env(STAGE_OUTPUT).spef
 set reports $::env(LAYOUT_DIR)/reports
+set prefix $::env(ECO_PREFIX)
 
 # The database is written before each extraction, which drops the router's
 # metal patches.
@@ -100,62 +101,136 @@ proc new_path_slack {side} {
 }
 
 # ---------------------------------------------------------------- rounds
-# Ends of the release that lie under the margin are taken out of hold
-# repair, so that repair pads the new paths alone.
-proc fence_old_ends {} {
-  set count 0
+# Delay cells go in front of each new end whose hold lies under the margin,
+# one a step, timed again after each step. repair_timing was tried first:
+# for 16 such ends it sized 102 cells of the start and added 709 buffers,
+# chasing ends of the release that its sizing had made shorter.
+proc end_slacks {side} {
+  set worst [dict create]
   foreach mode {func shift} {
     set_mode $mode
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN_NEW) \
+    foreach path [find_timing_paths -to [dict values $::new_ends] -path_delay $side \
                     -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      if {![dict exists $::new_ends [get_full_name $pin]]} {
-        lappend pins $pin
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
       }
-    }
-    if {[llength $pins] > 0} {
-      set_false_path -hold -to $pins
-      incr count [llength $pins]
     }
   }
   set_mode func
-  return $count
+  return $worst
 }
 
 extract
 read_modes
 set report [open $reports/eco_hold.txt w]
 puts $report [format "%-10s %12s %12s %8s" round new_hold_ps new_setup_ps cells]
-puts $report [format "%-10s %12.1f %12.1f %8s" routed \
-  [new_path_slack min] [new_path_slack max] -]
+puts $report [format "%-10s %12.1f %12.1f %8s" routed [new_path_slack min] [new_path_slack max] -]
 
+# Setup on the new cones is repaired first, by sizing, buffering and moving
+# the new cells alone. Every cell of the start is held by dont_touch and
+# locked meanwhile: with dont_touch alone, repair moved 38 of them.
+proc guard_start {flag} {
+  foreach inst [$::block getInsts] {
+    if {[string match ${::prefix}_* [$inst getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {$flag} {
+      dict set ::guarded $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+      $inst setDoNotTouch 1
+    } elseif {[dict exists $::guarded $name]} {
+      $inst setPlacementStatus [dict get $::guarded $name]
+      $inst setDoNotTouch 0
+    }
+  }
+  if {!$flag} {
+    set ::guarded [dict create]
+  }
+}
+set guarded [dict create]
+
+set margin $::env(ECO_HOLD_MARGIN_NEW)
+set setup_margin $::env(ECO_SETUP_MARGIN_NEW)
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
-  if {[new_path_slack min] >= $::env(ECO_HOLD_MARGIN_NEW)} {
+  if {[new_path_slack min] >= $margin && [new_path_slack max] >= $setup_margin} {
     break
   }
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
-
+  set net_names [dict create]
+  foreach net [$block getNets] {
+    dict set net_names [$net getName] 1
+  }
   global_route -start_incremental
-  puts "hold: [fence_old_ends] ends of the release fenced off"
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NEW) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
 
-  # New and changed cells; every net on them is routed again.
-  set added {}
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]} {
-      if {[dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[new_path_slack max] < $setup_margin} {
+    guard_start 1
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+    guard_start 0
+  }
+
+  for {set step 0} {$step < $::env(ECO_HOLD_STEPS)} {incr step} {
+    set short {}
+    dict for {name slack} [end_slacks min] {
+      if {$slack < $margin} {
+        lappend short $name
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    set setup [end_slacks max]
+    foreach name $short {
+      if {[dict exists $setup $name] && [dict get $setup $name] < $::env(ECO_HOLD_SETUP_ROOM)} {
+        puts "hold: $name keeps its hold miss, with [dict get $setup $name] ps of setup"
         continue
       }
-    } else {
-      lappend added $inst
+      set pin [dict get $new_ends $name]
+      set load [sta::sta_to_db_inst [$pin instance]]
+      lassign [$load getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name ${prefix}_hold -net_name ${prefix}_hold
     }
+    puts "hold: round $round, step $step, [llength $short] new ends under $margin ps"
+  }
+
+  # New, sized and moved cells; every net on them is routed again.
+  set added {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    if {![dict exists $places $name]} {
+      lappend added $inst
+      lappend changed $inst
+    } elseif {[dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    }
+  }
+  # Repair names its cells and nets itself; they take the ECO's prefix.
+  foreach inst $added {
+    if {![string match ${prefix}_* [$inst getName]]} {
+      $inst rename ${prefix}_[$inst getName]
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $net_names [$net getName]] && ![string match ${prefix}_* [$net getName]]} {
+      $net rename ${prefix}_[$net getName]
+    }
+  }
+
+  make_room $changed
+  legalize_new $changed
+  set touched [dict create]
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -163,8 +238,6 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
       }
     }
   }
-  make_room $added
-  legalize_new $added
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -172,14 +245,12 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
     }
   }
   global_route -end_incremental
-  puts "hold: round $round, [llength $added] cells added, [dict size $touched] nets rerouted"
+  puts "hold: round $round, [llength $added] cells added, [llength $changed] placed, [dict size $touched] nets rerouted"
 
   route_clean hold_$round
-
   extract
   read_modes
-  puts $report [format "%-10s %12.1f %12.1f %8d" "round $round" \
-    [new_path_slack min] [new_path_slack max] [llength $added]]
+  puts $report [format "%-10s %12.1f %12.1f %8d" "round $round" [new_path_slack min] [new_path_slack max] [llength $added]]
 }
 close $report
 

@@ -34,6 +34,10 @@ export ECO_SPREAD_BIN       = 5
 export ECO_SPREAD_SHARE     = 0.15
 export ECO_HOLD_ROUNDS      = 3
 export ECO_HOLD_MARGIN_NEW  = $(HOLD_MARGIN)
+export ECO_SETUP_MARGIN_NEW = $(ROUTE_SETUP_MARGIN)
+export ECO_HOLD_STEPS       = 8
+export ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
+export ECO_HOLD_SETUP_ROOM  = 50
 export ECO_CORNERS          = SS TT FF
 export ECO_DIR              = eco
 export ECO_START_CHAINS     = build/layout/$(LEVEL)/reports/scan_chains.txt
@@ -90,7 +94,7 @@ ECO_TIMING_FILES   = flow/corners.tcl $(LAYOUT_SHIFT_SDC)
 $(eval $(call eco_stage,1_patch,eco/functional.tcl eco/legalize.tcl,$(ECO_PLACE_SETTINGS),))
 $(eval $(call eco_stage,2_route,eco/route.tcl eco/reroute.tcl,$(ECO_ROUTE_SETTINGS),1_patch))
 $(eval $(call eco_stage,3_hold,eco/hold.tcl eco/legalize.tcl eco/reroute.tcl $(ECO_TIMING_FILES),\
-  ECO_HOLD ECO_CORNERS ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,2_route))
+  ECO_HOLD ECO_SETUP ECO_CORNERS ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,2_route))
 $(eval $(call eco_stage,4_fill,flow/fill.tcl,FILL_,3_hold))
 
 # The flow's last stage extracts, times and checks the port buffers; with
@@ -138,12 +142,29 @@ $(ECO_LAYOUT)/reports/timing_%.txt: $(ECO_LAYOUT)/final.odb flow/timing.tcl
 	  $(PNR_RUN) -no_init flow/timing.tcl \
 	  > $(ECO_LAYOUT)/logs/timing_$*.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/timing_$*.log; exit 1; }
 
+# The release's database is timed the same way for comparison. Its files
+# are no prerequisite, so that this make never builds them.
+ECO_START_TIMING  = build/$(ECO)/start_timing
+ECO_START_REPORTS = $(foreach run,$(ECO_TIMING_RUNS),$(ECO_START_TIMING)/timing_$(run).txt)
+
+$(ECO_START_TIMING)/timing_%.txt: flow/timing.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(@D) STAGE_INPUT=$(ECO_START) TIMING_SPEF=$(basename $(ECO_START)).spef TIMING_REPORT=$@ \
+	  TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TIMING_SDC=constraints/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc \
+	  LAYOUT_LIBS="$(call layout_libs,$(word 2,$(subst _, ,$*)))" \
+	  $(PNR_RUN) -no_init flow/timing.tcl \
+	  > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
+
 # ---------------------------------------------------------------- targets
-.PHONY: eco-layout eco-timing eco-cones
+.PHONY: eco-layout eco-timing eco-timing-start eco-cones
 eco-cones: $(ECO_LAYOUT)/patch.txt
 
 eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_VIEWS) $(ECO_LAYOUT)/reports/eco_size.txt
-	@head -10 $(ECO_LAYOUT)/reports/eco_size.txt
+	@head -11 $(ECO_LAYOUT)/reports/eco_size.txt
 
 eco-timing: $(ECO_TIMING_REPORTS)
+	@for report in $^; do head -12 $$report; echo; done
+
+eco-timing-start: $(ECO_START_REPORTS)
 	@for report in $^; do head -12 $$report; echo; done

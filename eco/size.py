@@ -9,7 +9,7 @@ import re
 import sys
 
 
-def read_def(path, fill_patterns):
+def read_def(path):
     """Components as name -> (master, place) and nets as name -> digest of
     their routing, from a DEF."""
     components = {}
@@ -57,16 +57,22 @@ def main():
     arguments = parser.parse_args()
 
     fill = re.compile("|".join(p.replace("*", ".*") for p in arguments.fill))
-    start_cells, start_nets = read_def(arguments.start, fill)
-    final_cells, final_nets = read_def(arguments.final, fill)
+    start_cells, start_nets = read_def(arguments.start)
+    final_cells, final_nets = read_def(arguments.final)
 
     def is_fill(master):
         return bool(fill.fullmatch(master))
 
     added = sorted(n for n in final_cells if n not in start_cells)
     removed = sorted(n for n in start_cells if n not in final_cells)
-    resized = sorted(n for n in final_cells if n in start_cells and final_cells[n][0] != start_cells[n][0])
-    moved = sorted(n for n in final_cells if n in start_cells and final_cells[n][1] != start_cells[n][1])
+    # Fill is counted apart: refilled gaps reuse the names of the start's
+    # fillers for other sizes.
+    kept = [n for n in final_cells if n in start_cells
+            and not is_fill(final_cells[n][0]) and not is_fill(start_cells[n][0])]
+    resized = sorted(n for n in kept if final_cells[n][0] != start_cells[n][0])
+    moved = sorted(n for n in kept if final_cells[n][1] != start_cells[n][1])
+    refilled = sum(1 for n in final_cells if n in start_cells and is_fill(final_cells[n][0])
+                   and final_cells[n] != start_cells[n])
     rerouted = sorted(n for n in final_nets if n in start_nets and final_nets[n][0] != start_nets[n][0])
     repinned = sorted(n for n in final_nets if n in start_nets and final_nets[n][1] != start_nets[n][1])
     new_nets = sorted(n for n in final_nets if n not in start_nets)
@@ -79,6 +85,7 @@ def main():
         ("cells_removed", len(removed_logic), "logic cells, fill aside"),
         ("fill_added", len(added) - len(added_logic), ""),
         ("fill_removed", len(removed) - len(removed_logic), ""),
+        ("fill_changed", refilled, "fill of the start's name in another size or place"),
         ("cells_resized", len(resized), ""),
         ("cells_moved", len(moved), ""),
         ("nets_rerouted", len(rerouted), "nets of the start with other wires"),
