@@ -122,16 +122,26 @@ proc end_slacks {side} {
   return $worst
 }
 
+# The synthesized cones leave their buffers to layout: a patch net can
+# drive dozens of pins over Liberty's slew limit.
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 extract
 read_modes
 set report [open $reports/eco_hold.txt w]
-puts $report [format "%-10s %12s %12s %8s" round new_hold_ps new_setup_ps cells]
-puts $report [format "%-10s %12.1f %12.1f %8s" routed [new_path_slack min] [new_path_slack max] -]
+puts $report [format "%-10s %12s %12s %8s %8s" round new_hold_ps new_setup_ps cells misses]
+puts $report [format "%-10s %12.1f %12.1f %8s %8d" routed [new_path_slack min] [new_path_slack max] - [electrical_misses]]
 
-# Setup on the new cones is repaired first, by sizing, buffering and moving
-# the new cells alone. Every cell of the start is held by dont_touch and
-# locked meanwhile: with dont_touch alone, repair moved 38 of them.
-proc guard_start {flag} {
+# Slew and load, then setup on the new cones are repaired first, by sizing,
+# buffering and moving the new cells alone. Every cell of the start is held
+# by dont_touch and locked meanwhile: with dont_touch alone, setup repair
+# moved 38 of them. For slew and load every net that no new cell drives is
+# held too: repair_design otherwise added 3,829 buffers on nets of the start
+# and left 430 ends of the release missing setup. Setup repair may buffer
+# them, since the new paths start on registers of the start.
+proc guard_start {flag {nets 0}} {
   foreach inst [$::block getInsts] {
     if {[string match ${::prefix}_* [$inst getName]]} {
       continue
@@ -146,16 +156,78 @@ proc guard_start {flag} {
       $inst setDoNotTouch 0
     }
   }
+  foreach net [expr {$nets || !$flag ? [$::block getNets] : {}}] {
+    if {$flag} {
+      set own 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ${::prefix}_* [[$iterm getInst] getName]]} {
+          set own 1
+        }
+      }
+      if {!$own && ![$net isDoNotTouch]} {
+        dict set ::guarded_nets [$net getName] 1
+        $net setDoNotTouch 1
+      }
+    } elseif {[dict exists $::guarded_nets [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
   if {!$flag} {
     set ::guarded [dict create]
+    set ::guarded_nets [dict create]
   }
 }
 set guarded [dict create]
+set guarded_nets [dict create]
+
+# A net of the start that breaks the slew limit once new cells load it,
+# such as a register's output that the new read path taps far away, gives
+# its new loads to a buffer beside its driver. repair_design, which leaves
+# nets of the start alone, can then repair the buffer's net.
+proc isolate_new_loads {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex $line 0]]]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match ${::prefix}_* [$inst getName]]} {
+        lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "" || [string match ${::prefix}_* [$driver getName]] || [llength $loads] == 0} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_TAP_BUFFER) -load_pins $loads \
+      -location [list [microns $x] [microns $y]] -buffer_name ${::prefix}_tap -net_name ${::prefix}_tap
+    incr count
+  }
+  puts "hold: $count nets of the start give their new loads to a buffer"
+}
 
 set margin $::env(ECO_HOLD_MARGIN_NEW)
 set setup_margin $::env(ECO_SETUP_MARGIN_NEW)
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
-  if {[new_path_slack min] >= $margin && [new_path_slack max] >= $setup_margin} {
+  set misses [electrical_misses]
+  puts "hold: round $round, $misses slew and load misses"
+  if {[new_path_slack min] >= $margin && [new_path_slack max] >= $setup_margin && $misses == 0} {
     break
   }
   set places [dict create]
@@ -168,6 +240,12 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
 
+  if {$misses > 0} {
+    isolate_new_loads
+    guard_start 1 1
+    repair_design -verbose
+    guard_start 0
+  }
   if {[new_path_slack max] < $setup_margin} {
     guard_start 1
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
@@ -250,7 +328,8 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   route_clean hold_$round
   extract
   read_modes
-  puts $report [format "%-10s %12.1f %12.1f %8d" "round $round" [new_path_slack min] [new_path_slack max] [llength $added]]
+  puts $report [format "%-10s %12.1f %12.1f %8d %8d" "round $round" [new_path_slack min] [new_path_slack max] \
+    [llength $added] [electrical_misses]]
 }
 close $report
 

@@ -38,6 +38,7 @@ export ECO_SETUP_MARGIN_NEW = $(ROUTE_SETUP_MARGIN)
 export ECO_HOLD_STEPS       = 8
 export ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
 export ECO_HOLD_SETUP_ROOM  = 50
+export ECO_TAP_BUFFER       = BUFx4_ASAP7_75t_R
 export ECO_CORNERS          = SS TT FF
 export ECO_DIR              = eco
 export ECO_START_CHAINS     = build/layout/$(LEVEL)/reports/scan_chains.txt
@@ -94,7 +95,7 @@ ECO_TIMING_FILES   = flow/corners.tcl $(LAYOUT_SHIFT_SDC)
 $(eval $(call eco_stage,1_patch,eco/functional.tcl eco/legalize.tcl,$(ECO_PLACE_SETTINGS),))
 $(eval $(call eco_stage,2_route,eco/route.tcl eco/reroute.tcl,$(ECO_ROUTE_SETTINGS),1_patch))
 $(eval $(call eco_stage,3_hold,eco/hold.tcl eco/legalize.tcl eco/reroute.tcl $(ECO_TIMING_FILES),\
-  ECO_HOLD ECO_SETUP ECO_CORNERS ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,2_route))
+  ECO_HOLD ECO_SETUP ECO_TAP ECO_CORNERS ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,2_route))
 $(eval $(call eco_stage,4_fill,flow/fill.tcl,FILL_,3_hold))
 
 # The flow's last stage extracts, times and checks the port buffers; with
@@ -124,10 +125,12 @@ $(ECO_LAYOUT)/views/$(LEVEL).lef: $(ECO_LAYOUT)/views/$(LEVEL)_SS.lib
 ECO_VIEWS = $(addprefix $(ECO_LAYOUT)/views/$(LEVEL),.lef _SS.lib _TT.lib _FF.lib)
 
 # ---------------------------------------------------------------- size
-# Cells and nets that the ECO changed against the start, from the two DEFs.
+# Cells and nets that the ECO changed against the start, from the two DEFs,
+# and the names that sign-off's [frozen] check must be told of.
 $(ECO_LAYOUT)/reports/eco_size.txt: $(ECO_LAYOUT)/final.odb eco/size.py
 	python3 eco/size.py --start $(basename $(ECO_START)).def --final $(ECO_LAYOUT)/final.def \
-	  --fill $(FILL_CELLS) --report $@
+	  --fill $(FILL_CELLS) --registers $(SCAN_FLOPS) DFF* --report $@ \
+	  --except-list $(ECO_LAYOUT)/reports/frozen_except.txt
 
 # ---------------------------------------------------------------- timing
 # Each mode at each corner, setup and hold, one session each.

@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--fill", nargs="*", default=["FILLER*"], help="master patterns of fill cells")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--except-list", help="file for the [frozen] except names: removed cells and new registers")
+    parser.add_argument("--registers", nargs="*", default=["SDF*", "DFF*"], help="master patterns of registers")
     arguments = parser.parse_args()
 
     fill = re.compile("|".join(p.replace("*", ".*") for p in arguments.fill))
@@ -102,6 +104,12 @@ def main():
                 out.write(f"{title}\t{name}\t{cells[name][0]}\n")
         for name in rerouted:
             out.write(f"rerouted\t{name}\n")
+    if arguments.except_list:
+        register = re.compile("|".join(p.replace("*", ".*") for p in arguments.registers))
+        names = removed_logic + [n for n in added_logic if register.fullmatch(final_cells[n][0])]
+        with open(arguments.except_list, "w") as out:
+            for name in names:
+                out.write(name.replace("\\", "") + "\n")
     for name, count, note in rows:
         print(f"{name:16s} {count:8d}")
     return 0

@@ -1,0 +1,220 @@
+.. ============================================================================
+.. eco1_layout.rst : layout runs E1 to E4, release 1.1's functional ECO
+.. ============================================================================
+
+=====================
+ECO 1 Layout Runs
+=====================
+
+These runs patch release 1.0's routed top (layout run AF,
+``build/layout/gaillardia_pcs/final.odb``) with the first version of the
+ECO's RTL patch, which makes the striper start with the reset configuration
+while the register block is in reset, clears a domain's published counters
+and status until their first renewal after its reset, and ends the receive
+alignment on a set of kept slots without a marker word. The stages are
+those of ``make eco-layout`` (``eco/layout.mk``), run with 8 threads. The
+patch stood in the build folder, not yet in ``eco/eco1/``, so make was given
+``ECO_PATCHES``. Slack is in ps, setup at SS and hold at the worst of SS, TT
+and FF, read by ``flow/timing.tcl`` on the extracted wires of each database
+(``make eco-timing`` and ``make eco-timing-start``).
+
+1. Changed registers
+====================
+
+The patched RTL was synthesized with the release's script
+(``make eco-synth``) and compared with the release's synthesized top by
+``eco/cones.py``. Each register's next state, with its clock gate's enable
+folded in, is a function of register outputs, ports and block pins, which
+are paired by name between the two netlists. The following table gives the
+result.
+
+.. list-table:: Registers of the patched netlist against the release's
+   :header-rows: 1
+   :widths: 50 15
+
+   * - Registers
+     - Count
+   * - Compared
+     - 10,395
+   * - Same structure
+     - 3,745
+   * - Other structure, proved equal
+     - 6,584
+   * - Changed
+     - 55
+   * - New
+     - 11
+   * - Removed
+     - 0
+
+The changed registers are the 32 bits of ``u_regs.apb_prdata``,
+``u_reorder.synced_q`` and ``u_striper.configured_q``, ``interval_cfg_q``
+(13 bits) and ``lane_map_cfg_q`` (8 bits). The new ones are
+``u_regs.tx_renewed_q[3:0]``, ``u_regs.rx_renewed_q[3:0]``,
+``u_regs.deskew_renewed_q`` and the two stages of
+``u_striper.u_cfg_reset_sync``. Random values saw no difference in any read
+data bit, whose change lies behind address decodes; the prover found all 32.
+No block pin or output port changed, and no clock gate's enable. All 55
+changed registers were brought over (``ECO_REGISTERS`` empty). The new cones
+stop at 96 nets of the start that the prover found equal to nets of the
+patched netlist, which cut the patch from 768 to 593 cells.
+
+2. Runs
+=======
+
+Run E1 placed the 768 cells of the first patch, without tapped nets, at the
+mean of their pins. They gathered at up to 46 cells in 16 um2 around the
+read data registers, and detailed routing left 41 violations after three
+rounds of rerouting the nets with violations, all on M4 to M6 between x =
+40 and 55 um and y = 130 and 150 um. Run E2 spread the cells, each 5 um bin
+taking new cells up to 15% of its area, and routed clean after one round.
+Its hold stage first used ``repair_timing -hold`` with the release's ends
+under the margin taken out by false paths: for 16 new ends it sized 102
+cells and added 709 buffers, chasing ends that its own sizing had made
+shorter, and it was stopped. Delay cells in front of each short new end
+then served. E2 reached a complete database with the new ends at +22.0 ps
+of hold and -525.9 ps of setup, at ``u_reorder.synced_q``:
+
+.. code-block:: text
+
+   u_deskew.u_lane3.out_data[2]$_DFF_P_/CLK    376.6
+   ... 10 new cells of the marker word compare ...
+   u_reorder.synced_q$_DFF_P_/D               1707.2   required 1181.3
+                                                       slack -525.9
+
+Run E3 repaired setup with every start cell under dont_touch, which reached
+-112.5 ps but moved 38 start cells. Run E4 also locked them during the
+repair, which then moved and sized only new cells, and met every new end.
+The following table gives each run's new ends.
+
+.. list-table:: New ends after each run's hold stage
+   :header-rows: 1
+   :widths: 10 40 15 15
+
+   * - Run
+     - Change
+     - Hold
+     - Setup
+   * - E1
+     - first patch, 768 cells
+     - -
+     - -
+   * - E2
+     - tapped nets, spread, delay cells
+     - +22.0
+     - -525.9
+   * - E3
+     - setup repair, start cells under dont_touch
+     - +22.0
+     - -112.5
+   * - E4
+     - start cells also locked
+     - +22.0
+     - +42.9
+
+3. Size
+=======
+
+``eco/size.py`` compares the start's DEF with the ECO's. The following
+table gives run E4's figures. Fill is counted apart, since the filled gaps
+reuse the start's filler names.
+
+.. list-table:: Size of run E4
+   :header-rows: 1
+   :widths: 30 12 50
+
+   * - Figure
+     - Count
+     - Cells or nets
+   * - cells_added
+     - 779
+     - 593 patch cells, 11 registers, 172 setup repair cells, 3 delay cells
+   * - cells_removed
+     - 1,206
+     - the release's read data path, swept as dead, with its buffers and
+       hold cells
+   * - cells_resized
+     - 0
+     -
+   * - cells_moved
+     - 0
+     -
+   * - nets_rerouted
+     - 8,000
+     - nets of the start whose wires changed
+   * - fill added, removed
+     - 5,605, 4,220
+     -
+
+The new registers take the nearest leaf of their clock tree
+(``reports/eco_clocks.txt``): ``clknet_leaf_347_core_clk`` and
+``clknet_leaf_367_core_clk`` for the two synchronizer stages, and
+``clknet_leaf_34``, ``38`` and ``39`` of apb_clk for the renewal flags, 2.7
+to 17.5 um from their drivers. Each joins the chain of the nearest scan
+flop of its own clock, mid-segment (``reports/eco_scan.txt``), and the chain
+record (``reports/scan_chains.txt``) counts them: segments 4, 5, 8 and 9
+grow by 7, 2, 1 and 1 flops.
+
+4. Timing
+=========
+
+The following table compares the release's database with run E4's, worst
+over all clocks of the mode.
+
+.. list-table:: Worst slack before and after, ps
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func SS
+     - +78.2
+     - +42.9
+     - -221.4
+     - -221.4
+   * - func TT
+     - +194.5
+     - +186.9
+     - -172.2
+     - -172.2
+   * - func FF
+     - +249.1
+     - +242.5
+     - -144.2
+     - -144.2
+   * - shift SS
+     - +3524.9
+     - +2629.1
+     - +20.5
+     - +19.1
+   * - shift TT
+     - +4000.4
+     - +3449.9
+     - +10.6
+     - +8.8
+   * - shift FF
+     - +4263.2
+     - +3896.6
+     - +5.1
+     - +3.7
+
+The functional hold misses are the release's own, at the lane receive data
+inputs on rx_clk, which the flow leaves out of repair (the top's layout
+settings, HOLD_SKIP_FROM); they are unchanged. The worst functional setup
+is now ``u_reorder.synced_q``, at +42.9, where core_clk's worst was +85.9.
+core_clk hold at FF fell from +10.0 to +8.3 and shift hold at FF from +5.1
+to +3.7, on ends of the release that lost load when the dead cones went.
+
+5. Open points
+==============
+
+The synced_q path runs from all four lanes' deskew outputs, up to about
+150 um away on a die of 177 by 309 um, through the marker word compare, and
+met only with 172 repair cells. A register on the marker word, in the RTL, would give it back
+its margin. The read data path's patch is large because synthesis folded
+the renewal flags into every term of the read multiplexer, so that no net
+of the release's multiplexer was reused. Sign-off's quick run is recorded in
+section 6.
