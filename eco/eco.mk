@@ -78,3 +78,14 @@ own-checks-eco: eco-layout-folder
 	$(MAKE) --no-print-directory own-checks OWN=$(ECO_OWN) OWN_LAYOUT=$(ECO_LAYOUT_ROOT) \
 	    RESET_SOURCES="$(call design_files,$(ECO_DESIGN),rtl) $(call design_files,$(ECO_DESIGN),models)" \
 	    SCAN_DESIGN_$(TOP)=$(ECO_DESIGN)
+
+# ---------------------------------------------------------------- layout
+# The ECO's stages run from the release's routed top in a make of their
+# own (eco/layout.mk), which reads the release database by its digest and
+# never builds it.
+.PHONY: eco-cones eco-layout eco-timing eco-timing-start
+eco-timing-start:
+	$(MAKE) --no-print-directory -f eco/layout.mk ECO=$(ECO) $@
+
+eco-cones eco-layout eco-timing: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -f eco/layout.mk ECO=$(ECO) $@
