@@ -389,7 +389,133 @@ run again with the testbench, and no new test was added.
      - Equivalent. The output is used only through the exclusive OR of two
        successive values
 
-7. What went unchecked
+7. Cost per simulated cycle
+===========================
+
+The simulated times of section 5 stand, so the testbench was made cheaper
+per cycle in Verilator. A profile of the workload, offsets and gaps runs
+(``perf`` with a software clock) put about two thirds of the time in the
+RTL and the rest in the testbench and the scheduler. The largest parts of
+the testbench were the following.
+
+- The transmit check built the four lane shares of each pair one symbol at
+  a time into 2,720-bit vectors, where a write at a variable offset costs
+  the whole width. About 5% of the workload went there.
+- Each data word copied one or two whole shares into a 2,976-bit vector to
+  take 256 bits from it.
+- The sample time of every idle word was stored in an associative array,
+  267,000 entries a side in gaps.
+- The lane model looked up the bit flips and marker keys of every word it
+  sent and received, although both are rare.
+- Every check on most edges found its counter by name, a string lookup.
+
+The fourth part of ``eco/eco1/tb.patch`` changes only how these are
+computed. The shares are gathered in parts of 200 bits per beat, and the
+line word is read from the cached share, across two shares where it
+straddles a pair. The idle times are kept in one queue per lane, which the
+same bisection searches. The lane model looks up a marker key only where the
+word it replaced or reads is a marker, and a flip only while any flip is
+held. ``is_idle_like`` stops counting the groups that differ from IDLE once
+past the limit, so it gives the same answer. The checks made on most edges
+are counted by number and join the named counts when the run ends, before
+the required checks are tested. No check, rule or message was changed.
+
+Every run printed the same CHECKS section, the same counts, errors and
+figures with the patch as before it in Verilator. ``make sim`` passed all
+twelve runs, and on release 1.0's RTL, through scratch design descriptions
+naming ``rtl/`` and the patched testbench, reset_tx failed with 9 errors,
+reset_rx with 2, ppm with 1 and start_phase at k = 1, as in section 2.
+
+The bench was built with the sign-off command's recipe (``--cc --main --timing``,
+compiled at ``-O1``) before and after the change, and
+each run was timed by wall clock, one at a time, three times with the two
+binaries taking turns. The machine was shared and loaded (load average 9
+to 11 on 15 cores), so single passes varied by up to 30%, and the
+following table gives the minimum and the median of each run.
+
+.. list-table:: Verilator wall time per run, before and after, three turns each
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Before, minimum (s)
+     - Before, median (s)
+     - After, minimum (s)
+     - After, median (s)
+   * - workload
+     - 6.08
+     - 6.92
+     - 6.32
+     - 6.55
+   * - offsets
+     - 4.28
+     - 4.50
+     - 3.75
+     - 4.11
+   * - reset_core
+     - 0.37
+     - 0.47
+     - 0.40
+     - 0.60
+   * - reset_tx
+     - 1.33
+     - 1.61
+     - 1.09
+     - 1.46
+   * - reset_rx
+     - 0.88
+     - 1.13
+     - 0.92
+     - 0.94
+   * - reset_held
+     - 0.64
+     - 0.78
+     - 0.65
+     - 0.87
+   * - gaps
+     - 7.63
+     - 8.69
+     - 7.13
+     - 7.49
+   * - skew
+     - 1.11
+     - 1.57
+     - 0.94
+     - 0.95
+   * - start_phase
+     - 0.50
+     - 0.58
+     - 0.52
+     - 0.55
+   * - ppm
+     - 0.88
+     - 1.04
+     - 0.81
+     - 0.90
+   * - errors
+     - 0.80
+     - 0.99
+     - 0.88
+     - 1.00
+   * - review
+     - 1.16
+     - 1.20
+     - 1.02
+     - 1.02
+   * - Total
+     - 25.66
+     - 29.48
+     - 24.43
+     - 26.44
+
+The twelve runs took a median of 26.4 s against 29.5 s before,
+under the aim of 28 s. The minimums differ by less, 24.4 s against
+25.7 s, and one earlier pass on a lighter load took 25.3 s after and
+29.8 s before. The gain is 5% to 15% of the run time, because the RTL
+itself takes most of it. The build compiles in about the same time
+as before, from 23.6 MB of C++ against 22.5 MB.
+
+8. What went unchecked
 ======================
 
 - The gate-level runs of the ECO testbench, which a whole sign-off runs.
@@ -398,5 +524,7 @@ run again with the testbench, and no new test was added.
   the RTL lines alone.
 - The restart in an APB reset through ``tx_rst_n`` with tx_clk running; it
   is covered only with tx_clk stopped, where the configuration is order free.
+- A whole sign-off run with the fourth part of the patch. Only the bench's
+  build and runs with the sign-off command's recipe were measured.
 - The interval change alone on other seeds and at the phases that passed,
   which were run only in the scratch copies of section 2.
