@@ -32,6 +32,13 @@ proc find_iterm {inst pin} {
   return $iterm
 }
 
+# With ECO_SCAN_JOIN a new register joins a chain, unless its name matches
+# a pattern of ECO_SCAN_OUTSIDE: a register that must hold its value while
+# the chains shift stays a plain flop.
+proc joins_chain {name} {
+  return [expr {$::env(ECO_SCAN_JOIN) && ![matches $::env(ECO_SCAN_OUTSIDE) $name]}]
+}
+
 proc matches {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -140,7 +147,7 @@ foreach line [split [read $patch] \n] {
     register {
       lassign $fields name master root
       # A register that joins a chain is its scan twin from the start.
-      if {$::env(ECO_SCAN_JOIN)} {
+      if {[joins_chain $name]} {
         set master [scan_twin $master]
         if {$master eq ""} {
           error "new register $name has no scan twin"
@@ -568,7 +575,7 @@ set scan_report [open $reports/eco_scan.txt w]
 set joined_segments [dict create]
 foreach entry $new_registers {
   lassign $entry inst root
-  if {!$::env(ECO_SCAN_JOIN)} {
+  if {![joins_chain [$inst getName]]} {
     puts $scan_report "[$inst getName] outside the chains"
     continue
   }

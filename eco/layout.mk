@@ -28,6 +28,12 @@ export ECO_PATCH            = $(ECO_LAYOUT)/patch.txt
 export ECO_KEEP_CELLS       = DFF* SDF* ICG* DHL* DLL*
 export ECO_SCAN_PATH_CELLS  = BUF* HB*
 export ECO_SCAN_JOIN        = 1
+# The test_mode copies of the transmit start unit hold 1 while the chains
+# shift: the delayed copy drives the partitions' test_mode pins, which hold
+# their reset synchronizers' outputs low, and the core_clk copy masks the
+# unit's own core_clk reset. On a chain they would take shifted data and reset the
+# partitions' flops mid-shift (Gaillardia-PCS Specification, section 5.3).
+export ECO_SCAN_OUTSIDE     = u_tx_start.test_mode_delay_q* u_tx_start.u_test_mode_sync.* u_tx_start.u_core_test_mode_sync.*
 export ECO_FILL_WINDOW      = 4
 export ECO_FILL_ROWS        = 2
 export ECO_SPREAD_BIN       = 5
