@@ -216,5 +216,63 @@ The synced_q path runs from all four lanes' deskew outputs, up to about
 met only with 172 repair cells. A register on the marker word, in the RTL, would give it back
 its margin. The read data path's patch is large because synthesis folded
 the renewal flags into every term of the read multiplexer, so that no net
-of the release's multiplexer was reused. Sign-off's quick run is recorded in
-section 6.
+of the release's multiplexer was reused. Runs E1 to E4 had no sign-off run;
+section 6 gives the runs on the final patch.
+
+6. Final patch: release 1.0 rebuilt, run E5
+===========================================
+
+The build folder of the runs above was lost with its machine, so release
+1.0's layouts were built again from an empty build folder:
+``make -k THREADS=8 layout`` at commit 6c6fdd9, whose layout inputs are
+those of release 1.0. It gave layout run AF's DEF and GDS, compared by
+their sha256 sums:
+
+.. code-block:: text
+
+   9074b564a2f3560fdbde7178761b6fb5ee493a41e736d2e0c5da53556887a2f3  pcs_lane/final.def
+   43686a1057de11c13dce15b822c2e7c90d1b80dc7344b0cd2b848688e9a17142  pcs_lane/final.gds
+   7523af682aae3aa482d208f05b55d44ecfe4f289fb9cf25c412871d28aa3f4c3  gaillardia_pcs/final.def
+   88daa64d18b03a6ac2f2d1342405eec998f06b606361878496cd234a75a9d172  gaillardia_pcs/final.gds
+
+``make THREADS=4 eco-synth`` synthesized the final RTL patch (all four
+fixes) to 34,690 logic cells. Run E5 is ``make THREADS=8 eco-layout`` at
+commit 795a8ce, on that netlist. Its cone comparison, from
+``logs/cones.log``:
+
+.. code-block:: text
+
+   registers compared    10405
+   same structure        3819
+   restructured, proved  6415
+   changed               150
+   brought over          150
+   new                   21
+   removed               0
+   patch cells           696
+   start nets tapped     171
+
+Commit 795a8ce keeps the ten test_mode copies of the transmit start unit
+(``test_mode_delay_q[5:0]`` and the two stages of ``u_test_mode_sync`` and
+of ``u_core_test_mode_sync``) out of the chains as plain flops, since on a
+chain they would take shifted data while ``test_mode`` is high and reset
+the partitions' flops mid-shift; ``reports/eco_scan.txt`` lists them as
+outside the chains. The other eleven new registers joined chains: the two
+stages of ``u_striper.u_cfg_reset_sync`` and the nine renewal flags of
+``u_regs``.
+
+The patch stage placed the new cells within 37.2 um of their aim, 235 of
+them moved over up to 12 rows for want of a nearer free site, and touched
+2,488 nets. Incremental global routing left an overflow of 993, and after
+three passes of rerouting 317 gcell edges stayed over their adjusted
+capacity by 329 tracks. Detailed routing (stage ``2_route``) then stood at
+2,949 violations after its fourth iteration, 1,059 of them shorts on M6,
+and at 2,261 during its fifth, when the session's time ran out. Runs E2 to
+E4 of the first patch routed clean after spreading, so the final patch's
+congestion, not yet located, is the open point of run E5: the next step is
+to read the overflow map of ``1_patch`` before any detailed route.
+
+Run E5 gave no database, so the top's ECO sign-off, the own checks on the
+ECO database, the hold account of the ECO database, the [frozen] exception
+list and the goals on the ECO's size were not run or written.
+
