@@ -665,6 +665,36 @@ M4, and runs Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - E1 to E4
+     - 2570306
+     - gaillardia_pcs, ECO on layout run AF with the first RTL patch (ECO Layout, sections 2 to 4): E4 met every new end
+     - +42.9
+     - -
+     - +22.0 (new ends)
+     - -
+     - 0
+     - -
+     - -
+   * - AF again
+     - 6c6fdd9
+     - both levels, make layout from an empty build folder: layout run AF's DEF and GDS sums (ECO Layout, section 6)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E5
+     - 795a8ce
+     - gaillardia_pcs, ECO on layout run AF with the final RTL patch: detailed route not ended, 2,261 violations in its fifth iteration (ECO Layout, section 6)
+     - -
+     - -
+     - -
+     - 993 after incremental route
+     - 2,261, not ended
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
