@@ -267,10 +267,20 @@ them moved over up to 12 rows for want of a nearer free site, and touched
 three passes of rerouting 317 gcell edges stayed over their adjusted
 capacity by 329 tracks. Detailed routing (stage ``2_route``) then stood at
 2,949 violations after its fourth iteration, 1,059 of them shorts on M6,
-and at 2,261 during its fifth, when the session's time ran out. Runs E2 to
-E4 of the first patch routed clean after spreading, so the final patch's
-congestion, not yet located, is the open point of run E5: the next step is
-to read the overflow map of ``1_patch`` before any detailed route.
+and at 2,261 during its fifth, when the session's time ran out. The first
+detailed route, stopped at its 300 s limit, left 1,402 violations; of the
+931 that ``reports/route_drc.rpt`` located, 476 lie in the 20 um square at
+x = 40 to 60 um, y = 140 to 160 um, and 734 within x = 20 to 60 um, y = 120
+to 180 um. ``1_patch.def`` places 291 of the 696 patch cells in that same
+square and 98 in the square above it: the read data registers' area,
+where run E1 had gathered too. Each 5 um bin kept to its 15% share of new
+cells, so the cause is the number of new nets that the square's routes must
+carry, beside the release's own, not the cells' area. The rounds of
+rerouting that followed, 853 nets stripped in the first, stood at 2,261
+violations when the session's time ran out. The next run spreads the read
+data patch over a wider area (a larger bin and a smaller share) and is
+judged at the incremental global route, by its overflow, before any
+detailed route.
 
 Run E5 gave no database, so the top's ECO sign-off, the own checks on the
 ECO database, the hold account of the ECO database, the [frozen] exception
