@@ -695,6 +695,16 @@ M4, and runs Y1, T1, M1 and M2 below.
      - 2,261, not ended
      - -
      - -
+   * - E6
+     - 8b08be1
+     - gaillardia_pcs, E5's patch stage alone with 10 um bins and an 8% share: overflow worse, spreading left aside (ECO Layout, section 6)
+     - -
+     - -
+     - -
+     - 1,358 after incremental route
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

@@ -277,10 +277,17 @@ where run E1 had gathered too. Each 5 um bin kept to its 15% share of new
 cells, so the cause is the number of new nets that the square's routes must
 carry, beside the release's own, not the cells' area. The rounds of
 rerouting that followed, 853 nets stripped in the first, stood at 2,261
-violations when the session's time ran out. The next run spreads the read
-data patch over a wider area (a larger bin and a smaller share) and is
-judged at the incremental global route, by its overflow, before any
-detailed route.
+violations when the session's time ran out. Run E6 repeated E5's patch stage alone, in a folder of its own, with 10 um
+bins taking new cells up to 8% of their area (``ECO_SPREAD_BIN=10
+ECO_SPREAD_SHARE=0.08``). Incremental global routing then left an overflow
+of 1,358, with 523 gcell edges over capacity by 553 tracks, worse than E5's
+993, and legalization moved 346 cells over up to 12 rows, against E5's 235:
+the area around the read data registers has no free rows to spread into.
+Spreading is therefore not the remedy. The read data patch is large because
+synthesis folded the renewal flags into every term of the read multiplexer
+(section 5), so no net of the release's multiplexer is reused; a patch that
+keeps the release's multiplexer and gates its output would add few cells
+there. That is the open point of release 1.1's ECO.
 
 Run E5 gave no database, so the top's ECO sign-off, the own checks on the
 ECO database, the hold account of the ECO database, the [frozen] exception
