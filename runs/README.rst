@@ -687,12 +687,12 @@ M4, and runs Y1, T1, M1 and M2 below.
      - -
    * - E5
      - 795a8ce
-     - gaillardia_pcs, ECO on layout run AF with the final RTL patch: detailed route not ended, 2,261 violations in its fifth iteration (ECO Layout, section 6)
+     - gaillardia_pcs, ECO on layout run AF with the final RTL patch: detailed route ended with 210 violations after three rounds of rerouting, no database (ECO Layout, section 6)
      - -
      - -
      - -
      - 993 after incremental route
-     - 2,261, not ended
+     - 210
      - -
      - -
    * - E6

@@ -275,9 +275,10 @@ to 180 um. ``1_patch.def`` places 291 of the 696 patch cells in that same
 square and 98 in the square above it: the read data registers' area,
 where run E1 had gathered too. Each 5 um bin kept to its 15% share of new
 cells, so the cause is the number of new nets that the square's routes must
-carry, beside the release's own, not the cells' area. The rounds of
-rerouting that followed, 853 nets stripped in the first, stood at 2,261
-violations when the session's time ran out. Run E6 repeated E5's patch stage alone, in a folder of its own, with 10 um
+carry, beside the release's own, not the cells' area. Three rounds of
+rerouting followed, 853 nets stripped in the first, and the stage ended
+with 210 violations (``Error: route.tcl, 9 route ended with 210
+violations``), so run E5 stopped before its hold stage. Run E6 repeated E5's patch stage alone, in a folder of its own, with 10 um
 bins taking new cells up to 8% of their area (``ECO_SPREAD_BIN=10
 ECO_SPREAD_SHARE=0.08``). Incremental global routing then left an overflow
 of 1,358, with 523 gcell edges over capacity by 553 tracks, worse than E5's
@@ -289,7 +290,7 @@ synthesis folded the renewal flags into every term of the read multiplexer
 keeps the release's multiplexer and gates its output would add few cells
 there. That is the open point of release 1.1's ECO.
 
-Run E5 gave no database, so the top's ECO sign-off, the own checks on the
+Run E5 gave no routed database, so the top's ECO sign-off, the own checks on the
 ECO database, the hold account of the ECO database, the [frozen] exception
 list and the goals on the ECO's size were not run or written.
 
