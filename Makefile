@@ -85,6 +85,11 @@ LANE_PLACED_NETLIST ?= $(BUILD)/layout/$(LANE)/8_detail_place.v
 $(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST) layout-$(LANE): $(LANE_NETLIST)
 layout-$(TOP): $(TOP_NETLIST)
 
+# The partition's layout check runs its own make on the placed layout; it
+# waits for the placed outputs here, so that under make -j it neither starts
+# before synthesis nor places the partition beside the make that builds them.
+layout-check-$(LANE): $(LANE_PLACED_DEF)
+
 # ---------------------------------------------------------------- constraints against netlists
 # Each mode's SDC is read against the synthesized netlist at SS: check_setup
 # must be clean and every name must match.
