@@ -15,6 +15,7 @@ from collections import defaultdict
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+REUSE_CANDIDATES = 8
 
 
 def set_width(width):
@@ -761,24 +762,81 @@ def cone_nets(new, nets):
     return found
 
 
-def find_reuse(old, new, nets, available):
+class Support:
+    """The leaves that each net of a netlist reads, by name."""
+
+    def __init__(self, values):
+        self.values = values
+        self.found = {}
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.found:
+                stack.pop()
+                continue
+            leaf = self.values.leaf(current)
+            if leaf is not None:
+                self.found[current] = frozenset([leaf[:2]]) if leaf[0] != "const" else frozenset()
+                stack.pop()
+                continue
+            instance, pin = self.values.netlist.driver[current]
+            master, connections = self.values.netlist.instances[instance]
+            inputs = [connections[name] for name in variables(parse_function(self.values.netlist.cells[master].functions[pin]))]
+            pending = [other for other in inputs if other not in self.found]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.found[current] = frozenset().union(*(self.found[other] for other in inputs))
+            stack.pop()
+        return self.found[net]
+
+
+def find_reuse(old, new, nets, available, candidates=REUSE_CANDIDATES):
     """Nets of the start that compute a net of the new cones, or its
     complement, proved equal; the patch then taps them instead of copying
-    their cones."""
-    by_value = {}
-    for net, value in old.values.values.items():
-        if net in available and old.values.leaf(net) is None and value not in (0, MASK):
-            by_value.setdefault(value, net)
+    their cones. Random values of nets that are seldom 1 or seldom 0, such
+    as terms of an address decode, are shared by many nets, so up to
+    `candidates` nets of each value are put to the prover, in the order of
+    the start's netlist, nets that read the same leaves first, and the first
+    that proves equal is taken."""
+    old_support, new_support = Support(old.values), Support(new.values)
+    by_value, by_support = {}, {}
+    for net, value in list(old.values.values.items()):
+        if net in available and old.values.leaf(net) is None:
+            if value in (0, MASK):
+                # No vector told such a net from a constant, as in a decode
+                # of many address bits: it is a candidate only for nets
+                # that read the same leaves.
+                by_support.setdefault((value, old_support.of(net)), []).append(net)
+            else:
+                by_value.setdefault(value, []).append(net)
     pairs, keys = [], []
     for net in sorted(cone_nets(new, nets)):
         value = new.values.value(net)
-        for candidate, inverted in ((by_value.get(value), False), (by_value.get(value ^ MASK), True)):
-            if candidate is not None:
-                pairs.append((candidate, net, inverted, False))
-                keys.append((net, candidate, inverted))
-                break
+        if value in (0, MASK):
+            leaves = new_support.of(net)
+            if not leaves:
+                continue
+            found = [(candidate, False) for candidate in by_support.get((value, leaves), [])] + \
+                    [(candidate, True) for candidate in by_support.get((value ^ MASK, leaves), [])]
+        else:
+            found = [(candidate, False) for candidate in by_value.get(value, [])] + \
+                    [(candidate, True) for candidate in by_value.get(value ^ MASK, [])]
+        if len(found) > candidates:
+            # Nets that read the same leaves first.
+            leaves = new_support.of(net)
+            found.sort(key=lambda entry: len(leaves ^ old_support.of(entry[0])))
+        for candidate, inverted in found[:candidates]:
+            pairs.append((candidate, net, inverted, False))
+            keys.append((net, candidate, inverted))
     differ = set(prove(pairs, old.values, new.values))
-    return {net: (candidate, inverted) for index, (net, candidate, inverted) in enumerate(keys) if index not in differ}
+    reuse = {}
+    for index, (net, candidate, inverted) in enumerate(keys):
+        if index not in differ and net not in reuse:
+            reuse[net] = (candidate, inverted)
+    return reuse
 
 
 def read_layout_nets(path):

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 import pathlib
 import subprocess
 import sys
@@ -61,6 +62,73 @@ class Cones(unittest.TestCase):
         lists, patch = compare(4096, bring="a_q")
         self.assertEqual(lists["brought"], ["a_q"])
         self.assertFalse(any(line.startswith("target\tregister\tb_q") for line in patch))
+
+    # ---------------------------------------------------------------- taps
+    # Two nets of the start share the random value of a new net, and only
+    # the second computes it: the patch must tap the second.
+    def test_tap_takes_the_net_that_proves(self):
+        sys.path.insert(0, str(ROOT / "eco"))
+        import cones
+        width, names = 4, None
+        cones.set_width(width)
+        ports = [f"p{index}" for index in range(40)]
+        for x in ports:
+            for y in ports:
+                for z in ports:
+                    values = [cones.pattern(name) for name in (x, y, z)]
+                    if len({x, y, z}) == 3 and values[1] != values[2] \
+                            and (values[0] & values[1]) == (values[0] & values[2]) \
+                            and (values[0] & values[1]) not in (0, cones.MASK):
+                        names = (x, y, z)
+                        break
+                if names:
+                    break
+            if names:
+                break
+        self.assertIsNotNone(names)
+        old = """module small(clk, x, y, z, out);
+  input clk;
+  input x;
+  input y;
+  input z;
+  output out;
+  wire na;
+  wire nb;
+  wire nc;
+  wire qa;
+  wire qb;
+  wire qc;
+  AND2x2_ASAP7_75t_R g1 (.A(x), .B(y), .Y(na));
+  AND2x2_ASAP7_75t_R g2 (.A(x), .B(z), .Y(nb));
+  OR2x2_ASAP7_75t_R g3 (.A(y), .B(z), .Y(nc));
+  DFFHQNx1_ASAP7_75t_R \\a_q$_DFF_P_ (.CLK(clk), .D(na), .QN(qa));
+  DFFHQNx1_ASAP7_75t_R \\c_q$_DFF_P_ (.CLK(clk), .D(nb), .QN(qc));
+  DFFHQNx1_ASAP7_75t_R \\b_q$_DFF_P_ (.CLK(clk), .D(nc), .QN(qb));
+  AND2x2_ASAP7_75t_R g4 (.A(qa), .B(qb), .Y(out));
+endmodule
+"""
+        new = old.replace("OR2x2_ASAP7_75t_R g3 (.A(y), .B(z), .Y(nc));",
+                          "AND2x2_ASAP7_75t_R h1 (.A(z), .B(x), .Y(m1));\n"
+                          "  INVx1_ASAP7_75t_R h2 (.A(m1), .Y(nc));").replace("wire nc;", "wire nc;\n  wire m1;")
+        registers = "# source\tfate\tinstance\tpin\tpolarity\tdetail\n" + "".join(
+            f"{name}\tkept\t{name}$_DFF_P_\tQN\tinverted\t-\n" for name in ("a_q", "b_q", "c_q"))
+        with tempfile.TemporaryDirectory() as folder:
+            folder = pathlib.Path(folder)
+            rename = lambda text: re.sub(r"\b([xyz])\b", lambda m: names["xyz".index(m.group(1))], text)
+            (folder / "old.v").write_text(rename(old))
+            (folder / "new.v").write_text(rename(new))
+            (folder / "registers.tsv").write_text(registers)
+            subprocess.run([sys.executable, str(ROOT / "eco" / "cones.py"),
+                            "--old", str(folder / "old.v"), "--old-registers", str(folder / "registers.tsv"),
+                            "--new", str(folder / "new.v"), "--new-registers", str(folder / "registers.tsv"),
+                            "--liberty", *map(str, LIBERTY), "--vectors", str(width),
+                            "--layout-netlist", str(folder / "old.v"),
+                            "--report", str(folder / "cones.txt"), "--patch", str(folder / "patch.txt")],
+                           check=True, capture_output=True, text=True)
+            patch = (folder / "patch.txt").read_text()
+        self.assertIn("\tnet\tnb", patch)
+        self.assertNotIn("\tnet\tna", patch)
+        self.assertIn("target\tregister\tb_q$_DFF_P_", patch)
 
 
 if __name__ == "__main__":
