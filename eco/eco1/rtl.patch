@@ -1,6 +1,6 @@
 diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
---- a/rtl/gaillardia_pcs.sv	2026-12-22 05:09:39.689793647 +0000
-+++ b/rtl/gaillardia_pcs.sv	2026-12-22 05:51:20.152558095 +0000
+--- a/rtl/gaillardia_pcs.sv	2026-12-22 17:13:59.531498352 +0000
++++ b/rtl/gaillardia_pcs.sv	2026-12-22 17:13:59.537083384 +0000
 @@ -97,6 +97,8 @@
    // Signals between units and partitions
    // ==========================================================================
@@ -92,8 +92,8 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .scan_out              (scan_out[15:12])
    );
 diff -ru a/rtl/pcs_regs.sv b/rtl/pcs_regs.sv
---- a/rtl/pcs_regs.sv	2026-12-22 05:09:39.690557881 +0000
-+++ b/rtl/pcs_regs.sv	2026-12-22 05:09:53.293793326 +0000
+--- a/rtl/pcs_regs.sv	2026-12-22 17:13:59.532349648 +0000
++++ b/rtl/pcs_regs.sv	2026-12-22 17:16:32.496496019 +0000
 @@ -29,6 +29,7 @@
    output logic [3:0]        cfg_prbs_tx,
    output logic [3:0]        cfg_prbs_rx,
@@ -143,15 +143,17 @@ diff -ru a/rtl/pcs_regs.sv b/rtl/pcs_regs.sv
    // ==========================================================================
    // Address decode
    // ==========================================================================
-@@ -213,6 +248,7 @@
+@@ -213,7 +248,9 @@
    logic [2:0]  counter_index;
    logic        lane_map_valid;
    logic        refused;
 +  logic        counter_renewed;
    logic [31:0] read_value;
++  logic [31:0] read_fresh;
  
    assign access_start = apb_psel & apb_penable & ~apb_pready;
-@@ -230,6 +266,8 @@
+   assign word_address = apb_paddr[1:0] == 2'b00;
+@@ -230,6 +267,8 @@
    assign counter_lane  = apb_paddr[6:5];
    assign counter_index = apb_paddr[4:2];
  
@@ -160,47 +162,51 @@ diff -ru a/rtl/pcs_regs.sv b/rtl/pcs_regs.sv
    // A lane map is a permutation when every logical lane appears once.
    always_comb begin
      logic [3:0] seen;
-@@ -268,25 +306,29 @@
-     end else if (select_prbs) begin
-       read_value = {24'd0, cfg_prbs_rx, cfg_prbs_tx};
-     end else if (select_status) begin
--      read_value[3:0] = rx_locked_q & ~rx_unit_in_reset;
-+      read_value[3:0] = rx_locked_q & ~rx_unit_in_reset & rx_renewed_q;
-       read_value[4]   = aligned_sync;
-       for (int lane = 0; lane < 4; lane++) begin
--        read_value[8 + 2*lane +: 2] = rx_lane_id_q[lane] & {2{~rx_unit_in_reset[lane]}};
-+        read_value[8 + 2*lane +: 2] = rx_lane_id_q[lane] & {2{~rx_unit_in_reset[lane] & rx_renewed_q[lane]}};
-       end
-     end else if (select_reset_status) begin
-       read_value[0]   = core_in_reset;
-       read_value[1]   = tx_unit_in_reset;
-       read_value[5:2] = rx_unit_in_reset;
-     end else if (select_deskew) begin
--      read_value = deskew_errors_q;
-+      if (deskew_renewed_q) begin
-+        read_value = deskew_errors_q;
-+      end
-     end else if (select_counter) begin
--      case (counter_index)
--        3'd0:    read_value = rx_symbol_errors_q[counter_lane];
--        3'd1:    read_value = rx_prbs_errors_q[counter_lane];
--        3'd2:    read_value = rx_idle_q[counter_lane];
--        3'd3:    read_value = rx_lock_losses_q[counter_lane];
--        default: read_value = tx_idle_q[counter_lane];
--      endcase
-+      if (counter_renewed) begin
-+        case (counter_index)
-+          3'd0:    read_value = rx_symbol_errors_q[counter_lane];
-+          3'd1:    read_value = rx_prbs_errors_q[counter_lane];
-+          3'd2:    read_value = rx_idle_q[counter_lane];
-+          3'd3:    read_value = rx_lock_losses_q[counter_lane];
-+          default: read_value = tx_idle_q[counter_lane];
-+        endcase
-+      end
+@@ -290,12 +329,34 @@
      end
    end
  
-@@ -328,6 +370,10 @@
++  // Bits of a snapshot that its domain's reset has made stale, found from
++  // the renewal flags above. The read data register takes them as zero.
++  always_comb begin
++    read_fresh = '1;
++    if (select_status) begin
++      read_fresh[3:0] = rx_renewed_q;
++      for (int lane = 0; lane < 4; lane++) begin
++        read_fresh[8 + 2*lane +: 2] = {2{rx_renewed_q[lane]}};
++      end
++    end else if (select_deskew) begin
++      read_fresh = {32{deskew_renewed_q}};
++    end else if (select_counter) begin
++      read_fresh = {32{counter_renewed}};
++    end
++  end
++
+   // ==========================================================================
+   // Access, one wait state
+   // ==========================================================================
+   logic write_now;
+ 
++  // The read data register's next value as release 1.0 computes it, kept as
++  // a wire of its own so that its gates stay whole in the netlist, and the
++  // stale bits masked behind it.
++  (* keep *) logic [31:0] read_next;
++
+   assign write_now = access_start & apb_pwrite & ~refused;
++  assign read_next = apb_rst ? 32'd0 : (access_start & ~apb_pwrite & ~refused) ? read_value : 32'd0;
+ 
+   always_ff @(posedge apb_clk) begin
+     if (apb_rst) begin
+@@ -305,7 +366,7 @@
+     end else begin
+       apb_pready  <= access_start;
+       apb_pslverr <= access_start & refused;
+-      apb_prdata  <= (access_start & ~apb_pwrite & ~refused) ? read_value : 32'd0;
++      apb_prdata  <= read_next & read_fresh;
+     end
+   end
+ 
+@@ -328,6 +389,10 @@
  
    assign reset_entry = apb_rst & ~apb_rst_q;
  
@@ -212,8 +218,8 @@ diff -ru a/rtl/pcs_regs.sv b/rtl/pcs_regs.sv
      if (apb_rst) begin
        cfg_toggle          <= reset_entry & ~cfg_toggle;
 diff -ru a/rtl/pcs_reorder.sv b/rtl/pcs_reorder.sv
---- a/rtl/pcs_reorder.sv	2026-12-22 05:09:39.690593408 +0000
-+++ b/rtl/pcs_reorder.sv	2026-12-22 05:20:56.181321872 +0000
+--- a/rtl/pcs_reorder.sv	2026-12-22 17:13:59.532394452 +0000
++++ b/rtl/pcs_reorder.sv	2026-12-22 17:13:59.537577291 +0000
 @@ -31,6 +31,9 @@
    logic             any_marker;
    logic [3:0][3:0]  select_next;
@@ -272,8 +278,8 @@ diff -ru a/rtl/pcs_reorder.sv b/rtl/pcs_reorder.sv
      end
    end
 diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
---- a/rtl/pcs_striper.sv	2026-12-22 05:09:39.690677857 +0000
-+++ b/rtl/pcs_striper.sv	2026-12-22 05:51:20.150720987 +0000
+--- a/rtl/pcs_striper.sv	2026-12-22 17:13:59.532555574 +0000
++++ b/rtl/pcs_striper.sv	2026-12-22 17:13:59.537758931 +0000
 @@ -16,6 +16,8 @@
    input  logic [12:0]           cfg_interval,
    input  logic [7:0]            cfg_lane_map,
@@ -359,8 +365,8 @@ diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
    // input register
    always_ff @(posedge core_clk) begin
 diff -ru a/rtl/pcs_tx_start.sv b/rtl/pcs_tx_start.sv
---- a/rtl/pcs_tx_start.sv	2026-12-22 05:09:39.691188505 +0000
-+++ b/rtl/pcs_tx_start.sv	2026-12-22 05:55:06.466046787 +0000
+--- a/rtl/pcs_tx_start.sv	2026-12-22 17:13:59.532626597 +0000
++++ b/rtl/pcs_tx_start.sv	2026-12-22 17:13:59.537992539 +0000
 @@ -8,6 +8,8 @@
    input  logic       core_rst_n,
    input  logic       tx_rst_n,
