@@ -69,7 +69,12 @@ foreach line [split [read $patch] \n] {
 close $patch
 foreach name $new_registers {
   set inst [find_instance $name]
-  lappend ends [sta_pin $inst D] [sta_pin $inst SI]
+  lappend ends [sta_pin $inst D]
+  # A register kept outside the chains (ECO_SCAN_OUTSIDE) has no scan input.
+  set scan_in [get_pins -quiet "[$inst getName]/SI"]
+  if {$scan_in ne ""} {
+    lappend ends $scan_in
+  }
   foreach pin [get_fanout -from [sta_pin $inst QN] -endpoints_only] {
     lappend ends $pin
   }
