@@ -1,6 +1,6 @@
 diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
 --- a/rtl/gaillardia_pcs.sv	2026-12-22 17:13:59.531498352 +0000
-+++ b/rtl/gaillardia_pcs.sv	2026-12-22 17:13:59.537083384 +0000
++++ b/rtl/gaillardia_pcs.sv	2026-12-22 17:37:31.389241891 +0000
 @@ -97,6 +97,8 @@
    // Signals between units and partitions
    // ==========================================================================
@@ -27,16 +27,19 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .primed        (primed),
      .core_tx_rst   (core_tx_rst),
      .tx_fifo_ready (tx_fifo_ready),
-@@ -172,6 +177,8 @@
+@@ -172,6 +177,11 @@
      .cfg_interval (cfg_interval),
      .cfg_lane_map (cfg_lane_map),
      .cfg_toggle   (cfg_toggle),
 +    .cfg_in_reset (cfg_in_reset),
-+    .ready_hold   (ready_hold),
++    // The hold joins the reset pins to tx_cw_ready without a register. While
++    // the chains shift, scan_en opens it: tx_cw_ready then carries no
++    // meaning, and no input port reaches an output port in either timed mode.
++    .ready_hold   (ready_hold & ~scan_en),
      .tx_level     (tx_level),
      .beat_data    (beat_data),
      .beat_valid   (beat_valid),
-@@ -246,6 +253,7 @@
+@@ -246,6 +256,7 @@
      .cfg_prbs_tx           (cfg_prbs_tx),
      .cfg_prbs_rx           (cfg_prbs_rx),
      .cfg_toggle            (cfg_toggle),
@@ -44,7 +47,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .clr_toggle            (clr_toggle),
      .deskew_clear_toggle   (deskew_clear_toggle),
      .tx_stat_toggle        (tx_stat_toggle),
-@@ -267,6 +275,10 @@
+@@ -267,6 +278,10 @@
    // ==========================================================================
    // Lane partitions, lane 0 to the north
    // ==========================================================================
@@ -55,7 +58,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
    pcs_lane u_lane0 (
      .core_clk              (core_clk),
      .tx_clk                (tx_clk),
-@@ -308,7 +320,7 @@
+@@ -308,7 +323,7 @@
      .rx_stat_lock_losses   (rx_stat_lock_losses[0]),
      .rx_in_reset           (rx_in_reset[0]),
      .scan_en               (scan_en),
@@ -64,7 +67,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .scan_in               (scan_in[3:0]),
      .scan_out              (scan_out[3:0])
    );
-@@ -354,7 +366,7 @@
+@@ -354,7 +369,7 @@
      .rx_stat_lock_losses   (rx_stat_lock_losses[1]),
      .rx_in_reset           (rx_in_reset[1]),
      .scan_en               (scan_en),
@@ -73,7 +76,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .scan_in               (scan_in[7:4]),
      .scan_out              (scan_out[7:4])
    );
-@@ -400,7 +412,7 @@
+@@ -400,7 +415,7 @@
      .rx_stat_lock_losses   (rx_stat_lock_losses[2]),
      .rx_in_reset           (rx_in_reset[2]),
      .scan_en               (scan_en),
@@ -82,7 +85,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .scan_in               (scan_in[11:8]),
      .scan_out              (scan_out[11:8])
    );
-@@ -446,7 +458,7 @@
+@@ -446,7 +461,7 @@
      .rx_stat_lock_losses   (rx_stat_lock_losses[3]),
      .rx_in_reset           (rx_in_reset[3]),
      .scan_en               (scan_en),
