@@ -263,12 +263,15 @@ class Values:
     """Random-vector values and structural hashes of a netlist's nets, with
     every register output, input port and macro output as a named leaf."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, substitute=None):
         self.netlist = netlist
         self.values = {}
         self.hashes = {}
         self.leaves = {}
         self.functions = {}
+        # Register outputs that take the value of a net of another netlist:
+        # net -> (other Values, other net, inverted).
+        self.substitute = substitute or {}
         for source, (instance, pin) in netlist.registers.items():
             net = netlist.instances[instance][1].get(pin)
             if net is not None:
@@ -277,6 +280,8 @@ class Values:
             self.leaves[port] = ("port", port, False)
 
     def leaf(self, net):
+        if net in self.substitute and net not in self.leaves:
+            return ("substitute", net, False)
         if net in self.leaves:
             return self.leaves[net]
         if net in ("1'b0", "1'b1"):
@@ -298,6 +303,12 @@ class Values:
                 stack.pop()
                 continue
             leaf = self.leaf(current)
+            if leaf is not None and current in self.substitute:
+                other, other_net, inverted = self.substitute[current]
+                self.values[current] = other.value(other_net) ^ (MASK if inverted else 0)
+                self.hashes[current] = hashlib.sha256(repr(("substitute", other.hash(other_net), inverted)).encode()).hexdigest()
+                stack.pop()
+                continue
             if leaf is not None:
                 kind, name, inverted = leaf
                 if kind == "const":
@@ -390,9 +401,9 @@ class Endpoints:
     """Next-state functions of registers, with their clock gates folded in,
     and the values at output ports and macro inputs."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, substitute=None):
         self.netlist = netlist
-        self.values = Values(netlist)
+        self.values = Values(netlist, substitute)
         self.registers = {}
         self.sinks = {}
         for source, (instance, out_pin) in netlist.registers.items():
@@ -470,8 +481,15 @@ def prove(pairs, old, new):
         for current in order:
             if (prefix, current) in defined:
                 continue
-            symbol = f"{prefix}{len(defined)}"
             leaf = values.leaf(current)
+            if leaf is not None and current in values.substitute:
+                other, other_net, inverted = values.substitute[current]
+                other_symbol = name_of(other, "b", other_net)
+                symbol = f"{prefix}{len(defined)}"
+                lines.append(f"(define-fun {symbol} () Bool {'(not ' + other_symbol + ')' if inverted else other_symbol})")
+                defined[(prefix, current)] = symbol
+                continue
+            symbol = f"{prefix}{len(defined)}"
             if leaf is not None:
                 kind, leaf_name, inverted = leaf
                 if kind == "const":
@@ -601,6 +619,7 @@ class Patch:
         self.nets = {}
         self.gates = {}
         self.reuse = {}
+        self.substituted = 0
 
     def name(self, text):
         return self.prefix + "_" + re.sub(r"[^A-Za-z0-9]+", "_", text).strip("_")
@@ -839,6 +858,40 @@ def find_reuse(old, new, nets, available, candidates=REUSE_CANDIDATES):
     return reuse
 
 
+def layout_loads(path, net, skip_instance):
+    """Input pins on a net of the layout netlist, as (instance, pin), but
+    for one instance and for scan inputs, which stay on the chain."""
+    loads = []
+    text = open(path).read()
+    pattern_net = re.escape(net)
+    for match in re.finditer(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(([^;]*?)\);", text, re.M | re.S):
+        instance = unescape(match.group(2))
+        if instance == skip_instance:
+            continue
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+\s)*)\)", match.group(3)):
+            if pin != "SI" and split_expression(expression) == [net]:
+                loads.append((instance, pin))
+    if not loads:
+        raise SystemExit(f"cones: net {net} has no load in {path}")
+    return loads
+
+
+def substitute_targets(patch, substitutions, layout_netlist):
+    """Every load of a substituted register's output or net takes the new
+    net, or its complement."""
+    for old_net, instance, new_net, inverted in substitutions:
+        identifier = patch.net(new_net)
+        if inverted:
+            name = patch.name("invert_substitute_" + old_net)
+            patch.lines += [f"net\t{name}", f"cell\t{name}_cell\tINVx1_ASAP7_75t_R",
+                            f"connect\t{name}_cell\tA\t{identifier}", f"connect\t{name}_cell\tY\t{name}"]
+            identifier = name
+        loads = layout_loads(layout_netlist, old_net, instance)
+        for load, load_pin in loads:
+            patch.lines.append(f"target\tpin\t{load}\t{load_pin}\t{identifier}")
+        patch.substituted += len(loads)
+
+
 def read_layout_nets(path):
     nets = set()
     text = open(path).read()
@@ -896,14 +949,41 @@ def main():
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--layout-netlist", help="netlist of the start layout, whose nets the patch may tap")
     parser.add_argument("--vectors", type=int, default=WIDTH, help="random input vectors per leaf")
+    parser.add_argument("--substitute", nargs="*", default=[],
+                        help="OLD=NEW: the loads of the start's register OLD, or of its net net:NAME, take the "
+                             "new netlist's net NEW (~NEW: its complement), whose value the comparison gives them")
     parser.add_argument("--report", required=True)
     parser.add_argument("--patch", required=True)
     arguments = parser.parse_args()
     set_width(arguments.vectors)
 
     cells = read_liberty(arguments.liberty)
-    old = Endpoints(Netlist(arguments.old, cells, arguments.old_registers))
     new = Endpoints(Netlist(arguments.new, cells, arguments.new_registers))
+    old_netlist = Netlist(arguments.old, cells, arguments.old_registers)
+    substitutions, substitute = [], {}
+    for entry in arguments.substitute:
+        source, _, new_net = entry.partition("=")
+        complement = new_net.startswith("~")
+        new_net = new_net.lstrip("~")
+        if new_net not in new.netlist.driver:
+            raise SystemExit(f"cones: --substitute names no driven net {new_net} of the new netlist")
+        if not arguments.layout_netlist:
+            raise SystemExit("cones: --substitute needs --layout-netlist")
+        if source.startswith("net:"):
+            old_net, skip = source[4:], None
+            if old_net not in old_netlist.driver:
+                raise SystemExit(f"cones: --substitute names no driven net {old_net} of the start")
+            inverted = complement
+            skip = old_netlist.driver[old_net][0]
+        else:
+            if source not in old_netlist.registers:
+                raise SystemExit(f"cones: --substitute names no register {source} of the start")
+            instance, pin = old_netlist.registers[source]
+            old_net, skip = old_netlist.instances[instance][1][pin], instance
+            inverted = old_netlist.polarity[source] != complement
+        substitute[old_net] = (new.values, new_net, inverted)
+        substitutions.append((old_net, skip, new_net, inverted))
+    old = Endpoints(old_netlist, substitute)
     result = compare(old, new)
 
     changed = [source for source, _ in result["changed"]]
@@ -927,6 +1007,8 @@ def main():
     gate_targets(patch, old, new)
     for key, _ in result["sinks_changed"]:
         sink_target(patch, key, new)
+    if substitutions:
+        substitute_targets(patch, substitutions, arguments.layout_netlist)
     for source in result["removed"]:
         patch.lines.append(f"remove\t{old.registers[source]['instance']}")
     with open(arguments.patch, "w") as out:
@@ -945,6 +1027,7 @@ def main():
         out.write(f"patch cells           {sum(1 for line in patch.lines if line.startswith('cell'))}\n")
         tapped = sum(1 for line in patch.lines if line.split("\t")[:3][-1:] == ["net"])
         out.write(f"start nets tapped     {tapped}\n")
+        out.write(f"loads substituted     {patch.substituted}\n")
         for title, entries in (("changed", [f"{s}\t{why}" for s, why in result["changed"]]),
                                ("brought", bring),
                                ("new", result["added"]), ("removed", result["removed"]),

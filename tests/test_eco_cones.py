@@ -130,6 +130,64 @@ endmodule
         self.assertNotIn("\tnet\tna", patch)
         self.assertIn("target\tregister\tb_q$_DFF_P_", patch)
 
+    # ---------------------------------------------------------------- substitution
+    # The new RTL reads a register only through a gate (rdy); once the
+    # register's output takes rdy's value, b_q's cone is the start's, and
+    # the patch moves the register's loads to rdy instead of copying b_q's
+    # cone. The scan input on the register's output stays.
+    def test_substitute_moves_the_loads(self):
+        old = """module small(clk, x, y, z, out);
+  input clk;
+  input x;
+  input y;
+  input z;
+  output out;
+  wire qr;
+  wire nb;
+  wire qb;
+  DFFHQNx1_ASAP7_75t_R \\r_q$_DFF_P_ (.CLK(clk), .D(x), .QN(qr));
+  AND2x2_ASAP7_75t_R g1 (.A(qr), .B(y), .Y(nb));
+  DFFHQNx1_ASAP7_75t_R \\b_q$_DFF_P_ (.CLK(clk), .D(nb), .QN(qb));
+  INVx1_ASAP7_75t_R g2 (.A(qb), .Y(out));
+endmodule
+"""
+        new = old.replace("  wire qr;\n", "  wire qr;\n  wire zn;\n  wire rdy;\n  wire rdyn;\n").replace(
+            "  AND2x2_ASAP7_75t_R g1 (.A(qr),",
+            "  INVx1_ASAP7_75t_R h1 (.A(z), .Y(zn));\n"
+            "  NAND2xp5_ASAP7_75t_R h2 (.A(qr), .B(zn), .Y(rdy));\n"
+            "  INVx1_ASAP7_75t_R h3 (.A(rdy), .Y(rdyn));\n"
+            "  AND2x2_ASAP7_75t_R g1 (.A(rdyn),")
+        layout = old.replace("  INVx1_ASAP7_75t_R g2", "  SDFHx1_ASAP7_75t_R chain (.CLK(clk), .D(y), .SI(qr), .SE(x), .QN());\n"
+                             "  INVx1_ASAP7_75t_R g2")
+        registers = "# source\tfate\tinstance\tpin\tpolarity\tdetail\n" + "".join(
+            f"{name}\tkept\t{name}$_DFF_P_\tQN\tinverted\t-\n" for name in ("r_q", "b_q"))
+
+        def run(substitute):
+            with tempfile.TemporaryDirectory() as folder:
+                folder = pathlib.Path(folder)
+                (folder / "old.v").write_text(old)
+                (folder / "new.v").write_text(new)
+                (folder / "layout.v").write_text(layout)
+                (folder / "registers.tsv").write_text(registers)
+                subprocess.run([sys.executable, str(ROOT / "eco" / "cones.py"),
+                                "--old", str(folder / "old.v"), "--old-registers", str(folder / "registers.tsv"),
+                                "--new", str(folder / "new.v"), "--new-registers", str(folder / "registers.tsv"),
+                                "--liberty", *map(str, LIBERTY), "--layout-netlist", str(folder / "layout.v"),
+                                "--report", str(folder / "cones.txt"), "--patch", str(folder / "patch.txt"),
+                                *(["--substitute", substitute] if substitute else [])],
+                               check=True, capture_output=True, text=True)
+                return (folder / "cones.txt").read_text(), (folder / "patch.txt").read_text().splitlines()
+
+        report, patch = run("")
+        self.assertIn("changed\tb_q", report)
+        report, patch = run("r_q=rdy")
+        self.assertNotIn("changed\tb_q", report)
+        self.assertIn("restructured\tb_q", report)
+        targets = [line.split("\t") for line in patch if line.startswith("target")]
+        self.assertEqual([(t[1], t[2], t[3]) for t in targets], [("pin", "g1", "A")])
+        self.assertFalse(any(line.startswith("target\tregister\tb_q") for line in patch))
+        self.assertIn("loads substituted     1", report)
+
 
 if __name__ == "__main__":
     unittest.main()
