@@ -824,6 +824,10 @@ def find_reuse(old, new, nets, available, candidates=REUSE_CANDIDATES):
     by_value, by_support = {}, {}
     for net, value in list(old.values.values.items()):
         if net in available and old.values.leaf(net) is None:
+            if old.values.substitute and any(leaf[0] == "substitute" for leaf in old_support.of(net)):
+                # A net behind a substituted one would feed the substitute
+                # its own value back: a loop.
+                continue
             if value in (0, MASK):
                 # No vector told such a net from a constant, as in a decode
                 # of many address bits: it is a candidate only for nets
@@ -858,25 +862,46 @@ def find_reuse(old, new, nets, available, candidates=REUSE_CANDIDATES):
     return reuse
 
 
-def layout_loads(path, net, skip_instance):
-    """Input pins on a net of the layout netlist, as (instance, pin), but
-    for one instance and for scan inputs, which stay on the chain."""
-    loads = []
-    text = open(path).read()
-    pattern_net = re.escape(net)
-    for match in re.finditer(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(([^;]*?)\);", text, re.M | re.S):
-        instance = unescape(match.group(2))
-        if instance == skip_instance:
-            continue
-        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+\s)*)\)", match.group(3)):
-            if pin != "SI" and split_expression(expression) == [net]:
-                loads.append((instance, pin))
-    if not loads:
-        raise SystemExit(f"cones: net {net} has no load in {path}")
-    return loads
+class LayoutNets:
+    """Pins on each net of the layout netlist, as (instance, pin, master)."""
+
+    def __init__(self, path):
+        self.pins = defaultdict(list)
+        text = open(path).read()
+        for match in re.finditer(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(([^;]*?)\);", text, re.M | re.S):
+            master, instance = match.group(1), unescape(match.group(2))
+            for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+\s)*)\)", match.group(3)):
+                nets = split_expression(expression)
+                if len(nets) == 1 and nets[0] is not None:
+                    self.pins[nets[0]].append((instance, pin, master))
+
+    def scan_only(self, instance, master, depth=0):
+        """A buffer of the scan path: its output reaches scan inputs alone."""
+        if not re.match(r"(BUF|HB)", master) or depth > 8:
+            return False
+        outputs = [net for net, pins in self.pins.items() if (instance, "Y", master) in pins]
+        if len(outputs) != 1:
+            return False
+        loads = [entry for entry in self.pins[outputs[0]] if entry[0] != instance]
+        return bool(loads) and all(pin == "SI" or self.scan_only(load, load_master, depth + 1)
+                                   for load, pin, load_master in loads)
+
+    def loads(self, net, skip_instance):
+        """Input pins on a net, but for the driver and for scan inputs and
+        scan path buffers, which stay on the chain."""
+        found = []
+        for instance, pin, master in self.pins.get(net, []):
+            if instance == skip_instance or pin in ("Y", "QN", "Q") or pin == "SI":
+                continue
+            if self.scan_only(instance, master):
+                continue
+            found.append((instance, pin))
+        if not found:
+            raise SystemExit(f"cones: net {net} has no load in the layout netlist")
+        return found
 
 
-def substitute_targets(patch, substitutions, layout_netlist):
+def substitute_targets(patch, substitutions, layout):
     """Every load of a substituted register's output or net takes the new
     net, or its complement."""
     for old_net, instance, new_net, inverted in substitutions:
@@ -886,7 +911,7 @@ def substitute_targets(patch, substitutions, layout_netlist):
             patch.lines += [f"net\t{name}", f"cell\t{name}_cell\tINVx1_ASAP7_75t_R",
                             f"connect\t{name}_cell\tA\t{identifier}", f"connect\t{name}_cell\tY\t{name}"]
             identifier = name
-        loads = layout_loads(layout_netlist, old_net, instance)
+        loads = layout.loads(old_net, instance)
         for load, load_pin in loads:
             patch.lines.append(f"target\tpin\t{load}\t{load_pin}\t{identifier}")
         patch.substituted += len(loads)
@@ -1008,7 +1033,7 @@ def main():
     for key, _ in result["sinks_changed"]:
         sink_target(patch, key, new)
     if substitutions:
-        substitute_targets(patch, substitutions, arguments.layout_netlist)
+        substitute_targets(patch, substitutions, LayoutNets(arguments.layout_netlist))
     for source in result["removed"]:
         patch.lines.append(f"remove\t{old.registers[source]['instance']}")
     with open(arguments.patch, "w") as out:

@@ -23,6 +23,18 @@ ECO_NEW_SYNTH = build/$(ECO)/synth/$(LEVEL)
 # multiplexer behind the APB read data, where they stand.
 export ECO_REGISTERS       ?=
 ECO_TAP_NETS               ?= 1
+# Registers or nets of the start whose loads move to a net of the new
+# netlist, as OLD=NEW (~NEW for its complement), so that the cones behind
+# them stay as routed:
+# - the patched striper reads ready_q only through ready (ready_q and the
+#   new ready hold), which drives tx_cw_ready and takes the port's name in
+#   the netlist; the beat count, pair framing and beat outputs read it;
+# - the striper's reset core_tx_rst now masks with the core_clk copy of
+#   test_mode, not test_mode itself. Release 1.0's netlist has it inverted
+#   as net _13761_, the OR of u_tx_start.core_tx_rst_q's QN and test_mode,
+#   which every striper register reads; the patched RTL keeps core_tx_rst
+#   as a wire.
+ECO_SUBSTITUTE             ?= u_striper.ready_q=tx_cw_ready net:_13761_=~core_tx_rst
 export ECO_PREFIX           = $(ECO)
 export ECO_PATCH            = $(ECO_LAYOUT)/patch.txt
 export ECO_KEEP_CELLS       = DFF* SDF* ICG* DHL* DLL*
@@ -66,13 +78,14 @@ layout_values = $(foreach name,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES)
 $(ECO_LAYOUT)/cones.sha256: FORCE
 	$(call eco_digest,eco/cones.py $(ECO_OLD_SYNTH)/netlist.v $(ECO_OLD_SYNTH)/registers.tsv \
 	  $(ECO_NEW_SYNTH)/netlist.v $(ECO_NEW_SYNTH)/registers.tsv $(basename $(ECO_START)).v,\
-	  $(ECO_REGISTERS) $(ECO_PREFIX) $(ECO_TAP_NETS))
+	  $(ECO_REGISTERS) $(ECO_PREFIX) $(ECO_TAP_NETS) $(ECO_SUBSTITUTE))
 
 $(ECO_LAYOUT)/patch.txt: $(ECO_LAYOUT)/cones.sha256
 	python3 eco/cones.py --old $(ECO_OLD_SYNTH)/netlist.v --old-registers $(ECO_OLD_SYNTH)/registers.tsv \
 	  --new $(ECO_NEW_SYNTH)/netlist.v --new-registers $(ECO_NEW_SYNTH)/registers.tsv \
 	  --liberty $(ECO_LIBERTY) --bring '$(ECO_REGISTERS)' --prefix $(ECO_PREFIX) \
 	  $(if $(filter 1,$(ECO_TAP_NETS)),--layout-netlist $(basename $(ECO_START)).v) \
+	  $(if $(ECO_SUBSTITUTE),--substitute $(ECO_SUBSTITUTE)) \
 	  --report $(ECO_LAYOUT)/cones.txt --patch $@.new > $(ECO_LAYOUT)/logs/cones.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT)/logs/cones.log; exit 1; }
 	mv $@.new $@

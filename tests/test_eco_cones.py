@@ -134,7 +134,8 @@ endmodule
     # The new RTL reads a register only through a gate (rdy); once the
     # register's output takes rdy's value, b_q's cone is the start's, and
     # the patch moves the register's loads to rdy instead of copying b_q's
-    # cone. The scan input on the register's output stays.
+    # cone. The scan inputs on the register's output, straight or behind a
+    # buffer of the scan path, stay.
     def test_substitute_moves_the_loads(self):
         old = """module small(clk, x, y, z, out);
   input clk;
@@ -158,6 +159,8 @@ endmodule
             "  INVx1_ASAP7_75t_R h3 (.A(rdy), .Y(rdyn));\n"
             "  AND2x2_ASAP7_75t_R g1 (.A(rdyn),")
         layout = old.replace("  INVx1_ASAP7_75t_R g2", "  SDFHx1_ASAP7_75t_R chain (.CLK(clk), .D(y), .SI(qr), .SE(x), .QN());\n"
+                             "  BUFx2_ASAP7_75t_R scan_buffer (.A(qr), .Y(sn));\n"
+                             "  SDFHx1_ASAP7_75t_R chain2 (.CLK(clk), .D(y), .SI(sn), .SE(x), .QN());\n"
                              "  INVx1_ASAP7_75t_R g2")
         registers = "# source\tfate\tinstance\tpin\tpolarity\tdetail\n" + "".join(
             f"{name}\tkept\t{name}$_DFF_P_\tQN\tinverted\t-\n" for name in ("r_q", "b_q"))

@@ -1,16 +1,21 @@
 diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
 --- a/rtl/gaillardia_pcs.sv	2026-12-22 17:13:59.531498352 +0000
-+++ b/rtl/gaillardia_pcs.sv	2026-12-22 17:37:31.389241891 +0000
-@@ -97,6 +97,8 @@
++++ b/rtl/gaillardia_pcs.sv	2026-12-22 18:00:01.008448174 +0000
+@@ -96,7 +96,12 @@
+   // ==========================================================================
    // Signals between units and partitions
    // ==========================================================================
-   logic              core_tx_rst;
+-  logic              core_tx_rst;
++  // The striper's reset, kept as a wire of its own, so that the functional
++  // ECO moves the loads of release 1.0's reset net to it and keeps the
++  // striper's cones.
++  (* keep *) logic   core_tx_rst;
 +  logic              tx_test_mode;
 +  logic              ready_hold;
    logic [3:0]        tx_rst;
    logic [3:0]        tx_start;
    logic              primed;
-@@ -129,6 +131,7 @@
+@@ -129,6 +134,7 @@
    logic [3:0]        cfg_prbs_tx;
    logic [3:0]        cfg_prbs_rx;
    logic              cfg_toggle;
@@ -18,7 +23,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
    logic [3:0][4:0]   clr_toggle;
    logic              deskew_clear_toggle;
    logic              deskew_stat_toggle;
-@@ -155,6 +158,8 @@
+@@ -155,6 +161,8 @@
      .core_rst_n    (core_rst_n),
      .tx_rst_n      (tx_rst_n),
      .test_mode     (test_mode),
@@ -27,7 +32,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .primed        (primed),
      .core_tx_rst   (core_tx_rst),
      .tx_fifo_ready (tx_fifo_ready),
-@@ -172,6 +177,11 @@
+@@ -172,6 +180,11 @@
      .cfg_interval (cfg_interval),
      .cfg_lane_map (cfg_lane_map),
      .cfg_toggle   (cfg_toggle),
@@ -39,7 +44,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .tx_level     (tx_level),
      .beat_data    (beat_data),
      .beat_valid   (beat_valid),
-@@ -246,6 +256,7 @@
+@@ -246,6 +259,7 @@
      .cfg_prbs_tx           (cfg_prbs_tx),
      .cfg_prbs_rx           (cfg_prbs_rx),
      .cfg_toggle            (cfg_toggle),
@@ -47,7 +52,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .clr_toggle            (clr_toggle),
      .deskew_clear_toggle   (deskew_clear_toggle),
      .tx_stat_toggle        (tx_stat_toggle),
-@@ -267,6 +278,10 @@
+@@ -267,6 +281,10 @@
    // ==========================================================================
    // Lane partitions, lane 0 to the north
    // ==========================================================================
@@ -58,7 +63,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
    pcs_lane u_lane0 (
      .core_clk              (core_clk),
      .tx_clk                (tx_clk),
-@@ -308,7 +323,7 @@
+@@ -308,7 +326,7 @@
      .rx_stat_lock_losses   (rx_stat_lock_losses[0]),
      .rx_in_reset           (rx_in_reset[0]),
      .scan_en               (scan_en),
@@ -67,7 +72,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .scan_in               (scan_in[3:0]),
      .scan_out              (scan_out[3:0])
    );
-@@ -354,7 +369,7 @@
+@@ -354,7 +372,7 @@
      .rx_stat_lock_losses   (rx_stat_lock_losses[1]),
      .rx_in_reset           (rx_in_reset[1]),
      .scan_en               (scan_en),
@@ -76,7 +81,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .scan_in               (scan_in[7:4]),
      .scan_out              (scan_out[7:4])
    );
-@@ -400,7 +415,7 @@
+@@ -400,7 +418,7 @@
      .rx_stat_lock_losses   (rx_stat_lock_losses[2]),
      .rx_in_reset           (rx_in_reset[2]),
      .scan_en               (scan_en),
@@ -85,7 +90,7 @@ diff -ru a/rtl/gaillardia_pcs.sv b/rtl/gaillardia_pcs.sv
      .scan_in               (scan_in[11:8]),
      .scan_out              (scan_out[11:8])
    );
-@@ -446,7 +461,7 @@
+@@ -446,7 +464,7 @@
      .rx_stat_lock_losses   (rx_stat_lock_losses[3]),
      .rx_in_reset           (rx_in_reset[3]),
      .scan_en               (scan_en),
@@ -282,7 +287,7 @@ diff -ru a/rtl/pcs_reorder.sv b/rtl/pcs_reorder.sv
    end
 diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
 --- a/rtl/pcs_striper.sv	2026-12-22 17:13:59.532555574 +0000
-+++ b/rtl/pcs_striper.sv	2026-12-22 17:13:59.537758931 +0000
++++ b/rtl/pcs_striper.sv	2026-12-22 17:58:24.519216686 +0000
 @@ -16,6 +16,8 @@
    input  logic [12:0]           cfg_interval,
    input  logic [7:0]            cfg_lane_map,
@@ -333,15 +338,17 @@ diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
          configured_q   <= 1'b1;
          interval_cfg_q <= cfg_interval;
          lane_map_cfg_q <= cfg_lane_map;
-@@ -88,6 +104,7 @@
+@@ -88,6 +104,9 @@
    // Pair framing and ready
    // ==========================================================================
    logic         ready_q;
-+  logic         ready;
++  // ready_q is read only through ready, kept as a wire of its own, so that
++  // the functional ECO moves ready_q's loads to it and keeps their cones.
++  (* keep *) logic ready;
    logic         filler_q;
    logic [3:0]   beat_count_q;
  
-@@ -109,11 +126,13 @@
+@@ -109,11 +128,13 @@
    // dropped without it. A boundary with ready high and no beat starts a
    // filler pair, also before the first pair after a reset. Only the beat
    // count and ready are decided from the pins, so that the input paths stay
@@ -358,7 +365,7 @@ diff -ru a/rtl/pcs_striper.sv b/rtl/pcs_striper.sv
  
    assign beat_go         = take_encoder | take_filler;
    assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
-@@ -154,7 +173,7 @@
+@@ -154,7 +175,7 @@
      end
    end
  
