@@ -227,18 +227,17 @@ diff -ru a/rtl/pcs_regs.sv b/rtl/pcs_regs.sv
        cfg_toggle          <= reset_entry & ~cfg_toggle;
 diff -ru a/rtl/pcs_reorder.sv b/rtl/pcs_reorder.sv
 --- a/rtl/pcs_reorder.sv	2026-12-22 17:13:59.532394452 +0000
-+++ b/rtl/pcs_reorder.sv	2026-12-22 17:13:59.537577291 +0000
-@@ -31,6 +31,9 @@
++++ b/rtl/pcs_reorder.sv	2026-12-22 18:14:50.161116089 +0000
+@@ -31,6 +31,8 @@
    logic             any_marker;
    logic [3:0][3:0]  select_next;
    logic             permutation;
-+  logic [3:0]       marker_word;
-+  logic             marker_set;
-+  logic             kept_set;
++  (* keep *) logic [3:0] marker_word;
++  (* keep *) logic  synced_next;
    logic             mismatch;
    logic             select_load;
  
-@@ -49,10 +52,36 @@
+@@ -49,10 +51,37 @@
    assign permutation = (|select_next[0]) & (|select_next[1]) & (|select_next[2]) & (|select_next[3]);
    assign select_load = all_markers & permutation;
  
@@ -250,21 +249,22 @@ diff -ru a/rtl/pcs_reorder.sv b/rtl/pcs_reorder.sv
 +  // marker word when at least two of fixed groups 0 to 3 equal MARKER's.
 +  // Scrambled data matches one group in 1,024, and a marker passes with
 +  // two of those groups in error.
++  // Each lane's test is written as two of four equal groups, not as a
++  // count, and kept apart, so that it stays beside its lane's data.
 +  always_comb begin
 +    for (int phys = 0; phys < 4; phys++) begin
 +      logic [25:0] differs;
-+      logic [2:0]  count;
++      logic [3:0]  same;
 +      differs = pcs_pkg::group_differs(lane_data[phys], pcs_pkg::MARKER);
-+      count   = 3'd0;
-+      for (int g = 0; g < 4; g++) begin
-+        count = count + 3'(differs[g]);
-+      end
-+      marker_word[phys] = count <= 3'd2;
++      same    = ~differs[3:0];
++      marker_word[phys] = (same[0] & same[1]) | (same[0] & same[2]) | (same[0] & same[3])
++                        | (same[1] & same[2]) | (same[1] & same[3]) | (same[2] & same[3]);
 +    end
 +  end
 +
-+  assign marker_set = select_load & (|marker_word);
-+  assign kept_set   = select_load & ~(|marker_word);
++  // The alignment's next value as release 1.0 computes it, kept as a wire
++  // of its own; a set of kept slots without a marker word clears it behind.
++  assign synced_next = (rst | dropped) ? 1'b0 : ~mismatch & (synced_q | select_load);
 +
    // Once aligned, markers that are not read in one cycle end the alignment.
    // Before that, the first read after the deskew aligns is the four markers,
@@ -281,7 +281,7 @@ diff -ru a/rtl/pcs_reorder.sv b/rtl/pcs_reorder.sv
        realign  <= 1'b0;
      end else begin
 -      synced_q <= ~mismatch & (synced_q | select_load);
-+      synced_q <= ~mismatch & ((synced_q & ~kept_set) | marker_set);
++      synced_q <= synced_next & (~select_load | (|marker_word));
        realign  <= mismatch;
      end
    end
