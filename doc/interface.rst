@@ -198,9 +198,13 @@ output holds while the logic behind it is in reset (section 7.2).
 ----------
 
 Inputs are sampled on the rising edge of their clock, and outputs are launched
-by registers on the rising edge of theirs. No path leads from an
-input to an output without a register, so ``tx_cw_ready`` does not depend on
-``tx_cw_valid`` or ``tx_cw_first`` in the same cycle. Resets are asserted
+by registers on the rising edge of theirs. With ``test_mode`` low no path
+leads from an input to an output without a register, so ``tx_cw_ready`` does
+not depend on ``tx_cw_valid`` or ``tx_cw_first`` in the same cycle. From the
+rise of ``test_mode`` until its core_clk copy rises, ``core_rst_n`` and
+``tx_rst_n`` hold ``tx_cw_ready`` low without a register (section 7.6);
+``scan_en`` high opens that hold, so that in neither timed mode does an input
+reach an output without a register. Resets are asserted
 asynchronously and are synchronised inside the block (section 7). The input
 and output delay budgets are given in Gaillardia-PCS Integration Notes,
 section 6.
