@@ -62,7 +62,19 @@ foreach line [split [read $patch] \n] {
         }
       }
     } else {
-      lappend ends [sta_pin [find_instance $name] $pin]
+      set inst [find_instance $name]
+      lappend ends [sta_pin $inst $pin]
+      # A gate of the start whose input moved to a new net (a substituted
+      # load) starts new paths through its cone: their ends are new ends.
+      if {![[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            foreach end [get_fanout -from [sta_pin $inst [[$iterm getMTerm] getName]] -endpoints_only] {
+              lappend ends $end
+            }
+          }
+        }
+      }
     }
   }
 }
@@ -227,6 +239,75 @@ proc isolate_new_loads {} {
   puts "hold: $count nets of the start give their new loads to a buffer"
 }
 
+# Where sizing the new cells leaves a new end under the setup margin, the
+# start's logic cells on its worst path take the next faster threshold
+# voltage of the same footprint (L to SL, R to L): no cell moves and no wire
+# changes. Registers, clock cells and blocks stay.
+proc faster_vt {master} {
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+    return $faster
+  }
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+    return $faster
+  }
+  return ""
+}
+
+proc kept_cell {master} {
+  foreach pattern $::env(ECO_KEEP_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc faster_start_cells {margin} {
+  set swapped 0
+  dict for {name slack} [end_slacks max] {
+    if {$slack >= $margin} {
+      continue
+    }
+    foreach mode {func shift} {
+      set_mode $mode
+      foreach path [find_timing_paths -to [dict get $::new_ends $name] -path_delay max -group_path_count 1] {
+        if {[get_property $path slack] >= $margin} {
+          continue
+        }
+        foreach point [get_property $path points] {
+          # A port has no instance of the database.
+          if {[catch {sta::sta_to_db_inst [[get_property $point pin] instance]} inst]
+              || $inst eq "NULL" || $inst eq "" || [string match ${::prefix}_* [$inst getName]]} {
+            continue
+          }
+          set master [[$inst getMaster] getName]
+          if {[[$inst getMaster] isBlock] || [kept_cell $master] || [on_clock $inst]} {
+            continue
+          }
+          set faster [faster_vt $master]
+          if {$faster ne "" && [[ord::get_db] findMaster $faster] ne "NULL"} {
+            replace_cell [$inst getName] $faster
+            puts "hold: [$inst getName] $master to $faster for $name"
+            incr swapped
+          }
+        }
+      }
+    }
+  }
+  set_mode func
+  puts "hold: $swapped cells of the start to a faster threshold voltage"
+}
+
 set margin $::env(ECO_HOLD_MARGIN_NEW)
 set setup_margin $::env(ECO_SETUP_MARGIN_NEW)
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
@@ -255,6 +336,7 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
     guard_start 1
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
     guard_start 0
+    faster_start_cells $setup_margin
   }
 
   for {set step 0} {$step < $::env(ECO_HOLD_STEPS)} {incr step} {
