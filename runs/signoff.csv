@@ -31,3 +31,19 @@ pcs_lane,setup_slack_ns,0.107871
 pcs_lane,synth_cells,25018
 pcs_lane,timed_endpoints,30675
 pcs_lane,wire_length_um,203415
+pcs_lane_eco1,bench_pair_cycles,14.4
+pcs_lane_eco1,bench_rx_latency_ns,13.683
+pcs_lane_eco1,bench_tx_latency_ns,10.878
+pcs_lane_eco1,cell_area_um2,5287.52
+pcs_lane_eco1,core_area_um2,7909.94
+pcs_lane_eco1,die_area_um2,8308.27
+pcs_lane_eco1,excepted_endpoints,1964
+pcs_lane_eco1,exceptions,15
+pcs_lane_eco1,hold_slack_ns,0.013978
+pcs_lane_eco1,max_delays_ns,1.4888
+pcs_lane_eco1,period_ns,0.8888
+pcs_lane_eco1,power_mw,16.9818
+pcs_lane_eco1,setup_slack_ns,0.107871
+pcs_lane_eco1,synth_cells,25018
+pcs_lane_eco1,timed_endpoints,30675
+pcs_lane_eco1,wire_length_um,203415
