@@ -74,10 +74,20 @@ eco-layout-folder: layout-$(TOP)
 
 # The own checks of release 1.1, on the ECO's layout folder and the patched
 # RTL.
-own-checks-eco: eco-layout-folder
-	$(MAKE) --no-print-directory own-checks OWN=$(ECO_OWN) OWN_LAYOUT=$(ECO_LAYOUT_ROOT) \
+ECO_OWN_SETTINGS = OWN=$(ECO_OWN) OWN_LAYOUT=$(ECO_LAYOUT_ROOT) OWN_HOLD_NAMES='$(ECO)_hold*' \
 	    RESET_SOURCES="$(call design_files,$(ECO_DESIGN),rtl) $(call design_files,$(ECO_DESIGN),models)" \
 	    SCAN_DESIGN_$(TOP)=$(ECO_DESIGN)
+
+own-checks-eco: eco-layout-folder
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_SETTINGS)
+
+# The hold account of release 1.1's layouts, against the same budgets.
+# ECO_ACCOUNT_RUN names the ECO layout run behind it.
+ECO_ACCOUNT_RUN ?=
+.PHONY: hold-account-eco
+hold-account-eco: eco-layout-folder
+	$(MAKE) --no-print-directory hold-account $(ECO_OWN_SETTINGS) \
+	    HOLD_ACCOUNT_RUN='$(ECO_ACCOUNT_RUN)' HOLD_ACCOUNT_DOC=doc/hold_account_$(ECO).rst
 
 # ---------------------------------------------------------------- layout
 # The ECO's stages run from the release's routed top in a make of their
@@ -89,3 +99,16 @@ eco-timing-start:
 
 eco-cones eco-layout eco-timing: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -f eco/layout.mk ECO=$(ECO) $@
+
+# ---------------------------------------------------------------- frozen list
+# The top's sign-off configuration names each new register and each removed
+# start gate of the ECO layout run ECO_ACCOUNT_RUN in its [frozen] except
+# list; the block between its marker lines is generated here.
+ECO_NEW_REGISTERS = u_regs.*_renewed_q* u_striper.u_cfg_reset_sync.* u_tx_start.test_mode_delay_q* \
+                    u_tx_start.u_test_mode_sync.* u_tx_start.u_core_test_mode_sync.*
+
+.PHONY: eco-frozen-list
+eco-frozen-list: eco-layout
+	python3 eco/frozen_toml.py --names $(ECO_LAYOUT_ROOT)/$(TOP)/reports/frozen_except.txt \
+	    --size $(ECO_LAYOUT_ROOT)/$(TOP)/reports/eco_size.txt --registers $(foreach pattern,$(ECO_NEW_REGISTERS),'$(pattern)') \
+	    --run '$(ECO_ACCOUNT_RUN)' --config signoff/$(TOP)_$(ECO).toml

@@ -79,9 +79,11 @@ foreach line [split [read $patch] \n] {
   }
 }
 close $patch
+set register_ends [dict create]
 foreach name $new_registers {
   set inst [find_instance $name]
   lappend ends [sta_pin $inst D]
+  dict set register_ends [get_full_name [sta_pin $inst D]] 1
   # A register kept outside the chains (ECO_SCAN_OUTSIDE) has no scan input.
   set scan_in [get_pins -quiet "[$inst getName]/SI"]
   if {$scan_in ne ""} {
@@ -147,7 +149,10 @@ proc electrical_misses {} {
 
 extract
 read_modes
-set report [open $reports/eco_hold.txt w]
+# Each hold stage writes its own reports: eco_hold* for the stage of every
+# corner, eco_hold_fast* for the fast corner alone.
+set tag [expr {[string match *_fast [file tail $::env(STAGE_OUTPUT)]] ? "_fast" : ""}]
+set report [open $reports/eco_hold$tag.txt w]
 puts $report [format "%-10s %12s %12s %8s %8s" round new_hold_ps new_setup_ps cells misses]
 puts $report [format "%-10s %12.1f %12.1f %8s %8d" routed [new_path_slack min] [new_path_slack max] - [electrical_misses]]
 
@@ -310,10 +315,33 @@ proc faster_start_cells {margin} {
 
 set margin $::env(ECO_HOLD_MARGIN_NEW)
 set setup_margin $::env(ECO_SETUP_MARGIN_NEW)
+
+# The data pins of the new registers keep a wider hold margin. They hang
+# on the nearest leaf of their tree by a new clock wire, and sign-off read
+# the launch clock of u_tx_start.test_mode_delay_q[5] 17 ps earlier and its
+# clock-to-output 7 ps faster than this stage's timer did (run E12: -9.4 ps
+# at u_tx_start.u_core_test_mode_sync.stage1_q in shift at FF, where this
+# stage read +22.0 ps).
+proc short_ends {} {
+  set short {}
+  dict for {name slack} [end_slacks min] {
+    if {$slack < [end_margin $name]} {
+      lappend short $name
+    }
+  }
+  return $short
+}
+
+proc end_margin {name} {
+  if {[dict exists $::register_ends $name]} {
+    return $::env(ECO_HOLD_MARGIN_REGISTERS)
+  }
+  return $::margin
+}
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   set misses [electrical_misses]
   puts "hold: round $round, $misses slew and load misses"
-  if {[new_path_slack min] >= $margin && [new_path_slack max] >= $setup_margin && $misses == 0} {
+  if {[llength [short_ends]] == 0 && [new_path_slack max] >= $setup_margin && $misses == 0} {
     break
   }
   set places [dict create]
@@ -340,12 +368,7 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   }
 
   for {set step 0} {$step < $::env(ECO_HOLD_STEPS)} {incr step} {
-    set short {}
-    dict for {name slack} [end_slacks min] {
-      if {$slack < $margin} {
-        lappend short $name
-      }
-    }
+    set short [short_ends]
     if {[llength $short] == 0} {
       break
     }
@@ -423,12 +446,12 @@ close $report
 # ---------------------------------------------------------------- reports
 set_mode func
 report_checks -to [dict values $new_ends] -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-  -digits 1 > $reports/eco_new.hold
+  -digits 1 > $reports/eco_new$tag.hold
 report_checks -to [dict values $new_ends] -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -digits 1 > $reports/eco_new.setup
+  -digits 1 > $reports/eco_new$tag.setup
 set_mode shift
 report_checks -to [dict values $new_ends] -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-  -digits 1 > $reports/eco_new_shift.hold
+  -digits 1 > $reports/eco_new_shift$tag.hold
 set_mode func
 check_antennas
 

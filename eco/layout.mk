@@ -52,6 +52,7 @@ export ECO_SPREAD_BIN       = 5
 export ECO_SPREAD_SHARE     = 0.15
 export ECO_HOLD_ROUNDS      = 3
 export ECO_HOLD_MARGIN_NEW  = $(HOLD_MARGIN)
+export ECO_HOLD_MARGIN_REGISTERS = 45
 export ECO_SETUP_MARGIN_NEW = $(ROUTE_SETUP_MARGIN)
 export ECO_HOLD_STEPS       = 8
 export ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
@@ -115,7 +116,16 @@ $(eval $(call eco_stage,1_patch,eco/functional.tcl eco/legalize.tcl,$(ECO_PLACE_
 $(eval $(call eco_stage,2_route,eco/route.tcl eco/reroute.tcl,$(ECO_ROUTE_SETTINGS),1_patch))
 $(eval $(call eco_stage,3_hold,eco/hold.tcl eco/legalize.tcl eco/reroute.tcl $(ECO_TIMING_FILES),\
   ECO_HOLD ECO_SETUP ECO_TAP ECO_CORNERS ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,2_route))
-$(eval $(call eco_stage,4_fill,flow/fill.tcl,FILL_,3_hold))
+# Hold of the new paths once more at the fast corner alone, in a session of
+# its own. With the three corners loaded together the fast corner read the
+# launch clock and clock-to-output of a slower one: run E12 left +22.0 ps at
+# the new test_mode synchronizer (u_tx_start.u_core_test_mode_sync) in
+# shift, where sign-off read -9.4 ps.
+ECO_FAST_CORNER = FF
+$(eval $(call eco_stage,3_hold_fast,eco/hold.tcl eco/legalize.tcl eco/reroute.tcl $(ECO_TIMING_FILES),\
+  ECO_HOLD ECO_SETUP ECO_TAP ECO_FAST ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,3_hold))
+$(ECO_LAYOUT)/3_hold_fast.odb: export ECO_CORNERS = $(ECO_FAST_CORNER)
+$(eval $(call eco_stage,4_fill,flow/fill.tcl,FILL_,3_hold_fast))
 
 # The flow's last stage extracts, times and checks the port buffers; with
 # no rounds it repairs nothing.

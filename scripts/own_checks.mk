@@ -82,6 +82,9 @@ FIGURES_SLVT_CELLS       := *_ASAP7_75t_SL
 FIGURES_MACRO            := fakeregfile_128x64
 # The ECO stage's own name for the delay cells before short scan inputs.
 FIGURES_SCAN_DELAY_NAMES := eco_scan_delay*
+# Names of hold repair cells beside the level's own, such as those of a
+# functional ECO's hold stage.
+OWN_HOLD_NAMES ?=
 figures_corner = $(lastword $(subst _, ,$(1)))
 figures_level  = $(patsubst %_$(call figures_corner,$(1)),%,$(1))
 
@@ -98,7 +101,7 @@ $(OWN)/layout/%.txt: $(OWN_LAYOUT)/$$(call figures_level,$$*)/final.odb scripts/
 	  FIGURES_CLOCK_GATES='$(call layout_setting,$(call figures_level,$*),SCAN_CLOCK_GATE)' \
 	  FIGURES_ACCOUNT=$(if $(filter SS,$(call figures_corner,$*)),1,0) \
 	  FIGURES_SLVT_CELLS='$(FIGURES_SLVT_CELLS)' FIGURES_MACRO=$(FIGURES_MACRO) \
-	  FIGURES_HOLD_NAMES='$(call layout_setting,$(call figures_level,$*),ACCOUNT_CELLS)' \
+	  FIGURES_HOLD_NAMES='$(call layout_setting,$(call figures_level,$*),ACCOUNT_CELLS) $(OWN_HOLD_NAMES)' \
 	  FIGURES_HOLD_CELLS='$(call layout_setting,$(call figures_level,$*),HOLD_CELLS)' \
 	  FIGURES_SCAN_DELAY_NAMES='$(FIGURES_SCAN_DELAY_NAMES)' \
 	  FIGURES_SCAN_ENDS='$(FIGURES_SCAN_ENDS)' FIGURES_REPORT=$@ \

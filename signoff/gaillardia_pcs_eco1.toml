@@ -15,11 +15,47 @@ gds   = "build/eco1/layout/gaillardia_pcs/final.gds"
 
 # ---------------------------------------------------------------- frozen
 # A functional ECO on release 1.0's routed top keeps its ports, pins and
-# outline, every placed cell where it stood and the clock tree.
+# outline, every placed cell where it stood and the clock tree. Two kinds of
+# change are excepted, each by name:
+# - the ECO's new registers, which join the clock tree at its nearest leaf
+#   (the renewal flags of u_regs, the striper's configuration reset
+#   synchronizer, and the transmit start unit's test_mode synchronizers and
+#   delay line);
+# - the start's gates that the new cones left without a load, which the ECO
+#   removes as dead logic (a functional ECO's removed gates).
+# No other start cell may move or go. The list is written by
+# eco/frozen_toml.py (make eco-frozen-list) from eco/size.py's list.
 [frozen]
 start  = "build/layout/gaillardia_pcs/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "new registers of the ECO join the clock tree at its leaves, and start gates whose loads moved to the new cones are removed as dead logic"
+# ---- begin of the list that eco/frozen_toml.py writes
 except = []
+# ---- end of the list that eco/frozen_toml.py writes
+
+# ---------------------------------------------------------------- goals
+# The ECO's size, as sign-off's frozen check counts it. The bounds follow
+# from the patch of layout run E13 (ECO Layout Runs, section 7): 221 patch
+# cells and 21 registers, with at most one repair or hold cell for each of
+# them added; no more than the 110 gates that the patch left dead removed,
+# with a third again for a patch of the same size; no start cell moved; and
+# threshold voltage swaps of start cells on new paths, one for each of the
+# 101 pins that take a new cone.
+[[goal]]
+figure = "cells_added"
+max    = 484
+
+[[goal]]
+figure = "cells_removed"
+max    = 150
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 101
 
 # ---------------------------------------------------------------- modes
 [[mode]]
