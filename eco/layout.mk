@@ -117,10 +117,9 @@ $(eval $(call eco_stage,2_route,eco/route.tcl eco/reroute.tcl,$(ECO_ROUTE_SETTIN
 $(eval $(call eco_stage,3_hold,eco/hold.tcl eco/legalize.tcl eco/reroute.tcl $(ECO_TIMING_FILES),\
   ECO_HOLD ECO_SETUP ECO_TAP ECO_CORNERS ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,2_route))
 # Hold of the new paths once more at the fast corner alone, in a session of
-# its own. With the three corners loaded together the fast corner read the
-# launch clock and clock-to-output of a slower one: run E12 left +22.0 ps at
-# the new test_mode synchronizer (u_tx_start.u_core_test_mode_sync) in
-# shift, where sign-off read -9.4 ps.
+# its own, as sign-off times each corner: where the stage of three corners
+# ended at +15.4 ps over the new ends (run E12), a session of the fast
+# corner alone read +9.7 ps on the same database (run E13).
 ECO_FAST_CORNER = FF
 $(eval $(call eco_stage,3_hold_fast,eco/hold.tcl eco/legalize.tcl eco/reroute.tcl $(ECO_TIMING_FILES),\
   ECO_HOLD ECO_SETUP ECO_TAP ECO_FAST ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,3_hold))
