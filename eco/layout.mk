@@ -123,7 +123,8 @@ $(eval $(call eco_stage,3_hold,eco/hold.tcl eco/legalize.tcl eco/reroute.tcl $(E
 ECO_FAST_CORNER = FF
 $(eval $(call eco_stage,3_hold_fast,eco/hold.tcl eco/legalize.tcl eco/reroute.tcl $(ECO_TIMING_FILES),\
   ECO_HOLD ECO_SETUP ECO_TAP ECO_FAST ECO_EXTRACTION HOLD_ $(ECO_PLACE_SETTINGS) $(ECO_ROUTE_SETTINGS) LAYOUT_LIBS_,3_hold))
-$(ECO_LAYOUT)/3_hold_fast.odb: export ECO_CORNERS = $(ECO_FAST_CORNER)
+# private: the stages before it, its prerequisites, keep every corner.
+$(ECO_LAYOUT)/3_hold_fast.odb: private export ECO_CORNERS = $(ECO_FAST_CORNER)
 $(eval $(call eco_stage,4_fill,flow/fill.tcl,FILL_,3_hold_fast))
 
 # The flow's last stage extracts, times and checks the port buffers; with
