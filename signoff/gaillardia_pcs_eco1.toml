@@ -30,12 +30,39 @@ start  = "build/layout/gaillardia_pcs/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "new registers of the ECO join the clock tree at its leaves, and start gates whose loads moved to the new cones are removed as dead logic"
 # ---- begin of the list that eco/frozen_toml.py writes
-except = []
+# Generated from layout run E15: 21 new registers (clock_tree)
+# and 110 cells of the start that the ECO swept as dead (placement).
+except = [
+  "u_regs.*_renewed_q*",
+  "u_striper.u_cfg_reset_sync.*",
+  "u_tx_start.test_mode_delay_q*",
+  "u_tx_start.u_test_mode_sync.*",
+  "u_tx_start.u_core_test_mode_sync.*",
+  "_37337_", "_37538_", "_37557_", "_37775_", "_37993_", "_40009_",
+  "_40010_", "_40013_", "_41564_", "_41565_", "_44085_", "_44086_",
+  "_44087_", "_44088_", "_44089_", "_44090_", "_44091_", "_44092_",
+  "_44093_", "_44094_", "_44095_", "_50705_", "_50706_", "_50708_",
+  "_50709_", "_50711_", "_50712_", "_50714_", "_50715_", "_50716_",
+  "_50717_", "_50718_", "_50719_", "_50721_", "_51256_", "_51257_",
+  "_51280_", "_51284_", "_51285_", "_52568_", "_52599_", "_52600_",
+  "_52606_", "_52615_", "hold92774", "hold92779", "hold92849", "hold94596",
+  "hold94597", "hold94599", "hold94605", "hold94635", "hold94638", "hold94879",
+  "hold94885", "hold94895", "hold94904", "hold94944", "hold95081", "hold95150",
+  "hold95537", "hold95552", "hold95607", "hold95713", "hold95728", "hold95736",
+  "load_slew70427", "load_slew70428", "load_slew70429", "load_slew70430", "load_slew70431", "load_slew70433",
+  "load_slew70437", "load_slew70439", "load_slew70441", "load_slew70444", "load_slew70445", "load_slew70446",
+  "load_slew70447", "load_slew70448", "load_slew71343", "load_slew75293", "load_slew75294", "load_slew75295",
+  "load_slew75296", "load_slew76158", "load_slew76324", "load_slew76325", "load_slew76326", "load_slew76327",
+  "load_slew76328", "load_slew76447", "load_slew76449", "load_slew76450", "load_slew76611", "load_slew77618",
+  "max_length70459", "max_length76347", "rebuffer79554", "rebuffer79555", "rebuffer85173", "rebuffer85174",
+  "rebuffer85402", "rebuffer85416", "rebuffer85545", "rebuffer85546", "rebuffer87576", "rebuffer89294",
+  "rebuffer89295", "remap87184",
+]
 # ---- end of the list that eco/frozen_toml.py writes
 
 # ---------------------------------------------------------------- goals
 # The ECO's size, as sign-off's frozen check counts it. The bounds follow
-# from the patch of layout run E13 (ECO Layout Runs, section 7): 221 patch
+# from the patch of layout run E15 (ECO Layout Runs, section 7): 221 patch
 # cells and 21 registers, with at most one repair or hold cell for each of
 # them added; no more than the 110 gates that the patch left dead removed,
 # with a third again for a patch of the same size; no start cell moved; and
