@@ -74,7 +74,7 @@ eco-layout-folder: layout-$(TOP)
 
 # The own checks of release 1.1, on the ECO's layout folder and the patched
 # RTL.
-ECO_OWN_SETTINGS = OWN=$(ECO_OWN) OWN_LAYOUT=$(ECO_LAYOUT_ROOT) OWN_HOLD_NAMES='$(ECO)_hold*' \
+ECO_OWN_SETTINGS = OWN=$(ECO_OWN) OWN_LAYOUT=$(ECO_LAYOUT_ROOT) OWN_HOLD_NAMES='$(ECO)_hold*' OWN_SLEW_NAMES='$(ECO)_load_slew*' \
 	    RESET_SOURCES="$(call design_files,$(ECO_DESIGN),rtl) $(call design_files,$(ECO_DESIGN),models)" \
 	    SCAN_DESIGN_$(TOP)=$(ECO_DESIGN)
 
@@ -93,11 +93,11 @@ hold-account-eco: eco-layout-folder
 # The ECO's stages run from the release's routed top in a make of their
 # own (eco/layout.mk), which reads the release database by its digest and
 # never builds it.
-.PHONY: eco-cones eco-layout eco-timing eco-timing-start
+.PHONY: eco-cones eco-layout eco-timing eco-timing-start eco-picture
 eco-timing-start:
 	$(MAKE) --no-print-directory -f eco/layout.mk ECO=$(ECO) $@
 
-eco-cones eco-layout eco-timing: $(ECO_NETLIST)
+eco-cones eco-layout eco-timing eco-picture: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -f eco/layout.mk ECO=$(ECO) $@
 
 # ---------------------------------------------------------------- frozen list

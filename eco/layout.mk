@@ -188,8 +188,18 @@ $(ECO_START_TIMING)/timing_%.txt: flow/timing.tcl
 	  $(PNR_RUN) -no_init flow/timing.tcl \
 	  > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
 
+# ---------------------------------------------------------------- picture
+# The routed top after the ECO with the ECO's cells in red.
+$(ECO_LAYOUT)/eco.png: $(ECO_LAYOUT)/final.odb eco/eco_picture.py flow/floorplan_picture.py
+	$(GDS_PYTHON) eco/eco_picture.py --def $(ECO_LAYOUT)/final.def --lef $(LAYOUT_LEFS) \
+	  --blocks $(FLOORPLAN_STACK_CELL) --macros $(FLOORPLAN_MACRO_CELL) \
+	  --hide $(foreach cell,$(FILL_CELLS) $(MACROS_TAP_CELL),'$(cell)') \
+	  --prefix $(ECO_PREFIX) --width 360 --out $@ \
+	  > $@.log 2>&1 || { grep -v '^Warning: No mapping' $@.log | tail -20; exit 1; }
+
 # ---------------------------------------------------------------- targets
-.PHONY: eco-layout eco-timing eco-timing-start eco-cones
+.PHONY: eco-layout eco-timing eco-timing-start eco-cones eco-picture
+eco-picture: $(ECO_LAYOUT)/eco.png
 eco-cones: $(ECO_LAYOUT)/patch.txt
 
 eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_VIEWS) $(ECO_LAYOUT)/reports/eco_size.txt

@@ -36,6 +36,11 @@ proc hold_kind {inst} {
   if {[matches_any $::env(FIGURES_SCAN_DELAY_NAMES) $name]} {
     return scan_delay
   }
+  # Buffers that a slew repair named as its own are no hold cells, whatever
+  # their master: a functional ECO's slew repair took delay cells too.
+  if {[info exists ::env(FIGURES_SLEW_NAMES)] && [matches_any $::env(FIGURES_SLEW_NAMES) $name]} {
+    return ""
+  }
   if {[matches_any $::env(FIGURES_HOLD_NAMES) $name]} {
     return [expr {$delay_cell ? "repair_delay" : "repair_buffer"}]
   }

@@ -83,8 +83,10 @@ FIGURES_MACRO            := fakeregfile_128x64
 # The ECO stage's own name for the delay cells before short scan inputs.
 FIGURES_SCAN_DELAY_NAMES := eco_scan_delay*
 # Names of hold repair cells beside the level's own, such as those of a
-# functional ECO's hold stage.
+# functional ECO's hold stage, and of slew repair buffers that are no hold
+# cells whatever their master.
 OWN_HOLD_NAMES ?=
+OWN_SLEW_NAMES ?=
 figures_corner = $(lastword $(subst _, ,$(1)))
 figures_level  = $(patsubst %_$(call figures_corner,$(1)),%,$(1))
 
@@ -103,7 +105,7 @@ $(OWN)/layout/%.txt: $(OWN_LAYOUT)/$$(call figures_level,$$*)/final.odb scripts/
 	  FIGURES_SLVT_CELLS='$(FIGURES_SLVT_CELLS)' FIGURES_MACRO=$(FIGURES_MACRO) \
 	  FIGURES_HOLD_NAMES='$(call layout_setting,$(call figures_level,$*),ACCOUNT_CELLS) $(OWN_HOLD_NAMES)' \
 	  FIGURES_HOLD_CELLS='$(call layout_setting,$(call figures_level,$*),HOLD_CELLS)' \
-	  FIGURES_SCAN_DELAY_NAMES='$(FIGURES_SCAN_DELAY_NAMES)' \
+	  FIGURES_SCAN_DELAY_NAMES='$(FIGURES_SCAN_DELAY_NAMES)' FIGURES_SLEW_NAMES='$(OWN_SLEW_NAMES)' \
 	  FIGURES_SCAN_ENDS='$(FIGURES_SCAN_ENDS)' FIGURES_REPORT=$@ \
 	  $(PNR_RUN) scripts/layout_figures.tcl > $@.log 2>&1)
 
