@@ -87,7 +87,8 @@ ECO_ACCOUNT_RUN ?=
 .PHONY: hold-account-eco
 hold-account-eco: eco-layout-folder
 	$(MAKE) --no-print-directory hold-account $(ECO_OWN_SETTINGS) \
-	    HOLD_ACCOUNT_RUN='$(ECO_ACCOUNT_RUN)' HOLD_ACCOUNT_DOC=doc/hold_account_$(ECO).rst
+	    HOLD_ACCOUNT_RUN='$(ECO_ACCOUNT_RUN)' HOLD_ACCOUNT_DOC=doc/hold_account_$(ECO).rst \
+	    HOLD_ACCOUNT_TITLE='Gaillardia-PCS Hold Account, Release 1.1'
 
 # ---------------------------------------------------------------- layout
 # The ECO's stages run from the release's routed top in a make of their

@@ -128,11 +128,12 @@ own-layout: $(LAYOUT_FIGURES)
 # names the layout run of OWN_LAYOUT given as HOLD_ACCOUNT_RUN.
 HOLD_ACCOUNT_DOC     ?= doc/hold_account.rst
 HOLD_ACCOUNT_RUN     ?=
+HOLD_ACCOUNT_TITLE   ?= Gaillardia-PCS Hold Account
 HOLD_ACCOUNT_FIGURES := $(OWN)/layout/$(LANE)_SS.txt $(OWN)/layout/$(TOP)_SS.txt
 
 hold-account: $(HOLD_ACCOUNT_FIGURES) scripts/hold_account.py
 	python3 scripts/hold_account.py --run '$(HOLD_ACCOUNT_RUN)' --layout $(OWN_LAYOUT) \
-	  --figures $(HOLD_ACCOUNT_FIGURES) --out $(HOLD_ACCOUNT_DOC)
+	  --figures $(HOLD_ACCOUNT_FIGURES) --out $(HOLD_ACCOUNT_DOC) --title '$(HOLD_ACCOUNT_TITLE)'
 
 # ---------------------------------------------------------------- reset simulation
 # The RTL from unknown registers: every domain's reset released alone, then
