@@ -294,3 +294,168 @@ Run E5 gave no routed database, so the top's ECO sign-off, the own checks on the
 ECO database, the hold account of the ECO database, the [frozen] exception
 list and the goals on the ECO's size were not run or written.
 
+
+7. Runs E7 to E15: a patch that keeps the routed cones
+======================================================
+
+These runs start from release 1.0's routed top rebuilt again from an empty
+build folder (layout run AF's DEF and GDS sums, section 6). Each changed
+one cause that the run before it showed; each is ``make THREADS=8
+eco-layout`` at the commit named.
+
+.. list-table:: Runs E7 to E15
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - Run
+     - Commit
+     - Change
+     - Result
+   * - E7
+     - 722c752
+     - The read data register takes release 1.0's next value, kept as a
+       wire (``read_next``), masked by the renewal flags; ``eco/cones.py``
+       puts up to eight start nets of the same random value to the prover,
+       and matches nets that no vector told from a constant by the leaves
+       they read. Patch 803 to 374 cells.
+     - 395 cells added, 273 removed, 147 placed over up to 12 rows (46.2
+       um); global route overflow 258, then 24 edges over capacity with
+       free tracks; detailed route 0 violations. The hold stage stopped on
+       a new register outside the chains, which has no scan input
+       (47a9bfc). Rerun: setup -657.8 ps in the shift mode from
+       ``core_rst_n`` to ``tx_cw_ready``, a port-to-port path of the new
+       ready hold.
+   * - E8
+     - af71f4e
+     - ``scan_en`` opens the ready hold. Patch 337 cells.
+     - 358 added, 265 removed, overflow 302 then 45 edges, 0 violations;
+       setup -49.4 ps from ``tx_cw_valid`` into
+       ``u_striper.beat_count_q``: the striper's cones, brought over whole
+       because they read ``ready`` and the reset, ran through cells placed
+       up to 37.2 um from their aim.
+   * - E9
+     - c0732d5
+     - The striper's ``ready`` and reset ``core_tx_rst`` kept as wires;
+       the loads of release 1.0's ``u_striper.ready_q`` and of its reset
+       net ``_13761_`` move to them (``ECO_SUBSTITUTE``), so the striper's
+       cones stay as routed. 150 to 68 changed registers, patch 226 cells.
+     - First try stopped on the chain: a scan path buffer on
+       ``ready_q``'s output had moved with the loads; scan inputs and scan
+       path buffers now stay. Then setup -208.4 ps into
+       ``u_reorder.synced_q``, through an adder that synthesis built for
+       the marker word count.
+   * - E10
+     - 47c4774
+     - The marker word test written as two of four equal groups, kept
+       apart for each lane, behind release 1.0's kept next value of the
+       alignment. Patch 221 cells and 21 registers.
+     - 242 added and 110 removed by the patch stage, 74 placed over up to
+       12 rows (49.2 um), overflow 263 then 15 edges, 0 violations; the
+       hold stage took the new ends from -165.6 to +23.3 ps of setup;
+       whole top +0.1 ps at ``tx_cw_ready`` from ``ready_q``, a path that
+       the new ends did not hold.
+   * - E11, E12
+     - 733ebcc
+     - Ends behind a substituted load are new ends; where sizing the new
+       cells leaves one under the 10 ps setup margin, start cells on its
+       worst path take the next faster threshold voltage of the same
+       footprint (30 swaps over 16 cells).
+     - E11 +0.1 ps; E12 +18.2 ps setup and +6.8 ps hold. A sign-off run
+       of frozen, slack and electrical on E12 read -9.4 ps of hold in
+       the shift mode at FF into
+       ``u_tx_start.u_core_test_mode_sync.stage1_q``, where the stage read
+       +22.0 ps: sign-off's launch clock at ``test_mode_delay_q[5]`` is
+       17 ps earlier and its clock-to-output 7 ps faster.
+   * - E13
+     - ff47f12
+     - A second hold stage at FF alone, in a session of its own.
+     - The same path read +21.2 ps there, so the three corners in one
+       session are not the cause; the stage read +9.7 ps over the new
+       ends where the three-corner stage had ended at +15.4 ps, and added
+       4 cells.
+   * - E14
+     - ff47f12
+     - The new registers' data pins keep a 45 ps hold margin.
+     - Make passed the fast stage's corner on to the stage before it, so
+       the three-corner stage timed FF alone: setup -323.8 ps. The corner
+       is now set privately (commit after ff47f12).
+   * - E15
+     - 7b762ca
+     - As E14, with every corner in the first hold stage.
+     - The hold stage: new ends -165.6 to +16.5 ps of setup and +15.5 ps
+       of hold, 160 cells, 30 threshold voltage swaps; the fast stage
+       +9.7 to +15.5 ps, 8 cells. Whole top +16.4 ps setup and +6.5 ps
+       hold in the ECO stage's report.
+
+Run E15 is release 1.1's top. Its size (``reports/eco_size.txt``, the same
+figures as sign-off's frozen check):
+
+.. list-table:: Size of run E15
+   :header-rows: 1
+   :widths: 30 12 50
+
+   * - Figure
+     - Count
+     - Cells or nets
+   * - cells_added
+     - 410
+     - 221 patch cells, 21 registers, and slew, tap, setup and hold cells
+       of the two hold stages
+   * - cells_removed
+     - 110
+     - gates of the start that the new cones and the moved loads left
+       without a load
+   * - cells_resized
+     - 16
+     - threshold voltage swaps of start cells on new paths, same footprint
+   * - cells_moved
+     - 0
+     -
+   * - nets_rerouted
+     - 5,948
+     - nets of the start whose wires changed
+   * - fill added, removed
+     - 810, 1,766
+     -
+
+The goals in ``signoff/gaillardia_pcs_eco1.toml`` are derived from the
+patch of run E15: at most 484 cells added (the 221 patch cells and 21
+registers, with at most one repair or hold cell for each), at most 150
+removed (the 110 that the patch left dead, with a third again for a patch
+of the same size), none moved, and at most 101 resized (one threshold
+voltage swap for each of the 101 pins that take a new cone). The [frozen]
+exception list names the 21 new registers by five patterns and the 110
+removed gates by name (``make eco-frozen-list ECO_ACCOUNT_RUN=E15``, which
+fails on a new register that no pattern covers and on a pattern that
+covers none; both were seen to fail on such input).
+
+The picture ``runs/gaillardia_pcs_eco1_e15.png`` (``make eco-picture``)
+shows run E15's routed top with its 389 ECO-named cells in red: the read
+data and renewal logic by the register block west of the macro columns,
+the reorder unit's marker word test beside the deskew outputs, and the
+test_mode copies and partition pin drivers in the channels between the
+partitions.
+
+The new registers take the nearest leaf of their clock tree
+(``reports/eco_clocks.txt``). The test_mode delay line and its tx_clk
+synchronizer hang on ``clknet_leaf_6_tx_clk`` by clock wires of 72 to
+104 um, far longer than the other new registers' (1.7 to 27.0 um); that
+wire is the likely cause of the launch clock difference that E12's
+sign-off run showed, and it is left as it is: the 45 ps margin covers it.
+
+The ECO's slew repair freed the kit's HB delay cells with the hold cells,
+so 18 of its buffers (``eco1_load_slew*``) are HB cells, which the flow
+otherwise keeps for hold. The hold account of release 1.1 leaves them out
+by name (Gaillardia-PCS Hold Account, Release 1.1); one of them lies on
+the ready hold's input, which both timed modes hold constant.
+
+Own checks on run E15 (``make own-checks-eco``, ``build/eco1/own``): 474
+figures, all pass. Flat setup +16.4 ps at SS (core_clk); flat functional
+hold +30.0, +18.0 and +11.3 ps at SS, TT and FF (core_clk, the worst
+clock), the lane receive paths +43.5 and +14.3 ps at SS and FF as in
+release 1.0; shift-mode hold of the scan clock +29.6, +14.0 and +0.5 ps,
+and of the scan hops +23.6 and +11.3 ps at TT and FF; core_clk skew
+through the hierarchy 51.4 ps and insertion 409.4 ps at SS; tx_clk
+balance 3.4, 2.5 and 5.4 ps; hold cells 4.51% of the top's cell area;
+scan shift with 0 bad bits in every chain; reset simulation with 0
+unknown control outputs.
