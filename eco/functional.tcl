@@ -153,7 +153,11 @@ foreach line [split [read $patch] \n] {
           error "new register $name has no scan twin"
         }
       }
-      set inst [odb::dbInst_create $block [find_master $master] $name]
+      # Named with escaped brackets, as the start's registers read from a
+      # netlist are, so that the parasitics written for them name them as
+      # the layout does (run E15's sign-off found u_regs.tx_renewed_q[3]
+      # under two spellings).
+      set inst [odb::dbInst_create $block [find_master $master] [string map {[ \\[ ] \\]} $name]]
       lappend added $inst
       lappend new_registers [list $inst $root]
     }
@@ -503,6 +507,19 @@ foreach entry $new_registers {
     error "no leaf net of $root for [$inst getName]"
   }
   connect_pin [find_iterm $inst CLK] [lindex $best 0]
+  # A register further than ECO_CLOCK_REACH um from its leaf's driver
+  # moves beside it, as the tree builder would have put the leaf by it: the
+  # test_mode delay line hung 72 to 104 um from its leaf (run E15), whose
+  # clock pins sign-off read at 77.5 ps of slew at TT, over 60.
+  if {[lindex $best 1] > [dbu $::env(ECO_CLOCK_REACH)]} {
+    foreach iterm [[lindex $best 0] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [centre [$iterm getInst]] dx dy
+      }
+    }
+    $inst setLocation [expr {$dx - [[$inst getMaster] getWidth] / 2}] [expr {$dy - [[$inst getMaster] getHeight] / 2}]
+    puts $clock_report [format "%-48s moved beside its leaf's driver" [$inst getName]]
+  }
   puts $clock_report [format "%-48s %-12s %-32s %8.1f" [$inst getName] $root [[lindex $best 0] getName] [microns [lindex $best 1]]]
 }
 close $clock_report

@@ -46,6 +46,7 @@ export ECO_SCAN_JOIN        = 1
 # unit's own core_clk reset. On a chain they would take shifted data and reset the
 # partitions' flops mid-shift (Gaillardia-PCS Specification, section 5.3).
 export ECO_SCAN_OUTSIDE     = u_tx_start.test_mode_delay_q* u_tx_start.u_test_mode_sync.* u_tx_start.u_core_test_mode_sync.*
+export ECO_CLOCK_REACH      = 20
 export ECO_FILL_WINDOW      = 4
 export ECO_FILL_ROWS        = 2
 export ECO_SPREAD_BIN       = 5
@@ -108,7 +109,7 @@ $(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(1).sha256 $(if $(4),$(ECO_LAYOUT)/$(4).o
 	  > $(ECO_LAYOUT)/logs/$(1).log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/$(1).log; exit 1; }
 endef
 
-ECO_PLACE_SETTINGS = ECO_PATCH ECO_PREFIX ECO_KEEP ECO_SCAN ECO_FILL ECO_SPREAD ECO_START_CHAINS PLACE_PORT SCAN_FLOPS
+ECO_PLACE_SETTINGS = ECO_PATCH ECO_PREFIX ECO_KEEP ECO_SCAN ECO_FILL ECO_SPREAD ECO_CLOCK ECO_START_CHAINS PLACE_PORT SCAN_FLOPS
 ECO_ROUTE_SETTINGS = ECO_ROUTE ROUTE_END_ITERATION
 ECO_TIMING_FILES   = flow/corners.tcl $(LAYOUT_SHIFT_SDC)
 

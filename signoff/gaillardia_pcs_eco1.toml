@@ -30,7 +30,7 @@ start  = "build/layout/gaillardia_pcs/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "new registers of the ECO join the clock tree at its leaves, and start gates whose loads moved to the new cones are removed as dead logic"
 # ---- begin of the list that eco/frozen_toml.py writes
-# Generated from layout run E15: 21 new registers (clock_tree)
+# Generated from layout run E16: 21 new registers (clock_tree)
 # and 110 cells of the start that the ECO swept as dead (placement).
 except = [
   "u_regs.*_renewed_q*",
@@ -62,7 +62,7 @@ except = [
 
 # ---------------------------------------------------------------- goals
 # The ECO's size, as sign-off's frozen check counts it. The bounds follow
-# from the patch of layout run E15 (ECO Layout Runs, section 7): 221 patch
+# from the patch of layout run E16 (ECO Layout Runs, section 7): 221 patch
 # cells and 21 registers, with at most one repair or hold cell for each of
 # them added; no more than the 110 gates that the patch left dead removed,
 # with a third again for a patch of the same size; no start cell moved; and
