@@ -705,6 +705,96 @@ M4, and runs Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - E7
+     - 722c752
+     - gaillardia_pcs, ECO with the read data patch behind release 1.0's kept next value (374 patch cells): routed clean, shift-mode setup -657.8 ps on the new port-to-port ready hold (ECO Layout, section 7)
+     - -657.8
+     - -
+     - +7.0
+     - 258 after incremental route
+     - 0
+     - -
+     - -
+   * - E8
+     - af71f4e
+     - gaillardia_pcs, scan_en opens the ready hold: setup -49.4 ps through the striper cones brought over whole (ECO Layout, section 7)
+     - -49.4
+     - -
+     - +5.4
+     - 302 after incremental route
+     - 0
+     - -
+     - -
+   * - E9
+     - c0732d5
+     - gaillardia_pcs, the loads of ready_q and of the striper reset move to kept wires, 68 changed registers: setup -208.4 ps through the marker word adder (ECO Layout, section 7)
+     - -208.4
+     - -
+     - +7.0
+     - -
+     - 0
+     - -
+     - -
+   * - E10 to E12
+     - 47c4774, 733ebcc
+     - gaillardia_pcs, marker word as two of four equal groups; new ends behind moved loads; faster threshold voltage for start cells on short new paths: E12 +18.2 ps setup (ECO Layout, section 7)
+     - +18.2
+     - -
+     - +6.8
+     - 263 after incremental route
+     - 0
+     - -
+     - -
+   * - E13, E14
+     - ff47f12
+     - gaillardia_pcs, a hold stage at FF alone and a 45 ps margin at the new registers; E14 timed its first hold stage at FF alone by a make fault, setup -323.8 ps (ECO Layout, section 7)
+     - -323.8
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - E15
+     - 7b762ca
+     - gaillardia_pcs, release 1.1's ECO as planned: 410 cells added, 110 removed, 0 moved (ECO Layout, section 7)
+     - +16.4
+     - -
+     - +6.5
+     - 263 after incremental route
+     - 0
+     - -
+     - -
+   * - S20
+     - 47c4774
+     - pcs_lane_eco1, whole sign-off, --record: SIGNOFF PASS, 27 checks (Release 1.1 Sign-off Runs, section 1)
+     - +107.9
+     - 0
+     - +14.0
+     - -
+     - 0
+     - 25,013
+     - -
+   * - S21
+     - 7b762ca
+     - gaillardia_pcs_eco1 on E15, whole sign-off: SIGNOFF FAIL, 24 passed; parasitics, power and ir on the new registers' two spellings, clock slew 77.5 ps at the test_mode delay line, and the two 'tool:' rows (Release 1.1 Sign-off Runs, section 2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E16
+     - 3ad5719
+     - gaillardia_pcs, E15 with the new registers named as the start's and moved beside their clock leaf (ECO Layout, section 8)
+     - +11.5
+     - -
+     - +7.8
+     - - 
+     - 0
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

@@ -459,3 +459,44 @@ through the hierarchy 51.4 ps and insertion 409.4 ps at SS; tx_clk
 balance 3.4, 2.5 and 5.4 ps; hold cells 4.51% of the top's cell area;
 scan shift with 0 bad bits in every chain; reset simulation with 0
 unknown control outputs.
+
+8. Run E16: release 1.1's top
+=============================
+
+Run E16 (commit 3ad5719) is run E15 with two changes that sign-off run S21
+on E15 called for (Release 1.1 Sign-off Runs, section 2):
+
+- The new registers are named with escaped brackets, as the start's
+  registers read from a netlist are. Under E15 the parasitics named
+  ``u_regs.tx_renewed_q\[3\]$_DFFE_PP_`` where the layout held
+  ``u_regs.tx_renewed_q[3]$_DFFE_PP_``, and sign-off found 43 nets with
+  partial parasitics and could not run power and static drop.
+- A new register further than 20 um (``ECO_CLOCK_REACH``) from the driver
+  of its clock leaf moves beside it. Nine did
+  (``reports/eco_clocks.txt``): the six flops of the test_mode delay line
+  and the stages of the two test_mode synchronizers, which E15 had placed
+  72 to 104 um from their leaves, where sign-off read 77.5 ps of clock
+  slew at TT against 60.
+
+The patch stage placed the new cells within 105.5 um of their aim, the
+moved registers included; 65 cells went over up to 12 rows (44.9 um).
+Incremental global routing left an overflow of 324 and after rerouting 16
+gcell edges over their adjusted capacity, each with free tracks; detailed
+routing ended with 0 violations. The three-corner hold stage took the new
+ends from -170.9 to +18.3 ps of setup and to +16.4 ps of hold with 163
+cells; the fast corner's stage took them from 0.0 to +16.4 ps with 13. The
+ECO stage's report over the whole top reads +11.5 ps of setup and +7.8 ps
+of hold. Run E16's size: 418 cells added, 110 removed, 16 resized, 0
+moved, 6,352 nets of the start rerouted, within the goals. The [frozen]
+list was written again from run E16 (the same 21 registers and 110 gates).
+
+Own checks on run E16 (``make own-checks-eco``): 474 figures, 244 judged,
+all pass. Flat setup +16.1 ps at SS; flat functional hold +32.0, +19.2
+and +12.2 ps at SS, TT and FF on core_clk, the worst clock, and the lane
+receive paths +43.5 and +14.3 ps at SS and FF as in release 1.0; the
+shift mode's hold of the scan clock +29.5, +13.9 and +0.4 ps and of the
+scan hops +39.0, +24.2 and +12.2 ps; core_clk skew through the hierarchy
+50.2 ps and insertion 408.2 ps at SS; tx_clk balance 3.4, 2.5 and 5.3 ps;
+hold cells 4.49% of the top's cell area (Gaillardia-PCS Hold Account,
+Release 1.1); SLVT 1.61% at the top; scan shift with 0 bad bits in every
+chain; reset simulation with 0 unknown control outputs.

@@ -46,3 +46,100 @@ The bench's RTL simulation, all twelve runs of the patched top, read
 The seven survivors of the partition's draws are those of release 1.0
 (Mutants, Run M4): 8, 10, 13 and 19 of the whole draw, and 101, 107 and
 108 of the control draw.
+
+2. Run S21, the top on ECO layout run E15
+=========================================
+
+Run S21 is ``signoff run signoff/gaillardia_pcs_eco1.toml -j 6 --record``
+at commit 7b762ca, on ECO layout run E15. It ended SIGNOFF FAIL with 24
+checks passed. Beside the two 'tool:' rows (slack and electrical, as in
+release 1.0) it failed on two causes of the ECO's own:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 43 of 66378 loaded nets have no or partial parasitics
+         (unrouted or open?): _00733_, _00817_, _01645_, _01654_,
+         clknet_leaf_34_apb_clk and 38 more
+   ERROR power        error run: the parasitics do not fit the layout
+         (instance u_regs.tx_renewed_q\[3\]$_DFFE_PP_:SI not found)
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/TT: 77.49 ps (at most 60),
+         u_tx_start.u_test_mode_sync.stage2_q$_DFF_P_/CLK; 2 of 10405 pins over
+
+The new registers had been created under their names with plain brackets,
+which the parasitics wrote escaped, and the test_mode delay line and
+synchronizer hung 72 to 104 um from their clock leaf. Run E16 mends both
+(ECO Layout Runs, section 8). The figures that S21's ``--record`` wrote were
+replaced by run S22's and never committed.
+
+3. Run S22, the top on ECO layout run E16
+=========================================
+
+Run S22 is ``signoff run signoff/gaillardia_pcs_eco1.toml -j 8 --record``
+at commit 3ad5719, on ECO layout run E16 and run S20's partition report.
+It ended SIGNOFF OPEN on the two 'tool:' rows alone, with the same causes
+as release 1.0's (``signoff/pending``):
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+   OPEN  slack        33 of 36 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        8 of 8 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN gaillardia_pcs_eco1 (not signed off): 28 passed; open: slack,
+         electrical; not applicable: antenna, rebuilt, faults, record
+
+The lane receive hold reads -227.7, -177.1 and -148.1 ps at SS, TT and FF
+(release 1.0: -227.1, -176.5 and -147.7 ps), on the same 1,024 lane
+receive ends, which the ECO does not touch. Every other figure:
+
+.. list-table:: Run S22 against release 1.0 (run R6)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1, S22
+     - Release 1.0, R6
+   * - Setup at SS, functional mode (ps)
+     - +49.6
+     - +74.1
+   * - Hold, shift mode, SS, TT, FF (ps)
+     - +23.0, +10.8, +5.7
+     - +23.7, +11.8, +6.4
+   * - Port registers from their mean, core_clk, SS, TT, FF (ps)
+     - 22.8, 19.0, 17.4
+     - 20.2, 16.9, 15.8
+   * - Static drop, VDD and VSS (%)
+     - 1.42, 1.29
+     - 1.42, 1.29
+   * - Power on the workload run, TT (mW)
+     - 245.0
+     - 246.9
+   * - Synthesized cells
+     - 34,749 (patched RTL)
+     - 34,544
+   * - Lines and branches covered (%)
+     - 98.8, 98.6
+     - 98.7, 98.5
+   * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - ECO size: added, removed, moved, resized cells
+     - 418, 110, 0, 16 (goals 484, 150, 0, 101)
+     - -
+
+The setup path at SS runs from lane 3's deskew output into the reorder
+unit's slot registers, a path of release 1.0 that the ECO's extraction
+and rerouting around the reorder unit's new marker word test slowed. The
+frozen check passes with the [frozen] list of run E16. The bench's twelve
+runs read 12.65 s of RTL simulation. The three survivors of the top's
+draws are 11 and 17 of the whole draw and 95 of the control draw:
+``u_tx_start.tx_test_mode`` stuck at 0 in the partitions' transmit reset
+mask, the idle counter's overflow constant, and
+``u_regs.deskew_toggle_seen_q`` stuck at 1. Survivor 11 is new with
+release 1.1's delayed test_mode copy: the bench holds ``test_mode`` low
+outside the reviewed cases, and no run asserts a transmit reset in the
+eight tx_clk edges after ``test_mode`` rises, where the mask acts. It is a
+listed weakness; no better test was written for it in this release.

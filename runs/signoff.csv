@@ -15,6 +15,22 @@ gaillardia_pcs,setup_slack_ns,0.074061
 gaillardia_pcs,synth_cells,34544
 gaillardia_pcs,timed_endpoints,52540
 gaillardia_pcs,wire_length_um,730894
+gaillardia_pcs_eco1,bench_pair_cycles,14.4
+gaillardia_pcs_eco1,bench_rx_latency_ns,13.683
+gaillardia_pcs_eco1,bench_tx_latency_ns,10.878
+gaillardia_pcs_eco1,cell_area_um2,8577.14
+gaillardia_pcs_eco1,core_area_um2,53727.5
+gaillardia_pcs_eco1,die_area_um2,54773.3
+gaillardia_pcs_eco1,excepted_endpoints,1746
+gaillardia_pcs_eco1,exceptions,26
+gaillardia_pcs_eco1,hold_slack_ns,-0.227725
+gaillardia_pcs_eco1,max_delays_ns,13.2979
+gaillardia_pcs_eco1,period_ns,0.8888
+gaillardia_pcs_eco1,power_mw,245.037
+gaillardia_pcs_eco1,setup_slack_ns,0.049606
+gaillardia_pcs_eco1,synth_cells,34749
+gaillardia_pcs_eco1,timed_endpoints,52610
+gaillardia_pcs_eco1,wire_length_um,742752
 pcs_lane,bench_pair_cycles,14.4
 pcs_lane,bench_rx_latency_ns,13.683
 pcs_lane,bench_tx_latency_ns,10.878
