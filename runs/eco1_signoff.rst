@@ -138,8 +138,10 @@ runs read 12.65 s of RTL simulation. The three survivors of the top's
 draws are 11 and 17 of the whole draw and 95 of the control draw:
 ``u_tx_start.tx_test_mode`` stuck at 0 in the partitions' transmit reset
 mask, the idle counter's overflow constant, and
-``u_regs.deskew_toggle_seen_q`` stuck at 1. Survivor 11 is new with
-release 1.1's delayed test_mode copy: the bench holds ``test_mode`` low
-outside the reviewed cases, and no run asserts a transmit reset in the
-eight tx_clk edges after ``test_mode`` rises, where the mask acts. It is a
-listed weakness; no better test was written for it in this release.
+``u_regs.deskew_toggle_seen_q`` stuck at 1. Survivors 17 and 95 act as
+in release 1.0 (Mutants, Run M3). Survivor 11 comes with release 1.1's
+delayed test_mode copy and was not analysed further: by reasoning, the
+mask that it removes acts only where a transmit reset still runs through
+the register chain once the delayed copy has risen, while ``test_mode``
+high already masks new requests at the synchronizers, and no bench run was
+written for that window. It stays as a listed survivor.
