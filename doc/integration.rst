@@ -729,7 +729,10 @@ figures of the top that pass through the macros are estimates at all corners.
 
 Release 1.1 is a functional ECO of the top on the routed database of
 release 1.0. Its ports, pins, outline and placement, the partition and its
-views, and the clock tree are those of release 1.0. The behaviour that a chip
+views, and the clock tree are those of release 1.0; the ECO adds 418 cells,
+21 of them registers on the clock tree's leaves, removes 110 gates that
+its new logic left without a load, and moves no cell (ECO Layout Runs,
+section 8). Its hand-off views are built from that database. The behaviour that a chip
 holding release 1.0 sees differently is given in the following table, with
 the section of Gaillardia-PCS Interface that gives release 1.1's behaviour.
 
@@ -770,9 +773,11 @@ operation is as in release 1.0.
 13. Open items
 ==============
 
-The top is routed with no violation (layout run AF) and its sign-off ends
-SIGNOFF OPEN on two items that the sign-off command cannot judge across the
-hierarchy, so the block is not signed off. The partition is signed off
+The top is routed with no violation (layout run AF, and ECO layout run E16
+for release 1.1) and its sign-off ends SIGNOFF OPEN on two items that the
+sign-off command cannot judge across the hierarchy, so the block is not
+signed off; release 1.1's sign-off ends the same way on the same two items
+(run S22, lane receive hold -227.7 ps at SS). The partition is signed off
 (SIGNOFF PASS, run S14). Each open item stands in the sign-off
 configuration's list of pending items with its reason and the own check that
 stands in for it. The items are given in the following table.
