@@ -791,8 +791,28 @@ M4, and runs Y1, T1, M1 and M2 below.
      - +11.5
      - -
      - +7.8
-     - - 
+     - -
      - 0
+     - -
+     - -
+   * - S22
+     - 3ad5719
+     - gaillardia_pcs_eco1 on E16, whole sign-off, --record: SIGNOFF OPEN on release 1.0's two 'tool:' rows alone, 28 checks passed (Release 1.1 Sign-off Runs, section 3)
+     - +49.6
+     - 0
+     - lane ends only
+     - -
+     - 0
+     - 34,749
+     - 8,577.1
+   * - H3
+     - c1507f0
+     - both levels of release 1.1 (E16 and AF's partition), hand-off views and standalone SDCs: 0 differences over 1 ps against the committed SDCs in the place-and-route tool's timer
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - -
 
