@@ -815,6 +815,16 @@ M4, and runs Y1, T1, M1 and M2 below.
      - -
      - -
      - -
+   * - R8
+     - 1f0ff96
+     - release 1.1 from a clean checkout with an empty build folder, make signoff with the release bars and own-checks-eco: every layout to the same sums, partition SIGNOFF PASS, top SIGNOFF FAIL on the two 'tool:' rows alone (28 checks passed), own checks pass (Release 1.1 Sign-off Runs, section 4)
+     - +49.6
+     - 0
+     - lane ends only
+     - -
+     - 0
+     - 34,749
+     - 8,577.1
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

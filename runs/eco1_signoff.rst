@@ -145,3 +145,49 @@ mask that it removes acts only where a transmit reset still runs through
 the register chain once the delayed copy has risen, while ``test_mode``
 high already masks new requests at the synchronizers, and no bench run was
 written for that window. It stays as a listed survivor.
+
+4. Run R8, release 1.1 from a clean checkout
+============================================
+
+Run R8 is the clean-checkout run of release 1.1: a fresh clone of commit
+1f0ff96 ("Release 1.1: ...") with an empty build folder, in which
+``make -k -j2 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release signoff``
+ran from 21:02 to 21:55 UTC and then ``make THREADS=8 own-checks-eco``
+until 21:57 (``-k`` and the separate own checks because the top's release
+bars fail on its 'tool:' rows, as release 1.0's did in run R5). It built
+both levels of release 1.0, the patched sources and their synthesis, and
+the ECO's stages, and signed off each level in its released form.
+
+The layouts came out as before, by their sha256 sums: the partition's and
+release 1.0's top DEF ``9074b564...`` and ``7523af68...`` and GDS
+``43686a10...`` and ``88daa64d...`` (layout run AF), and the ECO top's
+DEF ``7179d405...`` and GDS ``d56440d7...``, those of ECO layout run E16.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pcs_lane_eco1: 27 passed; not applicable: lock, frozen,
+         macros, antenna, rebuilt, levels, faults
+   ...
+   PASS  frozen       7 of 7 items passed, 240 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL gaillardia_pcs_eco1 (not signed off): 28 passed; failed:
+         slack, electrical; not applicable: lock, antenna, rebuilt, faults
+   make signoff exit 2
+   own checks (flat layout reset_x scan ports): PASS
+   own-checks-eco exit 0
+
+The partition passes the release bars. The top fails them on slack and
+electrical alone, each on its 'tool:' row (lane receive hold -227.7,
+-177.1 and -148.1 ps at SS, TT and FF; 2,048 lane ports without a top
+port buffer), as release 1.0's top did in run R5; its other 28 checks
+pass, the record check among them, so every main figure lies within 2%
+of run S22's. The own checks on the ECO's layout folder pass, 474
+figures. The lock check is not applicable in a clone outside the project
+folder, as in run R5. Local CI (``.ci/run`` in a fresh clone of commit
+fc6d572 with an empty HOME) passed in 16.5 minutes beside this run.
+
+The pending rows of ``gaillardia_pcs_eco1`` at the release commit name ECO
+layout run E15 for the lane receive figures, which run E16 repeats to the
+0.1 ps; the text was corrected to E16 after the release.
