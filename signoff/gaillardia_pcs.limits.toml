@@ -8,6 +8,7 @@ ir_drop_pct = 2.0              # top's share of the 3% budget per rail
 
 [routing]
 top_layer = "M7"
+top_supply_layer = "M7"        # the power grid and its pins too
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }

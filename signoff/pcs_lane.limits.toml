@@ -8,6 +8,7 @@ ir_drop_pct = 1.0              # partition's share of the 3% budget per rail
 
 [routing]
 top_layer = "M6"
+top_supply_layer = "M6"        # the power grid and its pins too
 
 # ---------------------------------------------------------------- clocks
 
