@@ -74,10 +74,6 @@ $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha256
 # include, which reads the synthesized netlists and the SDC files above.
 include flow/layout.mk
 
-# Release 1.1's functional ECO of the top: patched sources, synthesis and
-# the ECO stages on the routed top of release 1.0.
-include eco/eco.mk
-
 LANE_PLACED_DEF     ?= $(BUILD)/layout/$(LANE)/8_detail_place.def
 LANE_PLACED_NETLIST ?= $(BUILD)/layout/$(LANE)/8_detail_place.v
 
@@ -167,11 +163,9 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) --out $(BUILD)/signoff_early_top
 
 # ---------------------------------------------------------------- simulation
-# Every run of the top's testbench, as sign-off runs them, on the simulator,
-# by default on release 1.1's patched sources. SIM_DESIGN=design.json runs
-# release 1.0's.
+# Every run of the top's testbench, as sign-off runs them, on the simulator.
 comma := ,
-SIM_DESIGN ?= $(ECO_DESIGN)
+SIM_DESIGN ?= design.json
 SIM_OUT    ?= $(BUILD)/sim
 BENCH_TOP   = $(call design_files,$(SIM_DESIGN),bench_top)
 BENCH_FILES = $(call design_files,$(SIM_DESIGN),models) $(call design_files,$(SIM_DESIGN),rtl) \
@@ -181,7 +175,7 @@ BENCH_CLOCK = $(call design_files,$(SIM_DESIGN),period_ns)
 BENCH_TIME  = $(call design_files,$(SIM_DESIGN),timescale)
 
 .PHONY: sim
-sim: eco-sources
+sim:
 	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no bench"; exit 1; }
 	@mkdir -p $(SIM_OUT)
 	@for run in $(BENCH_RUNS); do \
@@ -194,13 +188,13 @@ sim: eco-sources
 	done
 
 # Runs that the RTL is known to fail, kept out of the sign-off runs. Each is
-# run as in sim, and the target fails while any of them still fails. Release
-# 1.1 has none. Release 1.0 failed test=test_mode_early,seed=4.
+# run as in sim, and the target fails while any of them still fails. None is
+# listed.
 SIM_MISSES     ?=
 SIM_MISSES_OUT ?= $(BUILD)/sim_misses
 
 .PHONY: sim-misses
-sim-misses: eco-sources
+sim-misses:
 	@test -n "$(BENCH_TOP)" || { echo "sim-misses: design.json names no bench"; exit 1; }
 	@mkdir -p $(SIM_MISSES_OUT)
 	@test -n "$(SIM_MISSES)" || echo "sim-misses: no run is listed"
@@ -225,12 +219,12 @@ sim-misses: eco-sources
 	exit $$status
 
 # ---------------------------------------------------------------- sign-off
-.PHONY: signoff signoff-lane signoff-top signoff-1.0 signoff-lane-1.0 signoff-top-1.0 lock validate
+.PHONY: signoff signoff-lane signoff-top lock validate
 lock:
 	signoff lock
 
 validate:
-	for config in $(LANE) $(TOP) $(LANE)_$(ECO) $(TOP)_$(ECO); do signoff validate signoff/$$config.toml || exit 1; done
+	for config in $(LANE) $(TOP); do signoff validate signoff/$$config.toml || exit 1; done
 
 # Each level's whole sign-off runs on SIGNOFF_JOBS cores. SIGNOFF_FLAGS adds
 # options to both runs, such as --record to write the run's figures to
@@ -238,27 +232,15 @@ validate:
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 is signed off in its released form: the partition's layout of
-# release 1.0 with its bench inside the patched top, and the top after the
-# ECO. Each layout is built first, or found up to date by its stages'
-# content digests, so a clean checkout goes from RTL to GDS.
+# Each layout is built first, or found up to date by its stages' content
+# digests, so a clean checkout goes from RTL to GDS. The own checks follow.
 signoff: signoff-lane signoff-top
-	$(MAKE) --no-print-directory own-checks-eco
-
-signoff-lane: layout-$(LANE) eco-sources
-	signoff run signoff/$(LANE)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-top: signoff-lane eco-layout-folder
-	signoff run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# Release 1.0's sign-off of both levels and its own checks.
-signoff-1.0: signoff-lane-1.0 signoff-top-1.0
 	$(MAKE) --no-print-directory own-checks
 
-signoff-lane-1.0: layout-$(LANE)
+signoff-lane: layout-$(LANE)
 	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-1.0: signoff-lane-1.0 layout-$(TOP)
+signoff-top: signoff-lane layout-$(TOP)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------- hand-off views
@@ -267,12 +249,10 @@ signoff-top-1.0: signoff-lane-1.0 layout-$(TOP)
 # corner, copied from each level's routed layout into a folder of its own
 # with a manifest of their sha256 sums. ASAP7 has one set of extraction
 # rules, which sign-off applies at every corner, so one SPEF serves SS, TT
-# and FF. By default release 1.1's layouts are built first: the top's
-# after the ECO and the partition's of release 1.0, which the ECO's layout
-# folder links. HANDOFF_LAYOUT points the target at a kept layout instead,
-# such as $(BUILD)/layout for release 1.0.
+# and FF. The layouts are built first, or found up to date. HANDOFF_LAYOUT
+# points the target at another layout folder of both levels.
 HANDOFF        ?= $(BUILD)/handoff
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT_ROOT)
+HANDOFF_LAYOUT ?= $(BUILD)/layout
 handoff_files   = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc \
                     $(foreach run,$(SDC_RUNS),_$(run).sdc))
 
@@ -281,9 +261,6 @@ handoff_copy    = @mkdir -p $(@D) && cp $< $@
 
 .PHONY: handoff handoff-files
 handoff:
-ifeq ($(HANDOFF_LAYOUT),$(ECO_LAYOUT_ROOT))
-	$(MAKE) --no-print-directory eco-layout-folder
-endif
 ifeq ($(HANDOFF_LAYOUT),$(BUILD)/layout)
 	$(MAKE) --no-print-directory layout
 endif
@@ -330,8 +307,6 @@ include scripts/own_checks.mk
 # against its synthesized netlist, the partition's flow through placement
 # with its equivalence proof and floorplan checks, and the early sign-off of
 # both levels.
-# Each level's function checks run in its released form: release 1.1's
-# patched top and the partition inside it.
 .PHONY: ci ci-function ci-function-top ci-function-lane
 ci: lock ci-function check-constraints early-lane equiv-placed early-top $(LAYOUT_CHECKS)
 
@@ -340,11 +315,11 @@ CI_FUNCTION     := lock,design,bench,coverage,mutants
 
 ci-function: ci-function-top ci-function-lane
 
-ci-function-top: eco-sources
-	signoff run signoff/$(TOP)_$(ECO).toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_FUNCTION_OUT)_top
+ci-function-top:
+	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_FUNCTION_OUT)_top
 
-ci-function-lane: eco-sources
-	signoff run signoff/$(LANE)_$(ECO).toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_FUNCTION_OUT)_lane
+ci-function-lane:
+	signoff run signoff/$(LANE).toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_FUNCTION_OUT)_lane
 
 .PHONY: clean
 clean:

@@ -97,6 +97,8 @@ module gaillardia_pcs (
   // Signals between units and partitions
   // ==========================================================================
   logic              core_tx_rst;
+  logic              tx_test_mode;
+  logic              ready_hold;
   logic [3:0]        tx_rst;
   logic [3:0]        tx_start;
   logic              primed;
@@ -129,6 +131,7 @@ module gaillardia_pcs (
   logic [3:0]        cfg_prbs_tx;
   logic [3:0]        cfg_prbs_rx;
   logic              cfg_toggle;
+  logic              cfg_in_reset;
   logic [3:0][4:0]   clr_toggle;
   logic              deskew_clear_toggle;
   logic              deskew_stat_toggle;
@@ -155,6 +158,8 @@ module gaillardia_pcs (
     .core_rst_n    (core_rst_n),
     .tx_rst_n      (tx_rst_n),
     .test_mode     (test_mode),
+    .tx_test_mode  (tx_test_mode),
+    .ready_hold    (ready_hold),
     .primed        (primed),
     .core_tx_rst   (core_tx_rst),
     .tx_fifo_ready (tx_fifo_ready),
@@ -172,6 +177,11 @@ module gaillardia_pcs (
     .cfg_interval (cfg_interval),
     .cfg_lane_map (cfg_lane_map),
     .cfg_toggle   (cfg_toggle),
+    .cfg_in_reset (cfg_in_reset),
+    // The hold joins the reset pins to tx_cw_ready without a register. While
+    // the chains shift, scan_en opens it: tx_cw_ready then carries no
+    // meaning, and no input port reaches an output port in either timed mode.
+    .ready_hold   (ready_hold & ~scan_en),
     .tx_level     (tx_level),
     .beat_data    (beat_data),
     .beat_valid   (beat_valid),
@@ -246,6 +256,7 @@ module gaillardia_pcs (
     .cfg_prbs_tx           (cfg_prbs_tx),
     .cfg_prbs_rx           (cfg_prbs_rx),
     .cfg_toggle            (cfg_toggle),
+    .cfg_in_reset          (cfg_in_reset),
     .clr_toggle            (clr_toggle),
     .deskew_clear_toggle   (deskew_clear_toggle),
     .tx_stat_toggle        (tx_stat_toggle),
@@ -267,6 +278,10 @@ module gaillardia_pcs (
   // ==========================================================================
   // Lane partitions, lane 0 to the north
   // ==========================================================================
+  // Each partition masks its gearbox reset with its test_mode pin, so the
+  // pins take the delayed copy, and a transmit reset in flight when
+  // test_mode rises still reaches the gearboxes. The partition's receive
+  // reset takes the same copy.
   pcs_lane u_lane0 (
     .core_clk              (core_clk),
     .tx_clk                (tx_clk),
@@ -308,7 +323,7 @@ module gaillardia_pcs (
     .rx_stat_lock_losses   (rx_stat_lock_losses[0]),
     .rx_in_reset           (rx_in_reset[0]),
     .scan_en               (scan_en),
-    .test_mode             (test_mode),
+    .test_mode             (tx_test_mode),
     .scan_in               (scan_in[3:0]),
     .scan_out              (scan_out[3:0])
   );
@@ -354,7 +369,7 @@ module gaillardia_pcs (
     .rx_stat_lock_losses   (rx_stat_lock_losses[1]),
     .rx_in_reset           (rx_in_reset[1]),
     .scan_en               (scan_en),
-    .test_mode             (test_mode),
+    .test_mode             (tx_test_mode),
     .scan_in               (scan_in[7:4]),
     .scan_out              (scan_out[7:4])
   );
@@ -400,7 +415,7 @@ module gaillardia_pcs (
     .rx_stat_lock_losses   (rx_stat_lock_losses[2]),
     .rx_in_reset           (rx_in_reset[2]),
     .scan_en               (scan_en),
-    .test_mode             (test_mode),
+    .test_mode             (tx_test_mode),
     .scan_in               (scan_in[11:8]),
     .scan_out              (scan_out[11:8])
   );
@@ -446,7 +461,7 @@ module gaillardia_pcs (
     .rx_stat_lock_losses   (rx_stat_lock_losses[3]),
     .rx_in_reset           (rx_in_reset[3]),
     .scan_en               (scan_en),
-    .test_mode             (test_mode),
+    .test_mode             (tx_test_mode),
     .scan_in               (scan_in[15:12]),
     .scan_out              (scan_out[15:12])
   );

@@ -29,6 +29,7 @@ module pcs_regs #(
   output logic [3:0]        cfg_prbs_tx,
   output logic [3:0]        cfg_prbs_rx,
   output logic              cfg_toggle,
+  output logic              cfg_in_reset,
   output logic [3:0][4:0]   clr_toggle,
   output logic              deskew_clear_toggle,
 
@@ -196,6 +197,40 @@ module pcs_regs #(
     end
   end
 
+  // A snapshot taken before a reset of its domain reads as zero until the
+  // first renewal after that reset. Each flag is cleared while the register
+  // block sees the domain in reset, so no count or status from before the
+  // reset is returned once the domain runs again.
+  logic [3:0] tx_renewed_q;
+  logic [3:0] rx_renewed_q;
+  logic       deskew_renewed_q;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      tx_renewed_q     <= 4'd0;
+      rx_renewed_q     <= 4'd0;
+      deskew_renewed_q <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (tx_unit_in_reset) begin
+          tx_renewed_q[lane] <= 1'b0;
+        end else if (tx_toggle_sync[lane] != tx_toggle_seen_q[lane]) begin
+          tx_renewed_q[lane] <= 1'b1;
+        end
+        if (rx_unit_in_reset[lane]) begin
+          rx_renewed_q[lane] <= 1'b0;
+        end else if (rx_toggle_sync[lane] != rx_toggle_seen_q[lane]) begin
+          rx_renewed_q[lane] <= 1'b1;
+        end
+      end
+      if (core_in_reset) begin
+        deskew_renewed_q <= 1'b0;
+      end else if (deskew_toggle_sync != deskew_toggle_seen_q) begin
+        deskew_renewed_q <= 1'b1;
+      end
+    end
+  end
+
   // ==========================================================================
   // Address decode
   // ==========================================================================
@@ -213,7 +248,9 @@ module pcs_regs #(
   logic [2:0]  counter_index;
   logic        lane_map_valid;
   logic        refused;
+  logic        counter_renewed;
   logic [31:0] read_value;
+  logic [31:0] read_fresh;
 
   assign access_start = apb_psel & apb_penable & ~apb_pready;
   assign word_address = apb_paddr[1:0] == 2'b00;
@@ -229,6 +266,8 @@ module pcs_regs #(
 
   assign counter_lane  = apb_paddr[6:5];
   assign counter_index = apb_paddr[4:2];
+
+  assign counter_renewed = (counter_index == 3'd4) ? tx_renewed_q[counter_lane] : rx_renewed_q[counter_lane];
 
   // A lane map is a permutation when every logical lane appears once.
   always_comb begin
@@ -290,12 +329,33 @@ module pcs_regs #(
     end
   end
 
+  // Bits of a snapshot that its domain's reset has made stale, found from
+  // the renewal flags above. The read data register takes them as zero.
+  always_comb begin
+    read_fresh = '1;
+    if (select_status) begin
+      read_fresh[3:0] = rx_renewed_q;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_fresh[8 + 2*lane +: 2] = {2{rx_renewed_q[lane]}};
+      end
+    end else if (select_deskew) begin
+      read_fresh = {32{deskew_renewed_q}};
+    end else if (select_counter) begin
+      read_fresh = {32{counter_renewed}};
+    end
+  end
+
   // ==========================================================================
   // Access, one wait state
   // ==========================================================================
   logic write_now;
 
+  // The read data register's next value, and the stale bits masked behind
+  // it.
+  logic [31:0] read_next;
+
   assign write_now = access_start & apb_pwrite & ~refused;
+  assign read_next = apb_rst ? 32'd0 : (access_start & ~apb_pwrite & ~refused) ? read_value : 32'd0;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
@@ -305,7 +365,7 @@ module pcs_regs #(
     end else begin
       apb_pready  <= access_start;
       apb_pslverr <= access_start & refused;
-      apb_prdata  <= (access_start & ~apb_pwrite & ~refused) ? read_value : 32'd0;
+      apb_prdata  <= read_next & read_fresh;
     end
   end
 
@@ -327,6 +387,10 @@ module pcs_regs #(
   end
 
   assign reset_entry = apb_rst & ~apb_rst_q;
+
+  // The striper, which needs a configuration to start, takes the reset
+  // values as constants while this level is high. No toggle runs in reset.
+  assign cfg_in_reset = apb_rst_q;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin

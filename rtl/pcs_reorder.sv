@@ -31,6 +31,8 @@ module pcs_reorder (
   logic             any_marker;
   logic [3:0][3:0]  select_next;
   logic             permutation;
+  logic [3:0]       marker_word;
+  logic             synced_next;
   logic             mismatch;
   logic             select_load;
 
@@ -49,10 +51,34 @@ module pcs_reorder (
   assign permutation = (|select_next[0]) & (|select_next[1]) & (|select_next[2]) & (|select_next[3]);
   assign select_load = all_markers & permutation;
 
+  // A lane that misses an expected marker keeps the slot, flagged as a
+  // marker. Where every lane keeps a slot that holds scrambled data, the
+  // true markers passed earlier as data, for example after a marker interval
+  // change that the transmitter applied one interval after the lanes, and
+  // the words since then were descrambled out of step. A slot counts as a
+  // marker word when at least two of fixed groups 0 to 3 equal MARKER's.
+  // Scrambled data matches one group in 1,024, and a marker passes with
+  // two of those groups in error.
+  always_comb begin
+    for (int phys = 0; phys < 4; phys++) begin
+      logic [25:0] differs;
+      logic [3:0]  same;
+      differs = pcs_pkg::group_differs(lane_data[phys], pcs_pkg::MARKER);
+      same    = ~differs[3:0];
+      marker_word[phys] = (same[0] & same[1]) | (same[0] & same[2]) | (same[0] & same[3])
+                        | (same[1] & same[2]) | (same[1] & same[3]) | (same[2] & same[3]);
+    end
+  end
+
+  // A set of kept slots without a marker word clears the alignment.
+  assign synced_next = (rst | dropped) ? 1'b0 : ~mismatch & (synced_q | select_load);
+
   // Once aligned, markers that are not read in one cycle end the alignment.
   // Before that, the first read after the deskew aligns is the four markers,
   // and a set of lane IDs that is not a permutation ends it. Either case
-  // counts as a deskew error. Stray words after a loss are ignored.
+  // counts as a deskew error. Stray words after a loss are ignored. A set of
+  // kept slots without a marker word ends the alignment without an error,
+  // as a lock loss does, and only a set with a marker word starts one.
   assign mismatch    = synced_q ? (any_marker & ~select_load) : (all_markers & ~permutation);
 
   always_ff @(posedge core_clk) begin
@@ -60,7 +86,7 @@ module pcs_reorder (
       synced_q <= 1'b0;
       realign  <= 1'b0;
     end else begin
-      synced_q <= ~mismatch & (synced_q | select_load);
+      synced_q <= synced_next & (~select_load | (|marker_word));
       realign  <= mismatch;
     end
   end

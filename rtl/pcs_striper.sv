@@ -16,6 +16,8 @@ module pcs_striper (
   input  logic [12:0]           cfg_interval,
   input  logic [7:0]            cfg_lane_map,
   input  logic                  cfg_toggle,
+  input  logic                  cfg_in_reset,
+  input  logic                  ready_hold,
 
   // transmit FIFO levels of the four partitions
   input  logic [3:0][3:0]       tx_level,
@@ -53,6 +55,7 @@ module pcs_striper (
   // Configuration crossing
   // ==========================================================================
   logic        cfg_toggle_sync;
+  logic        cfg_reset_sync;
   logic        cfg_toggle_seen_q;
   logic        configured_q;
   logic [12:0] interval_cfg_q;
@@ -65,9 +68,18 @@ module pcs_striper (
     .data_out (cfg_toggle_sync)
   );
 
+  pcs_sync_bit u_cfg_reset_sync (
+    .clk      (core_clk),
+    .rst      (rst),
+    .data_in  (cfg_in_reset),
+    .data_out (cfg_reset_sync)
+  );
+
   // The held values are taken only after the toggle has been synchronised.
   // The striper waits for the first take after a reset, so that pair 0
-  // uses the configuration that the registers hold.
+  // uses the configuration that the registers hold. While the register
+  // block is in reset no toggle runs, so the reset values are loaded as
+  // constants and the striper can start with them.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       cfg_toggle_seen_q <= 1'b0;
@@ -76,7 +88,11 @@ module pcs_striper (
       lane_map_cfg_q    <= 8'he4;
     end else begin
       cfg_toggle_seen_q <= cfg_toggle_sync;
-      if (cfg_toggle_sync != cfg_toggle_seen_q) begin
+      if (cfg_reset_sync) begin
+        configured_q   <= 1'b1;
+        interval_cfg_q <= 13'd512;
+        lane_map_cfg_q <= 8'he4;
+      end else if (cfg_toggle_sync != cfg_toggle_seen_q) begin
         configured_q   <= 1'b1;
         interval_cfg_q <= cfg_interval;
         lane_map_cfg_q <= cfg_lane_map;
@@ -88,6 +104,7 @@ module pcs_striper (
   // Pair framing and ready
   // ==========================================================================
   logic         ready_q;
+  logic         ready;
   logic         filler_q;
   logic [3:0]   beat_count_q;
 
@@ -109,11 +126,13 @@ module pcs_striper (
   // dropped without it. A boundary with ready high and no beat starts a
   // filler pair, also before the first pair after a reset. Only the beat
   // count and ready are decided from the pins, so that the input paths stay
-  // short.
-  assign accept       = tx_cw_valid & ready_q;
+  // short. ready_hold keeps ready low while a reset that test_mode has cut
+  // short at the pins has still to reach the striper.
+  assign ready        = ready_q & ~ready_hold;
+  assign accept       = tx_cw_valid & ready;
   assign boundary     = (beat_count_q == 4'd0) & ~filler_q;
   assign take_encoder = accept & (~boundary | tx_cw_first);
-  assign take_filler  = filler_q | (boundary & ready_q & ~tx_cw_valid);
+  assign take_filler  = filler_q | (boundary & ready & ~tx_cw_valid);
 
   assign beat_go         = take_encoder | take_filler;
   assign beat_count_next = beat_go ? ((beat_count_q == LAST_BEAT) ? 4'd0 : beat_count_q + 4'd1) : beat_count_q;
@@ -154,7 +173,7 @@ module pcs_striper (
     end
   end
 
-  assign tx_cw_ready = ready_q;
+  assign tx_cw_ready = ready;
 
   // input register
   always_ff @(posedge core_clk) begin

@@ -42,7 +42,7 @@ module pcs_tb_apb (
   // apb_prdata and apb_pslverr are zero except in the cycle that completes an access
   always @(posedge apb_clk) begin
     if (monitor_on && !(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)) begin
-      compared("apb_quiet_outputs");
+      compared_often(CHECK_APB_QUIET_OUTPUTS);
       if (apb_prdata !== '0 || apb_pslverr !== 1'b0)
         fail($sformatf("apb_prdata 0x%08h, apb_pslverr %b outside a completing access", apb_prdata, apb_pslverr));
     end

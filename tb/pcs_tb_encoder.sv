@@ -46,8 +46,6 @@ module pcs_tb_encoder (
   int  since_release;
   int  discarded;
   bit  ready_checks_on;
-  bit  ready_rise_waived;
-  int  waived_rises;
 
   initial begin
     enabled = 0;
@@ -69,8 +67,6 @@ module pcs_tb_encoder (
     since_release = -1;
     discarded = 0;
     ready_checks_on = 0;
-    ready_rise_waived = 0;
-    waived_rises = 0;
     tx_cw_valid = 1'b0;
     tx_cw_first = 1'b1;
     tx_cw_data = payload_beat(0, 0);
@@ -119,7 +115,7 @@ module pcs_tb_encoder (
       since_release = -1;
     end
     if (ready_checks_on && ((in_reset && reset_cycles > RESET_GRACE) || (!in_reset && reset_seen))) begin
-      compared("ready_in_reset");
+      compared_often(CHECK_READY_IN_RESET);
       if (tx_cw_ready !== 1'b0)
         fail($sformatf("tx_cw_ready is %b %s", tx_cw_ready,
                        in_reset ? "while the transmit unit is held in reset" : "in the first cycle after reset"));
@@ -135,10 +131,7 @@ module pcs_tb_encoder (
         compared("ready_rise");
         since_release = -1;
       end else if (++since_release > READY_RISE_LIMIT) begin
-        if (ready_rise_waived)
-          waived_rises++;
-        else
-          fail($sformatf("tx_cw_ready stays low %0d cycles after the transmit unit left reset", READY_RISE_LIMIT));
+        fail($sformatf("tx_cw_ready stays low %0d cycles after the transmit unit left reset", READY_RISE_LIMIT));
         since_release = -1;
       end
     end
@@ -152,7 +145,7 @@ module pcs_tb_encoder (
     // and ready stays low for the next 13 cycles
     if (filler_low > 0) begin
       filler_low--;
-      compared("ready_low_in_filler");
+      compared_often(CHECK_READY_LOW_IN_FILLER);
       if (tx_cw_ready !== 1'b0)
         fail($sformatf("tx_cw_ready is high %0d cycles after a filler pair started", FILLER_LOW - filler_low));
     end else if (!in_reset && at_boundary && tx_cw_ready === 1'b1 && !offered) begin

@@ -97,6 +97,7 @@ module pcs_tb_lanes (
   function automatic void push(int lane, word_t word);
     longint index = written[lane];
     byte word_kind = KIND_DATA;
+    byte replaced_kind = kind[lane][index % DEPTH];
     if (watch_on[lane] && word == watch_word[lane])
       watch_seen[lane]++;
     if (word == IDLE) begin
@@ -127,10 +128,17 @@ module pcs_tb_lanes (
     end
     stream[lane][index % DEPTH] = word;
     kind[lane][index % DEPTH] = word_kind;
-    if (flips.exists((index - DEPTH) * LANES + lane))
-      flips.delete((index - DEPTH) * LANES + lane);
-    if (marker_key.exists((index - DEPTH) * LANES + lane))
-      marker_key.delete((index - DEPTH) * LANES + lane);
+
+    // Only a marker's word has a key, so the kind that the word replaces
+    // saves a lookup on every word.
+    if (flips.num() != 0) begin
+      if (flips.exists((index - DEPTH) * LANES + lane))
+        flips.delete((index - DEPTH) * LANES + lane);
+    end
+    if (replaced_kind == KIND_MARKER) begin
+      if (marker_key.exists((index - DEPTH) * LANES + lane))
+        marker_key.delete((index - DEPTH) * LANES + lane);
+    end
     written[lane] = index + 1;
     if (shift_on[lane])
       extend_shift(lane);
@@ -191,8 +199,10 @@ module pcs_tb_lanes (
       return '0;
     end
     word = stream[lane][index % DEPTH];
-    if (flips.exists(index * LANES + lane))
-      word ^= flips[index * LANES + lane];
+    if (flips.num() != 0) begin
+      if (flips.exists(index * LANES + lane))
+        word ^= flips[index * LANES + lane];
+    end
     return word;
   endfunction
 
@@ -218,8 +228,10 @@ module pcs_tb_lanes (
     for (longint held = index - 1; held <= index; held++) begin
       if (held < 0 || 256 * held + 255 < start || 256 * held + 255 >= start + 256)
         continue;
-      if (marker_key.exists(held * LANES + from))
-        pending_key[lane] = marker_key[held * LANES + from];
+      if (kind[from][held % DEPTH] == KIND_MARKER) begin
+        if (marker_key.exists(held * LANES + from))
+          pending_key[lane] = marker_key[held * LANES + from];
+      end
       if (kind[from][held % DEPTH] == KIND_IDLE)
         pending_idles[lane]++;
     end
@@ -234,7 +246,7 @@ module pcs_tb_lanes (
       pending_key[lane] = -1;
     end
     while (pending_idles[lane] > 0) begin
-      rx_idle_time[longint'(rx_idle_total[lane]) * LANES + lane] = $realtime;
+      rx_idle_time[lane].push_back($realtime);
       rx_idle_total[lane]++;
       pending_idles[lane]--;
     end

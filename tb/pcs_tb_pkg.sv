@@ -61,6 +61,62 @@ package pcs_tb_pkg;
       check_count[name] = count;
   endfunction
 
+  // Checks made on most clock edges are counted by number, and their counts
+  // join check_count when the run ends. A lookup by name on every edge cost
+  // several percent of the run time in Verilator.
+  typedef enum int {
+    CHECK_TX_DATA_WORDS,
+    CHECK_TX_FILL_WORDS,
+    CHECK_TX_PRBS_WORDS,
+    CHECK_IDLE_IN_RESET,
+    CHECK_INTERVAL_LENGTH,
+    CHECK_FILLER_LANES,
+    CHECK_FILLER_OPENINGS,
+    CHECK_RX_BEATS,
+    CHECK_RX_ZERO_WHEN_IDLE,
+    CHECK_VALID_LOW,
+    CHECK_READY_IN_RESET,
+    CHECK_READY_LOW_IN_FILLER,
+    CHECK_VECTOR_WORDS,
+    CHECK_PRBS_CLEARED_IN_RESET,
+    CHECK_APB_QUIET_OUTPUTS
+  } frequent_check_t;
+
+  localparam int FREQUENT_CHECKS = 15;
+  int unsigned frequent_count [FREQUENT_CHECKS] = '{default: 0};
+
+  function automatic void compared_often(frequent_check_t check);
+    frequent_count[check]++;
+  endfunction
+
+  function automatic string frequent_name(int check);
+    case (check)
+      CHECK_TX_DATA_WORDS:         return "tx_data_words";
+      CHECK_TX_FILL_WORDS:         return "tx_fill_words";
+      CHECK_TX_PRBS_WORDS:         return "tx_prbs_words";
+      CHECK_IDLE_IN_RESET:         return "idle_in_reset";
+      CHECK_INTERVAL_LENGTH:       return "interval_length";
+      CHECK_FILLER_LANES:          return "filler_lanes";
+      CHECK_FILLER_OPENINGS:       return "filler_openings";
+      CHECK_RX_BEATS:              return "rx_beats";
+      CHECK_RX_ZERO_WHEN_IDLE:     return "rx_zero_when_idle";
+      CHECK_VALID_LOW:             return "valid_low";
+      CHECK_READY_IN_RESET:        return "ready_in_reset";
+      CHECK_READY_LOW_IN_FILLER:   return "ready_low_in_filler";
+      CHECK_VECTOR_WORDS:          return "vector_words";
+      CHECK_PRBS_CLEARED_IN_RESET: return "prbs_cleared_in_reset";
+      default:                     return "apb_quiet_outputs";
+    endcase
+  endfunction
+
+  function automatic void gather_frequent_counts();
+    for (int check = 0; check < FREQUENT_CHECKS; check++) begin
+      if (frequent_count[check] != 0)
+        compared(frequent_name(check), frequent_count[check]);
+      frequent_count[check] = 0;
+    end
+  endfunction
+
   // ------------------------------------------------------------------ random numbers
   // xorshift64, so that a run repeats in every simulator from its +seed
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
@@ -163,20 +219,23 @@ package pcs_tb_pkg;
 
   // ------------------------------------------------------------------ idle and error events
   // Sample times of idle words, per transmit lane and per receive lane.
-  realtime         tx_idle_time [longint];
+  realtime         tx_idle_time [LANES][$];
   int              tx_idle_total [LANES] = '{0, 0, 0, 0};
-  realtime         rx_idle_time [longint];
+  realtime         rx_idle_time [LANES][$];
   int              rx_idle_total [LANES] = '{0, 0, 0, 0};
 
-  function automatic int events_until(ref realtime times [longint], input int lane, input int total, input realtime limit);
-    int count = 0;
-    for (int index = total - 1; index >= 0; index--) begin
-      if (times[longint'(index) * LANES + lane] <= limit) begin
-        count = index + 1;
-        break;
-      end
+  // The times of one lane rise with the index, so the count is found by bisection.
+  function automatic int events_until(bit receive, int lane, int total, realtime limit);
+    int low = 0;
+    int high = total;
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if ((receive ? rx_idle_time[lane][middle] : tx_idle_time[lane][middle]) <= limit)
+        low = middle + 1;
+      else
+        high = middle;
     end
-    return count;
+    return low;
   endfunction
 
   // ------------------------------------------------------------------ crafted payloads
@@ -207,14 +266,27 @@ package pcs_tb_pkg;
   // Lane shares of one pair; a negative id is a filler pair.
   function automatic void pair_shares(int pair, output share_t shares [LANES]);
     beat_t beat;
+    bit [199:0] parts [LANES];
     for (int lane = 0; lane < LANES; lane++)
       shares[lane] = '0;
     if (pair < 0)
       return;
+
+    // Symbols are gathered per beat in parts of 200 bits and then placed in
+    // the shares, because a write of one symbol into a whole share costs its
+    // full width in Verilator.
     for (int index = 0; index < 1088; index++) begin
-      if (index % 80 == 0)
+      int slot = index % 80;
+      if (slot == 0)
         beat = payload_beat(pair, index / 80);
-      shares[index % 4][10*(index / 4) +: 10] = beat_symbol(beat, index % 80);
+      parts[index % 4][10*(slot / 4) +: 10] = beat[10*slot +: 10];
+      if (slot == 79) begin
+        for (int lane = 0; lane < LANES; lane++)
+          shares[lane][200*(index / 80) +: 200] = parts[lane];
+      end else if (index == 1087) begin
+        for (int lane = 0; lane < LANES; lane++)
+          shares[lane][2600 +: 120] = parts[lane][119:0];
+      end
     end
   endfunction
 
@@ -274,26 +346,24 @@ package pcs_tb_pkg;
     return value;
   endfunction
 
-  function automatic int groups_differing(word_t word, word_t pattern, bit fixed_only);
-    word_t diff = word ^ pattern;
-    int count = 0;
-    for (int group = 0; group < GROUPS; group++) begin
-      if (fixed_only && group >= 13 && group <= 22)
-        continue;
-      if (group == GROUPS - 1)
-        count += int'(|diff[255:250]);
-      else
-        count += int'(|diff[10*group +: 10]);
-    end
-    return count;
-  endfunction
-
   function automatic bit is_marker_exact(word_t word);
     return ((word ^ MARKER) & FIXED_MASK) == '0;
   endfunction
 
+  // A word is idle-like when at most IDLE_LIMIT of its 26 groups differ from
+  // IDLE. The count stops once past the limit, because most words are data.
   function automatic bit is_idle_like(word_t word);
-    return groups_differing(word, IDLE, 0) <= IDLE_LIMIT;
+    word_t diff = word ^ IDLE;
+    int count = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group == GROUPS - 1)
+        count += int'(|diff[255:250]);
+      else
+        count += int'(|diff[10*group +: 10]);
+      if (count > IDLE_LIMIT)
+        return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
 endpackage

@@ -120,7 +120,7 @@ module pcs_tb_rx_check (
       reset_seen = 1;
     end
     if (checks_on && ((in_reset && reset_cycles > RESET_GRACE) || (!in_reset && reset_seen) || valid_must_be_low)) begin
-      compared("valid_low");
+      compared_often(CHECK_VALID_LOW);
       if (rx_cw_valid !== 1'b0)
         fail($sformatf("rx_cw_valid is %b %s", rx_cw_valid,
                        valid_must_be_low ? "while the lanes cannot be aligned" :
@@ -135,7 +135,7 @@ module pcs_tb_rx_check (
       fail("rx_cw_valid is unknown");
 
     if (checks_on && rx_cw_valid === 1'b0) begin
-      compared("rx_zero_when_idle");
+      compared_often(CHECK_RX_ZERO_WHEN_IDLE);
       if (rx_cw_data !== '0 || rx_cw_first !== 1'b0)
         fail("rx_cw_data or rx_cw_first is not zero while rx_cw_valid is low");
     end
@@ -145,8 +145,10 @@ module pcs_tb_rx_check (
         int entry;
         if (in_pair && !ignoring && mode == STRICT)
           fail($sformatf("pair %0d ends after beat %0d", accepted_id[current], beat));
+        // A pair held open by an encoder stall can start on the bus before
+        // its last beats are taken.
         if (mode == STRICT) begin
-          entry = (expected < accepted_id.size() && accepted_beats[expected] == BEATS &&
+          entry = (expected < accepted_id.size() && accepted_beats[expected] >= 1 &&
                    receive_beat(accepted_id[expected], 0) == data) ? expected : -1;
           if (entry < 0)
             fail($sformatf("beat 0 differs from pair %0d, the next expected (%0d pairs delivered)",
@@ -156,7 +158,7 @@ module pcs_tb_rx_check (
           if (entry < 0 && mode == RESYNC)
             fail($sformatf("a pair that was never sent is delivered (%0d pairs delivered)", delivered));
         end
-        compared("rx_beats");
+        compared_often(CHECK_RX_BEATS);
         if (entry >= 0 && (entry != expected || skipped)) begin
           compared("restart_at_interval");
           if (!interval_of_pair.exists(entry))
@@ -183,9 +185,11 @@ module pcs_tb_rx_check (
           fail("rx_cw_valid without a pair started by rx_cw_first");
       end else if (!ignoring) begin
         beat++;
-        compared("rx_beats");
+        compared_often(CHECK_RX_BEATS);
         if (beat >= BEATS)
           fail($sformatf("pair %0d has more than %0d beats", accepted_id[current], BEATS));
+        else if (accepted_beats[current] <= beat)
+          fail($sformatf("beat %0d of pair %0d is delivered before it was taken", beat, accepted_id[current]));
         else if (receive_beat(accepted_id[current], beat) != data) begin
           // a disturbed lane may pass wrong words before it loses lock
           if (mode == GARBAGE) begin

@@ -75,7 +75,9 @@ module pcs_tb_tx_check (
     last_edge = 0.0;
   end
 
-  function automatic share_t share_of(int index, int logical);
+  // The 256 bits from `from` of the lane share that a logical lane carries
+  // of pair_order entry `index`. The shares of eight entries are kept.
+  function automatic word_t share_word(int index, int logical, int from);
     int slot = index % 8;
     if (cache_pair[slot] != index) begin
       share_t shares [LANES];
@@ -85,7 +87,7 @@ module pcs_tb_tx_check (
         cache_share[slot][lane] = shares[lane];
       cache_pair[slot] = index;
     end
-    return cache_share[slot][logical];
+    return cache_share[slot][logical][from +: 256];
   endfunction
 
   function automatic longint interval_key(int number);
@@ -152,7 +154,7 @@ module pcs_tb_tx_check (
       closed_words[key] = words;
     end
     closed_lanes[key]++;
-    compared("interval_length");
+    compared_often(CHECK_INTERVAL_LENGTH);
     if (closed_words[key] != words)
       fail($sformatf("lane %0d closes interval %0d after %0d data words, another lane after %0d", lane, number,
                      words, closed_words[key]));
@@ -213,7 +215,7 @@ module pcs_tb_tx_check (
       pair_order.push_back(-2);
       return -2;
     end
-    compared("filler_openings");
+    compared_often(CHECK_FILLER_OPENINGS);
     if (accepted_openings[entry] != fillers_since_real)
       fail($sformatf("%0d filler pairs before pair %0d, which followed %0d cycles open to a filler",
                      fillers_since_real, accepted_id[entry], accepted_openings[entry]));
@@ -269,7 +271,6 @@ module pcs_tb_tx_check (
     int first = low / LANE_PAIR_BITS;
     int last = (low + 255) / LANE_PAIR_BITS;
     int starting = -1;
-    bit [LANE_PAIR_BITS+255:0] joined;
     word_t plain;
     word_t keystream;
     bit [30:0] next;
@@ -289,7 +290,7 @@ module pcs_tb_tx_check (
           fail($sformatf("lane %0d continues pair %0d before any lane started it", lane, index));
         void'(assign_pair(lane, index, number));
       end else if (number == starting) begin
-        compared("filler_lanes");
+        compared_often(CHECK_FILLER_LANES);
         if ((pair_order[index] == -1) != fill_pending[lane])
           fail($sformatf("lane %0d %s a fill word before pair %0d, unlike another lane", lane,
                          fill_pending[lane] ? "sends" : "lacks", index));
@@ -300,18 +301,19 @@ module pcs_tb_tx_check (
     if (starting >= 0)
       fill_pending[lane] = 0;
 
-    // expected line word
+    // expected line word, from one share or across two
     offset = low - first * LANE_PAIR_BITS;
-    joined = '0;
-    joined[LANE_PAIR_BITS-1:0] = share_of(base[lane] + first, lane_id[lane]);
-    if (last != first) begin
-      share_t following = share_of(base[lane] + last, lane_id[lane]);
-      joined[LANE_PAIR_BITS +: 256] = following[255:0];
+    if (last == first) begin
+      plain = share_word(base[lane] + first, lane_id[lane], offset);
+    end else begin
+      bit [511:0] window;
+      window[255:0] = share_word(base[lane] + first, lane_id[lane], LANE_PAIR_BITS - 256);
+      window[511:256] = share_word(base[lane] + last, lane_id[lane], 0);
+      plain = window[offset - (LANE_PAIR_BITS - 256) +: 256];
     end
-    plain = joined[offset +: 256];
     prbs_word(state[lane], keystream, next);
     state[lane] = next;
-    compared("tx_data_words");
+    compared_often(CHECK_TX_DATA_WORDS);
     if (word != (plain ^ keystream))
       fail($sformatf("lane %0d interval %0d data word %0d differs in bits %h", lane, interval[lane],
                      data_count[lane], word ^ plain ^ keystream));
@@ -351,7 +353,7 @@ module pcs_tb_tx_check (
       WAIT_IDLE: begin
         waited[lane]++;
         if (waited[lane] >= IDLE_WAIT_LIMIT) begin
-          compared("idle_in_reset");
+          compared_often(CHECK_IDLE_IN_RESET);
           if (word == IDLE)
             phase[lane] = BEFORE_START;
           else
@@ -393,7 +395,7 @@ module pcs_tb_tx_check (
         if (word == IDLE) begin
           note_idle(lane);
         end else if (word == FILL) begin
-          compared("tx_fill_words");
+          compared_often(CHECK_TX_FILL_WORDS);
           if (data_count[lane] == length[lane])
             fail($sformatf("lane %0d sends a fill word where its marker is due", lane));
           if (fill_pending[lane])
@@ -425,7 +427,7 @@ module pcs_tb_tx_check (
         if (!prbs_started[lane] && word == prbs_first) begin
           prbs_started[lane] = 1;
         end else if (prbs_started[lane]) begin
-          compared("tx_prbs_words");
+          compared_often(CHECK_TX_PRBS_WORDS);
           if (prbs_failures(previous[lane], word) != '0)
             fail($sformatf("lane %0d PRBS31 word %h breaks the pair_order", lane, word));
         end else if ($realtime > prbs_written + 200.0 + 4.0 * tx_period) begin
@@ -467,7 +469,7 @@ module pcs_tb_tx_check (
   endfunction
 
   function automatic void note_idle(int lane);
-    tx_idle_time[longint'(tx_idle_total[lane]) * LANES + lane] = $realtime;
+    tx_idle_time[lane].push_back($realtime);
     tx_idle_total[lane]++;
   endfunction
 

@@ -43,7 +43,7 @@ module pcs_tb_vectors (
       for (int lane = 0; lane < LANES; lane++) begin
         if (words[lane] != IDLE && (started[lane] || is_marker_exact(words[lane])) && compared_words[lane] < WORDS) begin
           started[lane] = 1;
-          compared("vector_words");
+          compared_often(CHECK_VECTOR_WORDS);
           if (words[lane] != vectors[lane * WORDS + compared_words[lane]])
             fail($sformatf("lane %0d word %0d differs from the model's vector in bits %h", lane,
                            compared_words[lane], words[lane] ^ vectors[lane * WORDS + compared_words[lane]]));
