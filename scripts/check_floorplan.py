@@ -612,14 +612,17 @@ class Checker:
         for layer in self.design["routed_layers"]:
             if rank(layer) > rank(top_layer):
                 faults.append(f"signal wiring on {layer}")
+        supply_layer = self.limits.get("routing", {}).get("top_supply_layer")
+        if supply_layer is None:
+            raise CheckError("the limits give no routing top_supply_layer")
         grid_top = self.settings["PDN_PIN_LAYER"]
-        if not self.partitions and grid_top != top_layer:
-            faults.append(f"partition grid pins on {grid_top}, not {top_layer}")
+        if grid_top != supply_layer:
+            faults.append(f"grid pins on {grid_top}, not {supply_layer}")
         for layer in self.design["special_layers"]:
-            if rank(layer) > rank(grid_top):
-                faults.append(f"grid wiring on {layer}, above {grid_top}")
+            if rank(layer) > rank(supply_layer):
+                faults.append(f"grid wiring on {layer}, above {supply_layer}")
         self.record("routing layers", not faults, "; ".join(faults[:4]) or
-                    f"signals to {signal_top}, limit {top_layer}, grid to {grid_top}")
+                    f"signals to {signal_top}, limit {top_layer}, grid to {grid_top}, limit {supply_layer}")
 
     def run(self):
         self.check_utilization()

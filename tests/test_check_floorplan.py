@@ -110,6 +110,18 @@ class CheckFloorplan(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertIn("grid wiring on M7", output)
 
+    def test_grid_pins_above_supply_layer(self):
+        limits = (CASE / "lane.limits.toml").read_text().replace('top_supply_layer = "M6"', 'top_supply_layer = "M5"')
+        code, output = run_check(limits_text=limits)
+        self.assertEqual(code, 1, output)
+        self.assertIn("grid pins on M6, not M5", output)
+
+    def test_limits_without_supply_layer_cannot_check(self):
+        limits = (CASE / "lane.limits.toml").read_text().replace('top_supply_layer = "M6"\n', "")
+        code, output = run_check(limits_text=limits)
+        self.assertEqual(code, 2, output)
+        self.assertIn("top_supply_layer", output)
+
     def test_utilization_off_target(self):
         code, output = run_check(config_text=self.config_text.replace("UTILIZATION = 58", "UTILIZATION = 70"))
         self.assertEqual(code, 1, output)
