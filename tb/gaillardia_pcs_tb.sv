@@ -332,10 +332,13 @@ module gaillardia_pcs_tb;
     $finish;
   endtask
 
+  // A test that follows another adds its time, so the deadline is read
+  // again when it passes.
   initial begin : watchdog
     #1;
     wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
     $fatal(1, "BENCH FAIL: watchdog");
   end
@@ -1588,15 +1591,17 @@ module gaillardia_pcs_tb;
   endtask
 
   // ------------------------------------------------------------------ run: start phases
-  task automatic run_start_phase();
+  task automatic run_start_phase(bit follows);
     int starts;
     $display("RUN start_phase: 24 transmit restarts at random phases between core_clk and tx_clk, then test_mode");
     $display("  rising 1 to 12 tx_clk edges after tx_rst_n falls; the four lanes must send their first marker on");
     $display("  the same tx_clk edge, within one marker interval of test_mode rising");
-    watchdog_ns = 40000.0;
-    random_lanes(20);
-    start_up(32, 8'he4);
-    reach_alignment(2, 8000.0);
+    watchdog_ns += 40000.0;
+    if (!follows) begin
+      random_lanes(20);
+      start_up(32, 8'he4);
+      reach_alignment(2, 8000.0);
+    end
     u_rx_check.open_window(2);
     for (int restart = 0; restart < 24; restart++) begin
       starts = u_start_check.starts;
@@ -1735,14 +1740,16 @@ module gaillardia_pcs_tb;
   endtask
 
   // ------------------------------------------------------------------ run: rx clock offsets
-  task automatic run_ppm();
+  task automatic run_ppm(bit follows);
     $display("RUN ppm: lanes at +200 ppm, then at -200 ppm in mid-traffic, without a pair lost; then the marker");
     $display("  interval changed from 32 to 48 pairs alone, with the lane map written two old intervals later");
-    watchdog_ns = 60000.0;
+    watchdog_ns += 60000.0;
     set_lane_ppm(200.0);
-    random_lanes(60);
-    start_up(32, 8'he4);
-    reach_alignment(4, 8000.0);
+    if (!follows) begin
+      random_lanes(60);
+      start_up(32, 8'he4);
+      reach_alignment(4, 8000.0);
+    end
     wait_delivered(200, 8000.0);
     set_lane_ppm(-200.0);
     $display("  lanes now at -200 ppm");
@@ -2255,6 +2262,8 @@ module gaillardia_pcs_tb;
   initial begin : main
     longint unsigned seed;
     int rounds;
+    string next_test;
+    string tests [$];
     seed = 1;
     rounds = 64;
     if (!$value$plusargs("test=%s", test_name))
@@ -2269,22 +2278,33 @@ module gaillardia_pcs_tb;
     #(0.005);
     check_references();
     $display("RUN %s with seed %0d", test_name, seed);
-    case (test_name)
-      "workload":        run_workload();
-      "offsets":         run_offsets(rounds);
-      "reset_core":      run_reset_core();
-      "reset_tx":        run_reset_tx();
-      "reset_rx":        run_reset_rx();
-      "reset_held":      run_reset_held();
-      "gaps":            run_gaps();
-      "skew":            run_skew();
-      "start_phase":     run_start_phase();
-      "ppm":             run_ppm();
-      "errors":          run_errors();
-      "review":          run_review();
-      "test_mode_early": run_test_mode_early();
-      default:           fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // +then= names a test that goes on with the running block
+    tests.push_back(test_name);
+    if ($value$plusargs("then=%s", next_test))
+      tests.push_back(next_test);
+    foreach (tests[index]) begin
+      bit follows = index > 0;
+      if (follows && !(tests[index] inside {"start_phase", "ppm"}))
+        fail($sformatf("test %s cannot follow another", tests[index]));
+      else
+        case (tests[index])
+          "workload":        run_workload();
+          "offsets":         run_offsets(rounds);
+          "reset_core":      run_reset_core();
+          "reset_tx":        run_reset_tx();
+          "reset_rx":        run_reset_rx();
+          "reset_held":      run_reset_held();
+          "gaps":            run_gaps();
+          "skew":            run_skew();
+          "start_phase":     run_start_phase(follows);
+          "ppm":             run_ppm(follows);
+          "errors":          run_errors();
+          "review":          run_review();
+          "test_mode_early": run_test_mode_early();
+          default:           fail($sformatf("unknown test %s", tests[index]));
+        endcase
+    end
     require("reference_vectors");
     finish_run();
   end
