@@ -128,7 +128,8 @@
       "+test=gaps +seed=7",
       "+test=skew +seed=8",
       "+test=errors +seed=11 +then=ppm",
-      "+test=review +seed=1"
+      "+test=review +seed=1",
+      "+test=lane_id_copies +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2042,6 +2042,90 @@ module gaillardia_pcs_tb;
     require("recovery");
   endtask
 
+  // ------------------------------------------------------------------ run: lane ID copies
+  // One bit of one lane ID copy inverted in the next marker of the given
+  // transmit lanes. The copies disagree, so each lane keeps its lane ID and
+  // nothing else may change. STATUS is read once while a lane ID taken from
+  // the bad copy would still show, before the next marker, and once after.
+  task automatic lane_id_copy_error(bit [3:0] tx_lanes, int copy);
+    int done [LANES];
+    int bits [LANES];
+    int delivered = u_rx_check.delivered;
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+      done[tx_lane] = u_lanes.marker_errors_done[tx_lane];
+      bits[tx_lane] = 130 + 10 * copy + random_below(2);
+    end
+    while (u_tx_check.data_count[0] < 40 || u_tx_check.data_count[0] > interval_words - 40)
+      @(posedge tx_clk);
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+      if (tx_lanes[tx_lane]) begin
+        word_t mask = '0;
+        mask[bits[tx_lane]] = 1'b1;
+        u_lanes.marker_error[tx_lane] = mask;
+      end
+    end
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++)
+      while (tx_lanes[tx_lane] && u_lanes.marker_errors_done[tx_lane] == done[tx_lane])
+        @(posedge tx_clk);
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++)
+      if (tx_lanes[tx_lane])
+        $display("  marker bit %0d inverted on transmit lane %0d, lane ID %0d, received on lane %0d", bits[tx_lane],
+                 tx_lane, map_field(map_new, tx_lane), lane_of_source(tx_lane));
+    wait_ns(280.0);
+    compared("lane_id_copies");
+    expect_status(4'hf, 1'b1, 1'b1);
+    wait_ns(interval_ns());
+    expect_status(4'hf, 1'b1, 1'b1);
+    wait_delivered(32, 4000.0);
+    compared("lane_id_copies");
+    if (u_rx_check.delivered - delivered < 2 * interval_pairs)
+      fail($sformatf("%0d pairs delivered in the two intervals after a lane ID copy error", u_rx_check.delivered -
+                     delivered));
+  endtask
+
+  function automatic int lane_of_source(int tx_lane);
+    for (int lane = 0; lane < LANES; lane++)
+      if (u_lanes.source[lane] == tx_lane)
+        return lane;
+    return -1;
+  endfunction
+
+  task automatic run_lane_id_copies();
+    $display("RUN lane_id_copies: one bit of the first or the second lane ID copy inverted in a marker, on one");
+    $display("  lane and on two lanes at once, with pairs flowing; every lane keeps its lane ID, and no pair,");
+    $display("  lock or alignment is lost and no deskew or symbol error is counted");
+    watchdog_ns = 30000.0;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      clear_counter(lane, CNT_SYMBOL);
+      clear_counter(lane, CNT_LOCK_LOSSES);
+    end
+    u_apb.expect_write(REG_DESKEW_ERRORS, 32'h0, 1'b0, "DESKEW_ERRORS clear");
+    wait_ns(300.0);
+    expect_status(4'hf, 1'b1, 1'b1);
+
+    // first copy on each lane, second copy on two, then both copies on two lanes at once
+    for (int tx_lane = LANES - 1; tx_lane >= 0; tx_lane--)
+      lane_id_copy_error(4'(1 << tx_lane), 0);
+    lane_id_copy_error(4'b0001, 1);
+    lane_id_copy_error(4'b1000, 1);
+    lane_id_copy_error(4'b0101, 0);
+    lane_id_copy_error(4'b1010, 1);
+
+    u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'hffff_ffff, 1'b0, "DESKEW_ERRORS after lane ID copy errors");
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_apb.expect_read(counter_address(lane, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0,
+                        "LOCK_LOSSES after lane ID copy errors");
+      u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'h0, 32'hffff_ffff, 1'b0,
+                        "SYMBOL_ERRORS after errors outside the fixed groups");
+    end
+    require("lane_id_copies");
+    require("rx_beats");
+    require("rx_progress");
+  endtask
+
   // The scoreboard is strict here, so a pair is delivered intact once it passes.
   task automatic expect_delivered(int pair, string what);
     int entry;
@@ -2301,6 +2385,7 @@ module gaillardia_pcs_tb;
           "ppm":             run_ppm(follows);
           "errors":          run_errors();
           "review":          run_review();
+          "lane_id_copies":  run_lane_id_copies();
           "test_mode_early": run_test_mode_early();
           default:           fail($sformatf("unknown test %s", tests[index]));
         endcase
