@@ -329,7 +329,8 @@ class LaneReceiver:
     def _take_marker(self, word, enter_fifo):
         self.symbol_errors += groups_differing(word, MARKER, FIXED_GROUPS)
         first_id, second_id, first_state, second_state = marker_fields(word)
-        self.lane_id = first_id & 3
+        if first_id == second_id:
+            self.lane_id = first_id & 3
         first_state &= STATE_MASK
         if first_state == second_state & STATE_MASK and first_state:
             self.scrambler = first_state
@@ -467,7 +468,8 @@ def reorder(fifos, interval):
     """Receive-bus pairs from four aligned lane FIFOs, as lists of 14 beats.
 
     Lanes are aligned at their first markers. A lane whose marker slot was
-    missed keeps the lane ID of its previous marker.
+    missed, or whose marker's lane ID copies differ, keeps the lane ID of its
+    previous marker.
     """
     interval_words = interval * 85 // 8
     cursors = []

@@ -195,6 +195,21 @@ def test_marker_bit_errors_count_symbol_errors():
     assert receivers[2].symbol_errors == 2 and receivers[2].lock_losses == 0
 
 
+def test_lane_id_copies_that_differ_keep_the_lane_id():
+    transmitter, real = sent_pairs(6 * INTERVAL)
+    flips = {}
+    for lane, (number, bit) in {3: (2, 130), 0: (3, 131), 1: (3, 141), 2: (4, 140)}.items():
+        markers = [index for index, kind in enumerate(transmitter.kinds[lane]) if kind == "marker"]
+        flips[lane] = [256 * markers[number] + bit]
+    receivers, pairs, first = delivered(transmitter, real, flips=flips)
+    assert len(pairs) == len(real) - first
+    for physical, receiver in enumerate(receivers):
+        source = (1, 3, 0, 2)[physical]
+        assert [entry[1] for entry in receiver.fifo if entry[0] == "marker"] == [source] * 6
+        assert receiver.lane_id == source
+        assert receiver.lock_losses == 0 and receiver.symbol_errors == 0
+
+
 def test_interval_change_applies_from_the_next_interval():
     transmitter = model.Transmitter(INTERVAL)
     for pair in range(3 * INTERVAL + 48):
