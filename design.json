@@ -129,7 +129,8 @@
       "+test=skew +seed=8",
       "+test=errors +seed=11 +then=ppm",
       "+test=review +seed=1",
-      "+test=lane_id_copies +seed=12"
+      "+test=lane_id_copies +seed=12",
+      "+test=tx_restart_latency +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

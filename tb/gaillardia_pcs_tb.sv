@@ -403,6 +403,41 @@ module gaillardia_pcs_tb;
       tx_rst_n = 1'b0;
   endtask
 
+  // ------------------------------------------------------------------ restart with pair 0 offered
+  // A 10 ns pulse of the pin in mid-traffic. The encoder waits at a pair
+  // boundary until ready has fallen, so that no beat is taken in the reset
+  // entry, then offers beat 0 of a pair from before the release and every
+  // later beat back to back.
+  task automatic restart_with_pair_zero(string pin);
+    int discarded = u_encoder.discarded;
+    int accepted = accepted_id.size();
+    realtime fell;
+    u_encoder.pause = 1;
+    while (!u_encoder.paused)
+      @(posedge core_clk);
+    u_rx_check.open_window(2);
+    #(random_time(1.0));
+    assert_tx_unit(pin);
+    fell = $realtime;
+    wait_ns(8.0);
+    u_encoder.pause = 0;
+    wait_ns(fell + 10.0 - $realtime);
+    if (pin == "core")
+      core_rst_n = 1'b1;
+    else
+      tx_rst_n = 1'b1;
+    while (accepted_id.size() <= accepted + 2 && $realtime < fell + 1000.0)
+      @(posedge core_clk);
+    compared("restart_pair_zero");
+    if (accepted_id.size() <= accepted + 2)
+      fail($sformatf("fewer than three pairs are taken within 1 us of a %s_rst_n pulse", pin));
+    else if (u_encoder.discarded != discarded || accepted_beats[accepted] != BEATS)
+      fail($sformatf("pair 0 after a %s_rst_n pulse is not taken whole from its first beat", pin));
+    else
+      $display("  %s_rst_n pulse at %0.3f ns: beat 0 of pair 0 taken %0.3f ns after the release", pin, fell,
+               beat_time[accepted * BEATS] - fell - 10.0);
+  endtask
+
   // ------------------------------------------------------------------ register helpers
   task automatic expect_reset_status(bit [5:0] expected, string what);
     u_apb.expect_read(REG_RESET_STATUS, {26'h0, expected}, 32'h3f, 1'b0, $sformatf("RESET_STATUS %s", what));
@@ -655,7 +690,7 @@ module gaillardia_pcs_tb;
     realtime tx_cycles;
     realtime rx_cycles;
     $display("RUN workload: full-rate traffic at the default marker interval, throughput and latency,");
-    $display("  then an APB reset in mid-traffic that must cost no pair");
+    $display("  then an APB reset in mid-traffic that must cost no pair, then a tx_rst_n and a core_rst_n pulse");
     watchdog_ns = 400000.0;
     check_latency = 1;
     random_lanes(40);
@@ -675,7 +710,6 @@ module gaillardia_pcs_tb;
     compared("throughput");
     $display("  cycles a pair over %0d pairs: transmit %0.4f, receive %0.4f", RATE_PAIRS, tx_cycles, rx_cycles);
     $display("FIGURE pair_cycles %0.2f", pair_cycles);
-    $display("FIGURE tx_latency_ns %0.3f", tx_latency_worst);
     $display("FIGURE rx_latency_ns %0.3f", rx_latency_worst);
     if (tx_latency_samples == 0 || rx_latency_samples == 0)
       fail("no latency was measured");
@@ -708,8 +742,21 @@ module gaillardia_pcs_tb;
       end
     end
     wait_delivered(50, 2000.0);
+
+    // transmit restarts, whose pair 0 the transmit latency figure includes
+    // The receive lanes would need six intervals of 4,096 pairs to align
+    // again, so the run ends once the lanes have sent some pairs.
+    restart_with_pair_zero("tx");
+    wait_ns(400.0);
+    restart_with_pair_zero("core");
+    wait_ns(400.0);
+    $display("  transmit latency worst of beats taken before the lanes started %0.3f ns over %0d beats",
+             tx_start_latency_worst, tx_start_latency_samples);
+    $display("FIGURE tx_latency_ns %0.3f", tx_latency_worst);
     require("tx_data_words");
     require("tx_markers");
+    require("tx_start_latency");
+    require("restart_pair_zero");
     require("rx_beats");
     require("throughput");
     require("start_same_edge");
@@ -2042,6 +2089,37 @@ module gaillardia_pcs_tb;
     require("recovery");
   endtask
 
+  // ------------------------------------------------------------------ run: transmit latency after restarts
+  task automatic run_tx_restart_latency();
+    $display("RUN tx_restart_latency: bring-up, then 10 ns pulses of tx_rst_n and core_rst_n in mid-traffic,");
+    $display("  with the encoder offering pair 0 from before each release and every later beat back to back;");
+    $display("  every beat on every lane within the transmit latency budget, pair 0 included");
+    watchdog_ns = 30000.0;
+    check_latency = 1;
+    check_start_latency = 1;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      wait_delivered(8 + random_below(20), 4000.0);
+      restart_with_pair_zero((pulse % 2 == 0) ? "tx" : "core");
+      wait_synced(4, TX_RECOVERY * interval_ns(), "recovery after a restart");
+      u_rx_check.close_window();
+    end
+    wait_delivered(16, 4000.0);
+    $display("  transmit latency worst of beats taken before the lanes started %0.3f ns over %0d beats",
+             tx_start_latency_worst, tx_start_latency_samples);
+    compared("tx_start_latency");
+    if (tx_start_latency_samples < 5 * 12 * LANES)
+      fail($sformatf("%0d beats taken before the lanes started were measured, fewer than 12 on four lanes at each start",
+                     tx_start_latency_samples));
+    require("tx_start_latency");
+    require("restart_pair_zero");
+    require("tx_data_words");
+    require("ready_rise");
+    require("recovery");
+  endtask
+
   // ------------------------------------------------------------------ run: lane ID copies
   // One bit of one lane ID copy inverted in the next marker of the given
   // transmit lanes. The copies disagree, so each lane keeps its lane ID and
@@ -2386,6 +2464,7 @@ module gaillardia_pcs_tb;
           "errors":          run_errors();
           "review":          run_review();
           "lane_id_copies":  run_lane_id_copies();
+          "tx_restart_latency": run_tx_restart_latency();
           "test_mode_early": run_test_mode_early();
           default:           fail($sformatf("unknown test %s", tests[index]));
         endcase

@@ -149,6 +149,7 @@ package pcs_tb_pkg;
   bit [3:0]        prbs_tx = 4'h0;
   realtime         prbs_written = 0.0;
   bit              check_latency = 0;
+  bit              check_start_latency = 0;
   realtime         tx_period = 256.0 / 212.5;
   realtime         core_period = 1.0 / 1.125;
   realtime         rx_period [LANES] = '{256.0 / 212.5, 256.0 / 212.5, 256.0 / 212.5, 256.0 / 212.5};
@@ -203,6 +204,8 @@ package pcs_tb_pkg;
   realtime         tx_latency_worst = 0.0;
   realtime         rx_latency_worst = 0.0;
   int unsigned     tx_latency_samples = 0;
+  realtime         tx_start_latency_worst = 0.0;
+  int unsigned     tx_start_latency_samples = 0;
   int unsigned     rx_latency_samples = 0;
 
   function automatic realtime tx_budget();

@@ -333,14 +333,23 @@ module pcs_tb_tx_check (
           fail($sformatf("lane %0d sends beat %0d of pair %0d before it was accepted", lane, beat, accepted_id[entry]));
           continue;
         end
-        if (accepted < epoch_start_time[seen_epoch])
-          continue;
         tx_latency_samples++;
         if (last_edge - accepted > tx_latency_worst)
           tx_latency_worst = last_edge - accepted;
-        if (check_latency && last_edge - accepted > tx_budget())
+
+        // beats taken before the lanes started, pair 0 of a restart
+        if (accepted < epoch_start_time[seen_epoch]) begin
+          compared("tx_start_latency");
+          tx_start_latency_samples++;
+          if (last_edge - accepted > tx_start_latency_worst)
+            tx_start_latency_worst = last_edge - accepted;
+          if (check_start_latency && last_edge - accepted > tx_budget())
+            fail($sformatf("transmit latency %0.3f ns of pair %0d beat %0d on lane %0d, taken before the lanes started, exceeds %0.3f ns",
+                           last_edge - accepted, accepted_id[entry], beat, lane, tx_budget()));
+        end else if (check_latency && last_edge - accepted > tx_budget()) begin
           fail($sformatf("transmit latency %0.3f ns of pair %0d beat %0d on lane %0d exceeds %0.3f ns",
                          last_edge - accepted, accepted_id[entry], beat, lane, tx_budget()));
+        end
       end
     end
     data_count[lane]++;
