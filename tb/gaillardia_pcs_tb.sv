@@ -2426,6 +2426,7 @@ module gaillardia_pcs_tb;
     int rounds;
     string next_test;
     string tests [$];
+    bit follows;
     seed = 1;
     rounds = 64;
     if (!$value$plusargs("test=%s", test_name))
@@ -2446,7 +2447,7 @@ module gaillardia_pcs_tb;
     if ($value$plusargs("then=%s", next_test))
       tests.push_back(next_test);
     foreach (tests[index]) begin
-      bit follows = index > 0;
+      follows = index > 0;
       if (follows && !(tests[index] inside {"start_phase", "ppm"}))
         fail($sformatf("test %s cannot follow another", tests[index]));
       else
