@@ -332,10 +332,13 @@ module gaillardia_pcs_tb;
     $finish;
   endtask
 
+  // A test that follows another adds its time, so the deadline is read
+  // again when it passes.
   initial begin : watchdog
     #1;
     wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
     $fatal(1, "BENCH FAIL: watchdog");
   end
@@ -398,6 +401,41 @@ module gaillardia_pcs_tb;
       core_rst_n = 1'b0;
     else
       tx_rst_n = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------ restart with pair 0 offered
+  // A 10 ns pulse of the pin in mid-traffic. The encoder waits at a pair
+  // boundary until ready has fallen, so that no beat is taken in the reset
+  // entry, then offers beat 0 of a pair from before the release and every
+  // later beat back to back.
+  task automatic restart_with_pair_zero(string pin);
+    int discarded = u_encoder.discarded;
+    int accepted = accepted_id.size();
+    realtime fell;
+    u_encoder.pause = 1;
+    while (!u_encoder.paused)
+      @(posedge core_clk);
+    u_rx_check.open_window(2);
+    #(random_time(1.0));
+    assert_tx_unit(pin);
+    fell = $realtime;
+    wait_ns(8.0);
+    u_encoder.pause = 0;
+    wait_ns(fell + 10.0 - $realtime);
+    if (pin == "core")
+      core_rst_n = 1'b1;
+    else
+      tx_rst_n = 1'b1;
+    while (accepted_id.size() <= accepted + 2 && $realtime < fell + 1000.0)
+      @(posedge core_clk);
+    compared("restart_pair_zero");
+    if (accepted_id.size() <= accepted + 2)
+      fail($sformatf("fewer than three pairs are taken within 1 us of a %s_rst_n pulse", pin));
+    else if (u_encoder.discarded != discarded || accepted_beats[accepted] != BEATS)
+      fail($sformatf("pair 0 after a %s_rst_n pulse is not taken whole from its first beat", pin));
+    else
+      $display("  %s_rst_n pulse at %0.3f ns: beat 0 of pair 0 taken %0.3f ns after the release", pin, fell,
+               beat_time[accepted * BEATS] - fell - 10.0);
   endtask
 
   // ------------------------------------------------------------------ register helpers
@@ -652,7 +690,7 @@ module gaillardia_pcs_tb;
     realtime tx_cycles;
     realtime rx_cycles;
     $display("RUN workload: full-rate traffic at the default marker interval, throughput and latency,");
-    $display("  then an APB reset in mid-traffic that must cost no pair");
+    $display("  then an APB reset in mid-traffic that must cost no pair, then a tx_rst_n and a core_rst_n pulse");
     watchdog_ns = 400000.0;
     check_latency = 1;
     random_lanes(40);
@@ -672,7 +710,6 @@ module gaillardia_pcs_tb;
     compared("throughput");
     $display("  cycles a pair over %0d pairs: transmit %0.4f, receive %0.4f", RATE_PAIRS, tx_cycles, rx_cycles);
     $display("FIGURE pair_cycles %0.2f", pair_cycles);
-    $display("FIGURE tx_latency_ns %0.3f", tx_latency_worst);
     $display("FIGURE rx_latency_ns %0.3f", rx_latency_worst);
     if (tx_latency_samples == 0 || rx_latency_samples == 0)
       fail("no latency was measured");
@@ -705,8 +742,21 @@ module gaillardia_pcs_tb;
       end
     end
     wait_delivered(50, 2000.0);
+
+    // transmit restarts, whose pair 0 the transmit latency figure includes
+    // The receive lanes would need six intervals of 4,096 pairs to align
+    // again, so the run ends once the lanes have sent some pairs.
+    restart_with_pair_zero("tx");
+    wait_ns(400.0);
+    restart_with_pair_zero("core");
+    wait_ns(400.0);
+    $display("  transmit latency worst of beats taken before the lanes started %0.3f ns over %0d beats",
+             tx_start_latency_worst, tx_start_latency_samples);
+    $display("FIGURE tx_latency_ns %0.3f", tx_latency_worst);
     require("tx_data_words");
     require("tx_markers");
+    require("tx_start_latency");
+    require("restart_pair_zero");
     require("rx_beats");
     require("throughput");
     require("start_same_edge");
@@ -1588,15 +1638,17 @@ module gaillardia_pcs_tb;
   endtask
 
   // ------------------------------------------------------------------ run: start phases
-  task automatic run_start_phase();
+  task automatic run_start_phase(bit follows);
     int starts;
     $display("RUN start_phase: 24 transmit restarts at random phases between core_clk and tx_clk, then test_mode");
     $display("  rising 1 to 12 tx_clk edges after tx_rst_n falls; the four lanes must send their first marker on");
     $display("  the same tx_clk edge, within one marker interval of test_mode rising");
-    watchdog_ns = 40000.0;
-    random_lanes(20);
-    start_up(32, 8'he4);
-    reach_alignment(2, 8000.0);
+    watchdog_ns += 40000.0;
+    if (!follows) begin
+      random_lanes(20);
+      start_up(32, 8'he4);
+      reach_alignment(2, 8000.0);
+    end
     u_rx_check.open_window(2);
     for (int restart = 0; restart < 24; restart++) begin
       starts = u_start_check.starts;
@@ -1735,14 +1787,16 @@ module gaillardia_pcs_tb;
   endtask
 
   // ------------------------------------------------------------------ run: rx clock offsets
-  task automatic run_ppm();
+  task automatic run_ppm(bit follows);
     $display("RUN ppm: lanes at +200 ppm, then at -200 ppm in mid-traffic, without a pair lost; then the marker");
     $display("  interval changed from 32 to 48 pairs alone, with the lane map written two old intervals later");
-    watchdog_ns = 60000.0;
+    watchdog_ns += 60000.0;
     set_lane_ppm(200.0);
-    random_lanes(60);
-    start_up(32, 8'he4);
-    reach_alignment(4, 8000.0);
+    if (!follows) begin
+      random_lanes(60);
+      start_up(32, 8'he4);
+      reach_alignment(4, 8000.0);
+    end
     wait_delivered(200, 8000.0);
     set_lane_ppm(-200.0);
     $display("  lanes now at -200 ppm");
@@ -2035,6 +2089,121 @@ module gaillardia_pcs_tb;
     require("recovery");
   endtask
 
+  // ------------------------------------------------------------------ run: transmit latency after restarts
+  task automatic run_tx_restart_latency();
+    $display("RUN tx_restart_latency: bring-up, then 10 ns pulses of tx_rst_n and core_rst_n in mid-traffic,");
+    $display("  with the encoder offering pair 0 from before each release and every later beat back to back;");
+    $display("  every beat on every lane within the transmit latency budget, pair 0 included");
+    watchdog_ns = 30000.0;
+    check_latency = 1;
+    check_start_latency = 1;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      wait_delivered(8 + random_below(20), 4000.0);
+      restart_with_pair_zero((pulse % 2 == 0) ? "tx" : "core");
+      wait_synced(4, TX_RECOVERY * interval_ns(), "recovery after a restart");
+      u_rx_check.close_window();
+    end
+    wait_delivered(16, 4000.0);
+    $display("  transmit latency worst of beats taken before the lanes started %0.3f ns over %0d beats",
+             tx_start_latency_worst, tx_start_latency_samples);
+    compared("tx_start_latency");
+    if (tx_start_latency_samples < 5 * 12 * LANES)
+      fail($sformatf("%0d beats taken before the lanes started were measured, fewer than 12 on four lanes at each start",
+                     tx_start_latency_samples));
+    require("tx_start_latency");
+    require("restart_pair_zero");
+    require("tx_data_words");
+    require("ready_rise");
+    require("recovery");
+  endtask
+
+  // ------------------------------------------------------------------ run: lane ID copies
+  // One bit of one lane ID copy inverted in the next marker of the given
+  // transmit lanes. The copies disagree, so each lane keeps its lane ID and
+  // nothing else may change. STATUS is read once while a lane ID taken from
+  // the bad copy would still show, before the next marker, and once after.
+  task automatic lane_id_copy_error(bit [3:0] tx_lanes, int copy);
+    int done [LANES];
+    int bits [LANES];
+    int delivered = u_rx_check.delivered;
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+      done[tx_lane] = u_lanes.marker_errors_done[tx_lane];
+      bits[tx_lane] = 130 + 10 * copy + random_below(2);
+    end
+    while (u_tx_check.data_count[0] < 40 || u_tx_check.data_count[0] > interval_words - 40)
+      @(posedge tx_clk);
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++) begin
+      if (tx_lanes[tx_lane]) begin
+        word_t mask = '0;
+        mask[bits[tx_lane]] = 1'b1;
+        u_lanes.marker_error[tx_lane] = mask;
+      end
+    end
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++)
+      while (tx_lanes[tx_lane] && u_lanes.marker_errors_done[tx_lane] == done[tx_lane])
+        @(posedge tx_clk);
+    for (int tx_lane = 0; tx_lane < LANES; tx_lane++)
+      if (tx_lanes[tx_lane])
+        $display("  marker bit %0d inverted on transmit lane %0d, lane ID %0d, received on lane %0d", bits[tx_lane],
+                 tx_lane, map_field(map_new, tx_lane), lane_of_source(tx_lane));
+    wait_ns(280.0);
+    compared("lane_id_copies");
+    expect_status(4'hf, 1'b1, 1'b1);
+    wait_ns(interval_ns());
+    expect_status(4'hf, 1'b1, 1'b1);
+    wait_delivered(32, 4000.0);
+    compared("lane_id_copies");
+    if (u_rx_check.delivered - delivered < 2 * interval_pairs)
+      fail($sformatf("%0d pairs delivered in the two intervals after a lane ID copy error", u_rx_check.delivered -
+                     delivered));
+  endtask
+
+  function automatic int lane_of_source(int tx_lane);
+    for (int lane = 0; lane < LANES; lane++)
+      if (u_lanes.source[lane] == tx_lane)
+        return lane;
+    return -1;
+  endfunction
+
+  task automatic run_lane_id_copies();
+    $display("RUN lane_id_copies: one bit of the first or the second lane ID copy inverted in a marker, on one");
+    $display("  lane and on two lanes at once, with pairs flowing; every lane keeps its lane ID, and no pair,");
+    $display("  lock or alignment is lost and no deskew or symbol error is counted");
+    watchdog_ns = 30000.0;
+    random_lanes(30);
+    start_up(32, 8'he4);
+    reach_alignment(4, 8000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      clear_counter(lane, CNT_SYMBOL);
+      clear_counter(lane, CNT_LOCK_LOSSES);
+    end
+    u_apb.expect_write(REG_DESKEW_ERRORS, 32'h0, 1'b0, "DESKEW_ERRORS clear");
+    wait_ns(300.0);
+    expect_status(4'hf, 1'b1, 1'b1);
+
+    // first copy on each lane, second copy on two, then both copies on two lanes at once
+    for (int tx_lane = LANES - 1; tx_lane >= 0; tx_lane--)
+      lane_id_copy_error(4'(1 << tx_lane), 0);
+    lane_id_copy_error(4'b0001, 1);
+    lane_id_copy_error(4'b1000, 1);
+    lane_id_copy_error(4'b0101, 0);
+    lane_id_copy_error(4'b1010, 1);
+
+    u_apb.expect_read(REG_DESKEW_ERRORS, 32'h0, 32'hffff_ffff, 1'b0, "DESKEW_ERRORS after lane ID copy errors");
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_apb.expect_read(counter_address(lane, CNT_LOCK_LOSSES), 32'h0, 32'hffff_ffff, 1'b0,
+                        "LOCK_LOSSES after lane ID copy errors");
+      u_apb.expect_read(counter_address(lane, CNT_SYMBOL), 32'h0, 32'hffff_ffff, 1'b0,
+                        "SYMBOL_ERRORS after errors outside the fixed groups");
+    end
+    require("lane_id_copies");
+    require("rx_beats");
+    require("rx_progress");
+  endtask
+
   // The scoreboard is strict here, so a pair is delivered intact once it passes.
   task automatic expect_delivered(int pair, string what);
     int entry;
@@ -2255,6 +2424,9 @@ module gaillardia_pcs_tb;
   initial begin : main
     longint unsigned seed;
     int rounds;
+    string next_test;
+    string tests [$];
+    bit follows;
     seed = 1;
     rounds = 64;
     if (!$value$plusargs("test=%s", test_name))
@@ -2269,22 +2441,35 @@ module gaillardia_pcs_tb;
     #(0.005);
     check_references();
     $display("RUN %s with seed %0d", test_name, seed);
-    case (test_name)
-      "workload":        run_workload();
-      "offsets":         run_offsets(rounds);
-      "reset_core":      run_reset_core();
-      "reset_tx":        run_reset_tx();
-      "reset_rx":        run_reset_rx();
-      "reset_held":      run_reset_held();
-      "gaps":            run_gaps();
-      "skew":            run_skew();
-      "start_phase":     run_start_phase();
-      "ppm":             run_ppm();
-      "errors":          run_errors();
-      "review":          run_review();
-      "test_mode_early": run_test_mode_early();
-      default:           fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // +then= names a test that goes on with the running block
+    tests.push_back(test_name);
+    if ($value$plusargs("then=%s", next_test))
+      tests.push_back(next_test);
+    foreach (tests[index]) begin
+      follows = index > 0;
+      if (follows && !(tests[index] inside {"start_phase", "ppm"}))
+        fail($sformatf("test %s cannot follow another", tests[index]));
+      else
+        case (tests[index])
+          "workload":        run_workload();
+          "offsets":         run_offsets(rounds);
+          "reset_core":      run_reset_core();
+          "reset_tx":        run_reset_tx();
+          "reset_rx":        run_reset_rx();
+          "reset_held":      run_reset_held();
+          "gaps":            run_gaps();
+          "skew":            run_skew();
+          "start_phase":     run_start_phase(follows);
+          "ppm":             run_ppm(follows);
+          "errors":          run_errors();
+          "review":          run_review();
+          "lane_id_copies":  run_lane_id_copies();
+          "tx_restart_latency": run_tx_restart_latency();
+          "test_mode_early": run_test_mode_early();
+          default:           fail($sformatf("unknown test %s", tests[index]));
+        endcase
+    end
     require("reference_vectors");
     finish_run();
   end
