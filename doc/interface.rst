@@ -383,6 +383,10 @@ The lane ID is the logical lane that the physical lane carries in the interval
 that the marker opens. S is the scrambler state before the data word that
 follows the marker. The fixed groups are 0 to 12 and 23 to 25.
 
+A receive lane takes the lane ID only from a recognised marker whose two lane
+ID copies agree. A marker whose copies differ leaves the lane ID unchanged,
+so a single error in either copy costs no pair and no lock.
+
 4.4 Fixed patterns
 ------------------
 
@@ -611,7 +615,8 @@ given in the following table.
 ``STATUS`` bit n is set while physical lane n is locked. Bit 4 is set while
 the four lanes are aligned, which is when the receive bus can carry pairs. The
 lane ID field of physical lane n holds the lane ID of the last marker that the
-lane recognised since it left reset, and zero before the first.
+lane recognised with both lane ID copies equal since it left reset, and zero
+before the first.
 
 ``RESET_STATUS`` bit 0 is set while the core_clk logic is in reset. Bit 1 is
 set while any part of the transmit unit is in reset, and bit 2+n while any

@@ -146,7 +146,7 @@ and ``cfg_*`` and ``clr_*`` are held in the apb_clk domain of the top.
    tx_in_reset                    out   tx_clk    transmit side in reset
    rx_stat_toggle                 out   rx_clk    toggles when rx_stat_* is renewed
    rx_stat_locked                 out   rx_clk    lane locked
-   rx_stat_lane_id[1:0]           out   rx_clk    lane ID of the last recognised marker
+   rx_stat_lane_id[1:0]           out   rx_clk    lane ID kept by the lock (section 6.2)
    rx_stat_symbol_errors[31:0]    out   rx_clk    counter 0
    rx_stat_prbs_errors[31:0]      out   rx_clk    counter 1
    rx_stat_idle_count[31:0]       out   rx_clk    counter 2
@@ -317,8 +317,12 @@ expected marker position a marker if at most two of its 16 fixed groups differ
 from MARKER. Anything else is data. Only data words, recognised markers and
 the slot of a missed marker enter the receive FIFO. A missed marker's slot is
 written flagged as a marker, so that the deskew and the reorder keep their
-count of words. A recognised marker sets the lane ID and, if its copies
-agree, the scrambler state.
+count of words. A recognised marker sets the lane ID only if its two lane ID
+copies agree, and the scrambler state only if its two state copies agree and
+are not zero. Otherwise the lane keeps the value that it holds. The slot of a
+recognised marker whose lane ID copies differ carries the kept lane ID in
+both copies, as the slot of a missed marker does, so the reorder reads one
+lane ID from every slot.
 
 6.3 Symbol and PRBS31 errors
 ----------------------------

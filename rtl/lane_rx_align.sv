@@ -256,7 +256,7 @@ module lane_rx_align
       end else if (marker_taken & state_agree_q & state_usable_q) begin
         descrambler_q <= kind_word_q[STATE_LSB +: 31];
       end
-      if (marker_taken) begin
+      if (marker_taken & lane_id_agree_q) begin
         lane_id_q <= kind_word_q[LANE_ID_LSB +: 2];
       end
       if (fill_q) begin
@@ -269,11 +269,13 @@ module lane_rx_align
 
   // ------------------------------------------------------------------ receive FIFO word
   // The first missed marker still takes its slot in the FIFO, flagged as a
-  // marker and carrying the lane ID of the last recognised one, so that the
-  // lane stays in step with the others.
+  // marker and carrying the kept lane ID, so that the lane stays in step with
+  // the others. A recognised marker whose lane ID copies differ carries the
+  // kept lane ID too, so the two copies of every slot agree and the reorder
+  // reads one of them.
   always_comb begin
     slot_word = kind_word_q;
-    if (~marker_q) begin
+    if (~marker_q | ~lane_id_agree_q) begin
       slot_word[LANE_ID_LSB +: 10]  = {8'd0, lane_id_q};
       slot_word[LANE_ID2_LSB +: 10] = {8'd0, lane_id_q};
     end

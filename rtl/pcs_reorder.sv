@@ -39,7 +39,9 @@ module pcs_reorder (
   assign all_markers = lane_valid & (&lane_marker);
   assign any_marker  = lane_valid & (|lane_marker);
 
-  // Logical lane L comes from the physical lane whose marker carries ID L.
+  // Logical lane L comes from the physical lane whose marker slot carries ID
+  // L. The receive lane writes both lane ID copies of every slot alike, so
+  // only the first is compared.
   always_comb begin
     for (int logical = 0; logical < 4; logical++) begin
       for (int phys = 0; phys < 4; phys++) begin
