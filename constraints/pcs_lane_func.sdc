@@ -55,7 +55,7 @@ set_output_delay {*}$core_reference -min 0   [get_ports {scan_out[*]}]
 
 # tx_clk interface to the transmit start in the top
 set tx_inputs  [get_ports {tx_rst tx_start}]
-set tx_outputs [get_ports {tx_fifo_ready tx_stat_* tx_in_reset}]
+set tx_outputs [get_ports {tx_stat_* tx_in_reset}]
 set_input_delay  {*}$tx_reference -max 600 $tx_inputs
 set_input_delay  {*}$tx_reference -min 20  $tx_inputs
 set_output_delay {*}$tx_reference -max 600 $tx_outputs

@@ -48,8 +48,7 @@ and 2. The shares are given in the following table.
      - 400 ps
      - 400 ps
      - 462 ps (888.8 − 27 − 400)
-   * - ``tx_rst``, ``tx_start``, ``tx_fifo_ready``, ``tx_stat_*``,
-       ``tx_in_reset``
+   * - ``tx_rst``, ``tx_start``, ``tx_stat_*``, ``tx_in_reset``
      - tx_clk
      - 600 ps
      - 600 ps

@@ -134,9 +134,9 @@ following table.
      - 672
      - 0.21
    * - East
-     - lane_tx_data; tx_in_reset, tx_fifo_ready, tx_start, tx_rst, tx_clk;
+     - lane_tx_data; tx_in_reset, tx_start, tx_rst, tx_clk;
        rx_clk, rx_rst_n; lane_rx_data
-     - 519
+     - 518
      - 0.27
 
 The transmit clock and its controls sit at the middle of the east edge, so

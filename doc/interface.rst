@@ -751,8 +751,12 @@ cycles are lost with the rest of the unit's contents.
 Once the last reset of the transmit unit is released, ``tx_cw_ready`` rises
 within 32 core_clk cycles, provided that tx_clk runs. The block then restarts
 at a pair boundary, with the discarding of section 3.2 and the filler pairs of
-section 3.4. The gearboxes start once pair 0 has begun, and each lane's first
-word after the start is a marker carrying S = 0x7FFFFFFF.
+section 3.4. The gearboxes start once the first beat after the restart has
+been taken, whether of pair 0 or of a filler pair. Each lane's first word
+after the start is a marker carrying S = 0x7FFFFFFF. The four markers leave
+on the same tx_clk edge, and pair 0 keeps the transmit latency budget of
+Gaillardia-PCS Four-Lane PCS Specification, section 8, as every later pair
+does.
 
 Once a receive unit leaves reset, its lane searches for the marker and locks
 as described in section 5.1. ``rx_cw_valid`` stays low while any receive unit
@@ -896,9 +900,7 @@ outcome of such a fall is not specified. The outcome of a change of
        reset that the pin has begun and leaves it eight tx_clk edges after
        ``test_mode`` rises. ``tx_cw_ready`` is low from the first core_clk
        edge after the rise until the restart and rises within 32 core_clk
-       cycles of it, and the gearboxes start once pair 0 has begun, within
-       one marker interval, on one tx_clk edge with a marker carrying
-       S = 0x7FFFFFFF
+       cycles of it, and the gearboxes start as in section 7.2
    * - ``test_mode`` high while a reset pin is low
      - ``RESET_STATUS`` and the refusal of accesses follow the pins, not
        ``test_mode``. With ``tx_rst_n`` low, bit 1 stays set and accesses to

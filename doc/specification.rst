@@ -128,7 +128,6 @@ and ``cfg_*`` and ``clr_*`` are held in the apb_clk domain of the top.
    core_tx_beat_fill              in    core_clk  first beat of a filler pair
    core_tx_beat_lane_id[1:0]      in    core_clk  lane ID for the marker
    core_tx_level[3:0]             out   core_clk  entries in use in the transmit FIFO
-   tx_fifo_ready                  out   tx_clk    transmit FIFO holds data, for the start
    lane_tx_data[255:0]            out   tx_clk    transmit word
    lane_rx_data[255:0]            in    rx_clk    receive word
    core_rx_word_data[255:0]       out   core_clk  aligned receive word
@@ -221,8 +220,16 @@ reset pulse must last at least four cycles of the slowest clock in its unit
 The transmit unit's request is synchronised into tx_clk once, in the top. Its
 release and the gearbox start reach the four partitions over registered paths
 of equal length, so all four gearboxes leave reset and start on the same
-tx_clk edge. The start is given once the striper has written the first four
-beats of pair 0 and the write pointers have had time to cross.
+tx_clk edge. The striper raises the start condition on the edge that takes
+the first beat after the reset, of pair 0 or of a filler pair. The condition
+passes a two-flop synchronizer and one register a partition in the top, then
+the gearbox's start register and running flag, so each lane sends its first
+marker on the fifth tx_clk edge after the synchronizer takes the condition.
+The start waits for no signal from the FIFOs. The beat is written two core_clk
+cycles after the condition rises, which is less than two tx_clk periods, so
+its write pointer has crossed one edge before the gearboxes first look for it,
+and a synchronizer that resolves an edge late still leaves the four lanes on
+one edge.
 
 What each reset shows at the ports, and how the transmit bus and the lanes
 restart, is given in Gaillardia-PCS Interface, section 7.
@@ -422,6 +429,13 @@ threshold is the sum of three terms:
 
 A threshold of 10 lets idle words into sustained traffic, and every beat above
 11 adds about 0.9 ns to the transmit latency.
+
+When the encoder offers pair 0 from the restart on, its beat 0 is taken before
+the gearboxes start. Its data word follows the first marker (section 5.2) and
+leaves at most seven tx_clk periods (8.43 ns) after the beat was taken, or
+eight where the start synchronizer resolves late. The later beats of that
+pair queue behind it as in sustained traffic, so the pair after a restart is
+held to the same budget as every other.
 
 8.2 Receive FIFO
 ----------------

@@ -110,7 +110,6 @@ module gaillardia_pcs (
   logic [3:0]        beat_fill;
   logic [3:0][1:0]   beat_lane_id;
   logic [3:0][3:0]   tx_level;
-  logic [3:0]        tx_fifo_ready;
 
   logic [3:0][255:0] word_data;
   logic [3:0]        word_valid;
@@ -162,7 +161,6 @@ module gaillardia_pcs (
     .ready_hold    (ready_hold),
     .primed        (primed),
     .core_tx_rst   (core_tx_rst),
-    .tx_fifo_ready (tx_fifo_ready),
     .tx_rst        (tx_rst),
     .tx_start      (tx_start)
   );
@@ -298,7 +296,6 @@ module gaillardia_pcs (
     .core_tx_beat_fill     (beat_fill[0]),
     .core_tx_beat_lane_id  (beat_lane_id[0]),
     .core_tx_level         (tx_level[0]),
-    .tx_fifo_ready         (tx_fifo_ready[0]),
     .lane_tx_data          (lane0_tx_data),
     .lane_rx_data          (lane0_rx_data),
     .core_rx_word_data     (word_data[0]),
@@ -344,7 +341,6 @@ module gaillardia_pcs (
     .core_tx_beat_fill     (beat_fill[1]),
     .core_tx_beat_lane_id  (beat_lane_id[1]),
     .core_tx_level         (tx_level[1]),
-    .tx_fifo_ready         (tx_fifo_ready[1]),
     .lane_tx_data          (lane1_tx_data),
     .lane_rx_data          (lane1_rx_data),
     .core_rx_word_data     (word_data[1]),
@@ -390,7 +386,6 @@ module gaillardia_pcs (
     .core_tx_beat_fill     (beat_fill[2]),
     .core_tx_beat_lane_id  (beat_lane_id[2]),
     .core_tx_level         (tx_level[2]),
-    .tx_fifo_ready         (tx_fifo_ready[2]),
     .lane_tx_data          (lane2_tx_data),
     .lane_rx_data          (lane2_rx_data),
     .core_rx_word_data     (word_data[2]),
@@ -436,7 +431,6 @@ module gaillardia_pcs (
     .core_tx_beat_fill     (beat_fill[3]),
     .core_tx_beat_lane_id  (beat_lane_id[3]),
     .core_tx_level         (tx_level[3]),
-    .tx_fifo_ready         (tx_fifo_ready[3]),
     .lane_tx_data          (lane3_tx_data),
     .lane_rx_data          (lane3_rx_data),
     .core_rx_word_data     (word_data[3]),

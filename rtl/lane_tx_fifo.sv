@@ -15,7 +15,6 @@ module lane_tx_fifo (
 
   input  logic         tx_clk,
   input  logic         tx_rst,
-  output logic         tx_ready,
   output logic         first_valid,
   output logic [199:0] first_data,
   output logic         first_last,
@@ -49,7 +48,6 @@ module lane_tx_fifo (
   logic [1:0]       head_valid;
   logic [WIDTH-1:0] head [2];
   logic             read_odd_q;
-  logic             ready_q;
   logic [WIDTH-1:0] first_beat;
   logic [WIDTH-1:0] second_beat;
 
@@ -130,16 +128,5 @@ module lane_tx_fifo (
   assign second_last   = second_beat[LAST];
   assign second_marker = second_beat[MARKER];
   assign second_fill   = second_beat[FILL];
-
-  // ------------------------------------------------------------------ start
-  always_ff @(posedge tx_clk) begin
-    if (tx_rst) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= head_valid[0] & head_valid[1];
-    end
-  end
-
-  assign tx_ready = ready_q;
 
 endmodule

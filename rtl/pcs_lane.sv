@@ -19,7 +19,6 @@ module pcs_lane (
   input  logic         core_tx_beat_fill,
   input  logic [1:0]   core_tx_beat_lane_id,
   output logic [3:0]   core_tx_level,
-  output logic         tx_fifo_ready,
   output logic [255:0] lane_tx_data,
 
   input  logic [255:0] lane_rx_data,
@@ -188,7 +187,6 @@ module pcs_lane (
     .core_level        (core_tx_level),
     .tx_clk            (tx_clk),
     .tx_rst            (tx_reset),
-    .tx_ready          (tx_fifo_ready),
     .first_valid       (first_valid),
     .first_data        (first_data),
     .first_last        (first_last),

@@ -30,7 +30,7 @@ module pcs_striper (
   output logic [3:0]            beat_fill,
   output logic [3:0][1:0]       beat_lane_id,
 
-  // first four beats of pair 0 written
+  // first beat after a reset taken
   output logic                  primed
 );
 
@@ -277,16 +277,18 @@ module pcs_striper (
   // ==========================================================================
   // Gearbox start condition
   // ==========================================================================
-  logic [2:0] beats_written_q;
+  // Set on the edge that takes the first beat, of pair 0 or of a filler
+  // pair, two cycles before the beat is written into the FIFOs.
+  logic primed_q;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      beats_written_q <= 3'd0;
-    end else if (beat_valid[0] & ~beats_written_q[2]) begin
-      beats_written_q <= beats_written_q + 3'd1;
+      primed_q <= 1'b0;
+    end else if (beat_go) begin
+      primed_q <= 1'b1;
     end
   end
 
-  assign primed = beats_written_q[2];
+  assign primed = primed_q;
 
 endmodule

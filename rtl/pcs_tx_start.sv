@@ -16,7 +16,6 @@ module pcs_tx_start (
   output logic       core_tx_rst,
 
   // tx_clk side, one of each per partition
-  input  logic [3:0] tx_fifo_ready,
   output logic [3:0] tx_rst,
   output logic [3:0] tx_start
 );
@@ -37,7 +36,6 @@ module pcs_tx_start (
   logic       core_tx_rst_q;
 
   logic       primed_sync;
-  logic       start_q;
   logic [3:0] start_lane_q;
 
   // ==========================================================================
@@ -117,13 +115,18 @@ module pcs_tx_start (
     .data_out (primed_sync)
   );
 
+  // The start waits for no word from the partitions. primed rises two
+  // core_clk cycles (1.78 ns) before the first beat is written, less than
+  // two tx_clk periods, so the FIFO write pointers are through the
+  // partitions' synchronizers by the second edge after primed_sync rises.
+  // The gearboxes need them by the third, which leaves one edge for a
+  // synchronizer that resolves late, and all four lanes send their first
+  // marker on the same edge.
   always_ff @(posedge tx_clk) begin
     if (tx_start_rst) begin
-      start_q      <= 1'b0;
       start_lane_q <= 4'd0;
     end else begin
-      start_q      <= start_q | (primed_sync & (&tx_fifo_ready));
-      start_lane_q <= {4{start_q}};
+      start_lane_q <= start_lane_q | {4{primed_sync}};
     end
   end
 

@@ -81,7 +81,7 @@ reason = "configuration toggle from the APB registers into the striper"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_deskew.stat_toggle", "u_reorder.synced_q", "u_regs.deskew_clear_toggle", "u_striper.beats_written_q[2]",
+from   = ["u_deskew.stat_toggle", "u_reorder.synced_q", "u_regs.deskew_clear_toggle", "u_striper.primed_q",
           "u_tx_start.tx_rst_lane_q[0]", "u_lane*.tx_stat_toggle", "u_lane*.rx_stat_toggle", "u_lane*.tx_in_reset",
           "u_lane*.rx_in_reset"]
 reason = "status toggles, reset states and the start condition, each one register bit into a two-flop synchronizer"

@@ -33,7 +33,7 @@ export PINS_WEST = {core_tx_beat_* core_tx_level} \
                    {rx_stat_* rx_in_reset} \
                    {core_rx_*}
 export PINS_EAST = {lane_tx_data} \
-                   {tx_in_reset tx_fifo_ready tx_start tx_rst tx_clk} \
+                   {tx_in_reset tx_start tx_rst tx_clk} \
                    {rx_clk rx_rst_n} \
                    {lane_rx_data}
 
