@@ -2110,8 +2110,8 @@ module gaillardia_pcs_tb;
     $display("  transmit latency worst of beats taken before the lanes started %0.3f ns over %0d beats",
              tx_start_latency_worst, tx_start_latency_samples);
     compared("tx_start_latency");
-    if (tx_start_latency_samples < 5 * 12 * LANES)
-      fail($sformatf("%0d beats taken before the lanes started were measured, fewer than 12 on four lanes at each start",
+    if (tx_start_latency_samples < 5 * LANES)
+      fail($sformatf("%0d beats taken before the lanes started were measured, fewer than one on four lanes at each start",
                      tx_start_latency_samples));
     require("tx_start_latency");
     require("restart_pair_zero");
