@@ -41,11 +41,19 @@ proc arrival {pin} {
 # ---------------------------------------------------------------- clock trees
 # Skew is the spread of the registers' arrivals and insertion the latest
 # arrival, from the clock pin of the level. Macros, partitions and clock
-# gates are no tree sinks. A clock whose registers all see the same arrival
-# has no built tree, which fails.
+# gates are no tree sinks. A clock has no built tree, which fails, where its
+# registers all see the same arrival, or where over a quarter of them hang
+# on the clock pin's own net, which wire delay alone can spread.
 foreach name $::env(FIGURES_TREE_CLOCKS) {
   set arrivals {}
   set insertion 0.0
+  set root_nets {}
+  foreach source [get_property [get_clocks $name] sources] {
+    foreach net [get_nets -quiet -of_objects $source] {
+      lappend root_nets [get_full_name $net]
+    }
+  }
+  set on_root 0
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
     if {[$master isBlock] || [string match $::env(FIGURES_CLOCK_GATES) [$master getName]]} {
@@ -53,13 +61,16 @@ foreach name $::env(FIGURES_TREE_CLOCKS) {
     }
     lappend arrivals [arrival $pin]
     set insertion [expr {max($insertion, [get_property $pin arrival_max_rise])}]
+    if {[get_full_name [get_nets -of_objects $pin]] in $root_nets} {
+      incr on_root
+    }
   }
   if {[llength $arrivals] == 0} {
     error "$name clocks no register"
   }
   set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  if {$insertion <= 0.0 || $skew <= 0.0} {
-    error "$name has no built tree: insertion $insertion ps, skew $skew ps"
+  if {$insertion <= 0.0 || $skew <= 0.0 || 4 * $on_root > [llength $arrivals]} {
+    error "$name has no built tree: insertion $insertion ps, skew $skew ps, $on_root of [llength $arrivals] registers on the clock pin's net"
   }
   puts $report "FIGURE layout.$level.$corner.$name.sinks [llength $arrivals]"
   puts $report [format "FIGURE layout.%s.%s.%s.skew %.1f ps" $level $corner $name $skew]
