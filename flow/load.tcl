@@ -21,11 +21,6 @@ read_sdc $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 
-# The platform gives M8 and M9 no resistance, which stops the grid analysis.
-foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance 1.47e-1
-}
-
 proc set_layers {} {
   set_routing_layers -signal $::env(LAYOUT_SIGNAL_LAYERS) -clock $::env(LAYOUT_CLOCK_LAYERS)
 }

@@ -62,20 +62,14 @@ export MACROS_STRAP_LAYER     = M5
 export MACROS_STRAP_CLEARANCE = 0.3
 
 # ---------------------------------------------------------------- power grid
-# Straps: layer, width, spacing, pitch and offset in um. M7 to M9 run over
-# the partitions; the supply pins are the M9 straps. M8 and M9 carry no
-# signal, so their pitch is set by the drop alone: at 21.6 um run Q's VDD
-# dropped 3.95% in sign-off (run S8), mostly under the deskew macros' 6.2 mW
-# each, and the same power and grid rebuilt at 7.2 um read 1.49% for VDD
-# and 1.52% for VSS in the flow's own analysis, which had read 4.08% and
-# 2.12% for the grid of run Q.
-export PDN_PIN_LAYER           = M9
+# Straps: layer, width, spacing, pitch and offset in um. The grid ends on
+# M7, the top's routing limit, and its M7 straps are the supply pins, which
+# run over the partitions and join their M6 pins.
+export PDN_PIN_LAYER           = M7
 export PDN_STRAPS              = {M5 0.12 0.072 5.4 0.300} \
                                  {M6 0.288 0.096 5.4 0.513} \
-                                 {M7 0.544 0.192 10.8 1.0} \
-                                 {M8 1.6 1.0 7.2 2.0} \
-                                 {M9 1.6 1.0 7.2 2.0}
-export PDN_CONNECTS            = {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}
+                                 {M7 0.544 0.192 10.8 1.0}
+export PDN_CONNECTS            = {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}
 export PDN_PARTITION_LAYERS    = M6 M7
 export PDN_PARTITION_CUT_PITCH = 0.078
 
