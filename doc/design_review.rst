@@ -79,7 +79,8 @@ Gaillardia-PCS Interface (Interface).
      - The transmit reset is synchronised once in the top, and its release
        and the gearbox start reach the partitions over equal registered
        paths, so all gearboxes start on one tx_clk edge (Spec 5.2)
-     - ``+test=start_phase +seed=9``, which asserts that the four lanes send
+     - The start_phase test, run after ``+test=reset_core +seed=3`` in one
+       run (``+then=start_phase``), which asserts that the four lanes send
        their first marker on one tx_clk edge over 24 random restarts, and
        flat timing of the start paths
    * - DR-6
@@ -89,8 +90,10 @@ Gaillardia-PCS Interface (Interface).
      - The split counts 4 core_clk, 4 tx_clk and at most 2 tx_clk of queue
        and marker slot, and the ready threshold keeps the queue within it
        (Spec 8)
-     - Worst transmit latency of ``+test=workload +seed=1`` and
-       ``+test=offsets +seed=2``, held to the goal ``bench_tx_latency_ns``
+     - Worst transmit latency of ``+test=workload +seed=1``, whose restarts
+       count pair 0, held to the goal ``bench_tx_latency_ns``, and
+       ``+test=tx_restart_latency +seed=13``, which holds every beat after
+       bring-up and after each restart to the budget
    * - DR-7
      - A FIFO of 200-bit beats stepping once a clock delivers 200 bits per
        tx_clk cycle, and the gearbox needs 256. A Gray pointer stepped by two
@@ -164,9 +167,11 @@ table. Each held for the plan and is fixed in the specification.
        and fill with at most four of 26 groups wrong, a marker with at most
        two of its 16 fixed groups wrong (Spec 6.2). The lane model adds bit
        errors
-     - ``+test=review +seed=1`` (one bit error in an idle word) and
+     - ``+test=review +seed=1`` (one bit error in an idle word),
        ``+test=errors +seed=11`` (errors in idle, fill and marker words,
-       counted exactly without a lost pair)
+       counted exactly without a lost pair) and ``+test=lane_id_copies
+       +seed=12`` (one bit error in either lane ID copy of a marker, which
+       keeps the lane ID, the alignment and every pair)
    * - DR-13
      - A data word equal to the idle pattern was deleted
      - serious
@@ -189,8 +194,8 @@ table. Each held for the plan and is fixed in the specification.
      - Every cross-domain reset request is synchronised for assertion and
        release (Spec 5.2)
      - Crossings check of sign-off, and ``+test=reset_core +seed=3``,
-       ``+test=reset_tx +seed=4``, ``+test=reset_rx +seed=5`` and
-       ``+test=start_phase +seed=9`` at random clock phases
+       ``+test=reset_tx +seed=4`` and ``+test=reset_rx +seed=5``, with
+       the start_phase test after ``reset_core``, at random clock phases
    * - DR-16
      - A marker interval shorter than twice the deskew depth let the deskew
        align lanes one interval apart
@@ -249,7 +254,7 @@ netlists.
      - S7, S12
      - closed
    * - DR-5
-     - ``+test=start_phase +seed=9`` passes (first markers on one tx_clk edge
+     - The start_phase test passes (first markers on one tx_clk edge
        over 24 restarts); the start paths meet setup and hold in flat timing
        (tx_clk: setup +139.7 ps at SS, hold +14.5 ps at FF, layout run W)
      - S12, own checks on W

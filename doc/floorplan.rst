@@ -298,9 +298,11 @@ counts are given in the following table.
 =============
 
 Both levels have M1 and M2 rails along the rows and the straps given in the
-following table. The partition's M6 straps are its supply pins. The top's M7,
-M8 and M9 straps run over the partitions, M7 joins the partitions' M6 pins and
-M5 joins the macros' M4 rails, and the top's supply pins are its M9 straps.
+following table. Each level's grid ends on its routing limit, so its supply
+pins are its top straps: M6 in the partition and M7 in the top. The top's M7
+straps run over the partitions and join their M6 pins, and its M5 straps
+join the macros' M4 rails. No supply wire of either level lies above its
+supply pins, so the chip's grid is free on M8 and M9 over the whole block.
 
 .. list-table:: Straps
    :header-rows: 1
@@ -330,36 +332,16 @@ M5 joins the macros' M4 rails, and the top's supply pins are its M9 straps.
      - 10.8
      - 1.0
      - 0.078 to M6
-   * - Top
-     - M8
-     - 1.6
-     - 7.2
-     - 2.0
-     -
-   * - Top
-     - M9
-     - 1.6
-     - 7.2
-     - 2.0
-     - 0.114 to M8
 
-The via arrays above M6 get an explicit cut pitch, because the default arrays
-break the via spacing rules there. The platform gives M8 and M9 no
-resistance, so the layout sessions set them to 8.4e-3 and 8.9e-3 for the
-grid analysis. The IR limits are 1.0% in the partition and 2.0% in the top.
-
-M8 and M9 carry no signal, so their pitch is set by the drop alone. With
-straps every 21.6 um the top's VDD dropped 3.95% and VSS 2.28% in sign-off
-(run S8 on layout run Q), worst beside the deskew macros, which draw
-6.2 mW each there (their Liberty power and the 3 mW that the specification
-adds). The flow's own analysis of that grid with sign-off's instance powers
-read 4.08% and 2.12%, and the same placement with the grid rebuilt read
-1.92% and 1.58% at a pitch of 10.8 um and 1.49% and 1.52% at 7.2 um; denser
-M5 straps over the macros gained under 0.1 point. The top's M8 and M9
-straps are therefore 7.2 um apart. On that grid the worst points were the
-macros' clock buffers, then 1 um west of the macro pins, where the 4.8 um in
-front of the pins hold no M5 strap (run S: 1.45% and 1.99%); 5 um west of
-the pins they read 1.39% and 1.30% (run T).
+The M6 to M7 via arrays get an explicit cut pitch, because the default
+arrays break the via spacing rules there. The IR limits are 1.0% in the
+partition and 2.0% in the top. Sign-off feeds each level over all of its
+supply pins, so the top's share covers the drop from its M7 straps down to
+the partitions' M6 pins and to the rails of its own cells and macros. The
+worst points lie beside the deskew macros, which draw 6.2 mW each (their
+Liberty power and the 3 mW that the specification adds), and in the 4.8 um
+in front of their pins, which hold no M5 strap; the macros' clock buffers
+are kept 5 um west of the pins for that reason.
 
 6. Scan
 =======
