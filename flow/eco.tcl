@@ -53,6 +53,27 @@ proc short_scan_inputs {} {
   return $pins
 }
 
+# Data pins of core_clk registers that a lane clock launches into, whose
+# shift-mode hold lies below ECO_CROSS_HOLD_MARGIN. In the shift mode the
+# top drives the partition's clock pins apart, so these paths need a margin
+# that the partition, timed with its pins at one arrival, does not see.
+proc short_cross_ends {} {
+  set pins {}
+  if {$::env(ECO_CROSS_HOLD_MARGIN) eq ""} {
+    return $pins
+  }
+  set_mode func
+  set from [all_registers -clock [get_clocks $::env(ECO_CROSS_FROM_CLOCKS)] -clock_pins]
+  set to [all_registers -clock [get_clocks $::env(ECO_CROSS_TO_CLOCK)] -data_pins]
+  set_mode shift
+  foreach path [find_timing_paths -from $from -to $to -path_delay min \
+                  -slack_max $::env(ECO_CROSS_HOLD_MARGIN) -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  set_mode func
+  return $pins
+}
+
 # Both modes hold scan_en by case analysis, so no repair after the
 # placement sees the slew on its tree, and the global route stage's sizing
 # left a BUFx2 driving 47 scan enables at 435 ps against 320 ps in run T.
@@ -86,6 +107,10 @@ if {$slew_misses > 0} {
 }
 if {[llength [short_scan_inputs]] > 0} {
   puts "eco: [llength [short_scan_inputs]] scan inputs below $::env(ECO_SCAN_IN_MARGIN) ps of hold"
+  set repair 1
+}
+if {[llength [short_cross_ends]] > 0} {
+  puts "eco: [llength [short_cross_ends]] lane-to-core ends below $::env(ECO_CROSS_HOLD_MARGIN) ps of shift-mode hold"
   set repair 1
 }
 if {$repair && $::env(ECO_ROUNDS) > 0} {
@@ -145,6 +170,19 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
     }
     puts "eco: round $round, [llength $pins] scan inputs delayed"
   }
+
+  # Delay cells go in front of the lane-to-core ends in the same way.
+  for {set round 0} {$round < $::env(ECO_CROSS_DELAY_ROUNDS)} {incr round} {
+    set pins [short_cross_ends]
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $::env(ECO_SCAN_DELAY_CELL) -load_pins $pin \
+        -buffer_name eco_cross_delay -net_name eco_cross_delay
+    }
+    puts "eco: round $round, [llength $pins] lane-to-core ends delayed"
+  }
   set_mode func
 
   detailed_placement
@@ -189,6 +227,9 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
   extract $rules $spef
   misses
   puts "eco: [scan_enable_slew_misses] slew misses with scan_en free after repair"
+  if {[llength [short_cross_ends]] > 0} {
+    puts "eco: [llength [short_cross_ends]] lane-to-core ends still below $::env(ECO_CROSS_HOLD_MARGIN) ps"
+  }
 }
 
 # ---------------------------------------------------------------- port buffers

@@ -230,6 +230,10 @@ export ECO_SCAN_DELAY_ROUNDS = 4
 # that run P's first scan hops read 24 ps (SS) and 12 ps (FF) less there
 # (scan_in[5]: +12.3 ps at SS in the top's view, -11.9 ps flat).
 export ECO_SCAN_IN_MARGIN   = 30
+export ECO_CROSS_HOLD_MARGIN  =
+export ECO_CROSS_FROM_CLOCKS  =
+export ECO_CROSS_TO_CLOCK     =
+export ECO_CROSS_DELAY_ROUNDS = 0
 export ECO_SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_R
 
 # ---------------------------------------------------------------- hold account

@@ -140,12 +140,23 @@ export ECO_HOLD_MARGIN       = 2
 export ECO_SCAN_DELAY_CELL   = HB1xp67_ASAP7_75t_R
 export ECO_SCAN_DELAY_ROUNDS = 3
 export ECO_SCAN_IN_MARGIN   = 0
+
+# In the shift mode the top's tree brings each partition's core_clk pin up
+# to 30 ps after its rx_clk pin at FF (layout run AI), where the partition
+# times its pins at one arrival. The receive FIFO's read registers missed
+# hold there by 2.1 ps in flat timing with 29.0 ps in the partition's own
+# sign-off and 20.5 ps in this stage's reading, so the lane-to-core ends
+# keep 35 ps here.
+export ECO_CROSS_HOLD_MARGIN  = 35
+export ECO_CROSS_FROM_CLOCKS  = rx_clk tx_clk
+export ECO_CROSS_TO_CLOCK     = core_clk
+export ECO_CROSS_DELAY_ROUNDS = 3
 export ECO_SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_R
 
 # ---------------------------------------------------------------- hold account
 # Names of the cells that hold repair and the ECO insert, and how many cells
 # deep the count looks for the pins that they serve.
-export ACCOUNT_CELLS = hold* eco_scan_delay*
+export ACCOUNT_CELLS = hold* eco_scan_delay* eco_cross_delay*
 export ACCOUNT_DEPTH = 8
 
 # ---------------------------------------------------------------- GDS
