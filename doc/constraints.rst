@@ -226,6 +226,15 @@ The alignment puts the lane registers about as late as the core registers,
 so the lane inputs reach them later against the block's mean test clock
 arrival than before. The partition therefore takes its ``lane_rx_data``
 inputs as changing up to 20 ps before its own mean arrival in ``shift``
-mode, 40 ps earlier than its other inputs. Flat timing of the top at SS, TT
-and FF in ``shift`` mode (``flat.shift.*.hold``) checks the result: +31.2,
-+14.1 and +0.6 ps in layout run AF.
+mode, 40 ps earlier than its other inputs.
+
+The alignment is made on estimated wires at SS and does not hold at FF
+once the wires are routed: in layout run AI each partition's ``core_clk``
+pin came up to 30 ps after its ``rx_clk`` pin at FF (111.0 against 81.2 ps
+at ``u_lane3``), and the receive FIFO's read registers missed hold by
+2.1 ps in flat timing. The partition's ECO stage therefore gives every
+core_clk end that an rx_clk or tx_clk register reaches 35 ps of hold in
+``shift`` mode, with delay cells in front of the ends that lack it.
+Flat timing of the top at SS, TT and FF in ``shift`` mode
+(``flat.shift.*.hold``) checks the result: +42.5, +25.5 and +12.9 ps in
+layout run AJ.

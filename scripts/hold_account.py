@@ -21,7 +21,7 @@ CLASSES = [
     ("same_domain", "Same domain"),
 ]
 KINDS = [
-    ("repair_delay", "Delay cells of hold repair (``hold*``)"),
+    ("repair_delay", "Delay cells of hold repair and of the ECO before lane-to-core ends (``hold*``, ``eco_cross_delay*``)"),
     ("repair_buffer", "Buffers of hold repair (``hold*``)"),
     ("scan_delay", "Scan input delay cells of the ECO (``eco_scan_delay*``)"),
     ("port_delay", "Port buffers resized into delay cells"),
@@ -270,8 +270,10 @@ def document(run, accounts, databases, limits, title="Gaillardia-PCS Hold Accoun
     # ---------------------------------------------------------------- kinds
     lines += section(4, "Kinds of cell")
     lines += paragraph(
-        "Hold repair names its cells ``hold`` and the ECO stage names its scan input delay cells "
-        "``eco_scan_delay``. Every other HB delay cell counts too: a port buffer that repair resized "
+        "Hold repair names its cells ``hold``, and the ECO stage names its scan input delay cells "
+        "``eco_scan_delay`` and the delay cells in front of the partition's lane-to-core ends "
+        "``eco_cross_delay``, which are counted with hold repair's. Every other HB delay cell counts "
+        "too: a port buffer that repair resized "
         "into a delay cell, and a delay cell that a later repair took once the cells were freed. The "
         "cells of each class are given by kind in the following table.")
     rows = []
