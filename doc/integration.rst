@@ -11,12 +11,14 @@ Gaillardia-PCS Integration Notes
 
 Gaillardia-PCS is one port's four-lane PCS, hardened as the top level
 ``gaillardia_pcs`` with the partition ``pcs_lane`` placed four times. The
-outline is a rectangle of about 150 by 340 um, fixed from the first synthesis.
+outline is a rectangle of 177.174 by 309.150 um, fixed from the first
+synthesis.
 The codec side (codeword buses, APB, core_clk) is on the west edge and the
 SerDes quad abuts the east edge. The four partitions are stacked along the
 east edge with lane 0 to the north, and the deskew macros and the top's logic
-fill the strip along the west edge. The top routes up to M7 and its power grid
-continues to M9 over the partitions.
+fill the strip along the west edge. The top's signal wiring, power grid and
+supply pins end on M7, so M8 and above are free for the chip over the whole
+block.
 
 The ports and their protocols are specified in Gaillardia-PCS Interface. The
 signal pin counts are given in the following table.
@@ -272,14 +274,14 @@ The arrival at each corner is given in the following table, in ps after the
 clock edge at the block pin. The figures come from the own flat timing of both
 levels (``scripts/flat_timing.tcl``, figures
 ``flat.func.CORNER.lane<n>_rx_data.u_lane<n>.arrival`` and the same for
-``lane<n>_tx_data``), run by the own checks on the databases of layout run AF (commit 72d1e18),
+``lane<n>_tx_data``), run by the own checks on the databases of layout run AJ (commit 781fe92),
 with each partition copy's extracted parasitics and 5% OCV. Each bus reaches
-256 registers of its partition, and these lie within 8 ps of each other at
+256 registers of its partition, and these lie within 4 ps of each other at
 every corner. The
 figures move with every new layout of either level, and the own checks report
 them for each one.
 
-.. list-table:: Clock arrival at the lane registers, layout run AF (ps)
+.. list-table:: Clock arrival at the lane registers, layout run AJ (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -290,44 +292,44 @@ them for each one.
      - FF
    * - ``lane0_rx_data``
      - rx_clk0
-     - 346.4
-     - 252.7
-     - 199.0
+     - 359.1
+     - 263.5
+     - 208.6
    * - ``lane1_rx_data``
      - rx_clk1
-     - 365.6
-     - 267.7
-     - 211.6
+     - 346.8
+     - 255.2
+     - 202.8
    * - ``lane2_rx_data``
      - rx_clk2
-     - 362.2
-     - 265.9
-     - 210.6
+     - 346.0
+     - 254.8
+     - 202.6
    * - ``lane3_rx_data``
      - rx_clk3
-     - 346.5
-     - 252.8
-     - 199.1
+     - 358.6
+     - 263.1
+     - 208.3
    * - ``lane0_tx_data``
      - tx_clk
-     - 368.4
-     - 273.4
-     - 219.1
+     - 391.8
+     - 289.2
+     - 230.6
    * - ``lane1_tx_data``
      - tx_clk
-     - 367.9
-     - 274.2
-     - 220.6
+     - 394.3
+     - 290.6
+     - 231.6
    * - ``lane2_tx_data``
      - tx_clk
-     - 375.1
-     - 274.0
-     - 216.5
+     - 387.4
+     - 286.0
+     - 227.9
    * - ``lane3_tx_data``
      - tx_clk
-     - 371.6
-     - 274.1
-     - 218.3
+     - 386.9
+     - 285.8
+     - 227.9
 
 6.3 SerDes timing
 -----------------
@@ -348,7 +350,7 @@ The resulting limits are given in the following table for the lane whose
 arrival binds each limit. The block's own setup and hold uncertainty is
 already counted on its side.
 
-.. list-table:: SerDes limits at the block pins, layout run AF (ps)
+.. list-table:: SerDes limits at the block pins, layout run AJ (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -358,20 +360,20 @@ already counted on its side.
      - Transmit setup at most
      - Transmit hold at most
    * - SS
-     - 385.6 (lane 1)
-     - 826.4 (lane 0)
-     - 104.9 (lane 2)
-     - 367.9 (lane 1)
+     - 379.1 (lane 0)
+     - 826.0 (lane 2)
+     - 85.7 (lane 1)
+     - 386.9 (lane 3)
    * - TT
-     - 287.7 (lane 1)
-     - 732.7 (lane 0)
-     - 205.8 (lane 1)
-     - 273.4 (lane 0)
+     - 283.5 (lane 0)
+     - 734.8 (lane 2)
+     - 189.4 (lane 1)
+     - 285.8 (lane 3)
    * - FF
-     - 231.6 (lane 1)
-     - 679.0 (lane 0)
-     - 259.4 (lane 1)
-     - 216.5 (lane 2)
+     - 228.6 (lane 0)
+     - 682.6 (lane 2)
+     - 248.4 (lane 1)
+     - 227.9 (lane 2)
 
 7. Shift mode
 =============
@@ -407,10 +409,11 @@ same number of BUFx4 cells, one more where it came early and a last cell
 sized for the four pins' mean, which keeps the transmit clocks balanced, and
 each rx_clk pin gets its own number of BUFx4 cells (Gaillardia-PCS
 Constraints, section 5). The arrivals at the partition pins in shift mode in
-layout run AF are given in the following table, in ps after the test clock
-edge at the block pins.
+layout run AJ are given in the following table, in ps after the test clock
+edge at the block pins, from flat timing of both levels with each partition
+copy's parasitics, one corner a session.
 
-.. list-table:: Test clock arrival at the partition pins, layout run AF (ps)
+.. list-table:: Test clock arrival at the partition pins, layout run AJ (ps)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -419,24 +422,28 @@ edge at the block pins.
      - TT
      - FF
    * - ``core_clk``
-     - 154.9 to 186.3
-     - 114.7 to 139.5
-     - 91.9 to 112.7
+     - 188.2 to 194.4
+     - 140.6 to 144.7
+     - 113.1 to 116.8
    * - ``tx_clk``
-     - 163.0 to 191.3
-     - 120.5 to 141.0
-     - 94.8 to 114.0
+     - 199.0 to 202.7
+     - 145.2 to 147.7
+     - 114.2 to 116.8
    * - ``rx_clk``
-     - 155.9 to 196.4
-     - 112.1 to 142.4
-     - 86.8 to 111.2
+     - 179.4 to 193.6
+     - 129.6 to 139.0
+     - 100.6 to 107.3
 
-A replacement top must deliver the test clock to the three pins of each
-partition within the margins that the partition's shift-mode hold leaves
-between its domains: at FF, in run AF's partition, rx_clk may lead core_clk
-by at most 21.5 ps and tx_clk by at most 27.9 ps, and tx_clk may lag
-core_clk by at most 30.7 ps, less the on-chip variation of the top's part of
-the two clock paths. The partition takes its ``lane_rx_data`` inputs as
+The alignment is made on estimated wires at SS and can drift once the
+wires are routed: in layout run AI the rx_clk pins led their core_clk pins
+by up to 30 ps at FF. The partition's ECO stage therefore gives every
+core_clk end that an rx_clk or tx_clk register reaches 35 ps of shift-mode
+hold in its own reading. A replacement top must deliver the test clock to
+the three pins of each partition so that the lane clock pins lead core_clk
+by less than that margin, less the on-chip variation of the top's part of
+the two clock paths, and so that flat timing meets shift-mode hold; the
+margin that the partition leaves for core_clk leading the lane clocks was
+not measured for run AJ. The partition takes its ``lane_rx_data`` inputs as
 changing up to 20 ps before its own mean arrival in this mode, because the
 aligned lane registers clock after the block's mean arrival.
 
@@ -481,10 +488,12 @@ the scan inputs.
 ========
 
 The block has one supply, VDD, with ground VSS, and no power domain. Its
-supply pins are the top grid's vertical M9 straps, which run over the whole
-block, and the chip connects to them from above. In layout run W these are 24
-VDD and 25 VSS straps of 1.6 um, from y = 1.071 um to 308.079 um, each VDD
-strap 1.0 um east of a VSS strap, with a pair every 7.2 um.
+supply pins are the top grid's vertical M7 straps, which run over the whole
+block, and the chip connects to them from M8. In layout run AI these are 17
+VDD and 17 VSS straps of 0.544 um, from y = 1.071 um to 308.079 um, each VSS
+strap 0.192 um west of a VDD strap, with a pair every 10.8 um and the
+easternmost VDD strap centred at x = 175.616 um. The hand-off abstract
+obstructs M1 to M7 over the outline and nothing above.
 
 The grid of each level is given in the following table. Both levels have M1
 and M2 rails along the rows and join them to M5. The partition's M6 straps are
@@ -523,20 +532,6 @@ the deskew macros' M4 rails.
      - 0.192
      - 10.8
      - M6 at a cut pitch of 0.078
-   * - Top
-     - M8
-     - horizontal
-     - 1.6
-     - 1.0
-     - 7.2
-     - M7, M9
-   * - Top
-     - M9
-     - vertical
-     - 1.6
-     - 1.0
-     - 7.2
-     - M8 at a cut pitch of 0.114
 
 The static IR drop within the block is held to 3% of the supply on each rail,
 measured from the block's supply pins. It is shared out as 1.0% in the
@@ -557,7 +552,7 @@ all of its supply pins on their top layer.
      - Drop
    * - ``gaillardia_pcs``
      - 2.0%
-     - every M9 strap, held at the supply by the chip
+     - every M7 strap, held at the supply by the chip
      - the top's cells on the sign-off workload, each deskew macro at its
        Liberty power plus 3 mW, each partition at the 17.01 mW of its own
        run (246.4 mW in all)
@@ -568,7 +563,7 @@ all of its supply pins on their top layer.
      - the partition's cells on the sign-off workload (17.0 mW)
      - 0.28% (run S7)
 
-The top's share thus covers the drop from the M9 straps down to the
+The top's share thus covers the drop from the M7 straps down to the
 partitions' M6 straps and to the rails of its own cells and macros, and the
 partition's share the drop from its M6 straps to its cells. The 3 mW for each
 deskew macro is the specification's (Gaillardia-PCS Four-Lane PCS
@@ -724,19 +719,47 @@ The sign-off corners are setup at SS, 0.63 V, 100 C, with 5% OCV, and hold at
 SS, TT and FF. The deskew macro has only a typical Liberty view, so timing
 figures of the top that pass through the macros are estimates at all corners.
 
-12. Release 1.1
-===============
+12. Releases
+============
 
-Release 1.1 is a functional ECO of the top on the routed database of
-release 1.0. Its ports, pins, outline and placement, the partition and its
-views, and the clock tree are those of release 1.0; the ECO adds 418 cells,
-21 of them registers on the clock tree's leaves, removes 110 gates that
-its new logic left without a load, and moves no cell (ECO Layout Runs,
-section 8). Its hand-off views are built from that database. The behaviour that a chip
-holding release 1.0 sees differently is given in the following table, with
-the section of Gaillardia-PCS Interface that gives release 1.1's behaviour.
+Release 1.2 lays out both levels again from the RTL that holds release
+1.1's changes (layout run AJ). Its top has the ports and outline of the
+earlier releases, and its hand-off views are built from that layout. The
+behaviour and the views that a chip holding release 1.1 sees differently
+are given in the following table, with the section of Gaillardia-PCS
+Interface that gives release 1.2's behaviour.
 
-.. list-table:: Behaviour of release 1.0 where release 1.1 differs
+.. list-table:: Release 1.1 where release 1.2 differs
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Case (Interface section)
+     - Release 1.1
+     - What a chip with release 1.1 must do
+   * - One bit error in the first lane ID copy of a marker (4.3)
+     - The lane takes the wrong lane ID, the alignment ends, a deskew
+       error is counted and the rest of the marker interval is lost
+     - Expect the loss of an interval at each such error, about 1.5 a
+       second at a line bit error ratio of 1e-5
+   * - Pair 0 after bring-up or a transmit or core restart (7.2)
+     - Its beats leave up to 15.3 ns after they are taken, over the
+       11.672 ns budget (bench run ``tx_restart_latency``); later pairs
+       are within it
+     - Allow 15.3 ns for pair 0 after each restart
+   * - Supply pins (section 9 here)
+     - M9 straps, with M8 and M9 straps over the whole block
+     - Join the M9 straps; M8 and M9 are taken over the block
+
+The partition of release 1.2 has no ``tx_fifo_ready`` output, since the
+gearboxes start without a handshake from the FIFOs (Gaillardia-PCS
+Specification, section 5.2).
+
+Release 1.1 was a functional ECO of the top on the routed database of
+release 1.0, whose ports, pins, outline, placement, partition and clock
+tree it kept. The behaviour that a chip holding release 1.0 sees
+differently from releases 1.1 and 1.2 is given in the following table.
+
+.. list-table:: Behaviour of release 1.0 where later releases differ
    :header-rows: 1
    :widths: 26 44 30
 
@@ -763,8 +786,9 @@ the section of Gaillardia-PCS Interface that gives release 1.1's behaviour.
      - Hold ``test_mode`` static, or raise it at least seven tx_clk cycles
        after a transmit reset begins
 
-Release 1.1 adds one rule: a reset pin of the transmit unit must not fall
-from one tx_clk period before a rise of ``test_mode`` until 12 ns after it.
+Release 1.1 added one rule, which release 1.2 keeps: a reset pin of the
+transmit unit must not fall from one tx_clk period before a rise of
+``test_mode`` until 12 ns after it.
 Inside the top, the four partitions' ``test_mode`` pins now take a copy of
 ``test_mode`` that rises eight tx_clk edges late and falls at once, so that a
 reset in flight completes. In shift mode ``test_mode`` is static, and scan
