@@ -87,16 +87,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=offsets +seed=2",
-      "+test=reset_core +seed=3",
+      "+test=reset_core +seed=3 +then=start_phase",
       "+test=reset_tx +seed=4",
       "+test=reset_rx +seed=5",
       "+test=reset_held +seed=6",
       "+test=gaps +seed=7",
       "+test=skew +seed=8",
-      "+test=start_phase +seed=9",
-      "+test=ppm +seed=10",
-      "+test=errors +seed=11",
-      "+test=review +seed=1"
+      "+test=errors +seed=11 +then=ppm",
+      "+test=review +seed=1",
+      "+test=lane_id_copies +seed=12",
+      "+test=tx_restart_latency +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ module pcs_tb_vectors (
   bit    enabled;
   bit    done;
   bit    started [LANES];
+  bit    idle_seen [LANES];
   int    compared_words [LANES];
 
   initial begin
@@ -26,6 +27,7 @@ module pcs_tb_vectors (
     done = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       started[lane] = 0;
+      idle_seen[lane] = 0;
       compared_words[lane] = 0;
     end
     $readmemh("tests/cases/lanes.hex", vectors);
@@ -39,9 +41,15 @@ module pcs_tb_vectors (
     words[1] = lane1_tx_data;
     words[2] = lane2_tx_data;
     words[3] = lane3_tx_data;
+    // A lane's output is unspecified until it reaches IDLE in reset, up to
+    // eight edges after the reset pin falls, so the comparison begins with
+    // the first marker after an IDLE word.
     if (enabled && !done) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (words[lane] != IDLE && (started[lane] || is_marker_exact(words[lane])) && compared_words[lane] < WORDS) begin
+        if (words[lane] == IDLE)
+          idle_seen[lane] = 1;
+        if (words[lane] != IDLE && (started[lane] || (idle_seen[lane] && is_marker_exact(words[lane])))
+            && compared_words[lane] < WORDS) begin
           started[lane] = 1;
           compared_often(CHECK_VECTOR_WORDS);
           if (words[lane] != vectors[lane * WORDS + compared_words[lane]])
