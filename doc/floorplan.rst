@@ -365,10 +365,10 @@ of a segment drives its end through an AND2 gate with scan_en, so every
 chain end is constant in the functional mode and no flop's clock reaches a
 scan output there. Up to run W the top segment came first and ended on the
 partition's scan input, which the layout then rewired away from the RTL's
-connection. The segment lengths of run AF are given in the following
+connection. The segment lengths of run AJ are given in the following
 table.
 
-.. list-table:: Segment lengths, run AF
+.. list-table:: Segment lengths, run AJ
    :header-rows: 1
    :widths: 40 30 30
 
@@ -376,10 +376,10 @@ table.
      - Flops
      - Domain changes
    * - Partition, 4
-     - 1,751
+     - 1,750 to 1,751
      - 1
    * - Top, 16
-     - 615 to 680
+     - 598 to 699
      - at most 2
 
 7. Placement
@@ -548,6 +548,12 @@ Two kinds of hold end are handled apart.
   some 200 ps later. No delay cell fits in the 1.1 um between the block's
   lane pins and the partition's, so these ends are kept out of repair and
   stand as misses (section 12).
+- In the shift mode the top brings each partition's three clock pins to
+  nearly one arrival on estimated wires, which can drift once routed
+  (section 8). The partition's last repair therefore puts HB1xp67 cells in
+  front of every core_clk data pin that an rx_clk or tx_clk register
+  reaches with less than 35 ps of shift-mode hold: 252 cells in run AJ,
+  whose func-mode setup at those pins is +263.5 ps at SS.
 
 The hold cells of run B are counted by the pins that they serve in the
 following table. A cell counts for the deskew macros if any pin behind it,
@@ -863,6 +869,46 @@ results are given in the following table.
      - 0
      - 0
 
+Layout run AJ lays out both levels of release 1.2 from commit 781fe92: the
+RTL with release 1.1's changes and the two mends of release 1.2, the top's
+grid ending on M7 (section 5), and the partition's delay cells in front of
+its lane-to-core ends (section 9). Its records, with runs AG to AI, are in
+Release 1.2 Runs. The figures come from the own checks on run AJ and from
+sign-off run S24 where marked. The results are given in the following
+table.
+
+.. list-table:: Results of run AJ
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pcs_lane
+     - gaillardia_pcs
+   * - Die (um)
+     - 113.238 x 73.440
+     - 177.174 x 309.150
+   * - Setup at SS, func (ps)
+     - +94.4 (run S24)
+     - +66.6 (flat, core_clk)
+   * - Hold, func, at SS, TT and FF (ps)
+     - +13.0 at worst (run S24)
+     - +42.5, +25.5, +12.9 (flat)
+   * - Hold, shift, at SS, TT and FF (ps)
+     - +13.0 at worst (run S24)
+     - +42.5, +25.5, +12.9; scan hops the same (flat)
+   * - core_clk skew and insertion at SS (ps)
+     - 8.1, 210.5
+     - 43.7, 393.2 through the hierarchy (flat)
+   * - tx_clk at the partition pins, SS, TT, FF (ps)
+     - not applicable
+     - within 3.9, 2.6, 2.6
+   * - Hold cells, area and share
+     - 3,725, 228.50 um2, 4.34%
+     - 5,723, 366.22 um2, 4.32%
+   * - Detailed route violations
+     - 0
+     - 0
+
 12. Open points
 ===============
 
@@ -875,10 +921,12 @@ results are given in the following table.
 - Sign-off counts the partition pins behind the 2,048 lane data ports as
   logic without a port buffer. The own ports check finds every such port
   running straight to its partition pin and a single buffer behind each pin.
-- The shift mode's flat hold at FF is +0.6 ps at the receive FIFO read
-  registers of lanes 0 and 3 in run AF, whose rx_clk pins stopped 9 ps short
-  of their target on estimates (section 8). A lag of a cell more would add
-  about 15 ps there and take it from the lane inputs' margin.
+- The clock pin alignment for the shift mode is made on estimated wires
+  at SS (section 8). In run AI the rx_clk pins led their core_clk pins by up
+  to 30 ps at FF once routed, and the receive FIFO's read registers missed
+  flat shift-mode hold by 2.1 ps. The partition's ECO stage now keeps 35 ps
+  of shift-mode hold on its lane-to-core ends, and the flat figure is
+  +12.9 ps in run AJ.
 - The alignment cells put about 110 ps (rx_clk) and 170 ps (tx_clk) at SS
   on the lane clocks' insertion from the block pin, which the SerDes limits
   of the integration notes follow.
@@ -891,8 +939,8 @@ results are given in the following table.
 - The deskew macro is laid out on a run-time copy of the kit's abstract
   with its supply rails moved clear of its pins (section 4.2). A real
   memory's abstract would replace it.
-- The scan segments are 615 to 680 flops in the top and 1,751 in the
-  partition, so the longest chain is 2,431 flops (run AF).
+- The scan segments are 598 to 699 flops in the top and 1,750 or 1,751 in
+  the partition, so the longest chain is 2,450 flops (run AJ).
 - The floorplan check's committed test cases cover the partition's rules
   and the chain rule's end gate. The top's own rules were seen to fail once,
   on a copy of run A's DEF with one lane pin moved by 2 um, one macro

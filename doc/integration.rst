@@ -480,8 +480,8 @@ on core_clk flops. The chains are given in the following table.
      - band 3
 
 The chain lengths are set when the chains are stitched in the layout and are
-given with the netlist of the top level: 2,381 to 2,431 flops in layout run
-AF, each partition segment 1,751 of them. In the RTL the scan outputs follow
+given with the netlist of the top level: 2,348 to 2,450 flops in layout run
+AJ, each partition segment 1,750 or 1,751 of them. In the RTL the scan outputs follow
 the scan inputs.
 
 9. Power

@@ -530,6 +530,9 @@ too, and the change must be stated.
    gaillardia_pcs   177.174 x 309.150     175.014 x 306.990     1.08 um
    ================ ===================== ===================== ==============
 
+Release 1.2's RTL moves the partition's die to 113.238 x 73.440 um and its
+core to 111.078 x 71.280 um (layout run AJ); the top's outline is unchanged.
+
 The top's core holds the four partitions, stacked on its east edge with
 4.32 um channels, the sixteen deskew macros in two columns a band, and its
 own logic at 51.35% of the rows left free (layout runs U and W).
