@@ -121,10 +121,10 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
 
   remove_fillers
   global_route -start_incremental
-  # The scan enable's buffers that drive a pin over the slew limit get the
-  # stronger cell, a round at a time. A whole repair_design here also cut
-  # the long wires of timed paths and cost 175 ps of setup (run U's first
-  # form).
+  # The scan enable's buffers and the chains' end gates that drive a pin
+  # over the slew limit get the stronger cell, a round at a time. A whole
+  # repair_design here also cut the long wires of timed paths and cost
+  # 175 ps of setup (run U's first form).
   for {set round 0} {$round < 3 && [scan_enable_slew_misses] > 0} {incr round} {
     scan_enable_case 1
     set drivers [dict create]
@@ -144,11 +144,17 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
     scan_enable_case 0
     foreach name [dict keys $drivers] {
       set inst [$block findInst $name]
-      if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
         replace_cell [get_cells $name] $::env(ECO_SCAN_ENABLE_BUFFER)
+      } elseif {$master eq $::env(SCAN_END_GATE)} {
+        replace_cell [get_cells $name] $::env(ECO_SCAN_END_GATE)
       }
     }
-    puts "eco: round $round, [dict size $drivers] scan enable drivers made $::env(ECO_SCAN_ENABLE_BUFFER)"
+    puts "eco: round $round, [dict size $drivers] drivers of slew misses made stronger"
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \

@@ -55,8 +55,8 @@ module pcs_tx_start (
     .data_out (test_mode_sync)
   );
 
-  // The delay registers are not on a scan chain. In scan test_mode is
-  // static high and they hold 1.
+  // In scan test_mode is static high, so outside the shift the delay
+  // registers hold 1.
   always_ff @(posedge tx_clk) begin
     test_mode_delay_q <= {test_mode_delay_q[4:0], test_mode_sync};
   end

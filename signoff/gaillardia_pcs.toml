@@ -87,6 +87,18 @@ from   = ["u_deskew.stat_toggle", "u_reorder.synced_q", "u_regs.deskew_clear_tog
 reason = "status toggles, reset states and the start condition, each one register bit into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.apb_rst_q"]
+to     = ["u_striper.u_cfg_reset_sync.stage1_q"]
+reason = "the register block's reset state into the striper, which takes the reset configuration while it is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_start.test_mode_delay_q[5]"]
+to     = ["u_tx_start.u_core_test_mode_sync.stage1_q"]
+reason = "the delayed test_mode copy of tx_clk into core_clk, so that the core side is unmasked after the transmit side"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_regs.cfg_lane_map", "u_regs.cfg_interval"]
 to     = ["u_striper.lane_map_cfg_q", "u_striper.interval_cfg_q"]

@@ -235,6 +235,7 @@ export ECO_CROSS_FROM_CLOCKS  =
 export ECO_CROSS_TO_CLOCK     =
 export ECO_CROSS_DELAY_ROUNDS = 0
 export ECO_SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_R
+export ECO_SCAN_END_GATE      = AND2x6_ASAP7_75t_R
 
 # ---------------------------------------------------------------- hold account
 # Names of the cells that hold repair and the ECO insert, and how many cells

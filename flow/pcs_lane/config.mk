@@ -152,6 +152,7 @@ export ECO_CROSS_FROM_CLOCKS  = rx_clk tx_clk
 export ECO_CROSS_TO_CLOCK     = core_clk
 export ECO_CROSS_DELAY_ROUNDS = 3
 export ECO_SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_R
+export ECO_SCAN_END_GATE      = AND2x6_ASAP7_75t_R
 
 # ---------------------------------------------------------------- hold account
 # Names of the cells that hold repair and the ECO insert, and how many cells
