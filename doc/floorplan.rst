@@ -199,6 +199,12 @@ run J is given in the following table.
      - 188.136 x 309.150
      - um
 
+Release 1.2's partition is 0.108 um wider than at RTL freeze (section 3),
+and at 52% the top's die would be 177.390 um wide, over the specification's
+outline of 54,800 um2. The top's floorplan therefore starts at 52.3% of its
+free area, within the rule's point, which keeps the outline of RTL freeze,
+177.174 by 309.150 um.
+
 The channels between partitions are 4.32 um, well under the 12 um limit. The
 partitions block M1 to M6 and M7 runs vertically, so a channel is the only
 place where a horizontal route of the top can pass between the strip and the

@@ -26,7 +26,10 @@ export LAYOUT_CLOCK_LAYERS  = M4-M7
 # ---------------------------------------------------------------- floorplan
 # The partitions stack on the east edge with 4.32 um channels, which keeps
 # their pitch (77.76 um) on the 0.192 um block grid of M4 to M7 tracks.
-export FLOORPLAN_UTILIZATION   = 52
+# 52% of the free area gave a die of 177.390 um by 309.150 um with release
+# 1.2's partition, 0.108 um wider than at RTL freeze, over the outline limit
+# of 54,800 um2. 52.3% keeps the outline of RTL freeze, 177.174 um wide.
+export FLOORPLAN_UTILIZATION   = 52.3
 export FLOORPLAN_MARGIN        = 1.08
 export FLOORPLAN_SITE          = asap7sc7p5t
 export FLOORPLAN_BLOCK_GRID    = 0.192
