@@ -55,14 +55,18 @@ if {$::env(PLACE_PORT_BUFFER) ne ""} {
 }
 
 # ---------------------------------------------------------------- repair
-# The functional mode holds scan_en by case analysis, and repair leaves the
-# nets of such ports with all their loads, which broke the slew limit at the
-# scan enables. The case is lifted for this repair, so that scan_en gets a
-# buffer tree.
+# The functional mode holds scan_en and test_mode by case analysis, and
+# repair leaves the nets of such ports with all their loads, which broke the
+# slew limit at the scan enables. The case is lifted for this repair on the
+# ports that PLACE_CASE_LIFTED names, so that each gets a buffer tree.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+foreach port $::env(PLACE_CASE_LIFTED) {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+foreach port $::env(PLACE_CASE_LIFTED) {
+  set_case_analysis 0 [get_ports $port]
+}
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup
 }

@@ -105,6 +105,10 @@ export PLACE_REPAIR_TIMING = 1
 # and keep no buffer of their own (see the clock tree's direct ports): the
 # partition's own port buffer stands behind each of those pins. The clocks
 # and the test controls are left out, as in the partition.
+# test_mode reaches the transmit start unit's masks and the ready hold
+# across the top; left under its case in repair, its net read up to 793 ps
+# of slew against 320 in layout run AL.
+export PLACE_CASE_LIFTED      = scan_en test_mode
 export PLACE_PORT_BUFFER      = BUFx4_ASAP7_75t_R
 export PLACE_PORT_BUFFERS     = BUF* HB*
 export PLACE_PORTS_UNBUFFERED = core_clk tx_clk apb_clk rx_clk? scan_en test_mode \

@@ -74,6 +74,7 @@ export PLACE_KEEP_RESIZE   = 1
 export PLACE_REPAIR_TIMING  = 1
 # Every switching port gets a buffer beside its pin. Clocks get trees, and
 # scan_en and test_mode are constant under case analysis.
+export PLACE_CASE_LIFTED      = scan_en
 export PLACE_PORT_BUFFER      = BUFx4_ASAP7_75t_R
 export PLACE_PORT_BUFFERS     = BUF* HB*
 export PLACE_PORTS_UNBUFFERED = core_clk tx_clk rx_clk scan_en test_mode
