@@ -97,6 +97,58 @@ proc scan_enable_slew_misses {} {
   return $count
 }
 
+# The tree stage sizes the last cell in front of each partition's pin of a
+# clock in ECO_TRIM_CLOCKS for the pins' mean on estimated wires, and the
+# routed wires can move the pins apart again (run AM: tx_clk 12.8 ps apart
+# at SS). Where they lie more than ECO_TRIM_SPREAD apart at SS, each of
+# those cells is sized again here for the mean on the extracted wires.
+set partitions {}
+if {$::env(FLOORPLAN_STACK_CELL) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(FLOORPLAN_STACK_CELL)} {
+      lappend partitions [$inst getName]
+    }
+  }
+}
+
+proc slow_arrivals {pin_name} {
+  return [lmap name $::partitions {get_property [get_pins $name/$pin_name] arrival_max_rise}]
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc spread_clocks {} {
+  set clocks {}
+  foreach pin_name $::env(ECO_TRIM_CLOCKS) {
+    if {[spread [slow_arrivals $pin_name]] > $::env(ECO_TRIM_SPREAD)} {
+      lappend clocks $pin_name
+    }
+  }
+  return $clocks
+}
+
+proc trim_pin {pin target} {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match partition_clk_align* [[$driver getInst] getName]]} {
+    error "[get_full_name $pin] is driven by no alignment cell"
+  }
+  set inst [sta::db_to_sta_inst [$driver getInst]]
+  set best ""
+  set best_error 0.0
+  foreach master $::env(ECO_TRIM_CELLS) {
+    replace_cell $inst $master
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  replace_cell $inst $best
+  return $best
+}
+
 # Cells are repaired on the extracted wires. Every net whose pins changed or
 # moved loses its wires, and the router reroutes those alone.
 set repair [misses]
@@ -107,6 +159,10 @@ if {$slew_misses > 0} {
 }
 if {[llength [short_scan_inputs]] > 0} {
   puts "eco: [llength [short_scan_inputs]] scan inputs below $::env(ECO_SCAN_IN_MARGIN) ps of hold"
+  set repair 1
+}
+foreach pin_name [spread_clocks] {
+  puts [format "eco: %s %.1f ps apart at the partition pins" $pin_name [spread [slow_arrivals $pin_name]]]
   set repair 1
 }
 if {[llength [short_cross_ends]] > 0} {
@@ -177,6 +233,16 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
     puts "eco: round $round, [llength $pins] scan inputs delayed"
   }
 
+  foreach pin_name [spread_clocks] {
+    set arrivals [slow_arrivals $pin_name]
+    set target [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+    foreach name $partitions {
+      set cell [trim_pin [get_pins $name/$pin_name] $target]
+      puts [format "eco: %s/%s driven by %s, %.1f ps against %.1f ps" $name $pin_name $cell \
+        [get_property [get_pins $name/$pin_name] arrival_max_rise] $target]
+    }
+  }
+
   # Delay cells go in front of the lane-to-core ends in the same way.
   for {set round 0} {$round < $::env(ECO_CROSS_DELAY_ROUNDS)} {incr round} {
     set pins [short_cross_ends]
@@ -235,6 +301,9 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
   puts "eco: [scan_enable_slew_misses] slew misses with scan_en free after repair"
   if {[llength [short_cross_ends]] > 0} {
     puts "eco: [llength [short_cross_ends]] lane-to-core ends still below $::env(ECO_CROSS_HOLD_MARGIN) ps"
+  }
+  foreach pin_name $::env(ECO_TRIM_CLOCKS) {
+    puts [format "eco: %s %.1f ps apart at the partition pins after repair" $pin_name [spread [slow_arrivals $pin_name]]]
   }
 }
 

@@ -238,6 +238,9 @@ export ECO_SCAN_DELAY_ROUNDS = 4
 # (scan_in[5]: +12.3 ps at SS in the top's view, -11.9 ps flat).
 export ECO_SCAN_IN_MARGIN   = 30
 export ECO_CROSS_HOLD_MARGIN  =
+export ECO_TRIM_CLOCKS        = tx_clk
+export ECO_TRIM_SPREAD        = 6
+export ECO_TRIM_CELLS         = $(CTS_PARTITION_ALIGN_TRIM_CELLS)
 export ECO_CROSS_FROM_CLOCKS  =
 export ECO_CROSS_TO_CLOCK     =
 export ECO_CROSS_DELAY_ROUNDS = 0

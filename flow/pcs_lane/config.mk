@@ -149,6 +149,9 @@ export ECO_SCAN_IN_MARGIN   = 0
 # sign-off and 20.5 ps in this stage's reading, so the lane-to-core ends
 # keep 35 ps here.
 export ECO_CROSS_HOLD_MARGIN  = 35
+export ECO_TRIM_CLOCKS        =
+export ECO_TRIM_SPREAD        = 0
+export ECO_TRIM_CELLS         =
 export ECO_CROSS_FROM_CLOCKS  = rx_clk tx_clk
 export ECO_CROSS_TO_CLOCK     = core_clk
 export ECO_CROSS_DELAY_ROUNDS = 3
