@@ -100,8 +100,9 @@ proc scan_enable_slew_misses {} {
 # The tree stage sizes the last cell in front of each partition's pin of a
 # clock in ECO_TRIM_CLOCKS for the pins' mean on estimated wires, and the
 # routed wires can move the pins apart again (run AM: tx_clk 12.8 ps apart
-# at SS). Where they lie more than ECO_TRIM_SPREAD apart at SS, each of
-# those cells is sized again here for the mean on the extracted wires.
+# at SS). Where they lie more than ECO_TRIM_SPREAD apart at SS, those cells
+# are sized again here on the extracted wires, to the combination that
+# leaves the pins least far apart.
 set partitions {}
 if {$::env(FLOORPLAN_STACK_CELL) ne ""} {
   foreach inst [$block getInsts] {
@@ -129,23 +130,50 @@ proc spread_clocks {} {
   return $clocks
 }
 
-proc trim_pin {pin target} {
-  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match partition_clk_align* [[$driver getInst] getName]]} {
-    error "[get_full_name $pin] is driven by no alignment cell"
+# The arrival at each pin with each cell of ECO_TRIM_CELLS in front of it,
+# tried one pin at a time, and the cell of each pin that is kept in the end.
+proc trim_options {pin_name} {
+  set options [dict create]
+  foreach name $::partitions {
+    set pin [get_pins $name/$pin_name]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match partition_clk_align* [[$driver getInst] getName]]} {
+      error "[get_full_name $pin] is driven by no alignment cell"
+    }
+    set inst [sta::db_to_sta_inst [$driver getInst]]
+    set first [[[$driver getInst] getMaster] getName]
+    foreach master $::env(ECO_TRIM_CELLS) {
+      replace_cell $inst $master
+      dict set options $name $master [get_property $pin arrival_max_rise]
+    }
+    replace_cell $inst $first
+    dict set options $name inst $inst
   }
-  set inst [sta::db_to_sta_inst [$driver getInst]]
+  return $options
+}
+
+# The cells that leave the pins least far apart, over every combination.
+proc trim_choice {options} {
+  set choices {{}}
+  foreach name $::partitions {
+    set next {}
+    foreach choice $choices {
+      foreach master $::env(ECO_TRIM_CELLS) {
+        lappend next [concat $choice [list $master]]
+      }
+    }
+    set choices $next
+  }
   set best ""
-  set best_error 0.0
-  foreach master $::env(ECO_TRIM_CELLS) {
-    replace_cell $inst $master
-    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $master
-      set best_error $error
+  set best_spread 0.0
+  foreach choice $choices {
+    set arrivals [lmap name $::partitions master $choice {dict get $options $name $master}]
+    set value [spread $arrivals]
+    if {$best eq "" || $value < $best_spread} {
+      set best $choice
+      set best_spread $value
     }
   }
-  replace_cell $inst $best
   return $best
 }
 
@@ -234,12 +262,14 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
   }
 
   foreach pin_name [spread_clocks] {
-    set arrivals [slow_arrivals $pin_name]
-    set target [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+    set options [trim_options $pin_name]
+    foreach name $partitions master [trim_choice $options] {
+      replace_cell [dict get $options $name inst] $master
+    }
     foreach name $partitions {
-      set cell [trim_pin [get_pins $name/$pin_name] $target]
-      puts [format "eco: %s/%s driven by %s, %.1f ps against %.1f ps" $name $pin_name $cell \
-        [get_property [get_pins $name/$pin_name] arrival_max_rise] $target]
+      puts [format "eco: %s/%s driven by %s, %.1f ps" $name $pin_name \
+        [[[[[sta::sta_to_db_pin [get_pins $name/$pin_name]] getNet] getFirstOutput] getInst] getMaster] getName] \
+        [get_property [get_pins $name/$pin_name] arrival_max_rise]]
     }
   }
 
