@@ -263,12 +263,12 @@ if {$repair && $::env(ECO_ROUNDS) > 0} {
 
   foreach pin_name [spread_clocks] {
     set options [trim_options $pin_name]
-    foreach name $partitions master [trim_choice $options] {
+    set choice [trim_choice $options]
+    foreach name $partitions master $choice {
       replace_cell [dict get $options $name inst] $master
     }
-    foreach name $partitions {
-      puts [format "eco: %s/%s driven by %s, %.1f ps" $name $pin_name \
-        [[[[[sta::sta_to_db_pin [get_pins $name/$pin_name]] getNet] getFirstOutput] getInst] getMaster] getName] \
+    foreach name $partitions master $choice {
+      puts [format "eco: %s/%s driven by %s, %.1f ps" $name $pin_name $master \
         [get_property [get_pins $name/$pin_name] arrival_max_rise]]
     }
   }
