@@ -236,5 +236,5 @@ at ``u_lane3``), and the receive FIFO's read registers missed hold by
 core_clk end that an rx_clk or tx_clk register reaches 35 ps of hold in
 ``shift`` mode, with delay cells in front of the ends that lack it.
 Flat timing of the top at SS, TT and FF in ``shift`` mode
-(``flat.shift.*.hold``) checks the result: +42.5, +25.5 and +12.9 ps in
-layout run AJ.
+(``flat.shift.*.hold``) checks the result: +31.6, +22.1 and +13.6 ps in
+layout run AP.

@@ -371,10 +371,10 @@ of a segment drives its end through an AND2 gate with scan_en, so every
 chain end is constant in the functional mode and no flop's clock reaches a
 scan output there. Up to run W the top segment came first and ended on the
 partition's scan input, which the layout then rewired away from the RTL's
-connection. The segment lengths of run AJ are given in the following
+connection. The segment lengths of run AP are given in the following
 table.
 
-.. list-table:: Segment lengths, run AJ
+.. list-table:: Segment lengths, run AP
    :header-rows: 1
    :widths: 40 30 30
 
@@ -385,7 +385,7 @@ table.
      - 1,750 to 1,751
      - 1
    * - Top, 16
-     - 598 to 699
+     - 588 to 703
      - at most 2
 
 7. Placement
@@ -558,8 +558,8 @@ Two kinds of hold end are handled apart.
   nearly one arrival on estimated wires, which can drift once routed
   (section 8). The partition's last repair therefore puts HB1xp67 cells in
   front of every core_clk data pin that an rx_clk or tx_clk register
-  reaches with less than 35 ps of shift-mode hold: 252 cells in run AJ,
-  whose func-mode setup at those pins is +263.5 ps at SS.
+  reaches with less than 35 ps of shift-mode hold: 252 cells from run AJ
+  on, whose func-mode setup at those pins is +263.5 ps at SS.
 
 The hold cells of run B are counted by the pins that they serve in the
 following table. A cell counts for the deskew macros if any pin behind it,
@@ -875,15 +875,17 @@ results are given in the following table.
      - 0
      - 0
 
-Layout run AJ lays out both levels of release 1.2 from commit 781fe92: the
+Layout run AP lays out both levels of release 1.2 from commit 84d9e0d: the
 RTL with release 1.1's changes and the two mends of release 1.2, the top's
-grid ending on M7 (section 5), and the partition's delay cells in front of
-its lane-to-core ends (section 9). Its records, with runs AG to AI, are in
-Release 1.2 Runs. The figures come from the own checks on run AJ and from
-sign-off run S24 where marked. The results are given in the following
-table.
+grid ending on M7 (section 5), its floorplan at 52.3% (section 4), the
+partition's delay cells in front of its lane-to-core ends (section 9) and
+the ECO stage's sizing of the cells in front of the tx_clk pins (section
+8). Its records, with runs AG to AO, are in Release 1.2 Runs. The figures
+come from the own checks on run AP and from sign-off run S24 where marked,
+whose partition is the same layout. The results are given in the
+following table.
 
-.. list-table:: Results of run AJ
+.. list-table:: Results of run AP
    :header-rows: 1
    :widths: 40 30 30
 
@@ -895,22 +897,22 @@ table.
      - 177.174 x 309.150
    * - Setup at SS, func (ps)
      - +94.4 (run S24)
-     - +66.6 (flat, core_clk)
+     - +56.7 (flat, core_clk)
    * - Hold, func, at SS, TT and FF (ps)
      - +13.0 at worst (run S24)
-     - +42.5, +25.5, +12.9 (flat)
+     - +29.4, +22.7, +13.6 (flat)
    * - Hold, shift, at SS, TT and FF (ps)
      - +13.0 at worst (run S24)
-     - +42.5, +25.5, +12.9; scan hops the same (flat)
+     - +31.6, +22.1, +13.6; scan hops +40.7, +26.5, +13.6 (flat)
    * - core_clk skew and insertion at SS (ps)
      - 8.1, 210.5
-     - 43.7, 393.2 through the hierarchy (flat)
+     - 38.5, 388.3 through the hierarchy (flat)
    * - tx_clk at the partition pins, SS, TT, FF (ps)
      - not applicable
-     - within 3.9, 2.6, 2.6
-   * - Hold cells, area and share
-     - 3,725, 228.50 um2, 4.34%
-     - 5,723, 366.22 um2, 4.32%
+     - within 2.5, 2.3, 2.1
+   * - Hold cells, share of cell area
+     - 4.34%
+     - 5.10%
    * - Detailed route violations
      - 0
      - 0
@@ -932,7 +934,10 @@ table.
   to 30 ps at FF once routed, and the receive FIFO's read registers missed
   flat shift-mode hold by 2.1 ps. The partition's ECO stage now keeps 35 ps
   of shift-mode hold on its lane-to-core ends, and the flat figure is
-  +12.9 ps in run AJ.
+  +13.6 ps in run AP. The tx_clk pins, which the tree stage sizes for their
+  mean on estimated wires, lay 12.8 ps apart at SS once routed in run AM;
+  the ECO stage now sizes those cells again on the extracted wires (2.5 ps
+  in run AP).
 - The alignment cells put about 110 ps (rx_clk) and 170 ps (tx_clk) at SS
   on the lane clocks' insertion from the block pin, which the SerDes limits
   of the integration notes follow.
@@ -945,8 +950,8 @@ table.
 - The deskew macro is laid out on a run-time copy of the kit's abstract
   with its supply rails moved clear of its pins (section 4.2). A real
   memory's abstract would replace it.
-- The scan segments are 598 to 699 flops in the top and 1,750 or 1,751 in
-  the partition, so the longest chain is 2,450 flops (run AJ).
+- The scan segments are 588 to 703 flops in the top and 1,750 or 1,751 in
+  the partition, so the longest chain is 2,454 flops (run AP).
 - The floorplan check's committed test cases cover the partition's rules
   and the chain rule's end gate. The top's own rules were seen to fail once,
   on a copy of run A's DEF with one lane pin moved by 2 um, one macro

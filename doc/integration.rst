@@ -274,14 +274,14 @@ The arrival at each corner is given in the following table, in ps after the
 clock edge at the block pin. The figures come from the own flat timing of both
 levels (``scripts/flat_timing.tcl``, figures
 ``flat.func.CORNER.lane<n>_rx_data.u_lane<n>.arrival`` and the same for
-``lane<n>_tx_data``), run by the own checks on the databases of layout run AJ (commit 781fe92),
+``lane<n>_tx_data``), run by the own checks on the databases of layout run AP (commit 84d9e0d),
 with each partition copy's extracted parasitics and 5% OCV. Each bus reaches
 256 registers of its partition, and these lie within 4 ps of each other at
 every corner. The
 figures move with every new layout of either level, and the own checks report
 them for each one.
 
-.. list-table:: Clock arrival at the lane registers, layout run AJ (ps)
+.. list-table:: Clock arrival at the lane registers, layout run AP (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -292,44 +292,44 @@ them for each one.
      - FF
    * - ``lane0_rx_data``
      - rx_clk0
-     - 359.1
-     - 263.5
-     - 208.6
+     - 365.2
+     - 267.1
+     - 210.9
    * - ``lane1_rx_data``
      - rx_clk1
-     - 346.8
-     - 255.2
-     - 202.8
+     - 352.5
+     - 259.0
+     - 205.5
    * - ``lane2_rx_data``
      - rx_clk2
-     - 346.0
-     - 254.8
-     - 202.6
+     - 349.0
+     - 257.0
+     - 204.5
    * - ``lane3_rx_data``
      - rx_clk3
-     - 358.6
-     - 263.1
-     - 208.3
+     - 363.2
+     - 266.1
+     - 210.4
    * - ``lane0_tx_data``
      - tx_clk
-     - 391.8
-     - 289.2
-     - 230.6
+     - 353.2
+     - 261.5
+     - 209.6
    * - ``lane1_tx_data``
      - tx_clk
-     - 394.3
-     - 290.6
-     - 231.6
+     - 360.8
+     - 266.0
+     - 212.3
    * - ``lane2_tx_data``
      - tx_clk
-     - 387.4
-     - 286.0
-     - 227.9
+     - 355.7
+     - 263.8
+     - 211.8
    * - ``lane3_tx_data``
      - tx_clk
-     - 386.9
-     - 285.8
-     - 227.9
+     - 355.3
+     - 263.6
+     - 211.7
 
 6.3 SerDes timing
 -----------------
@@ -350,7 +350,7 @@ The resulting limits are given in the following table for the lane whose
 arrival binds each limit. The block's own setup and hold uncertainty is
 already counted on its side.
 
-.. list-table:: SerDes limits at the block pins, layout run AJ (ps)
+.. list-table:: SerDes limits at the block pins, layout run AP (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -360,20 +360,20 @@ already counted on its side.
      - Transmit setup at most
      - Transmit hold at most
    * - SS
-     - 379.1 (lane 0)
-     - 826.0 (lane 2)
-     - 85.7 (lane 1)
-     - 386.9 (lane 3)
+     - 385.2 (lane 0)
+     - 829.0 (lane 2)
+     - 119.2 (lane 1)
+     - 353.2 (lane 0)
    * - TT
-     - 283.5 (lane 0)
-     - 734.8 (lane 2)
-     - 189.4 (lane 1)
-     - 285.8 (lane 3)
+     - 287.1 (lane 0)
+     - 737.0 (lane 2)
+     - 214.0 (lane 1)
+     - 261.5 (lane 0)
    * - FF
-     - 228.6 (lane 0)
-     - 682.6 (lane 2)
-     - 248.4 (lane 1)
-     - 227.9 (lane 2)
+     - 230.9 (lane 0)
+     - 684.5 (lane 2)
+     - 267.7 (lane 1)
+     - 209.6 (lane 0)
 
 7. Shift mode
 =============
@@ -409,11 +409,11 @@ same number of BUFx4 cells, one more where it came early and a last cell
 sized for the four pins' mean, which keeps the transmit clocks balanced, and
 each rx_clk pin gets its own number of BUFx4 cells (Gaillardia-PCS
 Constraints, section 5). The arrivals at the partition pins in shift mode in
-layout run AJ are given in the following table, in ps after the test clock
+layout run AP are given in the following table, in ps after the test clock
 edge at the block pins, from flat timing of both levels with each partition
 copy's parasitics, one corner a session.
 
-.. list-table:: Test clock arrival at the partition pins, layout run AJ (ps)
+.. list-table:: Test clock arrival at the partition pins, layout run AP (ps)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -422,28 +422,29 @@ copy's parasitics, one corner a session.
      - TT
      - FF
    * - ``core_clk``
-     - 188.2 to 194.4
-     - 140.6 to 144.7
-     - 113.1 to 116.8
+     - 181.2 to 189.6
+     - 134.5 to 142.8
+     - 108.3 to 116.4
    * - ``tx_clk``
-     - 199.0 to 202.7
-     - 145.2 to 147.7
-     - 114.2 to 116.8
+     - 165.7 to 168.5
+     - 120.9 to 123.4
+     - 96.0 to 98.4
    * - ``rx_clk``
-     - 179.4 to 193.6
-     - 129.6 to 139.0
-     - 100.6 to 107.3
+     - 181.8 to 197.9
+     - 131.5 to 141.5
+     - 102.4 to 108.6
 
 The alignment is made on estimated wires at SS and can drift once the
 wires are routed: in layout run AI the rx_clk pins led their core_clk pins
-by up to 30 ps at FF. The partition's ECO stage therefore gives every
+by up to 30 ps at FF, and in run AP the tx_clk pins lead them by 12 to 19 ps
+at FF. The partition's ECO stage therefore gives every
 core_clk end that an rx_clk or tx_clk register reaches 35 ps of shift-mode
 hold in its own reading. A replacement top must deliver the test clock to
 the three pins of each partition so that the lane clock pins lead core_clk
 by less than that margin, less the on-chip variation of the top's part of
 the two clock paths, and so that flat timing meets shift-mode hold; the
 margin that the partition leaves for core_clk leading the lane clocks was
-not measured for run AJ. The partition takes its ``lane_rx_data`` inputs as
+not measured for run AP. The partition takes its ``lane_rx_data`` inputs as
 changing up to 20 ps before its own mean arrival in this mode, because the
 aligned lane registers clock after the block's mean arrival.
 
@@ -480,8 +481,8 @@ on core_clk flops. The chains are given in the following table.
      - band 3
 
 The chain lengths are set when the chains are stitched in the layout and are
-given with the netlist of the top level: 2,348 to 2,450 flops in layout run
-AJ, each partition segment 1,750 or 1,751 of them. In the RTL the scan outputs follow
+given with the netlist of the top level: 2,338 to 2,454 flops in layout run
+AP, each partition segment 1,750 or 1,751 of them. In the RTL the scan outputs follow
 the scan inputs.
 
 9. Power
@@ -489,7 +490,7 @@ the scan inputs.
 
 The block has one supply, VDD, with ground VSS, and no power domain. Its
 supply pins are the top grid's vertical M7 straps, which run over the whole
-block, and the chip connects to them from M8. In layout run AI these are 17
+block, and the chip connects to them from M8. In layout run AP these are 17
 VDD and 17 VSS straps of 0.544 um, from y = 1.071 um to 308.079 um, each VSS
 strap 0.192 um west of a VDD strap, with a pair every 10.8 um and the
 easternmost VDD strap centred at x = 175.616 um. The hand-off abstract
@@ -723,7 +724,7 @@ figures of the top that pass through the macros are estimates at all corners.
 ============
 
 Release 1.2 lays out both levels again from the RTL that holds release
-1.1's changes (layout run AJ). Its top has the ports and outline of the
+1.1's changes (layout run AP). Its top has the ports and outline of the
 earlier releases, and its hand-off views are built from that layout. The
 behaviour and the views that a chip holding release 1.1 sees differently
 are given in the following table, with the section of Gaillardia-PCS

@@ -19,7 +19,9 @@ partition's sign-off record, runs S7 to S10 in Sign-off Runs S7 to S10, runs
 S11 to S13 in Sign-off Runs S11 to S13, run M3 in Mutants, Run M3, runs X
 to AF in Layout Runs X to AF, runs S14 onward in Sign-off Runs S14 on, run
 H1 in Hand-off Run H1, run H2 in Hand-off Run H2, run M4 in Mutants, Run
-M4, and runs Y1, T1, M1 and M2 below.
+M4, the runs of release 1.1's ECO in ECO Layout Runs and Release 1.1
+Sign-off Runs, runs AG onward in Release 1.2 Runs, and runs Y1, T1, M1 and
+M2 below.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -825,11 +827,172 @@ M4, and runs Y1, T1, M1 and M2 below.
      - 0
      - 34,749
      - 8,577.1
+   * - AG
+     - f217ab9
+     - gaillardia_pcs, release 1.1's RTL with the grid ending on M7: detailed route ended with 3,008 violations after the global route stage's repair added 14,639 buffers (Release 1.2 Runs, section 2)
+     - -21.1 (global route)
+     - -
+     - -
+     - 3,091
+     - 3,008
+     - -
+     - -
+   * - AH
+     - f217ab9
+     - gaillardia_pcs, AG with the M9 grid of release 1.1: routed with no violation
+     - +64.1
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - -
+     - -
+   * - AI
+     - af12c96
+     - both levels, the mended RTL and the M7 grid: routed with no violation; own checks fail flat shift hold at FF (-2.1 ps), 472 of 473 pass
+     - +89.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 60,055
+     - 8,624.7
+   * - P1
+     - af12c96
+     - gaillardia_pcs on AI, power and ir only: static drop 1.20% (VDD) and 1.14% (VSS) over the M7 supply pins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S23
+     - af12c96
+     - pcs_lane on AI, whole sign-off, --record: SIGNOFF PASS, 27 checks passed
+     - +95.4
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 25,091
+     - 5,246.7
+   * - AJ
+     - 781fe92
+     - both levels, AI with the partition's lane-to-core delay cells (252 cells): routed with no violation; own checks pass (474 figures)
+     - +69.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 59,202
+     - 8,481.1
+   * - S24
+     - 781fe92
+     - pcs_lane on AJ, whole sign-off, --record: SIGNOFF FAIL on gatesim alone (the bench's vector check, one random start), 26 checks passed
+     - +94.4
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 25,091
+     - 5,261.4
+   * - S25
+     - 9e4e122
+     - gaillardia_pcs on AJ, whole sign-off, --record: SIGNOFF FAIL on crossings, electrical, levels and goals, slack open on its 'tool:' row, 24 checks passed
+     - +68.6
+     - 0
+     - lane ends only
+     - -
+     - 0
+     - 34,422
+     - 8,481.1
+   * - AK
+     - 1d03f6c
+     - gaillardia_pcs ECO stage of AJ again, chain end gates upsized: routed with no violation, no slew miss
+     - +69.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - -
+     - -
+   * - AL
+     - 73687ab
+     - gaillardia_pcs, floorplan at 52.3%: die 177.174 um wide, routed with no violation; 12 slew misses on test_mode
+     - +73.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - -
+     - -
+   * - AM
+     - 9fcee2d
+     - gaillardia_pcs, test_mode's case lifted for repair: routed with no violation; own checks fail tx_clk balance (12.8 ps at SS)
+     - +56.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - -
+     - -
+   * - AN
+     - 06bf059
+     - gaillardia_pcs ECO stage, tx_clk trim for the mean: 10.6 ps apart
+     - +56.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - -
+     - -
+   * - AO
+     - 899384c
+     - gaillardia_pcs ECO stage, tx_clk trim for the least spread: stopped on a malformed report line, no database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - AP
+     - 84d9e0d
+     - gaillardia_pcs ECO stage as AO with the report mended: tx_clk 2.5 ps apart; own checks pass (474 figures)
+     - +56.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 60,529
+     - 8,618.3
+   * - S26
+     - 73687ab
+     - pcs_lane on AJ to AP's partition, whole sign-off, --record: SIGNOFF PASS, 27 checks passed
+     - +94.4
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 25,091
+     - 5,261.4
+   * - H4
+     - 84d9e0d
+     - both levels of AP, hand-off views and standalone SDCs: 0 differences over 1 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without
 fill, and those of Q, T, U and W the top's own placed cells and their area in
-the own checks' layout figures, as are those of AE and AF. The slack of runs M to W and X to AF is the ECO stage's reading
+the own checks' layout figures, as are those of AE, AF, AI, AJ and AP. Those of
+the sign-off runs from S22 on are sign-off's synthesized cells and cell area. The slack of runs M to W, X to AF and AH to AP is the ECO stage's reading
 on its extracted wires, both modes at SS and FF, which leaves out the lane
 receive ends (Layout Runs L to U, section 5).
 

@@ -1,20 +1,20 @@
 name,figure,value
 gaillardia_pcs,bench_pair_cycles,14.4
-gaillardia_pcs,bench_rx_latency_ns,13.683
-gaillardia_pcs,bench_tx_latency_ns,10.878
-gaillardia_pcs,cell_area_um2,8547.34
-gaillardia_pcs,core_area_um2,53727.5
-gaillardia_pcs,die_area_um2,54773.3
-gaillardia_pcs,excepted_endpoints,1740
+gaillardia_pcs,bench_rx_latency_ns,13.484
+gaillardia_pcs,bench_tx_latency_ns,10.859
+gaillardia_pcs,cell_area_um2,8481.05
+gaillardia_pcs,core_area_um2,53793.9
+gaillardia_pcs,die_area_um2,54840.1
+gaillardia_pcs,excepted_endpoints,1758
 gaillardia_pcs,exceptions,26
-gaillardia_pcs,hold_slack_ns,-0.227091
+gaillardia_pcs,hold_slack_ns,-0.203208
 gaillardia_pcs,max_delays_ns,13.2979
 gaillardia_pcs,period_ns,0.8888
-gaillardia_pcs,power_mw,246.896
-gaillardia_pcs,setup_slack_ns,0.074061
-gaillardia_pcs,synth_cells,34544
-gaillardia_pcs,timed_endpoints,52540
-gaillardia_pcs,wire_length_um,730894
+gaillardia_pcs,power_mw,243.267
+gaillardia_pcs,setup_slack_ns,0.068568
+gaillardia_pcs,synth_cells,34422
+gaillardia_pcs,timed_endpoints,52618
+gaillardia_pcs,wire_length_um,738236
 gaillardia_pcs_eco1,bench_pair_cycles,14.4
 gaillardia_pcs_eco1,bench_rx_latency_ns,13.683
 gaillardia_pcs_eco1,bench_tx_latency_ns,10.878
@@ -32,21 +32,21 @@ gaillardia_pcs_eco1,synth_cells,34749
 gaillardia_pcs_eco1,timed_endpoints,52610
 gaillardia_pcs_eco1,wire_length_um,742752
 pcs_lane,bench_pair_cycles,14.4
-pcs_lane,bench_rx_latency_ns,13.683
-pcs_lane,bench_tx_latency_ns,10.878
-pcs_lane,cell_area_um2,5287.52
-pcs_lane,core_area_um2,7909.94
-pcs_lane,die_area_um2,8308.27
+pcs_lane,bench_rx_latency_ns,13.484
+pcs_lane,bench_tx_latency_ns,10.859
+pcs_lane,cell_area_um2,5261.44
+pcs_lane,core_area_um2,7917.64
+pcs_lane,die_area_um2,8316.2
 pcs_lane,excepted_endpoints,1964
 pcs_lane,exceptions,15
-pcs_lane,hold_slack_ns,0.013978
+pcs_lane,hold_slack_ns,0.012957
 pcs_lane,max_delays_ns,1.4888
 pcs_lane,period_ns,0.8888
-pcs_lane,power_mw,17.0518
-pcs_lane,setup_slack_ns,0.107871
-pcs_lane,synth_cells,25018
-pcs_lane,timed_endpoints,30675
-pcs_lane,wire_length_um,203415
+pcs_lane,power_mw,16.7044
+pcs_lane,setup_slack_ns,0.094368
+pcs_lane,synth_cells,25091
+pcs_lane,timed_endpoints,30669
+pcs_lane,wire_length_um,200692
 pcs_lane_eco1,bench_pair_cycles,14.4
 pcs_lane_eco1,bench_rx_latency_ns,13.683
 pcs_lane_eco1,bench_tx_latency_ns,10.878
