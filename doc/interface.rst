@@ -16,8 +16,9 @@ ten-bit symbols over four transmit lanes of 256-bit words with an alignment
 marker in each lane. On receive, the block locks to each lane at any bit
 offset, removes the skew between the lanes, puts them back in order and returns
 the pairs on the receive codeword bus. Configuration, status and counters are
-APB registers. This datasheet gives the behaviour of release 1.1, and
-Gaillardia-PCS Integration Notes, section 12, lists where release 1.0 differs.
+APB registers. This datasheet gives the behaviour of release 1.2, and
+Gaillardia-PCS Integration Notes, section 12, lists where earlier releases
+differ.
 
 A pair is two codewords, A and B, interleaved symbol by symbol. A logical lane
 is one quarter of the symbols of a pair, and a physical lane is one SerDes lane
@@ -341,8 +342,8 @@ word and its data word, and never count. The sequence of words other than idle
 words is therefore fixed by the transferred beats, the filler pairs, MI and the
 lane map, while the places of the idle words depend on the clocks.
 
-While the transmit unit is in reset and until its gearboxes start, all lanes
-send idle words. The first word after the start is a marker, and it leaves
+While the transmit unit is in reset, all lanes send idle words, and until its
+gearboxes start, all lanes that do not send PRBS31 send idle words. The first word after the start is a marker, and it leaves
 all four lanes on the same tx_clk edge. Later the lanes can differ in where
 they place idle words.
 
@@ -385,7 +386,8 @@ follows the marker. The fixed groups are 0 to 12 and 23 to 25.
 
 A receive lane takes the lane ID only from a recognised marker whose two lane
 ID copies agree. A marker whose copies differ leaves the lane ID unchanged,
-so a single error in either copy costs no pair and no lock.
+so a single error in either copy costs no pair and no lock. The receiver uses
+the two low bits of the lane ID.
 
 4.4 Fixed patterns
 ------------------
@@ -426,8 +428,11 @@ is scrambled to a different word at any other place.
 Bit n of ``PRBS_CONTROL`` makes physical lane n send a continuous PRBS31
 sequence in place of its PCS words, as defined in Gaillardia-PCS Four-Lane PCS
 Specification, section 6.3. The pattern follows the recurrence of section 4.5
-and starts from S = 0x7FFFFFFF in its first word, both when the setting arrives
-and after each restart of the transmit unit.
+and starts from S = 0x7FFFFFFF in the first word after a restart of the
+transmit unit. A lane whose bit is cleared and set again without a restart
+goes on from the word after the last one that it sent. After a restart the
+pattern begins once the transmit unit leaves reset, without waiting for the
+gearbox start.
 The lane switches between PCS words and the pattern at a word boundary. While
 the pattern is sent, the transmit path behind it keeps running, so
 ``tx_cw_ready`` and the other lanes are not affected and the PCS words of
@@ -563,13 +568,13 @@ have no side effect.
      - RO
      - apb
      - [3:0] lane locked, [4] lanes aligned, [9:8], [11:10], [13:12], [15:14]
-       lane ID of physical lanes 0 to 3
+       lane ID of physical lanes 0 to 3, reset 0
    * - 0x014
      - ``RESET_STATUS``
      - RO
      - apb
      - [0] core in reset, [1] transmit unit in reset, [5:2] receive unit of
-       physical lanes 0 to 3 in reset
+       physical lanes 0 to 3 in reset, reset 0x3F
    * - 0x018
      - ``DESKEW_ERRORS``
      - WC
@@ -627,7 +632,9 @@ given in section 7.1.
 ``DESKEW_ERRORS`` counts each failed alignment attempt, because a lane
 reached the skew limit before the four markers were captured or because the
 four lane IDs were not a permutation, and each interval at which the aligned
-lanes did not read their markers in one cycle.
+lanes did not read their markers in one cycle. While a lane's skew exceeds
+the limit, one or two deskew errors are counted each interval. No marker is
+captured, and no deskew error counted, while any lane is unlocked.
 
 6.4 Lane counters
 -----------------
@@ -733,7 +740,7 @@ Specification, section 5.2.
        alignment
      - [2+n]
    * - ``apb_rst_n``
-     - register block, configuration and all counters
+     - register block and configuration, and clears every counter as it falls
      - none, the register block cannot be read
 
 A unit is in reset while any of its requests is asserted and leaves reset once
@@ -791,8 +798,8 @@ the reset pin rises.
        not reset
      - Transmit restarts as in section 7.2. The far-end receiver, in loopback
        the block's receive path, can deliver wrong pairs until it loses
-       lock (section 5.1), and is aligned again within six marker intervals
-       of the restart
+       lock (section 5.1), and delivers again from a pair of one of the first
+       six intervals of the new stream
      - As for ``core_rst_n``
    * - ``rx_rst_n<n>``
      - Lane n unlocked, ``rx_cw_valid`` low, the other lanes stay locked.
@@ -804,8 +811,9 @@ the reset pin rises.
        may complete either way (section 8)
    * - ``apb_rst_n``
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low. Configuration
-       returns to its reset values in all domains within 200 ns, and
-       counters are cleared. Traffic continues with the reset configuration
+       returns to its reset values in all domains within 200 ns. Counters
+       are cleared as the pin falls and count on. Traffic continues with the
+       reset configuration
      - The register block leaves reset. Registers read their reset values or
        the state of their domains
      - An access is held with ``apb_pready`` low and completes normally no
@@ -813,7 +821,10 @@ the reset pin rises.
 
 An access that is in progress when ``apb_rst_n`` falls is lost, because the
 APB master is expected to be reset with the block. An access presented while
-``apb_rst_n`` is low is held like an access in the first cycle after it rises.
+``apb_rst_n`` is low is held like an access in the first cycle after it rises,
+except that an access presented before the eighth apb_clk edge after the pin
+falls may complete, and a write that it makes applies until the reset
+configuration returns.
 A return of ``MARKER_INTERVAL`` or ``LANE_MAP`` to its reset value is applied
 like any other change (section 6.5).
 
@@ -944,9 +955,9 @@ occur and the testbench must accept both outcomes.
      - The last value written is applied. An earlier value may never be
        applied
    * - ``MARKER_INTERVAL`` write and the start of an interval
-     - The interval opened by the first or the second marker sent after the
-       write completes, and all later ones, have the new length, on all four
-       lanes at the same marker. Earlier intervals keep the old length
+     - The new length applies from the first interval that the block starts
+       after the value has arrived (section 6.5), on all four lanes at the
+       same marker. Earlier intervals keep the old length
    * - ``MARKER_INTERVAL`` write and the receive lanes
      - Each lane loses lock at most once. The receive bus carries no
        guaranteed pair from the write until the lanes are aligned again,

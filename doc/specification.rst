@@ -502,19 +502,11 @@ sign-off in both modes at every corner: partition sign-off run S7, top
 layout run U, and top sign-off runs S8 to S10, of which S8 and S9 judged
 earlier top layouts and S10 had not ended when the freeze was declared.
 From here an RTL change needs a reason from a report, a review finding or
-a failing test, and names it. No file of ``rtl/`` has changed since.
-Release 1.1 changes the top's own units by a functional ECO, whose patch
-stands apart from ``rtl/`` and is applied to a copy, for four failing tests
-of the testbench (Gaillardia-PCS Integration Notes, section 12). The
-top was laid out again from the same RTL as layout run W, on the
-partition's timing views written with scan_en free, and sign-off run S12
-judged it: SIGNOFF OPEN, with 25 checks passed and the equiv, rtl, slack
-and electrical checks open on items that stand in ``signoff/pending``,
-each a 'tool:' row with the own check that stands in. Layout run AF rebuilt
-both levels from the same RTL with the scan chains entering each partition
-segment from its scan input port and with the partitions' clock pins
-aligned for the shift mode, which closed the equiv and rtl items and the
-flat shift-mode hold (runs S15 and AF).
+a failing test, and names it. Since the freeze, ``rtl/`` has taken release
+1.1's changes to the top's own units, made for four failing tests of the
+testbench, and release 1.2's two mends, the lane ID taken only from agreeing
+marker copies and the transmit start that keeps pair 0 within the transmit
+latency budget (Gaillardia-PCS Integration Notes, section 12).
 
 The outlines at freeze are given in the following table. The floorplan
 stage derives them from the measured cell area (Gaillardia-PCS Floorplan,
@@ -535,4 +527,5 @@ core to 111.078 x 71.280 um (layout run AJ); the top's outline is unchanged.
 
 The top's core holds the four partitions, stacked on its east edge with
 4.32 um channels, the sixteen deskew macros in two columns a band, and its
-own logic at 51.35% of the rows left free (layout runs U and W).
+own logic at 51.35% of the rows left free in layout runs U and W, and at
+51.49% in layout run AP.
