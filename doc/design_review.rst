@@ -218,15 +218,14 @@ rest in part or in full on sign-off, the floorplan check and the hold account
 instead of a testbench run. The table names the test or run for each case,
 and the results stand with the runs.
 
-3. Status at RTL freeze
-=======================
+3. Status of the serious findings
+=================================
 
-The serious findings stand as given in the following table at RTL freeze
-(Gaillardia-PCS Four-Lane PCS Specification, section 11). Testbench runs
-pass in sign-off's bench check of the top's RTL and of both levels'
-netlists.
+The serious findings stand as given in the following table in release
+1.2. Testbench runs pass in sign-off's bench check of the top's RTL and
+of both levels' netlists.
 
-.. list-table:: Serious findings at RTL freeze
+.. list-table:: Serious findings, release 1.2
    :header-rows: 1
    :widths: 8 52 20 20
 
@@ -236,41 +235,41 @@ netlists.
      - State
    * - DR-1
      - ``+test=gaps +seed=7`` passes: no pair lost, idle counters match
-     - S7, S12
+     - S27, S28
      - closed
    * - DR-2
      - ``+test=reset_core``, ``reset_tx`` and ``reset_rx`` pass, with an
        access in the first cycle after release
-     - S7, S12
+     - S27, S28
      - closed
    * - DR-3
      - ``+test=reset_held +seed=6`` passes: every access to a domain held in
        reset completes with ``apb_pslverr``
-     - S7, S12
+     - S27, S28
      - closed
    * - DR-4
      - ``+test=skew +seed=8`` passes: 120 words aligned, 124 counted as
        deskew errors, and aligned again
-     - S7, S12
+     - S27, S28
      - closed
    * - DR-5
      - The start_phase test passes (first markers on one tx_clk edge
        over 24 restarts); the start paths meet setup and hold in flat timing
-       (tx_clk: setup +139.7 ps at SS, hold +14.5 ps at FF, layout run W)
-     - S12, own checks on W
+       (tx_clk: setup +103.8 ps at SS, hold +13.8 ps at FF, layout run AP)
+     - S28, own checks on AP
      - closed
    * - DR-9
-     - Port registers lie within 6.7 ps of their mean in the partition
-       (functional mode, sign-off's clocks check, run S7) and within 19.3,
-       17.1 and 15.6 ps at SS, TT and FF on the top's core_clk (sign-off's
-       clocks check, run S12); tx_clk reaches the four partition pins
-       within 3.4, 2.5 and 5.3 ps at SS, TT and FF (own checks on layout
-       run AF)
-     - S7, S12, AF
+     - Port registers lie within 6.0 ps of their mean in the partition
+       (functional mode, sign-off's clocks check, run S27) and within 16.5,
+       16.6 and 16.0 ps at SS, TT and FF on the top's core_clk (sign-off's
+       clocks check, run S28); tx_clk reaches the four partition pins
+       within 2.5, 2.3 and 2.1 ps at SS, TT and FF (own checks on layout
+       run AP)
+     - S27, S28, AP
      - closed
    * - DR-10
-     - Hold account of the top: 1,902 cells and 122.19 um2 at the macro
-       pins, 6,164 cells and 4.51% of the cell area in all, against 10%
-       (layout run AF)
-     - AF
+     - Hold account of the top: 1,860 cells and 125.33 um2 at the macro
+       pins, 6,903 cells and 5.10% of the cell area in all, against 10%
+       (layout run AP)
+     - AP
      - closed

@@ -881,8 +881,7 @@ grid ending on M7 (section 5), its floorplan at 52.3% (section 4), the
 partition's delay cells in front of its lane-to-core ends (section 9) and
 the ECO stage's sizing of the cells in front of the tx_clk pins (section
 8). Its records, with runs AG to AO, are in Release 1.2 Runs. The figures
-come from the own checks on run AP and from sign-off run S24 where marked,
-whose partition is the same layout. The results are given in the
+come from the own checks on run AP and from sign-off run S27 where marked. The results are given in the
 following table.
 
 .. list-table:: Results of run AP
@@ -896,13 +895,13 @@ following table.
      - 113.238 x 73.440
      - 177.174 x 309.150
    * - Setup at SS, func (ps)
-     - +94.4 (run S24)
+     - +94.4 (run S27)
      - +56.7 (flat, core_clk)
    * - Hold, func, at SS, TT and FF (ps)
-     - +13.0 at worst (run S24)
+     - +13.0 at worst (run S27)
      - +29.4, +22.7, +13.6 (flat)
    * - Hold, shift, at SS, TT and FF (ps)
-     - +13.0 at worst (run S24)
+     - +13.0 at worst (run S27)
      - +31.6, +22.1, +13.6; scan hops +40.7, +26.5, +13.6 (flat)
    * - core_clk skew and insertion at SS (ps)
      - 8.1, 210.5
@@ -923,12 +922,14 @@ following table.
 - Sign-off times the top with the partition's timing view. Its mean clock
   arrival leaves a hardened block's registers out, so it counts the lane
   receive budgets from the bare rx_clkN pin and reads hold misses of up to
-  227.1 ps at SS at the 1,024 lane receive ends (layout run AF). Flat
-  timing, which counts the partitions' registers, reads every path that
-  rx_clk0 to 3 capture at +43.5 ps at SS and +14.3 ps at FF (run AF).
+  215.0 ps at SS at the 1,024 lane receive ends (layout run AP, sign-off
+  run S28). Flat timing, which counts the partitions' registers, reads
+  every path that rx_clk0 to 3 capture at +46.3 ps at SS and +13.6 ps at FF
+  (run AP).
 - Sign-off counts the partition pins behind the 2,048 lane data ports as
   logic without a port buffer. The own ports check finds every such port
-  running straight to its partition pin and a single buffer behind each pin.
+  running straight to its partition pin and a single buffer behind each pin
+  (run AP).
 - The clock pin alignment for the shift mode is made on estimated wires
   at SS (section 8). In run AI the rx_clk pins led their core_clk pins by up
   to 30 ps at FF once routed, and the receive FIFO's read registers missed
@@ -943,10 +944,10 @@ following table.
   of the integration notes follow.
 - The tree builder balances the top's core_clk tree on estimates. In run U
   the registers north of y = 240 um arrived 25 to 35 ps before the rest at
-  SS once routed (spread 55.2 ps); in run W the spread through the
-  hierarchy is 38.9 ps at SS against 100 ps, and sign-off's clocks check
-  finds the port registers within 19.3 ps of their mean at SS (run S12), against
-  the 30 ps of the specification.
+  SS once routed (spread 55.2 ps); in run AP the spread through the
+  hierarchy is 38.5 ps at SS against 100 ps, and sign-off's clocks check
+  finds the port registers within 16.5 ps of their mean at SS (run S28),
+  against the 30 ps of the specification.
 - The deskew macro is laid out on a run-time copy of the kit's abstract
   with its supply rails moved clear of its pins (section 4.2). A real
   memory's abstract would replace it.

@@ -555,14 +555,14 @@ all of its supply pins on their top layer.
      - 2.0%
      - every M7 strap, held at the supply by the chip
      - the top's cells on the sign-off workload, each deskew macro at its
-       Liberty power plus 3 mW, each partition at the 17.01 mW of its own
-       run (246.4 mW in all)
-     - 1.43% VDD, 1.29% VSS (run S12)
+       Liberty power plus 3 mW, each partition at the 16.70 mW of its own
+       run (243.65 mW in all)
+     - 1.21% VDD, 1.14% VSS (run S28)
    * - ``pcs_lane``
      - 1.0%
      - every M6 strap, held at the supply by the top
-     - the partition's cells on the sign-off workload (17.0 mW)
-     - 0.28% (run S7)
+     - the partition's cells on the sign-off workload (16.7 mW)
+     - 0.30% VDD, 0.29% VSS (run S27)
 
 The top's share thus covers the drop from the M7 straps down to the
 partitions' M6 straps and to the rails of its own cells and macros, and the
@@ -798,14 +798,13 @@ operation is as in release 1.0.
 13. Open items
 ==============
 
-The top is routed with no violation (layout run AF, and ECO layout run E16
-for release 1.1) and its sign-off ends SIGNOFF OPEN on two items that the
-sign-off command cannot judge across the hierarchy, so the block is not
-signed off; release 1.1's sign-off ends the same way on the same two items
-(run S22, lane receive hold -227.7 ps at SS). The partition is signed off
-(SIGNOFF PASS, run S14). Each open item stands in the sign-off
-configuration's list of pending items with its reason and the own check that
-stands in for it. The items are given in the following table.
+The top is routed with no violation (layout run AP), and its sign-off ends
+SIGNOFF OPEN on two items that the sign-off command cannot judge across the
+hierarchy, so the block is not signed off (run S28, 27 checks passed). The
+partition is signed off (SIGNOFF PASS, run S27). Each open item stands in
+the sign-off configuration's list of pending items with its reason and the
+own check that stands in for it. The items are given in the following
+table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -817,24 +816,21 @@ stands in for it. The items are given in the following table.
    * - Lane receive hold (``slack``)
      - Sign-off times the top with the partition's timing view and counts the
        lane receive budgets from the bare rx_clk<n> pin, while the
-       partition's registers sample about 346 to 366 ps later at SS (section
-       6.2). It reads hold at -227.1 ps at SS on the 1,024 lane receive ends
-       (layout run AF).
+       partition's registers sample about 350 ps later at SS (section
+       6.2). It reads hold at -215.0, -165.9 and -139.8 ps at SS, TT and FF
+       on the 1,024 lane receive ends (run S28).
      - Flat timing of both levels, which counts the partitions' registers,
-       reads every path that rx_clk0 to rx_clk3 capture at +43.5 ps (SS) and
-       +14.3 ps (FF) (layout run AF). The partition's own sign-off passes the
-       same budget (run S14).
+       reads every path that rx_clk0 to rx_clk3 capture at +46.3 ps (SS) and
+       +13.6 ps (FF) (layout run AP). The partition's own sign-off passes the
+       same budget (run S27).
    * - Lane port buffers (``electrical``)
      - The 2,048 lane data ports run 1.1 um straight to their partition pins,
-       and the check counts those pins as logic without a port buffer.
+       and the check counts those pins as logic without a port buffer
+       (run S28).
      - The own ports check finds every lane port direct and a single buffer
-       behind every partition lane pin (layout run AF). The partition's own
-       port buffer check passes (run S14).
+       behind every partition lane pin (layout run AP). The partition's own
+       port buffer check passes (run S27).
 
-Every own check passes on layout run AF, among them flat timing of both
-modes at SS, TT and FF. Its thinnest figure is the shift mode's hold at FF,
-+0.6 ps at the receive FIFO read registers of lane 3 (section 7.2).
-
-The testbench of release 1.0 keeps one listed miss of its RTL, the case of
-``test_mode`` rising early in a transmit reset (section 12), which release
-1.1 mends.
+Every own check passes on layout run AP, among them flat timing of both
+modes at SS, TT and FF. Its thinnest figure is the hold at FF, +13.6 ps in
+both modes (section 7.2).

@@ -987,6 +987,26 @@ M2 below.
      - -
      - -
      - -
+   * - S27
+     - 4fe2c6d
+     - pcs_lane on AP rebuilt from empty, whole sign-off, --record: SIGNOFF PASS, 27 checks passed
+     - +94.4
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 25,091
+     - 5,261.4
+   * - S28
+     - 4fe2c6d
+     - gaillardia_pcs on AP rebuilt from empty, whole sign-off, --record: SIGNOFF OPEN, 27 checks passed, slack and electrical open on their 'tool:' rows alone
+     - +62.4
+     - 0
+     - lane ends only
+     - -
+     - 0
+     - 34,422
+     - 8,618.3
 
 The cell and area figures of Y1 are those of synthesis (the size check's
 cells), those of B and S1 the placed cells of the routed partition without

@@ -231,7 +231,7 @@ Release 1.1's M9 grid read 1.42% and 1.29% (run S22). Feeding the M7
 straps directly removes the M8 and M9 straps' share of the path, and the
 worst points stay beside the deskew macros of lane 0.
 
-4. Sign-off runs S23 to S26
+4. Sign-off runs S23 to S28
 ===========================
 
 Each level's whole sign-off ran with ``--record``, one at a time, with
@@ -263,6 +263,15 @@ judged. The verdicts are given in the following table.
      - 73687ab
      - AL
      - ``pcs_lane``: SIGNOFF PASS, 27 checks passed (six jobs), on the partition of runs AJ to AP
+   * - S27
+     - 4fe2c6d
+     - AP
+     - ``pcs_lane``: SIGNOFF PASS, 27 checks passed
+   * - S28
+     - 4fe2c6d
+     - AP
+     - ``gaillardia_pcs``: SIGNOFF OPEN, 27 checks passed, slack and
+       electrical open on their 'tool:' rows alone
 
 Run S24 failed gatesim on one of its 24 gate-level runs, ``review`` from
 the first of three random starts. Lane 3's first word, 3.3 ns after the
@@ -305,8 +314,48 @@ of 30 and 18 of 20 caught.
 
 Run S26 signed off the partition with the corrected bench: setup +94.4 ps
 at SS, hold +13.0 ps, static drop 0.30%, mutants 26 of 30 and 18 of 20,
-lines 98.4% and branches 98.0% covered, every gate-level run passing. No
-whole sign-off of the top has run on layout run AP; it is the next run.
+lines 98.4% and branches 98.0% covered, every gate-level run passing.
+
+Runs S27 and S28 judged layout run AP as ``make -k THREADS=8 layout``
+rebuilt it at commit 4fe2c6d in an empty build folder. The rebuilt final
+databases have the sha256 sums that Gaillardia-PCS Hold Account gives for
+run AP, the ECO stage read +56.3 ps of setup and +13.7 ps of hold as in AP,
+and ``make -k THREADS=4 own-checks`` passed with AP's figures. Run S27
+wrote the same sixteen figures to ``runs/signoff.csv`` as run S26.
+
+Run S28 is the top's first whole sign-off on layout run AP. The four checks
+that failed in run S25 pass: crossings (12 of 12), electrical's slew items,
+goals (die area 54,773 um2, at most 54,800) and levels (run S27). Its
+verdict and the two open items:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 474 s
+         fail port_buffers: 2048 ports meet logic with no buffer or pad between:
+         lane0_rx_data[0], lane0_rx_data[100], ... and 2043 more [open: tool: ...]
+   OPEN  slack        33 of 36 items passed, 477 s
+         fail hold/func/SS: -0.215 ns (at least 0), lane0_rx_data[136] to
+         u_lane0/lane_rx_data[136]; 1024 of 24303 endpoints miss [open: tool: ...]
+         fail hold/func/TT: -0.16594 ns ... 1024 of 24303 endpoints miss
+         fail hold/func/FF: -0.13978 ns ... 1024 of 24303 endpoints miss
+   PASS  ir           2 of 2 items passed, 977 s
+   PASS  mutants      2 of 2 items passed, 1686 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN gaillardia_pcs (not signed off): 27 passed; open: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its other figures: setup +62.4 ps at SS (``u_lane0/core_tx_level[3]`` to
+the striper's ready register), shift-mode hold +14.1, +9.9 and +6.3 ps at
+SS, TT and FF, port registers of core_clk within 16.5 ps of their mean,
+power 243.65 mW on the workload, static drop 1.21% (VDD) and 1.14% (VSS)
+against the 2.0% share, mutants 28 of 30 and 18 of 20 caught (survivors
+11 and 17, 94 and 95), lines 98.8% and branches 98.6% covered, all 24
+gate-level runs and 21 bench items passing, 0 DRC violations in the 112
+windows drawn. Run S27's partition: setup +94.4 ps at SS, static drop
+0.30% (VDD) and 0.29% (VSS), port registers within 6.0 ps of their mean in
+the functional mode,
+power 16.70 mW.
 
 5. Hand-off run H4
 ==================

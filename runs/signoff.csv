@@ -2,19 +2,19 @@ name,figure,value
 gaillardia_pcs,bench_pair_cycles,14.4
 gaillardia_pcs,bench_rx_latency_ns,13.484
 gaillardia_pcs,bench_tx_latency_ns,10.859
-gaillardia_pcs,cell_area_um2,8481.05
-gaillardia_pcs,core_area_um2,53793.9
-gaillardia_pcs,die_area_um2,54840.1
+gaillardia_pcs,cell_area_um2,8618.27
+gaillardia_pcs,core_area_um2,53727.5
+gaillardia_pcs,die_area_um2,54773.3
 gaillardia_pcs,excepted_endpoints,1758
 gaillardia_pcs,exceptions,26
-gaillardia_pcs,hold_slack_ns,-0.203208
+gaillardia_pcs,hold_slack_ns,-0.215004
 gaillardia_pcs,max_delays_ns,13.2979
 gaillardia_pcs,period_ns,0.8888
-gaillardia_pcs,power_mw,243.267
-gaillardia_pcs,setup_slack_ns,0.068568
+gaillardia_pcs,power_mw,243.655
+gaillardia_pcs,setup_slack_ns,0.062367
 gaillardia_pcs,synth_cells,34422
 gaillardia_pcs,timed_endpoints,52618
-gaillardia_pcs,wire_length_um,738236
+gaillardia_pcs,wire_length_um,737244
 gaillardia_pcs_eco1,bench_pair_cycles,14.4
 gaillardia_pcs_eco1,bench_rx_latency_ns,13.683
 gaillardia_pcs_eco1,bench_tx_latency_ns,10.878
